@@ -110,6 +110,7 @@ module spa_host (
   reg [95:0] ucode_stage;
 
   integer k;
+  integer n;
 
   // PORT INPUT REGISTERS
   always @(posedge clk) begin
@@ -342,11 +343,11 @@ module spa_host (
       default:        read_data = 32'd0;
     endcase
 
-    for (k = 0; k < 6; k = k + 1) begin
-      if (stream_hit & (stream_slot == k[2:0]) & ~index[0])
-        read_data = {22'd0, stream_base[10 * k +: 10]};
-      if (stream_hit & (stream_slot == k[2:0]) & index[0])
-        read_data = {20'd0, stream_length[12 * k +: 12]};
+    for (n = 0; n < 6; n = n + 1) begin
+      if (stream_hit & (stream_slot == n[2:0]) & ~index[0])
+        read_data = {22'd0, stream_base[10 * n +: 10]};
+      if (stream_hit & (stream_slot == n[2:0]) & index[0])
+        read_data = {20'd0, stream_length[12 * n +: 12]};
     end
   end
 

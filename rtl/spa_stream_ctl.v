@@ -86,6 +86,7 @@ module spa_stream_ctl (
   reg        st_busy_q;
 
   integer k;
+  integer n;
 
   // STATUS REGISTERS
   always @(posedge clk) begin
@@ -188,8 +189,8 @@ module spa_stream_ctl (
       stix_cfg_pending <= 1'b0;
     end else begin
       if (kstart) begin
-        for (k = 0; k < 6; k = k + 1)
-          kernel_pending[k] <= (stream_length[12 * k +: 12] != 12'd0);
+        for (n = 0; n < 6; n = n + 1)
+          kernel_pending[n] <= (stream_length[12 * n +: 12] != 12'd0);
       end else if (send & ~ld_cfg_pending & ~ldix_cfg_pending & ~st_cfg_pending & ~stix_cfg_pending) begin
         kernel_pending[pick_buffer[2:0]] <= 1'b0;
       end
