@@ -1,0 +1,139 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design
+work started, by working concrete cases through it. A second reading of the
+plan added the cases R2-1 to R2-6. Each fault found is listed with its fix
+and the test or run that covers it. Where the cover is not built yet, the
+table says so.
+
+Checks that were recomputed and closed: the microinstruction at all clusters
+in cycle 4 (limit 5), an inter-cluster transfer in cycle 4 (limit 4), 8 MAC
+and 8 ALU operations per cycle, about 320 cluster pins on the spine edge,
+insertion delay about 440 of 595 ps, and idle power about 8% with the spine
+taps running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Four load credits per cluster against a 10 to 14 cycle round trip give
+       0.3 words per cluster per cycle, so a unit-stride load reads about 0.3
+       beats per cycle.
+     - high
+     - A 16-word landing FIFO at each cluster's load lane with one credit per
+       word. The loop is counted stage by stage in the plan.
+     - ``workload`` run, ``beat_per_cycle``
+   * - DR-2
+     - Two input streams in one bank, both read every cycle: the second
+       grant lands a cycle after the kernel reads an empty two-row buffer.
+     - high
+     - Kernel-side buffers three rows deep, refill on the last word of a row,
+       grant-to-data latency stated, and an RTL assertion on reading an empty
+       or pushing a full buffer.
+     - ``bank_share`` run and the assertion
+   * - DR-3
+     - A scatter needs index and data from the same cluster, which has one
+       lane towards the LSU.
+     - medium
+     - A ninth stream buffer for indices and a 32-bit index lane per cluster.
+     - ``indexed`` run
+   * - DR-4
+     - Tap gates that follow the sequencer close with results in flight, at
+       reset release and for descriptors sent to an idle cluster, and a gated
+       ``spa_host`` kills the register port.
+     - high
+     - Enable is request or partition busy or the reset window. The request
+       rises with the starting write, and nothing is sent until two cycles
+       after the tap opens. ``spa_host`` is never gated.
+     - ``kernel_tail`` and ``reset_rst`` runs
+   * - DR-5
+     - Reset with half a burst outstanding each way: after reset the new AR
+       takes the old beats and the new W beats finish the old burst.
+     - high
+     - The LSU drains before its own reset, and the array leaves reset after
+       that.
+     - ``reset_rst`` run
+   * - DR-6
+     - A 10-word store writes a full last beat past the stream's end.
+     - high
+     - Lengths in words, per-cluster counts, WSTRB on the last beat, dropped
+       load lanes, 16-byte aligned unit-stride streams.
+     - ``lengths`` run, byte by byte
+   * - DR-7
+     - A microcode write into the macro of a running kernel steals a read
+       cycle or blocks the register port.
+     - medium
+     - Staged rows, kernels within one macro, writes to the idle macro go
+       through and writes to the active one are refused with a sticky error.
+     - ``ucode`` run
+   * - DR-8
+     - An outline sized at 52% of synthesized area ends near 56 to 60% after
+       scan, tree and repair.
+     - medium
+     - 52% is measured on the routed database, and the first floorplan
+       takes synthesized area times 1.2.
+     - floorplan check script (placed database now, routed later)
+   * - DR-9
+     - Ten partition chains do not balance over eight top chains.
+     - medium
+     - Ten top chains, each through exactly one partition chain.
+     - scan shift simulation and chain-length check (not built yet)
+   * - DR-10
+     - The die's 4:3 read as 3 wide by 4 high fails a width-over-height
+       check.
+     - medium
+     - Outline ratios are width to height, and the die's 4:3 is long side to
+       short side, standing north to south.
+     - floorplan check script
+   * - R2-1
+     - At power-up the LSU's outstanding counter starts at a random value and
+       the drain never ends, so the array stays in reset.
+     - high
+     - A power-on reset input ``por_n`` clears the LSU's AXI state and
+       counters unconditionally. The drain stays for ``rst_n`` alone.
+     - ``reset_por`` run and gate-level runs from random starts
+   * - R2-2
+     - No defined done point: a load issued after a store's last W beat can
+       overtake it, and a kernel done at its last fetch leaves output rows in
+       the buffers.
+     - high
+     - Done is defined in the interface note: a store after its last B, a
+       load after its last bank write, a kernel after every output row has
+       reached its bank.
+     - ``kernel_tail`` and ``lengths`` runs
+   * - R2-3
+     - The top's IR analysis gets power for the microcode macros only.
+     - medium
+     - The top's analysis loads each partition with the power of its own
+       full-load run and fails on a partition with zero power.
+     - top IR run (not built yet)
+   * - R2-4
+     - The reset drain changes the strobes of an offered W beat or drops an
+       offered ARVALID.
+     - high
+     - Offered AW, W and AR stay unchanged until their handshake and count
+       as outstanding. Zero strobes start from the next W beat.
+     - ``reset_rst`` run with each channel stalled
+   * - R2-5
+     - Prefetched but unread input keeps ``stat_busy`` high, so four cluster
+       taps stay open while the array is parked.
+     - medium
+     - Unread input rows are discarded and their prefetch stopped at kernel
+       end.
+     - ``kernel_tail`` run, idle power after a kernel that leaves input
+       unread (power run not built yet)
+   * - R2-6
+     - The hold budget counts margins at both partition ports, but every
+       crossing passes a spine register and has only one.
+     - high
+     - The partition output holds 90 ps after the mean clock, which covers OCV,
+       uncertainty, tap spread and library hold at the spine register. The
+       spine taps are held to the same 25 ps window as the partition taps.
+     - partition SDC budgets and flat timing (not built yet)

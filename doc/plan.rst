@@ -1,0 +1,302 @@
+Stream processor lane array
+===========================
+
+The lane array is a four-cluster stream processor in the organization of
+Dally et al., "Stream Processors: Programmability with Efficiency" (ACM
+Queue, March 2004), sections "Exploiting parallelism and locality" and
+figure 2. A microcontroller broadcasts one 128-bit VLIW microinstruction per
+cycle to four arithmetic clusters in SIMD. Each cluster owns a slice of the
+stream register file (SRF). A load-store unit moves streams between the SRF
+and the NoC over a 128-bit AXI4 master. A control processor loads microcode
+and launches work through a request/acknowledge register port. Everything
+runs on one core clock, ``clk``, at 800 MHz in ASAP7. The chip carries eight
+arrays, so area, leakage and idle power count eight times.
+
+The ports, registers, microinstruction and reset behaviour are specified in
+the interface note (doc/interface.rst). This note gives the organization,
+the budgets and the physical plan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - cells (plan)
+     - SRAM macros
+     - placed
+   * - ``array`` (top)
+     - ``spa_array``
+     - 10,000 of its own
+     - 2 x ``fakeram_256x128`` (microcode)
+     - once
+   * - ``cluster``
+     - ``spa_cluster``
+     - 21,000
+     - 4 x ``fakeram_256x64`` (SRF banks)
+     - four times, west pair mirrored
+   * - ``lsu``
+     - ``spa_lsu``
+     - 19,000
+     - 4 x ``fakeregfile_128x64`` (load and store buffers)
+     - once
+
+The modes are ``func`` (1.25 ns) and ``shift`` (scan shift, 10 ns). The
+clock is ``clk`` at every level.
+
+Units
+-----
+
+Cluster
+~~~~~~~
+
+- Two 32-bit ALUs (``spa_alu``) with one execute stage.
+- One multiplier (``spa_mul``) doing two rounded 16x16 multiply-accumulates per
+  cycle, one on each half, in three pipeline stages.
+- A communication unit (``spa_comm``) that sends one word to the
+  inter-cluster switch and receives one.
+- Seven local register files (``spa_lrf``), one on each unit input, of
+  ``LRF_DEPTH`` x 32 bits in flip-flops.
+- The intra-cluster switch (``spa_icsw``), from unit results, the received
+  word and the input stream heads to the LRF write ports and the output
+  streams.
+- The SRF slice (``spa_srf``): four banks of 256 x 64, nine stream buffers,
+  a 16-word landing FIFO on the load lane and a bank arbiter.
+
+The cluster has no interlocks, because the kernel schedule is static. Every
+bank busy every cycle gives 16 bank accesses per cycle for the array.
+
+Load-store unit
+~~~~~~~~~~~~~~~
+
+Strided and indexed address generation, the AXI4 master (one ID per
+direction, in-order responses, INCR bursts of up to 16 beats within 4 KB),
+and a load buffer and a store buffer of 128 entries of 128 bits, each in two
+``fakeregfile_128x64`` side by side. One 128-bit entry carries one word for
+each cluster, so a unit-stride stream moves one AXI beat per cycle. A
+load-buffer entry is allocated when its AR is issued, so RREADY never falls
+while the array is out of reset.
+
+Top
+~~~
+
+- ``spa_host``: the register port, control and status registers, microcode
+  staging, stream descriptors, errors and interrupt.
+- ``spa_useq``: 512 microinstructions in two ``fakeram_256x128``, the
+  program counter and two zero-overhead loop counters.
+- ``spa_xsw``: a 4 x 4 crossbar of 32-bit words.
+- Spine pipelines for the microinstruction broadcast and the stream lanes,
+  the reset pipeline, the tap clock gates and the H-tree buffers.
+
+Cycle budgets
+-------------
+
+Every path has the same register count to every cluster. North and south
+clusters differ only in wire length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - stages (each one register)
+     - limit
+   * - microcode read to cluster input register
+     - SRAM read (0), SRAM output register (1), spine fan-out register (2),
+       north or south pair register (3), cluster input register (4)
+     - all four clusters in the same cycle, at most 5
+   * - COMM issue to destination LRF
+     - cluster send register (1), switch output register (2), cluster
+       receive register (3), LRF write (4)
+     - at most 4
+
+The load credit loop counts 14 cycles from a credit being spent to its return
+being usable, stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - LSU lane output register
+   * - 2 to 4
+     - three spine registers
+   * - 5
+     - cluster input register
+   * - 6
+     - landing FIFO write
+   * - 7
+     - word leaves the FIFO into the load stream buffer
+   * - 8
+     - cluster credit register
+   * - 9 to 11
+     - three spine registers
+   * - 12
+     - LSU credit input register
+   * - 13
+     - credit counter update
+   * - 14
+     - next send decision
+
+Sixteen credits against a 14-cycle loop let a unit-stride load run at one
+word per cycle per cluster without a gap (design review DR-1).
+
+Sizing
+------
+
+The local register file depth ``LRF_DEPTH`` moves the cluster's size most.
+It is planned at 8 and accepted from 4 to 12, and is set once, after the
+first synthesis, to bring the cluster nearest 21,000 cells. The
+microinstruction's 4-bit LRF addresses fit every depth in that range.
+
+Floorplan
+---------
+
+Utilization is 52%, measured on the final routed database as standard cells
+(with scan, tree and repair buffers and taps, without fill) plus macros, over
+the partition's core. Scan, the tree and repair add 8 to 24% to the
+synthesized cell area on this kit, so the first floorplan takes the
+synthesized area times 1.2. The outline of each partition is fixed at RTL
+freeze from the first full pass. The estimates below use 0.12 um2 a cell and
+are replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (W x H, um)
+     - derivation
+   * - cluster
+     - 92 x 128 (1 : 1.4)
+     - (21,000 x 0.12 x 1.2 + 4 x 702) / 0.52 = 11,220 um2
+   * - lsu
+     - 149 x 50 (3 : 1)
+     - (19,000 x 0.12 x 1.2 + 4 x 281) / 0.52 = 7,420 um2
+   * - die
+     - 252 x 336 (long side north to south)
+     - two cluster columns, the spine and two channels
+
+From south to north the die holds a 6 um band for the AXI port buffers, the
+LSU centred on the south edge, a 12 um channel, the south cluster pair, a
+12 um channel and the north cluster pair at the north edge. The spine runs
+north to south between the cluster columns and takes the rest of the width.
+It holds the register port at the north edge, the microcode macros and the
+sequencer, the broadcast fan-out and the switch at the die centre, and the
+stream pipelines towards the LSU.
+
+- East clusters are placed R0 with their ports on their west edge. West
+  clusters are placed MY, so their ports face the spine too.
+- Outline ratios are width to height. The die's 4:3 is its long side to its
+  short side, standing north to south (design review DR-10).
+- SRAM pins face the logic. No macro pin faces another macro's back across
+  less than 10 um. Macros sit flush with a core edge, so no row shorter than
+  14 um is left beside them.
+- Partitions route M1 to M5. The top routes to M7, carries the H-tree on M6
+  and M7 only, and uses M8 and M9 for power.
+
+Clock
+-----
+
+One H-tree at the top, on M6 and M7 only, with buffers placed by script. The
+root is the ``clk`` pin at the north end of the spine. The trunk runs down
+the spine to the centre of the cluster block, and the H ends at the four
+cluster clock pins, at the middle of each cluster's spine edge. A branch
+continues south to the LSU clock pin at the middle of its north edge.
+
+Every partition tap has an ICG (``spa_clock_gate``, test enable on
+``scan_en``). Its enable is the top's request, or the partition's busy flag,
+or the reset window, which lasts from reset assertion to four cycles after
+the top's reset ends. The request rises with the register write that starts
+work, and the top sends nothing to a partition until two cycles after its
+tap opens (design review DR-4). The spine's registers hang on two spine taps
+matched to a partition tap plus that partition's own tree. ``spa_host`` and
+the microcode write path are never gated. Their tap cell matches the ICG's
+delay without an enable tied to a constant, because OpenSTA passes no edge
+through an ICG whose enable is held at 1.
+
+Targets, flat, at both corners: insertion delay at most 595 ps, skew at most
+100 ps, the five partition taps within 25 ps of each other, and the two spine
+taps within the same 25 ps. The first estimate is about 150 ps of H-tree,
+40 ps of tap gate and 250 ps of partition tree, 440 ps in all.
+
+SRAM clock pins hang on the register tree of their level, not on a separate
+macro tree.
+
+Timing budgets and hold
+-----------------------
+
+Setup uncertainty is 40 ps and hold uncertainty 8 ps. Derates are 5%, early
+and late, on cells and nets. Top port budgets count from the mean clock
+arrival at the port registers: 560 ps for AXI, 680 ps for the register port
+and the resets, and 3.0 ns for scan in ``shift``.
+
+Inter-partition paths always pass through a spine register, so each
+crossing has one partition port and one spine register. Setup is easy (about
+300 ps of 1,210). Hold is not, because the partition and spine clocks split at
+the H-tree centre. With about 450 ps of uncommon clock path on each side, 5%
+OCV costs about 45 ps, plus 8 ps of hold uncertainty, up to 25 ps between
+taps and about 10 ps of library hold time at the capturing flop: 88 ps.
+
+- A partition output must hold at least 90 ps after the mean clock (output
+  ``-min -0.090``), which covers the whole 88 ps at the spine register that
+  captures it.
+- A partition input must tolerate data changing 50 ps before the mean clock
+  (input ``-min -0.050``). The spine register that launches it adds its own
+  clock-to-output delay of at least 40 ps, so the crossing has 90 ps.
+- The partition setup budget is 250 ps on each side (input and output
+  ``-max 1.0``), which leaves about 700 ps for the spine's wires and
+  registers between them.
+
+The top therefore needs no hold buffers on these paths, and flat timing
+checks the sum. Hold repair uses the HB delay cells, which the platform's
+don't-use pattern bars. One HB cell replaces about five buffers, and each
+SRAM input needs about 55 ps of hold.
+
+Vt mix: LVT first (flops and clock buffers), then RVT and SLVT. SLVT stays
+under 25% of cells.
+
+Power
+-----
+
+- Partitions: M1 and M2 rails, M3 and M5 straps, supply pins on M5, straps
+  across every SRAM. Static IR drop at most 1.0% inside a partition.
+- Top: M1 and M2 rails in the spine and channels, M5 to M7 straps, and an M8
+  and M9 mesh. At most 2.0% from the bumps to the partition pins, so the two
+  levels add to 3.0%.
+- Bumps are 16 um square. Each rail's bumps lie on a 50 um square lattice,
+  and the VSS lattice is offset 25 um from VDD. The IR sources are the M9
+  strap points under each bump.
+- SRAM power for IR is 1.5 mW for each 256-word macro and 1.2 mW for each
+  1R1W macro. The top's analysis loads each hardened partition with the power
+  of its own full-load run (cells and SRAMs), and a partition with zero power
+  fails the analysis.
+- Idle power is cut by the tap gates, SRAM chip enables held low and the
+  fine-grain gates. Standard-cell power at idle must stay under 15% of full
+  load at TT. Unread kernel input is discarded at kernel end, so a parked
+  array has every partition tap closed.
+
+Scan
+----
+
+Full scan with ASAP7 scan flops, swapped in by script because the flow's scan
+replace fails on this kit. Each partition has two chains (``scan_in[1:0]``,
+``scan_out[1:0]``, declared in its RTL with outputs tied low). The top has
+ten chains, each through exactly one partition chain, with the top's own
+flops spread over them so that lengths match within 10% (design review DR-9).
+Clock gates pass the clock in shift through their test enable.
+
+Verification and sign-off
+-------------------------
+
+The specification (this note and the interface note) and a Python reference
+model come first. The top-level testbench is written from the specification
+by a different author than the RTL's and loads microcode through the register
+port. The workload run streams a unit-stride load, runs a kernel that keeps
+every unit busy, and streams a unit-stride store, overlapped, and prints
+``mac_per_cycle``, ``alu_per_cycle``, ``bank_per_cycle`` and
+``beat_per_cycle`` over its steady-state window (limits 8, 8, 16 and 1.0).
+
+Sign-off is the installed ``signoff`` command, configured in signoff/ for
+each level. The partitions are tested where they stand, by the top bench.
