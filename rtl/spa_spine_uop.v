@@ -34,7 +34,9 @@ module spa_spine_uop (
   end
 
   // PAIR REGISTERS
-  always @(posedge clk) begin
+  // The keep attribute stops synthesis from merging the two pair registers
+  // into one, so each can be placed beside its own cluster pair.
+  (* keep *) always @(posedge clk) begin
     if (!rst_n) begin
       north_valid <= 1'b0;
       north_last <= 1'b0;
@@ -48,7 +50,7 @@ module spa_spine_uop (
     end
   end
 
-  always @(posedge clk) begin
+  (* keep *) always @(posedge clk) begin
     north_data <= fan_data;
     south_data <= fan_data;
   end
