@@ -150,7 +150,7 @@ class Script:
         lines = []
         for (op, address, arg, data, mask), note in zip(self.commands, self.notes):
             text = "%02x%04x%02x%08x%08x" % (op, address, arg, data, mask)
-            if op in (m.OP_WAIT,):
+            if op == m.OP_WAIT:
                 note = "WAIT %d" % data
             lines.append("%s // %s" % (text, note) if note else text)
         return lines

@@ -959,7 +959,6 @@ def case_ops():
     s.start(m.KSTART)
     s.rd(m.ERROR, expect=m.START_BUSY)
     s.rd(m.IRQ_STATUS, expect=m.IRQ_ERROR)
-    s.rd(m.PERF_UOPS, mask=0)
     s.wait_idle()
     s.rd(m.PERF_UOPS, expect=1 + 20 * words)
     s.rd(m.PERF_CYCLES, expect=1 + 20 * words)
