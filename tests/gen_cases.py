@@ -152,61 +152,51 @@ class Case:
 
 # KERNELS
 
-def busy_uop(pop_in, alu, send, receive, mul, mul_back, push):
-    """One cycle of the full-rate kernel: every stream, ALU, the multiplier and the switch."""
-    write = {}
-    if pop_in:
-        write.update({0: ("IN0", 0), 1: ("IN1", 0), 2: ("IN2", 0), 4: ("IN3", 0), 6: ("IN0", 0)})
-    if receive:
-        write[5] = ("RECV", 0)
-    if mul_back:
-        write[3] = ("MUL", 0)
-    return uop(alu0=("ADDS16", 0, 0) if alu else None,
-               alu1=("ADD", 0, 0) if alu else None,
-               mul=(mul, 0, 0) if mul else None,
-               send=0 if send else None, perm=ROTATE if send else (0, 0, 0, 0),
-               write=write, pop=(0, 1, 2, 3) if pop_in else (),
-               out0="ALU0" if push else None, out1="ALU1" if push else None)
+def busy_uop(t):
+    """Cycle t of the full-rate kernel: four pops, two ALU operations, MUL or MAC, a send and two pushes.
+
+    Until the multiplier and the switch deliver, LRF 3 and LRF 5 take stream
+    words instead, so every output word from the fourth on is known.
+    """
+    write = {0: ("IN0", 0), 1: ("IN1", 0), 2: ("IN2", 0), 4: ("IN3", 0), 6: ("IN0", 0)}
+    write[5] = ("IN1", 0) if t < 4 else ("RECV", 0)
+    write[3] = ("IN0", 0) if t < 5 else ("MUL", 0)
+    return uop(alu0=("ADDS16", 0, 0), alu1=("ADD", 0, 0), mul=("MUL" if t < 2 else "MAC", 0, 0),
+               send=0, perm=ROTATE, write=write, pop=(0, 1, 2, 3), out0="ALU0", out1="ALU1")
 
 
-BUSY_PROLOGUE = 12
-BUSY_EPILOGUE = 3
+BUSY_PROLOGUE = 5
+BUSY_UNKNOWN = 3
 
 
 def busy_kernel():
-    """Rows 0 to 11 fill the pipelines, row 12 is the loop body, rows 13 to 15 drain.
-
-    Output word n of a cluster comes from the input words popped three cycles
-    before its push, and out1 adds the multiplier result, so it depends on
-    every input stream and on the neighbour's IN0 through the switch.
-    """
-    rows = []
-    for t in range(BUSY_PROLOGUE):
-        mul = None if t < 5 else ("MUL" if t == 5 else "MAC")
-        rows.append(busy_uop(True, t >= 1, t >= 1, t >= 4, mul, t >= 9, False))
-    rows.append(busy_uop(True, True, True, True, "MAC", True, True))
-    for _ in range(BUSY_EPILOGUE):
-        rows.append(busy_uop(False, True, False, False, None, True, True))
-    return rows
+    """Rows 0 to 4 start the pipelines, and row 5 is the loop body."""
+    return [busy_uop(t) for t in range(BUSY_PROLOGUE + 1)]
 
 
-def busy_lengths(loop):
-    return 4 * (BUSY_PROLOGUE + loop), 4 * (loop + BUSY_EPILOGUE)
+def busy_length(loop):
+    return 4 * (BUSY_PROLOGUE + loop)
 
 
 def run_busy_kernel(case, row, loop, inputs, outputs, start=True):
     """inputs and outputs are (bank, row) pairs; the kernel's registers are written here."""
     s = case.s
-    in_length, out_length = busy_lengths(loop)
+    length = busy_length(loop)
     body = row + BUSY_PROLOGUE
-    s.kernel(row, body + BUSY_EPILOGUE, loop0=(body, body, loop))
+    s.kernel(row, body, loop0=(body, body, loop))
     for k, (bank, first) in enumerate(inputs):
-        s.stream(k, bank, first, in_length)
+        s.stream(k, bank, first, length)
     for k, (bank, first) in enumerate(outputs):
-        s.stream(4 + k, bank, first, out_length)
+        s.stream(4 + k, bank, first, length)
     if start:
         s.start(m.KSTART)
-    return in_length, out_length
+    return length
+
+
+def dump_busy_output(case, address, bank, row, length):
+    """The first words of each cluster hold unit results from before the kernel, which are left open."""
+    case.unknown_allowed |= set(range(address, address + 16 * BUSY_UNKNOWN, 4))
+    case.dump(address, bank, row, length)
 
 
 def word_kernel(mul="MAC", select="SEL", compare="CLT"):
@@ -237,27 +227,26 @@ def run_word_kernel(case, row, words, inputs, outputs, start=True):
 def case_workload():
     c = Case("workload", 101, [
         "Sustained workload. A unit-stride load, a kernel that keeps every unit of",
-        "every cluster busy in a one-microinstruction loop body, and a unit-stride",
-        "store run at the same time, with two moving streams in each bank.",
+        "every cluster busy in every cycle, and a unit-stride store run at the",
+        "same time, with two moving streams in each bank.",
     ])
     s = c.s
-    loop = 240
-    in_length, out_length = busy_lengths(loop)
-    transfer_length = 1024
+    loop = 251
+    length = busy_length(loop)
 
     # inputs for the kernel and the store
     sources = [0x10040, 0x11100, 0x12200, 0x13300]
     limits = [6000, None, None, 6000]
     for k in range(4):
-        c.preload(sources[k], k, 0, c.words(in_length, limits[k]))
-    c.preload(0x14400, 1, 128, c.words(transfer_length))
-    c.fill(0x15500, c.words(transfer_length))
+        c.preload(sources[k], k, 0, c.words(length, limits[k]))
+    c.preload(0x14400, 1, 128, c.words(1024))
+    c.fill(0x15500, c.words(1024))
     s.load_ucode(0, busy_kernel())
 
     # load, kernel and store together
-    s.transfer("L", 0x15500, transfer_length, 0, 128)
-    c.background(0x20080, 4 * transfer_length)
-    s.transfer("S", 0x20080, transfer_length, 1, 128)
+    s.transfer("L", 0x15500, 1024, 0, 128)
+    c.background(0x20080, 4096)
+    s.transfer("S", 0x20080, 1024, 1, 128)
     run_busy_kernel(c, 0, loop, [(0, 0), (1, 0), (2, 0), (3, 0)], [(2, 128), (3, 128)], start=False)
     s.start(m.KSTART | m.LSTART | m.SSTART)
     s.wait(56)
@@ -265,31 +254,37 @@ def case_workload():
     s.wait(150)
     s.event(m.EVENT_CLOSE)
     s.wait_idle()
-    uops = BUSY_PROLOGUE + loop + BUSY_EPILOGUE
+    uops = BUSY_PROLOGUE + loop
     s.rd(m.PERF_UOPS, expect=uops)
     s.rd(m.PERF_CYCLES, expect=uops)
     s.rd(m.ERROR, expect=0)
 
     # results out
-    c.dump(0x21100, 2, 128, out_length)
-    c.dump(0x22200, 3, 128, out_length)
-    c.dump(0x23300, 0, 128, transfer_length)
+    dump_busy_output(c, 0x21100, 2, 128, length)
+    dump_busy_output(c, 0x22200, 3, 128, length)
+    c.dump(0x23300, 0, 128, 1024)
     s.end()
 
     c.about = [
         "Measurement window: EVENT 1 comes 56 cycles after the acknowledge of the",
         "CONTROL write that starts the kernel, the load and the store together,",
-        "and EVENT 2 follows 150 cycles later. The loop body issues as the",
-        "kernel's 13th to %dth microinstructions, and the load and the store move" % (12 + loop),
-        "256 beats each. The window therefore lies in steady state when the first",
-        "microinstruction issues within 44 cycles of the start and the first R",
-        "and W beats come within 56 cycles, and all three run past its end.",
+        "and EVENT 2 follows 150 cycles later. The kernel issues %d" % uops,
+        "microinstructions and the load and the store move 256 beats each, so the",
+        "window lies in steady state when the first microinstruction issues and",
+        "the first R and W beats come within 56 cycles of the start.",
         "",
-        "Each loop body cycle every cluster pops IN0 to IN3, issues ADDS16 on",
-        "ALU 0, ADD on ALU 1, one MAC (two multiply-accumulates), one switch",
-        "send, and pushes OUT0 and OUT1. Bank use: IN0 and the load in bank 0,",
-        "IN1 and the store in bank 1, IN2 and OUT0 in bank 2, IN3 and OUT1 in",
-        "bank 3. The AXI channels must not be stalled in this run.",
+        "Every microinstruction of the kernel, including the five that start the",
+        "pipelines, pops IN0 to IN3, issues ADDS16 on ALU 0 and ADD on ALU 1,",
+        "issues MUL or MAC (two multiply-accumulates), sends a word through the",
+        "switch, and pushes OUT0 and OUT1 in every cluster. Counts over the whole",
+        "kernel and over the window therefore agree. Bank use: IN0 and the load",
+        "in bank 0, IN1 and the store in bank 1, IN2 and OUT0 in bank 2, IN3 and",
+        "OUT1 in bank 3. The AXI channels must not be stalled in this run.",
+        "",
+        "The first three words of each output stream in each cluster (the first",
+        "48 bytes at 0x21100 and at 0x22200) carry unit results from before the",
+        "kernel's first operation, which the specification leaves open, and are",
+        "not checked.",
         "",
     ] + c.about
     return c
@@ -307,7 +302,7 @@ def case_reset(name, action, seed):
     ])
     s = c.s
     loop = 200
-    in_length, _ = busy_lengths(loop)
+    in_length = busy_length(loop)
     c.fill(0x18000, c.words(1024))
     c.fill(0x40000, c.words(512))
     c.background(0x30000, 4096)
@@ -713,12 +708,12 @@ def case_bank_share():
         "store shares bank 3 with IN3. IN0 wraps from row 255 to row 0.",
     ])
     s = c.s
-    loop = 140
-    in_length, out_length = busy_lengths(loop)
+    loop = 147
+    length = busy_length(loop)
     places = [(0, 200), (0, 40), (2, 0), (3, 0)]
     limits = [6000, None, None, 6000]
     for k in range(4):
-        c.preload(0x10000 + 0x1000 * k, places[k][0], places[k][1], c.words(in_length, limits[k]))
+        c.preload(0x10000 + 0x1000 * k, places[k][0], places[k][1], c.words(length, limits[k]))
     c.preload(0x14000, 3, 128, c.words(512))
     s.load_ucode(0, busy_kernel())
 
@@ -729,10 +724,10 @@ def case_bank_share():
     run_busy_kernel(c, 0, loop, places, [(1, 100), (1, 180)], start=False)
     s.start(m.KSTART | m.LSTART | m.SSTART)
     s.wait_idle()
-    s.rd(m.PERF_UOPS, expect=BUSY_PROLOGUE + loop + BUSY_EPILOGUE)
+    s.rd(m.PERF_UOPS, expect=BUSY_PROLOGUE + loop)
 
-    c.dump(0x21000, 1, 100, out_length)
-    c.dump(0x22000, 1, 180, out_length)
+    dump_busy_output(c, 0x21000, 1, 100, length)
+    dump_busy_output(c, 0x22000, 1, 180, length)
     c.dump(0x23000, 2, 128, 512)
     s.end()
     return c
