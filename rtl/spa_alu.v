@@ -55,9 +55,11 @@ module spa_alu (
   end
 
   // EXECUTE
-  // ADD, SUB, CLT and CLTU share one 33-bit adder.
+  // ADD, SUB, CLT and CLTU share one adder. The carry-in rides in an extra low
+  // bit so that synthesis sees a two-operand add and maps a fast carry tree.
   wire        subtract = op_q != OP_ADD;
-  wire [32:0] sum = {1'b0, a_q} + {1'b0, b_q ^ {32{subtract}}} + {32'd0, subtract};
+  wire [33:0] sum_wide = {1'b0, a_q, 1'b1} + {1'b0, b_q ^ {32{subtract}}, subtract};
+  wire [32:0] sum = sum_wide[33:1];
   wire        overflow = (a_q[31] != b_q[31]) && (sum[31] != a_q[31]);
   wire        less_signed = sum[31] ^ overflow;
   wire        less_unsigned = !sum[32];
@@ -67,8 +69,10 @@ module spa_alu (
   wire        halves_subtract = op_q == OP_SUBS16;
   wire [15:0] low_b = b_q[15:0] ^ {16{halves_subtract}};
   wire [15:0] high_b = b_q[31:16] ^ {16{halves_subtract}};
-  wire [16:0] low_sum = {a_q[15], a_q[15:0]} + {low_b[15], low_b} + {16'd0, halves_subtract};
-  wire [16:0] high_sum = {a_q[31], a_q[31:16]} + {high_b[15], high_b} + {16'd0, halves_subtract};
+  wire [17:0] low_sum_wide = {a_q[15], a_q[15:0], 1'b1} + {low_b[15], low_b, halves_subtract};
+  wire [17:0] high_sum_wide = {a_q[31], a_q[31:16], 1'b1} + {high_b[15], high_b, halves_subtract};
+  wire [16:0] low_sum = low_sum_wide[17:1];
+  wire [16:0] high_sum = high_sum_wide[17:1];
   wire [15:0] low_saturated = low_sum[16] == low_sum[15] ? low_sum[15:0] : {low_sum[16], {15{!low_sum[16]}}};
   wire [15:0] high_saturated = high_sum[16] == high_sum[15] ? high_sum[15:0] : {high_sum[16], {15{!high_sum[16]}}};
 

@@ -14,7 +14,7 @@ module spa_landing_fifo (
   reg  [3:0]  write_ptr;
   reg  [3:0]  read_ptr;
   reg  [4:0]  count;
-  reg  [31:0] entry [0:15];
+  wire [511:0] entries;
 
   // POINTERS
   always @(posedge clk) begin
@@ -38,7 +38,8 @@ module spa_landing_fifo (
   generate
     for (i = 0; i < 16; i = i + 1) begin : g_entry
       localparam [3:0] INDEX = i;
-      wire entry_clk;
+      wire       entry_clk;
+      reg [31:0] entry;
 
       spa_clock_gate u_gate (
         .clk         (clk),
@@ -48,7 +49,9 @@ module spa_landing_fifo (
       );
 
       always @(posedge entry_clk)
-        entry[i] <= push_data;
+        entry <= push_data;
+
+      assign entries[32 * i +: 32] = entry;
     end
   endgenerate
 
@@ -61,7 +64,7 @@ module spa_landing_fifo (
   end
 
   assign valid = count != 5'd0;
-  assign head = entry[read_ptr];
+  assign head = entries[32 * read_ptr +: 32];
   assign busy = count != 5'd0;
 
 endmodule

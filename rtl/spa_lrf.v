@@ -11,8 +11,7 @@ module spa_lrf #(
   output [31:0] read_data
 );
 
-  reg  [31:0] word [0:LRF_DEPTH-1];
-  wire [LRF_DEPTH-1:0] word_clk;
+  wire [32*LRF_DEPTH-1:0] words;
   reg  [31:0] read_word;
 
   // WRITE, ONE CLOCK GATE PER WORD
@@ -21,16 +20,20 @@ module spa_lrf #(
   generate
     for (i = 0; i < LRF_DEPTH; i = i + 1) begin : g_word
       localparam [3:0] INDEX = i;
+      wire       word_clk;
+      reg [31:0] word;
 
       spa_clock_gate u_gate (
         .clk         (clk),
         .enable      (write_enable && write_addr == INDEX),
         .test_enable (scan_en),
-        .gclk        (word_clk[i])
+        .gclk        (word_clk)
       );
 
-      always @(posedge word_clk[i])
-        word[i] <= write_data;
+      always @(posedge word_clk)
+        word <= write_data;
+
+      assign words[32 * i +: 32] = word;
     end
   endgenerate
 
@@ -39,7 +42,7 @@ module spa_lrf #(
   always @* begin
     read_word = 32'd0;
     for (k = 0; k < LRF_DEPTH; k = k + 1)
-      read_word = read_word | (word[k] & {32{read_addr == k[3:0]}});
+      read_word = read_word | (words[32 * k +: 32] & {32{read_addr == k[3:0]}});
   end
 
   assign read_data = read_word;

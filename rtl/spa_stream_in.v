@@ -30,7 +30,7 @@ module spa_stream_in (
   reg  [1:0]  fill_slot;
   reg  [1:0]  head_slot;
   reg         head_half;
-  reg  [63:0] slot [0:2];
+  wire [191:0] slots;
 
   // HEAD AND REQUEST
   // The newest granted row is still in flight while landing is set, and every
@@ -38,7 +38,7 @@ module spa_stream_in (
   assign head_ready = rows_used != 2'd0 && !(rows_used == 2'd1 && landing);
   assign request = fetch_left != 9'd0 && rows_used != 2'd3;
 
-  wire [63:0] head_row = slot[head_slot];
+  wire [63:0] head_row = slots[64 * head_slot +: 64];
   wire        pop_effective = pop && head_ready;
   wire        row_free = pop_effective && (head_half || pop_left == 10'd1);
 
@@ -93,7 +93,8 @@ module spa_stream_in (
   generate
     for (i = 0; i < 3; i = i + 1) begin : g_slot
       localparam [1:0] INDEX = i;
-      wire slot_clk;
+      wire       slot_clk;
+      reg [63:0] slot;
 
       spa_clock_gate u_gate (
         .clk         (clk),
@@ -103,7 +104,9 @@ module spa_stream_in (
       );
 
       always @(posedge slot_clk)
-        slot[i] <= landing_row;
+        slot <= landing_row;
+
+      assign slots[64 * i +: 64] = slot;
     end
   endgenerate
 

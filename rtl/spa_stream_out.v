@@ -27,8 +27,7 @@ module spa_stream_out (
   reg  [1:0]  fill_slot;
   reg         fill_half;
   reg  [1:0]  drain_slot;
-  reg  [31:0] slot_low [0:2];
-  reg  [31:0] slot_high [0:2];
+  wire [191:0] slots;
 
   // ROW COMPLETION
   // A row is complete on its second word, on the stream's last word, or at a
@@ -82,8 +81,10 @@ module spa_stream_out (
   generate
     for (i = 0; i < 3; i = i + 1) begin : g_slot
       localparam [1:0] INDEX = i;
-      wire low_clk;
-      wire high_clk;
+      wire       low_clk;
+      wire       high_clk;
+      reg [31:0] slot_low;
+      reg [31:0] slot_high;
 
       spa_clock_gate u_low_gate (
         .clk         (clk),
@@ -100,10 +101,12 @@ module spa_stream_out (
       );
 
       always @(posedge low_clk)
-        slot_low[i] <= push_data;
+        slot_low <= push_data;
 
       always @(posedge high_clk)
-        slot_high[i] <= push_data & {32{fill_half}};
+        slot_high <= push_data & {32{fill_half}};
+
+      assign slots[64 * i +: 64] = {slot_high, slot_low};
     end
   endgenerate
 
@@ -113,7 +116,7 @@ module spa_stream_out (
       assert (ready) else $error("stream buffer written while full");
   end
 
-  assign write_data = {slot_high[drain_slot], slot_low[drain_slot]};
+  assign write_data = slots[64 * drain_slot +: 64];
   assign accepting = push_left != 10'd0;
   assign busy = push_left != 10'd0 || rows_full != 2'd0 || fill_half;
   assign bank = bank_q;
