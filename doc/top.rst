@@ -429,7 +429,10 @@ repository's testbench:
      - 512 R beats in 512 consecutive cycles
    * - one-cycle ``rst_n`` during a kernel, LSU idle
      - request held after it acknowledged 21 cycles later, registers back at zero
+   * - one-cycle ``rst_n`` during a 2,048-word load, 7 read bursts outstanding
+     - array held in reset until the drain ended (request acknowledged 140 cycles later, no burst outstanding), then a 7-word load and store correct
 
 Not checked there: strided and indexed streams, a kernel reading input
-streams, a reset with AXI bursts outstanding, the switch data path beyond
-the alignment of its operation with the cluster's send, and any netlist.
+streams, a reset with a write burst open, ``por_n`` during traffic, the
+switch data path beyond the alignment of its operation with the cluster's
+send, and any netlist.
