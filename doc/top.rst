@@ -425,6 +425,8 @@ repository's testbench:
      - ``ERROR.START_BUSY``
    * - 10-word load, store of the same rows
      - memory matches, words past the end untouched, ``ERROR.AXI_READ`` and ``IRQ_STATUS.ERROR`` after a load answered with SLVERR
+   * - 8-word load, kernel moving IN0 through LRF 6 and the switch (cluster d receives from d + 1) to OUT0, store
+     - stored words are the loaded ones permuted as sent, ``PERF_UOPS`` 7; a switch delay one register short fails 4 of the 8 words
    * - 2,048-word unit-stride load
      - 512 R beats in 512 consecutive cycles
    * - one-cycle ``rst_n`` during a kernel, LSU idle
@@ -432,7 +434,6 @@ repository's testbench:
    * - one-cycle ``rst_n`` during a 2,048-word load, 7 read bursts outstanding
      - array held in reset until the drain ended (request acknowledged 140 cycles later, no burst outstanding), then a 7-word load and store correct
 
-Not checked there: strided and indexed streams, a kernel reading input
-streams, a reset with a write burst open, ``por_n`` during traffic, the
-switch data path beyond the alignment of its operation with the cluster's
-send, and any netlist.
+Not checked there: strided and indexed streams, two streams sharing a
+bank, a reset with a write burst open, ``por_n`` during traffic, and any
+netlist.
