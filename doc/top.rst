@@ -427,6 +427,8 @@ repository's testbench:
      - memory matches, words past the end untouched, ``ERROR.AXI_READ`` and ``IRQ_STATUS.ERROR`` after a load answered with SLVERR
    * - 8-word load, kernel moving IN0 through LRF 6 and the switch (cluster d receives from d + 1) to OUT0, store
      - stored words are the loaded ones permuted as sent, ``PERF_UOPS`` 7; a switch delay one register short fails 4 of the 8 words
+   * - 5-word strided load (stride 12 bytes), 8-word indexed load through an index stream, each stored back unit-stride
+     - memory matches word by word; an indexed store started during the indexed load is refused with ``ERROR.START_BUSY``
    * - 2,048-word unit-stride load
      - 512 R beats in 512 consecutive cycles
    * - one-cycle ``rst_n`` during a kernel, LSU idle
@@ -434,6 +436,6 @@ repository's testbench:
    * - one-cycle ``rst_n`` during a 2,048-word load, 7 read bursts outstanding
      - array held in reset until the drain ended (request acknowledged 140 cycles later, no burst outstanding), then a 7-word load and store correct
 
-Not checked there: strided and indexed streams, two streams sharing a
-bank, a reset with a write burst open, ``por_n`` during traffic, and any
-netlist.
+Not checked there: an indexed store, two streams sharing a bank, a load,
+store and kernel at the same time, a reset with a write burst open,
+``por_n`` during traffic, scan shift, and any netlist.
