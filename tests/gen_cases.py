@@ -525,7 +525,10 @@ def case_lengths():
         "a lane kept past the end of the load, or a last row not zeroed in its",
         "unused half, shows in memory. Each store of L words is checked with the",
         "bytes around it. Some streams start with address bits 3:0 set, and some",
-        "cross a 4 KB boundary.",
+        "cross a 4 KB boundary. A 2048-word load and store fill a whole bank from",
+        "row 100 with wrap, a second start of each is refused, LDONE and SDONE",
+        "raise ctl_irq, and a LOAD_ADDR written during the long load applies to",
+        "the next load.",
     ])
     s = c.s
     offsets = {2: 4, 5: 8, 7: 12}
@@ -544,6 +547,42 @@ def case_lengths():
         target = store_targets.get(length, area + 0x800)
         c.background(target - 32, 4 * length + 64)
         c.store(target + offsets.get(length, 0), bank, row, length)
+    s.rd(m.ERROR, expect=0)
+
+    # full-bank streams, refused starts, and LDONE and SDONE on the IRQ
+    s.wr(m.IRQ_STATUS, 0xF)
+    s.wr(m.IRQ_ENABLE, m.LDONE)
+    c.fill(0x80000, c.words(2048))
+    c.fill(0x60000, c.words(16))
+    c.load(0x80000, 0, 100, 2048, wait=False)
+    s.start(m.LSTART)
+    s.wr(m.LOAD_ADDR, 0x60000)
+    s.start(m.LSTART)
+    s.rd(m.ERROR, expect=m.START_BUSY)
+    s.rd(m.STATUS, mask=0xFF, expect=m.LBUSY)
+    s.irq()
+    s.rd(m.IRQ_STATUS, expect=m.LDONE | m.IRQ_ERROR)
+    s.wr(m.IRQ_STATUS, 0xF)
+    s.wr(m.ERROR, m.START_BUSY)
+    s.wr(m.IRQ_ENABLE, m.SDONE)
+    c.background(0xA0000, 8192)
+    c.store(0xA0000, 0, 100, 2048, wait=False)
+    s.start(m.SSTART)
+    s.start(m.SSTART)
+    s.rd(m.ERROR, expect=m.START_BUSY)
+    s.rd(m.STATUS, mask=0xFF, expect=m.SBUSY)
+    s.irq()
+    s.rd(m.IRQ_STATUS, expect=m.SDONE | m.IRQ_ERROR)
+    s.wr(m.IRQ_ENABLE, 0)
+    s.wr(m.IRQ_STATUS, 0xF)
+    s.wr(m.ERROR, m.START_BUSY)
+
+    # LOAD_ADDR written during the long load applies to the next one
+    s.wr(m.LOAD_LENGTH, 16)
+    s.wr(m.LOAD_SRF, 0x1C8)
+    s.start(m.LSTART)
+    s.wait_idle()
+    c.dump(0x61000, 1, 200, 16)
     s.rd(m.ERROR, expect=0)
     s.end()
     return c
@@ -874,6 +913,36 @@ def switch_kernel():
     return rows
 
 
+SEQUENCER_ROWS = 21
+
+
+def sequencer_kernel():
+    """Rows 0 to 7 fill LRF 0 and LRF 1, and every later row pushes a sum that names its row."""
+    rows = []
+    for r in range(SEQUENCER_ROWS):
+        fields = {}
+        if r < 8:
+            fields["write"] = {0: ("IN0", r), 1: ("IN1", r)}
+            fields["pop"] = (0, 1)
+        if r in (6, 7):
+            fields["alu0"] = ("ADD", r - 6, r - 5)
+        if r >= 8:
+            fields["alu0"] = ("ADD", r % 8, (3 * r + 1) % 8)
+            fields["out0"] = "ALU0"
+        rows.append(uop(**fields))
+    return rows
+
+
+SEQUENCER_RUNS = [
+    # kernel end, loop 0, loop 1
+    (20, (9, 16, 3), (11, 13, 2)),     # loop 1 nested in loop 0
+    (20, (10, 14, 2), (12, 14, 3)),    # both loops end on one row
+    (20, (8, 9, 0), (15, 17, 4)),      # count 0, then loop 1 after loop 0
+    (12, (9, 16, 5), (0, 0, 0)),       # kernel end inside a loop body
+    (18, (10, 11, 2), (19, 20, 5)),    # loop 1 end never reached
+]
+
+
 def alu_pairs(c, count):
     crafted = [
         (0x7FFF0001, 0x00017FFF), (0x80000005, 0x00010007), (0x80008000, 0x80008000),
@@ -894,7 +963,11 @@ def case_ops():
         "and reserved codes, several switch permutations, LRF addresses at and",
         "above LRF_DEPTH, pushes past an output stream's length, and the register",
         "map: reset values, writable bits, unlisted addresses, STATUS with KMACRO,",
-        "START_BUSY, the IRQ path and the performance counters.",
+        "START_BUSY, the IRQ path and the performance counters. Five kernels run",
+        "one microcode body under different loop registers (nested loops, loops",
+        "sharing an end, a count of 0, a kernel end inside a loop, a loop end never",
+        "reached), and each pushes a sum that names the row, so the output shows",
+        "the order in which rows were issued.",
     ])
     s = c.s
 
@@ -995,7 +1068,31 @@ def case_ops():
     s.wait_idle()
     s.rd(m.PERF_UOPS, expect=24)
 
+    # sequencer: loop rules seen in the order of the pushed sums
+    s.load_ucode(160, sequencer_kernel())
+    c.preload(0x19000, 0, 140, c.words(32))
+    c.preload(0x1A000, 1, 140, c.words(32))
+    s.stream(0, 0, 140, 32)
+    s.stream(1, 1, 140, 32)
+    s.stream(2, 0, 0, 0)
+    s.stream(5, 0, 0, 0)
+    row = 160
+    outputs = []
+    for end, loop0, loop1 in SEQUENCER_RUNS:
+        shifted = [(start + 160, last + 160, count) for start, last, count in (loop0, loop1)]
+        trace = m.kernel_trace(160, 160 + end, shifted[0], shifted[1])
+        pushes = sum(1 for pc in trace if pc >= 168)
+        s.kernel(160, 160 + end, loop0=shifted[0], loop1=shifted[1])
+        s.stream(4, 3, row - 160 + 150, 4 * pushes)
+        s.start(m.KSTART)
+        s.wait_idle()
+        s.rd(m.PERF_UOPS, expect=len(trace))
+        outputs.append((row - 160 + 150, 4 * pushes))
+        row += (pushes + 1) // 2
+
     # results out
+    for index, (first, length) in enumerate(outputs):
+        c.dump(0x28000 + 0x400 * index, 3, first, length)
     c.dump(0x20000, 2, 32, 4 * words * 18)
     c.dump(0x22000, 3, 32, 4 * words * 18)
     c.dump(0x24000, 2, 144, 4 * mul_words * 8)
