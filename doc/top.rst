@@ -429,6 +429,8 @@ repository's testbench:
      - stored words are the loaded ones permuted as sent, ``PERF_UOPS`` 7; a switch delay one register short fails 4 of the 8 words
    * - 5-word strided load (stride 12 bytes), 8-word indexed load through an index stream, each stored back unit-stride
      - memory matches word by word; an indexed store started during the indexed load is refused with ``ERROR.START_BUSY``
+   * - one ``CONTROL`` write starting a 256-word load, the switch kernel and a 10-word store
+     - all three done, each result stored and compared word by word
    * - 2,048-word unit-stride load
      - 512 R beats in 512 consecutive cycles
    * - one-cycle ``rst_n`` during a kernel, LSU idle
@@ -436,6 +438,6 @@ repository's testbench:
    * - one-cycle ``rst_n`` during a 2,048-word load, 7 read bursts outstanding
      - array held in reset until the drain ended (request acknowledged 140 cycles later, no burst outstanding), then a 7-word load and store correct
 
-Not checked there: an indexed store, two streams sharing a bank, a load,
-store and kernel at the same time, a reset with a write burst open,
+Not checked there: an indexed store, two streams sharing a bank, a reset
+with a write burst open,
 ``por_n`` during traffic, scan shift, and any netlist.
