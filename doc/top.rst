@@ -439,5 +439,5 @@ repository's testbench:
      - array held in reset until the drain ended (request acknowledged 140 cycles later, no burst outstanding), then a 7-word load and store correct
 
 Not checked there: an indexed store, two streams sharing a bank, a reset
-with a write burst open,
-``por_n`` during traffic, scan shift, and any netlist.
+with a write burst open, ``por_n`` during traffic, scan shift, and any
+netlist.
