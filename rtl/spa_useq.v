@@ -40,7 +40,7 @@ module spa_useq (
   localparam [2:0] CFG   = 3'd1;
   localparam [2:0] READY = 3'd2;
   localparam [2:0] RUN   = 3'd3;
-  localparam [2:0] DRAIN = 3'd4;
+  localparam [2:0] DRAIN = 3'd4;  // codes 5 to 7 act as DRAIN
 
   reg [2:0]  state;
   reg [3:0]  guard;
@@ -156,13 +156,11 @@ module spa_useq (
             state <= DRAIN;
             guard <= DONE_GUARD;
           end
-        DRAIN:
+        default:
           if (guard != 4'd0)
             guard <= guard - 4'd1;
           else if (kbusy_q == 4'd0)
             state <= IDLE;
-        default:
-          state <= IDLE;
       endcase
     end
   end
