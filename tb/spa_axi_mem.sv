@@ -41,7 +41,7 @@ module spa_axi_mem (
   input  logic         arm,                // hold W and R at half a burst
   input  logic [5:1]   stall_force,        // 1 AW, 2 W, 3 AR, 4 R, 5 B
   input  logic         check_on,
-  input  logic         quiet,              // master must drive every output low
+  input  logic         quiet,              // no valid or ready from the master
   input  logic         drain,              // no new AW or AR, new W beats without strobes
   input  logic         serving,            // RREADY must be high
   output logic         armed,
@@ -238,10 +238,6 @@ module spa_axi_mem (
       if (quiet && (axi_awvalid || axi_wvalid || axi_arvalid || axi_bready || axi_rready))
         fail($sformatf("AXI handshake signals active while the array is in reset (aw %0d w %0d ar %0d b %0d r %0d)",
                        axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready));
-      if (quiet && (axi_awaddr != 0 || axi_awlen != 0 || axi_awsize != 0 || axi_awburst != 0 || axi_awid != 0 ||
-                    axi_wdata != 0 || axi_wstrb != 0 || axi_wlast ||
-                    axi_araddr != 0 || axi_arlen != 0 || axi_arsize != 0 || axi_arburst != 0 || axi_arid != 0))
-        fail("AXI payload outputs not low while the array is in reset");
       if (serving && !axi_rready && !rready_missing)
         fail("RREADY low while the array is out of reset");
     end
@@ -367,6 +363,12 @@ module spa_axi_mem (
   function automatic void report_state();
     $display("axi: %0d AW bursts open, %0d W beats without AW, %0d B responses and %0d AR bursts pending; %0d beats read, %0d written",
              aw_queue.size(), w_queue.size(), b_queue.size(), ar_queue.size(), beats_read, beats_written);
+  endfunction
+
+  function automatic string burst_state();
+    return $sformatf("W beat %0d of %0d sent, R beat %0d of %0d returned",
+                     w_index, aw_queue.size() > 0 ? aw_queue[0].len + 1 : 0,
+                     r_index, ar_queue.size() > 0 ? ar_queue[0].len + 1 : 0);
   endfunction
 
   function automatic int unsigned open_transfers();

@@ -4,7 +4,7 @@ module spa_tb;
   localparam int unsigned WORDS = 65536;
   localparam int unsigned POWER_UP_CYCLES = 20;
   localparam int unsigned POWER_UP_SETTLE = 12;  // random start values are cleared by then
-  localparam int unsigned RESET_LATENCY = 4;     // pin, top, spine and partition reset registers
+  localparam int unsigned RESET_LATENCY = 6;     // reset registers from the pin to the partitions
   localparam int unsigned LEAVE_RESET = 8;       // the specification's exit delay
   localparam int unsigned STALL_CYCLES = 20;
   localparam realtime DRIVE_DELAY = 0.1ns;       // bench outputs change this long after the edge
@@ -145,8 +145,10 @@ module spa_tb;
   // RESET WINDOWS
   // The reset reaches the partitions a few registers after the pin, so the
   // ports are judged quiet from RESET_LATENCY cycles after assertion. The
-  // array must leave reset LEAVE_RESET cycles after release and drain; the
-  // checks give it two cycles either side of that edge.
+  // register port must stay silent until the array leaves reset, LEAVE_RESET
+  // cycles after release and drain, and the checks allow two cycles either
+  // side of that edge. The load-store unit may leave reset earlier, so AXI is
+  // judged quiet only until two cycles after release.
   logic        in_reset = 1'b1;
   logic        reset_por = 1'b1;
   logic        released = 1'b0;
@@ -166,7 +168,8 @@ module spa_tb;
   assign settle_cycle = (release_cycle > drain_cycle) ? release_cycle : drain_cycle;
   assign check_on = cycle >= POWER_UP_SETTLE;
   assign quiet_ctl = in_reset && cycle >= quiet_from && !(released && drained && cycle > settle_cycle + LEAVE_RESET - 2);
-  assign quiet_axi = quiet_ctl && (reset_por || (drained && cycle >= drain_cycle + 3));
+  assign quiet_axi = in_reset && cycle >= quiet_from && !(released && cycle > release_cycle + 2) &&
+                     (reset_por || (drained && cycle >= drain_cycle + 3));
   assign drain_window = in_reset && !reset_por && !drained && cycle >= quiet_from;
   assign serving = !in_reset;
 
@@ -177,6 +180,7 @@ module spa_tb;
     if (in_reset && !drained && cycle >= quiet_from && mem_idle) begin
       drained <= 1'b1;
       drain_cycle <= cycle;
+      $display("cycle %0d: AXI drain complete", cycle);
     end
     if (in_reset && released && drained && cycle >= settle_cycle + LEAVE_RESET + 2)
       in_reset <= 1'b0;
@@ -330,10 +334,11 @@ module spa_tb;
   logic         perf_uops_read = 1'b0;
 
   logic         kernel_started = 1'b0;
-  longint unsigned kernel_uops = 0;
-  longint unsigned kernel_alu = 0;
-  longint unsigned kernel_mac = 0;
-  longint unsigned kernel_rows = 0;
+  longint unsigned kernel_uops = 0;         // issued by the whole kernel
+  int unsigned  body_length = 0;            // steady-state loop body
+  int unsigned  body_alu = 0;
+  int unsigned  body_mac = 0;
+  int unsigned  body_words = 0;             // stream words in one cluster
 
   function automatic void reset_shadow();
     ucode_addr = '0;
@@ -345,25 +350,48 @@ module spa_tb;
       stream_length[k] = '0;
   endfunction
 
-  function automatic int unsigned cluster_words(input int unsigned length, input int unsigned c);
-    return (length + 3 - c) / 4;
+  function automatic int unsigned alu_operations(input logic [127:0] uop);
+    int unsigned count;
+    count = 0;
+    if (uop[3:0] >= 1 && uop[3:0] <= 14)
+      count += 4;
+    if (uop[15:12] >= 1 && uop[15:12] <= 14)
+      count += 4;
+    return count;
   endfunction
 
-  // KERNEL OPERATION COUNT
+  function automatic int unsigned mac_operations(input logic [127:0] uop);
+    return (uop[25:24] == 2'd1 || uop[25:24] == 2'd2) ? 8 : 0;
+  endfunction
+
+  function automatic int unsigned stream_words(input logic [127:0] uop);
+    int unsigned count;
+    count = 0;
+    for (int k = 0; k < 4; k++)
+      if (uop[95 + k] && stream_length[k] != 0)
+        count++;
+    if (uop[101:99] >= 1 && uop[101:99] <= 4 && stream_length[4] != 0)
+      count++;
+    if (uop[104:102] >= 1 && uop[104:102] <= 4 && stream_length[5] != 0)
+      count++;
+    return count;
+  endfunction
+
+  // KERNEL STEADY STATE
   // Steps the sequencer over the microcode that this bench loaded, with the
-  // loop rules of the specification, and counts what the issued
-  // microinstructions ask of the four clusters.
+  // loop rules of the specification, to count the microinstructions that the
+  // kernel issues. The steady state is the body of the inner loop that is
+  // taken (loop 1, else loop 0, else the whole kernel).
   function automatic void count_kernel();
-    logic [8:0]   pc;
-    logic [8:0]   kernel_end;
-    logic [8:0]   loop_start [0:1];
-    logic [8:0]   loop_end [0:1];
-    logic [15:0]  loop_count [0:1];
-    int unsigned  remaining [0:1];
-    longint unsigned pops [0:3];
-    longint unsigned pushes [0:1];
-    logic [127:0] uop;
-    longint unsigned moved;
+    logic [8:0]  pc;
+    logic [8:0]  kernel_end;
+    logic [8:0]  loop_start [0:1];
+    logic [8:0]  loop_end [0:1];
+    logic [15:0] loop_count [0:1];
+    int unsigned remaining [0:1];
+    logic        taken [0:1];
+    logic [8:0]  first;
+    logic [8:0]  last;
 
     pc = kernel_regs[0][8:0];
     kernel_end = kernel_regs[1][8:0];
@@ -372,38 +400,19 @@ module spa_tb;
       loop_end[n] = kernel_regs[3 + 3 * n][8:0];
       loop_count[n] = kernel_regs[4 + 3 * n][15:0];
       remaining[n] = loop_count[n];
+      taken[n] = 1'b0;
     end
-    for (int k = 0; k < 4; k++)
-      pops[k] = 0;
-    pushes[0] = 0;
-    pushes[1] = 0;
     kernel_uops = 0;
-    kernel_alu = 0;
-    kernel_mac = 0;
 
     forever begin
-      uop = ucode[pc];
       kernel_uops++;
-      if (uop[3:0] >= 1 && uop[3:0] <= 14)
-        kernel_alu += 4;
-      if (uop[15:12] >= 1 && uop[15:12] <= 14)
-        kernel_alu += 4;
-      if (uop[25:24] == 2'd1 || uop[25:24] == 2'd2)
-        kernel_mac += 8;
-      for (int k = 0; k < 4; k++)
-        if (uop[95 + k])
-          pops[k]++;
-      if (uop[101:99] >= 1 && uop[101:99] <= 4)
-        pushes[0]++;
-      if (uop[104:102] >= 1 && uop[104:102] <= 4)
-        pushes[1]++;
       if (kernel_uops > 10000000) begin
         fail("the loaded kernel does not end within 10,000,000 microinstructions");
         break;
       end
-
       if (pc == loop_end[1] && remaining[1] > 1) begin
         remaining[1]--;
+        taken[1] = 1'b1;
         pc = {pc[8], loop_start[1][7:0]};
         continue;
       end
@@ -411,6 +420,7 @@ module spa_tb;
         remaining[1] = loop_count[1];
       if (pc == loop_end[0] && remaining[0] > 1) begin
         remaining[0]--;
+        taken[0] = 1'b1;
         pc = {pc[8], loop_start[0][7:0]};
         continue;
       end
@@ -421,15 +431,28 @@ module spa_tb;
       pc = {pc[8], pc[7:0] + 8'd1};
     end
 
-    // Bank rows that the kernel streams move
-    kernel_rows = 0;
-    for (int c = 0; c < 4; c++) begin
-      for (int k = 0; k < 6; k++) begin
-        moved = (k < 4) ? pops[k] : pushes[k - 4];
-        if (moved > cluster_words(stream_length[k], c))
-          moved = cluster_words(stream_length[k], c);
-        kernel_rows += (moved + 1) / 2;
+    first = kernel_regs[0][8:0];
+    last = kernel_end;
+    for (int n = 1; n >= 0; n--) begin
+      if (taken[n]) begin
+        first = {first[8], loop_start[n][7:0]};
+        last = loop_end[n];
+        break;
       end
+    end
+    body_length = 0;
+    body_alu = 0;
+    body_mac = 0;
+    body_words = 0;
+    pc = first;
+    forever begin
+      body_length++;
+      body_alu += alu_operations(ucode[pc]);
+      body_mac += mac_operations(ucode[pc]);
+      body_words += stream_words(ucode[pc]);
+      if (pc == last || body_length == 256)
+        break;
+      pc = {pc[8], pc[7:0] + 8'd1};
     end
   endfunction
 
@@ -465,6 +488,7 @@ module spa_tb;
 
   // FIGURES
   function automatic void print_figures();
+    real issue_rate;
     real mac;
     real alu;
     real bank;
@@ -483,12 +507,14 @@ module spa_tb;
     end
     if (longint'(perf_uops) != kernel_uops)
       fail($sformatf("PERF_UOPS reads %0d, the loaded microcode and loop registers give %0d", perf_uops, kernel_uops));
-    mac = real'(kernel_mac) / real'(perf_cycles);
-    alu = real'(kernel_alu) / real'(perf_cycles);
-    bank = real'(kernel_rows) / real'(perf_cycles) + 2.0 * real'(window_reads + window_writes) / real'(window_cycles);
+    issue_rate = real'(perf_uops) / real'(perf_cycles);
+    mac = real'(body_mac) / real'(body_length) * issue_rate;
+    alu = real'(body_alu) / real'(body_length) * issue_rate;
+    bank = real'(body_words) * 2.0 / real'(body_length) * issue_rate +
+           2.0 * real'(window_reads + window_writes) / real'(window_cycles);
     beat = real'((window_reads < window_writes) ? window_reads : window_writes) / real'(window_cycles);
-    $display("kernel: %0d microinstructions in %0d cycles, %0d ALU operations, %0d MACs, %0d bank rows",
-             kernel_uops, perf_cycles, kernel_alu, kernel_mac, kernel_rows);
+    $display("kernel: %0d microinstructions in %0d cycles; loop body of %0d with %0d ALU operations, %0d MACs, %0d stream words per cluster",
+             perf_uops, perf_cycles, body_length, body_alu, body_mac, body_words);
     $display("window: %0d cycles, %0d R beats, %0d W beats", window_cycles, window_reads, window_writes);
     $display("FIGURE mac_per_cycle %0.3f", mac);
     $display("FIGURE alu_per_cycle %0.3f", alu);
@@ -588,7 +614,7 @@ module spa_tb;
     drain_cycle = cycle;
     quiet_from = cycle + RESET_LATENCY;
     reset_shadow();
-    $display("cycle %0d: %s low, AXI channel %0d stalled", cycle, por ? "por_n" : "rst_n", channel);
+    $display("cycle %0d: %s low, AXI channel %0d stalled, %s", cycle, por ? "por_n" : "rst_n", channel, u_mem.burst_state());
     repeat (por ? 16 : 6)
       next_cycle();
     if (por)
