@@ -1,5 +1,3 @@
-"""Microinstruction encoder and register script writer for lane array test cases."""
-
 import spa_model as m
 
 ALU_CODES = {

@@ -1,5 +1,3 @@
-"""Architectural reference model of the stream processor lane array."""
-
 MASK32 = 0xFFFFFFFF
 CLUSTERS = 4
 BANKS = 4
@@ -157,7 +155,7 @@ def join_halves(low, high):
 
 
 def alu_operation(op, a, b, condition):
-    """Return (result, condition); a result of None with keep=True leaves the old result."""
+    """NOP and the reserved code return "keep", which leaves the ALU result as it was."""
     if op in (ALU_NOP, ALU_RESERVED):
         return "keep", condition
     if op == ALU_SEL:
@@ -207,7 +205,6 @@ def rounded_product(a_half, b_half):
 
 
 def mul_operation(op, a, b, accumulators):
-    """Return the new accumulators, or the old ones for NOP and the reserved code."""
     if op in (MUL_NOP, MUL_RESERVED):
         return accumulators
     if a is None or b is None:
@@ -262,7 +259,7 @@ def decode_uop(word):
 # SEQUENCER
 
 def kernel_trace(kernel_start, kernel_end, loop0, loop1, limit=1 << 21):
-    """Addresses issued by a kernel; loop0 and loop1 are (start, end, count)."""
+    """loop0 and loop1 are (start, end, count)."""
     macro = kernel_start & 0x100
     loops = [list(loop1), list(loop0)]
     counters = [loop1[2], loop0[2]]
@@ -423,7 +420,7 @@ class SpaModel:
         return words
 
     def write_block(self, cluster, base, words, count):
-        """Write a cluster's words, zero the unused half of the last row, and leave words never written unknown."""
+        """Zero the unused half of a last row; words never pushed stay unknown."""
         for index in range(count + (count & 1)):
             bank, _, slot = self.block_place(base, index)
             if index < len(words):
@@ -442,7 +439,6 @@ class SpaModel:
         return rows
 
     def stream_words(self, base, length):
-        """Words of a stream in stream order, gathered from the clusters."""
         blocks = [self.read_block(c, base, cluster_count(length, c)) for c in range(CLUSTERS)]
         return [blocks[i % 4][i // 4] for i in range(length)]
 
@@ -866,7 +862,6 @@ class SpaModel:
             operation.start = -operation.cycles
 
     def run_script(self, commands):
-        """Run (op, address, arg, data, mask) commands; return the RD and POLL values."""
         values = []
         for command in commands:
             values.append(self.command(*command))
@@ -877,7 +872,7 @@ class SpaModel:
     # IMAGES
 
     def memory_words(self, addresses):
-        """128-bit words and byte masks of known bytes at the given 16-byte word addresses."""
+        """Values and byte masks of known bytes at 16-byte word addresses."""
         result = {}
         for word in sorted(addresses):
             base = word * 16
