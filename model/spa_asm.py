@@ -102,7 +102,11 @@ class Script:
 
     def event(self, action, arg=0):
         names = {1: "window open", 2: "window close", 3: "rst_n reset", 4: "por_n reset"}
-        self._add(m.OP_EVENT, data=action, arg=arg, note="EVENT %s" % names[action])
+        channels = {1: "AW", 2: "W", 3: "AR", 4: "R", 5: "B"}
+        note = "EVENT %s" % names[action]
+        if arg in channels:
+            note += ", %s stalled" % channels[arg]
+        self._add(m.OP_EVENT, data=action, arg=arg, note=note)
 
     def end(self):
         self._add(m.OP_END, note="END")
