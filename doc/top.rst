@@ -24,7 +24,7 @@ structure behind them.
    * - ``spa_reset``
      - ``u_reset``
      - host
-     - reset pipeline, drain hold-off, tap reset window
+     - reset pipeline, drain handshake, tap reset window
    * - ``spa_taps``
      - ``u_taps``
      - host
@@ -349,19 +349,25 @@ until the array leaves reset. The LSU's ``rst_n`` follows the pins (``rst_n``
 and ``por_n`` both high) through the same two registers and is the drain
 request, and its ``por_n`` follows ``por_n`` alone.
 
-The array leaves reset 8 cycles after the first cycle in which all of these
-hold:
+The array leaves reset in the eighth cycle after ``rst_n`` and ``por_n`` are
+both high at the pins, or later if the LSU is still draining. The release
+takes effect when all of these hold in the first top register stage:
 
-- ``rst_n`` and ``por_n`` are high in the first top register.
-- 8 cycles have passed since either was last low there.
-- the spine's copy of ``stat_rst`` is low.
+- ``rst_n`` and ``por_n`` have been high for 7 cycles.
+- the spine's copy of ``stat_rst`` has been high since the reset began.
+- that copy is low again.
 
-The second condition holds the release off until a drain request has shown
-up on ``stat_rst``, so a one-cycle ``rst_n`` pulse still waits for the
-drain. It assumes that the LSU raises ``stat_rst`` at most 4 cycles after
-its input register takes ``rst_n``; the LSU RTL takes 1. The reset window
-stays open for 4 cycles after the top's reset ends, so the partitions take
-the release of their own reset with their clock running.
+The second condition is needed because ``stat_rst`` rises some cycles after
+the LSU takes its ``rst_n``, so a one-cycle pulse is already over when the
+drain shows. A flag clears while the top is in reset and ``stat_rst`` is
+still low, and sets once it is high. With an idle LSU the release comes
+exactly 8 cycles after the pins, both for ``por_n`` and for a one-cycle
+``rst_n`` pulse, as long as ``stat_rst`` falls at the LSU pin within 6
+cycles of the pins going high (the LSU RTL takes 4). After a long drain the
+release comes 2 cycles after ``stat_rst`` falls at the LSU pin.
+
+The reset window stays open for 4 cycles after the top's reset ends, so the
+partitions take the release of their own reset with their clock running.
 
 Measured figures
 ----------------
@@ -414,7 +420,7 @@ repository's testbench:
    * - case
      - result
    * - register read after ``por_n`` rises, request held throughout
-     - acknowledged 21 cycles after ``por_n`` rose
+     - array out of reset 8 cycles after the pins, acknowledged 12 cycles after ``por_n`` rose
    * - 18-instruction kernel with two nested loops and one output stream
      - instruction order as the loop rules, ``PERF_UOPS`` 18, first issue in S + 10 (d = 1), ``KBUSY`` clear in L + 11
    * - microcode read to cluster input register
@@ -434,9 +440,9 @@ repository's testbench:
    * - 2,048-word unit-stride load
      - 512 R beats in 512 consecutive cycles
    * - one-cycle ``rst_n`` during a kernel, LSU idle
-     - request held after it acknowledged 21 cycles later, registers back at zero
+     - array out of reset 8 cycles after the pulse, registers back at zero
    * - one-cycle ``rst_n`` during a 2,048-word load, 7 read bursts outstanding
-     - array held in reset until the drain ended (request acknowledged 140 cycles later, no burst outstanding), then a 7-word load and store correct
+     - array out of reset 6 cycles after the last R beat and 2 after ``stat_rst`` fell, then a 7-word load and store correct
 
 Not checked there: an indexed store, two streams sharing a bank, a reset
 with a write burst open, ``por_n`` during traffic, scan shift, and any

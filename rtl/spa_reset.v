@@ -11,21 +11,18 @@ module spa_reset (
   output           window          // reset window for the tap gates
 );
 
-  // Hold off the release until the drain shows on stat_rst. Eight cycles
-  // cover the two top registers, the LSU's input and output registers and the
-  // spine register on stat_rst, with four cycles left for the LSU's own logic.
-  localparam [3:0] HOLD = 4'd8;
-
   reg       rst_n_q;
   reg       por_n_q;
   reg       stat_rst_q;
-  reg [3:0] hold;
+  reg       drain_seen;
   reg [2:0] settle;
   reg [2:0] tail;
 
   wire run_in = rst_n_q & por_n_q;
-  wire release_ok = run_in & (hold == 4'd0) & ~stat_rst_q;
-  wire leave = release_ok & (settle == 3'd7);
+
+  // Leave reset in the eighth cycle after both pins are high, once the LSU
+  // has shown its drain on stat_rst and lowered it again.
+  wire leave = run_in & drain_seen & ~stat_rst_q & (settle == 3'd6);
 
   // INPUT REGISTERS
   always @(posedge clk) begin
@@ -34,26 +31,30 @@ module spa_reset (
     stat_rst_q <= lsu_stat_rst;
   end
 
-  // DRAIN HOLD-OFF
+  // DRAIN SEEN
+  // stat_rst rises some cycles after the LSU takes its rst_n, so a short
+  // rst_n pulse is over before it shows. The flag clears in reset while
+  // stat_rst is still low and sets once it is high, which holds the release
+  // until the drain has started and ended.
   always @(posedge clk) begin
-    if (!run_in)
-      hold <= HOLD;
-    else if (hold != 4'd0)
-      hold <= hold - 4'd1;
+    if (stat_rst_q)
+      drain_seen <= 1'b1;
+    else if (!run_in)
+      drain_seen <= 1'b0;
   end
 
-  // EIGHT CYCLES TO LEAVE RESET
+  // CYCLES SINCE THE PINS WENT HIGH
   always @(posedge clk) begin
-    if (!release_ok)
+    if (!run_in)
       settle <= 3'd0;
-    else if (settle != 3'd7)
+    else if (settle != 3'd6)
       settle <= settle + 3'd1;
   end
 
   // PARTITION RESETS
   always @(posedge clk) begin
-    array_rst_n <= leave;
-    cluster_rst_n <= {4{leave}};
+    array_rst_n <= leave | (array_rst_n & run_in);
+    cluster_rst_n <= {4{leave | (array_rst_n & run_in)}};
     lsu_rst_n <= run_in;
     lsu_por_n <= por_n_q;
   end
