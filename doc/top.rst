@@ -383,13 +383,13 @@ partitions, macros and clock cells as black boxes:
      - cells
      - flip-flops
    * - ``spa_host``
-     - 2,528
+     - 2,527
      - 615
    * - ``spa_stream_ctl``
-     - 1,978
+     - 1,975
      - 482
    * - ``spa_useq``
-     - 1,431
+     - 1,420
      - 298
    * - ``spa_spine_mem``
      - 1,296
@@ -401,11 +401,11 @@ partitions, macros and clock cells as black boxes:
      - 394
      - 390
    * - ``spa_taps``, ``spa_reset``
-     - 92
-     - 31
+     - 80
+     - 28
    * - top, flat
-     - 8,530
-     - 3,195
+     - 8,545
+     - 3,192
 
 The module rows come from the same script without ``-flatten``. These are
 synthesis figures before scan, buffering, hold repair and the clock tree.
