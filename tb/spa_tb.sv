@@ -280,6 +280,7 @@ module spa_tb;
   endfunction
 
   task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
     if (all_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -292,7 +293,7 @@ module spa_tb;
   endtask
 
   // WATCHDOG
-  int unsigned watchdog_cycles = 100000;
+  int unsigned watchdog_cycles = 50000;
 
   always @(posedge clk) begin
     if (cycle >= watchdog_cycles) begin
