@@ -24,8 +24,6 @@ module spa_tb;
   localparam logic [15:0] REG_UCODE_DATA0 = 16'h011;
   localparam logic [15:0] REG_UCODE_DATA3 = 16'h014;
   localparam logic [15:0] REG_KERNEL_START = 16'h020;
-  localparam logic [15:0] REG_KERNEL_END = 16'h021;
-  localparam logic [15:0] REG_LOOP0_START = 16'h022;
   localparam logic [15:0] REG_LOOP1_COUNT = 16'h027;
   localparam logic [15:0] REG_STREAM0_BASE = 16'h030;
   localparam logic [15:0] REG_STREAM5_LENGTH = 16'h03B;
@@ -153,7 +151,6 @@ module spa_tb;
   logic        reset_por = 1'b1;
   logic        released = 1'b0;
   logic        drained = 1'b1;
-  int unsigned assert_cycle = 0;
   int unsigned release_cycle = 0;
   int unsigned drain_cycle = 0;
   int unsigned settle_cycle;
@@ -272,7 +269,7 @@ module spa_tb;
   function automatic void fail(string text);
     errors++;
     if (errors <= 200)
-      $display("ERROR cycle %0d: line %0d: %s", cycle, line + 1, text);
+      $display("ERROR cycle %0d: command %0d: %s", cycle, line + 1, text);
   endfunction
 
   function automatic int unsigned all_errors();
@@ -611,7 +608,6 @@ module spa_tb;
     reset_por = por;
     released = 1'b0;
     drained = por;
-    assert_cycle = cycle;
     drain_cycle = cycle;
     quiet_from = cycle + RESET_LATENCY;
     reset_shadow();
