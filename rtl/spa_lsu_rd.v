@@ -43,13 +43,21 @@ module spa_lsu_rd (
   wire send;
   wire send_final = send && send_entry == last_entry;
 
+  // The load stays active until its last words are on the lane pins.
+  reg [1:0] final_stage;
+
   always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       active <= 1'b0;
-    else if (begin_load)
-      active <= 1'b1;
-    else if (send_final)
-      active <= 1'b0;
+      final_stage <= 2'd0;
+    end else begin
+      final_stage <= {final_stage[0], send_final};
+
+      if (begin_load)
+        active <= 1'b1;
+      else if (final_stage[1])
+        active <= 1'b0;
+    end
   end
 
   always @(posedge clk) begin
