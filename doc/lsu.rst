@@ -1,0 +1,301 @@
+Load-store unit internals
+=========================
+
+The load-store unit (``spa_lsu``) moves streams between the cluster lanes and
+the 128-bit AXI4 master. One load and one store can run at the same time. The
+load side turns a command into AR requests, lands R beats in a 128-entry load
+buffer and sends one entry per cycle to the four load lanes. The store side
+collects words from the four store lanes into a 128-entry store buffer and
+writes them out as AW and W bursts. An indexed stream takes its word offsets
+from the four index lanes. Ports and behaviour seen from outside are fixed by
+the Lane array interface, sections Loads and stores, Resets and Partition
+ports. This note gives the structure and the cycle timing behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instance
+     - contents
+   * - ``spa_lsu_drain``
+     - ``u_drain``
+     - ``rst_n`` and ``por_n`` input registers, drain state machine, logic reset
+   * - ``spa_lsu_lanes``
+     - ``u_lanes``
+     - store and index lane registers, a 16-word buffer per lane, credit returns
+   * - ``spa_lsu_rd``
+     - ``u_rd``
+     - AR issue, R registers, lane tags, entry assembly, load buffer, load lanes and credits
+   * - ``spa_lsu_wr``
+     - ``u_wr``
+     - entry assembly, store buffer, AW issue, open bursts, W read and format, B registers
+   * - ``spa_lsu_agen``
+     - ``u_rd.u_agen``, ``u_wr.u_agen``
+     - burst split, strided accumulator, indexed adder
+   * - ``spa_lsu_queue``
+     - ``u_rd.u_ar``, ``u_wr.u_aw``, ``u_wr.u_w``
+     - AXI output channel with its head register at the pins
+   * - ``spa_lsu_fifo``
+     - lane buffers, tags, bursts, queue storage
+     - small FIFO in clock-gated flip-flops
+
+All resets are synchronous. Control state is reset. Data registers (buffer
+entries, channel payloads, lane words) are not, because a valid flag guards
+each of them.
+
+Address generation
+------------------
+
+Each side has its own generator. It holds one request in an output register
+and computes the next one in the cycle the consumer takes it, so it can
+deliver one request per cycle.
+
+- Unit stride. The start address has bits 3:0 cleared and the generator counts
+  beats, which are ``(count + 3) / 4``. A burst ends at the next 256-byte
+  boundary or at the end of the stream, whichever comes first. Bursts are then
+  at most 16 beats and never cross 4 KB. Only the first burst of a stream can
+  be short because of the boundary.
+- Strided. A 32-bit accumulator adds the stride once per word, so no
+  multiplier is needed. Bits 1:0 of each address are cleared.
+- Indexed. The address is the base plus four times the index word, with bits
+  1:0 cleared. The index of word *i* is taken from lane *i* mod 4.
+
+The burst split is a 5-bit subtract, a 10-bit compare and a mux ahead of the
+32-bit adder, all in one stage. The indexed path is the lane buffer read mux,
+the lane select and the adder. Both feed the request register directly.
+
+Load path
+---------
+
+An AR is issued when the load buffer has room for the whole burst. The
+entries are allocated at that moment, so every R beat has a place to land and
+``axi_rready`` stays high from the end of reset on. A single read allocates
+an entry for every fourth word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - value
+     - set by
+   * - beats allocated and not yet sent to the lanes
+     - 128
+     - load buffer entries
+   * - AR requests between issue and handshake
+     - 3
+     - AR queue (head and two entries)
+   * - single reads outstanding
+     - 16
+     - lane tag FIFO
+
+R beats are registered at the pins. A unit-stride beat fills a 128-bit entry
+at once. A single read returns its word on lane ``addr[3:2]``, which the tag
+FIFO keeps in request order, and word *i* goes into slot *i* mod 4 of the
+entry. A full entry, or the last word of the stream, is written to the load
+buffer in the next cycle. Beats with an error response are written as they
+came and pulse ``stat_rd_err``.
+
+The buffer is read one entry per cycle towards the lanes. An entry goes out
+when every lane that has a word in it holds a credit. On the last entry, lanes
+past the end of the stream carry no valid, so a unit-stride load drops them.
+Each lane starts with 16 credits.
+
+Store path
+----------
+
+Store and index words are registered at the pins and pushed into a 16-word
+buffer per lane. The clusters hold 16 credits per lane, so one cluster can run
+16 words ahead of the others without loss. Entry *e* of the store buffer takes
+word 4\ *e* + *c* from lane *c*. All lanes of an entry are popped together,
+and each pop returns one ``mem_st_credit``.
+
+An AW is issued only when all data of its burst, or the entry of its word for
+a single write, is in the store buffer. The W channel then never waits for a
+cluster once a burst has begun, which is also what the drain relies on. The
+generator, the store buffer read and the W queue each run at one beat per
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - value
+     - set by
+   * - words buffered per store or index lane
+     - 16
+     - lane buffer
+   * - entries written and not yet read for W
+     - 128
+     - store buffer
+   * - AW requests between issue and handshake
+     - 3
+     - AW queue
+   * - bursts with AW issued and W not yet read
+     - 8
+     - open burst FIFO
+   * - W beats from buffer read to handshake
+     - 4
+     - W queue (head and three entries)
+
+A burst enters the open burst FIFO only when its AW is offered at the pins.
+The W read takes bursts from that FIFO, one beat per cycle. A unit-stride beat
+is the entry as stored, with ``axi_wstrb`` cleared for lanes past the end on
+the stream's last beat. A single write reads the entry of its word, puts the
+word on all four lanes and enables the four bytes of lane ``addr[3:2]``.
+
+A store is done when its generator has issued every AW, the AW queue is empty
+and every B response has come back. A B response other than OKAY pulses
+``stat_wr_err``.
+
+AXI channels at the pins
+------------------------
+
+Every AXI input goes to a register, and every AXI output comes from one. The
+R and B inputs are registered without logic in front, and a beat counts when
+the registered valid meets the ready that was driven in the same cycle.
+
+An AR, AW or W request sits in a queue whose head register drives the pins.
+The head must change in the cycle after a handshake to keep one transfer per
+cycle, so the ready pin is used in that cycle. We keep its load small: it
+reaches the head payload through one clock gate, plus the head valid, the
+queue read pointer and count, and two status flops (``taken`` and
+``offered``). Nothing else sees the ready pin. No input reaches an output
+without a register.
+
+A producer counts its requests from push until it sees ``taken``, one cycle
+after the handshake, and pushes only while that count is below the queue
+depth. The AR and AW loops are three cycles long and the W loop is four,
+because of the store buffer read. Three and four entries therefore keep each
+channel at one transfer per cycle.
+
+Reset and drain
+---------------
+
+``rst_n`` and ``por_n`` are registered at the pins. The drain state machine
+then drives one registered reset for the rest of the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - work
+     - next
+   * - ``RUN``
+     - normal operation
+     - ``DRAIN`` when ``rst_n`` is low
+   * - ``DRAIN``
+     - no new AR or AW, queued requests not yet offered are dropped, offered ones stay until their handshake, W beats of offered bursts go out with ``axi_wstrb`` zero, R and B are accepted and dropped
+     - ``HOLD`` when no AR or AW is outstanding and the open burst FIFO and W queue are empty
+   * - ``HOLD``
+     - logic reset, ``axi_rready`` and ``axi_bready`` low, every AXI valid low
+     - ``RUN`` when ``rst_n`` is high
+
+``por_n`` low forces ``HOLD`` from any state. The fourth state code is read as
+``HOLD``, so ``por_n`` clears every counter and valid whatever the flops held
+at power-up. ``stat_rst`` is high in ``DRAIN`` and ``HOLD``. The unit spends
+at least one cycle in ``HOLD`` after a drain, so its logic is reset even when
+``rst_n`` is already high again.
+
+A request counts as outstanding from the cycle its AR or AW is offered until
+its last R beat or its B response. During the drain the load lanes send
+nothing, because the clusters are in reset. Lane words that arrive during the
+drain are kept until the reset clears them.
+
+Cycle timing
+------------
+
+Cycle 0 is the cycle in which the named input is high at the pin. The figures
+assume that the next stage has room and that the AXI ready inputs are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from (cycle 0)
+     - event
+     - cycle
+   * - ``cmd_valid``
+     - ``stat_ld_busy`` or ``stat_st_busy`` high
+     - 2
+   * - ``cmd_valid`` (load)
+     - first AR offered
+     - 5
+   * - R handshake
+     - its words on ``mem_ld_valid``
+     - 5
+   * - ``mem_ld_credit``
+     - credit counted in a send decision
+     - 2
+   * - send decision
+     - words on ``mem_ld_valid``
+     - 2
+   * - last words on ``mem_ld_valid``
+     - ``stat_ld_busy`` low
+     - 1
+   * - ``mem_st_valid`` (last lane of an entry)
+     - ``mem_st_credit``
+     - 3
+   * - ``mem_st_valid`` (last word of a burst)
+     - AW offered
+     - 5
+   * - AW offered
+     - first W beat offered
+     - 4
+   * - last B handshake of a store
+     - ``stat_st_busy`` low
+     - 3
+   * - ``rst_n`` low
+     - last cycle in which a new AR or AW can first appear
+     - 1
+   * - ``rst_n`` low
+     - ``stat_rst`` high, W beats offered from here on have ``axi_wstrb`` zero
+     - 2
+   * - drain complete (cycle 0), ``rst_n`` high
+     - ``stat_rst`` low, a command at the pin is accepted
+     - 2
+   * - ``por_n`` low
+     - ``stat_rst`` high and the logic in reset
+     - 2
+
+The load lane adds one stage to the credit loop of the plan: the load buffer
+read between the send decision and the lane output register. The loop is then
+15 cycles against 16 credits, so a unit-stride load still sends one entry per
+cycle.
+
+Clock gates
+-----------
+
+Every gate is a ``spa_clock_gate`` with its test enable on ``scan_en``. There
+is one for each word of a lane buffer, each entry of the tag, burst and queue
+FIFOs, each queue head, each slot of the load entry and the load lane
+register. Quick synthesis counts 167 of them.
+
+Behaviour where the specification is open
+-----------------------------------------
+
+- A command whose count is zero, or a command of a kind that is already
+  running, is ignored.
+- Mode 3 runs as strided.
+- Indexed addresses have bits 1:0 cleared, as strided ones do.
+- A single write drives its word on all four lanes, and only the strobes of
+  lane ``addr[3:2]`` are set.
+- Error pulses are suppressed during the drain.
+- Store or index words that arrive before their command wait in the lane
+  buffers.
+
+Size and status
+---------------
+
+A quick Yosys synthesis of the unit (``synth -flatten``, then ABC against the
+ASAP7 RVT SS Liberty, without scan) gives 15,531 cells, of which 6,152 are
+flip-flops, 167 are clock gates and 4 are ``fakeregfile_128x64`` macros. The
+plan estimates 19,000. The eight lane buffers hold 4,096 of the flip-flops.
+The flow's own synthesis report supersedes this figure.
+
+The RTL is lint clean under ``verilator --lint-only -Wall``. The top-level
+testbench cases that exercise the unit (workload, strided, indexed, lengths,
+axi_errors, reset_rst, reset_stall, reset_por, bank_share, kernel_tail) pass
+in Verilator at 1.25 ns, and the workload run reports ``beat_per_cycle``
+1.000. Partition timing, gate-level simulation, coverage and mutants have not
+been run on the unit yet. The largest timing risk we see is the ready input
+paths into the queue heads, which get about 210 ps under the partition input
+budget.
