@@ -139,6 +139,11 @@ module spa_stream_ctl (
   assign index_busy = (ld_run & (ld_mode == INDEXED)) | (st_run & (st_mode == INDEXED));
 
   // DESCRIPTOR SELECT
+  // Load and store descriptors go first, then the lowest pending kernel
+  // stream, which a one-hot mask picks without an encoder in the clear path.
+  wire       memory_pending = ld_cfg_pending | ldix_cfg_pending | st_cfg_pending | stix_cfg_pending;
+  wire [5:0] kernel_first = kernel_pending & ~(kernel_pending - 6'd1);
+
   reg        pick;
   reg [3:0]  pick_buffer;
   reg [9:0]  pick_base;
@@ -167,12 +172,10 @@ module spa_stream_ctl (
       pick_length = st_length;
     end else begin
       pick = |kernel_pending;
-      for (k = 5; k >= 0; k = k - 1) begin
-        if (kernel_pending[k]) begin
-          pick_buffer = k[3:0];
-          pick_base = kernel_base[10 * k +: 10];
-          pick_length = kernel_length[12 * k +: 12];
-        end
+      pick_buffer = {1'b0, kernel_first[4] | kernel_first[5], kernel_first[2] | kernel_first[3], kernel_first[1] | kernel_first[3] | kernel_first[5]};
+      for (k = 0; k < 6; k = k + 1) begin
+        pick_base = pick_base | ({10{kernel_first[k]}} & kernel_base[10 * k +: 10]);
+        pick_length = pick_length | ({12{kernel_first[k]}} & kernel_length[12 * k +: 12]);
       end
     end
   end
@@ -191,25 +194,25 @@ module spa_stream_ctl (
       if (kstart) begin
         for (n = 0; n < 6; n = n + 1)
           kernel_pending[n] <= (stream_length[12 * n +: 12] != 12'd0);
-      end else if (send & ~ld_cfg_pending & ~ldix_cfg_pending & ~st_cfg_pending & ~stix_cfg_pending) begin
-        kernel_pending[pick_buffer[2:0]] <= 1'b0;
+      end else if (cluster_ready & ~memory_pending) begin
+        kernel_pending <= kernel_pending & ~kernel_first;
       end
 
       if (lstart) begin
         ld_cfg_pending <= (load_length != 12'd0);
         ldix_cfg_pending <= (load_length != 12'd0) & (load_mode == INDEXED);
-      end else if (send & ld_cfg_pending) begin
+      end else if (cluster_ready & ld_cfg_pending) begin
         ld_cfg_pending <= 1'b0;
-      end else if (send & ldix_cfg_pending) begin
+      end else if (cluster_ready & ldix_cfg_pending) begin
         ldix_cfg_pending <= 1'b0;
       end
 
       if (sstart) begin
         st_cfg_pending <= (store_length != 12'd0);
         stix_cfg_pending <= (store_length != 12'd0) & (store_mode == INDEXED);
-      end else if (send & ~ld_cfg_pending & ~ldix_cfg_pending & st_cfg_pending) begin
+      end else if (cluster_ready & ~ld_cfg_pending & ~ldix_cfg_pending & st_cfg_pending) begin
         st_cfg_pending <= 1'b0;
-      end else if (send & ~ld_cfg_pending & ~ldix_cfg_pending & stix_cfg_pending) begin
+      end else if (cluster_ready & ~ld_cfg_pending & ~ldix_cfg_pending & stix_cfg_pending) begin
         stix_cfg_pending <= 1'b0;
       end
     end

@@ -17,7 +17,7 @@ module spa_useq (
   input      [3:0]   stat_kbusy,
   output             kernel_done,
   output reg         kmacro,
-  output reg [31:0]  perf_uops,
+  output     [31:0]  perf_uops,
 
   input      [1:0]   ucode_we,
   input      [7:0]   ucode_row,
@@ -168,14 +168,26 @@ module spa_useq (
   assign kernel_done = (state == DRAIN) & (guard == 4'd0) & (kbusy_q == 4'd0);
 
   // PERFORMANCE COUNTER
+  // The count is split in two halves, and low_full stands for a low half of
+  // all ones, so no carry runs through 32 bits in one cycle.
+  reg [15:0] perf_low;
+  reg [15:0] perf_high;
+  reg        low_full;
+
   always @(posedge clk) begin
-    if (!rst_n)
-      perf_uops <= 32'd0;
-    else if (kstart)
-      perf_uops <= 32'd0;
-    else if (issue)
-      perf_uops <= perf_uops + 32'd1;
+    if (!rst_n || kstart) begin
+      perf_low <= 16'd0;
+      perf_high <= 16'd0;
+      low_full <= 1'b0;
+    end else if (issue) begin
+      perf_low <= perf_low + 16'd1;
+      low_full <= (perf_low == 16'hfffe);
+      if (low_full)
+        perf_high <= perf_high + 16'd1;
+    end
   end
+
+  assign perf_uops = {perf_high, perf_low};
 
   // MICROCODE MACROS
   wire read_0 = issue & ~kmacro;
