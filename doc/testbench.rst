@@ -1,0 +1,411 @@
+Top-level testbench
+===================
+
+The testbench ``spa_tb`` drives one lane array (``spa_array``, instance
+``dut``, no parameter override) through its register port and serves its AXI4
+master from a memory model. It was written from the interface specification
+(*Lane array interface*) and the plan (*Stream processor lane array*) alone.
+It makes no hierarchical reference into ``dut``, calls no DPI and writes no
+file. Each run replays one case folder, ``tests/cases/NAME/``, selected with
+``+test=NAME``, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - module
+     - contents
+   * - ``tb/spa_tb.sv``
+     - ``spa_tb``
+     - clock, resets, script interpreter, reset events, measurement window,
+       memory comparison, figures
+   * - ``tb/spa_ctl_driver.sv``
+     - ``spa_ctl_driver``
+     - register port requester and its port checks
+   * - ``tb/spa_axi_mem.sv``
+     - ``spa_axi_mem``
+     - 1 MiB AXI4 slave memory, stall patterns and the master's protocol
+       checks
+
+Plusargs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - default
+     - meaning
+   * - ``+test=NAME``
+     - none, the run fails without it
+     - case folder under ``tests/cases/``
+   * - ``+period_ns=P``
+     - 1.25
+     - clock period in ns
+   * - ``+stall=N``
+     - 0
+     - AXI stall level: 0 never, 1 about 25%, 2 about 50%, 3 and above
+       about 75% of cycles on each channel
+   * - ``+watchdog=N``
+     - 50,000
+     - cycles before the run is stopped as hung
+
+Clock, resets and drive timing
+------------------------------
+
+The clock runs at ``+period_ns`` from time zero. ``por_n`` and ``rst_n`` are
+low together for the first 20 cycles and rise together, and the first
+command of the script is presented in the first cycle after that release.
+``scan_en`` is held low and ``scan_in`` at zero.
+
+Every bench output changes 0.1 ns after a rising edge, and every design output
+is sampled at the rising edge. Verilator resumes a process waiting on a clock
+edge before it runs the design's flops for that edge, so a bench output
+assigned at the edge itself would be seen by the design one cycle early.
+
+Register port
+-------------
+
+A request (``ctl_req``, ``ctl_we``, ``ctl_addr``, ``ctl_wdata``) is held until
+the bench sees ``ctl_ack``, and in the next cycle the bench drops it or
+presents the next command. ``ctl_wdata`` is zero on reads. A request that is
+not acknowledged within 2,000 cycles fails the run at once.
+
+Script
+------
+
+``ctl.hex`` is read with ``$readmemh`` into 16,384 commands, which start
+filled with an illegal operation code, so a script without ``END`` fails
+when it runs off its end. The operations are those of the case format (see
+*Verification*, section *Case format*):
+
+- ``WR`` writes, ``RD`` reads and compares under the mask, and ``POLL``
+  reads back to back until the masked value matches.
+- ``WAIT n`` keeps ``ctl_req`` low for exactly n cycles.
+- ``IRQ`` waits until ``ctl_irq`` is high.
+- ``EVENT`` runs one of the bench actions below.
+- ``END`` compares the memory, prints the figures if a window was measured,
+  and finishes the run.
+
+``POLL``, ``IRQ`` and the wait of a reset event are bounded only by the
+watchdog. All four case files must exist, or the run fails before reset.
+
+AXI memory
+----------
+
+The memory holds 65,536 words of 128 bits. It starts at zero and then loads
+``mem_init.hex``. It accepts INCR bursts in order, with W beats allowed ahead
+of their AW, writes every byte whose ``WSTRB`` bit is set, and returns R
+beats and B responses in the order of their addresses. Every beat from
+0xF0000 to 0xFFFFF still moves its data but answers SLVERR. A write burst
+answers SLVERR if any of its beats lies there. R and B carry the ID of their
+request.
+
+With ``+stall=N`` above zero, a 16-bit LFSR for each channel, seeded from N,
+lowers ``AWREADY``, ``WREADY`` and ``ARREADY`` and leaves gaps in ``RVALID``
+and ``BVALID``. The pattern is the same in every run with the same N. A
+response once offered is held until it is accepted.
+
+``por_n`` also resets the memory's channel state, because the NoC's reset is
+asserted with ``por_n`` (*Lane array interface*, section *Resets*). Beats of
+a burst cut off that way are never delivered. The memory contents are kept.
+
+Checks
+------
+
+Every check below counts an error, prints a line with the cycle, and lets
+the run go on. The run ends with ``BENCH FAIL`` if any error was counted.
+Checks start in cycle 12 of the power-up reset, once random start values are
+gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - ``RD`` mismatch
+     - ``(rdata & mask) == (data & mask)``
+   * - memory at ``END``
+     - every byte set in ``mem_check.hex`` equals ``mem_expect.hex``, each
+       mismatch printed with its byte address
+   * - open transfers at ``END``
+     - no AW, W, AR or response left in the memory
+   * - ack without request
+     - ``ctl_ack`` only while ``ctl_req`` is high
+   * - read data outside ack
+     - ``ctl_rdata`` zero whenever ``ctl_ack`` is low
+   * - ack latency
+     - ack no earlier than the third cycle after ``ctl_req`` rises, and no
+       later than the seventh for a request made while the array is out of
+       reset
+   * - ack in reset
+     - no ``ctl_ack`` from 6 cycles after a reset is asserted until 6 cycles
+       after release and drain
+   * - valid held
+     - ``AWVALID``, ``WVALID`` and ``ARVALID`` stay high with their payload
+       unchanged until ready
+   * - address phase
+     - ID 0, burst INCR, size at most 16 bytes, at most 16 beats, address
+       aligned to the size, no burst across 4 KB, inside the 1 MiB memory
+   * - write beats
+     - ``WSTRB`` only on the lanes of the beat's address, ``WLAST`` exactly
+       on the burst's last beat
+   * - ``RREADY``
+     - high in every cycle while the array is out of reset
+   * - drain
+     - after ``rst_n`` falls and until the drain ends, no new AW or AR, and
+       every newly offered W beat has ``WSTRB`` zero
+   * - AXI in reset
+     - no valid and no ready from the array from the end of the drain (or
+       from 6 cycles after ``por_n`` falls) until 2 cycles after release
+   * - ``PERF_UOPS``
+     - in a measured run, equal to the count of microinstructions that the
+       loaded microcode and loop registers give
+   * - watchdog
+     - the run ends within ``+watchdog`` cycles
+
+Reset events
+------------
+
+``EVENT 3`` and ``EVENT 4`` interrupt traffic with a reset of one kind.
+
+1. The memory holds ``WREADY`` low once the oldest write burst has half its
+   beats written, and stops returning R beats once the oldest read burst has
+   half its beats returned. Bursts of one beat are not held. The bench waits
+   until both holds stand in the same cycle.
+2. In that cycle ``rst_n`` (event 3) or ``por_n`` (event 4) falls, the holds
+   are released, and the channel named by the argument is stalled for 20
+   cycles (1 AW, 2 W, 3 AR, 4 R, 5 B, 0 none).
+3. ``rst_n`` rises after 6 cycles, or ``por_n`` after 16.
+4. The next command is presented in the first cycle after the release and
+   held until its ack.
+
+The drain is complete in the first cycle, at least 6 cycles after ``rst_n``
+falls, in which the memory has no open transfer and the array offers none.
+Every AR and AW offered before the reset must therefore have its beats and
+response accepted, and its W burst completed, before the drain completes.
+The array must not acknowledge before 6 cycles after the later of release
+and drain, and ``RREADY`` must be high again from 10 cycles after it. The
+bench's copy of the kernel registers returns to zero at the event.
+
+Figures
+-------
+
+``EVENT 1`` and ``EVENT 2`` open and close a window. In every cycle of the
+window the bench counts one cycle, each R handshake (``RVALID`` and
+``RREADY``) and each W handshake (``WVALID`` and ``WREADY``) at the ports.
+
+The kernel's operations come from the microinstructions that the script
+itself wrote through ``UCODE_ADDR`` and ``UCODE_DATA0`` to ``UCODE_DATA3``,
+and from the ``KERNEL_*``, ``LOOP*`` and ``STREAMk_LENGTH`` values written
+before the ``CONTROL.KSTART`` write. The bench steps the sequencer's loop
+rules over them to count the microinstructions the kernel issues. Its steady
+state is the body of the inner loop that is taken (loop 1, else loop 0, else
+the whole kernel). In the body's microinstructions it counts, for the four
+clusters together:
+
+- ALU operations: 4 for each ALU whose operation is 1 to 14.
+- Multiply-accumulates: 8 when ``mul_op`` is ``MUL`` or ``MAC`` (two halves
+  in each cluster).
+- Stream words: 1 per cluster for each ``pop[k]`` of a stream with a non-zero
+  length, and for each output whose source is 1 to 4 and whose stream has a
+  non-zero length.
+
+``PERF_UOPS`` and ``PERF_CYCLES`` are taken from the script's own ``RD`` or
+``POLL`` of them after the kernel. With L body microinstructions, window
+length W cycles, R and W beats counted in the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+   * - ``mac_per_cycle``
+     - body multiply-accumulates / L x ``PERF_UOPS`` / ``PERF_CYCLES``
+   * - ``alu_per_cycle``
+     - body ALU operations / L x ``PERF_UOPS`` / ``PERF_CYCLES``
+   * - ``bank_per_cycle``
+     - body stream words per cluster x 4 / 2 / L x ``PERF_UOPS`` /
+       ``PERF_CYCLES``, plus 2 x (R beats + W beats) / W
+   * - ``beat_per_cycle``
+     - the lower of R beats / W and W beats / W
+
+A bank access moves one 64-bit row, which holds two words of one cluster. A
+kernel word is a pop or a push in one cluster, and a unit-stride beat carries
+one word for each of the four clusters, so a beat makes two row accesses.
+``PERF_UOPS`` / ``PERF_CYCLES`` is the measured issue rate, which is 1 only
+if the kernel never stalled. The run fails instead of printing figures if no
+kernel was started, ``PERF_*`` was not read, or the window is empty.
+
+The bench also prints ``window_start_ns`` and ``window_end_ns`` (simulation
+time of the two events), which can bound a power window, and ``cycles``, the
+length of every run.
+
+Results of ``+test=workload`` (Verilator 5.046, RTL at commit 8f265d2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - goal
+   * - ``mac_per_cycle``
+     - 8.000
+     - 8
+   * - ``alu_per_cycle``
+     - 8.000
+     - 8
+   * - ``bank_per_cycle``
+     - 16.000
+     - 16
+   * - ``beat_per_cycle``
+     - 1.000
+     - 1.0
+
+The kernel issued 256 microinstructions in 256 cycles (a loop body of one
+microinstruction with 8 ALU operations, 8 multiply-accumulates and 6 stream
+words per cluster), and the 150-cycle window saw 150 R and 150 W beats.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - cycles
+     - result
+   * - ``+test=workload``
+     - 3034
+     - pass
+   * - ``+test=reset_rst +stall=1``
+     - 3326
+     - pass
+   * - ``+test=reset_por +stall=2``
+     - 4030
+     - pass
+   * - ``+test=reset_stall +stall=1``
+     - 1989
+     - pass
+   * - ``+test=strided +stall=2``
+     - 1600
+     - pass
+   * - ``+test=indexed +stall=3``
+     - 1988
+     - pass
+   * - ``+test=lengths +stall=1``
+     - 3528
+     - pass
+   * - ``+test=axi_errors +stall=2``
+     - 876
+     - pass
+   * - ``+test=ucode +stall=1``
+     - 4320
+     - pass
+   * - ``+test=bank_share +stall=3``
+     - 6172
+     - pass
+   * - ``+test=kernel_tail +stall=2``
+     - 956
+     - pass
+   * - ``+test=ops +stall=1``
+     - 4851
+     - pass
+
+These are the results of the bench's own Verilator build on the RTL of commit
+8f265d2 with ``+period_ns=1.25``. The twelve runs take about 2 s together.
+Every case also passed at stall levels 0 to 3.
+
+Readings of the specification
+-----------------------------
+
+- The register port's upper bound ("never stalls a request for longer than
+  four cycles") is read as an ack no later than four cycles after the
+  earliest allowed one, the seventh cycle after ``ctl_req`` rises.
+- The specification gives no reset entry latency. The bench allows 6 cycles
+  from the pin to quiet ports, and counts the drain from then.
+- The load-store unit may leave reset before the array does, so AXI is held
+  quiet only until 2 cycles after release. The register port must stay
+  quiet until the array leaves reset.
+- "The AXI outputs stay low" in reset is checked on the valid and ready
+  signals only. A payload without its valid carries nothing.
+- ``RREADY`` is checked from 10 cycles after release and drain until the next
+  reset is asserted.
+- ``PERF_CYCLES`` counts both the first and the last microinstruction, so a
+  kernel without stalls has ``PERF_CYCLES`` equal to ``PERF_UOPS``.
+- Loop ends and the kernel end are compared on all nine bits, and a loop
+  jumps to its start within the kernel's macro.
+
+Checks seen to fail
+-------------------
+
+Each kind of check was made to fail once, on scratch copies that are not part
+of the repository: a behavioural stand-in for the array before the RTL
+existed, and single-line edits of a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - run
+     - first failure
+   * - stand-in with a wrong bit in loaded data
+     - hand-made copy case
+     - memory byte mismatch at 0x08FC0
+   * - stand-in issuing new AR during the drain
+     - hand-made ``rst_n`` case
+     - new AR at 0x00001300 offered during the reset drain
+   * - stand-in leaving reset one cycle after release
+     - hand-made copy case
+     - AXI ready signals active while the array is in reset
+   * - stand-in keeping ``WSTRB`` in the drain
+     - hand-made ``rst_n`` case
+     - W beat with ``WSTRB`` 0xffff offered during the reset drain
+   * - stand-in dropping ``RREADY`` once
+     - hand-made copy case
+     - ``RREADY`` low while the array is out of reset
+   * - stand-in with ``WLAST`` one beat early
+     - hand-made copy case
+     - ``WLAST`` on beat 2 of a 4-beat burst
+   * - stand-in ignoring 4 KB
+     - hand-made copy case
+     - AW burst at 0x00008fc0 of 256 bytes crosses a 4 KB boundary
+   * - stand-in dropping ``AWVALID`` before ready
+     - hand-made copy case
+     - ``AWVALID`` dropped or AW payload changed before ``AWREADY``
+   * - stand-in with ``PERF_UOPS`` one high
+     - hand-made workload case
+     - ``PERF_UOPS`` reads 301, the loaded microcode gives 300
+   * - RTL copy, ALU ``ADD`` with carry-in 1
+     - ``workload``, ``bank_share``, ``ops``
+     - memory byte mismatch
+   * - RTL copy, drain without ``WSTRB`` strip
+     - ``reset_rst``, ``reset_stall``
+     - W beat with ``WSTRB`` 0xffff offered during the reset drain
+   * - RTL copy, loop count reloaded one high
+     - seven runs with loops, ``workload`` among them
+     - ``RD`` of ``PERF_UOPS`` (and in ``workload`` the figure check)
+   * - RTL copy, ``RREADY`` low after each beat
+     - every run with a load
+     - ``RREADY`` low while the array is out of reset
+
+Limits
+------
+
+- The kernel figures rest on the decoded microcode and the design's two
+  performance counters. The bench cannot see the units or the banks, so an
+  operation that is issued but not carried out still counts. The data
+  checks of the same run are what catch such a fault.
+- Kernel and memory terms of ``bank_per_cycle`` come from different windows
+  (the kernel's ``PERF_CYCLES`` and the bench window). They add up only
+  because the case keeps the load, the kernel and the store running through
+  the whole bench window.
+- The payload of AXI signals without their valid is not checked, and the
+  register port's upper latency bound is the reading above.
+- ``ctl_irq`` is only waited for. It is not compared with ``IRQ_STATUS`` and
+  ``IRQ_ENABLE`` in every cycle, and its fall is not checked.
+- ``scan_out`` is not observed, and scan is not exercised.
+- Verilator simulates two states, so the bench cannot see an unknown value.
+- A microcode write refused because its macro is active still enters the
+  bench's copy of the microcode. This affects only the figures of a run
+  that both measures a window and makes such a write, which no case does.
