@@ -336,9 +336,15 @@ macros aside), before scan insertion, placement and repair:
 The flow synthesis is the ``synth`` step of OpenROAD-flow-scripts with
 ``flow/cluster/config.mk`` and ``VERILOG_TOP_PARAMS`` set to the depth. About
 5,200 of the cells at depth 8 are buffers and inverters from its speed
-script. A timing check of the depth 8 netlist in OpenROAD at the SS corner,
-with ideal clocks and zero wire load after ``repair_design``, found no
-negative slack between registers.
+script.
+
+We timed the depth 8 and depth 12 netlists in OpenROAD at the SS corner, with
+ideal clocks and zero wire load after ``repair_design``. No path between
+registers had negative slack. The longest path at both depths is the
+multiplier's first stage at 652 ps, and at depth 8 the bank arbiter reaches
+the SRAM address pins in 498 ps against a required time of 1,160 ps. These
+figures leave out wires, clock skew and OCV, so they only show that the
+logic depth fits.
 
 Verification
 ------------
