@@ -24,6 +24,9 @@ module spa_ctl_driver (
   logic        in_request = 1'b0;
   int unsigned request_cycle = 0;          // first cycle with ctl_req high
   logic        request_served = 1'b0;      // request made while out of reset
+  int unsigned requests = 0;
+  int unsigned fastest = 0;
+  int unsigned slowest = 0;
 
   initial begin
     ctl_req = 1'b0;
@@ -96,8 +99,20 @@ module spa_ctl_driver (
         fail($sformatf("acknowledge %0d cycles after the request, latest allowed is %0d",
                        cycle - request_cycle, LATEST_ACK));
     end
+    if (ctl_ack && ctl_req && request_served) begin
+      if (requests == 0 || cycle - request_cycle < fastest)
+        fastest = cycle - request_cycle;
+      if (cycle - request_cycle > slowest)
+        slowest = cycle - request_cycle;
+      requests++;
+    end
     if (ctl_ack)
       in_request = 1'b0;
   end
+
+  function automatic void summary();
+    $display("register port: %0d requests out of reset, acknowledged %0d to %0d cycles after ctl_req rose",
+             requests, fastest, slowest);
+  endfunction
 
 endmodule

@@ -277,6 +277,7 @@ module spa_tb;
   endfunction
 
   task automatic finish_run();
+    u_ctl.summary();
     $display("FIGURE cycles %0d", cycle);
     if (all_errors() == 0) begin
       $display("BENCH PASS");
