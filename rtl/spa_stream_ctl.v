@@ -221,23 +221,43 @@ module spa_stream_ctl (
   assign cfg_pending = |kernel_pending;
 
   // DESCRIPTOR REGISTERS
+  // The pick is registered before the word counts are formed, so the select
+  // and the count's carry chain fall in different cycles.
+  reg        picked;
+  reg [3:0]  picked_buffer;
+  reg [9:0]  picked_base;
+  reg [11:0] picked_length;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      picked <= 1'b0;
+    else
+      picked <= send;
+  end
+
+  always @(posedge clk) begin
+    picked_buffer <= pick_buffer;
+    picked_base <= pick_base;
+    picked_length <= pick_length;
+  end
+
   // Cluster c holds (length + 3 - c) div 4 words, and a cluster with none
   // gets no descriptor.
   always @(posedge clk) begin
     if (!rst_n)
       cfg_valid <= 4'd0;
     else
-      cfg_valid <= {4{send}} & {pick_length > 12'd3, pick_length > 12'd2, pick_length > 12'd1, pick_length != 12'd0};
+      cfg_valid <= {4{picked}} & {picked_length > 12'd3, picked_length > 12'd2, picked_length > 12'd1, picked_length != 12'd0};
   end
 
   always @(posedge clk) begin
-    cfg_buffer <= pick_buffer;
-    cfg_bank <= pick_base[9:8];
-    cfg_row <= pick_base[7:0];
-    cfg_count[9:0] <= pick_length[11:2] + {9'd0, pick_length[1:0] != 2'd0};
-    cfg_count[19:10] <= pick_length[11:2] + {9'd0, pick_length[1:0] > 2'd1};
-    cfg_count[29:20] <= pick_length[11:2] + {9'd0, pick_length[1:0] > 2'd2};
-    cfg_count[39:30] <= pick_length[11:2];
+    cfg_buffer <= picked_buffer;
+    cfg_bank <= picked_base[9:8];
+    cfg_row <= picked_base[7:0];
+    cfg_count[9:0] <= picked_length[11:2] + {9'd0, picked_length[1:0] != 2'd0};
+    cfg_count[19:10] <= picked_length[11:2] + {9'd0, picked_length[1:0] > 2'd1};
+    cfg_count[29:20] <= picked_length[11:2] + {9'd0, picked_length[1:0] > 2'd2};
+    cfg_count[39:30] <= picked_length[11:2];
   end
 
   // LSU COMMANDS

@@ -31,9 +31,9 @@ module spa_useq (
   // Status guards. A cluster shows a descriptor or a microinstruction on its
   // status pins at most four cycles after its input register takes it, and
   // the spine adds one register. READY_GUARD counts from the cycle after the
-  // last descriptor leaves the spine and DONE_GUARD from the cycle after the
-  // last microcode read.
-  localparam [3:0] READY_GUARD = 4'd5;
+  // last descriptor is picked, two registers before the cluster pins, and
+  // DONE_GUARD from the cycle after the last microcode read.
+  localparam [3:0] READY_GUARD = 4'd6;
   localparam [3:0] DONE_GUARD = 4'd9;
 
   localparam [2:0] IDLE  = 3'd0;
@@ -57,6 +57,10 @@ module spa_useq (
   reg [8:0]  loop1_end_copy;
   reg [15:0] loop1_reload;
   reg [15:0] loop1_left;
+  reg        loop0_more;     // loop0_left is not zero
+  reg        loop1_more;
+  reg        loop0_reload_more;
+  reg        loop1_reload_more;
 
   reg        read_valid;
   reg        read_last;
@@ -81,8 +85,8 @@ module spa_useq (
   wire hit1 = (address == loop1_end_copy);
   wire hit0 = (address == loop0_end_copy);
   wire hit_end = (address == end_copy);
-  wire take1 = hit1 & (loop1_left != 16'd0);
-  wire take0 = ~take1 & hit0 & (loop0_left != 16'd0);
+  wire take1 = hit1 & loop1_more;
+  wire take0 = ~take1 & hit0 & loop0_more;
   wire last = ~take1 & ~take0 & hit_end;
   wire issue = (state == RUN);
 
@@ -106,6 +110,10 @@ module spa_useq (
       loop1_end_copy <= 9'd0;
       loop1_reload <= 16'd0;
       loop1_left <= 16'd0;
+      loop0_more <= 1'b0;
+      loop1_more <= 1'b0;
+      loop0_reload_more <= 1'b0;
+      loop1_reload_more <= 1'b0;
     end else if (kstart) begin
       pc <= kernel_start[7:0];
       kmacro <= kernel_start[8];
@@ -118,16 +126,26 @@ module spa_useq (
       loop1_end_copy <= loop1_end;
       loop1_reload <= reload1;
       loop1_left <= reload1;
+      loop0_more <= (reload0 != 16'd0);
+      loop1_more <= (reload1 != 16'd0);
+      loop0_reload_more <= (reload0 != 16'd0);
+      loop1_reload_more <= (reload1 != 16'd0);
     end else if (issue) begin
       pc <= pc_next;
-      if (take1)
+      if (take1) begin
         loop1_left <= loop1_left - 16'd1;
-      else if (hit1)
+        loop1_more <= (loop1_left != 16'd1);
+      end else if (hit1) begin
         loop1_left <= loop1_reload;
-      if (take0)
+        loop1_more <= loop1_reload_more;
+      end
+      if (take0) begin
         loop0_left <= loop0_left - 16'd1;
-      else if (hit0 & ~take1)
+        loop0_more <= (loop0_left != 16'd1);
+      end else if (hit0 & ~take1) begin
         loop0_left <= loop0_reload;
+        loop0_more <= loop0_reload_more;
+      end
     end
   end
 
