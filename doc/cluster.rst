@@ -230,14 +230,17 @@ spent on a word that is at the pins in cycle c + 3. Both counters reset to
 Status and busy
 ---------------
 
-``stat_busy`` is registered from the OR of everything that must still see a
-clock edge: a microinstruction or descriptor in the input registers, a load
-word in the input register, the flush, ALU and multiplier operations and
-switch transfers in flight, the kernel state, every buffer with words left
-or a read in flight, a non-empty landing FIFO, the load credit register and
-credits out on the store and index lanes. The top keeps the tap open for at
-least one edge after the flag falls, so status and pulse registers that are
-one cycle behind this state also settle before the clock stops.
+``stat_busy`` is registered from the OR of the work left in the cluster: a
+microinstruction, descriptor or load word in the input registers, the kernel
+state, every buffer with words left to move, a non-empty landing FIFO and
+credits out on the store and index lanes. The unit pipelines have no term of
+their own. The kernel state is set from the first microinstruction or
+descriptor until the output buffers are empty after the flush, which keeps
+``stat_busy`` high to the end of the third cycle after the last
+microinstruction, and that edge loads the accumulators with its multiply.
+The top keeps the tap open for at least one edge after the flag falls, so
+status and pulse registers that are one cycle behind this state (the load
+credit among them) also settle before the clock stops.
 
 Clock gates
 -----------
@@ -349,21 +352,22 @@ logic depth fits.
 Verification
 ------------
 
-The cluster was checked in two ways, and no project check covers it alone.
+The cluster was checked in two ways. Neither is a project check of the
+cluster alone.
 
 - A short smoke simulation (Icarus and Verilator) of the cluster by itself,
   kept outside the repository. It loads streams through the landing FIFO
-  with the credit rule, runs a small kernel that uses every source and both
-  ALUs, the multiplier (``MUL`` then ``MAC``) and the switch path, checks
+  with the credit rule, runs a small kernel through both ALUs, the
+  multiplier (``MUL`` then ``MAC``), the switch path and an input stream, checks
   the bank rows including a row wrap and a zeroed half, stores the result,
   sends an index stream with credits held back, and runs a kernel with two
   input and two output streams in two banks at one word per cycle beside a
   load and a store. Two further runs, three input streams in one bank and two
   output streams plus a load in one bank, were seen to fire the underrun and
   overflow assertions.
-- The top-level testbench cases, run once with the whole array in Verilator.
-  Every memory check and the workload figures passed there, while the runs
-  themselves failed on AXI checks during reset that lie outside the cluster.
+- The twelve cases of the top-level testbench, run with the whole array in
+  Verilator at AXI stall levels 0 and 3. Every run printed ``BENCH PASS``,
+  the workload printed 8, 8, 16 and 1.0, and no cluster assertion fired.
 
 Not checked here: scan shift, gate-level simulation, the clock-gate timing
 at placement, mutants, coverage, and depths other than 8 in simulation.

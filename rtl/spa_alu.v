@@ -6,8 +6,7 @@ module spa_alu (
   input      [3:0]  op,          // decoded, zero when nothing issues
   input      [31:0] operand_a,
   input      [31:0] operand_b,
-  output     [31:0] result,
-  output            busy
+  output     [31:0] result
 );
 
   localparam [3:0] OP_NOP    = 4'd0;
@@ -114,6 +113,5 @@ module spa_alu (
   end
 
   assign result = result_q;
-  assign busy = op_q != OP_NOP;
 
 endmodule

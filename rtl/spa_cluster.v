@@ -160,10 +160,6 @@ module spa_cluster #(
   wire [31:0] alu1_result;
   wire [31:0] mul_result;
   wire [31:0] received_word;
-  wire        alu0_busy;
-  wire        alu1_busy;
-  wire        mul_busy;
-  wire        comm_busy;
 
   spa_alu u_alu0 (
     .clk       (clk),
@@ -172,8 +168,7 @@ module spa_cluster #(
     .op        (alu0_op),
     .operand_a (lrf_read[0 +: 32]),
     .operand_b (lrf_read[32 +: 32]),
-    .result    (alu0_result),
-    .busy      (alu0_busy)
+    .result    (alu0_result)
   );
 
   spa_alu u_alu1 (
@@ -183,8 +178,7 @@ module spa_cluster #(
     .op        (alu1_op),
     .operand_a (lrf_read[64 +: 32]),
     .operand_b (lrf_read[96 +: 32]),
-    .result    (alu1_result),
-    .busy      (alu1_busy)
+    .result    (alu1_result)
   );
 
   spa_mul u_mul (
@@ -194,8 +188,7 @@ module spa_cluster #(
     .op        (mul_op),
     .operand_a (lrf_read[128 +: 32]),
     .operand_b (lrf_read[160 +: 32]),
-    .result    (mul_result),
-    .busy      (mul_busy)
+    .result    (mul_result)
   );
 
   spa_comm u_comm (
@@ -206,8 +199,7 @@ module spa_cluster #(
     .send_word     (lrf_read[192 +: 32]),
     .tx_data       (xsw_tx_data),
     .rx_data       (xsw_rx_data),
-    .received_word (received_word),
-    .busy          (comm_busy)
+    .received_word (received_word)
   );
 
   // INTRA-CLUSTER SWITCH
@@ -273,13 +265,15 @@ module spa_cluster #(
   );
 
   // BUSY
-  // This output holds the partition's tap clock gate open, so it covers every
-  // register that still has to change.
+  // This output holds the partition's tap clock gate open. The unit pipelines
+  // need no term of their own, because the kernel state keeps it high to the
+  // end of the third cycle after the last microinstruction, whose edge loads
+  // the accumulators.
   always @(posedge clk) begin
     if (reset)
       stat_busy <= 1'b0;
     else
-      stat_busy <= uop_valid_q || cfg_valid_q || ld_valid_q || kernel_flush || alu0_busy || alu1_busy || mul_busy || comm_busy || srf_busy;
+      stat_busy <= uop_valid_q || cfg_valid_q || ld_valid_q || srf_busy;
   end
 
   assign scan_out = 2'b00;

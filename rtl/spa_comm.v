@@ -7,8 +7,7 @@ module spa_comm (
   input      [31:0] send_word,     // LRF 6 read in the issue cycle
   output reg [31:0] tx_data,
   input      [31:0] rx_data,
-  output reg [31:0] received_word,
-  output            busy
+  output reg [31:0] received_word
 );
 
   // SEND PIPELINE
@@ -48,7 +47,5 @@ module spa_comm (
 
   always @(posedge receive_clk)
     received_word <= rx_data;
-
-  assign busy = |send_delay;
 
 endmodule

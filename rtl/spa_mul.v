@@ -6,8 +6,7 @@ module spa_mul (
   input  [1:0]  op,              // decoded, zero when nothing issues
   input  [31:0] operand_a,
   input  [31:0] operand_b,
-  output [31:0] result,
-  output        busy
+  output [31:0] result
 );
 
   localparam [1:0] OP_MUL = 2'd1;
@@ -138,6 +137,5 @@ module spa_mul (
   wire [15:0] high_saturated = high_in_range ? high_acc[15:0] : {high_acc[31], {15{!high_acc[31]}}};
 
   assign result = {high_saturated, low_saturated};
-  assign busy = |stage_valid;
 
 endmodule

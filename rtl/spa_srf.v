@@ -319,6 +319,6 @@ module spa_srf (
     end
   end
 
-  assign busy = kernel_active || |buffer_busy || landing_busy || load_credit || store_lane_busy || index_lane_busy;
+  assign busy = kernel_active || |buffer_busy || landing_busy || store_lane_busy || index_lane_busy;
 
 endmodule

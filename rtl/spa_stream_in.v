@@ -119,7 +119,7 @@ module spa_stream_in (
 
   assign head = head_half ? head_row[63:32] : head_row[31:0];
   assign primed = !landing && (rows_used == 2'd3 || fetch_left == 9'd0);
-  assign busy = pop_left != 10'd0 || landing;
+  assign busy = pop_left != 10'd0;
   assign bank = bank_q;
   assign row = fetch_row;
 

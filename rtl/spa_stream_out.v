@@ -118,7 +118,7 @@ module spa_stream_out (
 
   assign write_data = slots[64 * drain_slot +: 64];
   assign accepting = push_left != 10'd0;
-  assign busy = push_left != 10'd0 || rows_full != 2'd0 || fill_half;
+  assign busy = push_left != 10'd0 || rows_full != 2'd0;
   assign bank = bank_q;
   assign row = write_row;
 
