@@ -181,15 +181,15 @@ kernel with d descriptors (streams of nonzero length):
      - cluster tap request high, stream registers copied, sequencer in ``CFG``
    * - S + 1
      - first clock edge through the cluster taps
-   * - S + 3
-     - first descriptor at the cluster pins, one per cycle after it
-   * - S + 2 + d
-     - last descriptor at the cluster pins
+   * - S + 2
+     - first descriptor picked, one per cycle after it
+   * - S + 4
+     - first descriptor at the cluster pins
    * - S + 3 + d
-     - sequencer in ``READY``, guard of 5 cycles
-   * - S + 8 + d
-     - ``stat_kready`` of all four clusters checked (spine registered)
+     - last descriptor at the cluster pins, sequencer in ``READY`` with a guard of 6 cycles
    * - S + 9 + d
+     - ``stat_kready`` of all four clusters checked (spine registered)
+   * - S + 10 + d
      - first microinstruction issued (F), its macro read at the end of the cycle
    * - F + N - 1
      - last of N microinstructions issued (L)
@@ -200,8 +200,8 @@ kernel with d descriptors (streams of nonzero length):
    * - L + 11
      - ``KBUSY`` clear, ``IRQ_STATUS.KDONE`` set
 
-A kernel with no stream skips the descriptors and reads its first
-microinstruction in cycle S + 7. Descriptors of a load or store that are
+A kernel with no stream skips the descriptors and issues its first
+microinstruction in cycle S + 8. Descriptors of a load or store that are
 waiting go first, so they can delay a kernel's descriptors by up to four
 cycles.
 
@@ -210,7 +210,7 @@ microinstruction only some cycles after its input register takes it. The
 top assumes that this takes at most 4 cycles; the cluster RTL takes 1. With
 the spine's status register the guards are then:
 
-- ``READY``: last descriptor in the descriptor register at edge e = S + 2 +
+- ``READY``: last descriptor in the descriptor register at edge e = S + 3 +
   d, cluster input register e + 1, status pin by e + 5, spine register
   e + 6.
 - ``DRAIN``: last macro read at edge L + 1, cluster input register L + 5,
@@ -219,8 +219,11 @@ the spine's status register the guards are then:
 The descriptor for stream k carries ``cfg_buffer`` = k, bank and row from
 ``STREAMk_BASE`` and, for cluster c, ``cfg_count`` = floor(length / 4) plus
 1 when length mod 4 > c. A cluster whose count is zero gets no
-``cfg_valid``. Buffer, bank and row are one register shared by the four
-clusters, and the valid and count registers are one per cluster.
+``cfg_valid``. A descriptor is picked into a pick register, and the word
+counts are formed from that register in the next cycle, so the select and
+the count's carry chain fall in different cycles. Buffer, bank and row are
+one register shared by the four clusters, and the valid and count registers
+are one per cluster.
 
 Loads and stores
 ----------------
@@ -229,8 +232,10 @@ A load sends its load buffer descriptor (buffer 6 from ``LOAD_SRF``) and, in
 indexed mode, the index buffer descriptor (buffer 8 from ``INDEX_SRF``),
 then the command on ``cmd_*`` once the load-store unit's tap has been open
 for two cycles. A store does the same with buffer 7 from ``STORE_SRF``. The
-command register is shared, and a load command goes first when both are
-waiting.
+command is sent in the cycle after its last descriptor is picked, so it
+reaches the LSU pins in the same cycle as that descriptor reaches the
+cluster pins. The command register is shared, and a load command goes first
+when both are waiting.
 
 The load is done when, from 6 cycles after the command, the spine's copies
 of ``stat_ld_busy`` and every ``stat_lbusy`` are low. The store is done when,
@@ -316,9 +321,10 @@ a partition's own ``stat_busy`` only has to cover what remains after that.
 Each ``stat_busy`` passes one spine register on the host tap before the gate.
 
 The top sends nothing to a partition until its enable has been high in the
-two cycles before the one in which the top decides to send. The first
-descriptor or command then reaches the partition pins three cycles after the
-enable rises, two cycles after the first gated edge.
+two cycles before the one in which the top decides to send. A command then
+reaches the LSU pins at the earliest three cycles after the enable rises,
+and a descriptor reaches the cluster pins four cycles after, because of the
+pick register.
 
 The spine tap is always on. Its registers hold the lanes, credits and status
 copies that run between partitions whose taps open and close
@@ -383,14 +389,14 @@ partitions, macros and clock cells as black boxes:
      - cells
      - flip-flops
    * - ``spa_host``
-     - 2,527
+     - 2,533
      - 615
    * - ``spa_stream_ctl``
-     - 1,975
-     - 482
+     - 1,998
+     - 509
    * - ``spa_useq``
-     - 1,420
-     - 298
+     - 1,462
+     - 303
    * - ``spa_spine_mem``
      - 1,296
      - 1,224
@@ -404,8 +410,8 @@ partitions, macros and clock cells as black boxes:
      - 80
      - 28
    * - top, flat
-     - 8,545
-     - 3,192
+     - 8,602
+     - 3,224
 
 The module rows come from the same script without ``-flatten``. These are
 synthesis figures before scan, buffering, hold repair and the clock tree.
@@ -422,7 +428,7 @@ repository's testbench:
    * - register read after ``por_n`` rises, request held throughout
      - array out of reset 8 cycles after the pins, acknowledged 12 cycles after ``por_n`` rose
    * - 18-instruction kernel with two nested loops and one output stream
-     - instruction order as the loop rules, ``PERF_UOPS`` 18, first issue in S + 10 (d = 1), ``KBUSY`` clear in L + 11
+     - instruction order as the loop rules, ``PERF_UOPS`` 18, first issue in S + 11 (d = 1), ``KBUSY`` clear in L + 11
    * - microcode read to cluster input register
      - 4 cycles, all clusters in the same cycle
    * - ``UCODE_DATA3`` to the idle and to the active macro during a kernel
