@@ -416,6 +416,15 @@ partitions, macros and clock cells as black boxes:
 The module rows come from the same script without ``-flatten``. These are
 synthesis figures before scan, buffering, hold repair and the clock tree.
 
+A pre-layout timing estimate was made on the same netlist mapped with an
+ABC script that buffers and sizes (``map``, ``buffer``, ``upsize``,
+``dnsize``, target 1,250 ps), timed in OpenROAD at the RVT SS corner with
+ideal clocks, no wires, 40 ps of uncertainty and the partitions removed.
+Apart from paths from the top's reset register, whose 724 loads synthesis
+left unbuffered, the longest path arrives at 977 ps against 1,179 ps
+required (loop counter reload from the kernel copy). Wires, the reset tree
+and the partition-facing paths are not in this figure.
+
 Whole-array simulation (Icarus, the partitions' RTL, a simple AXI memory
 model), a check made while the top was written and not part of the
 repository's testbench:
