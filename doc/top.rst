@@ -422,8 +422,9 @@ ABC script that buffers and sizes (``map``, ``buffer``, ``upsize``,
 ideal clocks, no wires, 40 ps of uncertainty and the partitions removed.
 Apart from paths from the top's reset register, whose 724 loads synthesis
 left unbuffered, the longest path arrives at 977 ps against 1,179 ps
-required (loop counter reload from the kernel copy). Wires, the reset tree
-and the partition-facing paths are not in this figure.
+required. It runs from ``LOOP0_COUNT`` through the count less one into the
+sequencer's copy at a start. Wires, the reset tree and the partition-facing
+paths are not in this figure.
 
 Whole-array simulation (Icarus, the partitions' RTL, a simple AXI memory
 model), a check made while the top was written and not part of the
