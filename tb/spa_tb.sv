@@ -587,6 +587,18 @@ module spa_tb;
     $readmemh({folder, "mem_check.hex"}, check_image);
   endtask
 
+  // Each run gets its own stall level unless +stall names one. The workload
+  // run measures throughput and is never stalled.
+  function automatic int unsigned default_stall(input string name);
+    int unsigned sum;
+    if (name.substr(0, 7) == "workload")
+      return 0;
+    sum = 0;
+    for (int i = 0; i < name.len(); i++)
+      sum += name[i];
+    return 1 + sum % 3;
+  endfunction
+
   // RESET EVENT
   // Waits until the memory holds W at half a burst sent and R at half a
   // burst returned, then stalls the chosen channel and pulls the reset.
@@ -641,7 +653,8 @@ module spa_tb;
       fail("no +test=NAME given");
       finish_run();
     end
-    void'($value$plusargs("stall=%d", stall_level));
+    if (!$value$plusargs("stall=%d", stall_level))
+      stall_level = default_stall(name);
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     u_mem.seed_stalls(stall_level);
     load_case(name);
