@@ -71,6 +71,9 @@ module spa_lsu_rd (
   wire        req_valid;
   wire [31:0] req_addr;
   wire [3:0]  req_len;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [9:0]  req_need;                // loads allocate by their free count
+  /* verilator lint_on UNUSEDSIGNAL */
   wire        agen_busy;
   wire        issue;
 
@@ -90,19 +93,19 @@ module spa_lsu_rd (
     .req_valid   (req_valid),
     .req_addr    (req_addr),
     .req_len     (req_len),
+    .req_need    (req_need),
     .busy        (agen_busy)
   );
 
   // LOAD BUFFER ALLOCATION
   // Entries are taken when the AR is issued, so every R beat has a place and
   // RREADY can stay high.
-  reg  [7:0] buffer_alloc;
+  reg  [7:0] buffer_free;
   reg  [7:0] buffer_write;
   reg  [7:0] buffer_read;
   reg  [1:0] issue_word;               // word of the entry for single reads
-  wire [7:0] buffer_used = buffer_alloc - buffer_read;
   wire [4:0] buffer_need = unit ? {1'b0, req_len} + 5'd1 : {4'd0, issue_word == 2'd0};
-  wire       buffer_space = {1'b0, buffer_used} + {4'd0, buffer_need} <= 9'd128;
+  wire       buffer_space = buffer_free >= {3'd0, buffer_need};
 
   // AR ISSUE
   // The queue holds three requests, counting the head. A request stays
@@ -118,13 +121,11 @@ module spa_lsu_rd (
   always @(posedge clk) begin
     if (reset) begin
       ar_credits <= 2'd0;
-      buffer_alloc <= 8'd0;
+      buffer_free <= 8'd128;
       issue_word <= 2'd0;
     end else begin
       ar_credits <= ar_credits + {1'b0, issue} - {1'b0, ar_taken};
-
-      if (issue)
-        buffer_alloc <= buffer_alloc + {3'd0, buffer_need};
+      buffer_free <= buffer_free - (issue ? {3'd0, buffer_need} : 8'd0) + {7'd0, send};
 
       if (begin_load)
         issue_word <= 2'd0;

@@ -97,6 +97,7 @@ module spa_lsu_wr (
   wire        req_valid;
   wire [31:0] req_addr;
   wire [3:0]  req_len;
+  wire [9:0]  req_need;
   wire        issue;
 
   spa_lsu_agen u_agen (
@@ -115,20 +116,18 @@ module spa_lsu_wr (
     .req_valid   (req_valid),
     .req_addr    (req_addr),
     .req_len     (req_len),
+    .req_need    (req_need),
     .busy        (agen_busy)
   );
 
   // AW ISSUE
   // An AW goes out only when all data of its burst is in the store buffer, so
   // the W channel never waits for a cluster once its burst has started.
-  reg  [9:0]  issued_beats;
-  reg  [11:0] issued_words;
   reg  [1:0]  aw_credits;
   reg  [3:0]  open_bursts;
   wire        aw_taken;
   wire        burst_done;
-  wire [9:0]  needed = unit ? issued_beats + {6'd0, req_len} + 10'd1 : issued_words[11:2] + 10'd1;
-  wire        data_ready = assembled >= needed;
+  wire        data_ready = assembled >= req_need;
   wire        aw_space = aw_credits != 2'd3 || aw_taken;
   wire        burst_space = open_bursts != 4'd8;
 
@@ -138,19 +137,9 @@ module spa_lsu_wr (
     if (reset) begin
       aw_credits <= 2'd0;
       open_bursts <= 4'd0;
-      issued_beats <= 10'd0;
-      issued_words <= 12'd0;
     end else begin
       aw_credits <= aw_credits + {1'b0, issue} - {1'b0, aw_taken};
       open_bursts <= open_bursts + {3'd0, issue} - {3'd0, burst_done};
-
-      if (begin_store) begin
-        issued_beats <= 10'd0;
-        issued_words <= 12'd0;
-      end else if (issue) begin
-        issued_beats <= issued_beats + {6'd0, req_len} + 10'd1;
-        issued_words <= issued_words + 12'd1;
-      end
     end
   end
 
