@@ -43,7 +43,7 @@ Plusargs
      - 1.25
      - clock period in ns
    * - ``+stall=N``
-     - 0
+     - 1 to 3 from the test name, 0 for ``workload``
      - AXI stall level: 0 never, 1 about 25%, 2 about 50%, 3 and above
        about 75% of cycles on each channel
    * - ``+watchdog=N``
@@ -241,7 +241,8 @@ The bench also prints ``window_start_ns`` and ``window_end_ns`` (simulation
 time of the two events), which can bound a power window, and ``cycles``, the
 length of every run.
 
-Results of ``+test=workload`` (Verilator 5.046, RTL at commit 8f265d2):
+Results of the run ``test=workload`` in ``signoff run signoff/array.toml
+--only design,bench`` (Verilator 5.046, RTL and cases at commit ef8a8b0):
 
 .. list-table::
    :header-rows: 1
@@ -269,52 +270,68 @@ words per cluster), and the 150-cycle window saw 150 R and 150 W beats.
 Runs
 ----
 
+The runs below are those of the same sign-off run. The stall level is the
+default that each test name gives. The register port acknowledged every
+request made out of reset exactly 3 cycles after ``ctl_req`` rose.
+
 .. list-table::
    :header-rows: 1
 
-   * - plusargs
+   * - run
+     - stall level
      - cycles
      - result
-   * - ``+test=workload``
-     - 3034
+   * - ``test=workload``
+     - 0
+     - 3038
      - pass
-   * - ``+test=reset_rst +stall=1``
-     - 3326
+   * - ``test=ops``
+     - 3
+     - 6252
      - pass
-   * - ``+test=reset_por +stall=2``
+   * - ``test=lengths``
+     - 2
+     - 4335
+     - pass
+   * - ``test=bank_share``
+     - 1
+     - 2460
+     - pass
+   * - ``test=kernel_tail``
+     - 2
+     - 972
+     - pass
+   * - ``test=strided``
+     - 2
+     - 1616
+     - pass
+   * - ``test=indexed``
+     - 3
+     - 2020
+     - pass
+   * - ``test=axi_errors``
+     - 1
+     - 772
+     - pass
+   * - ``test=ucode``
+     - 1
+     - 4348
+     - pass
+   * - ``test=reset_rst``
+     - 1
+     - 3358
+     - pass
+   * - ``test=reset_por``
+     - 2
      - 4030
      - pass
-   * - ``+test=reset_stall +stall=1``
-     - 1989
-     - pass
-   * - ``+test=strided +stall=2``
-     - 1600
-     - pass
-   * - ``+test=indexed +stall=3``
-     - 1988
-     - pass
-   * - ``+test=lengths +stall=1``
-     - 3528
-     - pass
-   * - ``+test=axi_errors +stall=2``
-     - 876
-     - pass
-   * - ``+test=ucode +stall=1``
-     - 4320
-     - pass
-   * - ``+test=bank_share +stall=3``
-     - 6172
-     - pass
-   * - ``+test=kernel_tail +stall=2``
-     - 956
-     - pass
-   * - ``+test=ops +stall=1``
-     - 4851
+   * - ``test=reset_stall``
+     - 2
+     - 2324
      - pass
 
-These are the results of the bench's own Verilator build on the RTL of commit
-8f265d2 with ``+period_ns=1.25``. The twelve runs take about 2 s together.
-Every case also passed at stall levels 0 to 3.
+With the bench's own Verilator build, every case also passed at stall levels
+0 to 3 (RTL at commit ef8a8b0).
 
 Readings of the specification
 -----------------------------
