@@ -111,29 +111,18 @@ module spa_stream_ctl (
       ld_addr <= load_addr;
       ld_stride <= load_stride;
       ld_length <= load_length;
+      ld_mode <= load_mode;
       ld_srf <= load_srf;
     end
     if (sstart) begin
       st_addr <= store_addr;
       st_stride <= store_stride;
       st_length <= store_length;
+      st_mode <= store_mode;
       st_srf <= store_srf;
     end
     if ((lstart & (load_mode == INDEXED)) | (sstart & (store_mode == INDEXED)))
       ix_srf <= index_srf;
-  end
-
-  // The modes decide index_busy, so they are reset with the run flags.
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      ld_mode <= 2'd0;
-      st_mode <= 2'd0;
-    end else begin
-      if (lstart)
-        ld_mode <= load_mode;
-      if (sstart)
-        st_mode <= store_mode;
-    end
   end
 
   assign index_busy = (ld_run & (ld_mode == INDEXED)) | (st_run & (st_mode == INDEXED));
