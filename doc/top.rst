@@ -128,7 +128,8 @@ of 0). The next address is chosen from registers only:
 - otherwise, bits 7:0 count up and wrap.
 
 Each end compare uses all nine bits, so a loop end or kernel end in the
-other macro is never reached.
+other macro is never reached. A kernel whose ``KERNEL_END`` lies in the
+other macro runs until a reset.
 
 The microinstruction reaches all four clusters in the same cycle through
 four registers after the macro read:
