@@ -390,13 +390,13 @@ partitions, macros and clock cells as black boxes:
      - cells
      - flip-flops
    * - ``spa_host``
-     - 2,533
+     - 2,521
      - 615
    * - ``spa_stream_ctl``
-     - 1,998
+     - 2,029
      - 509
    * - ``spa_useq``
-     - 1,462
+     - 1,497
      - 303
    * - ``spa_spine_mem``
      - 1,296
@@ -411,7 +411,7 @@ partitions, macros and clock cells as black boxes:
      - 80
      - 28
    * - top, flat
-     - 8,602
+     - 8,615
      - 3,224
 
 The module rows come from the same script without ``-flatten``. These are
