@@ -1,9 +1,9 @@
 // AXI output channel queue whose head register drives the pins.
 module spa_lsu_queue #(
   parameter WIDTH = 39,
-  parameter DEPTH = 2,                         // entries behind the head
+  parameter DEPTH = 1,                         // entries ahead of the skid and head
   parameter PTR = 1,
-  parameter COUNT = 2,
+  parameter COUNT = 1,
   parameter [WIDTH-1:0] STRIP = {WIDTH{1'b0}}  // payload bits that strip clears
 ) (
   input                  clk,
@@ -24,10 +24,17 @@ module spa_lsu_queue #(
   wire             stored_valid;
   wire [WIDTH-1:0] stored;
   wire [COUNT-1:0] stored_count;
+  reg              skid_valid;
+  reg  [WIDTH-1:0] skid;
+
+  // The storage moves an entry on only while the skid is empty, so the ready
+  // pin never reaches the storage pointers.
+  wire move = stored_valid && !skid_valid && !flush;
 
   // Flush drops every entry that is not yet offered and keeps the head
   // offered until its handshake, as the drain requires.
-  wire load = (!valid || ready) && stored_valid && !flush;
+  wire free = !valid || ready;
+  wire load = free && (skid_valid || move) && !flush;
 
   // STORAGE
   spa_lsu_fifo #(
@@ -42,31 +49,35 @@ module spa_lsu_queue #(
     .clear     (flush),
     .push      (push && !flush),
     .push_data (push_data),
-    .pop       (load),
+    .pop       (move),
     .valid     (stored_valid),
     .head      (stored),
     .count     (stored_count)
   );
 
-  // HEAD CONTROL
+  // HEAD AND SKID CONTROL
   always @(posedge clk) begin
     if (reset) begin
       valid <= 1'b0;
+      skid_valid <= 1'b0;
       taken <= 1'b0;
       offered <= 1'b0;
     end else begin
-      if (!valid || ready)
+      if (free)
         valid <= load;
 
+      skid_valid <= !free && (skid_valid || move);
       taken <= valid && ready;
       offered <= load;
     end
   end
 
-  // HEAD PAYLOAD
-  // The ready pin reaches the payload through one clock gate instead of an
+  // HEAD AND SKID PAYLOAD
+  // The ready pin reaches each payload through one clock gate instead of an
   // enable on every bit, which keeps the pin's load small for the input budget.
   wire head_clk;
+  wire skid_clk;
+  wire [WIDTH-1:0] next = skid_valid ? skid : stored;
 
   spa_clock_gate u_head_gate (
     .clk         (clk),
@@ -75,9 +86,19 @@ module spa_lsu_queue #(
     .gclk        (head_clk)
   );
 
-  always @(posedge head_clk)
-    data <= strip ? stored & ~STRIP : stored;
+  spa_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!free && move),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
 
-  assign empty = !valid && stored_count == {COUNT{1'b0}};
+  always @(posedge head_clk)
+    data <= strip ? next & ~STRIP : next;
+
+  always @(posedge skid_clk)
+    skid <= stored;
+
+  assign empty = !valid && !skid_valid && stored_count == {COUNT{1'b0}};
 
 endmodule

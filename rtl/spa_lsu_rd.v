@@ -108,8 +108,8 @@ module spa_lsu_rd (
   wire       buffer_space = buffer_free >= {3'd0, buffer_need};
 
   // AR ISSUE
-  // The queue holds three requests, counting the head. A request stays
-  // counted until the handshake is seen one cycle later.
+  // The queue holds three requests, counting its skid and head. A request
+  // stays counted until the handshake is seen one cycle later.
   reg  [1:0] ar_credits;
   wire       ar_taken;
   wire       ar_space = ar_credits != 2'd3 || ar_taken;
@@ -141,9 +141,9 @@ module spa_lsu_rd (
 
   spa_lsu_queue #(
     .WIDTH (39),
-    .DEPTH (2),
+    .DEPTH (1),
     .PTR   (1),
-    .COUNT (2)
+    .COUNT (1)
   ) u_ar (
     .clk       (clk),
     .reset     (reset),

@@ -149,9 +149,9 @@ module spa_lsu_wr (
 
   spa_lsu_queue #(
     .WIDTH (39),
-    .DEPTH (2),
+    .DEPTH (1),
     .PTR   (1),
-    .COUNT (2)
+    .COUNT (1)
   ) u_aw (
     .clk       (clk),
     .reset     (reset),
@@ -297,8 +297,8 @@ module spa_lsu_wr (
   /* verilator lint_off PINCONNECTEMPTY */
   spa_lsu_queue #(
     .WIDTH (145),
-    .DEPTH (3),
-    .PTR   (2),
+    .DEPTH (2),
+    .PTR   (1),
     .COUNT (2),
     .STRIP ({1'b0, 16'hffff, 128'd0})
   ) u_w (
