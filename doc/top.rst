@@ -417,12 +417,12 @@ partitions, macros and clock cells as black boxes:
 The module rows come from the same script without ``-flatten``. These are
 synthesis figures before scan, buffering, hold repair and the clock tree.
 
-A pre-layout timing estimate was made on the same netlist mapped with an
+A pre-layout timing estimate was made on the same RTL, mapped with an
 ABC script that buffers and sizes (``map``, ``buffer``, ``upsize``,
 ``dnsize``, target 1,250 ps), timed in OpenROAD at the RVT SS corner with
 ideal clocks, no wires, 40 ps of uncertainty and the partitions removed.
-Apart from paths from the top's reset register, whose 724 loads synthesis
-left unbuffered, the longest path arrives at 977 ps against 1,179 ps
+Apart from paths from the top's reset register, whose 660 loads synthesis
+left unbuffered, the longest path arrives at 1,023 ps against 1,175 ps
 required. It runs from ``LOOP0_COUNT`` through the count less one into the
 sequencer's copy at a start. Wires, the reset tree and the partition-facing
 paths are not in this figure.
