@@ -576,6 +576,42 @@ No port accepts a transfer while the logic behind it is in reset:
 ``ctl_ack`` stays low, and the AXI outputs other than the drain stay low. A
 request made in the first cycle after reset ends is served normally.
 
+Further rules
+-------------
+
+- ``PERF_CYCLES`` counts the cycles of the first and the last
+  microinstruction and every cycle between, so it equals ``PERF_UOPS`` when
+  the kernel issues without a gap. Both read their last value while no
+  kernel runs, and are undefined while one runs.
+- ``STATUS.KMACRO`` reads zero while no kernel runs.
+- A ``CONTROL`` write with several start bits starts each kind that it
+  names, in the order kernel, load, store. If it names an indexed load and an
+  indexed store, the load starts and the store is refused.
+- ``IRQ_STATUS.ERROR`` is set when an ``ERROR`` bit goes from 0 to 1. An
+  event in the same cycle as a write-1-to-clear of its own bit leaves the bit
+  set.
+- ``KERNEL_END`` and the loop ends are compared with all nine bits of the
+  program counter, and the loop starts use bits 7:0 within the kernel's
+  macro. A kernel whose end lies in the other macro never ends, and only a
+  reset stops it.
+- ``UCODE_DATA0`` to ``UCODE_DATA2`` keep their staged words after a row is
+  written.
+- An indexed address is ``ADDR + 4 * X[i]`` modulo 2^32 with bits 1:0 taken
+  as zero.
+- Unit-stride bursts are cut greedily: 16 beats, or fewer at the stream's end
+  or at a 4 KB boundary.
+- A kernel that pushes fewer words than an output stream's length leaves the
+  rest of that block undefined.
+- A load or store of length 0 moves nothing and is done a few cycles after
+  its start. Lengths above 2048 are undefined.
+- Microcode and SRF contents are not cleared by either reset.
+- A partition's status outputs follow a descriptor, microinstruction or
+  command within four cycles of its input register taking it, and
+  ``stat_busy`` stays high until the partition's output registers are idle.
+- After ``rst_n`` alone the array leaves reset 8 cycles after ``rst_n`` is
+  high, or 2 cycles after the load-store unit's ``stat_rst`` falls, whichever
+  is later.
+
 Partition ports
 ---------------
 
