@@ -47,22 +47,27 @@ Address generation
 ------------------
 
 Each side has its own generator. It holds one request in an output register
-and computes the next one in the cycle the consumer takes it, so it can
-deliver one request per cycle.
+and computes the next one in the cycle the consumer takes it. The 32-bit adder
+adds a registered addend to the address register, with no mux in front of it.
 
 - Unit stride. The start address has bits 3:0 cleared and the generator counts
   beats, which are ``(count + 3) / 4``. A burst ends at the next 256-byte
   boundary or at the end of the stream, whichever comes first. Bursts are then
   at most 16 beats and never cross 4 KB. Only the first burst of a stream can
-  be short because of the boundary.
-- Strided. A 32-bit accumulator adds the stride once per word, so no
-  multiplier is needed. Bits 1:0 of each address are cleared.
-- Indexed. The address is the base plus four times the index word, with bits
-  1:0 cleared. The index of word *i* is taken from lane *i* mod 4.
+  be short because of the boundary. The burst size is registered as the addend
+  in the cycle before the burst goes out, so a stream issues at most one burst
+  every two cycles, which is far more than 16-beat bursts need.
+- Strided. The stride is the addend, so the address register accumulates it
+  once per word and no multiplier is needed. Bits 1:0 of each address are
+  cleared. One request per cycle.
+- Indexed. The index of word *i* is taken from lane *i* mod 4, scaled by four
+  and registered as the addend. The address is the base plus the addend, with
+  bits 1:0 cleared. The lane buffer read and the add are in separate cycles,
+  and the stream still runs at one request per cycle.
 
-The burst split is a 5-bit subtract, a 10-bit compare and a mux ahead of the
-32-bit adder, all in one stage. The indexed path is the lane buffer read mux,
-the lane select and the adder. Both feed the request register directly.
+The generator also gives each request its data need: the beats up to the end
+of its burst, or the store buffer entry of its word. The store side compares
+that with the entries it has assembled.
 
 Load path
 ---------
@@ -83,7 +88,7 @@ an entry for every fourth word.
      - load buffer entries
    * - AR requests between issue and handshake
      - 3
-     - AR queue (head and two entries)
+     - AR queue
    * - single reads outstanding
      - 16
      - lane tag FIFO
@@ -135,7 +140,7 @@ cycle.
      - open burst FIFO
    * - W beats from buffer read to handshake
      - 4
-     - W queue (head and three entries)
+     - W queue
 
 A burst enters the open burst FIFO only when its AW is offered at the pins.
 The W read takes bursts from that FIFO, one beat per cycle. A unit-stride beat
@@ -154,19 +159,20 @@ Every AXI input goes to a register, and every AXI output comes from one. The
 R and B inputs are registered without logic in front, and a beat counts when
 the registered valid meets the ready that was driven in the same cycle.
 
-An AR, AW or W request sits in a queue whose head register drives the pins.
-The head must change in the cycle after a handshake to keep one transfer per
-cycle, so the ready pin is used in that cycle. We keep its load small: it
-reaches the head payload through one clock gate, plus the head valid, the
-queue read pointer and count, and two status flops (``taken`` and
-``offered``). Nothing else sees the ready pin. No input reaches an output
-without a register.
+An AR, AW or W request passes through a small FIFO, a skid register and a
+head register that drives the pins. The head must change in the cycle after a
+handshake to keep one transfer per cycle, so the ready pin is used in that
+cycle. It reaches only the head and skid valid flags, the clock gates of the
+head and skid payloads, and two status flops (``taken`` and ``offered``). The
+FIFO moves an entry on only while the skid is empty, so its pointers never see
+the pin. No input reaches an output without a register.
 
 A producer counts its requests from push until it sees ``taken``, one cycle
 after the handshake, and pushes only while that count is below the queue
-depth. The AR and AW loops are three cycles long and the W loop is four,
-because of the store buffer read. Three and four entries therefore keep each
-channel at one transfer per cycle.
+capacity. The AR and AW loops are three cycles long and the W loop is four,
+because of the store buffer read. The AR and AW queues hold three requests
+(one FIFO entry, the skid and the head) and the W queue holds four, which
+keeps each channel at one transfer per cycle.
 
 Reset and drain
 ---------------
@@ -217,8 +223,8 @@ assume that the next stage has room and that the AXI ready inputs are high.
      - ``stat_ld_busy`` or ``stat_st_busy`` high
      - 2
    * - ``cmd_valid`` (load)
-     - first AR offered
-     - 5
+     - first AR offered, strided or unit stride
+     - 5 or 6
    * - R handshake
      - its words on ``mem_ld_valid``
      - 5
@@ -266,8 +272,8 @@ Clock gates
 
 Every gate is a ``spa_clock_gate`` with its test enable on ``scan_en``. There
 is one for each word of a lane buffer, each entry of the tag, burst and queue
-FIFOs, each queue head, each slot of the load entry and the load lane
-register. Quick synthesis counts 167 of them.
+FIFOs, each queue head and skid, each slot of the load entry and the load
+lane register. Quick synthesis counts 167 of them.
 
 Behaviour where the specification is open
 -----------------------------------------
@@ -285,17 +291,25 @@ Behaviour where the specification is open
 Size and status
 ---------------
 
-A quick Yosys synthesis of the unit (``synth -flatten``, then ABC against the
-ASAP7 RVT SS Liberty, without scan) gives 15,531 cells, of which 6,152 are
-flip-flops, 167 are clock gates and 4 are ``fakeregfile_128x64`` macros. The
+A quick Yosys synthesis of the unit (``synth -flatten`` with the flow's
+Kogge-Stone carry map, then ABC against the ASAP7 RVT SS Liberty, without
+scan) gives 16,077 cells, of which 6,173 are flip-flops, 167 are clock gates
+and 4 are ``fakeregfile_128x64`` macros. The
 plan estimates 19,000. The eight lane buffers hold 4,096 of the flip-flops.
 The flow's own synthesis report supersedes this figure.
 
-The RTL is lint clean under ``verilator --lint-only -Wall``. The top-level
-testbench cases that exercise the unit (workload, strided, indexed, lengths,
-axi_errors, reset_rst, reset_stall, reset_por, bank_share, kernel_tail) pass
-in Verilator at 1.25 ns, and the workload run reports ``beat_per_cycle``
-1.000. Partition timing, gate-level simulation, coverage and mutants have not
-been run on the unit yet. The largest timing risk we see is the ready input
-paths into the queue heads, which get about 210 ps under the partition input
-budget.
+The RTL is lint clean under ``verilator --lint-only -Wall`` and elaborates in
+Yosys with ``read_slang``. The top-level testbench cases that exercise the
+unit (workload, strided, indexed, lengths, axi_errors, reset_rst, reset_stall,
+reset_por, bank_share, kernel_tail) pass in Verilator at 1.25 ns, several of
+them also at AXI stall levels 1 and 3, and the workload run reports
+``beat_per_cycle`` 1.000.
+
+Partition timing has not been run. OpenSTA on the unplaced and unbuffered
+netlist of the quick synthesis, with the partition constraints, still fails
+setup. The worst paths are dominated by unbuffered high-fanout nets (lane
+buffer read pointers, the command registers, the stream mode flags), and
+their logic depth is 6 to 17 gates. The ready inputs meet the 210 ps that the
+partition input budget leaves, with 7 to 57 ps of slack before any wire. That
+run does not stand in for timing after placement and repair. Gate-level
+simulation, coverage and mutants have not been run on the unit.
