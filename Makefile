@@ -1,0 +1,44 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+NUM_CORES = 4
+
+# The platform bars every *xp* cell, the HB delay cells among them. Those are
+# freed for hold repair, and DFFHQx4 is barred because it has no scan twin.
+# This must be set on the command line, where the platform can't overwrite it.
+DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* HAxp5_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+results = build/$(1)/results/asap7/$(1)/base
+
+LEVELS = cluster lsu array
+STAGES = synth floorplan place cts route final abstract
+orfs_target = $(or $(filter-out final abstract,$(1)),$(if $(filter final,$(1)),finish,generate_abstract))
+
+# OWN STEPS
+own = $(call orfs,$(1)) -f flow/steps.mk own-step STEP_SCRIPT=$(2)
+
+define level_rules
+$(foreach stage,$(STAGES),$(1)-$(stage)):
+	$$(call orfs,$(1)) $$(call orfs_target,$$(subst $(1)-,,$$@))
+
+$(1)-outline:
+	$$(call own,$(1),flow/scripts/outline.tcl)
+
+$(1)-report:
+	$$(call own,$(1),flow/scripts/placed_report.tcl)
+	klayout -zz -r flow/scripts/layout_image.py -rd level=$(1)
+
+$(1)-check:
+	$$(call own,$(1),scripts/check_floorplan.tcl)
+
+$(1)-clean:
+	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects
+
+.PHONY: $(foreach stage,$(STAGES) outline report check clean,$(1)-$(stage))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -1,0 +1,39 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCK
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Functional mode holds scan_en low. The implementation flow sets
+  # SCAN_EN_FREE to leave it free, so that shift paths get hold repair too.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# PORT BUDGETS
+# Every port is registered next to its pin, and the sending and receiving
+# levels get 250 ps each of the 1,210 ps left after setup uncertainty. The
+# minimum delays keep the hold margin for paths between levels inside the
+# partition: about 45 ps of OCV on the uncommon clock path, 8 ps of hold
+# uncertainty and up to 25 ps between partition taps. Outputs hold 60 ps past
+# the mean clock and inputs accept data that moves 50 ps before it, so the
+# top needs no hold buffers on these paths.
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay {*}$outside -max 1000 $inputs
+set_input_delay {*}$outside -min -50 $inputs
+set_output_delay {*}$outside -max 1000 $outputs
+set_output_delay {*}$outside -min -60 $outputs

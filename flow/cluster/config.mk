@@ -1,0 +1,14 @@
+export DESIGN_NAME = spa_cluster
+export DESIGN_NICKNAME = cluster
+export DESIGN_JSON = designs/cluster.json
+export MACROS = fakeram_256x64
+export OUTLINE_ASPECT = 1.4
+
+include flow/common.mk
+
+# OUTLINE
+# From make cluster-outline on the first synthesis of the full RTL.
+export DIE_AREA = 0 0 104.058 145.800
+export CORE_AREA = 1.080 1.080 102.978 144.720
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5

@@ -1,0 +1,43 @@
+export PLATFORM = asap7
+KIT = $(FLOW_HOME)/platforms/asap7
+
+# SOURCES
+export VERILOG_FILES = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+export SDC_FILE = constraints/$(DESIGN_NICKNAME)_func.sdc
+export SCAN_EN_FREE = 1
+
+# MACROS
+export ADDITIONAL_LEFS += $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+export ADDITIONAL_LIBS += $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+# The first threshold flavour gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+# The stock adder map (FAx1, HAxp5) leaves wide adders too slow for 1.25 ns.
+export ADDER_MAP_FILE =
+
+# TIMING CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/$(DESIGN_NICKNAME)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/scripts/pdn_partition.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = flow/$(DESIGN_NICKNAME)/pins.tcl
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100

@@ -1,0 +1,45 @@
+include = "signoff/array.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/array/results/asap7/array/base/1_2_yosys.v"
+odb = "build/array/results/asap7/array/base/6_final.odb"
+gds = "build/array/results/asap7/array/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/array_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/array_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "spa_cluster"
+lef = "build/cluster/results/asap7/cluster/base/cluster.lef"
+gds = "build/cluster/results/asap7/cluster/base/6_final.gds"
+lib = { slow = "build/cluster/results/asap7/cluster/base/cluster_slow.lib", fast = "build/cluster/results/asap7/cluster/base/cluster_fast.lib" }
+
+[[macro]]
+name = "spa_lsu"
+lef = "build/lsu/results/asap7/lsu/base/lsu.lef"
+gds = "build/lsu/results/asap7/lsu/base/6_final.gds"
+lib = { slow = "build/lsu/results/asap7/lsu/base/lsu_slow.lib", fast = "build/lsu/results/asap7/lsu/base/lsu_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched in the layout"

@@ -1,0 +1,43 @@
+include = "signoff/cluster.limits.toml"
+design = "designs/cluster.json"
+
+[files]
+synth = "build/cluster/results/asap7/cluster/base/1_2_yosys.v"
+odb = "build/cluster/results/asap7/cluster/base/6_final.odb"
+gds = "build/cluster/results/asap7/cluster/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster_shift.sdc"]
+
+# The partition budgets: 250 ps on each side of a boundary, and the hold
+# margin for paths between levels kept inside the partition.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.050, 1.0]
+output_ns = [-0.060, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.050, 3.0]
+output_ns = [-0.060, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched in the layout"

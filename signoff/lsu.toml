@@ -1,0 +1,43 @@
+include = "signoff/lsu.limits.toml"
+design = "designs/lsu.json"
+
+[files]
+synth = "build/lsu/results/asap7/lsu/base/1_2_yosys.v"
+odb = "build/lsu/results/asap7/lsu/base/6_final.odb"
+gds = "build/lsu/results/asap7/lsu/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsu_shift.sdc"]
+
+# The partition budgets: 250 ps on each side of a boundary, and the hold
+# margin for paths between levels kept inside the partition.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.050, 1.0]
+output_ns = [-0.060, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.050, 3.0]
+output_ns = [-0.060, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched in the layout"
