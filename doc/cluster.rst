@@ -324,15 +324,15 @@ macros aside), before scan insertion, placement and repair:
      - flip-flops
      - clock gates
    * - 4
-     - 26,753
+     - 26,915
      - 4,258
      - 92
    * - 8
-     - 29,546
+     - 29,819
      - 5,154
      - 120
    * - 12
-     - 31,444
+     - 31,535
      - 6,050
      - 148
 
@@ -344,8 +344,8 @@ script.
 We timed the depth 8 and depth 12 netlists in OpenROAD at the SS corner, with
 ideal clocks and zero wire load after ``repair_design``. No path between
 registers had negative slack. The longest path at both depths is the
-multiplier's first stage at 652 ps, and at depth 8 the bank arbiter reaches
-the SRAM address pins in 498 ps against a required time of 1,160 ps. These
+multiplier's first stage at 661 ps, and at depth 8 the bank arbiter reaches
+the SRAM address pins in 504 ps against a required time of 1,160 ps. These
 figures leave out wires, clock skew and OCV, so they only show that the
 logic depth fits.
 
