@@ -141,6 +141,9 @@ gone.
    * - ack in reset
      - no ``ctl_ack`` from 6 cycles after a reset is asserted until 6 cycles
        after release and drain
+   * - reset exit
+     - a request held through a reset is acknowledged no later than 7 cycles
+       after the array must leave reset (8 cycles after release and drain)
    * - valid held
      - ``AWVALID``, ``WVALID`` and ``ARVALID`` stay high with their payload
        unchanged until ready
@@ -348,6 +351,13 @@ Readings of the specification
   signals only. A payload without its valid carries nothing.
 - ``RREADY`` is checked from 10 cycles after release and drain until the next
   reset is asserted.
+- "8 cycles after ``rst_n`` is high and the drain is complete" is read as 8
+  cycles after the later of the two. The drain is complete in the first cycle
+  in which nothing is outstanding. When the drain outlasts the pulse, the RTL
+  leaves reset about 5 cycles after the last drain handshake, which the
+  bench's 2-cycle margin and 3-cycle ack latency let pass. Its first
+  acknowledge after a ``rst_n`` event comes in the cycle that this reading
+  gives for leaving reset, and 3 cycles later after ``por_n``.
 - ``PERF_CYCLES`` counts both the first and the last microinstruction, so a
   kernel without stalls has ``PERF_CYCLES`` equal to ``PERF_UOPS``.
 - Loop ends and the kernel end are compared on all nine bits, and a loop
@@ -405,6 +415,9 @@ existed, and single-line edits of a copy of the RTL.
    * - RTL copy, ``RREADY`` low after each beat
      - every run with a load
      - ``RREADY`` low while the array is out of reset
+   * - RTL copy, exit 8 cycles late
+     - ``workload``, ``reset_rst``
+     - acknowledge 11 cycles after the array should have left reset
 
 Limits
 ------

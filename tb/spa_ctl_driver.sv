@@ -5,6 +5,7 @@ module spa_ctl_driver (
   input  logic        check_on,
   input  logic        quiet,               // the array is in reset
   input  logic        serving,             // the array is out of reset
+  input  int unsigned leave_cycle,         // when the array must leave reset
 
   output logic        ctl_req,
   output logic        ctl_we,
@@ -98,6 +99,9 @@ module spa_ctl_driver (
       if (ctl_ack && ctl_req && request_served && cycle > request_cycle + LATEST_ACK)
         fail($sformatf("acknowledge %0d cycles after the request, latest allowed is %0d",
                        cycle - request_cycle, LATEST_ACK));
+      if (ctl_ack && ctl_req && !request_served && request_cycle <= leave_cycle && cycle > leave_cycle + LATEST_ACK)
+        fail($sformatf("acknowledge %0d cycles after the array should have left reset, latest allowed is %0d",
+                       cycle - leave_cycle, LATEST_ACK));
     end
     if (ctl_ack && ctl_req && request_served) begin
       if (requests == 0 || cycle - request_cycle < fastest)
@@ -106,6 +110,9 @@ module spa_ctl_driver (
         slowest = cycle - request_cycle;
       requests++;
     end
+    if (ctl_ack && ctl_req && !request_served && request_cycle <= leave_cycle && leave_cycle != 32'hFFFF_FFFF)
+      $display("cycle %0d: first acknowledge after reset, %0d cycles after the array should leave reset",
+               cycle, cycle - leave_cycle);
     if (ctl_ack)
       in_request = 1'b0;
   end

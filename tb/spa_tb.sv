@@ -161,6 +161,7 @@ module spa_tb;
   logic quiet_axi;
   logic drain_window;
   logic serving;
+  int unsigned leave_cycle;
 
   assign settle_cycle = (release_cycle > drain_cycle) ? release_cycle : drain_cycle;
   assign check_on = cycle >= POWER_UP_SETTLE;
@@ -169,6 +170,7 @@ module spa_tb;
                      (reset_por || (drained && cycle >= drain_cycle + 3));
   assign drain_window = in_reset && !reset_por && !drained && cycle >= quiet_from;
   assign serving = !in_reset;
+  assign leave_cycle = (released && drained) ? settle_cycle + LEAVE_RESET : 32'hFFFF_FFFF;
 
   logic mem_idle;
   logic mem_armed;
@@ -246,20 +248,21 @@ module spa_tb;
   int unsigned ack_limit = 2000;
 
   spa_ctl_driver u_ctl (
-    .clk       (clk),
-    .cycle     (cycle),
-    .ack_limit (ack_limit),
-    .check_on  (check_on),
-    .quiet     (quiet_ctl),
-    .serving   (serving),
-    .ctl_req   (ctl_req),
-    .ctl_we    (ctl_we),
-    .ctl_addr  (ctl_addr),
-    .ctl_wdata (ctl_wdata),
-    .ctl_ack   (ctl_ack),
-    .ctl_rdata (ctl_rdata),
-    .errors    (ctl_errors),
-    .hung      (ctl_hung)
+    .clk         (clk),
+    .cycle       (cycle),
+    .ack_limit   (ack_limit),
+    .check_on    (check_on),
+    .quiet       (quiet_ctl),
+    .serving     (serving),
+    .leave_cycle (leave_cycle),
+    .ctl_req     (ctl_req),
+    .ctl_we      (ctl_we),
+    .ctl_addr    (ctl_addr),
+    .ctl_wdata   (ctl_wdata),
+    .ctl_ack     (ctl_ack),
+    .ctl_rdata   (ctl_rdata),
+    .errors      (ctl_errors),
+    .hung        (ctl_hung)
   );
 
   // ERRORS
