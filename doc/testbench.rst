@@ -336,6 +336,14 @@ request made out of reset exactly 3 cycles after ``ctl_req`` rose.
 With the bench's own Verilator build, every case also passed at stall levels
 0 to 3 (RTL at commit ef8a8b0).
 
+The bench was also built with ``--x-initial unique`` and run from random
+start values (``+verilator+rand+reset+2``, seeds 1 to 10) and from all ones
+(``+verilator+rand+reset+1``), RTL at commit 84bc089. With the RTL's
+assertions compiled out (``--no-assert``) all 132 runs passed. With them in,
+the stream buffer, landing FIFO and load-store FIFO assertions fire in the
+first two cycles of the power-up reset for most seeds, before reset has
+acted, so those assertions need to be qualified by reset.
+
 Readings of the specification
 -----------------------------
 
@@ -436,6 +444,10 @@ Limits
   ``IRQ_ENABLE`` in every cycle, and its fall is not checked.
 - ``scan_out`` is not observed, and scan is not exercised.
 - Verilator simulates two states, so the bench cannot see an unknown value.
+- ``EVENT 3`` and ``EVENT 4`` wait for a multi-beat burst on both W and R, so
+  a reset can only be placed while unit-stride streams move in both
+  directions. A reset during strided or indexed traffic alone, or during a
+  store whose next bursts wait for their AW, cannot be made.
 - A microcode write refused because its macro is active still enters the
   bench's copy of the microcode. This affects only the figures of a run
   that both measures a window and makes such a write, which no case does.
