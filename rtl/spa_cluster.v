@@ -1,6 +1,6 @@
 // Arithmetic cluster partition with its SRF slice.
 module spa_cluster #(
-  parameter LRF_DEPTH = 8
+  parameter LRF_DEPTH = 4
 ) (
   input          clk,
   input          rst_n,

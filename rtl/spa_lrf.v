@@ -1,6 +1,6 @@
 // Local register file on one unit input, one write and one read port in flip-flops.
 module spa_lrf #(
-  parameter LRF_DEPTH = 8
+  parameter LRF_DEPTH = 4
 ) (
   input         clk,
   input         scan_en,
