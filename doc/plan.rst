@@ -151,6 +151,31 @@ It is planned at 8 and accepted from 4 to 12, and is set once, after the
 first synthesis, to bring the cluster nearest 21,000 cells. The
 microinstruction's 4-bit LRF addresses fit every depth in that range.
 
+The flow's synthesis step (``flow/cluster/config.mk``, before scan and
+repair, SRAMs left out) gave these counts on the first full RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LRF_DEPTH``
+     - cells
+     - flip-flops
+   * - 4
+     - 26,915
+     - 4,258
+   * - 8
+     - 29,819
+     - 5,154
+   * - 12
+     - 31,535
+     - 6,050
+
+We set ``LRF_DEPTH`` to 4, the depth nearest 21,000. The cluster stays
+about 28% above the plan's estimate even there. About 5,200 of the cells are
+buffers and inverters from the synthesis speed script, and the nine stream
+buffers, the landing FIFO and the lane registers hold about 2,700 of the
+flip-flops, which the estimate did not count in full.
+
 Floorplan
 ---------
 
