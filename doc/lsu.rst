@@ -51,12 +51,11 @@ and computes the next one in the cycle the consumer takes it. The 32-bit adder
 adds a registered addend to the address register, with no mux in front of it.
 
 - Unit stride. The start address has bits 3:0 cleared and the generator counts
-  beats, which are ``(count + 3) / 4``. A burst ends at the next 256-byte
-  boundary or at the end of the stream, whichever comes first. Bursts are then
-  at most 16 beats and never cross 4 KB. Only the first burst of a stream can
-  be short because of the boundary. The burst size is registered as the addend
-  in the cycle before the burst goes out, so a stream issues at most one burst
-  every two cycles, which is far more than 16-beat bursts need.
+  beats, which are ``(count + 3) / 4``. Bursts are cut greedily: 16 beats, or
+  fewer at the end of the stream or at a 4 KB boundary. The burst size is
+  registered as the addend in the cycle before the burst goes out, so a stream
+  issues at most one burst every two cycles, which is far more than 16-beat
+  bursts need.
 - Strided. The stride is the addend, so the address register accumulates it
   once per word and no multiplier is needed. Bits 1:0 of each address are
   cleared. One request per cycle.
@@ -278,10 +277,9 @@ lane register. Quick synthesis counts 167 of them.
 Behaviour where the specification is open
 -----------------------------------------
 
-- A command whose count is zero, or a command of a kind that is already
-  running, is ignored.
+- A command whose count is zero moves nothing and leaves the busy flags low.
+  A command of a kind that is already running is ignored.
 - Mode 3 runs as strided.
-- Indexed addresses have bits 1:0 cleared, as strided ones do.
 - A single write drives its word on all four lanes, and only the strobes of
   lane ``addr[3:2]`` are set.
 - Error pulses are suppressed during the drain.
@@ -293,7 +291,7 @@ Size and status
 
 A quick Yosys synthesis of the unit (``synth -flatten`` with the flow's
 Kogge-Stone carry map, then ABC against the ASAP7 RVT SS Liberty, without
-scan) gives 16,077 cells, of which 6,173 are flip-flops, 167 are clock gates
+scan) gives 15,947 cells, of which 6,173 are flip-flops, 167 are clock gates
 and 4 are ``fakeregfile_128x64`` macros. The
 plan estimates 19,000. The eight lane buffers hold 4,096 of the flip-flops.
 The flow's own synthesis report supersedes this figure.
@@ -309,7 +307,7 @@ Partition timing has not been run. OpenSTA on the unplaced and unbuffered
 netlist of the quick synthesis, with the partition constraints, still fails
 setup. The worst paths are dominated by unbuffered high-fanout nets (lane
 buffer read pointers, the command registers, the stream mode flags), and
-their logic depth is 6 to 17 gates. The ready inputs meet the 210 ps that the
-partition input budget leaves, with 7 to 57 ps of slack before any wire. That
+their logic depth is 6 to 18 gates. The ready inputs meet the 210 ps that the
+partition input budget leaves, with 20 to 57 ps of slack before any wire. That
 run does not stand in for timing after placement and repair. Gate-level
 simulation, coverage and mutants have not been run on the unit.

@@ -32,13 +32,13 @@ module spa_lsu_agen (
   reg [11:0] fetch_left;
 
   // BURST SPLIT
-  // A burst ends at the next 256-byte boundary, so no burst can cross 4 KB.
-  // Only the first burst of a stream can be short for this reason. The size
-  // is registered in the cycle before the burst goes out, so a unit-stride
-  // stream issues at most one burst every two cycles.
-  wire [4:0] to_boundary = 5'd16 - {1'b0, cursor[7:4]};
-  wire       short = remain < {7'd0, to_boundary};
-  wire [4:0] beats = short ? remain[4:0] : to_boundary;
+  // Bursts are cut greedily: 16 beats, or fewer at the end of the stream or
+  // at a 4 KB boundary. The size is registered in the cycle before the burst
+  // goes out, so a unit-stride stream issues at most one burst every two cycles.
+  wire [8:0] to_boundary = 9'd256 - {1'b0, cursor[11:4]};
+  wire [4:0] longest = to_boundary < 9'd16 ? to_boundary[4:0] : 5'd16;
+  wire       short = remain < {7'd0, longest};
+  wire [4:0] beats = short ? remain[4:0] : longest;
   wire       split = running && unit && !addend_ready;
 
   // INDEX FETCH
