@@ -111,8 +111,8 @@ clusters differ only in wire length.
        receive register (3), LRF write (4)
      - at most 4
 
-The load credit loop counts 14 cycles from a credit being spent to its return
-being usable, stage by stage:
+The load credit loop counts 15 cycles from a credit being spent to the
+cycle in which it can be spent again, stage by stage:
 
 .. list-table::
    :header-rows: 1
@@ -120,27 +120,29 @@ being usable, stage by stage:
    * - cycle
      - stage
    * - 1
+     - LSU send decision, the credit is spent
+   * - 2
+     - load buffer read
+   * - 3
      - LSU lane output register
-   * - 2 to 4
+   * - 4 to 6
      - three spine registers
-   * - 5
-     - cluster input register
-   * - 6
-     - landing FIFO write
    * - 7
-     - word leaves the FIFO into the load stream buffer
+     - cluster input register
    * - 8
+     - landing FIFO, the word leaves it towards its stream buffer
+   * - 9
      - cluster credit register
-   * - 9 to 11
+   * - 10 to 12
      - three spine registers
-   * - 12
-     - LSU credit input register
    * - 13
-     - credit counter update
+     - LSU credit input register
    * - 14
-     - next send decision
+     - credit counter update
+   * - 15
+     - the next send decision may spend the credit
 
-Sixteen credits against a 14-cycle loop let a unit-stride load run at one
+Sixteen credits against a 15-cycle loop let a unit-stride load run at one
 word per cycle per cluster without a gap (design review DR-1).
 
 Sizing
