@@ -245,7 +245,7 @@ time of the two events), which can bound a power window, and ``cycles``, the
 length of every run.
 
 Results of the run ``test=workload`` in ``signoff run signoff/array.toml
---only design,bench`` (Verilator 5.046, RTL and cases at commit ef8a8b0):
+--only design,bench`` (Verilator 5.046, RTL and cases at commit 37aaec4):
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +334,7 @@ request made out of reset exactly 3 cycles after ``ctl_req`` rose.
      - pass
 
 With the bench's own Verilator build, every case also passed at stall levels
-0 to 3 (RTL at commit ef8a8b0).
+0 to 3 (RTL at commit 37aaec4).
 
 The bench was also built with ``--x-initial unique`` and run from random
 start values (``+verilator+rand+reset+2``, seeds 1 to 10) and from all ones
