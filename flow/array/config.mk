@@ -1,30 +1,31 @@
 export DESIGN_NAME = spa_array
 export DESIGN_NICKNAME = array
 export DESIGN_JSON = design.json
-export MACROS = fakeram_256x128
-export OUTLINE_ASPECT = 1.3333
+# The partitions' RTL is elaborated before it is black-boxed, so their
+# memories' views are read at the top too.
+export MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 
 include flow/common.mk
+include flow/array/partitions.mk
 
-# HARDENED PARTITIONS
-# The partitions enter as black boxes with the abstracts of their own runs.
-PARTITIONS = cluster lsu
+# SYNTHESIS
+# The partitions are hardened on their own and enter the top as black boxes.
 export SYNTH_BLACKBOXES = spa_cluster spa_lsu
-export ADDITIONAL_LEFS += $(foreach level,$(PARTITIONS),build/$(level)/results/asap7/$(level)/base/$(level).lef)
-export ADDITIONAL_LIBS += $(foreach level,$(PARTITIONS),build/$(level)/results/asap7/$(level)/base/$(level)_typ.lib)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(KIT)/lib/NLDM/fakeram_256x128.lib \
-  $(foreach level,$(PARTITIONS),build/$(level)/results/asap7/$(level)/base/$(level)_slow.lib)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(KIT)/lib/NLDM/fakeram_256x128.lib \
-  $(foreach level,$(PARTITIONS),build/$(level)/results/asap7/$(level)/base/$(level)_fast.lib)
+
+# FLOORPLAN
+# The die is derived from the partitions' views as the floorplan starts.
+# Rows stop 1 um from a macro instead of 2, which leaves rows of 14.8 um
+# beside the microcode pair in the spine.
+export PRE_FLOORPLAN_TCL = flow/array/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/array/pdn.tcl
 
 # ROUTING
 # The top routes to M7 and carries the H-tree on M6 and M7.
 export MAX_ROUTING_LAYER = M7
 
-# FLOORPLAN HOOKS
-# The top's outline, partition and macro placement, pins, grid and H-tree
-# scripts are not written yet, so the partition hooks are cleared here and
-# the top runs through synthesis only.
-export MACRO_PLACEMENT_TCL =
-export PRE_IO_PLACEMENT_TCL =
-export PDN_TCL =
+# PLACEMENT
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
