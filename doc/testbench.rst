@@ -139,11 +139,12 @@ gone.
        later than the seventh for a request made while the array is out of
        reset
    * - ack in reset
-     - no ``ctl_ack`` from 6 cycles after a reset is asserted until 6 cycles
-       after release and drain
+     - no ``ctl_ack`` from 6 cycles after a reset is asserted until 11 cycles
+       after release (the 8-cycle exit delay plus the 3-cycle ack latency) and
+       3 cycles after the drain
    * - reset exit
-     - a request held through a reset is acknowledged no later than 7 cycles
-       after the array must leave reset (8 cycles after release and drain)
+     - a request held through a reset is acknowledged no later than 15 cycles
+       after the later of release and drain
    * - valid held
      - ``AWVALID``, ``WVALID`` and ``ARVALID`` stay high with their payload
        unchanged until ready
@@ -187,9 +188,10 @@ The drain is complete in the first cycle, at least 6 cycles after ``rst_n``
 falls, in which the memory has no open transfer and the array offers none.
 Every AR and AW offered before the reset must therefore have its beats and
 response accepted, and its W burst completed, before the drain completes.
-The array must not acknowledge before 6 cycles after the later of release
-and drain, and ``RREADY`` must be high again from 10 cycles after it. The
-bench's copy of the kernel registers returns to zero at the event.
+The held command must be acknowledged within the bounds of the checks
+above, and ``RREADY`` must be high again from 10 cycles after the later of
+release and drain. The bench's copy of the kernel registers returns to zero
+at the event.
 
 Figures
 -------
@@ -359,13 +361,17 @@ Readings of the specification
   signals only. A payload without its valid carries nothing.
 - ``RREADY`` is checked from 10 cycles after release and drain until the next
   reset is asserted.
-- "8 cycles after ``rst_n`` is high and the drain is complete" is read as 8
-  cycles after the later of the two. The drain is complete in the first cycle
-  in which nothing is outstanding. When the drain outlasts the pulse, the RTL
-  leaves reset about 5 cycles after the last drain handshake, which the
-  bench's 2-cycle margin and 3-cycle ack latency let pass. Its first
-  acknowledge after a ``rst_n`` event comes in the cycle that this reading
-  gives for leaving reset, and 3 cycles later after ``por_n``.
+- A request held through a reset counts as made in the cycle in which the
+  array leaves reset, so its ack comes 3 cycles after that at the soonest.
+- After ``rst_n`` alone the array leaves reset 8 cycles after release, or 2
+  cycles after the load-store unit's ``stat_rst`` falls, whichever is later
+  (*Lane array interface*, section *Further rules*). ``stat_rst`` is not a
+  port, so the bench bounds the exit by the drain it sees: no ack before 3
+  cycles after the drain ends, and an ack within 15 cycles of the later of
+  release and drain. The drain is complete in the first cycle in which
+  nothing is outstanding. The RTL acknowledges the held request 8 cycles
+  after the drain when the drain outlasts the pulse, and exactly 11 cycles
+  after release otherwise.
 - ``PERF_CYCLES`` counts both the first and the last microinstruction, so a
   kernel without stalls has ``PERF_CYCLES`` equal to ``PERF_UOPS``.
 - Loop ends and the kernel end are compared on all nine bits, and a loop
@@ -426,6 +432,10 @@ existed, and single-line edits of a copy of the RTL.
    * - RTL copy, exit 8 cycles late
      - ``workload``, ``reset_rst``
      - acknowledge 11 cycles after the array should have left reset
+   * - RTL copy, exit 1 cycle early
+     - ``workload``, ``reset_rst``, ``reset_por``
+     - acknowledge while the array is in reset, or sooner after it than a new
+       request allows
 
 Limits
 ------

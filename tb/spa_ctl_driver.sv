@@ -92,7 +92,7 @@ module spa_ctl_driver (
       if (!ctl_ack && ctl_rdata != 32'h0)
         fail($sformatf("ctl_rdata is 0x%08x outside an acknowledge", ctl_rdata));
       if (ctl_ack && quiet)
-        fail("acknowledge while the array is in reset");
+        fail("acknowledge while the array is in reset, or sooner after it than a new request allows");
       if (ctl_ack && ctl_req && cycle < request_cycle + EARLIEST_ACK)
         fail($sformatf("acknowledge %0d cycles after the request, earliest allowed is %0d",
                        cycle - request_cycle, EARLIEST_ACK));

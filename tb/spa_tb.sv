@@ -6,6 +6,7 @@ module spa_tb;
   localparam int unsigned POWER_UP_SETTLE = 12;  // random start values are cleared by then
   localparam int unsigned RESET_LATENCY = 6;     // reset registers from the pin to the partitions
   localparam int unsigned LEAVE_RESET = 8;       // the specification's exit delay
+  localparam int unsigned EARLIEST_ACK = 3;
   localparam int unsigned STALL_CYCLES = 20;
   localparam realtime DRIVE_DELAY = 0.1ns;       // bench outputs change this long after the edge
 
@@ -143,10 +144,12 @@ module spa_tb;
   // RESET WINDOWS
   // The reset reaches the partitions a few registers after the pin, so the
   // ports are judged quiet from RESET_LATENCY cycles after assertion. The
-  // register port must stay silent until the array leaves reset, LEAVE_RESET
-  // cycles after release and drain, and the checks allow two cycles either
-  // side of that edge. The load-store unit may leave reset earlier, so AXI is
-  // judged quiet only until two cycles after release.
+  // array leaves reset LEAVE_RESET cycles after release, or a few cycles
+  // after the drain ends, whichever is later. A request held through the
+  // reset counts as made when the array leaves reset, so its ack comes
+  // EARLIEST_ACK cycles after that at the soonest. The load-store unit may
+  // leave reset before the array, so AXI is judged quiet only until two
+  // cycles after release.
   logic        in_reset = 1'b1;
   logic        reset_por = 1'b1;
   logic        released = 1'b0;
@@ -165,7 +168,9 @@ module spa_tb;
 
   assign settle_cycle = (release_cycle > drain_cycle) ? release_cycle : drain_cycle;
   assign check_on = cycle >= POWER_UP_SETTLE;
-  assign quiet_ctl = in_reset && cycle >= quiet_from && !(released && drained && cycle > settle_cycle + LEAVE_RESET - 2);
+  assign quiet_ctl = in_reset && cycle >= quiet_from &&
+                     !(released && drained && cycle >= release_cycle + LEAVE_RESET + EARLIEST_ACK &&
+                       cycle >= drain_cycle + EARLIEST_ACK);
   assign quiet_axi = in_reset && cycle >= quiet_from && !(released && cycle > release_cycle + 2) &&
                      (reset_por || (drained && cycle >= drain_cycle + 3));
   assign drain_window = in_reset && !reset_por && !drained && cycle >= quiet_from;
