@@ -340,7 +340,7 @@ With the bench's own Verilator build, every case also passed at stall levels
 
 The bench was also built with ``--x-initial unique`` and run from random
 start values (``+verilator+rand+reset+2``, seeds 1 to 10) and from all ones
-(``+verilator+rand+reset+1``), RTL at commit 84bc089. With the RTL's
+(``+verilator+rand+reset+1``), RTL at commit 37aaec4. With the RTL's
 assertions compiled out (``--no-assert``) all 132 runs passed. With them in,
 the stream buffer, landing FIFO and load-store FIFO assertions fire in the
 first two cycles of the power-up reset for most seeds, before reset has
