@@ -104,8 +104,10 @@ class Script:
         names = {1: "window open", 2: "window close", 3: "rst_n reset", 4: "por_n reset"}
         channels = {1: "AW", 2: "W", 3: "AR", 4: "R", 5: "B"}
         note = "EVENT %s" % names[action]
-        if arg in channels:
-            note += ", %s stalled" % channels[arg]
+        if arg & 7 in channels:
+            note += ", %s stalled" % channels[arg & 7]
+        if arg & 8:
+            note += ", at once"
         self._add(m.OP_EVENT, data=action, arg=arg, note=note)
 
     def end(self):

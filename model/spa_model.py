@@ -120,6 +120,7 @@ COMM_LATENCY = 3
 # script commands
 OP_END, OP_WR, OP_RD, OP_POLL, OP_WAIT, OP_IRQ, OP_EVENT = range(7)
 EVENT_OPEN, EVENT_CLOSE, EVENT_RESET, EVENT_POR = 1, 2, 3, 4
+RESET_AT_ONCE = 8
 
 # Upper bound of one register access in cycles: the acknowledge comes within
 # four cycles of the request and the next request follows one cycle later.
@@ -319,6 +320,11 @@ def in_error_window(address):
     return ERROR_WINDOW[0] <= (address % (1 << 32)) < ERROR_WINDOW[1]
 
 
+def decoded(address):
+    """The bench memory decodes only its 1 MiB at address 0 and answers DECERR above."""
+    return (address % (1 << 32)) < MEM_BYTES
+
+
 # MODEL
 
 class Operation:
@@ -387,8 +393,9 @@ class SpaModel:
             self.mem_known[address + offset] = 1
 
     def read_word(self, address):
-        if address + 4 > MEM_BYTES:
-            raise ModelError("address 0x%x outside the bench memory" % address)
+        if not decoded(address):
+            # The bench returns each word's own byte address there.
+            return address & MASK32 & ~3
         if not all(self.mem_known[address:address + 4]):
             return None
         return int.from_bytes(self.mem[address:address + 4], "little")
@@ -601,15 +608,12 @@ class SpaModel:
             addresses = [(address + 4 * x) & MASK32 & ~3 for x in indices]
             beats = addresses
             cycles = length
-        for word in addresses:
-            if word + 4 > MEM_BYTES:
-                raise ModelError("word address 0x%x outside the bench memory" % word)
 
         operation = Operation(kind, self.clock, cycles)
         operation.indexed = mode == 2
         if operation.indexed:
             operation.srf_reads |= self.block_rows(self.regs[INDEX_SRF], length)
-        if any(in_error_window(beat) for beat in beats):
+        if any(in_error_window(beat) or not decoded(beat) for beat in beats):
             operation.errors = AXI_READ if kind == "L" else AXI_WRITE
 
         # effect
@@ -625,7 +629,8 @@ class SpaModel:
             if mode != 0 and len(set(addresses)) != len(addresses):
                 raise ModelError("store writes one word twice; the order is not specified")
             for word, value in zip(addresses, self.stream_words(base, length)):
-                self.store_word(word, value)
+                if decoded(word):
+                    self.store_word(word, value)
         self.transfers.append((kind, mode, addresses))
         self.pending.append(operation)
 

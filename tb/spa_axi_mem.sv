@@ -52,6 +52,7 @@ module spa_axi_mem (
   localparam int unsigned WORDS = 65536;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
 
   typedef struct packed {
     logic [3:0]  id;
@@ -79,7 +80,7 @@ module spa_axi_mem (
   burst_t    ar_queue [$];
 
   int unsigned w_index = 0;                // beats written of the head AW burst
-  logic        w_error = 1'b0;
+  logic [1:0]  w_resp = OKAY;               // of the head AW burst
   int unsigned r_index = 0;                // beats accepted of the head AR burst
 
   logic [15:0] lfsr [1:5];
@@ -153,8 +154,25 @@ module spa_axi_mem (
     return (32'(lfsr[channel][3:0]) < threshold) || stall_force[channel];
   endfunction
 
+  // Only the 1 MiB at address 0 is decoded. Above it every beat answers
+  // DECERR, a read returns each word's own byte address as its data, and a
+  // write is dropped.
+  function automatic logic decoded(input logic [31:0] addr);
+    return addr[31:20] == 12'h0;
+  endfunction
+
   function automatic logic [1:0] response_for(input logic [31:0] addr);
-    return (addr[31:20] == 12'h0 && addr[19:16] == 4'hF) ? SLVERR : OKAY;
+    if (!decoded(addr))
+      return DECERR;
+    return (addr[19:16] == 4'hF) ? SLVERR : OKAY;
+  endfunction
+
+  function automatic logic [127:0] read_data(input logic [31:0] addr);
+    logic [31:0] first;
+    if (decoded(addr))
+      return memory[addr[19:4]];
+    first = {addr[31:4], 4'h0};
+    return {first + 32'd12, first + 32'd8, first + 32'd4, first};
   endfunction
 
   function automatic logic [31:0] beat_address(input burst_t burst, input int unsigned index);
@@ -179,8 +197,6 @@ module spa_axi_mem (
     last_byte = burst.addr + bytes - 1;
     if ((burst.addr >> 12) != (last_byte >> 12))
       fail($sformatf("%s burst at 0x%08x of %0d bytes crosses a 4 KB boundary", channel, burst.addr, bytes));
-    if (last_byte >= WORDS * 16)
-      fail($sformatf("%s burst at 0x%08x lies outside the 1 MiB memory", channel, burst.addr));
   endfunction
 
   // WRITE ONE BEAT
@@ -195,10 +211,10 @@ module spa_axi_mem (
                      w_index, addr, beat.strb, lanes));
     index = 32'(addr[19:4]);
     for (int b = 0; b < 16; b++)
-      if (beat.strb[b])
+      if (beat.strb[b] && decoded(addr))
         memory[index][8*b +: 8] = beat.data[8*b +: 8];
-    if (response_for(addr) != OKAY)
-      w_error = 1'b1;
+    if (response_for(addr) > w_resp)
+      w_resp = response_for(addr);
     if (beat.last != (w_index == 32'(burst.len)))
       fail($sformatf("WLAST is %0d on beat %0d of a %0d-beat burst at 0x%08x",
                      beat.last, w_index, burst.len + 1, burst.addr));
@@ -249,7 +265,7 @@ module spa_axi_mem (
       b_queue.delete();
       ar_queue.delete();
       w_index = 0;
-      w_error = 1'b0;
+      w_resp = OKAY;
       r_index = 0;
       aw_waiting = 1'b0;
       w_waiting = 1'b0;
@@ -301,10 +317,10 @@ module spa_axi_mem (
         beat = w_queue.pop_front();
         write_beat(burst, beat);
         if (w_index == 32'(burst.len)) begin
-          b_queue.push_back({burst.id, w_error ? SLVERR : OKAY});
+          b_queue.push_back({burst.id, w_resp});
           void'(aw_queue.pop_front());
           w_index = 0;
-          w_error = 1'b0;
+          w_resp = OKAY;
         end else begin
           w_index++;
         end
@@ -330,7 +346,7 @@ module spa_axi_mem (
           addr = beat_address(burst, r_index);
           axi_rvalid <= 1'b1;
           axi_rid <= burst.id;
-          axi_rdata <= memory[addr[19:4]];
+          axi_rdata <= read_data(addr);
           axi_rresp <= response_for(addr);
           axi_rlast <= (r_index == 32'(burst.len));
         end else begin

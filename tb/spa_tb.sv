@@ -610,15 +610,21 @@ module spa_tb;
   // RESET EVENT
   // Waits until the memory holds W at half a burst sent and R at half a
   // burst returned, then stalls the chosen channel and pulls the reset.
-  task automatic reset_event(input logic por, input logic [7:0] channel);
-    if (channel > 5) begin
-      fail($sformatf("reset event names AXI channel %0d, 0 to 5 exist", channel));
+  // Argument bit 3 skips the wait, so the reset falls in the cycle of the
+  // command, whatever traffic is open.
+  task automatic reset_event(input logic por, input logic [7:0] argument);
+    logic [2:0] channel;
+    channel = argument[2:0];
+    if (channel > 5 || argument[7:4] != 4'd0) begin
+      fail($sformatf("reset event argument 0x%02x: channel 0 to 5 and bit 3 exist", argument));
       channel = 0;
     end
-    arm = 1'b1;
-    while (!mem_armed)
-      next_cycle();
-    arm = 1'b0;
+    if (!argument[3]) begin
+      arm = 1'b1;
+      while (!mem_armed)
+        next_cycle();
+      arm = 1'b0;
+    end
     stall_channel = channel;
     stall_until = cycle + STALL_CYCLES;
     if (por)

@@ -369,6 +369,10 @@ def case_reset_stall():
         "Five resets by rst_n alone in mid-traffic, each with one AXI channel held",
         "stalled (EVENT 3 with arg 1 AW, 2 W, 3 AR, 4 R, 5 B). After each reset a",
         "load and a store start at once and must move exactly their own data.",
+        "Three more resets fall at a fixed time during indexed traffic (EVENT 3",
+        "with arg bit 3): a gather beside a unit-stride store, and a scatter beside",
+        "a unit-stride load, once with AW and once with W stalled. A load follows",
+        "each of them.",
     ])
     script = case.script
     case.preload(0x10000, 3, 0, case.words(256))
@@ -392,12 +396,42 @@ def case_reset_stall():
         script.rd(m.ERROR, expect=0)
         script.rd(m.IRQ_STATUS, expect=m.LDONE | m.SDONE)
         script.wr(m.IRQ_STATUS, 0xF)
-    for channel in range(1, 6):
+    # indexed traffic, reset in the cycle of the command
+    gather = [case.rng.randint(0, 1023) for _ in range(256)]
+    scatter = case.rng.sample(range(0, 1024), 256)
+    case.preload(0x12000, 2, 64, gather)
+    case.preload(0x13000, 2, 128, scatter)
+    case.fill(0x14000, case.words(1024))
+    for index, (mode, wait, channel) in enumerate([("L", 40, 0), ("S", 60, 1), ("S", 24, 2)]):
+        base = 0xC0000 + 0x2000 * index
+        case.background(base, 4096)
+        case.unknown_allowed |= set(range(base, base + 4096, 4))
+        other = 0xB0000 + 0x2000 * index
+        if mode == "L":
+            script.wr(m.INDEX_SRF, 0x240)
+            script.transfer("L", 0x14000, 256, 0, 0, mode=2)
+            script.transfer("S", base, 256, 3, 0)
+        else:
+            script.wr(m.INDEX_SRF, 0x280)
+            case.fill(other, case.words(256))
+            script.transfer("L", other, 256, 0, 0)
+            script.transfer("S", base, 256, 3, 0, mode=2)
+        script.start(m.LSTART | m.SSTART)
+        script.wait(wait)
+        script.event(m.EVENT_RESET, m.RESET_AT_ONCE | channel)
+        case.fill(0x40000 + 0x1000 * (6 + index), case.words(64))
+        script.transfer("L", 0x40000 + 0x1000 * (6 + index), 64, 1, 16 * (6 + index))
+        script.start(m.LSTART)
+        script.wait_idle()
+        script.rd(m.ERROR, expect=0)
+        script.wr(m.IRQ_STATUS, 0xF)
+
+    for channel in range(1, 9):
         case.dump(0xA0000 + 0x1000 * channel, 1, 16 * channel, 64)
     script.end()
     case.notes += [
-        "The targets of the interrupted stores (0x62000 + 0x2000 * arg, 1 KB each)",
-        "are left unchecked.",
+        "The targets of the interrupted stores (0x62000 + 0x2000 * arg, 1 KB each,",
+        "and 0xC0000, 0xC2000 and 0xC4000, 4 KB each) are left unchecked.",
     ]
     return case
 
@@ -407,7 +441,10 @@ def case_strided():
         "Strided loads and stores, each beside a unit-stride stream: positive,",
         "negative and zero strides, a stride across 4 KB pages, and an address",
         "whose bits 1:0 are set. Every single-beat store must write its four",
-        "bytes only.",
+        "bytes only. A strided load of 30 words ends in a partial load-buffer",
+        "entry, and the strided loads of the run take 128 load-buffer entries in",
+        "all before a last unit-stride load, so an entry leaked or never freed",
+        "shows as a hang.",
     ])
     script = case.script
     case.preload(0x10000, 0, 0, case.words(48))
@@ -445,6 +482,17 @@ def case_strided():
     case.background(0x53000, 256)
     case.store(0x53000, 3, 0, 40, mode=1, stride=4)
 
+    # A single-word load takes one load-buffer entry for every four words, and
+    # its last entry may be partial. These two bring the strided loads of this
+    # run to 128 entries, a whole turn of the buffer, before a unit-stride load
+    # that needs free entries.
+    case.fill(0x54000, case.words(60))
+    case.load(0x54010, 3, 100, 30, mode=1, stride=8)
+    case.fill(0xD0000, case.words(1020))
+    case.load(0xD0000, 2, 100, 340, mode=1, stride=12)
+    case.fill(0x56000, case.words(16))
+    case.load(0x56000, 1, 100, 16)
+
     # loaded blocks out
     case.dump(0x90000, 2, 0, 48)
     case.dump(0x91000, 3, 0, 64)
@@ -452,6 +500,9 @@ def case_strided():
     case.dump(0x93000, 0, 48, 8)
     case.dump(0x94000, 0, 64, 32)
     case.dump(0x95000, 0, 80, 20)
+    case.dump(0x96000, 3, 100, 30)
+    case.dump(0x97000, 2, 100, 340)
+    case.dump(0x98000, 1, 100, 16)
     script.rd(m.ERROR, expect=0)
     script.end()
     return case
@@ -462,7 +513,9 @@ def case_indexed():
         "An indexed load (gather) beside a unit-stride store, and an indexed store",
         "(scatter) beside a unit-stride load. Indices include negative values and",
         "repeats (gather only). An indexed store started while the gather runs is",
-        "refused with ERROR.START_BUSY.",
+        "refused with ERROR.START_BUSY. The gather's indices sit in bank 0 and the",
+        "scatter's in bank 2 beside its data, so the index buffer shares a bank",
+        "with the store buffer.",
     ])
     script = case.script
     count = 96
@@ -473,7 +526,7 @@ def case_indexed():
     case.preload(0x10000, 0, 0, [x & m.MASK32 for x in gather])
     case.preload(0x11000, 1, 0, case.words(64))
     scatter = case.rng.sample(range(-32, 600), count)
-    case.preload(0x12000, 0, 64, [x & m.MASK32 for x in scatter])
+    case.preload(0x12000, 2, 64, [x & m.MASK32 for x in scatter])
     case.preload(0x13000, 2, 0, case.words(count))
     case.background(0x40000 - 128, 0x980 + 128)
 
@@ -497,7 +550,7 @@ def case_indexed():
     script.rd(m.ERROR, expect=0)
 
     # scatter beside a unit-stride load
-    script.wr(m.INDEX_SRF, 0x040)
+    script.wr(m.INDEX_SRF, 0x240)
     case.store(0x40000, 2, 0, count, mode=2, wait=False)
     case.fill(0x14000, case.words(64))
     case.load(0x14000, 1, 64, 64, wait=False)
@@ -587,7 +640,10 @@ def case_axi_errors():
         "Read and write beats in the bench's error window (0xF0000 to 0xFFFFF).",
         "The data move as if the response were OKAY, ERROR.AXI_READ and",
         "ERROR.AXI_WRITE are set and clear only on a write of 1, IRQ_STATUS.ERROR",
-        "follows, and ctl_irq rises when IRQ_ENABLE.ERROR is set.",
+        "follows, and ctl_irq rises when IRQ_ENABLE.ERROR is set. Loads and a",
+        "store above the bench's 1 MiB get DECERR: the loads bring in each word's",
+        "own address and the store writes nothing, in particular not at the same",
+        "address with the high bits cleared.",
     ])
     script = case.script
     case.fill(0xEFF00, case.words(128))
@@ -645,6 +701,23 @@ def case_axi_errors():
     script.rd(m.IRQ_STATUS, expect=m.LDONE | m.IRQ_ERROR)
     script.wr(m.ERROR, 0xF)
     script.wr(m.IRQ_STATUS, 0xF)
+
+    # above the decoded 1 MiB, where every beat answers DECERR
+    case.background(0x2300, 256)
+    case.background(0x4000, 128)
+    case.load(0x01002340, 0, 128, 40)
+    script.rd(m.ERROR, expect=m.AXI_READ)
+    script.wr(m.ERROR, m.AXI_READ)
+    case.load(0x00FFFF00, 2, 128, 16, mode=1, stride=0x44)
+    script.rd(m.ERROR, expect=m.AXI_READ)
+    script.wr(m.ERROR, m.AXI_READ)
+    case.store(0x01004000, 1, 0, 16)
+    script.rd(m.ERROR, expect=m.AXI_WRITE)
+    script.rd(m.IRQ_STATUS, expect=m.LDONE | m.SDONE | m.IRQ_ERROR)
+    script.wr(m.ERROR, 0xF)
+    script.wr(m.IRQ_STATUS, 0xF)
+    case.dump(0x14000, 0, 128, 40)
+    case.dump(0x15000, 2, 128, 16)
 
     # clean stores
     case.dump(0x12000, 2, 0, 16)
@@ -933,6 +1006,77 @@ SEQUENCER_RUNS = [
 ]
 
 
+LRF_WRITE_ORDER = [(0, 1, 2, 3), (3, 2, 1, 0), (1, 0, 3, 2), (0, 1, 2, 3), (2, 3, 0, 1), (0, 2, 1, 3),
+                   (3, 1, 2, 0)]
+LRF_FIRST_READ = 10
+
+
+def lrf_reads(rng, depth=m.LRF_DEPTH):
+    """Operand addresses for each read step: every word read alone through
+    each port, and every address from LRF_DEPTH to 15 read beside a word."""
+    words = list(range(depth))
+    outside = list(range(depth, 16))
+
+    def spread():
+        values = list(outside)
+        rng.shuffle(values)
+        return values
+
+    steps = {}
+    for unit in ("alu0", "alu1"):
+        high_a, high_b = spread(), spread()
+        pairs = [(w, high_b[w]) for w in words] + [(high_a[w], w) for w in words]
+        pairs += list(zip(high_a[depth:], high_b[depth:]))
+        pairs += [(w, (w + 1 + index) % depth) for index in range(3) for w in words]
+        steps[unit] = pairs
+    high_a, high_b = spread(), spread()
+    pairs = [(w, (w + 1) % depth) for w in words]
+    pairs += [(a, index % depth) for index, a in enumerate(high_a)]
+    pairs += [(index % depth, b) for index, b in enumerate(high_b)]
+    steps["mul"] = pairs
+    comm = list(range(16)) + words * 3
+    steps["comm"] = [(address, None) for address in comm]
+    count = max(len(pairs) for pairs in steps.values())
+    for unit, pairs in steps.items():
+        rng.shuffle(pairs)
+        if len(pairs) != count:
+            raise ValueError("LRF read steps of %s: %d, not %d" % (unit, len(pairs), count))
+    return steps, count
+
+
+def lrf_kernel(steps, count):
+    """Write every LRF word in its own order, then read each back through its
+    unit. ALU and received words are pushed one step after their issue, the
+    multiplier's two steps after."""
+    rows = []
+    for w in range(4):
+        write = {j: ("IN%d" % j, LRF_WRITE_ORDER[j][w]) for j in range(4)}
+        rows.append(uop(write=write, pop=(0, 1, 2, 3)))
+    for w in range(4):
+        write = {j: ("IN%d" % (j - 4), LRF_WRITE_ORDER[j][w]) for j in range(4, 7)}
+        rows.append(uop(write=write, pop=(0, 1, 2)))
+    rows.append(uop(write={j: ("IN%d" % (j % 4), 4 + j) for j in range(7)}, pop=(0, 1, 2, 3)))
+    rows.append(uop(write={j: ("IN%d" % (j % 4), 15 - j) for j in range(7)}, pop=(0, 1, 2, 3)))
+    for step in range(count + 2):
+        first = {}
+        second = {}
+        if step < count:
+            first["alu0"] = ("ADD",) + steps["alu0"][step]
+            first["alu1"] = ("ADD",) + steps["alu1"][step]
+            first["send"] = steps["comm"][step][0]
+            first["perm"] = ROTATE if step % 3 == 1 else (0, 1, 2, 3)
+            second["mul"] = ("MUL",) + steps["mul"][step]
+        if 1 <= step <= count:
+            first["out0"] = "ALU0"
+            first["out1"] = "ALU1"
+            second["out0"] = "RECV"
+        if step >= 2:
+            second["out1"] = "MUL"
+        rows.append(uop(**first))
+        rows.append(uop(**second))
+    return rows
+
+
 def alu_pairs(case, count):
     crafted = [
         (0x7FFF0001, 0x00017FFF), (0x80000005, 0x00010007), (0x80008000, 0x80008000),
@@ -957,7 +1101,11 @@ def case_ops():
         "one microcode body under different loop registers (nested loops, loops",
         "sharing an end, a count of 0, a kernel end inside a loop, a loop end never",
         "reached), and each pushes a sum that names the row, so the output shows",
-        "the order in which rows were issued.",
+        "the order in which rows were issued. A last kernel writes every word of",
+        "every LRF with its own value, each LRF in its own address order, drops",
+        "writes to addresses 4 to 15, and reads every word back through its unit",
+        "(ALU, multiplier or switch), beside reads of every address from 4 to 15,",
+        "which must return zero.",
     ])
     script = case.script
 
@@ -1089,6 +1237,22 @@ def case_ops():
     case.dump(0x24000, 2, 144, 4 * mul_words * 8)
     case.dump(0x25000, 3, 144, 4 * mul_words - 2)
     case.dump(0x26000, 2, 208, 4 * 12)
+
+    # every LRF word through its own unit
+    steps, count = lrf_reads(case.rng)
+    sources = [(0x30000, 0, 0, 10), (0x31000, 1, 0, 10), (0x32000, 2, 0, 10), (0x33000, 3, 0, 6)]
+    for address, bank, row, words in sources:
+        case.preload(address, bank, row, case.words(4 * words, 20000))
+    script.load_ucode(340, lrf_kernel(steps, count))
+    script.kernel(340, 340 + LRF_FIRST_READ + 2 * (count + 2) - 1)
+    for k, (_, bank, row, words) in enumerate(sources):
+        script.stream(k, bank, row, 4 * words)
+    script.stream(4, 0, 64, 8 * count)
+    script.stream(5, 1, 64, 8 * count)
+    script.start(m.KSTART)
+    script.wait_idle()
+    case.dump(0x34000, 0, 64, 8 * count)
+    case.dump(0x35000, 1, 64, 8 * count)
     script.rd(m.ERROR, expect=0)
     script.end()
     return case

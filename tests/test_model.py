@@ -204,6 +204,34 @@ def test_strided_and_indexed_addresses():
     assert model.stream_words(0x200, 2) == [6, 3]
 
 
+def test_undecoded_loads_return_their_address_with_decerr():
+    model, script = new_model([0x55555555] * 8, 0x2340)
+    script.transfer("L", 0x01002340, 8, 0, 0)
+    script.start(m.LSTART)
+    script.wait_idle()
+    assert model.stream_words(0x000, 8) == [0x01002340 + 4 * i for i in range(8)]
+    assert script.rd(m.ERROR) == m.AXI_READ
+    script.wr(m.ERROR, m.AXI_READ)
+    script.transfer("L", 0x000FFFF8, 4, 1, 0, mode=1, stride=4)
+    script.start(m.LSTART)
+    script.wait_idle()
+    assert model.stream_words(0x100, 4) == [0, 0, 0x00100000, 0x00100004]
+    assert script.rd(m.ERROR) == m.AXI_READ
+
+
+def test_undecoded_store_is_dropped_with_decerr():
+    model, script = new_model([9] * 4, 0x1000)
+    model.store_word(0x4000, 0x77777777)
+    script.transfer("L", 0x1000, 4, 0, 0)
+    script.start(m.LSTART)
+    script.wait_idle()
+    script.transfer("S", 0x01004000, 4, 0, 0)
+    script.start(m.SSTART)
+    script.wait_idle()
+    assert model.read_word(0x4000) == 0x77777777
+    assert script.rd(m.ERROR) == m.AXI_WRITE
+
+
 # REGISTERS
 
 def test_register_map():
@@ -286,6 +314,19 @@ def test_lrf_address_at_depth():
     ]
     model = run_kernel(rows, [[1, 2, 3, 4, 100, 200, 300, 400], [10, 20, 30, 40] * 2], out_length=12)
     assert model.last_outputs[0][0] == [11, 10, 0]
+
+
+def test_lrf_reads_between_depth_and_seven_are_zero():
+    rows = [uop(write={4: ("IN0", w), 5: ("IN1", w)}, pop=(0, 1)) for w in range(4)]
+    rows += [uop(mul=("MUL", 4 + w, w)) for w in range(4)] + [uop(mul=("MUL", 0, 1))]
+    rows += [uop(), uop(), uop(), uop(out0="MUL")]
+    halves = [0x40004000, 0x20002000, 0x10001000, 0x08000800]
+    model = run_kernel(rows, [halves * 4, halves * 4], out_length=4)
+    assert model.last_outputs[0][0] == [0x20002000]
+    rows[4:8] = [uop(mul=("MUL", w, 4 + w)) for w in range(4)]
+    rows[8] = uop()
+    model = run_kernel(rows, [halves * 4, halves * 4], out_length=4)
+    assert model.last_outputs[0][0] == [0]
 
 
 def test_read_past_end_is_undefined():
