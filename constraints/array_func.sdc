@@ -40,7 +40,9 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 # REGISTER PORT, RESETS AND SCAN
 # The control processor and the chip's reset controller are remote and take
 # 680 ps. Both resets arrive synchronous to clk and are timed as data.
-set north_inputs [get_ports {ctl_* rst_n por_n scan_*} -filter "direction == input"]
+# scan_en gets no budget here: it is held low in this mode, and left free
+# only for the flow's hold repair of the shift paths.
+set north_inputs [get_ports {ctl_* rst_n por_n scan_in*} -filter "direction == input"]
 set north_outputs [get_ports {ctl_* scan_out*} -filter "direction == output"]
 set_input_delay {*}$outside -max 680 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs

@@ -14,18 +14,18 @@ export SYNTH_BLACKBOXES = spa_cluster spa_lsu
 
 # FLOORPLAN
 # The die is derived from the partitions' views as the floorplan starts.
-# Rows stop 1 um from a macro instead of 2, which leaves rows of 14.8 um
-# beside the microcode pair in the spine.
 export PRE_FLOORPLAN_TCL = flow/array/floorplan.tcl
-export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/array/pdn.tcl
+export POST_PDN_TCL = flow/array/bump_check.tcl
 
 # ROUTING
 # The top routes to M7 and carries the H-tree on M6 and M7.
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# The port buffers would otherwise be the smallest buffer left usable, an HB
+# delay cell, once the flow frees those for hold repair.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60

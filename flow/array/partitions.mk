@@ -8,20 +8,23 @@ PARTITION_BUILD ?= build
 VIEWS = $(WORK_HOME)/views
 PARTITIONS = cluster lsu
 
-$(VIEWS)/%.lef $(VIEWS)/%_slow.lib $(VIEWS)/%_fast.lib: $(PARTITION_BUILD)/%/results/asap7/%/base/$(PARTITION_STAGE).odb \
-    constraints/%_func.sdc flow/array/abstract.tcl
+define partition_views
+$(VIEWS)/$(1).lef $(VIEWS)/$(1)_slow.lib $(VIEWS)/$(1)_fast.lib &: \
+    $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(PARTITION_STAGE).odb \
+    constraints/$(1)_func.sdc flow/array/abstract.tcl
 	@mkdir -p $(VIEWS) $(WORK_HOME)/logs
-	PARTITION_ODB=$< PARTITION_SDC=constraints/$*_func.sdc PARTITION_CORNER=slow \
-	  PARTITION_LIBS="$(WC_NLDM_LIB_FILES) $(KIT)/lib/NLDM/$(MACROS_$*).lib" \
-	  PARTITION_LIB_OUT=$(VIEWS)/$*_slow.lib PARTITION_LEF_OUT=$(VIEWS)/$*.lef \
-	  $(OPENROAD_CMD) -no_splash -log $(WORK_HOME)/logs/views_$*_slow.log flow/array/abstract.tcl
-	PARTITION_ODB=$< PARTITION_SDC=constraints/$*_func.sdc PARTITION_CORNER=fast \
-	  PARTITION_LIBS="$(BC_NLDM_LIB_FILES) $(KIT)/lib/NLDM/$(MACROS_$*).lib" \
-	  PARTITION_LIB_OUT=$(VIEWS)/$*_fast.lib \
-	  $(OPENROAD_CMD) -no_splash -log $(WORK_HOME)/logs/views_$*_fast.log flow/array/abstract.tcl
+	PARTITION_ODB=$$< PARTITION_SDC=constraints/$(1)_func.sdc PARTITION_CORNER=slow \
+	  PARTITION_LIBS="$$(WC_NLDM_LIB_FILES) $$(KIT)/lib/NLDM/$(2).lib" \
+	  PARTITION_LIB_OUT=$(VIEWS)/$(1)_slow.lib PARTITION_LEF_OUT=$(VIEWS)/$(1).lef \
+	  $$(OPENROAD_CMD) -no_splash -log $(WORK_HOME)/logs/views_$(1)_slow.log flow/array/abstract.tcl
+	PARTITION_ODB=$$< PARTITION_SDC=constraints/$(1)_func.sdc PARTITION_CORNER=fast \
+	  PARTITION_LIBS="$$(BC_NLDM_LIB_FILES) $$(KIT)/lib/NLDM/$(2).lib" \
+	  PARTITION_LIB_OUT=$(VIEWS)/$(1)_fast.lib \
+	  $$(OPENROAD_CMD) -no_splash -log $(WORK_HOME)/logs/views_$(1)_fast.log flow/array/abstract.tcl
+endef
 
-MACROS_cluster = fakeram_256x64
-MACROS_lsu = fakeregfile_128x64
+$(eval $(call partition_views,cluster,fakeram_256x64))
+$(eval $(call partition_views,lsu,fakeregfile_128x64))
 
 export ADDITIONAL_LEFS += $(foreach name,$(PARTITIONS),$(VIEWS)/$(name).lef)
 export SLOW_LIB_FILES += $(foreach name,$(PARTITIONS),$(VIEWS)/$(name)_slow.lib)

@@ -1,9 +1,3 @@
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set middle_x [expr {double([$die xCenter]) / $dbu}]
-set middle_y [expr {double([$die yCenter]) / $dbu}]
-
 # GLOBAL CONNECTIONS
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -22,19 +16,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
 # BUMP MESH
-# Each rail's bumps lie on a 50 um lattice centred 12.5 um off the die's
-# middle, VDD south-west of it and VSS north-east, so the two lattices are
-# 25 um apart in both directions. Every bump gets two M9 straps of its own
-# rail 12 um apart under it, and every bump row two M8 straps, so that the
-# analysis can feed the grid at the M9 points under each 16 um bump.
-set pitch 50.0
-set pair 12.0
-set width 1.6
-set spacing [expr {$pitch / 2 - $width}]
-foreach layer {M9 M8} middle [list $middle_x $middle_y] {
-  set first [expr {fmod($middle - $pitch / 4 - $pair / 2 - $width / 2, $pitch)}]
-  foreach offset [list $first [expr {$first + $pair}]] {
-    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+# M8 and M9 straps are laid out from the bump lattice (flow/array/bumps.tcl),
+# two of each rail under every bump row and column.
+source flow/array/bumps.tcl
+set spacing [expr {$bump_pitch / 2 - $strap_width}]
+foreach layer {M9 M8} first [list $strap_offset_x $strap_offset_y] {
+  foreach offset [list $first [expr {$first + $strap_pair}]] {
+    add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing $spacing \
+      -pitch $bump_pitch -offset $offset -starts_with POWER
   }
 }
 

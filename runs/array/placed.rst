@@ -1,0 +1,206 @@
+Top placement
+=============
+
+The top was taken through floorplan, global and detailed placement with the
+four clusters and the load-store unit as placed-partition views: a LEF
+abstract and one Liberty model per corner, written by flow/array/abstract.tcl
+from each partition's 3_place.odb. The clock is ideal at this stage. Paths
+inside a partition are not timed here. Its arcs come from its model.
+
+.. image:: placed.png
+   :width: 400
+
+The picture (run 2) is written by make array-report: partitions and
+macros in grey, the top's cells coloured by their first-level module.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - partition views
+     - stage reached
+     - setup WNS at SS (ps)
+     - setup TNS at SS (ps)
+     - hold WNS at FF (ps)
+     - overflow
+     - own cells
+   * - 0
+     - scratch views of an earlier partition outline
+     - global placement, stopped
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - 1
+     - cluster 104.058 x 145.80, LSU 176.472 x 58.86, both placed
+     - detailed placement
+     - -160.0
+     - -114,908
+     - -2.3
+     - 0
+     - 12,923
+   * - 2
+     - as run 1
+     - detailed placement
+     - +398.0
+     - 0
+     - -10.0
+     - 0
+     - 12,943
+
+Setup and TNS count the top's own paths and the partitions' boundary arcs at
+the slow corner, hold at the fast corner, both with ideal clocks. Overflow is
+from a global route of the placed top on M2 to M7 that is not kept. Own cells
+are the top's standard cells without taps (5,549) and without the seven
+macros. Figures come from the placed report (make array-report) and from
+flow/array/modules.tcl.
+
+Run 0: port buffers
+-------------------
+
+Timing-driven global placement stopped on scratch views:
+
+::
+
+   [INFO RSZ-0027] Inserted 209 HB3xp67_ASAP7_75t_L input buffers.
+   [INFO RSZ-0028] Inserted 282 HB3xp67_ASAP7_75t_L output buffers.
+   [CRITICAL RSZ-2008] buffering pin input209/Y: wire step options empty
+
+The flow frees the HB delay cells for hold repair, so buffer_ports took the
+smallest buffer left, a delay cell, for every port. We set
+``BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L``. Run 1 inserted
+BUFx4 port buffers and passed the step. Run 1 also had new partition views,
+so we did not show which of the two changes cleared RSZ-2008.
+
+Two floorplan attempts before run 0 failed and were fixed in the hooks:
+
+- ``[ERROR STA-0171] 1_2_yosys.v line 4683, syntax error``. yosys-slang
+  writes the black boxes' parameters (``LRF_DEPTH`` and even the genvar
+  ``j``) onto the cluster instances, and OpenSTA's Verilog reader stops
+  there. flow/array/netlist.tcl now removes those lists before the flow
+  reads the netlist.
+- ``[ERROR MPL-0034] Cannot place u_cluster_0 ... outside of the core``.
+  The core had been moved one row in from the north edge to keep the outer
+  rails inside the die. The die now has that row above the north pair.
+
+Run 1: scan enable
+------------------
+
+All 1,779 failing endpoints started at ``scan_en``:
+
+::
+
+   slow max: worst slack -160.0 ps, total negative slack -114908.0 ps, 1779 failing endpoints
+   -160.0  u_stream_ctl/kernel_base[45]$_DFFE_PP_/SE    scan_en
+
+The functional SDC had given ``scan_en`` the register port's 680 ps budget.
+Sign-off holds it low in this mode, but the flow leaves it free for hold
+repair of the shift paths, so every scan flop's SE pin was timed from a
+late input. We removed ``scan_en`` from the budgeted inputs of the functional
+mode.
+
+Run 2
+-----
+
+::
+
+   slow max: worst slack 398.0 ps, total negative slack 0.0 ps, 0 failing endpoints
+   fast min: worst slack -10.0 ps, total negative slack -78.2 ps, 67 failing endpoints
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              973713         61524            6.32%             0 /  0 /  0
+   M3             1223930        221742           18.12%             0 /  0 /  0
+   M4              935183         59151            6.33%             0 /  0 /  0
+   M5              927222         69127            7.46%             0 /  0 /  0
+   M6             1132698         21943            1.94%             0 /  0 /  0
+   M7             1769221         10733            0.61%             0 /  0 /  0
+   Total          6961967        444220            6.38%             0 /  0 /  0
+
+Worst setup paths at SS by module (start and end, first level of the
+instance path or the port name):
+
+.. list-table::
+   :header-rows: 1
+
+   * - start -> end
+     - worst slack (ps)
+     - endpoints
+   * - ``u_host`` -> ``u_host``
+     - 398.0
+     - 554
+   * - ``u_host`` -> ``ctl_rdata``
+     - 404.8
+     - 32
+   * - ``u_host`` -> ``u_useq``
+     - 404.9
+     - 256
+   * - ``u_host`` -> ``u_stream_ctl``
+     - 409.5
+     - 336
+   * - ``axi_wready`` -> ``u_lsu``
+     - 430.0
+     - 1
+   * - ``ctl_req`` -> ``u_host``
+     - 443.9
+     - 1
+   * - ``axi_rdata`` -> ``u_lsu``
+     - 529.1
+     - 128
+   * - ``u_lsu`` -> ``axi_awaddr``
+     - 624.3
+     - 32
+   * - ``u_spine_mem`` -> ``u_lsu``
+     - 852.1
+     - 134
+   * - ``u_spine_uop`` -> ``u_cluster_0``
+     - 866.4
+     - 107
+   * - ``u_xsw`` -> ``u_cluster_2``
+     - 896.6
+     - 32
+
+The worst paths are the register port's read mux inside ``u_host``, which
+the placer put beside the microcode macros, about 150 um south of the
+``ctl_*`` pins. The broadcast and switch paths into the clusters keep more
+than 860 ps.
+
+All 67 hold misses end on the microcode macros' inputs (``u_host`` ->
+``u_useq``, worst -10.0 ps), against the macro's 50 ps library hold with an
+ideal clock. They are left to hold repair after the clock tree. Port and
+register paths hold with at least 3.7 ps.
+
+Checks written here and seen to fail
+------------------------------------
+
+- flow/array/abstract.tcl rewrites the partition SDC so that its driving
+  cell covers the data inputs only. With a copy of the SDC whose driving
+  cell named ``[get_ports *]`` it stopped with "expected one
+  set_driving_cell on all_inputs ..., found 0". On the cluster's floorplan
+  database with a propagated clock, ``stat_busy`` had a clock-to-output of
+  459 ps with the SDC as written and also with ``set_drive 0`` on ``clk``
+  added (so that command does not undo a driving cell), and 65 ps with the
+  rewrite, equal to a copy without any driving cell.
+- flow/array/netlist.tcl stopped with "a partition instance ... keeps its
+  parameter list" on a netlist in which one cluster instance was renamed.
+- flow/array/bump_check.tcl stopped with "7 bumps lack their straps, first
+  VDD bump at (229.763, 27.175): 1 M9 and 2 M8 straps" on the run 2 grid
+  with one VDD M9 strap removed. Before the check existed, a query of the
+  first grid found its M8 and M9 straps 24 um away from the bumps (pdngen
+  takes the offset to the strap's centre, from the core's origin, and began
+  with VSS), which led to the present offsets and ``-starts_with POWER``.
+
+Not run or not checked
+----------------------
+
+- ``signoff run signoff/array.toml --early`` on run 2's 3_place.odb gave
+  SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc
+  passing. It did not judge the partitions' paths, because signoff/array.toml
+  names partition Liberty files that the partition flow has not written yet.
+- No clock tree, so all slacks use ideal clocks, and the partition views
+  carry no insertion delay of their own.
+- No IR analysis, check_power_grid, DRC or LVS of the top grid.
+- Flat timing across the levels was not run.
