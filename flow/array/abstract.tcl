@@ -6,9 +6,9 @@ foreach library $::env(PARTITION_LIBS) {
 # CONSTRAINTS
 # The partition's own SDC gives its clock and port budgets, but it drives
 # clk through a buffer too, and the model would count that buffer into every
-# arc (about 25 ps on this kit). The views are therefore written from a copy
-# whose driving cell covers the data inputs only. set_drive 0 on clk does not
-# undo a driving cell in OpenSTA.
+# arc. The views are therefore written from a copy whose driving cell covers
+# the data inputs only, because set_drive 0 on clk does not undo a driving
+# cell in OpenSTA.
 set file [open $::env(PARTITION_SDC)]
 set text [read $file]
 close $file

@@ -1,4 +1,3 @@
-# Usage: tclsh flow/array/netlist.tcl NETLIST
 set path [lindex $argv 0]
 set file [open $path]
 set text [read $file]
