@@ -249,7 +249,8 @@ What is not done yet
 
 - The H-tree, the tap gates' placement and the spine taps are not built. The
   clock is ideal at placement.
-- The grid has not been through IR analysis, check_power_grid or DRC. The
-  via cut pitches follow the kit notes and are not yet proven on this die.
+- The grid has been through OpenROAD's connectivity check only (every VDD
+  and VSS shape connected), not through IR analysis or DRC. The via cut
+  pitches follow the kit notes and are not yet proven on this die.
 - The partition views come from placed partitions without a clock tree, so
   their clock-to-output arcs lack the partition's own insertion delay.

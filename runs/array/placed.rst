@@ -202,5 +202,11 @@ Not run or not checked
   names partition Liberty files that the partition flow has not written yet.
 - No clock tree, so all slacks use ideal clocks, and the partition views
   carry no insertion delay of their own.
-- No IR analysis, check_power_grid, DRC or LVS of the top grid.
+- OpenROAD's check_power_grid on run 2's placed database reported "All
+  shapes on net VDD are connected" and the same for VSS, with the
+  partitions' M5 pins and the microcode bars on the grid. No IR analysis,
+  DRC or LVS of the top grid was run.
+- A query of run 2's pins found all 394 ``axi_*`` pins on the south edge
+  between x = 54.7 and 202.7 um, the 107 other signal pins on the north edge
+  between x = 106.1 and 178.4 um, and ``clk`` at x = 141.8 um.
 - Flat timing across the levels was not run.
