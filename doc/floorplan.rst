@@ -8,8 +8,8 @@ sequencer with its two microcode macros, the broadcast fan-out, the
 inter-cluster switch, the stream lanes to the load-store unit, the tap clock
 gates and the reset pipeline. The floorplan is built by the hooks in
 flow/array/ from the partitions' own views, so it follows their outlines
-whenever they change. All figures below come from the first placement with
-the placed partition views (run record "Top placement", run 1).
+whenever they change. All figures below come from the placement with the
+placed partition views in the run record "Top placement" (run 2).
 
 Die
 ---

@@ -24,12 +24,17 @@ close $file
 read_sdc $sdc
 set_clock_latency -source 0 [all_clocks]
 
-# PARASITICS
+# PARASITICS AND CLOCK
+# A database from the clock tree on gives propagated clock arcs.
+set stage [file tail $::env(PARTITION_ODB)]
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[string match 2_* [file tail $::env(PARTITION_ODB)]]} {
-  puts "abstract: [file tail $::env(PARTITION_ODB)] is not placed, arcs carry no wire load"
+if {[string match 2_* $stage]} {
+  puts "abstract: $stage is not placed, arcs carry no wire load"
 } else {
   estimate_parasitics -placement
+}
+if {[regexp {^[4-6]_} $stage]} {
+  set_propagated_clock [all_clocks]
 }
 
 # VIEWS
