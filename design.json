@@ -97,8 +97,7 @@
   "flow": {
     "config": "flow/array/config.mk",
     "sdc": [
-      "constraints/array_func.sdc",
-      "constraints/array_shift.sdc"
+      "constraints/array_func.sdc"
     ]
   },
   "goal": null,

@@ -11,6 +11,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The memory macros have one typical view, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
 # MODE
 if {![info exists ::env(SCAN_EN_FREE)]} {
   # Functional mode holds scan_en low. The implementation flow sets
@@ -31,9 +35,18 @@ set_load 8 [all_outputs]
 # the mean clock and inputs accept data that moves 50 ps before it, so the
 # top needs no hold buffers on these paths.
 set outside [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
+
+# SPINE EDGE (uop, xsw, mem, cfg, stat, reset and scan data)
+set inputs [get_ports {rst_n uop_* xsw_* mem_* cfg_* scan_in*} -filter "direction == input"]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 1000 $inputs
 set_input_delay {*}$outside -min -50 $inputs
 set_output_delay {*}$outside -max 1000 $outputs
 set_output_delay {*}$outside -min -60 $outputs
+
+# SCAN ENABLE
+# scan_en changes only in shift. Where the flow leaves it free, it gets the
+# whole cycle, so that its fanout tree is not sized for the port budget.
+set scan_enable_max [expr {[info exists ::env(SCAN_EN_FREE)] ? 0 : 1000}]
+set_input_delay {*}$outside -max $scan_enable_max [get_ports scan_en]
+set_input_delay {*}$outside -min -50 [get_ports scan_en]

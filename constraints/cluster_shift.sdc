@@ -11,6 +11,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The memory macros have one typical view, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
 # MODE
 # Shift mode holds scan_en high, which opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]

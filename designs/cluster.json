@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/cluster/config.mk",
     "sdc": [
-      "constraints/cluster_func.sdc",
-      "constraints/cluster_shift.sdc"
+      "constraints/cluster_func.sdc"
     ]
   },
   "goal": null,

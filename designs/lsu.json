@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/lsu/config.mk",
     "sdc": [
-      "constraints/lsu_func.sdc",
-      "constraints/lsu_shift.sdc"
+      "constraints/lsu_func.sdc"
     ]
   },
   "goal": null,

@@ -4,7 +4,8 @@ import pya
 reports = f"build/{level}/reports/asap7/{level}/base"
 output = f"runs/{level}/placed.png"
 palette = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
-           0xe377c2, 0x7f7f7f, 0xbcbd22, 0x17becf, 0x393b79, 0xad494a]
+           0xe377c2, 0x7f7f7f, 0xbcbd22, 0x17becf, 0x393b79, 0xad494a,
+           0x98df8a, 0xffbb78, 0xc5b0d5, 0x9edae5, 0xdbdb8d, 0xf7b6d2]
 
 # CELLS BY GROUP
 layout = pya.Layout()
@@ -44,7 +45,7 @@ for name in order:
         continue
     x = sum(box.center().x for box in boxes[name]) / len(boxes[name])
     y = sum(box.center().y for box in boxes[name]) / len(boxes[name])
-    top.shapes(labels).insert(pya.DText(name, x, y))
+    top.shapes(labels).insert(pya.DText(name.replace("\\", ""), x, y))
 
 # VIEW
 view = pya.LayoutView()

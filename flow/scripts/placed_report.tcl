@@ -27,15 +27,26 @@ report_checks -path_delay min -scenes fast -group_path_count 5 \
   -format full_clock_expanded > $reports/placed_hold_ff.rpt
 
 # WORST ENDPOINTS
-set table [open $reports/placed_endpoints_ss.txt w]
-puts $table [format "%9s  %-60s  %s" "slack_ps" "endpoint" "startpoint"]
-foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 40 \
-    -endpoint_path_count 1 -sort_by_slack] {
-  puts $table [format "%9.1f  %-60s  %s" [get_property $path_end slack] \
-    [get_full_name [get_property $path_end endpoint]] \
-    [get_full_name [get_property $path_end startpoint]]]
+# Port paths and register-to-register paths are listed apart, because the
+# port budgets leave port paths at a fixed 210 ps and they would hide the
+# internal paths.
+proc endpoint_table {file paths} {
+  set table [open $file w]
+  puts $table [format "%9s  %-60s  %s" "slack_ps" "endpoint" "startpoint"]
+  foreach path_end $paths {
+    puts $table [format "%9.1f  %-60s  %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end endpoint]] \
+      [get_full_name [get_property $path_end startpoint]]]
+  }
+  close $table
 }
-close $table
+endpoint_table $reports/placed_endpoints_ss.txt [find_timing_paths -path_delay max \
+  -scenes slow -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
+endpoint_table $reports/placed_internal_ss.txt [find_timing_paths -path_delay max \
+  -scenes slow -from [all_registers] -to [all_registers] -group_path_count 40 \
+  -endpoint_path_count 1 -sort_by_slack]
+report_checks -path_delay max -scenes slow -from [all_registers] -to [all_registers] \
+  -group_path_count 3 -fields {slew cap fanout} > $reports/placed_internal_ss.rpt
 
 # CONGESTION
 # A global route on the placed cells gives the overflow at placement. It is
