@@ -1,7 +1,8 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
+set ::scan_block $block
 set dbu [$block getDbUnitsPerMicron]
-set scan_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set ::scan_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 
 proc scan_center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -180,7 +181,7 @@ proc scan_wire {points} {
 
 # Connects SI of each flop to QN of the one before, starting from a net.
 proc scan_connect {order first_net} {
-  global block
+  set block $::scan_block
   set net $first_net
   foreach name $order {
     set flop [$block findInst $name]
@@ -201,7 +202,8 @@ proc scan_connect {order first_net} {
 
 # Replaces the RTL's tie on a scan_out port by a buffer from the chain.
 proc scan_drive_output {bterm net} {
-  global block scan_buffer
+  set block $::scan_block
+  set scan_buffer $::scan_buffer
   set port_net [$bterm getNet]
   foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
@@ -220,8 +222,11 @@ proc scan_drive_output {bterm net} {
 }
 
 # SCAN FLOPS
-set scan_whole 0
-set scan_split 0
+set ::scan_whole 0
+set ::scan_split 0
+array unset ::scan_location
+array unset ::scan_is_gated
+array unset ::scan_gated_memo
 set flops {}
 set groups {}
 foreach inst [$block getInsts] {
@@ -230,8 +235,8 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   lappend flops $name
-  set scan_location($name) [scan_center [$inst getBBox]]
-  set scan_is_gated($name) [scan_gated [[$inst findITerm CLK] getNet]]
+  set ::scan_location($name) [scan_center [$inst getBBox]]
+  set ::scan_is_gated($name) [scan_gated [[$inst findITerm CLK] getNet]]
   set base [regsub {\$_[A-Z0-9_]+$} $name {}]
   if {![regexp {^(.*)\\\[[0-9]+\\\]$} $base -> base]} {
     set base $name
@@ -289,7 +294,7 @@ if {![llength $partitions]} {
   foreach key [dict keys $groups] {
     set sum 0
     foreach flop [dict get $groups $key] {
-      incr sum [lindex $scan_location($flop) $v_index]
+      incr sum [lindex $::scan_location($flop) $v_index]
     }
     lappend keyed [list $key [expr {$sum / [llength [dict get $groups $key]]}]]
   }
@@ -326,7 +331,7 @@ if {![llength $partitions]} {
 
     set points [list $chain_entry]
     foreach flop $order {
-      lappend points $scan_location($flop)
+      lappend points $::scan_location($flop)
     }
     lappend points $chain_exit
     dict set lengths $index [llength $order]
@@ -468,7 +473,7 @@ if {![llength $partitions]} {
 
     set points [list $chain_entry]
     foreach flop $order {
-      lappend points $scan_location($flop)
+      lappend points $::scan_location($flop)
     }
     lappend points $chain_exit
     set length [expr {$inner_length + [llength $order]}]
@@ -493,7 +498,7 @@ set balance [expr {$longest <= 1.1 * $shortest ? "ok" : "FAIL"}]
 set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $file "design [$block getName] scan_flops [llength $flops] chains [dict size $lengths] shortest $shortest longest $longest"
 puts $file [format "balance %s spread %.1f%% limit 10%%" $balance $spread]
-puts $file "bus groups walked whole $scan_whole, spread flop by flop $scan_split"
+puts $file "bus groups walked whole $::scan_whole, spread flop by flop $::scan_split"
 foreach line [lsort -dictionary $report_lines] {
   puts $file $line
 }

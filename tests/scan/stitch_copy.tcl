@@ -1,4 +1,8 @@
 read_db $::env(SCAN_DB_IN)
-source flow/scripts/scan_stitch.tcl
+
+# The flow sources its hooks inside a procedure, and so does this copy.
+proc stitch_hook {} {
+  source flow/scripts/scan_stitch.tcl
+}
+stitch_hook
 write_db $::env(SCAN_DB_OUT)
-write_verilog $::env(SCAN_NETLIST_OUT)
