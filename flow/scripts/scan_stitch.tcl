@@ -205,6 +205,9 @@ proc scan_drive_output {bterm net} {
   set block $::scan_block
   set scan_buffer $::scan_buffer
   set port_net [$bterm getNet]
+  if {[llength [$port_net getBTerms]] != 1} {
+    error "scan_stitch: [$bterm getName] shares its net with another port"
+  }
   foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
     if {![string match TIELO* [[$inst getMaster] getName]]} {
@@ -216,7 +219,12 @@ proc scan_drive_output {bterm net} {
   set buffer [odb::dbInst_create $block $scan_buffer $name]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
+  # The buffer goes at the pin, pulled inside the core for legalization.
   lassign [scan_center [$bterm getBBox]] x y
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }

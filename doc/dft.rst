@@ -1,0 +1,269 @@
+Design for test
+===============
+
+The array is full scan with one clock. Every flip-flop is an ASAP7 ``SDFH``
+scan flop, swapped in for the synthesized ``DFFHQN`` right after the
+floorplan, with ``SE`` on ``scan_en``. The chains are then stitched by
+location in each level's placement. Each partition has two chains and the
+top has ten, and every top chain passes through exactly one partition
+chain. In the ``shift`` mode ``scan_en`` is high, which opens every tap and
+fine-grain clock gate through its test enable, so every flop shifts on the
+one clock.
+
+Scan ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - chain k runs
+   * - ``spa_cluster``, ``spa_lsu``
+     - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``scan_in[k]``, partition flops, ``scan_out[k]``
+   * - ``spa_array``
+     - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``scan_in[k]``, one partition chain, top flops, ``scan_out[k]``
+
+``scan_in[2c+1:2c]`` of the top enter cluster ``c`` and ``scan_in[9:8]`` the
+load-store unit, as the RTL connects them. The RTL ties every ``scan_out``
+low. Stitching removes each tie cell and drives the port from the end of its
+chain through a ``BUFx2`` placed at the pin.
+
+Stitching
+---------
+
+flow/scripts/scan_stitch.tcl runs in the ``POST_GLOBAL_PLACE_TCL`` hook of
+every level. That is the first point at which both the cells and the pins
+have their final places. The pins are placed only in the step before
+(``3_2``), so stitching after the first placement without pins would order
+the chains against pins that then move. Running ahead of the resize step
+also lets ``repair_design`` buffer the new scan nets, and detailed placement
+legalizes the port buffers with the rest.
+
+Order rules:
+
+- SI of each flop is fed from QN of the flop before it. ``SDFHx1`` to
+  ``SDFHx4`` have no Q, so every stage inverts and a chain of odd length
+  returns its input inverted. We keep the inversion rather than add
+  inverters, and the shift test expects it.
+- In a partition the flops are cut into one strip per chain across the line
+  from the ``scan_in`` pins to the ``scan_out`` pins (columns in the
+  cluster, whose scan pins sit at the north and south ends of its spine
+  edge, and rows in the load-store unit, whose pins run from east to west
+  along its north edge). The cut falls between bus groups.
+- Each strip is walked in a serpentine from the ``scan_in`` end. The band
+  width is sqrt(3 A / n) for n flops in area A, which minimizes the sum of
+  band crossings and hops in a uniform strip.
+- A bus group (flops of one register that differ only in the last index) is
+  walked whole, nearest neighbour first, when it fits within one band. A
+  group spread wider than that joins the serpentine flop by flop. Walking
+  every group whole nearly doubled the chain wire in the cluster (11.7 mm
+  against 6.5 mm).
+- The last flop of every chain is clocked without a clock gate in its path,
+  so no chain ends on a gated branch. It is the ungated flop nearest the
+  ``scan_out`` pin.
+- At the top, each chain leaves its partition chain and runs through a slice
+  of one serpentine over the top's own flops, walked from the south. Slices
+  go to the chains in the order of their partition pins from the south. The
+  top flops fill the chains to one common length, and a partition chain
+  already above that length gets none.
+- Chains must balance within 10% of the shortest. The script writes the
+  lengths and the balance verdict to ``scan_chains.rpt`` in the level's
+  reports folder. A miss does not stop the flow, and the shift test fails
+  on it.
+
+Chain lengths
+-------------
+
+The hook is not yet in the flow. The figures below come from copies of the
+``3_place`` databases of all three levels, before any chain existed,
+stitched by the same script:
+``make -f Makefile -f flow/dft.mk SCAN_COPY_FROM=build/dft/source
+cluster-scan-copy lsu-scan-copy array-scan-copy``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chain lengths
+     - spread
+     - chain wire (um, Manhattan, pin to pin)
+   * - ``spa_cluster``
+     - 4,258
+     - 2,134 and 2,124
+     - 0.5%
+     - 3,325 and 3,180
+   * - ``spa_lsu``
+     - 6,229
+     - 3,099 and 3,130
+     - 1.0%
+     - 4,332 and 3,653
+   * - ``spa_array``
+     - 3,224 own, 26,485 in all
+     - 2,532 (chains 0 to 7), 3,099 and 3,130 (chains 8 and 9)
+     - 23.6%, fails the 10% limit
+     - top part from the partition pin to the port: 1,220 to 1,733
+       (chains 0 to 7), 415 and 423 (chains 8 and 9)
+
+The top misses the balance limit, and no order of the flops can meet it.
+The load-store unit holds 6,229 flops, so the longer of its two chains holds
+at least 3,115. That is above the mean of the ten top chains (2,648.5), so
+the chains through the load-store unit take no top flops. The other eight
+share 17,032 cluster flops and 3,224 top flops, which gives 2,532 each, and
+the longest chain is then at least 23% above the shortest. The balance needs a third chain
+in the load-store unit and an eleventh top chain (or four and twelve), which
+changes the top's ports and the plan's scan architecture.
+
+Shift test
+----------
+
+scripts/scan_shift.tcl simulates a level's netlist after stitching in
+Icarus Verilog (tests/scan/scan_shift_tb.v). Cell models are generated by
+Yosys ``read_liberty`` from the kit's slow-corner Liberty into the build
+folder. The clock gates are modelled in tests/scan/icg_cells.v, because the
+reader leaves them out, and the macros use the behavioural models in
+sim/models. The top is simulated with its partitions' netlists.
+
+The testbench holds ``scan_en`` high and leaves every functional input open,
+so any dependence of the shift path on functional state shows as X. Each
+chain gets its own 32-bit LFSR pattern, and the test shifts the longest
+chain's length plus 200 cycles. Every flop starts unknown in Icarus, so the
+chain's length is one more than the number of unknown bits that leave
+``scan_out`` before the first known one.
+A level fails on any of these:
+
+- a measured length other than the report's,
+- an output bit that differs from the pattern delayed by the chain length
+  and inverted for an odd length, or one that is X or Z,
+- a chain missing from the report, or a result line missing from the
+  simulation,
+- chain lengths that do not add up to the scan flops found in the netlist
+  hierarchy,
+- a balance verdict other than ``ok`` in the report,
+- a testbench or simulator that does not end with ``SCAN PASS``.
+
+Results of the run named under Chain lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - bits compared per chain
+     - mismatches, unknown
+     - verdict
+   * - ``spa_cluster``
+     - 2
+     - 201 and 211
+     - 0, 0
+     - PASS
+   * - ``spa_lsu``
+     - 2
+     - 232 and 201
+     - 0, 0
+     - PASS
+   * - ``spa_array``
+     - 10
+     - 799 (chains 0 to 7), 232 and 201
+     - 0, 0
+     - FAIL on the chain balance only
+
+Every chain of every level shifts correctly. The top simulation of about
+140,000 cells took 17 minutes, the cluster 2 minutes.
+
+The test was seen to fail on a copy of the stitched cluster netlist in which
+SI of ``u_alu0/b_q[19]`` was moved from QN of its predecessor to QN of the
+flop before that, so that one LRF flop drops out of chain 0::
+
+    SCAN chain 0 expected 2134 measured 2133 bits 201 mismatches 113 unknown 0 FAIL
+    SCAN chain 1 expected 2124 measured 2124 bits 211 mismatches 0 unknown 0 ok
+    scan_shift: FAIL 1 of 2 chains
+
+Reset check
+-----------
+
+scripts/reset_xcheck.tcl simulates the top RTL (the files of the design
+description, with the macro models in sim/models and the clock gate and
+buffer cells that the RTL instantiates) in Icarus Verilog. Every register
+starts at X. The testbench (tests/reset/reset_xcheck_tb.v) holds ``por_n``
+and ``rst_n`` low together for 16 cycles, the specification's shortest
+power-on reset, and then raises both. From the 16th cycle on, through 600
+cycles in all, it samples the control outputs in the middle of every cycle
+and fails on any X or Z:
+
+- ``ctl_ack``, ``ctl_irq``,
+- ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready``,
+  ``axi_rready``, ``axi_wlast``.
+
+After reset it reads ``ID``, writes and reads back ``IRQ_ENABLE``, runs a
+40-word unit-stride load and a 40-word unit-stride store against an AXI
+responder in the testbench, and checks ``IRQ_STATUS`` and ``ERROR``. It also
+fails on an unknown ``ctl_rdata`` with ``ctl_ack``, a wrong read, a request
+not acknowledged within 200 cycles, a load or store that does not finish,
+no AXI beat in either direction, and a missing ``RESET XCHECK PASS``.
+
+The check fails on the current RTL. ``axi_wlast`` is bit 144 of the W queue's
+head register in ``spa_lsu_wr``, which has no reset, so it stays unknown
+from reset until the first write beat::
+
+    RESET XCHECK FAIL cycle 16: unknown control output ctl_ack 0 ctl_irq 0 awvalid 0 wvalid 0 wlast x bready 0 arvalid 0 rready 0
+    RESET XCHECK cycles 601 checked 585 controls known from cycle 145 read beats 10 write beats 10
+    reset_xcheck: FAIL
+
+The miss stays listed until the RTL changes. A copy of ``spa_lsu_wr.v``
+outside the repository with ``wlast`` masked by ``wvalid`` passes, with
+every control output known from cycle 5 and 10 read and 10 write beats
+moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - controls known from cycle
+     - verdict
+   * - as committed
+     - 145
+     - FAIL, ``axi_wlast``
+   * - ``wlast`` masked by ``wvalid`` (copy)
+     - 5
+     - PASS
+   * - the same, and ``irq_status`` without its reset term (copy)
+     - 94
+     - FAIL, ``ctl_irq`` from cycle 31
+
+The last row is the check seen to fail on a bad input. Once the testbench
+enables the interrupts, ``ctl_irq`` follows the unknown status bits::
+
+    RESET XCHECK FAIL cycle 31: unknown control output ctl_ack 1 ctl_irq x awvalid 0 wvalid 0 wlast 0 bready 1 arvalid 0 rready 1
+    reset_xcheck: FAIL
+
+The copies were run with ``make -f Makefile -f flow/dft.mk reset-xcheck
+RESET_XCHECK_FILES="..."``, which puts each named file in place of the RTL
+file of the same name.
+
+Note that an RTL simulation is optimistic about X. A synchronous reset
+written as ``if (!rst_n)`` takes the other branch while ``rst_n`` is still
+unknown, so a register whose next state comes only from known inputs
+becomes known without its reset. Removing the reset term of ``ctl_ack`` in
+``spa_host`` was therefore not detected, because ``ctl_ack`` loads the
+known request decode. The check catches a missing reset only where the
+register's next state depends on itself or on other unreset state. We have
+not run the check on a gate-level netlist.
+
+Not covered
+-----------
+
+- The stitching hook is not in the flow yet, so no flow database has chains.
+  The results above come from stitched copies of the placed databases.
+- The shift test has run on placed netlists only, not after the tree,
+  routing or repair.
+- Shift timing and hold on the chains are left to the sign-off's ``shift``
+  mode. No lockup latch is used, because every flop is on the one clock.
+- The top misses the 10% chain balance (23.6%), as shown above.
+- No capture test, ATPG or fault coverage has been run, and no scan DEF is
+  written.
+- The reset check covers the power-on reset only, not ``rst_n`` alone in
+  mid-traffic.
