@@ -101,6 +101,14 @@ beats and B responses in the order of their addresses. Every beat from
 answers SLVERR if any of its beats lies there. R and B carry the ID of their
 request.
 
+Only the 1 MiB at address 0 is decoded. A beat above it answers DECERR. A
+read beat there returns the byte address of each 32-bit word as that word's
+data (the word at 0x01002344 reads 0x01002344), and a write beat there writes
+nothing. A burst never crosses 4 KB, so it lies wholly inside or outside the
+decoded range. A transfer that reaches the wrong side of the 1 MiB boundary
+then shows in the ``ERROR`` bits, in the data that it loads, and in the memory
+image.
+
 With ``+stall=N`` above zero, a 16-bit LFSR for each channel, seeded from N,
 lowers ``AWREADY``, ``WREADY`` and ``ARREADY`` and leaves gaps in ``RVALID``
 and ``BVALID``. The pattern is the same in every run with the same N. A
@@ -150,7 +158,7 @@ gone.
        unchanged until ready
    * - address phase
      - ID 0, burst INCR, size at most 16 bytes, at most 16 beats, address
-       aligned to the size, no burst across 4 KB, inside the 1 MiB memory
+       aligned to the size, no burst across 4 KB
    * - write beats
      - ``WSTRB`` only on the lanes of the beat's address, ``WLAST`` exactly
        on the burst's last beat
@@ -183,6 +191,12 @@ Reset events
 3. ``rst_n`` rises after 6 cycles, or ``por_n`` after 16.
 4. The next command is presented in the first cycle after the release and
    held until its ack.
+
+With bit 3 of the argument set, step 1 is skipped. The reset then falls in
+the cycle of the command, whatever traffic is open, so a case places it by
+the ``WAIT`` before it. This is how a reset meets a gather, a scatter, or a
+store whose next burst has not yet offered its AW. Argument bits 7:4 must be
+zero.
 
 The drain is complete in the first cycle, at least 6 cycles after ``rst_n``
 falls, in which the memory has no open transfer and the array offers none.
@@ -247,7 +261,8 @@ time of the two events), which can bound a power window, and ``cycles``, the
 length of every run.
 
 Results of the run ``test=workload`` in ``signoff run signoff/array.toml
---only design,bench`` (Verilator 5.046, RTL and cases at commit 37aaec4):
+--only design,bench --out build/verif-mutants/bench`` (Verilator 5.046, RTL,
+bench and cases at commit 0dddfd3):
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +307,7 @@ request made out of reset exactly 3 cycles after ``ctl_req`` rose.
      - pass
    * - ``test=ops``
      - 3
-     - 6252
+     - 8416
      - pass
    * - ``test=lengths``
      - 2
@@ -308,7 +323,7 @@ request made out of reset exactly 3 cycles after ``ctl_req`` rose.
      - pass
    * - ``test=strided``
      - 2
-     - 1616
+     - 2896
      - pass
    * - ``test=indexed``
      - 3
@@ -316,7 +331,7 @@ request made out of reset exactly 3 cycles after ``ctl_req`` rose.
      - pass
    * - ``test=axi_errors``
      - 1
-     - 772
+     - 1124
      - pass
    * - ``test=ucode``
      - 1
@@ -332,16 +347,17 @@ request made out of reset exactly 3 cycles after ``ctl_req`` rose.
      - pass
    * - ``test=reset_stall``
      - 2
-     - 2324
+     - 3709
      - pass
 
-With the bench's own Verilator build, every case also passed at stall levels
-0 to 3 (RTL at commit 37aaec4).
+The binary of the same sign-off run also passed every case at each stall
+level from 0 to 3 (``+stall=N``, 48 runs).
 
 The bench was also built with ``--x-initial unique`` and run from random
 start values (``+verilator+rand+reset+2``, seeds 1 to 10) and from all ones
-(``+verilator+rand+reset+1``), RTL at commit 37aaec4. With the RTL's
-assertions compiled out (``--no-assert``) all 132 runs passed. With them in,
+(``+verilator+rand+reset+1``). With the RTL's assertions compiled out
+(``--no-assert``) all 132 runs passed, RTL, bench and cases at commit
+0dddfd3. With them in (RTL at commit 37aaec4),
 the stream buffer, landing FIFO and load-store FIFO assertions fire in the
 first two cycles of the power-up reset for most seeds, before reset has
 acted, so those assertions need to be qualified by reset.
@@ -436,6 +452,15 @@ existed, and single-line edits of a copy of the RTL.
      - ``workload``, ``reset_rst``, ``reset_por``
      - acknowledge while the array is in reset, or sooner after it than a new
        request allows
+   * - mutated RTL, bit 24 of the load address cursor held at 0 (signoff
+       mutant 11 of the top)
+     - ``axi_errors``
+     - ``RD`` of ``ERROR`` reads 0, expected ``AXI_READ``, then memory byte
+       mismatch at 0x14000 (the load got OKAY and memory data instead of
+       DECERR and its addresses)
+   * - ``EVENT 3`` with argument 0x10 in a copy of ``reset_rst``
+     - hand-made copy case
+     - reset event argument 0x10: channel 0 to 5 and bit 3 exist
 
 Limits
 ------
@@ -454,10 +479,14 @@ Limits
   ``IRQ_ENABLE`` in every cycle, and its fall is not checked.
 - ``scan_out`` is not observed, and scan is not exercised.
 - Verilator simulates two states, so the bench cannot see an unknown value.
-- ``EVENT 3`` and ``EVENT 4`` wait for a multi-beat burst on both W and R, so
-  a reset can only be placed while unit-stride streams move in both
-  directions. A reset during strided or indexed traffic alone, or during a
-  store whose next bursts wait for their AW, cannot be made.
+- ``EVENT 3`` and ``EVENT 4`` either wait for a multi-beat burst on both W
+  and R, or (with argument bit 3) fall at a time set by the script. A reset
+  at a chosen point of a strided or indexed stream, such as the cycle in
+  which one index word is in the spine, can only be hit by a sweep of
+  ``WAIT`` lengths, and no case holds such a sweep.
+- The bench checks only an upper bound on the exit from a ``rst_n`` reset
+  that outlasts its pulse (15 cycles from the drain to the ack), because
+  the exact exit time depends on ``stat_rst``, which is not a port.
 - A microcode write refused because its macro is active still enters the
   bench's copy of the microcode. This affects only the figures of a run
   that both measures a window and makes such a write, which no case does.

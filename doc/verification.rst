@@ -16,7 +16,8 @@ two microcode macros, the sequencer with its loop rules, four clusters with
 their seven LRFs, two ALUs, multiplier and accumulators, the inter-cluster
 switch, four SRF banks per cluster, and the load-store unit's address
 generation for unit-stride, strided and indexed streams. It also holds the
-bench's 1 MiB AXI memory and its error window.
+bench's 1 MiB AXI memory, its error window and its rule for addresses above
+1 MiB (DECERR, each word reading its own address, writes dropped).
 
 A kernel is run cycle by cycle at the start, with the source timing of the
 section *Timing within a cluster*: ALU results two cycles after issue, the
@@ -124,9 +125,10 @@ is presented in the cycle after the previous acknowledge.
      - close the measurement window
    * - 3
      - wait until a W burst is half sent and an R burst half received, stall
-       the AXI channel named by the argument (0 none, 1 AW, 2 W, 3 AR, 4 R,
-       5 B) for 20 cycles, pull ``rst_n`` low for 6 cycles, and continue in
-       the first cycle after its release
+       the AXI channel named by argument bits 2:0 (0 none, 1 AW, 2 W, 3 AR,
+       4 R, 5 B) for 20 cycles, pull ``rst_n`` low for 6 cycles, and
+       continue in the first cycle after its release. With argument bit 3
+       set, the wait is skipped and the reset falls at once.
    * - 4
      - the same with ``por_n`` low for 16 cycles
 
@@ -136,7 +138,8 @@ addresses (byte address / 16), and unlisted words start at zero.
 16-bit byte mask for each expected word at the same addresses. Every store
 target is checked with two words on each side, and so is every word of the
 initial image. The bench's memory answers SLVERR, and still moves the data,
-for every beat from 0xF0000 to 0xFFFFF.
+for every beat from 0xF0000 to 0xFFFFF. Above 1 MiB it answers DECERR, a
+read returns each word's own byte address and a write is dropped.
 
 Runs
 ----
@@ -161,16 +164,20 @@ Runs
      - 4 with no stall
    * - ``reset_stall``
      - five ``rst_n`` resets in mid-traffic, each with one AXI channel
-       stalled, each followed by a load and a store
-     - 3 with arguments 1 to 5
+       stalled, each followed by a load and a store; three more at a set time
+       during a gather beside a unit-stride store and during a scatter beside
+       a unit-stride load (AW or W stalled), each followed by a load
+     - 3 with arguments 1 to 5, 8, 9 and 10
    * - ``strided``
      - strided loads and stores beside unit-stride streams; strides 36, -20,
-       6 from an address with bits 1:0 set, 0, -8, 4100, 4104 and 4
+       6 from an address with bits 1:0 set, 0, -8, 4100, 4104, 4, 8 and 12;
+       a 30-word load that ends in a partial load-buffer entry; 128 entries
+       of strided loads in all before a last unit-stride load
      - none
    * - ``indexed``
      - gather beside a unit-stride store, scatter beside a unit-stride load,
        negative and repeated indices, an indexed start refused while another
-       indexed stream runs
+       indexed stream runs, the scatter's indices in the bank of its data
      - none
    * - ``lengths``
      - loads and stores of 1 to 9 words checked byte by byte, lane dropping
@@ -181,7 +188,8 @@ Runs
    * - ``axi_errors``
      - unit-stride and strided beats on both sides of the error window,
        ``ERROR`` bits cleared one at a time, ``IRQ_STATUS.ERROR`` and
-       ``ctl_irq``
+       ``ctl_irq``; a unit-stride load from 0x01002340, a strided load across
+       the 16 MiB boundary and a store to 0x01004000, all DECERR
      - none
    * - ``ucode``
      - microcode writes to the idle macro during a kernel, refused writes to
@@ -204,7 +212,9 @@ Runs
        and reserved codes, six switch permutations, a held received word,
        LRF addresses 8, 9, 12 and 15, pushes past a stream's length, the
        register map, ``KMACRO``, ``START_BUSY``, the ``KDONE`` interrupt,
-       ``PERF_*``, and five sets of loop registers over one body
+       ``PERF_*``, five sets of loop registers over one body, and every word
+       of every LRF written in its own order and read back through its unit
+       beside reads of every address from 4 to 15
      - none
 
 In ``workload``, EVENT 1 follows the starting ``CONTROL`` write by 56 cycles
@@ -257,14 +267,15 @@ kept the model and the cases to it.
 Checks on the model
 -------------------
 
-``python3 -m pytest tests/test_model.py`` runs 49 tests against figures
+``python3 -m pytest tests/test_model.py`` runs 52 tests against figures
 worked by hand from the specification: rounded products, MAC chains into
 positive and negative saturation, ADDS16 and SUBS16 limits, shifts by
 ``b[4:0]``, compares and ``SEL``, nested and shared-end loops, counts of 0
 and 1, program counter wrap, per-cluster word counts, half-row zeroing and
 row wrap, 4 KB burst splits, the ``WSTRB`` of a 10-word store, strided and
-indexed addresses, unit latencies, LRF addresses at ``LRF_DEPTH``, pushes past
-a stream's length, refused microcode writes and the memory left unknown by a
+indexed addresses, DECERR loads and stores above 1 MiB, unit latencies, LRF
+addresses at ``LRF_DEPTH`` and from ``LRF_DEPTH`` to 7, pushes past a
+stream's length, refused microcode writes and the memory left unknown by a
 reset. The last test regenerates every case into a temporary folder and
 fails if any committed file differs.
 
@@ -281,6 +292,197 @@ Each kind of test was seen to fail once on a bad input, in a scratch copy:
      - two ``test_rounded_product`` cases and the case comparison failed
    * - one command of ``lengths/ctl.hex`` edited after generation
      - ``test_cases_match_generator`` failed on ``lengths``
+   * - decoded range of the model widened to 32 MiB
+     - both DECERR tests failed
+   * - LRF reads folded onto ``address mod LRF_DEPTH`` in the model
+     - ``test_lrf_address_at_depth`` and
+       ``test_lrf_reads_between_depth_and_seven_are_zero`` failed
+
+Mutants
+-------
+
+``signoff run signoff/NAME.toml --only coverage,mutants -j 3`` draws 30
+mutants over all modules and 20 in control logic at each level, and counts a
+mutant as caught when a bench run fails or hangs. The cluster and the
+load-store unit are tested where they stand, by the same twelve runs of the
+top bench. The draw depends only on the text of each expression, so the
+same mutants come back until a test catches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cases
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - out folder
+   * - cluster
+     - before commit 0dddfd3
+     - 25 of 30
+     - 14 of 20
+     - ``build/verif-mutants/cluster0``
+   * - cluster
+     - commit 0dddfd3
+     - 27 of 30
+     - 16 of 20
+     - ``build/verif-mutants/cluster``
+   * - lsu
+     - before commit 0dddfd3
+     - 28 of 30 (2 proved equivalent, 1 set aside)
+     - 16 of 20 (1 proved equivalent)
+     - ``build/verif-mutants/lsu-before``
+   * - lsu
+     - commit 0dddfd3
+     - 28 of 30 (2 proved equivalent, 1 set aside)
+     - 19 of 20 (1 proved equivalent)
+     - ``build/verif-mutants/lsu``
+   * - array
+     - before commit 0dddfd3
+     - 26 of 30 (1 proved equivalent)
+     - 15 of 20 (2 proved equivalent)
+     - ``build/verif-mutants/array-before``
+   * - array
+     - commit 0dddfd3
+     - 28 of 30 (1 proved equivalent)
+     - 15 of 20 (2 proved equivalent)
+     - ``build/verif-mutants/array``
+
+The runs before commit 0dddfd3 were made on a checkout of commit 36310d5,
+except ``cluster0``, which ran on the working tree before the new cases were
+written. The RTL was the same in every run. These survivors of the earlier
+cases are now caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mutant
+     - change
+     - caught by
+   * - cluster 8
+     - LRF 2 word 1 written on address 0 instead of 1
+     - ``ops``, LRF read-back kernel
+   * - cluster 94, 106
+     - LRF 3 word 0 written on every write, LRF 3 word 2 never written
+     - ``ops``, LRF read-back kernel
+   * - cluster 11
+     - bit 2 of ``mul_a`` held at 0, so addresses 4 to 7 read words 0 to 3
+     - ``ops``, reads of addresses 4 to 15
+   * - lsu 99, 105
+     - single reads take no load-buffer entry, so the free count creeps up
+       and wraps
+     - ``strided``, hang of the last unit-stride load
+   * - lsu 102
+     - the received-word count starts at 512, so a partial last entry is
+       never written
+     - ``strided``, hang of the 30-word load
+   * - array 3
+     - a second grant for the index buffer in bank 2 of cluster 3, and none
+       when it asks alone
+     - ``indexed``, hang of the scatter
+   * - array 11
+     - bit 24 of the load address cursor held at 0
+     - ``axi_errors``, ``ERROR`` and data of the DECERR load
+
+The survivors below change nothing that the specification lets the bench
+expect at the ports. We looked for a port effect of each by comparing a
+per-cycle trace of every top output, with and without the mutant, in a
+scratch copy of the bench that is not part of the repository. The traces
+covered the runs named below and a scratch case of 136 ``rst_n`` resets at
+set times (6 to 86 cycles after the start, no stall or AW, W or AR stalled)
+during a gather beside a unit-stride store and a scatter beside a
+unit-stride load. For the cluster mutants they covered ``workload``,
+``bank_share``, ``kernel_tail``, ``ops``, ``reset_rst``, ``lengths`` and
+``indexed``, and only mutant 3 changed a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mutant
+     - change
+     - why no test catches it
+   * - cluster 3, 16
+     - the bank 3 arbiter works as fixed priority; the store buffer of bank
+       0 never enters the set above the last grant
+     - With two moving streams in a bank each asks for it at most every
+       second cycle, so fixed priority still serves both at full rate. In
+       ``bank_share`` mutant 3 delays the first AW of the store, which
+       shares bank 3 with IN3, by one cycle. Scratch variants of
+       ``workload`` with the store beside IN3 in bank 3, and beside IN0 in
+       bank 0, moved 150 R and 150 W beats in the 150-cycle window with and
+       without either mutant.
+       The specification fixes no start latency, and with three moving
+       streams it lets memory streams slow down.
+   * - cluster 5
+     - ``stat_kbusy`` rises one cycle later
+     - The sequencer reads ``stat_kbusy`` only after its nine-cycle guard
+       from the last microcode read. The delay also lies inside the four
+       cycles that a partition's status outputs are allowed.
+   * - cluster 93, 103
+     - IN2 and IN3 show a head while their only row is still landing
+     - A kernel pops such a buffer only when its refill has waited for
+       more than two rows, which takes three moving streams in its bank or
+       a read past the end of the stream. The data are undefined in both
+       cases, and the RTL assertion that flags the read is not part of the
+       mutated netlist.
+   * - cluster 108
+     - the landing FIFO pops while the load buffer accepts no word
+     - This needs a load word beyond the count of the cluster's descriptor.
+       The load-store unit sends exactly the configured words, and a reset
+       clears the spine, the landing FIFO and the load buffer together.
+   * - cluster 109
+     - ``stat_kready`` is not held low in the cycle after an input
+       descriptor
+     - The stale ready lasts one cycle. The sequencer's six-cycle ready
+       guard counts from the last descriptor, and input descriptors always
+       go before output descriptors, so the guard hides it.
+   * - array 10
+     - the reset settle counter keeps running after 6, so the exit from an
+       ``rst_n`` reset that outlasts its pulse waits for the counter to
+       come round
+     - The held request was acknowledged 8 cycles after the drain on the
+       RTL and 10 to 13 cycles after it with the mutant (``reset_rst``,
+       ``reset_stall``). The specification gives this exit as 2 cycles after
+       the load-store unit's ``stat_rst`` falls, which is not a port. The
+       Resets section (8 cycles after release and drain) and the register
+       port's latency of 3 to 7 cycles bound the ack at 15 cycles after the
+       drain, and the bench checks that bound. An exit time stated against
+       a port event would let the bench check it exactly.
+   * - array 30, 94, 107; lsu 3, 7
+     - the load-store unit's ``stat_busy`` inverted, or one of its terms
+       inverted or stuck
+     - ``stat_busy`` feeds only the unit's tap enable, beside the top's
+       request, which is high through every load and store. Traces of
+       ``lengths``, ``indexed``, ``reset_stall`` and the reset sweep (with
+       ``reset_rst`` for the array mutants, and ``strided`` and ``workload``
+       for the lsu mutants) were identical, so we found no case in which the
+       tap reaches a port through them. Mutant lsu 3 holds the flag high,
+       which only keeps the clock running while the unit is idle.
+   * - array 92
+     - the spine's index valid pipeline is not reset
+     - Index words in the spine at the reset still reach the load-store
+       unit, which is draining and clears them in the reset that follows.
+       The reset sweep gave identical traces.
+   * - array 102
+     - the word count of IN0 in cluster 3 is cleared every cycle
+     - This lowers the buffer's busy flag, which only helps hold the cluster
+       tap that the kernel request holds anyway, and keeps the last row of
+       an odd-length stream from being freed after its last word, when
+       nothing more is read from it. Traces of ``kernel_tail``,
+       ``bank_share``, ``workload`` and ``ops`` were identical.
+   * - array 104
+     - the store side may issue a burst during the drain
+     - The issued burst never enters the AW queue, whose flush is the same
+       drain signal, and the unit's own reset after every drain clears the
+       counts it moved. The reset sweep gave identical traces.
+   * - lsu 94
+     - the single-write flag of the W format stage loads in cycles without
+       a read
+     - It then takes the mode of the running store in every idle cycle.
+       Every store has idle cycles between its start and its first read, so
+       the W data do not change. The traces named for lsu 3 and 7 were
+       identical.
+
+No new test failed on the RTL, and no RTL bug was found.
 
 Limits
 ------
@@ -288,9 +490,9 @@ Limits
 - The model does not predict timing, beat order, AXI handshakes, clock
   gating or scan. The bench checks the AXI protocol and the register port on
   its own.
-- ``LRF_DEPTH`` is taken as 8. If it is set otherwise, ``ops`` must be
-  regenerated with the model's ``lrf_depth`` changed, because addresses 8 and
-  above then become valid.
+- ``LRF_DEPTH`` is taken as 4, the model's ``LRF_DEPTH``. If the RTL is set
+  otherwise, the model's value must follow and ``ops`` must be regenerated,
+  because the addresses that read zero change.
 - In ``workload`` and ``bank_share``, the first three words of each output
   stream in each cluster carry unit results from before the kernel and are
   not checked (96 bytes per run). In the reset runs the interrupted store's
