@@ -9,7 +9,7 @@ inter-cluster switch, the stream lanes to the load-store unit, the tap clock
 gates and the reset pipeline. The floorplan is built by the hooks in
 flow/array/ from the partitions' own views, so it follows their outlines
 whenever they change. All figures below come from the placement with the
-placed partition views in the run record "Top placement" (run 2).
+placed partition views in the run record "Top placement" (run 3).
 
 Die
 ---
@@ -237,12 +237,12 @@ Placement
 ---------
 
 With the placed partition views and an ideal clock, the placed top keeps
-398 ps of setup slack at SS with no failing endpoint, and global routing on
-M2 to M7 shows no overflow (6.4% of the resources used). The top has 12,943
-standard cells of its own after placement (1,981 um2, taps not counted), so
-the spine is lightly filled. The 67 hold misses at FF all end on the
+309 ps of setup slack at SS with no failing endpoint, and global routing on
+M2 to M7 shows no overflow (6.1% of the resources used). The top has 12,928
+standard cells of its own after placement (1,980 um2, taps not counted), so
+the spine is lightly filled. The 82 hold misses at FF all end on the
 microcode macros' inputs and wait for hold repair after the clock tree. The
-run record "Top placement" (run 2) has the reports.
+run record "Top placement" (run 3) has the reports.
 
 What is not done yet
 --------------------

@@ -10,7 +10,7 @@ inside a partition are not timed here. Its arcs come from its model.
 .. image:: placed.png
    :width: 400
 
-The picture (run 2) is written by make array-report: partitions and
+The picture (run 3) is written by make array-report: partitions and
 macros in grey, the top's cells coloured by their first-level module.
 
 Runs
@@ -51,6 +51,14 @@ Runs
      - -10.0
      - 0
      - 12,943
+   * - 3
+     - partitions placed again, same outlines
+     - detailed placement
+     - +309.2
+     - 0
+     - -2.2
+     - 0
+     - 12,928
 
 Setup and TNS count the top's own paths and the partitions' boundary arcs at
 the slow corner, hold at the fast corner, both with ideal clocks. Overflow is
@@ -173,6 +181,57 @@ All 67 hold misses end on the microcode macros' inputs (``u_host`` ->
 ideal clock. They are left to hold repair after the clock tree. Port and
 register paths hold with at least 3.7 ps.
 
+Run 3: clean rebuild
+--------------------
+
+Run 3 rebuilt the top from ``make array-clean`` with ``make array-place``,
+the partition views included, after the partition flow had placed both
+partitions again. The floorplan was the same to the last digit:
+
+::
+
+   array outline: band 6.210, lsu 58.860, channel 10.530, cluster 145.800, channel 11.880, cluster 145.800, row 0.270, height 379.350 um
+   array outline: width 284.526 um, long side over short 1.3333, spine 76.410 um
+   array macros: rows beside the microcode 17.492 um (west), 17.478 um (east)
+   bump check: 35 VDD bumps
+   bump check: 35 VSS bumps
+
+   slow max: worst slack 309.2 ps, total negative slack 0.0 ps, 0 failing endpoints
+   fast min: worst slack -2.2 ps, total negative slack -60.3 ps, 82 failing endpoints
+   M6             1132698         21134            1.87%             0 /  0 /  0
+   M7             1769221          7355            0.42%             0 /  0 /  0
+   Total          6961938        421558            6.06%             0 /  0 /  0
+
+The worst setup path is now ``ctl_rdata[24]``: the register sits beside the
+microcode macros and its inverter (the scan flop has only QN) drives a long
+wire north, 221 ps against the 530 ps that the 680 ps output budget leaves.
+All 82 hold misses again end on the microcode macros' inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start -> end (run 3)
+     - worst slack (ps)
+     - endpoints
+   * - ``u_host`` -> ``ctl_rdata``
+     - 309.2
+     - 32
+   * - ``u_host`` -> ``u_host``
+     - 400.9
+     - 558
+   * - ``ctl_addr`` -> ``u_host``
+     - 416.8
+     - 16
+   * - ``u_host`` -> ``u_stream_ctl``
+     - 419.8
+     - 334
+   * - ``u_host`` -> ``u_useq``
+     - 423.2
+     - 239
+   * - ``axi_wready`` -> ``u_lsu``
+     - 430.0
+     - 1
+
 Checks written here and seen to fail
 ------------------------------------
 
@@ -196,12 +255,14 @@ Checks written here and seen to fail
 Not run or not checked
 ----------------------
 
-- ``signoff run signoff/array.toml --early`` on run 2's 3_place.odb gave
+- ``signoff run signoff/array.toml --early`` on the 3_place.odb of runs 2 and 3 gave
   SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc
   passing. It did not judge the partitions' paths, because signoff/array.toml
   names partition Liberty files that the partition flow has not written yet.
 - No clock tree, so all slacks use ideal clocks, and the partition views
   carry no insertion delay of their own.
+- A query of run 3's floorplan found no top supply shape on M1 to M5 over a
+  partition, and none on M1 to M4 over a microcode macro.
 - OpenROAD's check_power_grid on run 2's placed database reported "All
   shapes on net VDD are connected" and the same for VSS, with the
   partitions' M5 pins and the microcode bars on the grid. No IR analysis,
