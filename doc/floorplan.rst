@@ -1,8 +1,8 @@
 Top-level floorplan
 ===================
 
-The top (``spa_array``) places six hardened blocks and its own logic on one
-die: the four clusters in a 2 x 2 block around a central spine, and the
+The top (``spa_array``) places five hardened partitions, two microcode macros
+and its own logic on one die: the four clusters in a 2 x 2 block around a central spine, and the
 load-store unit on the south edge. The spine holds the register port, the
 sequencer with its two microcode macros, the broadcast fan-out, the
 inter-cluster switch, the stream lanes to the load-store unit, the tap clock
@@ -58,9 +58,9 @@ site (0.054 um), gives 284.526 um. The ratio is then 1.3333. The die is
 
 The spine takes what the two cluster columns leave: 284.526 - 2 x 104.058 =
 76.41 um. The spine is not a channel between partitions. It is the placement
-region of the top's own cells and macros, so the 12 um channel limit does not
-apply to it. The two channels that do separate partitions are 10.53 and
-11.88 um.
+region of the top's own cells and macros, so the specification's 12 um
+channel limit does not apply to it. The two channels that do separate
+partitions are 10.53 and 11.88 um.
 
 The core covers the full width and stops one row inside the south and north
 edges, because a rail on the die's edge would stand half outside it. The
