@@ -2,8 +2,8 @@ Top-level floorplan
 ===================
 
 The top (``spa_array``) places five hardened partitions, two microcode macros
-and its own logic on one die: the four clusters in a 2 x 2 block around a central spine, and the
-load-store unit on the south edge. The spine holds the register port, the
+and its own logic on one die: the four clusters in a 2 x 2 block around a
+central spine, and the load-store unit on the south edge. The spine holds the register port, the
 sequencer with its two microcode macros, the broadcast fan-out, the
 inter-cluster switch, the stream lanes to the load-store unit, the tap clock
 gates and the reset pipeline. The floorplan is built by the hooks in
