@@ -5,9 +5,9 @@ The top (``spa_array``) places five hardened partitions, two microcode
 macros and its own logic on one die: the four clusters in a 2 x 2 block
 around a central spine, and the load-store unit on the south edge. The spine
 holds the register port, the sequencer with its two microcode macros, the
-broadcast fan-out, the inter-cluster switch, the stream lanes to the load-
-store unit, the tap clock gates and the reset pipeline. The floorplan is
-built by the hooks in flow/array/ from the partitions' own views, so it
+broadcast fan-out, the inter-cluster switch, the stream lanes to the
+load-store unit, the tap clock gates and the reset pipeline. The floorplan
+is built by the hooks in flow/array/ from the partitions' own views, so it
 follows their outlines whenever they change. All figures below come from the
 placement with the placed partition views in the run record "Top placement"
 (run 3).
