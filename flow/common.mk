@@ -38,6 +38,9 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/scripts/pdn_partition.tcl
 
 # PLACEMENT
+# Port buffers are named here because the resizer otherwise takes HB3xp67,
+# a delay cell of about 60 ps, once the HB cells are free for hold repair.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PRE_IO_PLACEMENT_TCL = flow/$(DESIGN_NICKNAME)/pins.tcl
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100

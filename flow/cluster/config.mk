@@ -7,8 +7,8 @@ export OUTLINE_ASPECT = 1.4
 include flow/common.mk
 
 # OUTLINE
-# From make cluster-outline on the first synthesis of the full RTL.
-export DIE_AREA = 0 0 104.058 145.800
-export CORE_AREA = 1.080 1.080 102.978 144.720
+# From make cluster-outline on the synthesis with LRF_DEPTH at 4.
+export DIE_AREA = 0 0 100.656 140.940
+export CORE_AREA = 1.080 1.080 99.576 139.860
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
