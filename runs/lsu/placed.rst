@@ -66,6 +66,7 @@ Runs
      - not measured
    * - 2
      - ``scan_en`` gets the whole cycle in the flow, 10% derate on the macros
+       (the same figures with and without the derate)
      - 49%
      - +16.5
      - 0
@@ -144,8 +145,12 @@ The floorplan check passed (``make lsu-check``):
 The four macros passed the edge, orientation and keep-out items.
 ``signoff run signoff/lsu.toml --early`` on the run 3 database gave SIGNOFF
 PARTIAL, with lock, placement (taps), exceptions, constrained and sdc
-passing. On the run 1 database it had failed sdc, because the macros carried
-only the 5% derate.
+passing. On a database placed before the macro derate was added, it had
+failed sdc, because the macros carried only the 5% derate:
+
+.. code-block:: text
+
+   fail derate/func: u_rd/u_buffer_high/u_ram, u_rd/u_buffer_low/u_ram, u_wr/u_buffer_high/u_ram and 1 more: derated 5%, with a typical view only (at least 10% each way)
 
 Not done
 --------
