@@ -108,6 +108,12 @@ cluster-scan-copy lsu-scan-copy array-scan-copy``.
      - top part from the partition pin to the port: 1,220 to 1,733
        (chains 0 to 7), 415 and 423 (chains 8 and 9)
 
+We also ran the hook once in the flow's own steps for the load-store unit,
+from its ``3_2_place_iop`` database through global placement, resize and
+detailed placement in a build folder of its own (build/dft/flow). It gave
+chains of 3,126 and 3,103 flops (0.7%), and the shift test passed on the
+``3_5_place_dp`` netlist, after ``repair_design`` and legalization.
+
 The top misses the balance limit, and no order of the flops can meet it.
 The load-store unit holds 6,229 flops, so the longer of its two chains holds
 at least 3,115. That is above the mean of the ten top chains (2,648.5), so
@@ -256,8 +262,10 @@ not run the check on a gate-level netlist.
 Not covered
 -----------
 
-- The stitching hook is not in the flow yet, so no flow database has chains.
-  The results above come from stitched copies of the placed databases.
+- The stitching hook is not in the flow yet, so no database of the flow's
+  own build folders has chains. The results above come from stitched copies
+  of the placed databases and from one trial run of the load-store unit's
+  placement steps.
 - The shift test has run on placed netlists only, not after the tree,
   routing or repair.
 - Shift timing and hold on the chains are left to the sign-off's ``shift``
