@@ -178,7 +178,7 @@ Results of the run named under Chain lengths:
      - FAIL on the chain balance only
 
 Every chain of every level shifts correctly. The top simulation of about
-140,000 cells took 17 minutes, the cluster 2 minutes.
+138,000 cells took 17 minutes, the cluster 2 minutes.
 
 The test was seen to fail on a copy of the stitched cluster netlist in which
 SI of ``u_alu0/b_q[19]`` was moved from QN of its predecessor to QN of the
