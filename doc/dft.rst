@@ -58,9 +58,9 @@ Order rules:
   band crossings and hops in a uniform strip.
 - A bus group (flops of one register that differ only in the last index) is
   walked whole, nearest neighbour first, when it fits within one band. A
-  group spread wider than that joins the serpentine flop by flop. Walking
-  every group whole nearly doubled the chain wire in the cluster (11.7 mm
-  against 6.5 mm).
+  group spread wider than that joins the serpentine flop by flop. A first
+  version of the script that walked every group whole gave the cluster copy
+  below 11.7 mm of chain wire, against 6.5 mm now.
 - The last flop of every chain is clocked without a clock gate in its path,
   so no chain ends on a gated branch. It is the ungated flop nearest the
   ``scan_out`` pin.
@@ -119,9 +119,9 @@ The load-store unit holds 6,229 flops, so the longer of its two chains holds
 at least 3,115. That is above the mean of the ten top chains (2,648.5), so
 the chains through the load-store unit take no top flops. The other eight
 share 17,032 cluster flops and 3,224 top flops, which gives 2,532 each, and
-the longest chain is then at least 23% above the shortest. The balance needs a third chain
-in the load-store unit and an eleventh top chain (or four and twelve), which
-changes the top's ports and the plan's scan architecture.
+the longest chain is then at least 23% above the shortest. The balance needs
+a third chain in the load-store unit and an eleventh top chain (or four and
+twelve), which changes the top's ports and the plan's scan architecture.
 
 Shift test
 ----------
@@ -138,8 +138,7 @@ so any dependence of the shift path on functional state shows as X. Each
 chain gets its own 32-bit LFSR pattern, and the test shifts the longest
 chain's length plus 200 cycles. Every flop starts unknown in Icarus, so the
 chain's length is one more than the number of unknown bits that leave
-``scan_out`` before the first known one.
-A level fails on any of these:
+``scan_out`` before the first known one. A level fails on any of these:
 
 - a measured length other than the report's,
 - an output bit that differs from the pattern delayed by the chain length
