@@ -255,8 +255,16 @@ unknown, so a register whose next state comes only from known inputs
 becomes known without its reset. Removing the reset term of ``ctl_ack`` in
 ``spa_host`` was therefore not detected, because ``ctl_ack`` loads the
 known request decode. The check catches a missing reset only where the
-register's next state depends on itself or on other unreset state. We have
-not run the check on a gate-level netlist.
+register's next state depends on itself or on other unreset state.
+
+A netlist is less optimistic, because a reset becomes logic there. We ran
+the same testbench once, by hand with iverilog and vvp, on the stitched
+netlists of the copy run named under Chain lengths (the top and its five
+partitions, about 138,000 cells, ``scan_en`` low), with the generated cell
+models and the same clock gate and macro models. It gave the same result as
+the RTL: only ``axi_wlast`` unknown, from cycle 16 to 144, and every read
+and both transfers correct. This run is not a make target, and the netlist
+run with a reset term removed has not been tried.
 
 Not covered
 -----------
