@@ -273,8 +273,8 @@ Not covered
   own build folders has chains. The results above come from stitched copies
   of the placed databases and from one trial run of the load-store unit's
   placement steps.
-- The shift test has run on placed netlists only, not after the tree,
-  routing or repair.
+- The shift test has run on placed netlists only, not after the clock tree,
+  timing repair or routing.
 - Shift timing and hold on the chains are left to the sign-off's ``shift``
   mode. No lockup latch is used, because every flop is on the one clock.
 - The top misses the 10% chain balance (23.6%), as shown above.

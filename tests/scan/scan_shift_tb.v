@@ -67,7 +67,8 @@ module scan_shift_tb;
   // SHIFT
   // Every flop passes QN to the next SI, so a chain of odd length returns
   // the pattern inverted. The first bits out are the flops' unknown start
-  // state, so the count of leading X bits is the chain's length.
+  // state, so the chain's length is one more than the count of leading X
+  // bits.
   integer cycle;
   integer cycles;
   integer leading_x [0:CHAINS-1];
