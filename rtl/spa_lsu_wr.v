@@ -320,7 +320,9 @@ module spa_lsu_wr (
 
   assign wdata = w_head[127:0];
   assign wstrb = w_head[143:128];
-  assign wlast = w_head[144];
+  // The queue's data bits have no reset, so WLAST is masked by WVALID to
+  // keep it known from reset on.
+  assign wlast = w_head[144] & wvalid;
 
   // B CHANNEL REGISTERS
   reg       b_valid;
