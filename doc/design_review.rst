@@ -3,7 +3,8 @@ Design review
 
 The architecture plan was reviewed against the requirements before design
 work started, by working concrete cases through it. A second reading of the
-plan added the cases R2-1 to R2-6. Each fault found is listed with its fix
+plan added the cases R2-1 to R2-6, and the first stitching of the scan chains
+added R3-1. Each fault found is listed with its fix
 and the test or run that covers it. Where the cover is not built yet, the
 table says so.
 
@@ -84,7 +85,7 @@ taps running.
      - Ten partition chains do not balance over eight top chains.
      - medium
      - Ten top chains, each through exactly one partition chain.
-     - scan shift simulation and chain-length check (not built yet)
+     - scan shift simulation and chain-length check; superseded by R3-1
    * - DR-10
      - The die's 4:3 read as 3 wide by 4 high fails a width-over-height
        check.
@@ -137,3 +138,13 @@ taps running.
        uncertainty, tap spread and library hold at the spine register. The
        spine taps are held to the same 25 ps window as the partition taps.
      - partition SDC budgets and flat timing (not built yet)
+   * - R3-1
+     - With the built flop counts (clusters 4,258, load-store unit 6,229, top
+       3,224), two load-store chains hold at least 3,115 flops each while the
+       eight cluster chains reach 2,532 with every top flop, 23.6% apart
+       against the 10% limit. The stitching of the placed databases showed
+       it.
+     - medium
+     - Three load-store chains and eleven top chains, each top chain through
+       exactly one partition chain. Every chain then holds about 2,400 flops.
+     - scan shift simulation and its chain-length check on every level

@@ -98,9 +98,9 @@ Top ports
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10, 10
+     - 11, 11
      - north
-     - ten scan chains
+     - eleven scan chains
 
 AXI4 master signals:
 
@@ -795,5 +795,5 @@ north edge:
      - draining or in reset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 2, 2
+     - 1, 3, 3
      - scan

@@ -308,10 +308,19 @@ Scan
 ----
 
 Full scan with ASAP7 scan flops, swapped in by script because the flow's scan
-replace fails on this kit. Each partition has two chains (``scan_in[1:0]``,
-``scan_out[1:0]``, declared in its RTL with outputs tied low). The top has
-ten chains, each through exactly one partition chain, with the top's own
-flops spread over them so that lengths match within 10% (design review DR-9).
+replace fails on this kit. Each cluster has two chains (``scan_in[1:0]``,
+``scan_out[1:0]``) and the load-store unit three (``scan_in[2:0]``,
+``scan_out[2:0]``), declared in their RTL with outputs tied low. The top has
+eleven chains, each through exactly one partition chain, with the top's own
+flops spread over them so that lengths match within 10% (design review DR-9
+and R3-1).
+
+The chain counts follow the flop counts of the first full RTL. The clusters
+have 4,258 flops each and the load-store unit 6,229, mostly in its lane
+buffers. With two load-store chains of at least 3,115 flops, the eight
+cluster chains (2,129 each) can take only the top's 3,224 flops between them
+and reach 2,532, 23.6% apart. Three load-store chains of about 2,076 and
+eleven top chains bring every chain to about 2,400.
 Clock gates pass the clock in shift through their test enable.
 
 Verification and sign-off

@@ -43,8 +43,8 @@ module spa_array (
   output         axi_rready,
 
   input          scan_en,
-  input  [9:0]   scan_in,
-  output [9:0]   scan_out
+  input  [10:0]  scan_in,
+  output [10:0]  scan_out
 );
 
   // CLOCKS AND RESETS
@@ -139,7 +139,7 @@ module spa_array (
   // Partition scan outputs stay open until the chains are stitched in the
   // netlist.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [9:0]   partition_scan_out;
+  wire [10:0]  partition_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // SPINE TO LOAD-STORE UNIT
@@ -165,7 +165,7 @@ module spa_array (
   wire         lsu_stat_wr_err;
   wire         lsu_stat_rst;
 
-  assign scan_out = 10'd0;
+  assign scan_out = 11'd0;
 
   // RESET PIPELINE
   spa_reset u_reset (
@@ -551,8 +551,8 @@ module spa_array (
     .stat_wr_err   (lsu_stat_wr_err),
     .stat_rst      (lsu_stat_rst),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[9:8]),
-    .scan_out      (partition_scan_out[9:8])
+    .scan_in       (scan_in[10:8]),
+    .scan_out      (partition_scan_out[10:8])
   );
 
 endmodule

@@ -54,8 +54,8 @@ module spa_lsu (
   output         stat_wr_err,
   output         stat_rst,
   input          scan_en,
-  input  [1:0]   scan_in,
-  output [1:0]   scan_out
+  input  [2:0]   scan_in,
+  output [2:0]   scan_out
 );
 
   // RESET AND DRAIN
@@ -221,7 +221,7 @@ module spa_lsu (
   assign axi_awburst = 2'b01;
   assign axi_arid = 4'd0;
   assign axi_arburst = 2'b01;
-  assign scan_out = 2'b00;
+  assign scan_out = 3'b000;
 
   wire unused = &{1'b0, axi_bid, axi_rid, scan_in};
 

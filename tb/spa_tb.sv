@@ -93,8 +93,8 @@ module spa_tb;
   logic [1:0]   axi_rresp;
   logic         axi_rlast;
   logic         scan_en = 1'b0;
-  logic [9:0]   scan_in = '0;
-  logic [9:0]   scan_out;
+  logic [10:0]  scan_in = '0;
+  logic [10:0]  scan_out;
 
   spa_array dut (
     .clk         (clk),

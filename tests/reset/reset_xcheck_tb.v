@@ -43,7 +43,7 @@ module reset_xcheck_tb;
   reg  [127:0] axi_rdata;
   reg          axi_rlast;
   wire         axi_rready;
-  wire [9:0]   scan_out;
+  wire [10:0]  scan_out;
 
   spa_array dut (
     .clk         (clk),
@@ -86,7 +86,7 @@ module reset_xcheck_tb;
     .axi_rlast   (axi_rlast),
     .axi_rready  (axi_rready),
     .scan_en     (1'b0),
-    .scan_in     (10'd0),
+    .scan_in     (11'd0),
     .scan_out    (scan_out)
   );
 
