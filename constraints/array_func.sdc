@@ -40,11 +40,18 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 # REGISTER PORT, RESETS AND SCAN
 # The control processor and the chip's reset controller are remote and take
 # 680 ps. Both resets arrive synchronous to clk and are timed as data.
-# scan_en gets no budget here: it is held low in this mode, and left free
-# only for the flow's hold repair of the shift paths.
 set north_inputs [get_ports {ctl_* rst_n por_n scan_in*} -filter "direction == input"]
 set north_outputs [get_ports {ctl_* scan_out*} -filter "direction == output"]
 set_input_delay {*}$outside -max 680 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max 680 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
+
+# SCAN ENABLE
+# scan_en is held low in this mode. Where the flow leaves it free, it gets
+# the whole cycle, so that its tree to every scan flop is timed and repaired
+# for hold without being sized for the register port's budget.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}

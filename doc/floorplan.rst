@@ -10,7 +10,7 @@ load-store unit, the tap clock gates and the reset pipeline. The floorplan
 is built by the hooks in flow/array/ from the partitions' own views, so it
 follows their outlines whenever they change. All figures below come from the
 placement with the placed partition views in the run record "Top placement"
-(run 3).
+(run 4).
 
 Die
 ---
@@ -37,31 +37,31 @@ and an M4 track (0.048 um), so that its M4 pins land on the top's tracks.
      - 10.53
      - at most 12 um, the south pair on the 2.16 um step
    * - south cluster pair
-     - 145.80
+     - 140.94
      - cluster outline
    * - upper channel
-     - 11.88
+     - 10.26
      - at most 12 um, the north pair on the 2.16 um step
    * - north cluster pair
-     - 145.80
+     - 140.94
      - cluster outline
    * - top row
      - 0.27
      - keeps the outer rails inside the die
    * - die height
-     - 379.35
+     - 368.01
      -
 
 The width follows from the 4:3 rule, read as long side over short side with
-the long side north to south: 379.35 x 0.75 = 284.51 um, rounded up to the
-site (0.054 um), gives 284.526 um. The ratio is then 1.3333. The die is
-284.526 x 379.35 um, or 0.108 mm2.
+the long side north to south: 368.01 x 0.75 = 276.008 um, rounded up to the
+site (0.054 um), gives 276.048 um. The ratio is then 1.3331. The die is
+276.048 x 368.01 um, or 0.102 mm2.
 
-The spine takes what the two cluster columns leave: 284.526 - 2 x 104.058 =
-76.41 um. The spine is not a channel between partitions. It is the placement
+The spine takes what the two cluster columns leave: 276.048 - 2 x 100.656 =
+74.736 um. The spine is not a channel between partitions. It is the placement
 region of the top's own cells and macros, so the specification's 12 um
 channel limit does not apply to it. The two channels that do separate
-partitions are 10.53 and 11.88 um.
+partitions are 10.53 and 10.26 um.
 
 The core covers the full width and stops one row inside the south and north
 edges, because a rail on the die's edge would stand half outside it. The
@@ -80,12 +80,12 @@ Partition placement
      - port edge
    * - ``u_cluster_0``
      - north-west
-     - 0, 233.28
+     - 0, 226.80
      - MY
      - east, on the spine
    * - ``u_cluster_1``
      - north-east
-     - 180.468, 233.28
+     - 175.392, 226.80
      - R0
      - west, on the spine
    * - ``u_cluster_2``
@@ -95,21 +95,21 @@ Partition placement
      - east, on the spine
    * - ``u_cluster_3``
      - south-east
-     - 180.468, 75.60
+     - 175.392, 75.60
      - R0
      - west, on the spine
    * - ``u_lsu``
      - south, centred
-     - 54.00, 6.21
+     - 49.68, 6.21
      - R0
      - AXI south, lanes north
 
 - Both cluster columns stand on the die's side edges. The west pair is
   mirrored so that all four port edges face the spine.
-- The LSU is centred within 0.054 um. Its x position is a multiple of
-  0.432 um, the smallest step that is both a site and an M5 track, because
-  its pins are on M5. It leaves 54.0 um free on either side, which holds
-  rows for the top's cells.
+- The LSU is centred to the nearest multiple of 0.432 um, the smallest step
+  that is both a site and an M5 track, because its pins are on M5. It
+  leaves 49.7 um free on the west and 49.9 um on the east, which hold rows
+  for the top's cells.
 - Partitions are placed by instance name and master (``spa_cluster``,
   ``spa_lsu``), so a missing or extra instance stops the floorplan.
 
@@ -118,14 +118,14 @@ Microcode macros
 
 The two ``fakeram_256x128`` macros (16.72 x 84 um) are found by master name.
 They stand back to back on the spine's centre line, centred on the cluster
-block (y = 185.76 to 269.76 um), with their pins facing out to the rows on
+block (y = 179.28 to 263.28 um), with their pins facing out to the rows on
 either side: ``u_ucode_0`` R0 with its pins to the west, ``u_ucode_1`` MY
 with its pins to the east.
 
 We did not place them flush against a cluster. Each macro would then cover
-84 um of a cluster's 145.8 um port edge with only the halo left for the
+84 um of a cluster's 140.94 um port edge with only the halo left for the
 cluster's M4 pins to escape. Back to back, they leave rows of
-(76.41 - 2 x 16.72) / 2 - 2 x 2 = 17.5 um on either side (2 um row halo),
+(74.736 - 2 x 16.72) / 2 - 2 x 2 = 16.6 um on either side (2 um row halo),
 above the 14 um floor, and no macro pin faces another macro. The macro hook
 stops the floorplan if either row falls below 14 um.
 
@@ -143,10 +143,10 @@ within regions that the hook finds by query.
      - region
    * - ``axi_*`` (394 pins)
      - south
-     - under the LSU, x = 54.0 to 230.472 um
+     - under the LSU, x = 49.68 to 226.152 um
    * - ``clk``
      - north
-     - spine centre, x = 142.263 +/- 0.5 um, the H-tree root
+     - spine centre, x = 138.024 +/- 0.5 um, the H-tree root
    * - ``ctl_*``, ``rst_n``, ``por_n``, ``scan_*`` (107 pins)
      - north
      - spine, 2 um in from each north cluster
@@ -205,8 +205,8 @@ Bumps
 -----
 
 Bumps are 16 um square. Each rail's bumps lie on a 50 um lattice. The VDD
-lattice is centred 12.5 um south-west of the die's middle (142.263,
-189.675) and the VSS lattice 12.5 um north-east of it, so the two are 25 um
+lattice is centred 12.5 um south-west of the die's middle (138.024,
+184.005) and the VSS lattice 12.5 um north-east of it, so the two are 25 um
 apart in both directions. Bumps whose square would cross the die's edge are
 left out.
 
@@ -218,12 +218,12 @@ left out.
      - bump centres y (um)
      - bumps
    * - VDD
-     - 29.763 + 50i, i = 0 to 4
-     - 27.175 + 50j, j = 0 to 6
+     - 25.524 + 50i, i = 0 to 4
+     - 21.505 + 50j, j = 0 to 6
      - 35
    * - VSS
-     - 54.763 + 50i, i = 0 to 4
-     - 52.175 + 50j, j = 0 to 6
+     - 50.524 + 50i, i = 0 to 4
+     - 46.505 + 50j, j = 0 to 6
      - 35
 
 Under each bump run two M9 straps of its own rail, at the bump's x +/- 6 um,
@@ -238,12 +238,15 @@ Placement
 ---------
 
 With the placed partition views and an ideal clock, the placed top keeps
-309 ps of setup slack at SS with no failing endpoint, and global routing on
-M2 to M7 shows no overflow (6.1% of the resources used). The top has 12,928
-standard cells of its own after placement (1,980 um2, taps not counted), so
-the spine is lightly filled. The 82 hold misses at FF all end on the
-microcode macros' inputs and wait for hold repair after the clock tree. The
-run record "Top placement" (run 3) has the reports.
+256 ps of setup slack at SS with no failing endpoint, and global routing on
+M2 to M7 shows no overflow (6.4% of the resources used). The worst path is
+``scan_en`` into the LSU's scan enable, which the flow times over the whole
+cycle. The worst functional path, the register port's read data to
+``ctl_rdata``, keeps 345 ps. The top has 12,972 standard cells of its own
+after placement (1,982 um2, tap and end cells not counted), so the spine is
+lightly filled. The 82 hold misses at FF all end on the microcode macros'
+inputs and wait for hold repair after the clock tree. The run record "Top
+placement" (run 4) has the reports.
 
 What is not done yet
 --------------------

@@ -10,7 +10,7 @@ inside a partition are not timed here. Its arcs come from its model.
 .. image:: placed.png
    :width: 400
 
-The picture (run 3) is written by make array-report: partitions and
+The picture (run 4) is written by make array-report: partitions and
 macros in grey, the top's cells coloured by their first-level module.
 
 Runs
@@ -59,6 +59,14 @@ Runs
      - -2.2
      - 0
      - 12,928
+   * - 4
+     - cluster 100.656 x 140.94, LSU as before, both placed
+     - detailed placement
+     - +256.1
+     - 0
+     - -11.8
+     - 0
+     - 12,972
 
 Setup and TNS count the top's own paths and the partitions' boundary arcs at
 the slow corner, hold at the fast corner, both with ideal clocks. Overflow is
@@ -232,6 +240,62 @@ All 82 hold misses again end on the microcode macros' inputs.
      - 430.0
      - 1
 
+Run 4: scan enable timed in the flow
+------------------------------------
+
+Run 4 gave ``scan_en`` an input delay of 0 in the functional SDC where the
+flow leaves it free (SCAN_EN_FREE), as the partitions do, so that its tree
+to every scan flop is timed and repaired for hold in the flow.
+Sign-off still holds it low in this mode. The partition flow had meanwhile
+shrunk the cluster to 100.656 x 140.94 um, and the top followed without a
+change to its scripts:
+
+::
+
+   array outline: cluster 100.656 x 140.940 um, lsu 176.472 x 58.860 um
+   array outline: band 6.210, lsu 58.860, channel 10.530, cluster 140.940, channel 10.260, cluster 140.940, row 0.270, height 368.010 um
+   array outline: width 276.048 um, long side over short 1.3331, spine 74.736 um
+   array macros: rows beside the microcode 16.628 um (west), 16.668 um (east)
+   bump check: 35 VDD bumps
+   bump check: 35 VSS bumps
+
+   slow max: worst slack 256.1 ps, total negative slack 0.0 ps, 0 failing endpoints
+   fast min: worst slack -11.8 ps, total negative slack -71.6 ps, 82 failing endpoints
+   M5              861126         90715           10.53%             0 /  0 /  0
+   M6             1063176         26263            2.47%             0 /  0 /  0
+   M7             1667316          5807            0.35%             0 /  0 /  0
+   Total          6492180        417288            6.43%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - start -> end (run 4)
+     - worst slack (ps)
+     - endpoints
+   * - ``scan_en`` -> ``u_lsu``
+     - 256.1
+     - 1
+   * - ``scan_en`` -> ``u_cluster_2``
+     - 271.2
+     - 1
+   * - ``scan_en`` -> ``u_spine_mem``
+     - 325.2
+     - 1,207
+   * - ``u_host`` -> ``ctl_rdata``
+     - 344.7
+     - 32
+   * - ``u_host`` -> ``ctl_irq``
+     - 412.1
+     - 1
+   * - ``ctl_addr`` -> ``u_host``
+     - 420.0
+     - 16
+
+The worst paths are now the scan enable, which matters in the flow only.
+The worst functional path is still the register port's read data. All 82
+hold misses end on the microcode macros' inputs, and ``scan_en`` holds with
+at least 18.2 ps.
+
 Checks written here and seen to fail
 ------------------------------------
 
@@ -255,7 +319,7 @@ Checks written here and seen to fail
 Not run or not checked
 ----------------------
 
-- ``signoff run signoff/array.toml --early`` on the 3_place.odb of runs 2 and 3 gave
+- ``signoff run signoff/array.toml --early`` on the 3_place.odb of runs 2, 3 and 4 gave
   SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc
   passing. It did not judge the partitions' paths, because signoff/array.toml
   names partition Liberty files that the partition flow has not written yet.
@@ -263,11 +327,12 @@ Not run or not checked
   carry no insertion delay of their own.
 - A query of run 3's floorplan found no top supply shape on M1 to M5 over a
   partition, and none on M1 to M4 over a microcode macro.
-- OpenROAD's check_power_grid on run 2's placed database reported "All
-  shapes on net VDD are connected" and the same for VSS, with the
-  partitions' M5 pins and the microcode bars on the grid. No IR analysis,
-  DRC or LVS of the top grid was run.
-- A query of run 2's pins found all 394 ``axi_*`` pins on the south edge
-  between x = 54.7 and 202.7 um, the 107 other signal pins on the north edge
-  between x = 106.1 and 178.4 um, and ``clk`` at x = 141.8 um.
+- OpenROAD's check_power_grid on the placed databases of runs 2 and 4
+  reported "All shapes on net VDD are connected" and the same for VSS, with
+  the partitions' M5 pins and the microcode bars on the grid. No IR
+  analysis, DRC or LVS of the top grid was run.
+- A query of run 4's pins found all 394 ``axi_*`` pins on the south edge
+  between x = 50.4 and 198.3 um, the 107 other signal pins on the north edge
+  between x = 102.7 and 173.4 um, and ``clk`` at x = 137.6 um, within 0.5 um
+  of the spine's middle.
 - Flat timing across the levels was not run.
