@@ -71,8 +71,8 @@ Runs
 Setup and TNS count the top's own paths and the partitions' boundary arcs at
 the slow corner, hold at the fast corner, both with ideal clocks. Overflow is
 from a global route of the placed top on M2 to M7 that is not kept. Own cells
-are the top's standard cells without taps (5,549) and without the seven
-macros. Figures come from the placed report (make array-report) and from
+are the top's standard cells without tap and end cells (5,549 in runs 1 to
+3, 5,165 in run 4) and without the seven macros. Figures come from the placed report (make array-report) and from
 flow/array/modules.tcl.
 
 Run 0: port buffers
