@@ -32,13 +32,16 @@ $(1)-report:
 	$$(call own,$(1),flow/scripts/placed_report.tcl)
 	klayout -zz -r flow/scripts/layout_image.py -rd level=$(1)
 
+$(1)-cts-report:
+	$$(call own,$(1),flow/scripts/cts_report.tcl)
+
 $(1)-check:
 	$$(call own,$(1),scripts/check_floorplan.tcl)
 
 $(1)-clean:
 	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects
 
-.PHONY: $(foreach stage,$(STAGES) outline report check clean,$(1)-$(stage))
+.PHONY: $(foreach stage,$(STAGES) outline report cts-report check clean,$(1)-$(stage))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

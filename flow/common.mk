@@ -44,3 +44,14 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PRE_IO_PLACEMENT_TCL = flow/$(DESIGN_NICKNAME)/pins.tcl
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Timing is repaired in the post-tree hook, after the SDC is read again
+# against the built tree.
+export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC = $(SDC_FILE)
+# Flat timing across the levels reads hold 4 to 6 ps worse than the block
+# alone, so hold is repaired with 10 ps to spare.
+export HOLD_SLACK_MARGIN = 10
