@@ -45,3 +45,5 @@ $(1)-clean:
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+include flow/dft.mk

@@ -32,4 +32,4 @@ set outputs [all_outputs]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min -50 $inputs
 set_output_delay {*}$outside -max 3000 $outputs
-set_output_delay {*}$outside -min -60 $outputs
+set_output_delay {*}$outside -min -90 $outputs

@@ -31,7 +31,8 @@ set_load 8 [all_outputs]
 # levels get 250 ps each of the 1,210 ps left after setup uncertainty. The
 # minimum delays keep the hold margin for paths between levels inside the
 # partition: about 45 ps of OCV on the uncommon clock path, 8 ps of hold
-# uncertainty and up to 25 ps between partition taps. Outputs hold 60 ps past
+# uncertainty, up to 25 ps between taps and about 10 ps of library hold at
+# the spine register that captures an output. Outputs hold 90 ps past
 # the mean clock and inputs accept data that moves 50 ps before it, so the
 # top needs no hold buffers on these paths.
 set outside [at_mean_arrival clk]
@@ -42,7 +43,7 @@ set axi_outputs [get_ports axi_* -filter "direction == output"]
 set_input_delay {*}$outside -max 1000 $axi_inputs
 set_input_delay {*}$outside -min -50 $axi_inputs
 set_output_delay {*}$outside -max 1000 $axi_outputs
-set_output_delay {*}$outside -min -60 $axi_outputs
+set_output_delay {*}$outside -min -90 $axi_outputs
 
 # SPINE EDGE (mem, cmd, stat, resets and scan data, north)
 set north_inputs [get_ports {rst_n por_n mem_* cmd_* scan_in*} -filter "direction == input"]
@@ -50,7 +51,7 @@ set north_outputs [get_ports {mem_* stat_* scan_out*} -filter "direction == outp
 set_input_delay {*}$outside -max 1000 $north_inputs
 set_input_delay {*}$outside -min -50 $north_inputs
 set_output_delay {*}$outside -max 1000 $north_outputs
-set_output_delay {*}$outside -min -60 $north_outputs
+set_output_delay {*}$outside -min -90 $north_outputs
 
 # SCAN ENABLE
 # scan_en changes only in shift. Where the flow leaves it free, it gets the

@@ -43,6 +43,8 @@ export PDN_TCL = flow/scripts/pdn_partition.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PRE_IO_PLACEMENT_TCL = flow/$(DESIGN_NICKNAME)/pins.tcl
 export PLACE_DENSITY = 0.62
+# Chains are stitched by location once the pins and cells have places.
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE

@@ -20,7 +20,7 @@ sdc = ["constraints/cluster_shift.sdc"]
 name = "*"
 modes = ["func"]
 input_ns = [-0.050, 1.0]
-output_ns = [-0.060, 1.0]
+output_ns = [-0.090, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
@@ -28,7 +28,7 @@ load_ff = 8
 name = "*"
 modes = ["shift"]
 input_ns = [-0.050, 3.0]
-output_ns = [-0.060, 3.0]
+output_ns = [-0.090, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
