@@ -1,0 +1,147 @@
+Runs
+====
+
+Every full run of a level, with the stage it reached. Setup is at the slow
+corner and hold at the fast corner, read on the placed database with ideal
+clocks and placement parasitics unless the stage says otherwise. Overflow is
+from a global route of the placed database that is not kept. Area is the die.
+The record of each run, with the tool's lines, the cause and the fix, is in
+the level's file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - die (um)
+     - record
+   * - cluster
+     - 1
+     - detailed placement
+     - -214.4
+     - -766.1
+     - -34.2
+     - 1,530
+     - not routed
+     - 104.058 x 145.800
+     - cluster/placed.rst
+   * - cluster
+     - 2
+     - detailed placement
+     - +97.4
+     - 0
+     - -40.5
+     - 1,560
+     - not routed
+     - 104.058 x 145.800
+     - cluster/placed.rst
+   * - cluster
+     - 3
+     - detailed placement
+     - +98.5
+     - 0
+     - -34.2
+     - 0
+     - not routed
+     - 104.058 x 145.800
+     - cluster/placed.rst
+   * - cluster
+     - 4
+     - detailed placement
+     - +70.0
+     - 0
+     - -50.4
+     - 0
+     - not routed
+     - 100.656 x 140.940
+     - cluster/placed.rst
+   * - lsu
+     - 1
+     - detailed placement
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - 176.472 x 58.860
+     - lsu/placed.rst
+   * - lsu
+     - 2
+     - detailed placement
+     - +16.5
+     - 0
+     - -34.4
+     - 0
+     - not routed
+     - 176.472 x 58.860
+     - lsu/placed.rst
+   * - lsu
+     - 3
+     - detailed placement
+     - +34.5
+     - 0
+     - -50.5
+     - 0
+     - not routed
+     - 176.472 x 58.860
+     - lsu/placed.rst
+   * - array
+     - 0
+     - global placement, stopped (RSZ-2008)
+     - none
+     - none
+     - none
+     - none
+     - not routed
+     - scratch views
+     - array/placed.rst
+   * - array
+     - 1
+     - detailed placement
+     - -160.0
+     - -114.9
+     - -2.3
+     - 0
+     - not routed
+     - 284.526 x 379.350
+     - array/placed.rst
+   * - array
+     - 2
+     - detailed placement
+     - +398.0
+     - 0
+     - -10.0
+     - 0
+     - not routed
+     - 284.526 x 379.350
+     - array/placed.rst
+   * - array
+     - 3
+     - detailed placement
+     - +309.2
+     - 0
+     - -2.2
+     - 0
+     - not routed
+     - 284.526 x 379.350
+     - array/placed.rst
+   * - array
+     - 4
+     - detailed placement
+     - +256.1
+     - 0
+     - -11.8
+     - 0
+     - not routed
+     - 276.048 x 368.010
+     - array/placed.rst
+
+Hold is not repaired before the clock tree, so the negative hold figures are
+the input ports' 50 ps hold budget and the microcode macros' hold time, as
+the records show. No level has been routed, so no DRC count exists yet.
