@@ -47,3 +47,4 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include flow/dft.mk
+include flow/gate.mk

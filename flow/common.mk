@@ -45,6 +45,7 @@ export PRE_IO_PLACEMENT_TCL = flow/$(DESIGN_NICKNAME)/pins.tcl
 export PLACE_DENSITY = 0.62
 # Chains are stitched by location once the pins and cells have places.
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_connect.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE

@@ -1,0 +1,3 @@
+# PLACEMENT GATE
+%-gate:
+	$(call own,$*,flow/scripts/place_gate.tcl)

@@ -1,0 +1,3 @@
+# Cells added by placement repair get their supply pins here, since the
+# flow itself connects them only in its final report.
+global_connect
