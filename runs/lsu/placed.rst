@@ -79,6 +79,13 @@ Runs
      - 0
      - -50.5
      - 0
+   * - 4
+     - RTL with three scan chains and masked WLAST (22,243 cells)
+     - 49%
+     - +35.0
+     - 0
+     - -50.5
+     - 0
 
 Run 1 was placed with the same ``scan_en`` budget that failed the cluster's
 first run, and only the floorplan check was run on it before the constraint
@@ -100,6 +107,13 @@ The flow now names BUFx2_ASAP7_75t_L as the port buffer
 which weighs setup slack. The placed database of run 3 holds no HB cell, the
 worst setup slack rose from 16.5 to 34.5 ps, and the hold miss at the inputs
 grew to the full 50 ps input budget, as expected before repair.
+
+Run 4 placed the RTL that splits the unit's scan flops into three chains
+(``scan_in[2:0]``), with the same flow, and moved no figure by more than
+0.5 ps. The table below is from run 3; in run 4 the worst endpoint is
+``axi_wlast`` at 35.0 ps and the worst internal path starts at
+``u_drain/rst_q`` with 172.5 ps. The floorplan check passed on run 4 with
+898 signal pins.
 
 Run 3 results
 -------------
