@@ -3,7 +3,10 @@ Load-store unit clock tree trial
 
 After the fourth placement we ran the clock tree step once with the same
 hooks as the cluster (flow/scripts/cts_pre.tcl and cts_post.tcl). It is a
-trial, and nothing downstream uses its database.
+trial, and nothing downstream uses its database. The output hold budget
+changed from 60 to 90 ps between the placement and this step, and the hook
+reads the SDC as it stands, so the placement was timed with 60 ps and this
+step with 90 ps. The cluster trial used 60 ps.
 
 .. code-block:: text
 
