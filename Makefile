@@ -1,5 +1,4 @@
 FLOW_HOME ?= /opt/orfs/flow
-PYTHON_EXE ?= python3
 NUM_CORES = 4
 
 # The platform bars every *xp* cell, the HB delay cells among them. Those are
@@ -11,8 +10,6 @@ DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
-
-results = build/$(1)/results/asap7/$(1)/base
 
 LEVELS = cluster lsu array
 STAGES = synth floorplan place cts route final abstract
