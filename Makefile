@@ -18,9 +18,13 @@ orfs_target = $(or $(filter-out final abstract,$(1)),$(if $(filter final,$(1)),f
 # OWN STEPS
 own = $(call orfs,$(1)) -f flow/steps.mk own-step STEP_SCRIPT=$(2)
 
+# A stage target runs every stage before it too, because the flow has no rule
+# for some side files of a stage that has not run (2_1_floorplan.sdc).
+upto = $(wordlist 1,$(lastword $(subst :, ,$(filter $(1):%,$(join $(STAGES),$(addprefix :,$(shell seq $(words $(STAGES)))))))),$(STAGES))
+
 define level_rules
 $(foreach stage,$(STAGES),$(1)-$(stage)):
-	$$(call orfs,$(1)) $$(call orfs_target,$$(subst $(1)-,,$$@))
+	$$(call orfs,$(1)) $$(foreach stage,$$(call upto,$$(subst $(1)-,,$$@)),$$(call orfs_target,$$(stage)))
 
 $(1)-outline:
 	$$(call own,$(1),flow/scripts/outline.tcl)
