@@ -7,7 +7,9 @@ NUM_CORES = 4
 DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
   O*xp*_ASAP7* X*xp*_ASAP7* HAxp5_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages run one after another, also under make -j, since the
+# flow cannot build a stage's side files beside the stage before it.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
