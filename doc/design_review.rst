@@ -113,7 +113,8 @@ taps running.
      - The top's IR analysis gets power for the microcode macros only.
      - medium
      - The top's analysis loads each partition with the power of its own
-       full-load run and fails on a partition with zero power.
+       full-load run, which is what sign-off does for a hardened block unless
+       told otherwise, and fails on a partition with zero power.
      - top IR run (not built yet)
    * - R2-4
      - The reset drain changes the strobes of an offered W beat or drops an
@@ -121,7 +122,7 @@ taps running.
      - high
      - Offered AW, W and AR stay unchanged until their handshake and count
        as outstanding. Zero strobes start from the next W beat.
-     - ``reset_rst`` run with each channel stalled
+     - ``reset_stall`` run, one reset with each AXI channel stalled
    * - R2-5
      - Prefetched but unread input keeps ``stat_busy`` high, so four cluster
        taps stay open while the array is parked.
