@@ -495,17 +495,37 @@ module spa_array (
     .scan_out      (partition_scan_out[7:6])
   );
 
+  // AXI FIELDS FIXED AT THE TOP
+  // The IDs, the burst type and the upper length bits never change. They are
+  // tied here, because a partition's timing view has no arc to a constant
+  // output and the top would see those ports as unconstrained.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [3:0]   lsu_awid;
+  wire [7:0]   lsu_awlen;
+  wire [1:0]   lsu_awburst;
+  wire [3:0]   lsu_arid;
+  wire [7:0]   lsu_arlen;
+  wire [1:0]   lsu_arburst;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign axi_awid = 4'd0;
+  assign axi_awlen = {4'd0, lsu_awlen[3:0]};
+  assign axi_awburst = 2'b01;
+  assign axi_arid = 4'd0;
+  assign axi_arlen = {4'd0, lsu_arlen[3:0]};
+  assign axi_arburst = 2'b01;
+
   // LOAD-STORE UNIT
   spa_lsu u_lsu (
     .clk           (lsu_clk),
     .rst_n         (lsu_rst_n),
     .por_n         (lsu_por_n),
     .axi_awvalid   (axi_awvalid),
-    .axi_awid      (axi_awid),
+    .axi_awid      (lsu_awid),
     .axi_awaddr    (axi_awaddr),
-    .axi_awlen     (axi_awlen),
+    .axi_awlen     (lsu_awlen),
     .axi_awsize    (axi_awsize),
-    .axi_awburst   (axi_awburst),
+    .axi_awburst   (lsu_awburst),
     .axi_awready   (axi_awready),
     .axi_wvalid    (axi_wvalid),
     .axi_wdata     (axi_wdata),
@@ -517,11 +537,11 @@ module spa_array (
     .axi_bresp     (axi_bresp),
     .axi_bready    (axi_bready),
     .axi_arvalid   (axi_arvalid),
-    .axi_arid      (axi_arid),
+    .axi_arid      (lsu_arid),
     .axi_araddr    (axi_araddr),
-    .axi_arlen     (axi_arlen),
+    .axi_arlen     (lsu_arlen),
     .axi_arsize    (axi_arsize),
-    .axi_arburst   (axi_arburst),
+    .axi_arburst   (lsu_arburst),
     .axi_arready   (axi_arready),
     .axi_rvalid    (axi_rvalid),
     .axi_rid       (axi_rid),

@@ -379,12 +379,13 @@ if {![llength $partitions]} {
   }
 
   # Each scan_in port reaches one partition scan_in pin, through the port
-  # buffer if there is one.
+  # buffer and any repair buffers that timing-driven placement put on the
+  # long wire from the north edge to the load-store unit.
   set chains {}
   foreach index $ports {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set pin NULL
-    foreach step {1 2} {
+    for {set step 0} {$step < 32} {incr step} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [[$inst getMaster] isBlock]} {
