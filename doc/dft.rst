@@ -123,6 +123,44 @@ the longest chain is then at least 23% above the shortest. The balance needs
 a third chain in the load-store unit and an eleventh top chain (or four and
 twelve), which changes the top's ports and the plan's scan architecture.
 
+Three load-store chains
+-----------------------
+
+The miss above changed the scan architecture: the load-store unit now has
+three chains (``scan_in[2:0]``) and the top eleven, each through one
+partition chain (design review R3-1). The stitching hook is in the flow
+(``POST_GLOBAL_PLACE_TCL`` in flow/common.mk). A clean placement of every
+level from one checkout gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chains
+     - chain lengths
+     - spread
+   * - ``spa_cluster``
+     - 4,258
+     - 2
+     - 2,127 to 2,131
+     - 0.2%
+   * - ``spa_lsu``
+     - 6,229
+     - 3
+     - 2,068 to 2,081
+     - 0.6%
+   * - ``spa_array``
+     - 26,485 in all
+     - 11
+     - 2,407 to 2,408
+     - 0.0%
+
+The figures are from the ``scan_chains.rpt`` of each level in that build
+(run 5 of the cluster and load-store placements, and run 5 of the top, in
+their run records). The shift test has not been run again on these
+netlists.
+
 Shift test
 ----------
 
@@ -210,18 +248,17 @@ fails on an unknown ``ctl_rdata`` with ``ctl_ack``, a wrong read, a request
 not acknowledged within 200 cycles, a load or store that does not finish,
 no AXI beat in either direction, and a missing ``RESET XCHECK PASS``.
 
-The check fails on the current RTL. ``axi_wlast`` is bit 144 of the W queue's
-head register in ``spa_lsu_wr``, which has no reset, so it stays unknown
-from reset until the first write beat::
+The check failed on the first full RTL. ``axi_wlast`` is bit 144 of the W
+queue's head register in ``spa_lsu_wr``, which has no reset, so it stayed
+unknown from reset until the first write beat::
 
     RESET XCHECK FAIL cycle 16: unknown control output ctl_ack 0 ctl_irq 0 awvalid 0 wvalid 0 wlast x bready 0 arvalid 0 rready 0
     RESET XCHECK cycles 601 checked 585 controls known from cycle 145 read beats 10 write beats 10
     reset_xcheck: FAIL
 
-The miss stays listed until the RTL changes. A copy of ``spa_lsu_wr.v``
-outside the repository with ``wlast`` masked by ``wvalid`` passes, with
+``wlast`` is now masked by ``wvalid`` in the RTL, and the check passes with
 every control output known from cycle 5 and 10 read and 10 write beats
-moved:
+moved. Before that change, copies outside the repository gave:
 
 .. list-table::
    :header-rows: 1
@@ -269,15 +306,12 @@ run with a reset term removed has not been tried.
 Not covered
 -----------
 
-- The stitching hook is not in the flow yet, so no database of the flow's
-  own build folders has chains. The results above come from stitched copies
-  of the placed databases and from one trial run of the load-store unit's
-  placement steps.
+- The shift test has run on the two-chain netlists above, not yet on the
+  three-chain load-store unit or the eleven-chain top.
 - The shift test has run on placed netlists only, not after the clock tree,
   timing repair or routing.
 - Shift timing and hold on the chains are left to the sign-off's ``shift``
   mode. No lockup latch is used, because every flop is on the one clock.
-- The top misses the 10% chain balance (23.6%), as shown above.
 - No capture test, ATPG or fault coverage has been run, and no scan DEF is
   written.
 - The reset check covers the power-on reset only, not ``rst_n`` alone in

@@ -61,6 +61,16 @@ the level's file named in the last column.
      - not routed
      - 100.656 x 140.940
      - cluster/placed.rst
+   * - cluster
+     - 5
+     - detailed placement, chains stitched
+     - -45.9
+     - -0.046
+     - -60.1
+     - 0
+     - not routed
+     - 100.656 x 140.940
+     - cluster/placed.rst
    * - lsu
      - 1
      - detailed placement
@@ -87,6 +97,26 @@ the level's file named in the last column.
      - +34.5
      - 0
      - -50.5
+     - 0
+     - not routed
+     - 176.472 x 58.860
+     - lsu/placed.rst
+   * - lsu
+     - 4
+     - detailed placement
+     - +35.0
+     - 0
+     - -50.5
+     - 0
+     - not routed
+     - 176.472 x 58.860
+     - lsu/placed.rst
+   * - lsu
+     - 5
+     - detailed placement, chains stitched
+     - -20.7
+     - -0.022
+     - -59.4
      - 0
      - not routed
      - 176.472 x 58.860
@@ -141,7 +171,20 @@ the level's file named in the last column.
      - not routed
      - 276.048 x 368.010
      - array/placed.rst
+   * - array
+     - 5
+     - detailed placement, chains stitched
+     - +111.8
+     - 0
+     - -6.6
+     - 0
+     - not routed
+     - 276.048 x 368.010
+     - array/placed.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as
-the records show. No level has been routed, so no DRC count exists yet.
+the records show. Run 5 of each level is one clean rebuild from a single
+checkout, after the scan chains went into the flow. Clock tree trials of
+both partitions are recorded beside their placements (cts_trial.rst) and are
+not full runs. No level has been routed, so no DRC count exists yet.

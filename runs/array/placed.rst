@@ -10,7 +10,7 @@ inside a partition are not timed here. Its arcs come from its model.
 .. image:: placed.png
    :width: 400
 
-The picture (run 4) is written by make array-report: partitions and
+The picture (run 5) is written by make array-report: partitions and
 macros in grey, the top's cells coloured by their first-level module.
 
 Runs
@@ -67,6 +67,15 @@ Runs
      - -11.8
      - 0
      - 12,972
+   * - 5
+     - clean rebuild of both partitions (run 5), RTL with eleven chains and
+       the fixed AXI fields tied at the top
+     - detailed placement
+     - +111.8
+     - 0
+     - -6.6
+     - 0
+     - 12,901 (synthesis)
 
 Setup and TNS count the top's own paths and the partitions' boundary arcs at
 the slow corner, hold at the fast corner, both with ideal clocks. Overflow is
@@ -74,6 +83,35 @@ from a global route of the placed top on M2 to M7 that is not kept. Own cells
 are the top's standard cells without tap and end cells (5,549 in runs 1 to
 3, 5,165 in run 4) and without the seven macros. Figures come from the placed report (make array-report) and from
 flow/array/modules.tcl.
+
+Run 5: eleven chains and the placement gate
+--------------------------------------------
+
+Run 5 placed the top on the partitions' run 5 views, in the same clean
+checkout. Its first try stopped in the stitching hook:
+
+.. code-block:: text
+
+   Error: global_place.tcl, 78 scan_stitch: scan_in[8] reaches no partition
+
+The wire from the north edge to the load-store unit had repair buffers
+beyond the port buffer, and the script followed at most two cells. It now
+follows up to 32. The placement gate then found 20 unconstrained endpoints,
+the AXI IDs, burst types and upper length bits, which the load-store unit
+drives as constants and its timing view gives no arc. The top now ties them
+itself. With both fixes the top stitched eleven chains of 2,407 and 2,408
+flops, and the gate passed:
+
+.. code-block:: text
+
+   scan_stitch: 11 chains, 2407 to 2408 flops, balance ok (0.0%)
+   slow max: worst slack 111.8 ps, total negative slack 0.0 ps, 0 failing endpoints
+   fast min: worst slack -6.6 ps, total negative slack -6.6 ps, 1 failing endpoints
+   place_gate array: PASS on build/array/results/asap7/array/base/3_place.odb with constraints/array_func.sdc
+
+The worst setup endpoint is the top part of chain 8 at ``scan_out[8]``, and
+the one hold miss is a microcode macro input. The picture above is from this
+run.
 
 Run 0: port buffers
 -------------------

@@ -98,6 +98,16 @@ Runs
      - 0
      - -50.4
      - 0
+   * - 5
+     - clean rebuild: chains stitched after global placement, 90 ps output
+       hold budget, supplies connected after placement
+     - 26,919
+     - 100.656 x 140.940
+     - 48%
+     - -45.9
+     - -0.046
+     - -60.1
+     - 0
 
 Utilization is openroad's ``report_design_area`` (cells and macros over the
 core). The RTL moved from ``LRF_DEPTH`` 8 to 4 between runs 1 and 2.
@@ -179,6 +189,29 @@ The four macros passed the edge, orientation and keep-out items.
 ``signoff run signoff/cluster.toml --early`` on the run 4 database gave
 SIGNOFF PARTIAL, with lock, placement (taps), exceptions, constrained and sdc
 passing.
+
+Run 5: scan chains in the flow
+------------------------------
+
+Run 5 is a clean rebuild of every level from one checkout, with the scan
+stitching hook after global placement, the 90 ps output hold budget and a
+``global_connect`` after detailed placement. The placement gate
+(``make cluster-gate``) and the floorplan check passed. The chains came out
+at 2,127 to 2,131 flops. The one failing setup endpoint is a chain's tail:
+
+.. code-block:: text
+
+   u_srf/u_store_buffer/head_half$_SDFFCE_PP0P_/QN (SDFHx1_ASAP7_75t_L)   141.95   141.95 ^
+   scan_out_buffer_1/Y (BUFx2_ASAP7_75t_R)                                113.09   255.03 ^
+   scan_out[1] (out)                                                               255.93
+   -45.93   slack (VIOLATED)
+
+The tail flop is a functional flop of the smallest scan size, and the
+stitching adds the scan-out buffer and its wire to its three functional
+loads. The flow repairs setup only after the clock tree, so the path stays as
+it is at placement. It is within the 62 ps that this stage allows. The worst
+hold is ``scan_in[0]`` to the first flop of its chain, the 50 ps input
+budget plus the flop's hold time, before any hold repair.
 
 Not done
 --------

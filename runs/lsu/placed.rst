@@ -86,6 +86,14 @@ Runs
      - 0
      - -50.5
      - 0
+   * - 5
+     - clean rebuild: three chains stitched after global placement, 90 ps
+       output hold budget, supplies connected after placement
+     - 49%
+     - -20.7
+     - -0.022
+     - -59.4
+     - 0
 
 Run 1 was placed with the same ``scan_en`` budget that failed the cluster's
 first run, and only the floorplan check was run on it before the constraint
@@ -114,6 +122,17 @@ Run 4 placed the RTL that splits the unit's scan flops into three chains
 ``axi_wlast`` at 35.0 ps and the worst internal path starts at
 ``u_drain/rst_q`` with 172.5 ps. The floorplan check passed on run 4 with
 898 signal pins.
+
+Run 5: scan chains in the flow
+------------------------------
+
+Run 5 is the clean rebuild described in the cluster's record, with the
+three chains stitched in the flow at 2,068 to 2,081 flops. The placement
+gate and the floorplan check passed. The two failing setup endpoints are
+chain tails at ``scan_out[0]`` (-20.7 ps, from
+``u_rd/u_tags/write_ptr[3]``) and ``scan_out`` of a second chain, for the
+same reason as in the cluster, and are left to the repair after the clock
+tree.
 
 Run 3 results
 -------------

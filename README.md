@@ -19,22 +19,25 @@ doc/interface.rst.
 ## Status
 
 Not signed off. The full-size RTL passes its self-checking testbench, and
-every level is placed at 800 MHz with positive setup slack at the slow
-corner (ideal clocks, placement parasitics). The clock tree, the H-tree,
-routing, GDS, the hand-off views and sign-off are the next work, and the
-targets that depend on them are not measured yet.
+every level is placed at 800 MHz at the slow corner within 46 ps of the
+period (ideal clocks, placement parasitics), with scan chains stitched. The
+clock tree, the H-tree, routing, GDS, the hand-off views and sign-off are the
+next work, and the targets that depend on them are not measured yet.
 
-Figures below come from commit `1421c3e` and later, as the run column says.
+Layout figures come from run 5 of each level, one clean rebuild: the
+partitions at commit `40fa640` and the top at `25f5b86`, which changes no
+input of the partitions. Bench figures come from the sign-off bench run at
+`25f5b86`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 800 MHz, WNS >= 0 | placed, ideal clock: cluster +70.0 ps, lsu +34.5 ps, array +256.1 ps | runs/cluster/placed.rst run 4, runs/lsu/placed.rst run 3, runs/array/placed.rst run 4 |
-| hold at FF | >= 0 | not repaired yet; placed: cluster -50.4 ps, lsu -50.5 ps, array -11.8 ps | same runs |
+| core clock at SS, setup | 800 MHz, WNS >= 0 | placed, ideal clock: cluster -45.9 ps, lsu -20.7 ps (scan chain tails, repaired after the tree), array +111.8 ps | run 5 in runs/cluster, runs/lsu and runs/array |
+| hold at FF | >= 0 | not repaired yet; placed: cluster -60.1 ps, lsu -59.4 ps, array -6.6 ps | same runs |
 | setup / hold uncertainty | 40 ps / 8 ps | in every SDC | constraints/ |
-| AXI input and output delay | 560 ps | in the SDC; met at placement | runs/array/placed.rst run 4 |
-| register port delay | 680 ps | in the SDC; met at placement | runs/array/placed.rst run 4 |
-| partition utilization | 52% (routed) | placed: cluster 48.3%, lsu 49% | runs/check_floorplan.rst |
-| channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 4 |
+| AXI input and output delay | 560 ps | in the SDC; met at placement | runs/array/placed.rst run 5 |
+| register port delay | 680 ps | in the SDC; met at placement | runs/array/placed.rst run 5 |
+| partition utilization | 52% (routed) | placed: cluster 48%, lsu 49% | run 5 |
+| channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 5, doc/floorplan.rst |
 | insertion delay | at most 595 ps | not measured (no tree yet) | |
 | skew | at most 100 ps | not measured | |
 | five partition taps | within 25 ps | not measured | |
@@ -42,15 +45,16 @@ Figures below come from commit `1421c3e` and later, as the run column says.
 | idle power | at most 15% of full load at TT | not measured | |
 | SLVT share | at most 25% of cells | not measured | |
 | static IR drop | at most 3% (1.0% partition, 2.0% top) | not measured | |
+| scan chains | balanced within 10% | cluster 0.2%, lsu 0.6%, top 0.0% (11 chains) | run 5, doc/dft.rst |
 | MAC per cycle | 8 | 8.000 | bench run `workload` |
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` |
 | bank accesses per cycle | 16 | 16.000 | bench run `workload` |
 | AXI beats per cycle | 1.0 | 1.000 | bench run `workload` |
-| microinstruction to all clusters | at most 5 cycles | 4 | doc/top.rst |
+| microinstruction to all clusters | at most 5 cycles | 4, by construction (not visible at the ports) | doc/top.rst |
 | inter-cluster transfer | at most 4 cycles | 4 | bench run `ops` |
-| cluster cells | about 21,000 | 26,915 (flow synthesis, `LRF_DEPTH` 4) | doc/plan.rst, Sizing |
-| lsu cells | about 19,000 | 22,238 (flow synthesis) | runs/lsu/placed.rst |
-| top cells of its own | about 10,000 | 12,879 (flow synthesis) | runs/array/placed.rst |
+| cluster cells | about 21,000 | 26,919 with its four macros (flow synthesis, `LRF_DEPTH` 4) | doc/plan.rst, Sizing |
+| lsu cells | about 19,000 | 22,243 (flow synthesis) | runs/lsu/placed.rst |
+| top cells of its own | about 10,000 | 12,901 (flow synthesis) | runs/array/placed.rst run 5 |
 
 Open items are listed in signoff/pending.
 
@@ -80,7 +84,7 @@ The flow builds each level under build/ (make it a link to a cache folder):
 
     make cluster-place lsu-place     # partitions through placement
     make array-place                 # top with the placed partitions' views
-    make cluster-report cluster-check
+    make cluster-report cluster-gate cluster-check
     make reset-xcheck                # four-state reset check
     make cluster-scan-sim            # scan shift simulation
 
