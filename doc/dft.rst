@@ -158,8 +158,18 @@ level from one checkout gave:
 
 The figures are from the ``scan_chains.rpt`` of each level in that build
 (run 5 of the cluster and load-store placements, and run 5 of the top, in
-their run records). The shift test has not been run again on these
-netlists.
+their run records). The shift test passed on all three placed netlists of
+that build (``make cluster-scan-sim lsu-scan-sim array-scan-sim``), with
+no mismatch and no unknown bit on any chain:
+
+.. code-block:: text
+
+   scan_shift: spa_cluster, 2 chains, 4258 flops, balance ok 0.2%
+   scan_shift: PASS
+   scan_shift: spa_lsu, 3 chains, 6229 flops, balance ok 0.6%
+   scan_shift: PASS
+   scan_shift: spa_array, 11 chains, 26485 flops, balance ok 0.0%
+   scan_shift: PASS
 
 Shift test
 ----------
@@ -306,8 +316,6 @@ run with a reset term removed has not been tried.
 Not covered
 -----------
 
-- The shift test has run on the two-chain netlists above, not yet on the
-  three-chain load-store unit or the eleven-chain top.
 - The shift test has run on placed netlists only, not after the clock tree,
   timing repair or routing.
 - Shift timing and hold on the chains are left to the sign-off's ``shift``

@@ -45,7 +45,7 @@ input of the partitions. Bench figures come from the sign-off bench run at
 | idle power | at most 15% of full load at TT | not measured | |
 | SLVT share | at most 25% of cells | not measured | |
 | static IR drop | at most 3% (1.0% partition, 2.0% top) | not measured | |
-| scan chains | balanced within 10% | cluster 0.2%, lsu 0.6%, top 0.0% (11 chains) | run 5, doc/dft.rst |
+| scan chains | balanced within 10%, every chain shifts | cluster 0.2%, lsu 0.6%, top 0.0% (11 chains); shift simulation passes on all three | run 5, doc/dft.rst |
 | MAC per cycle | 8 | 8.000 | bench run `workload` |
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` |
 | bank accesses per cycle | 16 | 16.000 | bench run `workload` |
