@@ -53,3 +53,36 @@ Weaknesses
   that touches a flush macro only at a short stretch passes that item.
 - The utilization and row items were not driven to fail.
 - Scan chains are not checked, because the flow does not stitch them yet.
+
+Scan chains and the top
+-----------------------
+
+The check now walks every scan chain from its ``scan_in`` port to its
+``scan_out`` port and asks for every scan flop on exactly one chain and the
+lengths within 10%. On the cluster's run 5 database it passed with two chains
+of 2,127 to 2,131 flops, and on the load-store unit's with three of 2,068 to
+2,081. On the cluster's ``3_2_place_iop`` database of the same run, before
+the stitching hook, it failed:
+
+.. code-block:: text
+
+   FAIL scan_chains            2 chains of 0 to 0 flops, 0 of 4258 scan flops chained {chain 0: 0 next elements after 0 flops} {chain 1: 0 next elements after 0 flops}
+   check_floorplan cluster: FAIL (1) on build/cluster/results/asap7/cluster/base/3_2_place_iop.odb
+
+The top has a check of its own (scripts/check_top_floorplan.tcl,
+``make array-topcheck``): the die's 4:3 with the long side north to south,
+the channels between partitions, the partitions' orientations, the pin
+edges and the routing layers. It passed on the top's run 5 database. A copy
+of that database with ``u_cluster_2`` moved 4 um south and ``u_cluster_1``
+mirrored in place, checked with ``MAX_ROUTING_LAYER=M8`` on make's command
+line, failed:
+
+.. code-block:: text
+
+   FAIL channels               5 channels, widest 10.53 um (at most 12 um) {u_cluster_0 u_cluster_1 overlap} {u_cluster_0 u_cluster_2 14.26000000000002} {u_cluster_1 u_cluster_2 14.26000000000002}
+   FAIL routing_layers         flow routes M2 to M8 (top layer M7)
+   check_top_floorplan: FAIL (2) on a scratch copy (bad_top.odb)
+
+Mirroring in place moved ``u_cluster_1`` west of the centre line, where MY
+is the wanted orientation, so the orientation item passed and the overlap
+was caught as a channel fault instead.

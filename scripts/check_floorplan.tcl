@@ -228,8 +228,7 @@ result [expr {$::env(MAX_ROUTING_LAYER) eq [dict get $target max_layer]}] routin
 
 # SCAN FLOPS
 # Every flop is a scan flop whose SE reaches the scan_en port through
-# buffers only. The chains are stitched in a later step and are not checked
-# here.
+# buffers only.
 proc from_scan_enable {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -276,6 +275,88 @@ foreach inst [$block getInsts] {
 }
 result [expr {$scan > 0 && ![llength $plain] && !$enable_off}] scan_flops \
   "$scan scan flops, [llength $plain] other flops or latches, $enable_off SE pins not driven from scan_en [lrange $plain 0 4]"
+
+# SCAN CHAINS
+# Each chain is walked from its scan_in port through SI pins, where a flop's
+# QN (or Q) net reaches the next SI directly or through buffers and
+# inverters, to its scan_out port. Every scan flop lies on exactly one chain,
+# and the chain lengths lie within 10% of the shortest.
+proc chain_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend sinks [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend sinks [list flop $inst]
+      } elseif {[regexp {^(BUF|INV)} $master_name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+set chain_lengths {}
+set on_chain {}
+set chain_faults {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set end ""
+  while {$length <= $scan} {
+    set sinks [chain_sinks $net]
+    if {[llength $sinks] != 1} {
+      lappend chain_faults "chain $index: [llength $sinks] next elements after $length flops"
+      break
+    }
+    lassign [lindex $sinks 0] kind element
+    if {$kind eq "port"} {
+      set end $element
+      break
+    }
+    if {[dict exists $on_chain [$element getName]]} {
+      lappend chain_faults "chain $index: [$element getName] on two chains or a loop"
+      break
+    }
+    dict set on_chain [$element getName] $index
+    incr length
+    set out [$element findITerm QN]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      set out [$element findITerm Q]
+    }
+    set net [$out getNet]
+  }
+  if {$end ne "" && $end ne "scan_out\[$index\]"} {
+    lappend chain_faults "chain $index ends at $end"
+  }
+  dict set chain_lengths $index $length
+}
+set lengths [dict values $chain_lengths]
+set shortest [expr {[llength $lengths] ? min(1e9, [tcl::mathfunc::min {*}$lengths]) : 0}]
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+set balanced [expr {$shortest > 0 && $longest <= 1.1 * $shortest}]
+set all_on [expr {[dict size $on_chain] == $scan}]
+result [expr {[llength $lengths] > 0 && $balanced && $all_on && ![llength $chain_faults]}] scan_chains \
+  "[llength $lengths] chains of $shortest to $longest flops, [dict size $on_chain] of $scan scan flops chained [lrange $chain_faults 0 2]"
 
 puts "check_floorplan $level: [expr {$failures ? "FAIL ($failures)" : "PASS"}] on $database"
 if {$failures} {
