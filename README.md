@@ -84,13 +84,15 @@ The flow builds each level under build/ (make it a link to a cache folder):
 
     make cluster-place lsu-place     # partitions through placement
     make array-place                 # top with the placed partitions' views
-    make cluster-report cluster-gate cluster-check
+    make cluster-report cluster-gate cluster-check array-topcheck
     make reset-xcheck                # four-state reset check
     make cluster-scan-sim            # scan shift simulation
 
 `.ci/run` runs the test command, the function checks of sign-off on every
-level, the cluster through placement with its floorplan check, and the early
-constraint checks of every level.
+level (design, bench, coverage, mutants), every level through placement with
+the placement gate and the floorplan and scan chain check on the cluster and
+the floorplan check on the top, and the early constraint checks of every
+level.
 
 ## Layout of the repository
 
