@@ -73,31 +73,35 @@ module spa_lsu_queue #(
   end
 
   // HEAD AND SKID PAYLOAD
-  // The ready pin reaches each payload through one clock gate instead of an
-  // enable on every bit, which keeps the pin's load small for the input budget.
+  // The gates open on what is waiting, and the ready pin only selects each
+  // payload's hold mux. A gate is clocked at the root of its branch, ahead of
+  // the registers, so an enable from the pin would lose that lead from the
+  // input budget.
   wire head_clk;
   wire skid_clk;
   wire [WIDTH-1:0] next = skid_valid ? skid : stored;
 
   spa_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      ((skid_valid || move) && !flush),
     .test_enable (scan_en),
     .gclk        (head_clk)
   );
 
   spa_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (!free && move),
+    .enable      (move),
     .test_enable (scan_en),
     .gclk        (skid_clk)
   );
 
   always @(posedge head_clk)
-    data <= strip ? next & ~STRIP : next;
+    if (free)
+      data <= strip ? next & ~STRIP : next;
 
   always @(posedge skid_clk)
-    skid <= stored;
+    if (!free)
+      skid <= stored;
 
   assign empty = !valid && !skid_valid && stored_count == {COUNT{1'b0}};
 
