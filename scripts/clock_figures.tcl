@@ -16,7 +16,7 @@ proc verdict {name value limit text} {
   global verdicts
   set passed [expr {$value <= $limit}]
   lappend verdicts $passed
-  set word [expr {!$passed ? "FAIL" : $::parasitics ? "PASS" : "met"}]
+  set word [expr {!$passed ? "FAIL" : $::development ? "met" : "PASS"}]
   puts [format "%-4s %-22s %7.1f ps (limit %s ps) %s" $word $name $value $limit $text]
 }
 
@@ -174,8 +174,8 @@ if {$failed} {
   puts "$tool $mode $corner: FAIL"
   exit 1
 }
-if {!$parasitics} {
-  puts "$tool $mode $corner: NO VERDICT without parasitics: not a sign-off figure"
+if {$development} {
+  puts "$tool $mode $corner: NO VERDICT, development run: not a sign-off figure"
   exit 0
 }
 puts "$tool $mode $corner: PASS"

@@ -1,6 +1,7 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set parasitics $::env(FLAT_PARASITICS)
+set development [expr {!$parasitics || ([info exists ::env(FLAT_DEVELOPMENT)] && $::env(FLAT_DEVELOPMENT))}]
 set reports $::env(FLAT_REPORTS)
 set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/array_$mode.sdc"}]
 set tool [expr {[info exists flat_setup_only] ? "clock_figures" : "flat_timing"}]
@@ -100,7 +101,10 @@ if {$parasitics} {
     lappend problems "$unannotated unannotated and $partial partially unannotated drivers (annotation.rpt)"
   }
 } else {
-  puts "parasitics: none read, wires have no delay; development run, not a sign-off figure"
+  puts "parasitics: none read, wires have no delay"
+}
+if {$development} {
+  puts "development run: the figures are not sign-off figures"
 }
 
 # CONSTRAINTS
@@ -120,11 +124,11 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-  # Each macro has one typical view, so it takes 10% each way, as in the
-  # partitions' own constraints, which a flat read does not see.
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+# Each macro has one typical view, so it takes 10% each way, as in the
+# partitions' own constraints, which a flat read does not see.
+foreach macro [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}] {
+  set_timing_derate -early 0.90 -cell_delay $macro
+  set_timing_derate -late 1.10 -cell_delay $macro
 }
 
 # SCAN SHIFT
@@ -289,8 +293,8 @@ set figures [format "setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" \
 if {[llength $problems]} {
   fail "$figures; [join $problems {; }]"
 }
-if {!$parasitics} {
-  puts "$tool $mode $corner: NO VERDICT $figures, without parasitics: not a sign-off figure"
+if {$development} {
+  puts "$tool $mode $corner: NO VERDICT $figures, development run: not a sign-off figure"
   exit 0
 }
 puts "$tool $mode $corner: PASS $figures"
