@@ -208,6 +208,22 @@ if {[info exists flat_setup_only]} {
   return
 }
 
+# UNCONSTRAINED ENDPOINTS
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [sta::redirect_string_end]
+set count 0
+if {[string trim $unconstrained] ne ""} {
+  if {![regexp {There (?:is|are) (\d+) unconstrained endpoints?\.} $unconstrained -> count]} {
+    fail "check_setup not understood: [string range $unconstrained 0 200]"
+  }
+  set file [open $reports/unconstrained.rpt w]
+  puts -nonewline $file $unconstrained
+  close $file
+  lappend problems "$count unconstrained endpoints (unconstrained.rpt)"
+}
+puts "unconstrained endpoints: $count"
+
 # SLACK
 set summary {}
 foreach {side check} {max setup min hold} {

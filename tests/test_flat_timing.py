@@ -250,6 +250,13 @@ def test_setup_miss_fails(case):
     assert status == 1 and "setup WNS -" in verdict, output
 
 
+def test_unconstrained_output_fails(case):
+    sdc = SDC.format(period=1250, scan=0).replace("set_output_delay 0 -clock clk [get_ports dout]\n", "")
+    (case.path / "func.sdc").write_text(sdc)
+    status, verdict, output = case("flat_timing")
+    assert status == 1 and "1 unconstrained endpoints" in verdict, output
+
+
 def test_development_run_gives_no_pass(case):
     status, verdict, output = case("flat_timing", FLAT_PARASITICS=0)
     assert status == 0 and "NO VERDICT" in verdict and "PASS" not in verdict, output
