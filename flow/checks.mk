@@ -46,3 +46,37 @@ cluster-util lsu-util: %-util:
 	$(call run_check,$*,utilization,utilization)
 
 .PHONY: cluster-util lsu-util
+
+# IDLE POWER
+# The bench is built with a trace of a time window (scripts/idle_power).
+# POWER_STAGE names the databases to analyse, and POWER_INPUT_<level> any
+# other database or netlist for one level.
+POWER = $(CHECKS)/power
+POWER_STAGE ?= $(CHECK_STAGE)
+POWER_RTL = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+POWER_BENCH = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+POWER_MODELS = sim/models/fakeram_256x128.v sim/models/fakeram_256x64.v sim/models/fakeregfile_128x64.v \
+  scripts/idle_power/cells.v
+
+$(POWER)/obj/power_bench: $(POWER_MODELS) $(POWER_RTL) $(POWER_BENCH) scripts/idle_power/trace_main.cpp
+	@mkdir -p $(POWER)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --trace --trace-underscore -O2 \
+	  --cc --exe --build -j 3 --Mdir $(POWER)/obj --prefix Vpower_bench --top-module spa_tb \
+	  -o power_bench -Itb -Irtl $(POWER_MODELS) $(POWER_RTL) $(POWER_BENCH) \
+	  scripts/idle_power/trace_main.cpp > $(POWER)/build.log 2>&1 \
+	  || { echo "FAIL idle_power: bench build failed (see $(POWER)/build.log)"; exit 1; }
+
+idle-power: $(POWER)/obj/power_bench
+	@POWER_STAGE=$(POWER_STAGE) PLATFORM_DIR=$(KIT_DIR) \
+	  tclsh scripts/idle_power/idle_power.tcl $(POWER) $< > $(POWER)/idle_power.log 2>&1; \
+	  status=$$?; \
+	  cat $(POWER)/idle_power.log; \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(POWER)/idle_power.log; then \
+	    echo "FAIL idle_power: tclsh stopped with status $$status"; \
+	  elif [ $$status -eq 0 ] && ! grep -q '^PASS' $(POWER)/idle_power.log; then \
+	    echo "FAIL idle_power: no verdict"; status=1; \
+	  fi; \
+	  exit $$status
+
+.PHONY: idle-power
