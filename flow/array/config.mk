@@ -29,3 +29,10 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+# The top builds its H-tree in its own hooks. The common hooks would cut the
+# partitions' clock pins from their tap gates, because they are blocks as
+# the macros are.
+export PRE_CTS_TCL = flow/array/cts_pre.tcl
+export POST_CTS_TCL = flow/array/cts_post.tcl

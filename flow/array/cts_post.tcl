@@ -1,0 +1,212 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK PINS
+# Each macro joins the nearest net of its own spine tap's tree that clocks
+# registers, so it stays on the tap that the RTL gives it.
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm tap_net
+  set leaves {}
+  set nets [list [$block findNet $tap_net]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set registers 0
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set output [[[$load getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        set registers 1
+      }
+    }
+    if {$registers} {
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend leaves [list $net {*}[[$pin getInst] getLocation]]
+        }
+      }
+    }
+  }
+  if {![llength $leaves]} {
+    error "cts_post: no register leaf below $tap_net"
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "cts_post: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# SPINE TAP DELAY
+# A spine tap's registers must see the clock when the partitions' registers
+# do: at a tap gate's arrival plus the partition's own tree, which the
+# view gives as the min and max clock tree path arcs. Arrivals are taken
+# without derating. With both corners loaded, the latest arrival of a pin is
+# the slow corner's and the earliest the fast corner's.
+set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+
+proc view_tree {master corner} {
+  set key [string toupper $corner]_LIB_FILES
+  foreach file $::env($key) {
+    if {[file extension $file] ne ".lib"} {
+      continue
+    }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp "cell \\(\"?$master\"?\\)" $text]} {
+      continue
+    }
+    set latency {}
+    foreach bound {min max} {
+      if {![regexp "timing_type : ${bound}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[-0-9.eE+\]+)\"\\)" \
+          $text -> value]} {
+        error "cts_post: no ${bound}_clock_tree_path arc in $file"
+      }
+      lappend latency $value
+    }
+    return $latency
+  }
+  error "cts_post: no $corner view of $master in $key"
+}
+
+proc spine_arrivals {net} {
+  set sums {0.0 0.0}
+  set count 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$load getMTerm] getName]]
+      lset sums 0 [expr {[lindex $sums 0] + [get_property $pin arrival_max_rise]}]
+      lset sums 1 [expr {[lindex $sums 1] + [get_property $pin arrival_min_rise]}]
+      incr count
+    }
+  }
+  return [list [expr {[lindex $sums 0] / $count}] [expr {[lindex $sums 1] / $count}]]
+}
+
+proc spine_error {net} {
+  set block [ord::get_db_block]
+  set target {0.0 0.0}
+  foreach name $::htree_partitions {
+    set pin [get_pins $name/clk]
+    set master [[[$block findInst $name] getMaster] getName]
+    foreach corner {slow fast} index {0 1} property {arrival_max_rise arrival_min_rise} {
+      lassign [view_tree $master $corner] tree_min tree_max
+      lset target $index [expr {[lindex $target $index] \
+        + ([get_property $pin $property] + ($tree_min + $tree_max) / 2.0) / [llength $::htree_partitions]}]
+    }
+  }
+  lassign [spine_arrivals $net] slow fast
+  return [list [expr {$slow - [lindex $target 0]}] [expr {$fast - [lindex $target 1]}]]
+}
+
+proc worst {offsets} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+
+foreach tap {host spine} tap_net $::htree_spine_nets {
+  set inst [$block findInst u_taps/u_tap_$tap/u_buf]
+  set offsets [spine_error [$block findNet $tap_net]]
+  puts [format "cts_post: %s registers %+.1f ps (slow) and %+.1f ps (fast) from the partitions'" $tap {*}$offsets]
+
+  # A tap whose registers come late by more than half a leaf stage moves up
+  # to the centre net, in place of its own leaf driver.
+  set driver [$block findInst htree_$tap]
+  set stage [expr {[get_property [get_pins u_taps/u_tap_$tap/u_buf/A] arrival_max_rise] \
+    - [get_property [get_pins htree_$tap/A] arrival_max_rise]}]
+  if {[lindex $offsets 0] > $stage / 2} {
+    set input [$inst findITerm A]
+    set leaf_net [$input getNet]
+    $input disconnect
+    $input connect [$block findNet htree_centre]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf_net
+    estimate_parasitics -placement
+    set offsets [spine_error [$block findNet $tap_net]]
+    puts [format "cts_post: %s tap on the centre net, %+.1f ps and %+.1f ps" $tap {*}$offsets]
+  }
+
+  # Delay cells go between the tap and its tree while they bring the
+  # registers closer at both corners, long ones first.
+  # The chain stops at 16 cells, about 600 ps at SS, since a longer one
+  # means that the views or the tree are wrong, not the spine.
+  set count 0
+  foreach cell {HB4xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+    while {[lindex $offsets 0] < 0 && $count < 16} {
+      set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+      set loads [get_pins -of_objects [get_nets $tap_net] -filter "direction == input"]
+      incr count
+      set name htree_${tap}_delay_$count
+      set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $loads \
+        -buffer_name $name -net_name $name -location $location]]
+      $delay rename $name
+      [[$delay findITerm Y] getNet] rename $name
+      estimate_parasitics -placement
+      set trial [spine_error [$block findNet $tap_net]]
+      # remove_buffers strips every buffer when its list comes out empty.
+      if {[worst $trial] >= [worst $offsets]} {
+        set cells [get_cells $name]
+        if {[llength $cells] != 1} {
+          error "cts_post: delay cell $name not found"
+        }
+        remove_buffers $cells
+        incr count -1
+        estimate_parasitics -placement
+        break
+      }
+      set offsets $trial
+    }
+  }
+  puts [format "cts_post: %s tap with %d delay cells, %+.1f ps (slow) and %+.1f ps (fast)" \
+    $tap $count {*}$offsets]
+}
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets follow the mean clock arrival once the tree is built, so
+# the SDC is read again with clock_tree_built set. This also restores the
+# derates.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min

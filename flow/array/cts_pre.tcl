@@ -1,0 +1,42 @@
+# CLOCK WIRES
+# The H-tree runs on M6 and M7, and the global router keeps every clock net
+# that drives no register clock pin on those two layers.
+set_wire_rc -clock -layer M6
+set_routing_layers -clock M6-M7
+
+# H-TREE
+source [file join [file dirname [info script]] htree.tcl]
+
+# MACRO CLOCK PINS
+# The microcode macros would get a tree of their own, clocked well ahead of
+# the spine registers. Their clock pins are cut here and joined to the
+# nearest leaf of the spine tap's tree afterwards. The partitions are blocks
+# too, but they stay on their tap gates.
+set block [ord::get_db_block]
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getName] in $::htree_partitions} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "cts_pre: [$inst getName] has an open clock pin"
+      }
+      if {[$net getName] ni $::htree_spine_nets} {
+        error "cts_pre: [$inst getName] is clocked from [$net getName], not from a spine tap"
+      }
+      lappend ::macro_clock_pins [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts_pre: [llength $::macro_clock_pins] macro clock pins cut from the tree"
+
+# TREE BUILDER
+# Only the spine taps' nets get a tree, so the H-tree above them and the
+# tap gates' stubs are not buffered again. Clock net repair is left out for
+# the same reason.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets $::htree_spine_nets]
+puts "cts_pre: clock_tree_synthesis $::env(CTS_ARGS)"
