@@ -3,6 +3,8 @@
 # stage named here, and prints one PASS or FAIL line. CHECK_INPUT names
 # another database or a netlist (.v) for a single level, and CHECK_LIMIT
 # another limit.
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 CHECK_STAGE ?= 6_final
 CHECKS = build/checks
@@ -80,3 +82,17 @@ idle-power: $(POWER)/obj/power_bench
 	  exit $$status
 
 .PHONY: idle-power
+
+# ALL OWN CHECKS
+# Every check runs, whatever the ones before it gave.
+OWN_CHECKS = $(foreach level,cluster lsu array,$(level)-holdshare $(level)-slvt) cluster-util lsu-util idle-power
+
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "own-checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	test $$failed -eq 0
+
+.PHONY: own-checks

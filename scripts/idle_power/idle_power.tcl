@@ -197,8 +197,8 @@ foreach level {array cluster lsu total} {
 }
 set ratio [expr {100.0 * [dict get $sums total.idle.cells] / [dict get $sums total.full.cells]}]
 set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
-puts [format "%s idle_power: standard-cell power idle %.3f mW is %.2f%% of full load %.3f mW at TT (limit at most %.1f%%), %d-cycle full-load and %d-cycle idle windows, stage %s" \
-  $verdict [dict get $sums total.idle.cells] $ratio [dict get $sums total.full.cells] $limit $cycles $idle_cycles $stage]
+puts [format "%s idle_power: standard-cell power idle %.3f mW is %.2f%% of full load %.3f mW at TT (limit at most %.1f%%), %d-cycle full-load and %d-cycle idle windows" \
+  $verdict [dict get $sums total.idle.cells] $ratio [dict get $sums total.full.cells] $limit $cycles $idle_cycles]
 if {$verdict ne "PASS"} {
   exit 1
 }
