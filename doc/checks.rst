@@ -1,0 +1,339 @@
+Own checks
+==========
+
+Four targets of the specification are not judged by ``signoff``: the share of
+hold buffers in the cell area, the share of SLVT cells, partition utilization
+and the ratio of idle to full-load standard-cell power. We measure each with
+a script of our own, run by make from ``flow/checks.mk``. Every check prints
+exactly one ``PASS`` or ``FAIL`` line with its figure and limit, and exits
+non-zero on a failure. A missing database, an unparsed line, a level without
+cells or a tool that stops also ends in ``FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - make
+     - script
+     - limit
+   * - hold-buffer share
+     - ``cluster-holdshare``, ``lsu-holdshare``, ``array-holdshare``
+     - ``scripts/check_hold_buffers.tcl``
+     - under 10% of the level's standard-cell area
+   * - SLVT share
+     - ``cluster-slvt``, ``lsu-slvt``, ``array-slvt``
+     - ``scripts/check_slvt.tcl``
+     - at most 25% of the level's standard cells
+   * - partition utilization
+     - ``cluster-util``, ``lsu-util``
+     - ``scripts/check_utilization.tcl``
+     - 52%, read as 51 to 53%
+   * - idle power
+     - ``idle-power``
+     - ``scripts/idle_power/``
+     - idle at most 15% of full load, standard cells, TT
+
+``make own-checks`` runs all nine and reports how many failed. By default
+each check reads the routed database of its level
+(``build/<level>/results/asap7/<level>/base/6_final.odb``). ``CHECK_STAGE``
+selects another stage for every level (``CHECK_STAGE=3_place``), and
+``CHECK_INPUT`` names one database or netlist (``.v``) for a single check.
+``CHECK_LIMIT`` replaces the limit. The idle-power check takes
+``POWER_STAGE``, or ``POWER_INPUT_<level>`` for one level.
+
+Hold-buffer share
+-----------------
+
+A cell counts as a hold buffer when the resizer's hold repair named it
+(``holdN``, in any hierarchy) or when its master is an HB delay cell. The
+flow frees the HB cells for hold repair alone, so we count them too wherever
+they come from. On the synthesized netlist the HB cells are synthesis
+buffers, and the figure there is an upper bound only. The denominator is the
+area of every standard cell except fill, decap and tap cells (LEF classes
+``CORE SPACER`` and ``CORE WELLTAP``), which raises the share slightly.
+Macros and, at the top, the partitions are left out.
+
+SLVT share
+----------
+
+The share is the count of instances whose master ends in ``_ASAP7_75t_SL``
+over all standard-cell instances. Fill and decap cells are placed in every
+threshold flavour, SLVT among them, and switch nothing, so they are left out
+of both counts, as are the taps (LVT). A master of no known flavour fails the
+check.
+
+Partition utilization
+---------------------
+
+Used area is every standard cell with scan flops, tree, repair and hold
+buffers and taps, plus the macros. Fill and decap cells are left out,
+since the flow adds them after routing. The core area is the database's
+core box. The specification gives 52% as a target, not a bound, and the
+outline snaps to sites and rows, so we read it as 52% within one point. The
+check also prints the core that gives exactly 52% with the present height to
+width ratio, and the die around it with the present margins, rounded up to
+whole sites (0.054 um) and rows (0.27 um). Channel widths at the top are
+checked by ``scripts/check_top_floorplan.tcl``.
+
+Idle power
+----------
+
+The workload's activity comes from the RTL bench, built by Verilator with
+``--trace`` and a small main program that writes the trace of one time window
+only (``trace_main.cpp``). Two runs are traced:
+
+- Full load is the ``workload`` case over its steady-state window, the 150
+  cycles between its two window events (``window_start_ns`` and
+  ``window_end_ns``), with the load, the kernel and the store overlapped.
+- Idle is the ``kernel_tail`` case with a wait of 400 cycles before its
+  ``END``. The kernel ends with unread input, which is discarded, and the
+  last store completes before the wait. We trace 300 cycles of the wait,
+  from 50 cycles after it starts.
+
+Each window is traced in a first run to find its times and in a second to
+write it. ``vcd_activity.py`` turns each trace into one line per bit, with
+its toggle count and the fraction of time it is high. Before any analysis the
+check confirms that every partition tap toggles on every cycle of the
+full-load window and never in the idle window.
+
+Each level is analysed with OpenSTA (``openroad``) on its own database, with
+the TT Liberty of the three standard-cell flavours and the one Liberty view
+of each macro:
+
+- ``read_vcd -scope`` annotates the ports. It finds no internal net of a
+  flattened netlist, so registers are mapped by name. A register keeps its
+  RTL name in the netlist (``word\[3\]$_DFF_P_`` is bit 3 of ``word``), and
+  its output takes the toggle rate and duty of that bit (inverted on
+  ``QN``). The check fails if fewer than 90% of the registers are found.
+- The clock network is walked from ``clk`` through buffers and inverters,
+  and every pin takes the port's activity. The output of each clock gate
+  (the tap gates and the fine-grain gates) takes the gate's own trace, so
+  everything behind a closed gate stops. A gate missing from the trace would
+  pass its input on, which can only raise idle power.
+- The SDC's clock is replaced by a virtual clock of the same period. OpenSTA
+  gives every pin of a real clock network the full clock rate whatever was
+  annotated, which would count a closed tap as running.
+- Inputs that the trace does not reach are held still
+  (``set_power_activity -input -density 0``). Combinational nets and the few
+  unmatched registers take the activity that OpenSTA propagates from the
+  annotated pins.
+- A routed database is read with its SPEF, a placed one with the placement
+  estimate (``estimate_parasitics -placement``).
+
+We analyse per level and add the levels. The top is analysed with the
+partitions as black boxes, so its figure holds its own cells only. The one
+cluster database is analysed four times, with the trace of each cluster
+instance, and the load-store unit once. Full load and idle are each the sum
+of the top, the four clusters and the load-store unit. Standard-cell power
+is the total less the macro and pad groups, and the macros are listed
+beside it.
+
+Results
+-------
+
+Runs of 2026-12-20 on copies of the databases in ``build/checks/db/``, made
+with ``make <check> CHECK_INPUT=...`` and, for idle power, ``make
+idle-power`` with ``POWER_INPUT_<level>`` set to the same copies. No routed
+database existed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - database
+     - figure
+     - limit
+     - verdict
+   * - hold-buffer share
+     - cluster
+     - clock tree, 19:59 (``cluster_4_cts.odb``)
+     - 7.64% (3,277 ``holdN`` cells, 334.4 of 4,379.2 um2)
+     - under 10%
+     - pass
+   * - hold-buffer share
+     - lsu
+     - placement, 20:16 (``lsu_3_place.odb``)
+     - 0.00%, no hold repair yet
+     - under 10%
+     - pass
+   * - hold-buffer share
+     - array
+     - placement, 16:36 (``array_3_place.odb``)
+     - 0.00%, no hold repair yet
+     - under 10%
+     - pass
+   * - SLVT share
+     - cluster
+     - clock tree, 19:59
+     - 28.14% (8,410 of 29,882)
+     - at most 25%
+     - fail
+   * - SLVT share
+     - lsu
+     - placement, 20:16
+     - 29.21% (6,612 of 22,639)
+     - at most 25%
+     - fail
+   * - SLVT share
+     - array
+     - placement, 16:36
+     - 16.38% (2,125 of 12,972)
+     - at most 25%
+     - pass
+   * - utilization
+     - cluster
+     - placement, 17:23 (``cluster_3_place.odb``)
+     - 48.33%
+     - 51 to 53%
+     - fail
+   * - utilization
+     - cluster
+     - clock tree, 19:59
+     - 53.06%
+     - 51 to 53%
+     - fail
+   * - utilization
+     - lsu
+     - placement, 20:16
+     - 50.00%
+     - 51 to 53%
+     - fail
+   * - idle power
+     - all
+     - cluster clock tree 19:59, lsu and array placement
+     - 6.77% (7.961 of 117.557 mW)
+     - at most 15%
+     - pass
+
+The SLVT share also fails on the synthesized netlists (cluster 38.73%, top
+25.89%), so the synthesis and the repair steps both take too many SLVT cells.
+
+Outlines that give 52% with the present ratio and margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - database
+     - core (um)
+     - die (um)
+   * - cluster
+     - clock tree, 19:59
+     - 99.495 x 140.188
+     - 101.682 x 142.560
+   * - cluster
+     - placement, 17:23
+     - 94.954 x 133.789
+     - 97.146 x 136.080
+   * - lsu
+     - placement, 20:16
+     - 170.924 x 55.598
+     - 173.124 x 57.780
+
+The cluster grew from 48.3% to 53.1% between placement and the clock tree,
+mostly from the 3,277 hold buffers, so its outline should be taken from the
+routed database.
+
+Idle power by level, from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - full load (mW)
+     - idle (mW)
+     - idle / full
+     - macros full / idle (mW)
+   * - array (own cells)
+     - 21.228
+     - 7.250
+     - 34.2%
+     - 0.595 / 0.595
+   * - cluster (four)
+     - 86.817
+     - 0.592
+     - 0.7%
+     - 36.771 / 2.062
+   * - lsu
+     - 9.512
+     - 0.118
+     - 1.2%
+     - 6.163 / 0.516
+   * - total
+     - 117.557
+     - 7.961
+     - 6.8%
+     - 43.530 / 3.173
+
+Idle power is almost all the top's own registers on the two spine taps,
+which never stop. In each partition only leakage is left. The macro figures
+rest on the typical-only fakeram views and are estimates.
+
+Tests
+-----
+
+``tests/own_checks/test_own_checks.py`` shows each check failing on a bad
+input built in the test, and passing on a good one where that is cheap. A
+missing tool fails the test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - input
+     - outcome
+   * - hold share, hold-heavy netlist
+     - one ``holdN`` HB cell, one other HB cell, two inverters
+     - FAIL at 70.00%
+   * - hold share, good netlist
+     - one ``holdN`` HB cell and 40 inverters
+     - PASS at 5.51%
+   * - hold share, no database
+     - a path that does not exist
+     - FAIL, cannot read
+   * - SLVT share, SLVT-heavy netlist
+     - three SLVT and one RVT inverter, four SLVT fill cells, one tap
+     - FAIL at 75.00%, five cells left out
+   * - SLVT share, fill left out
+     - one SLVT and four RVT inverters, eight SLVT fill cells
+     - PASS at 20.00%
+   * - SLVT share, no cells
+     - one tap cell
+     - FAIL, no standard cells
+   * - utilization, large core
+     - 1,000 inverters in 340 sites by 34 rows
+     - FAIL at 25.95%
+   * - utilization, right core
+     - 1,000 inverters in 170 sites by 34 rows
+     - PASS at 51.90%
+   * - idle power, always-on registers
+     - real bench traces, with small level netlists: the 14 registers of
+       the tap block on the host tap at the top, two registers in each
+       partition
+     - FAIL at 69.60%
+
+Limits of the checks
+--------------------
+
+- On a database without a clock tree the clock net of a level is one
+  unbuffered net with slews of 1 to 3 ns. OpenSTA then caps the toggle rate
+  of its pins below the clock rate and takes the flops' internal power at
+  that slew. The top was analysed without its H-tree, so its figures carry
+  this error. With the SDC's ideal clock instead of the virtual one, the top
+  gives 5.643 mW at full load and 3.333 mW idle, and the total ratio would be
+  about 4%. The check must be run again on the routed databases.
+- The activity of combinational nets is propagated by OpenSTA, not traced,
+  so glitches and correlation between signals are not seen.
+- Register mapping relies on the synthesis keeping RTL register names. A
+  register that the flow renames (a merged or cloned flop) takes the
+  propagated activity, and its count is printed. On every database above, at
+  most 9 registers of a level were unmatched.
+- The idle window is the array parked after the ``kernel_tail`` case. The
+  register port stays quiet in it, so a control processor polling the array
+  while it is parked is not counted.
+- The hold share counts every HB cell as a hold buffer, so it can only read
+  high. It finds hold buffers by name and master, and a hold repair that
+  used plain buffers under a new name would be missed.
+- The utilization check reads 52% as 51 to 53%. The floorplan check at
+  placement reads it as at most 52%.
