@@ -92,11 +92,43 @@ if {$parasitics} {
   set file [open $reports/annotation.rpt w]
   puts -nonewline $file $annotation
   close $file
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+
+  # A driver whose net has no load (a tree's dummy load cell, an unused
+  # output) has no wire in the SPEF and counts apart.
+  set section ""
+  set counts {}
+  set unloaded 0
+  foreach line [split [string trimright $annotation] \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers?\.$} $line -> count section]} {
+      dict set counts $section $count
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+      }
+      if {[llength $pin] != 1} {
+        fail "report_parasitic_annotation names $name, which is not one pin"
+      }
+      set loaded 0
+      set pins [[lindex $pin 0] connected_pin_iterator]
+      while {[$pins has_next]} {
+        set other [$pins next]
+        if {([$other is_leaf] && [$other is_load]) || ([$other is_top_level_port] && [get_property $other direction] eq "output")} {
+          set loaded 1
+        }
+      }
+      $pins finish
+      incr unloaded [expr {!$loaded}]
+    } elseif {$section ne "partially unannotated" || ![regexp {^  ?\S+$} $line]} {
+      fail "report_parasitic_annotation line not understood: $line"
+    }
+  }
+  if {[dict size $counts] != 2} {
     fail "report_parasitic_annotation not understood"
   }
-  puts "annotation: $unannotated unannotated drivers, $partial partially unannotated"
+  set unannotated [expr {[dict get $counts unannotated] - $unloaded}]
+  set partial [dict get $counts "partially unannotated"]
+  puts "annotation: $unannotated unannotated drivers with loads ($unloaded without), $partial partially unannotated"
   if {$unannotated + $partial > 0} {
     lappend problems "$unannotated unannotated and $partial partially unannotated drivers (annotation.rpt)"
   }

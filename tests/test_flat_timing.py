@@ -207,7 +207,7 @@ def test_sta_is_installed():
 def test_clean_case_passes(case):
     status, verdict, output = case("flat_timing")
     assert status == 0 and "PASS" in verdict, output
-    assert "annotation: 0 unannotated drivers, 0 partially unannotated" in output
+    assert "annotation: 0 unannotated drivers with loads (0 without), 0 partially unannotated" in output
     assert "setup partition to spine: worst" in output
     assert "setup spine to partition: worst" in output
 
