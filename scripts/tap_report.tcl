@@ -132,6 +132,25 @@ foreach entry $spine_taps {
   set latest [expr {max($latest, $last)}]
 }
 
+# TREE ROUTING
+# Guide lengths of the H-tree nets by layer, once the database is globally
+# routed.
+set tree_nets [list [[$block findBTerm clk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match htree_* [$inst getName]] && ![string match *_delay_* [$inst getName]]} {
+    lappend tree_nets [[$inst findITerm Y] getNet]
+  }
+}
+set layer_length [dict create]
+set guides 0
+foreach net $tree_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr layer_length [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+    incr guides
+  }
+}
+
 set limit 25.0
 set failures {}
 if {$spread > $limit} {
@@ -165,6 +184,12 @@ foreach entry $spine_taps {
 lappend lines ""
 lappend lines [format "estimate from the views: insertion %.1f ps, skew %.1f ps (flat timing is the measure)" \
   $latest [expr {$latest - $earliest}]]
+if {$guides} {
+  set lengths [lmap {layer length} $layer_length {format "%s %.0f um" $layer [expr {$length / double([$block getDbUnitsPerMicron])}]}]
+  lappend lines "H-tree guides on [llength $tree_nets] nets: [join $lengths {, }]"
+} else {
+  lappend lines "H-tree guides: none, the database is not globally routed"
+}
 if {[llength $failures]} {
   lappend lines "FAIL tap arrivals at $corner: [join $failures {, }]"
 } else {
