@@ -1,0 +1,230 @@
+Flat timing
+===========
+
+The array is timed flat in OpenSTA, with the top and both partitions read
+as one design. Budgets per partition only hold if the paths between levels
+close when the levels are joined, and the clock targets (insertion delay,
+skew and the tap spread) are properties of the whole tree, which no single
+level sees. The top's own sign-off reads each partition as its Liberty
+view, so it leaves out every path inside a partition and every register
+clock pin below a tap.
+
+Each session loads one corner and one mode. ``make flat-timing`` runs
+``func`` and ``shift`` at the slow and the fast corner, four sessions, each
+reporting setup and hold. ``make clock-figures`` runs the ``func`` mode at
+both corners.
+
+What is read
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - default
+     - how it is read
+   * - standard cells
+     - the flow's ``WC_NLDM_LIB_FILES`` (slow) or ``BC_NLDM_LIB_FILES``
+       (fast) for the top, LVT, RVT and SLVT
+     - ``read_liberty``
+   * - macros
+     - ``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_128x64``
+       from the platform's ``lib/NLDM``
+     - ``read_liberty``, the one typical view at both corners
+   * - netlists
+     - ``6_final.v`` of ``array``, ``cluster`` and ``lsu``
+     - ``read_verilog`` three times, then ``link_design -no_black_boxes
+       spa_array``
+   * - parasitics
+     - ``6_final.spef`` of each level
+     - the top's SPEF as it is, the cluster's once for each of the four
+       copies and the load-store unit's once, each with ``read_spef -path``
+       and the instance name
+   * - constraints
+     - ``constraints/array_func.sdc`` or ``constraints/array_shift.sdc``
+     - ``read_sdc``, then the changes below
+
+Every path is a make variable (``FLAT_ARRAY_NETLIST``,
+``FLAT_CLUSTER_SPEF`` and so on, ``FLAT_STAGE`` for all three netlists).
+The partitions are found by their module names, and the session fails
+unless there are exactly four ``spa_cluster`` and one ``spa_lsu``.
+
+Constraints in a flat read
+--------------------------
+
+The top's SDC is written for the top with its partitions as views. Read
+flat, a few things need care:
+
+- The SDC sources the sign-off helpers and sets its port budgets with
+  ``at_mean_arrival clk``. We set ``::clock_tree_built`` before the read, so
+  the budgets count from the mean arrival on the built tree. Note that the
+  mean is taken over every register of the flat design, partitions
+  included, while the top's own sign-off takes the top's registers only.
+  The spine taps are matched to the partitions' mean, so the two should lie
+  close, and the clock figures print both.
+- ``SCAN_EN_FREE`` is cleared, so ``func`` holds ``scan_en`` low as
+  sign-off does.
+- The partitions' SDCs are not read. Their port budgets have no meaning
+  flat, because the real paths across each boundary are timed instead.
+  Their only other content is the 10% derate on the single-view macros,
+  which the session applies to all three macros.
+- The clock is propagated, the 5% derates (early and late, cells and nets)
+  and the uncertainties of 40 ps (setup) and 8 ps (hold) are set again after
+  the SDC, so they hold whatever the SDC says.
+- In ``shift`` the SDC holds ``scan_en`` at 1. OpenSTA passes no rising edge
+  through an ICG whose ``SE`` is constant, which would leave every register
+  behind a tap or a fine-grain gate untimed. The session therefore moves the
+  constant from the port to the ``SE`` pins of the scan flops, and puts a
+  false path through the ICGs' ``SE`` pins, whose gating checks cannot fail
+  while ``scan_en`` is held.
+
+What makes a session fail
+-------------------------
+
+A session prints one line that starts with ``flat_timing MODE CORNER:``
+and ends in ``PASS``, ``FAIL`` or ``NO VERDICT``. It fails, with a non-zero
+exit, on any of these:
+
+- a missing Liberty, netlist, SPEF or SDC file,
+- a warning or an error while reading the netlists, linking, reading a SPEF
+  or reading the SDC (a port whose width differs from its net, a missing
+  module, a SPEF name that is not in the netlist),
+- a driver with loads that has no parasitics, or one whose loads are only
+  partly annotated (a driver without loads, such as a tree's dummy load
+  cell, is counted apart, because the SPEF has no net for it),
+- a line of ``report_parasitic_annotation`` or ``check_setup`` that the
+  script does not understand,
+- a register clock pin that the rising edge of ``clk`` does not reach,
+- an unconstrained endpoint,
+- setup or hold WNS below zero,
+- a crash or a session that runs past ``FLAT_TIMEOUT`` (an hour).
+
+Each session writes its log and these reports to
+``build/flat/flat_timing/MODE_CORNER/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - contents
+   * - ``setup_paths.rpt``, ``hold_paths.rpt``
+     - the 20 worst paths, with the clock paths expanded
+   * - ``crossings.rpt``
+     - every endpoint whose worst path passes a partition pin (the clock
+       pins aside), counted by the level of its start and end with worst
+       slack and TNS, then the worst path of each kind
+   * - ``annotation.rpt``
+     - ``report_parasitic_annotation -report_unannotated``
+   * - ``unclocked.rpt``, ``unconstrained.rpt``
+     - written only when there are such pins
+
+The kinds of crossing are partition to spine, spine to partition,
+partition to partition, port to partition and partition to port. The plan
+routes every path between partitions through a spine register, so
+partition to partition should stay empty.
+
+Clock figures
+-------------
+
+``scripts/clock_figures.tcl`` shares the session up to the constraints and
+then measures the clock. Every figure is the late arrival of the rising
+``clk`` edge, with the 5% late derate, at the corner of the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - what is measured
+     - limit
+   * - insertion delay
+     - the latest arrival at any register clock pin or macro clock pin
+       (``clk``, ``rclk``, ``wclk``) of the flat design
+     - 595 ps
+   * - skew
+     - latest minus earliest arrival over the register clock pins of the
+       whole design (top, four clusters and the load-store unit, clock
+       gates left out, macros left out). The spread of the late arrival
+       against the early one, which adds the derates, is printed beside it
+       and not judged.
+     - 100 ps
+   * - partition tap spread
+     - latest minus earliest of the five partition clock pins. A partition
+       pin is a hierarchical pin with no timing node, so each is read at the
+       leaf pins that its ``clk`` port drives inside the partition, the
+       latest of them.
+     - 25 ps
+   * - spine tap match
+     - for each of ``u_tap_host`` and ``u_tap_spine``, the mean arrival at
+       the registers whose clock path passes the tap's output, against the
+       mean over every partition register
+     - 25 ps
+
+The plan asks for the two spine taps "within the same 25 ps". A spine tap
+drives the spine registers after a delay that matches a partition tap plus
+that partition's own tree, so its own output arrives far earlier than a
+partition pin. We therefore compare what the spine taps are built for, the
+arrival at their registers, with the partitions' mean register arrival.
+
+The script also checks that there are 22 macros, and fails when a figure
+cannot be measured (a spine tap that matches no cell, a partition ``clk``
+without a load or a driver, a clock pin without a clock).
+
+Development runs
+----------------
+
+``FLAT_PARASITICS=0`` reads no SPEF, and ``FLAT_DEVELOPMENT=1`` marks any
+other run that is not on the final results (placement-estimated SPEF, older
+stages). Either one makes the verdict ``NO VERDICT`` when the figures meet
+their limits, and a figure line reads ``met`` in place of ``PASS``. A miss
+is still a ``FAIL``.
+
+.. code-block:: sh
+
+   make flat-timing-func-slow FLAT_STAGE=3_place FLAT_PARASITICS=0
+   make clock-figures-fast FLAT_DEVELOPMENT=1 FLAT_ARRAY_NETLIST=... FLAT_ARRAY_SPEF=...
+
+Tests
+-----
+
+``tests/test_flat_timing.py`` builds a small array (four cluster copies and
+a load-store unit behind ICG taps, two spine taps, a register on each side
+of every boundary) with its own netlists, SPEFs and SDCs, and runs both
+scripts on it at ASAP7's SS and FF cells. The clean case passes in
+``func`` and ``shift``. These inputs must fail, and do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - script
+     - seen
+   * - cluster SPEF missing
+     - both
+     - ``FAIL missing input``
+   * - one net dropped from the load-store unit's SPEF
+     - flat timing
+     - ``1 unannotated ... drivers``
+   * - a partition port that the module does not have
+     - flat timing
+     - ``FAIL link spa_array``
+   * - a 60 ps clock period
+     - flat timing
+     - ``setup WNS -243.9``
+   * - a tap enable held at 1 by case analysis
+     - flat timing
+     - ``2 register clock pins not reached``
+   * - an output without a budget
+     - flat timing
+     - ``1 unconstrained endpoints``
+   * - insertion limit of 10 ps
+     - clock figures
+     - ``FAIL insertion delay``
+   * - three buffers after the load-store unit's tap
+     - clock figures
+     - ``FAIL partition tap spread``, 55.6 ps
+   * - a spine tap pattern that matches nothing
+     - clock figures
+     - ``spine tap ... matches 0 cells``
+
+A run without SPEF on the clean case gives ``NO VERDICT`` and no ``PASS``.
+The tests fail, and do not skip, when ``sta`` is not installed.
