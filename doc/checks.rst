@@ -153,10 +153,10 @@ database existed yet.
      - pass
    * - hold-buffer share
      - lsu
-     - placement, 20:16 (``lsu_3_place.odb``)
-     - 0.00%, no hold repair yet
+     - clock tree, 20:22 (``lsu_4_cts.odb``)
+     - 10.68% (4,984 ``holdN`` cells, 508.6 of 4,761.4 um2)
      - under 10%
-     - pass
+     - fail
    * - hold-buffer share
      - array
      - placement, 16:36 (``array_3_place.odb``)
@@ -171,10 +171,16 @@ database existed yet.
      - fail
    * - SLVT share
      - lsu
-     - placement, 20:16
+     - placement, 20:16 (``lsu_3_place.odb``)
      - 29.21% (6,612 of 22,639)
      - at most 25%
      - fail
+   * - SLVT share
+     - lsu
+     - clock tree, 20:22
+     - 23.35% (6,801 of 29,124)
+     - at most 25%
+     - pass
    * - SLVT share
      - array
      - placement, 16:36
@@ -199,15 +205,23 @@ database existed yet.
      - 50.00%
      - 51 to 53%
      - fail
+   * - utilization
+     - lsu
+     - clock tree, 20:22
+     - 60.11%
+     - 51 to 53%
+     - fail
    * - idle power
      - all
-     - cluster clock tree 19:59, lsu and array placement
-     - 6.77% (7.961 of 117.557 mW)
+     - cluster and lsu clock tree, array placement
+     - 6.71% (7.982 of 118.946 mW)
      - at most 15%
      - pass
 
 The SLVT share also fails on the synthesized netlists (cluster 38.73%, top
-25.89%), so the synthesis and the repair steps both take too many SLVT cells.
+25.89%), so synthesis and repair both take too many SLVT cells. The
+load-store unit passes after the clock tree only because its 4,984 hold
+buffers (RVT) dilute the share. Its hold share fails there.
 
 Outlines that give 52% with the present ratio and margins:
 
@@ -230,12 +244,17 @@ Outlines that give 52% with the present ratio and margins:
      - placement, 20:16
      - 170.924 x 55.598
      - 173.124 x 57.780
+   * - lsu
+     - clock tree, 20:22
+     - 187.412 x 60.961
+     - 189.594 x 63.180
 
-The cluster grew from 48.3% to 53.1% between placement and the clock tree,
-mostly from the 3,277 hold buffers, so its outline should be taken from the
-routed database.
+Between placement and the clock tree the cluster grew from 48.3% to 53.1%
+and the load-store unit from 50.0% to 60.1%, mostly from hold buffers (3,277
+and 4,984), so the outlines should be taken from the routed databases.
 
-Idle power by level, from the same run:
+Idle power by level, from the same run (cluster and load-store unit after
+the clock tree, top at placement):
 
 .. list-table::
    :header-rows: 1
@@ -256,15 +275,15 @@ Idle power by level, from the same run:
      - 0.7%
      - 36.771 / 2.062
    * - lsu
-     - 9.512
-     - 0.118
-     - 1.2%
-     - 6.163 / 0.516
+     - 10.900
+     - 0.140
+     - 1.3%
+     - 17.732 / 0.516
    * - total
-     - 117.557
-     - 7.961
-     - 6.8%
-     - 43.530 / 3.173
+     - 118.946
+     - 7.982
+     - 6.7%
+     - 55.098 / 3.173
 
 Idle power is almost all the top's own registers on the two spine taps,
 which never stop. In each partition only leakage is left. The macro figures
@@ -322,7 +341,7 @@ Limits of the checks
   that slew. The top was analysed without its H-tree, so its figures carry
   this error. With the SDC's ideal clock instead of the virtual one, the top
   gives 5.643 mW at full load and 3.333 mW idle, and the total ratio would be
-  about 4%. The check must be run again on the routed databases.
+  3.9%. The check must be run again on the routed databases.
 - The activity of combinational nets is propagated by OpenSTA, not traced,
   so glitches and correlation between signals are not seen.
 - Register mapping relies on the synthesis keeping RTL register names. A
