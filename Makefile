@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES = 4
+NUM_CORES = 6
 
 # The platform bars every *xp* cell, the HB delay cells among them. Those are
 # freed for hold repair, and DFFHQx4 is barred because it has no scan twin.
@@ -51,3 +51,4 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include flow/dft.mk
 include flow/gate.mk
+include flow/handoff.mk

@@ -27,35 +27,43 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
 # PORT BUDGETS
-# Every port is registered next to its pin, and the sending and receiving
-# levels get 250 ps each of the 1,210 ps left after setup uncertainty. The
-# minimum delays keep the hold margin for paths between levels inside the
-# partition: about 45 ps of OCV on the uncommon clock path, 8 ps of hold
-# uncertainty, up to 25 ps between taps and about 10 ps of library hold at
-# the spine register that captures an output. Outputs hold 90 ps past
-# the mean clock and inputs accept data that moves 50 ps before it, so the
-# top needs no hold buffers on these paths.
+# Every port is registered next to its pin. Of the 1,210 ps left after setup
+# uncertainty, a spine port gives 450 ps to the partition and 760 ps to the
+# spine's register and wires. The minimum delays keep the hold margin for
+# paths between levels inside the partition: about 45 ps of OCV on the
+# uncommon clock path, 8 ps of hold uncertainty, up to 25 ps between taps and
+# about 10 ps of library hold at the spine register that captures an output.
+# Outputs hold 90 ps past the mean clock and inputs accept data that moves
+# 50 ps before it, so the top needs no hold buffers on these paths. The hold
+# delay this takes at the fast corner costs about twice as much at the slow
+# one, which a 250 ps partition side could not hold.
 set outside [at_mean_arrival clk]
 
 # AXI MASTER (south edge)
+# The NoC router takes 560 ps of the top's cycle, and the top's port buffers
+# and the short wires to this edge are given up to 140 ps, so the unit keeps
+# 550 ps here instead of the 250 ps of a spine port.
 set axi_inputs [get_ports axi_* -filter "direction == input"]
 set axi_outputs [get_ports axi_* -filter "direction == output"]
-set_input_delay {*}$outside -max 1000 $axi_inputs
+set_input_delay {*}$outside -max 700 $axi_inputs
 set_input_delay {*}$outside -min -50 $axi_inputs
-set_output_delay {*}$outside -max 1000 $axi_outputs
+set_output_delay {*}$outside -max 700 $axi_outputs
 set_output_delay {*}$outside -min -90 $axi_outputs
 
-# SPINE EDGE (mem, cmd, stat, resets and scan data, north)
-set north_inputs [get_ports {rst_n por_n mem_* cmd_* scan_in*} -filter "direction == input"]
-set north_outputs [get_ports {mem_* stat_* scan_out*} -filter "direction == output"]
-set_input_delay {*}$outside -max 1000 $north_inputs
+# SPINE EDGE (mem, cmd, stat and resets, north)
+set north_inputs [get_ports {rst_n por_n mem_* cmd_*} -filter "direction == input"]
+set north_outputs [get_ports {mem_* stat_*} -filter "direction == output"]
+set_input_delay {*}$outside -max 800 $north_inputs
 set_input_delay {*}$outside -min -50 $north_inputs
-set_output_delay {*}$outside -max 1000 $north_outputs
+set_output_delay {*}$outside -max 800 $north_outputs
 set_output_delay {*}$outside -min -90 $north_outputs
 
-# SCAN ENABLE
-# scan_en changes only in shift. Where the flow leaves it free, it gets the
-# whole cycle, so that its fanout tree is not sized for the port budget.
-set scan_enable_max [expr {[info exists ::env(SCAN_EN_FREE)] ? 0 : 1000}]
-set_input_delay {*}$outside -max $scan_enable_max [get_ports scan_en]
-set_input_delay {*}$outside -min -50 [get_ports scan_en]
+# SCAN
+# scan_en, scan_in and scan_out move only in shift. Where the flow leaves
+# scan_en free, they get the whole cycle, so that neither the enable's fanout
+# tree nor hold repair at the chain ends is held to the functional budget.
+set scan_max [expr {[info exists ::env(SCAN_EN_FREE)] ? 0 : 800}]
+set_input_delay {*}$outside -max $scan_max [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min -50 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $scan_max [get_ports scan_out*]
+set_output_delay {*}$outside -min -90 [get_ports scan_out*]

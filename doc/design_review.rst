@@ -149,3 +149,26 @@ taps running.
      - Three load-store chains and eleven top chains, each top chain through
        exactly one partition chain. Every chain then holds about 2,400 flops.
      - scan shift simulation and its chain-length check on every level
+   * - R3-2
+     - The AXI ready inputs of the load-store unit reached the enables of the
+       W and AW head and skid clock gates (-86 ps after the clock tree trial,
+       because a gate is clocked ahead of the registers), and with the gates
+       fed from the queue the ready fanout to the 144-bit W head missed the
+       250 ps partition budget by 23 ps after the tree.
+     - high
+     - The gates open on what is waiting and the ready input selects each
+       payload's hold mux (``spa_lsu_queue``). The AXI ports get 550 ps inside
+       the unit, from the top's 560 ps AXI budget less up to 140 ps for the
+       top's port buffers and wires.
+     - the bench (all runs), the load-store unit's sign-off timing
+   * - R3-3
+     - With 250 ps of setup on the partition side of a spine port, the hold
+       delay that the 50 ps input and 90 ps output budgets need at the fast
+       corner does not fit at the slow one. After the clock tree, hold repair
+       stopped at -73 ps in the load-store unit and -53 ps in the cluster, on
+       input ports, with the hold buffers already at 11% of the unit's cell
+       area.
+     - high
+     - A spine port gives 450 ps to the partition and 760 ps to the spine
+       side, which needs about 300. The hold budgets stay as they are.
+     - the partitions' sign-off timing and flat timing

@@ -219,7 +219,9 @@ stream pipelines towards the LSU.
   short side, standing north to south (design review DR-10).
 - SRAM pins face the logic. No macro pin faces another macro's back across
   less than 10 um. Macros sit flush with a core edge, so no row shorter than
-  14 um is left beside them.
+  14 um is left beside them. The cluster's inner bank column is the one
+  exception: it stands in the middle of the core height so that the channel
+  between the columns opens at both ends, and its rows stop 10 um from it.
 - Partitions route M1 to M5. The top routes to M7, carries the H-tree on M6
   and M7 only, and uses M8 and M9 for power.
 
@@ -272,9 +274,20 @@ taps and about 10 ps of library hold time at the capturing flop: 88 ps.
 - A partition input must tolerate data changing 50 ps before the mean clock
   (input ``-min -0.050``). The spine register that launches it adds its own
   clock-to-output delay of at least 40 ps, so the crossing has 90 ps.
-- The partition setup budget is 250 ps on each side (input and output
-  ``-max 1.0``), which leaves about 700 ps for the spine's wires and
-  registers between them.
+- A partition gets 450 ps of the cycle at each spine port (input and output
+  ``-max 0.8``), and the spine's register and wires keep 760 ps, of which
+  they need about 300. The 250 ps on each side that we began with could not
+  hold the hold delay: at the fast corner an input register at the mean
+  clock needs about 85 ps of data path (50 ps budget, 8 ps uncertainty,
+  about 18 ps of derate between the reference and the register, library
+  hold), which costs about 160 ps at the slow corner, where the 250 ps side
+  left about 160 (design review R3-3).
+- The load-store unit's AXI ports face the NoC through the top's port
+  buffers alone. The router takes 560 ps of the cycle, and the port buffers
+  and the short wires to the south edge are given up to 140 ps, so these
+  ports get ``-max 0.7`` (550 ps inside the unit). With 250 ps, the ready
+  inputs' fanout to the 144 bits of the W head register missed setup after
+  the clock tree (design review R3-2).
 
 The top therefore needs no hold buffers on these paths, and flat timing
 checks the sum. Hold repair uses the HB delay cells, which the platform's

@@ -28,15 +28,15 @@ model = ["sim/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "spa_cluster"
-lef = "build/cluster/results/asap7/cluster/base/cluster.lef"
+lef = "build/array/views/cluster.lef"
 gds = "build/cluster/results/asap7/cluster/base/6_final.gds"
-lib = { slow = "build/cluster/results/asap7/cluster/base/cluster_slow.lib", fast = "build/cluster/results/asap7/cluster/base/cluster_fast.lib" }
+lib = { slow = "build/array/views/cluster_slow.lib", fast = "build/array/views/cluster_fast.lib" }
 
 [[macro]]
 name = "spa_lsu"
-lef = "build/lsu/results/asap7/lsu/base/lsu.lef"
+lef = "build/array/views/lsu.lef"
 gds = "build/lsu/results/asap7/lsu/base/6_final.gds"
-lib = { slow = "build/lsu/results/asap7/lsu/base/lsu_slow.lib", fast = "build/lsu/results/asap7/lsu/base/lsu_fast.lib" }
+lib = { slow = "build/array/views/lsu_slow.lib", fast = "build/array/views/lsu_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -14,13 +14,13 @@ sdc = ["constraints/cluster_func.sdc"]
 name = "shift"
 sdc = ["constraints/cluster_shift.sdc"]
 
-# The partition budgets: 250 ps on each side of a boundary, and the hold
+# The partition budgets: 450 ps inside at each spine port, and the hold
 # margin for paths between levels kept inside the partition.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.050, 1.0]
-output_ns = [-0.090, 1.0]
+input_ns = [-0.050, 0.8]
+output_ns = [-0.090, 0.8]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 

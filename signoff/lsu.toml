@@ -14,13 +14,63 @@ sdc = ["constraints/lsu_func.sdc"]
 name = "shift"
 sdc = ["constraints/lsu_shift.sdc"]
 
-# The partition budgets: 250 ps on each side of a boundary, and the hold
-# margin for paths between levels kept inside the partition.
+# The partition budgets: 550 ps inside for the AXI ports, whose far side is
+# the NoC router's 560 ps plus the top's port buffers, and 450 ps inside at
+# each spine port. The hold margin for paths between levels is kept
+# inside the partition.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.050, 1.0]
-output_ns = [-0.090, 1.0]
+input_ns = [-0.050, 0.7]
+output_ns = [-0.090, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "mem_*"
+modes = ["func"]
+input_ns = [-0.050, 0.8]
+output_ns = [-0.090, 0.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [-0.050, 0.8]
+output_ns = [-0.090, 0.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+input_ns = [-0.050, 0.8]
+output_ns = [-0.090, 0.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.050, 0.8]
+output_ns = [-0.090, 0.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "por_n"
+modes = ["func"]
+input_ns = [-0.050, 0.8]
+output_ns = [-0.090, 0.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.050, 0.8]
+output_ns = [-0.090, 0.8]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 

@@ -30,6 +30,8 @@ set stage [file tail $::env(PARTITION_ODB)]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string match 2_* $stage]} {
   puts "abstract: $stage is not placed, arcs carry no wire load"
+} elseif {[string match 6_* $stage]} {
+  read_spef [file rootname $::env(PARTITION_ODB)].spef
 } else {
   estimate_parasitics -placement
 }

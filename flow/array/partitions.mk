@@ -1,9 +1,10 @@
 # PARTITION VIEWS
 # The top reads each hardened partition as a LEF abstract and one Liberty
-# model per corner, written from the partition's own placed database. Set
-# PARTITION_STAGE=2_floorplan to work against the floorplan before placement,
-# and PARTITION_BUILD to take the partitions from another build folder.
-PARTITION_STAGE ?= 3_place
+# model per corner, written from the partition's routed database with its
+# extracted parasitics. Set PARTITION_STAGE=3_place (or 2_floorplan) to work
+# against an earlier stage, and PARTITION_BUILD to take the partitions from
+# another build folder.
+PARTITION_STAGE ?= 6_final
 PARTITION_BUILD ?= build
 VIEWS = $(WORK_HOME)/views
 PARTITIONS = cluster lsu

@@ -12,3 +12,8 @@ export DIE_AREA = 0 0 100.656 140.940
 export CORE_AREA = 1.080 1.080 99.576 139.860
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+
+# MACRO ROWS
+# Half the 20 um channel between the bank columns, so that no row is left
+# where the columns face each other.
+export MACRO_ROWS_HALO_X = 10

@@ -7,11 +7,15 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 
 # SRF BANKS
 # Two columns of two banks stand against the east edge with their pins facing
-# west, towards the stream buffers and the spine edge. The inner column is
-# flush with the north edge and the outer one with the south edge, so most of
-# the outer column's pins face open core and its nets reach the logic below
-# the inner column. Where the outer pins face the inner column's back, the
-# 20 um channel leaves rows of 16 um beside the 2 um halos.
+# west, towards the stream buffers and the spine edge. The outer column is
+# flush with the south edge, so its lower pins face open core. The inner
+# column is centred, so the channel between the columns opens at both ends.
+# With the inner column flush with the north edge, the channel and the corner
+# above the outer column made a pocket with one 20 um mouth, and nets from the
+# logic placed there crossed the banks, where no horizontal layer is free
+# (global route overflow of 189 after the clock tree). Where both columns
+# face each other, the rows are cut from the channel by the macros' 10 um row
+# halo (config.mk), so it carries only the outer banks' pin wires.
 set banks [lsort -dictionary -command {apply {{a b} {
   string compare -nocase [$a getName] [$b getName]}}} [find_macros]]
 if {[llength $banks] != 4} {
@@ -25,9 +29,11 @@ set outer_x [expr {$core_right - $width}]
 set inner_x [expr {$outer_x - $channel - $width}]
 
 # place_macro puts the pins on the M4 tracks (0.048 um) and may round up, so
-# the inner column starts one track lower to stay inside the core.
-set inner_top_y [expr {$core_top - $height - 0.048}]
-set inner_bottom_y [expr {$inner_top_y - $height}]
+# positions are kept on whole rows.
+set row 0.27
+set middle [expr {($core_bottom + $core_top) / 2}]
+set inner_bottom_y [expr {$core_bottom + floor(($middle - $height - $core_bottom) / $row) * $row}]
+set inner_top_y [expr {$inner_bottom_y + $height}]
 set outer_bottom_y $core_bottom
 set outer_top_y [expr {$core_bottom + $height}]
 
@@ -35,3 +41,4 @@ foreach inst $banks x [list $inner_x $inner_x $outer_x $outer_x] \
     y [list $inner_top_y $inner_bottom_y $outer_top_y $outer_bottom_y] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
+

@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::macro_buffer_count 0
 
 # MACRO CLOCK PINS
 # Each pin joins the nearest leaf net that clocks registers and reaches the
@@ -62,9 +63,29 @@ foreach iterm $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts_post: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+
+  # A leaf buffer of its own beside that leaf's buffer and fed from the same
+  # net, so that it drives the wire to the pin alone and the leaf level above
+  # keeps its load.
+  set leaf_buffer ""
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_buffer [$leaf_iterm getInst]
+    }
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set name "clkmacro_[incr ::macro_buffer_count]"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts_post: %s/%s on %s, fed from %s beside leaf %s, %.1f um away" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$feed getName] \
+    [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # CONSTRAINTS AFTER THE TREE
