@@ -119,6 +119,11 @@ of each macro:
   annotated pins.
 - A routed database is read with its SPEF, a placed one with the placement
   estimate (``estimate_parasitics -placement``).
+- A level placed without its clock tree has clock nets of hundreds of loads
+  and slews of 1 to 3 ns, at which OpenSTA would take the flops' internal
+  power and cap their toggle rate. When the ``clk`` net has more than 64
+  loads, every clock pin is given 60 ps (``set_assigned_transition``), the
+  slew that the tree must meet at TT.
 
 We analyse per level and add the levels. The top is analysed with the
 partitions as black boxes, so its figure holds its own cells only. The one
@@ -214,7 +219,7 @@ database existed yet.
    * - idle power
      - all
      - cluster and lsu clock tree, array placement
-     - 6.71% (7.982 of 118.946 mW)
+     - 4.10% (4.243 of 103.545 mW)
      - at most 15%
      - pass
 
@@ -265,10 +270,10 @@ the clock tree, top at placement):
      - idle / full
      - macros full / idle (mW)
    * - array (own cells)
-     - 21.228
-     - 7.250
-     - 34.2%
-     - 0.595 / 0.595
+     - 5.828
+     - 3.512
+     - 60.3%
+     - 4.562 / 4.562
    * - cluster (four)
      - 86.817
      - 0.592
@@ -280,14 +285,16 @@ the clock tree, top at placement):
      - 1.3%
      - 17.732 / 0.516
    * - total
-     - 118.946
-     - 7.982
-     - 6.7%
-     - 55.098 / 3.173
+     - 103.545
+     - 4.243
+     - 4.1%
+     - 59.065 / 7.140
 
 Idle power is almost all the top's own registers on the two spine taps,
-which never stop. In each partition only leakage is left. The macro figures
-rest on the typical-only fakeram views and are estimates.
+which never stop. In each partition only leakage is left. The two microcode
+macros hang on the spine's tree and draw the same 4.562 mW idle as at full
+load. The macro figures rest on the typical-only fakeram views and are
+estimates.
 
 Tests
 -----
@@ -335,13 +342,10 @@ missing tool fails the test.
 Limits of the checks
 --------------------
 
-- On a database without a clock tree the clock net of a level is one
-  unbuffered net with slews of 1 to 3 ns. OpenSTA then caps the toggle rate
-  of its pins below the clock rate and takes the flops' internal power at
-  that slew. The top was analysed without its H-tree, so its figures carry
-  this error. With the SDC's ideal clock instead of the virtual one, the top
-  gives 5.643 mW at full load and 3.333 mW idle, and the total ratio would be
-  3.9%. The check must be run again on the routed databases.
+- The top was analysed without its H-tree, with the 60 ps stand-in slew
+  and without the tree's own buffers. Without the stand-in the same database
+  gave 21.228 mW at full load and 7.250 mW idle, and the total ratio 6.71%.
+  The check must be run again on the routed databases.
 - The activity of combinational nets is propagated by OpenSTA, not traced,
   so glitches and correlation between signals are not seen.
 - Register mapping relies on the synthesis keeping RTL register names. A

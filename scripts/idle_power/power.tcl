@@ -108,8 +108,9 @@ proc annotate_clock {activity scope_key} {
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     fail "no clk port with a net"
   }
-  set queue [list [list [get_nets [[$port getNet] getName]] $density $duty]]
-  set reached 0
+  set root_net [get_nets [[$port getNet] getName]]
+  set queue [list [list $root_net $density $duty]]
+  set reached {}
   set gates 0
   set untraced {}
   while {[llength $queue]} {
@@ -117,7 +118,7 @@ proc annotate_clock {activity scope_key} {
     set queue [lrange $queue 1 end]
     foreach load [clock_sinks $net] {
       sta::set_power_pin_activity $load $density $duty
-      incr reached
+      lappend reached $load
       set inst [get_cells -of_objects $load]
       set cell [get_lib_cells -quiet -of_objects $inst]
       if {$cell eq ""} {
@@ -147,7 +148,16 @@ proc annotate_clock {activity scope_key} {
       }
     }
   }
-  return [list $reached $gates $untraced]
+
+  # A level placed without its clock tree has clock nets of hundreds of
+  # loads, with slews of 1 to 3 ns. Their pins are given 60 ps, the slew that
+  # the tree must meet at TT, because the timer would otherwise take the
+  # flops' internal power at those slews and cap the toggle rate below the
+  # clock.
+  if {[llength [clock_sinks $root_net]] > 64} {
+    set_assigned_transition 60 $reached
+  }
+  return [list [llength $reached] $gates $untraced]
 }
 
 # TRACE TABLES
