@@ -163,6 +163,12 @@ database existed yet.
      - under 10%
      - fail
    * - hold-buffer share
+     - lsu
+     - clock tree, 20:45 (``lsu_4_cts_2045.odb``)
+     - 12.31% (5,844 ``holdN`` cells, 596.4 of 4,842.6 um2)
+     - under 10%
+     - fail
+   * - hold-buffer share
      - array
      - placement, 16:36 (``array_3_place.odb``)
      - 0.00%, no hold repair yet
@@ -214,6 +220,12 @@ database existed yet.
      - lsu
      - clock tree, 20:22
      - 60.11%
+     - 51 to 53%
+     - fail
+   * - utilization
+     - lsu
+     - clock tree, 20:45
+     - 60.93%
      - 51 to 53%
      - fail
    * - idle power
