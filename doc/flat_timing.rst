@@ -76,7 +76,9 @@ flat, a few things need care:
   behind a tap or a fine-grain gate untimed. The session therefore moves the
   constant from the port to the ``SE`` pins of the scan flops, and puts a
   false path through the ICGs' ``SE`` pins, whose gating checks cannot fail
-  while ``scan_en`` is held.
+  while ``scan_en`` is held. On development run B below, the session without
+  this change left 23,281 of 26,507 register clock pins without a clock, and
+  with it none.
 
 What makes a session fail
 -------------------------
@@ -110,9 +112,10 @@ Each session writes its log and these reports to
    * - ``setup_paths.rpt``, ``hold_paths.rpt``
      - the 20 worst paths, with the clock paths expanded
    * - ``crossings.rpt``
-     - every endpoint whose worst path passes a partition pin (the clock
-       pins aside), counted by the level of its start and end with worst
-       slack and TNS, then the worst path of each kind
+     - the worst path to each endpoint through the partitions' outputs, and
+       through their inputs (clock pins aside), counted by the level of its
+       start and end with worst slack and TNS, then the worst path of each
+       kind
    * - ``annotation.rpt``
      - ``report_parasitic_annotation -report_unannotated``
    * - ``unclocked.rpt``, ``unconstrained.rpt``
@@ -183,6 +186,76 @@ is still a ``FAIL``.
    make flat-timing-func-slow FLAT_STAGE=3_place FLAT_PARASITICS=0
    make clock-figures-fast FLAT_DEVELOPMENT=1 FLAT_ARRAY_NETLIST=... FLAT_ARRAY_SPEF=...
 
+Development runs
+~~~~~~~~~~~~~~~~
+
+No level had a routed database while the scripts were written, so both
+were run on what existed, with ``FLAT_DEVELOPMENT=1``. None of these
+figures is a sign-off figure.
+
+- Run A read the synthesized netlists (the top synthesized from the current
+  RTL in ``build/flat/synth``, the partitions' ``1_2_yosys.v``) without
+  SPEF.
+- Run B read netlists written by ``write_verilog`` (physical-only cells
+  removed, as the flow does for ``6_final.v``) and SPEF written by
+  ``estimate_parasitics -placement -spef_file``, from three databases: the
+  top's clock-tree database of the H-tree trial on the run 5 placement, the
+  cluster's clock-tree database that followed run 5, and the load-store
+  unit's stitched placement from the scan trial (two chains, which the
+  trial top still has). The load-store unit has no clock tree in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - session
+     - result
+     - time
+   * - A
+     - ``flat_timing func slow``
+     - links, 26,666 clock pins reached, setup WNS -788.3 ps, hold WNS
+       -1,598.4 ps (no tree, no wires)
+     - 1 min
+   * - A
+     - ``clock_figures func slow``
+     - spine taps found, the rest measured without a tree
+     - 1 min
+   * - B
+     - ``flat_timing func slow``
+     - 0 loaded drivers unannotated (1,551 dummy tree loads without a net),
+       26,507 clock pins reached, 3,224 unconstrained endpoints (the ``SI``
+       pins of the trial top, whose chains were not yet stitched), setup WNS
+       -1,828.2 ps, hold WNS -2,062.2 ps
+     - 4 min
+   * - B
+     - ``flat_timing shift fast``
+     - 26,507 clock pins reached with 540 clock gates left free, hold WNS
+       -1,242.9 ps
+     - 4 min
+   * - B
+     - ``clock_figures func slow``
+     - cluster taps 333.1, 332.0, 373.2 and 372.1 ps, load-store unit
+       3,187.4 ps (no tree), so insertion, skew, tap spread and spine tap
+       match all FAIL
+     - 4 min
+   * - B
+     - ``clock_figures func fast``
+     - cluster taps 239.6, 238.6, 274.6 and 273.7 ps, the same four FAIL
+     - 4 min
+
+The slack figures of run B are dominated by the load-store unit without a
+tree and by the estimated wires. What the runs show is that the full design
+links, that the four SPEF copies stitch to the top's nets with nothing left
+unannotated, and that every register is reached in both modes.
+
+Run B first failed on the top's SPEF with 329 warnings (``Warning 1652 ...
+pin htree_spine_delay_12:0 not found``). The H-tree nets carry the names of
+the cells that drive them, and OpenSTA's SPEF reader takes
+``htree_spine_delay_12:0`` for a pin of the cell rather than a node of the
+net, so the node and its resistors are lost. Run B renamed those 37 nets in
+its own copies to get past it. The final top's SPEF will fail the same way
+until the H-tree script names its nets apart from its cells.
+
 Tests
 -----
 
@@ -228,3 +301,25 @@ scripts on it at ASAP7's SS and FF cells. The clean case passes in
 
 A run without SPEF on the clean case gives ``NO VERDICT`` and no ``PASS``.
 The tests fail, and do not skip, when ``sta`` is not installed.
+
+Open points
+-----------
+
+- No figure here comes from routed databases with extracted parasitics.
+  ``make flat-timing`` and ``make clock-figures`` must be run once the
+  three ``6_final`` results exist. Until then flat timing stays in
+  signoff/pending.
+- The macros have one typical view, used at both corners with a 10%
+  derate, so every figure that passes through a macro is an estimate.
+- One SPEF serves both corners, because ASAP7 has one set of extraction
+  rules.
+- The port budgets of the flat read count from the mean over all
+  registers, not over the top's own (see above).
+- The partition tap arrival is read at the first cells inside the
+  partition, not at the pin, so it includes the partition's own wire from
+  its pin to its tree root. The four cluster copies share that wire.
+- Crossings are found as the worst path to each endpoint through the
+  partitions' outputs, and again through their inputs. A register that is
+  fed across a boundary from two levels (a port and a spine register, say)
+  is listed under the worse of the two, so the other kind's count can be
+  one short there.

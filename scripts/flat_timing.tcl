@@ -271,15 +271,17 @@ foreach {side check} {max setup min hold} {
 }
 
 # PATHS BETWEEN LEVELS
-# Every partition pin but the clock, as a through point. The worst path to
-# each endpoint is kept, and the paths are sorted by the levels of their
-# start and end. Path objects last only until the next search, so pins and
-# slacks are kept instead.
-set boundary {}
+# Paths that leave a partition pass its outputs, and paths that enter one
+# pass its inputs (the clock aside). Each query keeps the worst path to each
+# endpoint, so the two are run apart: a path that leaves a partition is then
+# never hidden by a worse one from the spine into the same register. Path
+# objects last only until the next search, so pins and slacks are kept.
+set boundary {input {} output {}}
 foreach instance $partitions {
   foreach pin [get_pins [get_full_name $instance]/*] {
-    if {[get_full_name $pin] ne "[get_full_name $instance]/clk"} {
-      lappend boundary $pin
+    set direction [get_property $pin direction]
+    if {[get_full_name $pin] ne "[get_full_name $instance]/clk" && $direction in {input output}} {
+      dict lappend boundary $direction $pin
     }
   }
 }
@@ -291,27 +293,36 @@ proc note {file text} {
 
 set crossings $reports/crossings.rpt
 close [open $crossings w]
-note $crossings "Worst path to each endpoint through a partition pin, by the levels of its start and end."
+note $crossings "Worst path to each endpoint that leaves or enters a partition, by the levels of its start and end."
 foreach {side check} {max setup min hold} {
-  set paths [find_timing_paths -through $boundary -path_delay $side -group_path_count 1000000 \
-    -endpoint_path_count 1]
-  set slacks {}
-  foreach path $paths {
-    set start [get_property $path startpoint]
-    set end [get_property $path endpoint]
-    set from [level_of $start]
-    set to [level_of $end]
-    set slack [get_property $path slack]
-    dict lappend slacks [list $from $to] $slack
-    set kind "[kind_of $from] to [kind_of $to]"
-    if {$kind eq "partition to partition" && $from eq $to} {
-      set kind "partition to itself"
-    }
-    if {![info exists worst($check,$kind)] || $slack < [lindex $worst($check,$kind) 0]} {
-      set worst($check,$kind) [list $slack $start $end]
+  set entries {}
+  dict for {direction pins} $boundary {
+    set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1000000 \
+      -endpoint_path_count 1]
+    foreach path $paths {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      set from [level_of $start]
+      set to [level_of $end]
+      set slack [get_property $path slack]
+      set key [list $from $to [get_full_name $end]]
+      if {![dict exists $entries $key] || $slack < [dict get $entries $key]} {
+        dict set entries $key $slack
+      }
+      set kind "[kind_of $from] to [kind_of $to]"
+      if {$kind eq "partition to partition" && $from eq $to} {
+        set kind "partition to itself"
+      }
+      if {![info exists worst($check,$kind)] || $slack < [lindex $worst($check,$kind) 0]} {
+        set worst($check,$kind) [list $slack $start $end]
+      }
     }
   }
-  note $crossings "\n$check: [llength $paths] endpoints"
+  set slacks {}
+  dict for {key slack} $entries {
+    dict lappend slacks [lrange $key 0 1] $slack
+  }
+  note $crossings "\n$check: [dict size $entries] endpoints"
   note $crossings [format "%-14s %-14s %9s %12s %12s" from to endpoints "worst ps" "TNS ps"]
   foreach key [lsort [dict keys $slacks]] {
     set values [dict get $slacks $key]
