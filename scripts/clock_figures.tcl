@@ -21,6 +21,9 @@ proc verdict {name value limit text} {
 }
 
 proc mean {values} {
+  if {![llength $values]} {
+    fail "no registers to average"
+  }
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
@@ -112,10 +115,14 @@ foreach name $partition_names {
   if {![llength $loads] || "" in $arrivals || [llength $drivers] != 1} {
     fail "no rising clk edge at the loads of $name/clk, or not one driver"
   }
+  set driver_arrival [clock_arrival $drivers max]
+  if {$driver_arrival eq ""} {
+    fail "no rising clk edge at [get_full_name $drivers], which drives $name/clk"
+  }
   set arrival [tcl::mathfunc::max {*}$arrivals]
   dict set taps $name $arrival
   puts [format "tap %-12s %7.1f ps at %d leaf pins inside, %7.1f ps at %s" $name $arrival \
-    [llength $loads] [clock_arrival $drivers max] [get_full_name $drivers]]
+    [llength $loads] $driver_arrival [get_full_name $drivers]]
 }
 set tap_values [dict values $taps]
 verdict "partition tap spread" [expr {[tcl::mathfunc::max {*}$tap_values] - [tcl::mathfunc::min {*}$tap_values]}] \
@@ -136,6 +143,9 @@ dict for {name pin} $flop_pins {
 }
 set partition_mean [mean $partition_arrivals]
 puts [format "partition registers: %d, mean arrival %.1f ps" [llength $partition_arrivals] $partition_mean]
+puts [format "spine registers: %d, mean arrival %.1f ps" [llength $spine_flops] \
+  [mean [lmap pin $spine_flops {dict get $flops [get_full_name $pin]}]]]
+puts [format "all registers: mean arrival %.1f ps" [mean [dict values $flops]]]
 set leaf_names {}
 foreach instance [sta::network_leaf_instances] {
   dict set leaf_names [get_full_name $instance] $instance
