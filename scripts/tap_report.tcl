@@ -81,7 +81,7 @@ proc tree_sinks {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match HB* $master]} {
+      if {[string match BUF* $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -134,19 +134,32 @@ foreach entry $spine_taps {
 
 # TREE ROUTING
 # Guide lengths of the H-tree nets by layer, once the database is globally
-# routed.
+# routed. A guide of one routing cell is a via stack at a pin, and a longer
+# one below M6 is a wire off the clock layers. The stubs from the tap
+# buffers to the tap gates are left out.
 set tree_nets [list [[$block findBTerm clk] getNet]]
 foreach inst [$block getInsts] {
-  if {[string match htree_* [$inst getName]] && ![string match *_delay_* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match htree_* $name] && ![string match *_delay_* $name] && ![string match htree_tap_* $name]} {
     lappend tree_nets [[$inst findITerm Y] getNet]
   }
 }
 set layer_length [dict create]
 set guides 0
+set off_layer {}
+set dbu [$block getDbUnitsPerMicron]
 foreach net $tree_nets {
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    dict incr layer_length [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+    set layer [[$guide getLayer] getName]
+    set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+    if {![dict exists $layer_length $layer]} {
+      dict set layer_length $layer 0.0
+    }
+    dict set layer_length $layer [expr {[dict get $layer_length $layer] + $length}]
+    if {$layer ni {M6 M7} && $length > 1.0} {
+      lappend off_layer [format "%s %.1f um on %s" [$net getName] $length $layer]
+    }
     incr guides
   }
 }
@@ -185,8 +198,14 @@ lappend lines ""
 lappend lines [format "estimate from the views: insertion %.1f ps, skew %.1f ps (flat timing is the measure)" \
   $latest [expr {$latest - $earliest}]]
 if {$guides} {
-  set lengths [lmap {layer length} $layer_length {format "%s %.0f um" $layer [expr {$length / double([$block getDbUnitsPerMicron])}]}]
+  set lengths [lmap {layer length} $layer_length {format "%s %.0f um" $layer $length}]
   lappend lines "H-tree guides on [llength $tree_nets] nets: [join $lengths {, }]"
+  foreach wire $off_layer {
+    lappend lines "H-tree wire off M6 and M7: $wire"
+  }
+  if {[llength $off_layer]} {
+    lappend failures "[llength $off_layer] H-tree guides off M6 and M7"
+  }
 } else {
   lappend lines "H-tree guides: none, the database is not globally routed"
 }

@@ -100,7 +100,7 @@ proc spine_arrivals {net} {
       }
       set inst [$load getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match HB* $master]} {
+      if {[string match BUF* $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -159,35 +159,34 @@ foreach tap {host spine} tap_net $::htree_spine_nets {
   }
 
   # Delay cells go between the tap and its tree while they bring the
-  # registers closer at both corners, long ones first.
-  # The chain stops at 16 cells, about 600 ps at SS, since a longer one
-  # means that the views or the tree are wrong, not the spine.
+  # registers closer at both corners. They are BUFx4, as the tap is, since a
+  # buffer follows the partitions' buffer trees from corner to corner better
+  # than a delay cell. The chain stops at 16 cells, about 300 ps at SS,
+  # because a longer one means that the views or the tree are wrong.
   set count 0
-  foreach cell {HB4xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
-    while {[lindex $offsets 0] < 0 && $count < 16} {
-      set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
-      set loads [get_pins -of_objects [get_nets $tap_net] -filter "direction == input"]
-      incr count
-      set name htree_${tap}_delay_$count
-      set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $loads \
-        -buffer_name $name -net_name $name -location $location]]
-      $delay rename $name
-      [[$delay findITerm Y] getNet] rename $name
-      estimate_parasitics -placement
-      set trial [spine_error [$block findNet $tap_net]]
-      # remove_buffers strips every buffer when its list comes out empty.
-      if {[worst $trial] >= [worst $offsets]} {
-        set cells [get_cells $name]
-        if {[llength $cells] != 1} {
-          error "cts_post: delay cell $name not found"
-        }
-        remove_buffers $cells
-        incr count -1
-        estimate_parasitics -placement
-        break
+  while {[lindex $offsets 0] < 0 && $count < 16} {
+    set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+    set loads [get_pins -of_objects [get_nets $tap_net] -filter "direction == input"]
+    incr count
+    set name htree_${tap}_delay_$count
+    set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+      -load_pins $loads -buffer_name $name -net_name $name -location $location]]
+    $delay rename $name
+    [[$delay findITerm Y] getNet] rename $name
+    estimate_parasitics -placement
+    set trial [spine_error [$block findNet $tap_net]]
+    # remove_buffers strips every buffer when its list comes out empty.
+    if {[worst $trial] >= [worst $offsets]} {
+      set cells [get_cells $name]
+      if {[llength $cells] != 1} {
+        error "cts_post: delay cell $name not found"
       }
-      set offsets $trial
+      remove_buffers $cells
+      incr count -1
+      estimate_parasitics -placement
+      break
     }
+    set offsets $trial
   }
   puts [format "cts_post: %s tap with %d delay cells, %+.1f ps (slow) and %+.1f ps (fast)" \
     $tap $count {*}$offsets]

@@ -96,11 +96,52 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
+# M6 STRAPS
+# A horizontal leaf wire must run between the M6 straps. Over a strap the
+# router finds no M6 track and takes the wire down to M4.
+set m6_straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$box getDY]} {
+        lappend m6_straps [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+
+proc clear_row {y straps row_height} {
+  set row [expr {floor($y / $row_height) * $row_height}]
+  for {set step 0} {$step < 20} {incr step} {
+    foreach candidate [list [expr {$row + $step * $row_height}] [expr {$row - $step * $row_height}]] {
+      set centre [expr {$candidate + $row_height / 2}]
+      set clear 1
+      foreach strap $straps {
+        lassign $strap low high
+        if {$high > $centre - $row_height && $low < $centre + $row_height} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "htree: no row clear of the M6 straps near $y"
+}
+
 # TAP PLACEMENT
 # A tap gate sits against the pin that it drives, so its output net is a
-# stub, and the H-tree leaf ends at the gate.
+# stub. A BUFx4 sits against the gate's CLK pin on the spine side. The
+# global router keeps a clock net on the clock layers only when it drives no
+# register clock pin, and a gate's CLK pin counts as one, so without this
+# buffer the leaf wires could drop to M4.
 set gap 0.5
 set tap_location {}
+set tap_drivers {}
 foreach entry $partition_taps {
   lassign $entry name gate clock_pin
   lassign [pin_centre $clock_pin] pin_x pin_y
@@ -109,26 +150,36 @@ foreach entry $partition_taps {
   set x_min [expr {[$box xMin] / double($dbu)}]
   set x_max [expr {[$box xMax] / double($dbu)}]
   set y_max [expr {[$box yMax] / double($dbu)}]
+  set driver_width [expr {[[[ord::get_db] findMaster $tap_cell] getWidth] / double($dbu)}]
   if {abs($pin_y - $y_max) < 1.0} {
     set x [expr {$pin_x - $width / 2}]
     set y [expr {$y_max + $gap}]
+    set driver_x [expr {$pin_x - $driver_width / 2}]
+    set driver_y [expr {$y + $row_height}]
   } elseif {abs($pin_x - $x_max) < 1.0} {
     set x [expr {$x_max + $gap}]
     set y [expr {$pin_y - $row_height / 2}]
+    set driver_x [expr {$x + $width + $gap}]
+    set driver_y [clear_row $pin_y $m6_straps $row_height]
   } elseif {abs($pin_x - $x_min) < 1.0} {
     set x [expr {$x_min - $gap - $width}]
     set y [expr {$pin_y - $row_height / 2}]
+    set driver_x [expr {$x - $gap - $driver_width}]
+    set driver_y [clear_row $pin_y $m6_straps $row_height]
   } else {
     error "htree: $name/clk lies on no north, east or west edge"
   }
   place_inst -name [$gate getName] -location [list $x $y] -status PLACED
-  dict set tap_location $name [list [expr {$x + $width / 2}] [expr {$y + $row_height / 2}]]
+  set driver htree_tap_[string range $name 2 end]
+  tree_buffer $tap_cell [list [$gate getName]/CLK] $driver $driver $driver_x $driver_y
+  lappend tap_drivers $driver
+  dict set tap_location $name [list [expr {$driver_x + $driver_width / 2}] $driver_y]
 }
 
 # LEAF DRIVERS
 # The cluster pins stand in a rectangle around the spine, so each pair's
-# driver sits midway between its two gates. The load-store unit's driver
-# sits above its gate at the same distance as a cluster pair's.
+# driver sits midway between its two tap buffers. The load-store unit's
+# driver sits above its tap buffer at the same distance as a cluster pair's.
 lassign [dict get $tap_location u_cluster_0] north_west_x north_y
 lassign [dict get $tap_location u_cluster_1] north_east_x north_east_y
 lassign [dict get $tap_location u_cluster_2] south_west_x south_y
@@ -143,11 +194,8 @@ foreach {driver pair x y} [list \
     htree_south {u_cluster_2 u_cluster_3} $spine_x [expr {($south_y + $south_east_y) / 2}] \
     htree_lsu {u_lsu} $lsu_x [expr {$lsu_y + $leaf_length}]] {
   set loads {}
-  foreach entry $partition_taps {
-    lassign $entry name gate
-    if {$name in $pair} {
-      lappend loads [$gate getName]/CLK
-    }
+  foreach name $pair {
+    lappend loads htree_tap_[string range $name 2 end]/A
   }
   tree_buffer $leaf_cell $loads $driver $driver $x $y
   lappend leaf_drivers $driver
@@ -214,7 +262,7 @@ tree_buffer $root_cell {htree_trunk/A} htree_root htree_root $port_x [expr {$por
 # LEGALISATION
 detailed_placement
 set tree_insts {htree_root htree_trunk htree_centre}
-lappend tree_insts {*}$leaf_drivers
+lappend tree_insts {*}$leaf_drivers {*}$tap_drivers
 foreach entry $partition_taps {
   lappend tree_insts [[lindex $entry 1] getName]
 }
