@@ -1,0 +1,291 @@
+Top clock
+=========
+
+The top's clock is a buffered H-tree from the ``clk`` pin on the north edge
+to seven taps. Five are the partition tap gates (``u_tap_cluster_0`` to
+``u_tap_cluster_3`` and ``u_tap_lsu``, ``spa_clock_gate`` ICGs), which drive
+the partitions' ``clk`` pins. Two are the spine taps (``u_tap_host`` and
+``u_tap_spine``, ``spa_clock_tap`` buffers), which clock the spine's own
+registers through trees that the flow's tree builder adds below them. The
+tree is built by flow/array/htree.tcl in the top's clock tree step, and
+every buffer is placed by query from the partition pins, the tap instances
+and the blocks in the way. The targets are the plan's (section Clock):
+insertion delay at most 595 ps and skew at most 100 ps, flat, at SS and FF,
+and the five partition taps within 25 ps of each other.
+
+Tree
+----
+
+The four cluster pins stand at the corners of a rectangle around the
+spine, 74.8 um apart east to west and 151.2 um north to south, and the
+load-store unit's pin lies on the spine's axis 82 um below the south pair.
+The tree follows that shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instance
+     - cell
+     - place (um, run 5)
+     - drives
+   * - root
+     - ``htree_root``
+     - BUFx24
+     - 137.6, 367.5, at the ``clk`` pin
+     - the trunk repeater, 72 um
+   * - trunk
+     - ``htree_trunk``
+     - BUFx24
+     - 137.6, 295.7
+     - the centre, 93 um
+   * - centre
+     - ``htree_centre``
+     - BUFx24
+     - 117.5, 223.3
+     - five leaf drivers
+   * - leaf
+     - ``htree_north``, ``htree_south``
+     - BUFx12
+     - 138.0, 298.6 and 138.0, 147.4
+     - two tap buffers each, 35 um east and west
+   * - leaf
+     - ``htree_lsu``
+     - BUFx12
+     - 138.9, 101.0
+     - one tap buffer, 35 um south
+   * - leaf
+     - ``htree_host``, ``htree_spine``
+     - BUFx12
+     - beside their spine taps
+     - one spine tap each
+   * - tap buffer
+     - ``htree_tap_cluster_0`` to ``_3``, ``htree_tap_lsu``
+     - BUFx4
+     - beside the tap gate, on the spine side
+     - the tap gate's CLK pin
+   * - tap gate
+     - ``u_taps/u_tap_*/u_icg``
+     - ICGx4 (RVT)
+     - against the partition pin
+     - the partition ``clk`` pin
+   * - spine tap
+     - ``u_taps/u_tap_host/u_buf``, ``u_taps/u_tap_spine/u_buf``
+     - BUFx4
+     - centroid of their registers
+     - the spine trees
+
+The centre lies between the two cluster pairs, on the microcode macros, so
+its buffer moves 20.5 um west to the macros' edge. That lengthens the north
+and the south branch alike, 96 um each. The load-store branch is 142 um,
+and its leaf driver has one tap buffer to drive where the pair drivers have
+two, which evens out most of the extra wire. All tree cells are LVT except
+the tap gates, which keep the RTL's RVT cell.
+
+We place each tap gate against the pin that it drives, rather than at the
+leaf driver. A gate's output then sees only the partition pin and a stub of
+about 1 um, so the five gates carry equal loads whatever the partitions
+present. Equal wire from the centre is kept on the leaf side instead, where
+the geometry above gives it.
+
+Each tap gate has a BUFx4 (``htree_tap_*``) in front of it, so that every
+H-tree net drives buffers only. As we read the global router, it applies
+the clock layers only to clock nets that drive no register clock pin, and a
+gate's CLK pin counts as one. We did not isolate that rule in a run of its
+own, so the buffer is there to remove the doubt. It costs about 30 ps of
+insertion, the same on every branch.
+
+Spine taps and their delay
+--------------------------
+
+The spine's registers exchange data with the partitions under the port
+budgets, so they must be clocked when the partitions' registers are. The
+target for both spine taps is the mean over the five partitions of the tap
+gate's arrival at the partition ``clk`` pin plus the middle of the
+partition's own tree, taken from its Liberty view as the mean of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``. The
+spine side is the mean arrival over every register and macro clock pin
+below the tap.
+
+The match is made in two steps in flow/array/cts_post.tcl, after the tree
+builder has built the spine trees:
+
+- Position. Each spine tap has its own leaf driver, so it stands as deep in
+  the tree as a tap gate. If its registers are late by more than half of
+  that leaf stage at SS, the leaf driver is removed and the tap hangs on the
+  centre net.
+- Delay cells. While the registers are early at SS, BUFx4 cells go between
+  the tap and its tree, one at a time, and each is kept only if it reduces
+  the larger of the SS and FF offsets. The chain stops at 16 cells.
+
+We use BUFx4 rather than the HB delay cells, because the partitions' trees
+are buffers and the match must hold at both corners. In one trial run an
+HB4xp67 as the first cell left the host registers 46 ps late.
+
+The floorplan step's buffer removal takes the two spine tap buffers out of
+the netlist and leaves their registers on the ``clk`` net. htree.tcl puts
+them back under their RTL names when they are missing, with the registers
+of the modules that each tap clocks in the RTL (``u_host``, ``u_reset`` and
+``u_taps`` on the host tap, the rest of the spine on the spine tap). It
+checks that nothing but the taps is left on the port's net.
+
+Routing layers
+--------------
+
+The tree runs on M6 and M7. ``set_routing_layers -clock M6-M7`` is set in
+the clock tree step and kept in the database for the global router. Besides
+the H-tree nets, it also takes the upper nets of the spine trees to M6 and
+M7. The leaf nets of the spine trees drive registers and route on the
+signal layers. The stubs from
+each tap buffer to its gate and from the gate to the partition pin are
+about 1 um and stay on the pin layers.
+
+The M6 straps of the top's grid come in pairs every 5.4 um. A leaf wire
+laid over a pair finds no M6 track in its routing cell, and the router
+then takes it down to M4 without reporting overflow. In the trial this
+happened to the south pair (y = 146.6 um, over the straps at 146.4 to
+147.1 um) in two global routes, and to the north pair in one, and the tap
+report failed on it. htree.tcl therefore puts each pair's tap
+buffers and leaf driver in the nearest row whose centre lies a row height
+clear of every M6 strap, which it finds by query. The north pair then runs
+at 298.6 um and the south pair at 147.4 um.
+
+The H-tree nets carry a do-not-touch mark and their cells are FIRM, so the
+resizer and the legaliser leave them alone after the step. No wire is
+pre-routed or fixed.
+
+Flow
+----
+
+The top's clock tree step runs in this order:
+
+#. flow/array/cts_pre.tcl sets the clock wire estimate to M6 and the clock
+   layers, sources htree.tcl, cuts the two microcode macros' clock pins, and
+   sets ``CTS_ARGS`` to ``-sink_clustering_enable -clk_nets`` with the two
+   spine tap nets only. Clock net repair is left out, so that the H-tree is
+   not buffered again. The partitions' clock pins stay on their tap gates.
+#. The tree builder builds the two spine trees.
+#. flow/array/cts_post.tcl joins each macro to the nearest leaf of its
+   spine tap's tree, matches the spine taps' delay, reads the SDC again with
+   ``clock_tree_built`` set, and repairs setup and then hold.
+
+flow/array/config.mk names the two hooks in place of the common ones. The
+common hooks cut every block's clock pins, which at the top would cut the
+partitions from their tap gates.
+
+scripts/tap_report.tcl writes the tap arrivals into the top's reports
+folder, one corner per session, and ends with a PASS or FAIL line. It
+fails when the five partition taps spread by more than 25 ps, when a spine
+tap's mean register arrival is more than 25 ps from the partitions' mean
+register arrival, or, on a globally routed database, when an H-tree guide
+longer than 1 um lies below M6. It stops with an error when a tap, a view's
+tree arcs or a clock arrival is missing. We run it as an own step of the
+ORFS make with the flow's settings::
+
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/array/config.mk \
+     WORK_HOME=build/array CORNERS=slow TAP_STAGE=5_1_grt \
+     -f flow/steps.mk own-step STEP_SCRIPT=scripts/tap_report.tcl
+
+and again with ``CORNERS=fast``. ``TAP_STAGE`` defaults to ``4_cts``.
+
+Trial
+-----
+
+We call this the H-tree trial on the run 5 placement. The top's placed
+database of run 5 was taken through the clock tree step with these hooks
+and through global routing with the flow's settings, in a build folder of
+its own. Figures come from the tap report with placement parasitics and no
+derating, so they are estimates, and flat timing with extracted parasitics
+is the measure. We ran it with two sets of partition views.
+
+With the views from the partitions' placed databases, each ``clk`` pin
+presents all of the partition's register clock pins (547 fF for a cluster,
+1,057 fF for the load-store unit), since the partitions had no tree yet.
+The tap gates then take 0.9 to 1.8 ns, and the report fails. This run
+used the first version of the scripts, without the tap buffers:
+
+.. code-block:: text
+
+   partition taps: spread 876.1 ps (limit 25.0)
+   FAIL tap arrivals at slow: partition taps spread 876.1 ps, ...
+
+The second trial used views written by the flow's own view step from the
+partitions' clock tree databases: the cluster's from its run 5 placement
+and the load-store unit's from a later placement with the same ports. Its
+``clk`` pin then presents 4.5 fF. The figures below are from the tap
+report on its globally routed database (``TAP_STAGE=5_1_grt``), with the
+scripts as committed, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - centre buffer input
+     - 81.9
+     - 55.8
+   * - leaf driver inputs
+     - 131.6 to 144.2
+     - 89.0 to 101.9
+   * - tap gate CLK pins
+     - 208.6 to 220.9
+     - 135.4 to 146.2
+   * - partition ``clk`` pins
+     - 243.2 to 255.9
+     - 153.4 to 164.4
+   * - partition tap spread (limit 25)
+     - 12.7
+     - 11.1
+   * - partition registers, mean (tap plus the view's mid tree)
+     - 444.2
+     - 276.5
+   * - host tap registers against that mean (4 delay cells)
+     - +12.3
+     - +12.3
+   * - spine tap registers against that mean (no delay cell)
+     - -11.3
+     - +5.3
+   * - insertion delay, estimate from the views
+     - 487.6
+     - 314.1
+   * - skew, estimate from the views
+     - 98.2
+     - 61.9
+   * - H-tree guides on M6 and M7 (um)
+     - 234 and 384
+     - 234 and 384
+   * - report verdict
+     - PASS
+     - PASS
+
+Below M6 the H-tree guides total 14 to 15 um per layer, one routing cell
+of 0.42 um for each via stack at a pin, and none is longer than 1 um. Global
+routing ended with no overflow. The skew estimate is close to its limit.
+It runs from the earliest spine register (389.5 ps) to the latest
+load-store register that the view gives (487.6 ps), so flat timing on the
+final views must confirm it.
+
+The flow's own figures for the same step, with derating, are a setup WNS
+of -167.9 ps after the tree and -137.8 ps after global routing, both at
+two endpoints on ``u_lsu/scan_in[0]``, which is fed from the ``scan_in[8]``
+port without a register. Hold was repaired to +10.0 ps with 289 buffers
+after the tree and 135 more after global routing. We did not look further
+into the scan input path, since no clock path is on it.
+
+Open points
+-----------
+
+- The views of both trials are not the partitions' final views. The spine
+  match and the tap spread must be read again once the routed views exist.
+- The north and the south pair differ by 12 ps. The south branch of the
+  centre net also feeds the load-store and spine leaves, so it carries more
+  load. This is half of the 25 ps limit.
+- The spine taps are put back by module name, because the floorplan step
+  removes them. Marking the two buffers do-not-touch before that step would
+  keep them, and the restore would then do nothing.
+- The tree builder used BUFx24 for every spine tree buffer and added dummy
+  loads to balance them (201 buffers and 147 dummy loads in the trial). A
+  smaller buffer list was not tried.
+- Detailed routing of the top has not been run, so the M6 and M7 figures
+  are from global routing guides only.
