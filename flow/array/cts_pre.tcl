@@ -1,6 +1,6 @@
 # CLOCK WIRES
-# The H-tree runs on M6 and M7, and the global router keeps every clock net
-# that drives no register clock pin on those two layers.
+# The H-tree runs on M6 and M7. The layer range is kept in the database for
+# the global route.
 set_wire_rc -clock -layer M6
 set_routing_layers -clock M6-M7
 

@@ -135,10 +135,9 @@ proc clear_row {y straps row_height} {
 
 # TAP PLACEMENT
 # A tap gate sits against the pin that it drives, so its output net is a
-# stub. A BUFx4 sits against the gate's CLK pin on the spine side. The
-# global router keeps a clock net on the clock layers only when it drives no
-# register clock pin, and a gate's CLK pin counts as one, so without this
-# buffer the leaf wires could drop to M4.
+# stub. A BUFx4 sits beside the gate on the spine side, so that every H-tree
+# net drives buffers only. The global router seems to give the clock layers
+# only to clock nets without a register clock pin, which a gate's CLK is.
 set gap 0.5
 set tap_location {}
 set tap_drivers {}
@@ -286,7 +285,6 @@ foreach name $tree_insts {
 foreach net $tree_nets {
   $net setDoNotTouch 1
 }
-set ::htree_nets [lmap net $tree_nets {$net getName}]
 set ::htree_spine_nets [lmap entry $spine_taps {[[[lindex $entry 1] findITerm Y] getNet] getName}]
 foreach name $tree_insts {
   set inst [$block findInst $name]
