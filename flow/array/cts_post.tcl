@@ -149,10 +149,16 @@ foreach tap {host spine} tap_net $::htree_spine_nets {
   if {[lindex $offsets 0] > $stage / 2} {
     set input [$inst findITerm A]
     set leaf_net [$input getNet]
+    set centre_net [$block findNet htree_centre]
+    foreach object [list $inst $driver $leaf_net $centre_net] {
+      $object setDoNotTouch 0
+    }
     $input disconnect
-    $input connect [$block findNet htree_centre]
+    $input connect $centre_net
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $leaf_net
+    $inst setDoNotTouch 1
+    $centre_net setDoNotTouch 1
     estimate_parasitics -placement
     set offsets [spine_error [$block findNet $tap_net]]
     puts [format "cts_post: %s tap on the centre net, %+.1f ps and %+.1f ps" $tap {*}$offsets]
