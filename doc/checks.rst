@@ -139,7 +139,7 @@ Results
 Runs of 2026-12-20 on copies of the databases in ``build/checks/db/``, made
 with ``make <check> CHECK_INPUT=...`` and, for idle power, ``make
 idle-power`` with ``POWER_INPUT_<level>`` set to the same copies. No routed
-database existed yet.
+database existed yet. The latest database of each level gave:
 
 .. list-table::
    :header-rows: 1
@@ -152,20 +152,14 @@ database existed yet.
      - verdict
    * - hold-buffer share
      - cluster
-     - clock tree, 19:59 (``cluster_4_cts.odb``)
-     - 7.64% (3,277 ``holdN`` cells, 334.4 of 4,379.2 um2)
+     - clock tree, 21:05 (``cluster_4_cts_2105.odb``)
+     - 8.60% (3,753 ``holdN`` cells, 382.8 of 4,452.8 um2)
      - under 10%
      - pass
    * - hold-buffer share
      - lsu
-     - clock tree, 20:22 (``lsu_4_cts.odb``)
-     - 10.68% (4,984 ``holdN`` cells, 508.6 of 4,761.4 um2)
-     - under 10%
-     - fail
-   * - hold-buffer share
-     - lsu
-     - clock tree, 20:45 (``lsu_4_cts_2045.odb``)
-     - 12.31% (5,844 ``holdN`` cells, 596.4 of 4,842.6 um2)
+     - clock tree, 21:03 (``lsu_4_cts_2103.odb``)
+     - 13.38% (6,442 ``holdN`` cells, 657.3 of 4,912.1 um2)
      - under 10%
      - fail
    * - hold-buffer share
@@ -176,20 +170,14 @@ database existed yet.
      - pass
    * - SLVT share
      - cluster
-     - clock tree, 19:59
-     - 28.14% (8,410 of 29,882)
+     - clock tree, 21:05
+     - 27.59% (8,448 of 30,615)
      - at most 25%
      - fail
    * - SLVT share
      - lsu
-     - placement, 20:16 (``lsu_3_place.odb``)
-     - 29.21% (6,612 of 22,639)
-     - at most 25%
-     - fail
-   * - SLVT share
-     - lsu
-     - clock tree, 20:22
-     - 23.35% (6,801 of 29,124)
+     - clock tree, 21:03
+     - 22.08% (6,748 of 30,566)
      - at most 25%
      - pass
    * - SLVT share
@@ -200,47 +188,60 @@ database existed yet.
      - pass
    * - utilization
      - cluster
-     - placement, 17:23 (``cluster_3_place.odb``)
-     - 48.33%
-     - 51 to 53%
-     - fail
-   * - utilization
-     - cluster
-     - clock tree, 19:59
-     - 53.06%
+     - clock tree, 21:05
+     - 53.48%
      - 51 to 53%
      - fail
    * - utilization
      - lsu
-     - placement, 20:16
-     - 50.00%
-     - 51 to 53%
-     - fail
-   * - utilization
-     - lsu
-     - clock tree, 20:22
-     - 60.11%
-     - 51 to 53%
-     - fail
-   * - utilization
-     - lsu
-     - clock tree, 20:45
-     - 60.93%
+     - clock tree, 21:03
+     - 61.63%
      - 51 to 53%
      - fail
    * - idle power
      - all
-     - cluster and lsu clock tree, array placement
-     - 4.10% (4.243 of 103.545 mW)
+     - the three above
+     - 4.02% (4.245 of 105.691 mW)
      - at most 15%
      - pass
 
+Earlier databases of the same day:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - hold share
+     - SLVT share
+     - utilization
+   * - cluster placement, 17:23 (``cluster_3_place.odb``)
+     - 0.00%
+     - 32.43%
+     - 48.33%
+   * - cluster clock tree, 19:59 (``cluster_4_cts.odb``)
+     - 7.64%
+     - 28.14%
+     - 53.06%
+   * - lsu placement, 20:16 (``lsu_3_place.odb``)
+     - 0.00%
+     - 29.21%
+     - 50.00%
+   * - lsu clock tree, 20:22 (``lsu_4_cts.odb``)
+     - 10.68%
+     - 23.35%
+     - 60.11%
+   * - lsu clock tree, 20:45 (``lsu_4_cts_2045.odb``)
+     - 12.31%
+     - 22.51%
+     - 60.93%
+
 The SLVT share also fails on the synthesized netlists (cluster 38.73%, top
 25.89%), so synthesis and repair both take too many SLVT cells. The
-load-store unit passes after the clock tree only because its 4,984 hold
-buffers (RVT) dilute the share. Its hold share fails there.
-
-Outlines that give 52% with the present ratio and margins:
+load-store unit passes after the clock tree only because its hold buffers
+(RVT) dilute the share, and its hold share fails there. Between placement
+and the clock tree both partitions gain 8 to 12 points of utilization,
+mostly in hold buffers, so the outlines should be taken from the routed
+databases. Outlines that give 52% with the present ratio and margins:
 
 .. list-table::
    :header-rows: 1
@@ -250,28 +251,15 @@ Outlines that give 52% with the present ratio and margins:
      - core (um)
      - die (um)
    * - cluster
-     - clock tree, 19:59
-     - 99.495 x 140.188
-     - 101.682 x 142.560
-   * - cluster
-     - placement, 17:23
-     - 94.954 x 133.789
-     - 97.146 x 136.080
+     - clock tree, 21:05
+     - 99.891 x 140.746
+     - 102.060 x 143.100
    * - lsu
-     - placement, 20:16
-     - 170.924 x 55.598
-     - 173.124 x 57.780
-   * - lsu
-     - clock tree, 20:22
-     - 187.412 x 60.961
-     - 189.594 x 63.180
+     - clock tree, 21:03
+     - 189.774 x 61.729
+     - 191.970 x 63.990
 
-Between placement and the clock tree the cluster grew from 48.3% to 53.1%
-and the load-store unit from 50.0% to 60.1%, mostly from hold buffers (3,277
-and 4,984), so the outlines should be taken from the routed databases.
-
-Idle power by level, from the same run (cluster and load-store unit after
-the clock tree, top at placement):
+Idle power by level, from the run on the latest databases:
 
 .. list-table::
    :header-rows: 1
@@ -287,26 +275,27 @@ the clock tree, top at placement):
      - 60.3%
      - 4.562 / 4.562
    * - cluster (four)
-     - 86.817
-     - 0.592
+     - 88.584
+     - 0.597
      - 0.7%
      - 36.771 / 2.062
    * - lsu
-     - 10.900
-     - 0.140
-     - 1.3%
+     - 11.279
+     - 0.136
+     - 1.2%
      - 17.732 / 0.516
    * - total
-     - 103.545
-     - 4.243
-     - 4.1%
+     - 105.691
+     - 4.245
+     - 4.0%
      - 59.065 / 7.140
 
 Idle power is almost all the top's own registers on the two spine taps,
 which never stop. In each partition only leakage is left. The two microcode
 macros hang on the spine's tree and draw the same 4.562 mW idle as at full
 load. The macro figures rest on the typical-only fakeram views and are
-estimates.
+estimates. An earlier run on the cluster and load-store clock trees of 19:59
+and 20:22 gave 4.10%.
 
 Tests
 -----
@@ -356,7 +345,8 @@ Limits of the checks
 
 - The top was analysed without its H-tree, with the 60 ps stand-in slew
   and without the tree's own buffers. Without the stand-in the same database
-  gave 21.228 mW at full load and 7.250 mW idle, and the total ratio 6.71%.
+  gave 21.228 mW at full load and 7.250 mW idle, and the total ratio 6.71%
+  with the clock trees of 19:59 and 20:22.
   The check must be run again on the routed databases.
 - The activity of combinational nets is propagated by OpenSTA, not traced,
   so glitches and correlation between signals are not seen.
