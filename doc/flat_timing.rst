@@ -76,9 +76,9 @@ flat, a few things need care:
   behind a tap or a fine-grain gate untimed. The session therefore moves the
   constant from the port to the ``SE`` pins of the scan flops, and puts a
   false path through the ICGs' ``SE`` pins, whose gating checks cannot fail
-  while ``scan_en`` is held. On development run B below, the session without
-  this change left 23,281 of 26,507 register clock pins without a clock, and
-  with it none.
+  while ``scan_en`` is held. On development run B below, the ``shift fast``
+  session without this change left 23,281 of 26,507 register clock pins
+  without a clock, and with it none.
 
 What makes a session fail
 -------------------------
@@ -200,9 +200,17 @@ figures is a sign-off figure.
   removed, as the flow does for ``6_final.v``) and SPEF written by
   ``estimate_parasitics -placement -spef_file``, from three databases: the
   top's clock-tree database of the H-tree trial on the run 5 placement, the
-  cluster's clock-tree database that followed run 5, and the load-store
-  unit's stitched placement from the scan trial (two chains, which the
-  trial top still has). The load-store unit has no clock tree in it.
+  cluster's first clock-tree database after run 5, and the load-store
+  unit's stitched placement from the scan trial (two chains, as the trial
+  top has, and no clock tree).
+- Run C is run B with the partitions' later clock-tree databases, copied
+  to ``build/flat/dev3``. Both partitions have their trees there. The
+  load-store unit now has three chains, so its third ``scan_in`` was tied
+  low and its third ``scan_out`` left open in the development copy of the
+  trial top.
+
+In runs B and C the H-tree nets were renamed in the development copies of
+the top (see below).
 
 .. list-table::
    :header-rows: 1
@@ -210,51 +218,49 @@ figures is a sign-off figure.
    * - run
      - session
      - result
-     - time
    * - A
      - ``flat_timing func slow``
      - links, 26,666 clock pins reached, setup WNS -788.3 ps, hold WNS
-       -1,598.4 ps (no tree, no wires)
-     - 1 min
-   * - A
-     - ``clock_figures func slow``
-     - spine taps found, the rest measured without a tree
-     - 1 min
+       -1,598.4 ps (no tree, no wires), 1 min
    * - B
-     - ``flat_timing func slow``
+     - ``make flat-timing``
      - 0 loaded drivers unannotated (1,551 dummy tree loads without a net),
-       26,507 clock pins reached, 3,224 unconstrained endpoints (the ``SI``
-       pins of the trial top, whose chains were not yet stitched), setup WNS
-       -1,828.2 ps, hold WNS -2,062.2 ps
-     - 4 min
-   * - B
-     - ``flat_timing shift fast``
-     - 26,507 clock pins reached with 540 clock gates left free, hold WNS
-       -1,242.9 ps
-     - 4 min
-   * - B
+       26,507 clock pins reached in every session, 3,224 unconstrained
+       endpoints (the ``SI`` pins of the trial top, whose chains were not
+       stitched yet), hold WNS -2,062.2 (func slow), -1,366.8 (func fast),
+       -1,949.7 (shift slow) and -1,242.9 ps (shift fast), 4 min a session
+   * - C
+     - ``flat_timing func fast``
+     - setup WNS -261.5 ps, hold WNS -519.1 ps, worst crossing hold
+       -519.1 ps from ``u_lsu`` to the spine
+   * - C
      - ``clock_figures func slow``
-     - cluster taps 333.1, 332.0, 373.2 and 372.1 ps, load-store unit
-       3,187.4 ps (no tree), so insertion, skew, tap spread and spine tap
-       match all FAIL
-     - 4 min
-   * - B
+     - taps 331.3, 330.2, 371.4, 370.3 and 372.5 ps (spread 42.3 ps),
+       partition registers 558.7 to 741.9 ps, spine registers at a mean of
+       1,603.7 ps, so every figure fails
+   * - C
      - ``clock_figures func fast``
-     - cluster taps 239.6, 238.6, 274.6 and 273.7 ps, the same four FAIL
-     - 4 min
+     - taps 238.5, 237.6, 273.6, 272.6 and 277.8 ps (spread 40.3 ps), the
+       same four figures fail
 
-The slack figures of run B are dominated by the load-store unit without a
-tree and by the estimated wires. What the runs show is that the full design
-links, that the four SPEF copies stitch to the top's nets with nothing left
-unannotated, and that every register is reached in both modes.
+Run C is the first look at the joined trees, with estimated wires:
+
+- The south cluster pair and the load-store unit are clocked about 40 ps
+  after the north pair at both corners, which breaks the 25 ps tap limit.
+- A cluster's own registers spread over 126.4 ps at SS (560.1 to 686.5 ps
+  in ``u_cluster_0``), more than the whole skew limit, and its SRF macros
+  reach 701.8 ps. The load-store unit spreads over 66.5 ps.
+- The spine registers of the trial top come about 960 ps after the
+  partitions' registers, because its spine taps were matched to partition
+  views written before the partitions had trees.
 
 Run B first failed on the top's SPEF with 329 warnings (``Warning 1652 ...
 pin htree_spine_delay_12:0 not found``). The H-tree nets carry the names of
 the cells that drive them, and OpenSTA's SPEF reader takes
 ``htree_spine_delay_12:0`` for a pin of the cell rather than a node of the
-net, so the node and its resistors are lost. Run B renamed those 37 nets in
-its own copies to get past it. The final top's SPEF will fail the same way
-until the H-tree script names its nets apart from its cells.
+net, so the node and its resistors are lost. Runs B and C renamed those 37
+nets in their own copies to get past it. The final top's SPEF will fail the
+same way until the H-tree script names its nets apart from its cells.
 
 Tests
 -----
