@@ -186,8 +186,8 @@ is still a ``FAIL``.
    make flat-timing-func-slow FLAT_STAGE=3_place FLAT_PARASITICS=0
    make clock-figures-fast FLAT_DEVELOPMENT=1 FLAT_ARRAY_NETLIST=... FLAT_ARRAY_SPEF=...
 
-Development runs
-~~~~~~~~~~~~~~~~
+Runs so far
+~~~~~~~~~~~
 
 No level had a routed database while the scripts were written, so both
 were run on what existed, with ``FLAT_DEVELOPMENT=1``. None of these
@@ -251,8 +251,9 @@ Run C is the first look at the joined trees, with estimated wires:
   in ``u_cluster_0``), more than the whole skew limit, and its SRF macros
   reach 701.8 ps. The load-store unit spreads over 66.5 ps.
 - The spine registers of the trial top come about 960 ps after the
-  partitions' registers, because its spine taps were matched to partition
-  views written before the partitions had trees.
+  partitions' registers. Its spine taps were matched to partition
+  views written before the partitions had trees, which we take to be the
+  cause.
 
 Run B first failed on the top's SPEF with 329 warnings (``Warning 1652 ...
 pin htree_spine_delay_12:0 not found``). The H-tree nets carry the names of
