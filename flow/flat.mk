@@ -1,7 +1,8 @@
 # FLAT TIMING
 # The top and both partitions are read as one netlist in sta, one session
-# for each mode and corner. FLAT_PARASITICS=0 runs without SPEF on any
-# stage's netlists, for development: such a run gives no PASS.
+# for each mode and corner. FLAT_PARASITICS=0 reads no SPEF, and
+# FLAT_DEVELOPMENT=1 marks a run on anything but the final results. Neither
+# kind of run gives a PASS.
 FLAT = build/flat
 FLAT_STAGE ?= 6_final
 FLAT_PARASITICS ?= 1
