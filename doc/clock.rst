@@ -253,8 +253,8 @@ scripts as committed, in ps.
      - 98.2
      - 61.9
    * - H-tree guides on M6 and M7 (um)
-     - 234 and 384
-     - 234 and 384
+     - 233 and 383
+     - 233 and 383
    * - report verdict
      - PASS
      - PASS
@@ -267,10 +267,10 @@ load-store register that the view gives (487.6 ps), so flat timing on the
 final views must confirm it.
 
 The flow's own figures for the same step, with derating, are a setup WNS
-of -167.9 ps after the tree and -137.8 ps after global routing, both at
+of -167.9 ps after the tree and -136.8 ps after global routing, both at
 two endpoints on ``u_lsu/scan_in[0]``, which is fed from the ``scan_in[8]``
 port without a register. Hold was repaired to +10.0 ps with 289 buffers
-after the tree and 135 more after global routing. We did not look further
+after the tree and 132 more after global routing. We did not look further
 into the scan input path, since no clock path is on it.
 
 Open points

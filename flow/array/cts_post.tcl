@@ -149,7 +149,7 @@ foreach tap {host spine} tap_net $::htree_spine_nets {
   if {[lindex $offsets 0] > $stage / 2} {
     set input [$inst findITerm A]
     set leaf_net [$input getNet]
-    set centre_net [$block findNet htree_centre]
+    set centre_net [[[$block findInst htree_centre] findITerm Y] getNet]
     foreach object [list $inst $driver $leaf_net $centre_net] {
       $object setDoNotTouch 0
     }
@@ -176,9 +176,9 @@ foreach tap {host spine} tap_net $::htree_spine_nets {
     incr count
     set name htree_${tap}_delay_$count
     set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
-      -load_pins $loads -buffer_name $name -net_name $name -location $location]]
+      -load_pins $loads -buffer_name $name -net_name clk_${tap}_delay_$count -location $location]]
     $delay rename $name
-    [[$delay findITerm Y] getNet] rename $name
+    [[$delay findITerm Y] getNet] rename clk_${tap}_delay_$count
     estimate_parasitics -placement
     set trial [spine_error [$block findNet $tap_net]]
     # remove_buffers strips every buffer when its list comes out empty.

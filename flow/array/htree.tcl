@@ -8,7 +8,8 @@ set leaf_cell BUFx12_ASAP7_75t_L
 set tap_cell BUFx4_ASAP7_75t_L
 
 # insert_buffer numbers the names that it is given, so the buffer and its
-# output net are named again after it.
+# output net are named again after it. A net never takes its cell's name,
+# because the SPEF reader would take the net's nodes for the cell's pins.
 proc tree_buffer {cell loads name net x y} {
   set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $loads \
     -buffer_name $name -net_name $net -location [list $x $y]]]
@@ -170,7 +171,8 @@ foreach entry $partition_taps {
   }
   place_inst -name [$gate getName] -location [list $x $y] -status PLACED
   set driver htree_tap_[string range $name 2 end]
-  tree_buffer $tap_cell [list [$gate getName]/CLK] $driver $driver $driver_x $driver_y
+  tree_buffer $tap_cell [list [$gate getName]/CLK] $driver clk_tap_[string range $name 2 end] \
+    $driver_x $driver_y
   lappend tap_drivers $driver
   dict set tap_location $name [list [expr {$driver_x + $driver_width / 2}] $driver_y]
 }
@@ -196,7 +198,7 @@ foreach {driver pair x y} [list \
   foreach name $pair {
     lappend loads htree_tap_[string range $name 2 end]/A
   }
-  tree_buffer $leaf_cell $loads $driver $driver $x $y
+  tree_buffer $leaf_cell $loads $driver clk_[string range $driver 6 end] $x $y
   lappend leaf_drivers $driver
 }
 
@@ -222,7 +224,7 @@ foreach entry $spine_taps {
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
   place_inst -name [$inst getName] -location [list $x $y] -status PLACED
-  tree_buffer $leaf_cell [list [$inst getName]/A] htree_$tap htree_$tap [expr {$x - 2.0}] $y
+  tree_buffer $leaf_cell [list [$inst getName]/A] htree_$tap clk_$tap [expr {$x - 2.0}] $y
   lappend leaf_drivers htree_$tap
 }
 
@@ -249,14 +251,14 @@ foreach inst [$block getInsts] {
   }
 }
 set loads [lmap driver $leaf_drivers {string cat $driver /A}]
-tree_buffer $centre_cell $loads htree_centre htree_centre $centre_x $centre_y
+tree_buffer $centre_cell $loads htree_centre clk_centre $centre_x $centre_y
 
 # TRUNK AND ROOT
 # The trunk from the north edge to the centre is about 150 um, so it gets a
 # repeater halfway, and the root sits at the clk port.
 set trunk_y [expr {($port_y + $centre_y) / 2}]
-tree_buffer $root_cell {htree_centre/A} htree_trunk htree_trunk $port_x $trunk_y
-tree_buffer $root_cell {htree_trunk/A} htree_root htree_root $port_x [expr {$port_y - 2 * $row_height}]
+tree_buffer $root_cell {htree_centre/A} htree_trunk clk_trunk $port_x $trunk_y
+tree_buffer $root_cell {htree_trunk/A} htree_root clk_root $port_x [expr {$port_y - 2 * $row_height}]
 
 # LEGALISATION
 detailed_placement
