@@ -52,3 +52,5 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include flow/dft.mk
 include flow/gate.mk
 include flow/handoff.mk
+include flow/checks.mk
+include flow/flat.mk

@@ -40,18 +40,24 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 # REGISTER PORT, RESETS AND SCAN
 # The control processor and the chip's reset controller are remote and take
 # 680 ps. Both resets arrive synchronous to clk and are timed as data.
-set north_inputs [get_ports {ctl_* rst_n por_n scan_in*} -filter "direction == input"]
-set north_outputs [get_ports {ctl_* scan_out*} -filter "direction == output"]
+set north_inputs [get_ports {ctl_* rst_n por_n} -filter "direction == input"]
+set north_outputs [get_ports {ctl_*} -filter "direction == output"]
 set_input_delay {*}$outside -max 680 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max 680 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
-# SCAN ENABLE
-# scan_en is held low in this mode. Where the flow leaves it free, it gets
-# the whole cycle, so that its tree to every scan flop is timed and repaired
-# for hold without being sized for the register port's budget.
+# SCAN
+# scan_en, scan_in and scan_out move only in shift. This mode holds scan_en
+# low and gives the scan data the register port's budget. Where the flow
+# leaves scan_en free, all three get the whole cycle, so that the enable's
+# tree and the chains' hold repair are not sized for that budget.
+set scan_max [expr {[info exists ::env(SCAN_EN_FREE)] ? 0 : 680}]
 if {[info exists ::env(SCAN_EN_FREE)]} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
+set_input_delay {*}$outside -max $scan_max [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_max [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -36,3 +36,6 @@ export PLACE_DENSITY = 0.60
 # the macros are.
 export PRE_CTS_TCL = flow/array/cts_pre.tcl
 export POST_CTS_TCL = flow/array/cts_post.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = flow/array/final_rc.tcl
