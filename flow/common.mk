@@ -58,3 +58,8 @@ export FUNC_SDC = $(SDC_FILE)
 # Flat timing across the levels reads hold 4 to 6 ps worse than the block
 # alone, so hold is repaired with 10 ps to spare.
 export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+# SLVT cells with slack to spare go back to LVT before the final extraction,
+# so that the GDS, netlist and parasitics all carry the swap.
+export PRE_FINAL_REPORT_TCL = flow/scripts/vt_swap.tcl
