@@ -4,3 +4,11 @@
 
 %-topcheck:
 	$(call own,$*,scripts/check_top_floorplan.tcl)
+
+# TAP ARRIVALS
+# One session a corner, on the top's database of TAP_STAGE.
+TAP_STAGE ?= 6_final
+array-taps:
+	$(call orfs,array) CORNERS=slow TAP_STAGE=$(TAP_STAGE) -f flow/steps.mk own-step STEP_SCRIPT=scripts/tap_report.tcl
+	$(call orfs,array) CORNERS=fast TAP_STAGE=$(TAP_STAGE) -f flow/steps.mk own-step STEP_SCRIPT=scripts/tap_report.tcl
+.PHONY: array-taps
