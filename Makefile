@@ -54,3 +54,4 @@ include flow/gate.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/signoff.mk

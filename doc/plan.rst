@@ -178,6 +178,18 @@ buffers and inverters from the synthesis speed script, and the nine stream
 buffers, the landing FIFO and the lane registers hold about 2,700 of the
 flip-flops, which the estimate did not count in full.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b0b911e``. The last change before it came from
+the first clock tree of the load-store unit: the AXI ready inputs reached
+the enables of two queue clock gates without a register and missed setup by
+86 ps (design review R3-2). The queue gates now open on what is waiting and
+the ready input selects the payload's hold mux. The bench passes every run
+on the frozen RTL, and coverage and mutation pass on every level. Later
+changes are made in constraints, floorplan and flow only, unless a failing
+test calls for one, which is then entered in the design review.
+
 Floorplan
 ---------
 

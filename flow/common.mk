@@ -59,6 +59,11 @@ export FUNC_SDC = $(SDC_FILE)
 # alone, so hold is repaired with 10 ps to spare.
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTE
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/grt_repair.tcl
+export GRT_HOLD_ITERATIONS = 150
+
 # FINAL REPORT
 # SLVT cells with slack to spare go back to LVT before the final extraction,
 # so that the GDS, netlist and parasitics all carry the swap.

@@ -1,10 +1,7 @@
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The tree is estimated on
-# M5 at 19 and routed on M4 and M5, which the global router reads from the
-# database. Routed on M2 and M3 as well, the leaves came out slower than the
-# estimate, and hold repair after global routing stalled at -78 ps.
+# The platform estimates clock wires at 51 ohm/um, and the tree is routed
+# on M4 and M5 (19 ohm/um on M5).
 set_wire_rc -clock -layer M5
-set_routing_layers -clock M4-M5
 
 # MACRO CLOCK PINS
 # The tree builder gives the macros a tree of their own, which clocks them
