@@ -62,7 +62,6 @@ export HOLD_SLACK_MARGIN = 10
 # GLOBAL ROUTE
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/grt_repair.tcl
-export GRT_HOLD_ITERATIONS = 150
 
 # FINAL REPORT
 # SLVT cells with slack to spare go back to LVT before the final extraction,
