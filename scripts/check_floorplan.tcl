@@ -28,12 +28,14 @@ set targets {
     orientations {R0}
     max_layer M5
     supply_layer M5
+    free_standing 2
   }
   lsu {
     pins {{axi_* bottom M5} {* top M5}}
     orientations {R0}
     max_layer M5
     supply_layer M5
+    free_standing 0
   }
 }
 if {![dict exists $targets $level]} {
@@ -65,9 +67,10 @@ result [expr {$utilization <= 0.52}] utilization [format "%.1f%% of %.1f um2 (at
 
 # MACROS
 # Each macro lies inside the core and is flush with a core edge (within
-# 0.3 um), directly or through macros that it abuts. It stands in an allowed
-# orientation, and its pin edge faces at least 10 um of core with no other
-# macro in it.
+# 0.3 um), directly or through macros that it abuts, except for the level's
+# allowance of free-standing macros (the cluster's inner bank column), which
+# the row check below then covers. It stands in an allowed orientation, and
+# its pin edge faces at least 10 um of core with no other macro in it.
 if {![llength $macros]} {
   result 0 macros "no macro found"
 }
@@ -79,6 +82,7 @@ proc touches {first second} {
   return [expr {$apart_x <= 0.3 && $apart_y <= 0.3}]
 }
 set flush {}
+set free_standing 0
 foreach inst $macros {
   lassign [microns [$inst getBBox]] left bottom right top
   set gap [tcl::mathfunc::min [expr {$left - $core_left}] [expr {$core_right - $right}] \
@@ -109,8 +113,16 @@ foreach inst $macros {
   set orientation [$inst getOrient]
   set inside [expr {$left >= $core_left - 0.001 && $right <= $core_right + 0.001 \
     && $bottom >= $core_bottom - 0.001 && $top <= $core_top + 0.001}]
-  set where [expr {[dict exists $flush $inst] ? [dict get $flush $inst] : "not flush"}]
-  result [expr {$inside && [dict exists $flush $inst]}] macro_edge "$name ($where[expr {$inside ? "" : ", outside the core"}])"
+  set placed [dict exists $flush $inst]
+  if {$placed} {
+    set where [dict get $flush $inst]
+  } elseif {[incr free_standing] <= [dict get $target free_standing]} {
+    set placed 1
+    set where "free-standing $free_standing of [dict get $target free_standing]"
+  } else {
+    set where "not flush"
+  }
+  result [expr {$inside && $placed}] macro_edge "$name ($where[expr {$inside ? "" : ", outside the core"}])"
   result [expr {$orientation in [dict get $target orientations]}] macro_orientation "$name $orientation"
 
   set master [$inst getMaster]
