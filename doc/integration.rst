@@ -4,9 +4,12 @@ Integration notes
 The lane array is delivered as one hardened top (``spa_array``) that holds
 four copies of the cluster partition and one load-store partition. The chip
 places eight arrays. This note lists what chip integration sees of one
-array. The views named here are built by make. The hand-off set (GDS, LEF,
-Liberty per corner, netlist, SPEF, SDC) does not exist yet, because no level
-is routed.
+array. The views named here are built by make: ``make handoff`` collects,
+for each level under build/handoff/LEVEL/, the GDS, the LEF abstract, a
+Liberty model for each corner (each written in an openroad session with only
+that corner loaded, from the SDC with the clock's driving cell removed), the
+netlist, the SPEF, both modes' SDC (the partitions' SDC carries their port
+budgets) and the pin order (LEVEL_pins.csv, by edge and position).
 
 Ports and edges
 ---------------
@@ -32,7 +35,7 @@ Ports and edges
 
 The ports and their behaviour are specified in the interface note. The pin
 positions come from flow/array/pins.tcl, which places them by edge. Their
-order along an edge is the placer's and is not fixed yet.
+order along each edge is written to array_pins.csv in the hand-off set.
 
 Resets
 ------

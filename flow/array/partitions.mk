@@ -45,3 +45,7 @@ $(SYNTH_RESULTS)/1_synth.odb: $(SYNTH_RESULTS)/1_2_yosys.cleaned
 $(SYNTH_RESULTS)/1_2_yosys.cleaned: $(SYNTH_RESULTS)/1_2_yosys.v flow/array/netlist.tcl
 	tclsh flow/array/netlist.tcl $<
 	touch $@
+
+# PARTITION LAYOUT
+# The top's GDS takes each partition's own routed GDS.
+export ADDITIONAL_GDS += $(foreach name,$(PARTITIONS),$(PARTITION_BUILD)/$(name)/results/asap7/$(name)/base/6_final.gds)
