@@ -64,6 +64,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/grt_repair.tcl
 
 # FINAL REPORT
-# SLVT cells with slack to spare go back to LVT before the final extraction,
-# so that the GDS, netlist and parasitics all carry the swap.
-export PRE_FINAL_REPORT_TCL = flow/scripts/vt_swap.tcl
+# Late cells get their supply nets, and SLVT cells with slack to spare go
+# back to LVT, before the final extraction, so that the GDS, netlist and
+# parasitics all carry both.
+export PRE_FINAL_REPORT_TCL = flow/scripts/final_pre.tcl

@@ -31,7 +31,7 @@ $(HANDOFF)/$(1)/$(1)_pins.csv: $(call final_dir,$(1))/6_final.odb flow/scripts/p
 	PIN_DB=$$< PIN_ORDER_OUT=$$@ openroad -no_splash -exit flow/scripts/pin_order.tcl
 
 $(1)-handoff: $(foreach file,$(1).gds $(1).v $(1).spef $(1)_func.sdc $(1)_shift.sdc $(1)_pins.csv \
-    $(1).lef $(1)_slow.lib $(1)_fast.lib,$(HANDOFF)/$(1)/$(file))
+    $(1).lef $(1)_slow.lib $(1)_fast.lib $(if $(filter-out array,$(1)),$(1)_typ.lib),$(HANDOFF)/$(1)/$(file))
 .PHONY: $(1)-handoff
 endef
 
@@ -40,10 +40,10 @@ $(foreach level,cluster lsu array,$(eval $(call handoff_common,$(level))))
 # PARTITION VIEWS
 # The same files the top reads (flow/array/partitions.mk).
 define handoff_partition
-$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_fast.lib &: $(call final_dir,$(1))/6_final.odb
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_fast.lib $(HANDOFF)/$(1)/$(1)_typ.lib &: $(call final_dir,$(1))/6_final.odb
 	$(call orfs,array) build/array/views/$(1).lef
 	@mkdir -p $(HANDOFF)/$(1)
-	cp build/array/views/$(1).lef build/array/views/$(1)_slow.lib build/array/views/$(1)_fast.lib $(HANDOFF)/$(1)/
+	cp build/array/views/$(1).lef build/array/views/$(1)_slow.lib build/array/views/$(1)_fast.lib build/array/views/$(1)_typ.lib $(HANDOFF)/$(1)/
 endef
 
 $(eval $(call handoff_partition,cluster))

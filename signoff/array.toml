@@ -30,13 +30,13 @@ model = ["sim/models/fakeregfile_128x64.v"]
 name = "spa_cluster"
 lef = "build/array/views/cluster.lef"
 gds = "build/cluster/results/asap7/cluster/base/6_final.gds"
-lib = { slow = "build/array/views/cluster_slow.lib", fast = "build/array/views/cluster_fast.lib" }
+lib = { slow = "build/array/views/cluster_slow.lib", fast = "build/array/views/cluster_fast.lib", typical = "build/array/views/cluster_typ.lib" }
 
 [[macro]]
 name = "spa_lsu"
 lef = "build/array/views/lsu.lef"
 gds = "build/lsu/results/asap7/lsu/base/6_final.gds"
-lib = { slow = "build/array/views/lsu_slow.lib", fast = "build/array/views/lsu_fast.lib" }
+lib = { slow = "build/array/views/lsu_slow.lib", fast = "build/array/views/lsu_fast.lib", typical = "build/array/views/lsu_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
