@@ -6,5 +6,17 @@ set_layer_rc -layer M8 -resistance 1.0E-02 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 1.0E-02 -capacitance 1.47030E-01
 
 # SUPPLY PINS
-# The H-tree, spine tree and repair cells were added after placement.
+# The H-tree and tap cells are held with dont_touch, which global_connect
+# respects, so their supply pins stayed open. The hold is lifted around it.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "final_rc: supply pins connected on [llength $held] held cells too"
