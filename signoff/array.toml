@@ -43,3 +43,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched in the layout"
+
+# The interface specification fixes one ID, INCR bursts and at most 16
+# beats, so these AXI fields are tied at the top (the partition view has no
+# arc to a constant output).
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_awburst", "axi_arid", "axi_arburst", "axi_awlen[4]", "axi_awlen[5]",
+  "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "fixed AXI fields: one ID, INCR bursts, at most 16 beats (interface specification, Top ports)"
