@@ -181,10 +181,123 @@ the level's file named in the last column.
      - not routed
      - 276.048 x 368.010
      - array/placed.rst
+   * - cluster
+     - 6
+     - global route failed (GRT-0116, overflow 189)
+     - -
+     - -
+     - -
+     - 189
+     - not routed
+     - 100.656 x 140.940
+     - cluster/route.rst
+   * - cluster
+     - 7
+     - detailed placement failed (DPL-0033)
+     - -
+     - -
+     - -
+     - -
+     - not routed
+     - 100.656 x 140.940
+     - cluster/route.rst
+   * - cluster
+     - 8
+     - stopped in placement
+     - -
+     - -
+     - -
+     - -
+     - not routed
+     - 100.656 x 140.940
+     - cluster/route.rst
+   * - cluster
+     - 9
+     - stopped in global routing (hold repair stalled)
+     - -47.1 after the tree
+     - -1.563
+     - -4.2 after the tree
+     - 0
+     - not routed
+     - 100.656 x 140.940
+     - cluster/route.rst
+   * - cluster
+     - 10
+     - detailed routing, not finished at landing
+     - +28.8 at global route
+     - 0
+     - -61.6 at global route
+     - 0
+     - 4 after the 6th iteration
+     - 100.656 x 140.940
+     - cluster/route.rst
+   * - lsu
+     - 6
+     - stopped in placement
+     - -
+     - -
+     - -
+     - -
+     - not routed
+     - 176.472 x 58.860
+     - lsu/route.rst
+   * - lsu
+     - 7
+     - stopped in global routing (setup at the W head)
+     - -36.3 after the tree
+     - -
+     - -
+     - -
+     - not routed
+     - 176.472 x 58.860
+     - lsu/route.rst
+   * - lsu
+     - 8
+     - stopped in global routing (hold repair stalled)
+     - -19.4 after the tree
+     - -
+     - -74.1 after the tree
+     - -
+     - not routed
+     - 176.472 x 58.860
+     - lsu/route.rst
+   * - lsu
+     - 9
+     - stopped in global routing (hold repair stalled)
+     - -36.8 after the tree
+     - -0.662
+     - -1.8 after the tree
+     - 0
+     - not routed
+     - 176.472 x 58.860
+     - lsu/route.rst
+   * - lsu
+     - 10
+     - detailed routing, not finished at landing
+     - +0.2 at global route
+     - 0
+     - -203.2 at global route
+     - 0
+     - 1,931 after the 1st iteration
+     - 176.472 x 58.860
+     - lsu/route.rst
+   * - array
+     - 6
+     - routed, final report; GDS waits for the partitions
+     - +80.0 (flow), -111.9 (sign-off)
+     - -0.157 (sign-off)
+     - -0.7 (sign-off)
+     - 0
+     - 0
+     - 276.048 x 368.010
+     - array/route.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as
 the records show. Run 5 of each level is one clean rebuild from a single
 checkout, after the scan chains went into the flow. Clock tree trials of
 both partitions are recorded beside their placements (cts_trial.rst) and are
-not full runs. No level has been routed, so no DRC count exists yet.
+not full runs. From run 6 on, the WNS and hold columns give the stage that
+the figure was read at, and the DRC column the router's own violation count.
+The top's run 6 was built against views of the partitions' clock-tree
+databases.

@@ -46,3 +46,35 @@ Timing in the flow
      - +6.6
      - +4.0
      - overflow 0
+
+Detailed routing ended with no violations. The final report at SS, with
+extracted parasitics and the clock-tree views, read a setup WNS of
++80.0 ps and a hold WNS of -2.1 ps at FF. Its own drop analysis, with the
+flow's default sources rather than the bump plan, read 3.10% on VDD and
+2.46% on VSS. The picture is routed.png, and clock_tree.png shows the
+tree.
+
+.. image:: routed.png
+
+The GDS merge stopped, because it takes the partitions' routed GDS, which
+did not exist yet:
+
+.. code-block:: text
+
+   ERROR: RuntimeError: Unable to open file: .../build/cluster/results/asap7/cluster/base//6_final.gds (errno=2) in Layout.read
+
+Own checks on the routed top: hold buffers 3.38% of the standard-cell area
+(717 cells), SLVT 15.62% of the cells. The tap report passes at both
+corners (spread 12.6 ps at SS and 10.8 ps at FF).
+
+Sign-off, first run
+-------------------
+
+``signoff run signoff/array.toml`` on this database found 30 supply pins of
+H-tree and tap cells on no net: ``global_connect`` skips instances held
+with dont_touch, and the H-tree's are. Every timing and power check also
+stopped, because the partition views had no typical corner. The final
+stage now lifts the hold around ``global_connect``, the views include a
+typical Liberty, and the AXI fields that the specification fixes are
+allowed as constant outputs. The report was run again (``6_report``) and
+sign-off with it.

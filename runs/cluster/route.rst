@@ -96,3 +96,22 @@ global routing by our own hook (flow/scripts/grt_repair.tcl), which mends
 setup without removing buffers and leaves hold as the tree step left it. A
 first attempt with a bounded hold repair (``-max_iterations 150``) was not
 bounded and was stopped after 14 minutes.
+
+Run 10
+------
+
+Run 10 starts from run 9's clock tree. After global routing (overflow 0),
+the hook's setup repair resized 131 cells and removed none:
+
+.. code-block:: text
+
+   final |       0 |     131 |        0 |      0 |     0 |    +0.0% |   28.830 |   -25502.8 |        0.0 |      0 | uop_q\[50\]$_DFF_P_/D
+   worst slack max 28.83
+   worst slack min -61.57
+
+Detailed routing took the router's violations from 11,719 after its first
+pass to 4 after the sixth, and was still running when this pass was
+landed, so the final stage (supply connections, the SLVT swap, fill,
+extraction and GDS) and the partition's sign-off run are not done. The hold
+figure above, read with global-route parasitics, is the open problem: bank
+3's data inputs and the input ports need repair on the routed database.

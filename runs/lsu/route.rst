@@ -68,3 +68,24 @@ on ``mem_st_data`` inputs, through three HB4xp67 cells of 108 to 129 ps
 each at SS. After global routing the flow's repair removed 105 buffers to
 mend setup, and its hold repair stalled at -77.9 ps on a scan input for over
 25 minutes. We stopped the run.
+
+Run 10
+------
+
+Run 10 starts from run 9's clock tree. Global routing ended without
+overflow after extra iterations, and the hook's setup repair resized 120
+cells (all by threshold voltage) and removed none:
+
+.. code-block:: text
+
+   final |       0 |     120 |        0 |      0 |     1 |    +0.0% |    0.208 |   -17680.1 |        0.0 |      0 | u_lanes/index_word\[104\]$_DFF_P_/D
+   worst slack max 0.21
+   worst slack min -203.20
+
+The worst hold path ends at ``u_lanes/g_lane[2].u_index/g_entry[7].value[13]``
+behind the entry's clock gate. With global-route parasitics the gate's leaf
+buffer took 112 ps and the last clock net 87 ps at FF, so the register is
+clocked about 250 ps after the launching index register. The placement
+estimate had not shown it. Detailed routing was in its second optimization
+pass (1,931 violations) when this pass was landed, so the unit has no GDS,
+final netlist or sign-off run yet.

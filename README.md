@@ -18,34 +18,36 @@ doc/interface.rst.
 
 ## Status
 
-Not signed off. The full-size RTL passes its self-checking testbench, and
-every level is placed at 800 MHz at the slow corner within 46 ps of the
-period (ideal clocks, placement parasitics), with scan chains stitched. The
-clock tree, the H-tree, routing, GDS, the hand-off views and sign-off are the
-next work, and the targets that depend on them are not measured yet.
+Not signed off. This is the first full pass: every level has been taken
+through the clock tree and routing, with the targets and misses below. The
+full-size RTL passes its self-checking testbench and is frozen at commit
+`b0b911e` (doc/plan.rst, RTL freeze).
 
-Layout figures come from run 5 of each level, one clean rebuild: the
-partitions at commit `40fa640` and the top at `25f5b86`, which changes no
-input of the partitions. Bench figures come from the sign-off bench run at
-`25f5b86`.
+Layout figures come from run 10 of each partition and run 6 of the top
+(runs/runs.rst). The top is routed to M7 with its H-tree on M6 and M7, and
+has had a whole sign-off run against views of the partitions' clock-tree
+databases. The partitions were still in detailed routing when this pass was
+landed, so they have no GDS or sign-off run yet, and neither has the top's
+GDS. The runs and their records are in runs/, and every open sign-off item
+is listed in signoff/pending with its reason.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 800 MHz, WNS >= 0 | placed, ideal clock: cluster -45.9 ps, lsu -20.7 ps (scan chain tails, repaired after the tree), array +111.8 ps | run 5 in runs/cluster, runs/lsu and runs/array |
-| hold at FF | >= 0 | not repaired yet; placed: cluster -60.1 ps, lsu -59.4 ps, array -6.6 ps | same runs |
+| core clock at SS, setup | 800 MHz, WNS >= 0 | top +80.0 ps in the flow's final report, but -111.9 ps in sign-off on two scan-port endpoints (scan_in[8] to u_lsu/scan_in[0]); partitions not routed to the end: after global routing and setup repair cluster +28.8 ps, lsu +0.2 ps | top run 6, partitions run 10 (runs/) |
+| hold at FF | >= 0 | top -0.7 ps (sign-off, one scan link); partitions after global routing, unrepaired: cluster -61.6 ps, lsu -203.2 ps | same runs |
 | setup / hold uncertainty | 40 ps / 8 ps | in every SDC | constraints/ |
-| AXI input and output delay | 560 ps | in the SDC; met at placement | runs/array/placed.rst run 5 |
-| register port delay | 680 ps | in the SDC; met at placement | runs/array/placed.rst run 5 |
-| partition utilization | 52% (routed) | placed: cluster 48%, lsu 49% | run 5 |
+| AXI input and output delay | 560 ps | in the SDC; the load-store unit keeps 550 ps of it inside | constraints/, doc/plan.rst |
+| register port delay | 680 ps | in the SDC | constraints/ |
+| partition utilization | 52% (routed) | not measured routed; clock-tree databases: cluster 53.5%, lsu 61.6% | run 9 trees, doc/checks.rst |
 | channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 5, doc/floorplan.rst |
-| insertion delay | at most 595 ps | not measured (no tree yet) | |
-| skew | at most 100 ps | not measured | |
-| five partition taps | within 25 ps | not measured | |
-| hold buffers | under 10% of cell area per level | not measured | |
-| idle power | at most 15% of full load at TT | not measured | |
-| SLVT share | at most 25% of cells | not measured | |
-| static IR drop | at most 3% (1.0% partition, 2.0% top) | not measured | |
-| scan chains | balanced within 10%, every chain shifts | cluster 0.2%, lsu 0.6%, top 0.0% (11 chains); shift simulation passes on all three | run 5, doc/dft.rst |
+| insertion delay | at most 595 ps | not measured flat; estimated from the views 512.8 ps at SS | top run 6 tap report |
+| skew | at most 100 ps | not measured flat; estimated from the views 120.8 ps at SS, 78.4 ps at FF | top run 6 tap report |
+| five partition taps | within 25 ps | 12.6 ps at SS, 10.8 ps at FF (placement parasitics) | top run 6 tap report |
+| hold buffers | under 10% of cell area per level | top 3.38%; cluster 8.60% and lsu 13.38% on their clock-tree databases | top run 6, partitions run 9 trees |
+| idle power | at most 15% of full load at TT | 4.02% (clock-tree and placed databases, not routed) | doc/checks.rst |
+| SLVT share | at most 25% of cells | top 15.62%; partitions not routed (cluster 27.6% before the final stage's swap, 23.0% after it in a trial) | top run 6, flow/scripts/vt_swap.tcl |
+| static IR drop | at most 3% (1.0% partition, 2.0% top) | not measured by sign-off; the flow's own analysis of the top reads 3.10% with its default sources | top run 6 |
+| scan chains | balanced within 10%, every chain shifts | cluster 0.2%, lsu 0.6%, top 0.0% (11 chains); shift simulation passes on all three placed netlists | run 5, doc/dft.rst |
 | MAC per cycle | 8 | 8.000 | bench run `workload` |
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` |
 | bank accesses per cycle | 16 | 16.000 | bench run `workload` |
@@ -53,10 +55,8 @@ input of the partitions. Bench figures come from the sign-off bench run at
 | microinstruction to all clusters | at most 5 cycles | 4, by construction (not visible at the ports) | doc/top.rst |
 | inter-cluster transfer | at most 4 cycles | 4 | bench run `ops` |
 | cluster cells | about 21,000 | 26,919 with its four macros (flow synthesis, `LRF_DEPTH` 4) | doc/plan.rst, Sizing |
-| lsu cells | about 19,000 | 22,243 (flow synthesis) | runs/lsu/placed.rst |
-| top cells of its own | about 10,000 | 12,901 (flow synthesis) | runs/array/placed.rst run 5 |
-
-Open items are listed in signoff/pending.
+| lsu cells | about 19,000 | 22,243 (flow synthesis, run 5) | runs/lsu/placed.rst |
+| top cells of its own | about 10,000 | 12,901 (flow synthesis, run 5) | runs/array/placed.rst run 5 |
 
 ## Tools
 
@@ -75,18 +75,28 @@ The test command is
 
     python3 -m pytest -q tests
 
-which runs the reference model's unit tests and checks that the generated
-test cases match their generator. The testbench runs under sign-off:
+which runs the reference model's unit tests, checks that the generated test
+cases match their generator, and shows each of the project's own layout
+checks and the flat timing scripts failing on a bad input (these need
+OpenROAD, sta and Verilator). The testbench runs under sign-off:
 
     signoff run signoff/array.toml --only design,bench --out build/signoff/bench
 
 The flow builds each level under build/ (make it a link to a cache folder):
 
-    make cluster-place lsu-place     # partitions through placement
-    make array-place                 # top with the placed partitions' views
-    make cluster-report cluster-gate cluster-check array-topcheck
-    make reset-xcheck                # four-state reset check
-    make cluster-scan-sim            # scan shift simulation
+    make cluster-final lsu-final     # partitions to GDS
+    make array-final                 # top, with the routed partitions' views
+    make handoff                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order
+    make signoff                     # all of the above, signoff run on every level, own checks
+
+The project's own checks, for what the sign-off command does not measure:
+
+    make own-checks                  # hold-buffer share, SLVT share, utilization, idle power
+    make flat-timing clock-figures   # flat timing in sta across the levels, insertion, skew, taps
+    make array-taps                  # tap arrivals at SS and FF
+    make cluster-check array-topcheck  # floorplan rules of the partitions and the top
+    make reset-xcheck                # four-state reset simulation
+    make cluster-scan-sim SCAN_STAGE=6_final   # scan shift simulation
 
 `.ci/run` runs the test command, the function checks of sign-off on every
 level (design, bench, coverage, mutants), every level through placement with
