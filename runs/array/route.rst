@@ -78,3 +78,32 @@ stage now lifts the hold around ``global_connect``, the views include a
 typical Liberty, and the AXI fields that the specification fixes are
 allowed as constant outputs. The report was run again (``6_report``) and
 sign-off with it.
+
+Sign-off, second run
+--------------------
+
+The second run (``signoff run signoff/array.toml -j 3``) on the regenerated
+database was still running its mutants, goals, faults and record checks
+when this pass was landed. Its results so far:
+
+.. code-block:: text
+
+   PASS  lock, size, design, sdc, constrained, exceptions, bench, coverage
+   pass apart from their old pending rows: antenna, structure, placement, grid,
+     parasitics, corners, equiv, crossings, macros, rtl, routing
+   OPEN  drc, lvs      files.gds: there is no file build/array/results/asap7/array/base/6_final.gds
+   OPEN  power, ir     macro spa_cluster: there is no file build/cluster/results/asap7/cluster/base/6_final.gds
+   OPEN  slack         setup/func/SS: -0.11191 ns, scan_in[8] to u_lsu/scan_in[0]; 2 of 8020 endpoints miss
+                       hold/func/FF and hold/shift/FF: -0.000704 ns, u_stream_ctl/cmd_store$_DFF_P_/QN
+                       to u_host/ucode_stage[42]$_SDFFE_PN0P_/SI
+   OPEN  electrical    slew/func/SS: 20 pins over; worst u_spine_uop/fan_data[74]$_DFF_P_/SI 0.3485 ns (at most 0.32)
+   OPEN  clocks        slew/func/TT: 96.17 ps (at most 60), u_taps/cluster_busy_q[1]$_SDFF_PN0_/CLK; 1 of 3224 pins over
+   OPEN  gatesim       synth/test=workload: fails from seed1, seed3: Assertion failed in
+                       spa_tb.dut.u_u_cluster_3.u_srf.g_input[0].u_buffer: stream buffer read while empty
+
+The setup miss is the top's scan port wired straight to the load-store
+unit's first scan flop, which the functional mode times against the
+register port's 680 ps budget. The hold miss is one spine scan link. The
+gate-level runs fail on an RTL assertion of the cluster (simulated as RTL at
+the top) from random start values, before reset has settled. The tree's
+figures against the targets wait for flat timing on routed partitions.
