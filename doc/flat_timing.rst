@@ -260,8 +260,9 @@ pin htree_spine_delay_12:0 not found``). The H-tree nets carry the names of
 the cells that drive them, and OpenSTA's SPEF reader takes
 ``htree_spine_delay_12:0`` for a pin of the cell rather than a node of the
 net, so the node and its resistors are lost. Runs B and C renamed those 37
-nets in their own copies to get past it. The final top's SPEF will fail the
-same way until the H-tree script names its nets apart from its cells.
+nets in their own copies to get past it. The H-tree script now names its
+nets ``clk_*``, apart from its cells, and the top's run 6 SPEF has no such
+net names; no flat run has read it yet.
 
 Tests
 -----
