@@ -3,8 +3,9 @@ Design review
 
 The architecture plan was reviewed against the requirements before design
 work started, by working concrete cases through it. A second reading of the
-plan added the cases R2-1 to R2-6, and the first stitching of the scan chains
-added R3-1. Each fault found is listed with its fix
+plan added the cases R2-1 to R2-6, the first stitching of the scan chains
+added R3-1, and the clock tree, routing and sign-off runs that followed added
+R3-2 to R3-4. Each fault found is listed with its fix
 and the test or run that covers it. Where the cover is not built yet, the
 table says so.
 
@@ -172,3 +173,17 @@ taps running.
      - A spine port gives 450 ps to the partition and 760 ps to the spine
        side, which needs about 300. The hold budgets stay as they are.
      - the partitions' sign-off timing and flat timing
+   * - R3-4
+     - The top's gate-level simulation in sign-off starts from random
+       register values. In the partitions, which it runs as RTL, the
+       stream buffer's underrun check fired in the first clock cycle, before
+       the reset had reached the buffer (seeds 1 and 3, 24 of 91 runs,
+       top run 6's sign-off run). The check compares state that reset has
+       not yet set.
+     - low
+     - The four RTL checks (landing FIFO credit check, load-store FIFO flow
+       check, stream buffer underrun and overflow checks) wait until their
+       unit has seen reset once. The flag feeds only the checks, which
+       synthesis removes, so the netlists do not change. This is the only
+       change after RTL freeze (doc/plan.rst, RTL freeze).
+     - the top's gate-level simulation in sign-off, the bench (all runs)

@@ -190,6 +190,12 @@ on the frozen RTL, and coverage and mutation pass on every level. Later
 changes are made in constraints, floorplan and flow only, unless a failing
 test calls for one, which is then entered in the design review.
 
+One such change followed: the RTL's own checks in four buffers wait until
+their unit has seen reset once, since the top's gate-level simulation starts
+from random register values and the stream buffer's underrun check fired
+before reset had acted (design review R3-4). The checks are not
+synthesized, so the netlists are those of the frozen RTL.
+
 Floorplan
 ---------
 

@@ -55,11 +55,22 @@ module spa_landing_fifo (
     end
   endgenerate
 
+  // CHECKS AFTER RESET
+  // A simulation may start from random register values, so the checks below
+  // wait until reset has been applied once. The flag feeds nothing but the
+  // checks, and synthesis removes it with them.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // CREDIT CHECK
   // The load-store unit holds exactly one credit per entry, so a word that
   // arrives with all entries taken means a credit was lost or duplicated.
   always @(posedge clk) begin
-    if (!reset && push)
+    if (reset_seen && !reset && push)
       assert (count != 5'd16) else $error("load word arrived with the landing FIFO full");
   end
 

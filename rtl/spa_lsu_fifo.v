@@ -63,11 +63,22 @@ module spa_lsu_fifo #(
     end
   endgenerate
 
+  // CHECKS AFTER RESET
+  // A simulation may start from random register values, so the checks below
+  // wait until reset has been applied once. The flag feeds nothing but the
+  // checks, and synthesis removes it with them.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // FLOW CHECK
   // Every user of this buffer counts its own credits, so an overflow or an
   // underflow means a credit was lost or duplicated.
   always @(posedge clk) begin
-    if (!reset && !clear) begin
+    if (reset_seen && !reset && !clear) begin
       assert (!(push && !pop && count == DEPTH)) else $error("push into a full buffer");
       assert (!(pop && count == {COUNT{1'b0}})) else $error("pop from an empty buffer");
     end

@@ -110,10 +110,21 @@ module spa_stream_in (
     end
   endgenerate
 
+  // CHECKS AFTER RESET
+  // A simulation may start from random register values, so the checks below
+  // wait until reset has been applied once. The flag feeds nothing but the
+  // checks, and synthesis removes it with them.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // UNDERRUN CHECK
   // A read past the end of the stream is allowed and returns undefined data.
   always @(posedge clk) begin
-    if (!reset && (pop || read) && pop_left != 10'd0)
+    if (reset_seen && !reset && (pop || read) && pop_left != 10'd0)
       assert (head_ready) else $error("stream buffer read while empty");
   end
 

@@ -110,9 +110,20 @@ module spa_stream_out (
     end
   endgenerate
 
+  // CHECKS AFTER RESET
+  // A simulation may start from random register values, so the checks below
+  // wait until reset has been applied once. The flag feeds nothing but the
+  // checks, and synthesis removes it with them.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // OVERFLOW CHECK
   always @(posedge clk) begin
-    if (!reset && push_effective)
+    if (reset_seen && !reset && push_effective)
       assert (ready) else $error("stream buffer written while full");
   end
 
