@@ -49,10 +49,12 @@ set_output_delay {*}$outside -min 0 $north_outputs
 
 # SCAN
 # scan_en, scan_in and scan_out move only in shift. This mode holds scan_en
-# low and gives the scan data the register port's budget. Where the flow
-# leaves scan_en free, all three get the whole cycle, so that the enable's
-# tree and the chains' hold repair are not sized for that budget.
-set scan_max [expr {[info exists ::env(SCAN_EN_FREE)] ? 0 : 680}]
+# low and gives the scan data the register port's budget, in the flow too:
+# with the whole cycle there, the flow left scan_in[8] a single wire of
+# 233 ps to the LSU, which missed setup by 112 ps at sign-off (top run 6).
+# Where the flow leaves scan_en free, the enable gets the whole cycle, so
+# that its tree is not sized for a budget that only holds in shift.
+set scan_max 680
 if {[info exists ::env(SCAN_EN_FREE)]} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -29,6 +29,11 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
+# Slew and capacitance are repaired with margin: top run 6 left 20 scan
+# enable and scan input pins up to 0.349 ns against the SDC's 0.32 ns at
+# sign-off's extraction.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # CLOCK TREE
 # The top builds its H-tree in its own hooks. The common hooks would cut the

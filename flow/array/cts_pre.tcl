@@ -37,6 +37,9 @@ puts "cts_pre: [llength $::macro_clock_pins] macro clock pins cut from the tree"
 # TREE BUILDER
 # Only the spine taps' nets get a tree, so the H-tree above them and the
 # tap gates' stubs are not buffered again. Clock net repair is left out for
-# the same reason.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets $::htree_spine_nets]
+# the same reason. Leaf clusters are held to 40 um across: in top run 6 a
+# tap register 107 um from its leaf buffer had 96 ps of clock slew at the
+# typical corner, against the specification's 60 ps.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 20 -clk_nets $::htree_spine_nets]
 puts "cts_pre: clock_tree_synthesis $::env(CTS_ARGS)"

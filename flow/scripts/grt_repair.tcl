@@ -8,6 +8,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Slew and capacitance are repaired again with global-route parasitics and
+# the level's margins (SLEW_MARGIN, CAP_MARGIN): the top's scan enable pins
+# ended up to 9% over the SDC's 320 ps at sign-off after top run 6, which
+# had only placement's repair.
+repair_design_helper
+
 repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -skip_buffer_removal -repair_tns 100 -verbose
 
