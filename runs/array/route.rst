@@ -107,3 +107,63 @@ register port's 680 ps budget. The hold miss is one spine scan link. The
 gate-level runs fail on an RTL assertion of the cluster (simulated as RTL at
 the top) from random start values, before reset has settled. The tree's
 figures against the targets wait for flat timing on routed partitions.
+
+Causes and fixes after run 6
+----------------------------
+
+Each miss of the second sign-off run was traced in its report before the
+next top run:
+
+- ``scan_in[8]`` to ``u_lsu/scan_in[0]``: the path is one buffer
+  (``wire896``, BUFx6f) and then one wire of 233 ps with 0.706 ns of slew at
+  the partition pin. The flow's SDC gave the scan ports the whole cycle
+  wherever the flow leaves ``scan_en`` free, so no repair saw the path. The
+  scan data now keep the register port's 680 ps in the flow too; only the
+  enable stays free there.
+- Slew on 20 scan SI and SE pins, 0.2 to 9% over 0.32 ns at SS: the flow
+  repaired slew only at placement, with no margin. The top now repairs with
+  15% margins on slew and capacitance (``SLEW_MARGIN``, ``CAP_MARGIN``), and
+  the hook after global routing runs ``repair_design`` again with global
+  route parasitics before its setup repair.
+- TT clock slew of 96.2 ps at ``u_taps/cluster_busy_q[1]/CLK``: the register
+  stands at (170.2, 353.4) um and its leaf buffer ``clkbuf_leaf_30_host_clk``
+  at (158.7, 246.0), 107 um away. The four ``cluster_busy_q`` registers sit by
+  the clusters' busy pins, far apart, and the tree builder clustered them
+  with distant sinks. Leaf clusters are now held to 40 um across and 20
+  sinks (``-sink_clustering_max_diameter 40 -sink_clustering_size 20``).
+- Gate-level simulation: the stream buffer's underrun check fired in 24 of
+  91 runs from random start values, at the first clock edge, before reset
+  had reached the buffer. The four RTL checks now wait until their unit
+  has seen reset once (design review R3-4); synthesis removes them, so no
+  netlist changes. ``signoff run --only lock,design,bench,coverage`` passed
+  on all three levels with the change.
+- Drop: the top's sign-off configuration now names the bump plan's feed
+  points (three on each M9 strap under each bump, written by
+  ``flow/array/bump_check.tcl``) as its sources.
+
+Hold ECO trial
+--------------
+
+A scripted hold repair on the routed database (``flow/scripts/hold_eco.tcl``)
+was tried on run 6's ``6_1_fill.odb`` in a session of its own, with three
+threads: extraction read once per corner, fill removed, ``repair_timing
+-hold`` with 10 ps margin, only the new cells legalized (all others locked),
+incremental global routing, then ``detailed_route``.
+
+.. code-block:: text
+
+   hold_eco: before, setup WNS 80.0 ps, hold WNS -0.7 ps
+   [INFO RSZ-0046] Found 90 endpoints with hold violations.
+       final |       0 |       3 |            0 |    +0.0% |  10.025 |   0.000 | u_useq/loop0_reload[2]$_SDFFE_PN0P_/SI
+   hold_eco: 86 cells added
+   hold_eco: 172 nets touched, 0 wires removed
+       Completing 30% with 216581 violations.
+
+The hold figure before repair matched sign-off's (-0.7 ps), and legalization
+moved no old cell. But the nets of the new cells had already lost their
+wires when the script came to remove them, and the router then worked on
+every net: 216,581 violations at 30% of its first pass, where the top's own
+detailed routing had 761, with 13 GB in use. The trial was stopped. No
+stage sources the script; the next attempt will take the approach of
+removing every signal wire and routing again from the kept guides, whose
+cost is a whole detailed route.
