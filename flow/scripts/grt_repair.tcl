@@ -11,8 +11,27 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Slew and capacitance are repaired again with global-route parasitics and
 # the level's margins (SLEW_MARGIN, CAP_MARGIN): the top's scan enable pins
 # ended up to 9% over the SDC's 320 ps at sign-off after top run 6, which
-# had only placement's repair.
+# had only placement's repair. Nets that reach a cell held with dont_touch
+# (the top's H-tree and tap gates) are held for the repair too, since it
+# cannot put a buffer before such a pin (RSZ-3006 on a tap gate's enable).
+set held_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
 repair_design_helper
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "grt_repair: [llength $held_nets] nets at held cells left out of repair_design"
 
 repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -skip_buffer_removal -repair_tns 100 -verbose
