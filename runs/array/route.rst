@@ -167,3 +167,40 @@ detailed routing had 761, with 13 GB in use. The trial was stopped. No
 stage sources the script; the next attempt will take the approach of
 removing every signal wire and routing again from the kept guides, whose
 cost is a whole detailed route.
+
+Run 7
+-----
+
+Run 7 carries the fixes above. It was placed and its tree built against the
+partitions' clock-tree views (``PARTITION_STAGE=4_cts``), because the
+partitions were still in detailed routing; its sign-off run reads the
+routed cluster's views and, until the load-store unit is routed, the
+load-store unit's clock-tree views.
+
+The first try stopped in global routing, in the new ``repair_design``
+after it:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_taps/u_tap_lsu/u_icg/ENA' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_taps/u_tap_lsu/net2022
+
+The hook now holds the nets of dont_touch cells (12 at the top) for the
+repair, and global routing was run again from the tree (``make
+array-final``). Figures, ps:
+
+.. code-block:: text
+
+   after the tree (cts_post.tcl)      setup -81.29   hold +9.78   (795 hold buffers)
+   after global routing and repair    setup -48.30   hold +1.16   overflow 0
+   detailed routing                   4119 477 305 0 violations, 50 min
+   final report                       setup -29.02   hold -2.72
+
+The setup miss is still ``scan_in[8]`` to ``u_lsu/scan_in[0]``, now with
+repeaters: the port stands on the north edge and the load-store unit's
+scan input about 300 um south, behind the unit's own 150 ps of setup at its
+pin. The 680 ps budget leaves about 160 ps for that wire, which repeaters
+do not reach. The scan stitching enters each partition chain straight from
+its scan_in port, as the RTL wires it; a top register near the port ahead of
+the partition chain would make the long wire a register-to-register path.
+That is a change to the top's scan stitching and is not made in this run.

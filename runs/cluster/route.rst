@@ -109,9 +109,61 @@ the hook's setup repair resized 131 cells and removed none:
    worst slack max 28.83
    worst slack min -61.57
 
-Detailed routing took the router's violations from 11,719 after its first
-pass to 4 after the sixth, and was still running when this pass was
-landed, so the final stage (supply connections, the SLVT swap, fill,
-extraction and GDS) and the partition's sign-off run are not done. The hold
-figure above, read with global-route parasitics, is the open problem: bank
-3's data inputs and the input ports need repair on the routed database.
+The first attempt at detailed routing was still running when the previous
+pass was landed, and stopped with it. Detailed routing was run again from
+the same global-route database (``make cluster-final``, 6 threads), and
+repeated the first attempt's counts exactly. It took 3 h 24 min:
+
+.. code-block:: text
+
+   violations after each pass: 11719 1903 1502 128 36 11 4 4 2 2 ... 2 (64 passes)
+   violation type: Metal Spacing
+       srcs: net:u_srf/bank_rdata\[0\] inst:u_srf/g_bank\[1\].u_bank/u_ram
+       bbox = (46.1360, 70.3680) - (46.1600, 70.4160) on Layer M4
+   violation type: Metal Spacing
+       srcs: net:u_srf/bank_rdata\[128\] inst:u_srf/g_bank\[3\].u_bank/u_ram
+       bbox = (82.8560, 43.1040) - (82.8800, 43.1520) on Layer M4
+
+Two markers stay, each an M4 wire 24 nm wide against a bank's obstruction at
+its first read-data pin. From the eighth pass on nothing changed, so the
+router's default of 64 passes cost about an hour for nothing; the pass
+count should be bounded.
+
+The final stage then stopped in the flow's own drop analysis:
+
+.. code-block:: text
+
+   [WARNING PSM-0038] Unconnected shape on net VDD at (94.788um, 1.488um) - (94.908um, 40.752um), layer: M5.
+   [WARNING PSM-0039] Unconnected instance u_srf/g_bank\[3\].u_bank/u_ram/VDD at location (91.216um, 22.272um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The SRAM grid (``flow/scripts/pdn_partition.tcl``) puts M5 straps over
+each bank and drops them onto its M4 bars, but those straps stop at the
+bank's halo and meet nothing of the core grid, whose M3 and M5 straps run
+the same way and are cut around the banks. The banks' supplies are
+therefore open, which sign-off's lvs confirms (``VDD`` and ``VSS`` of
+``u_srf/g_bank[0].u_bank/u_ram`` reach no port). The fix is a floorplan
+change (the core's M5 straps over the banks, joined to their M4 bars), so
+a new run from the floorplan. For this pass the flow's drop analysis is left
+out of the partitions' final stage and the stage was run again
+(``do-6_report do-gds``).
+
+Final stage (supply connections, SLVT swap, extraction):
+
+.. code-block:: text
+
+   vt_swap: 8579 of 30598 cells SLVT (28.0%), setup WNS 56.1 ps
+   vt_swap: 1542 swapped to LVT, 0 undone, 7037 of 30598 cells SLVT (23.0%), setup WNS 56.1 ps
+   finish report_worst_slack
+   worst slack max 16.47
+                                   -43.98   slack (VIOLATED)
+
+Own checks on ``6_final.odb`` (``make cluster-holdshare cluster-slvt
+cluster-util``):
+
+.. code-block:: text
+
+   PASS hold_share cluster: 8.60% (limit under 10.0%), 382.8 of 4452.8 um2
+   PASS slvt_share cluster: 22.99% (limit at most 25.0%)
+   FAIL utilization cluster: 53.48% (target 52.0% within 1.0 points), cells 4501.9 um2 and macros 2809.0 um2 in a core of 98.496 x 138.780 um
+
