@@ -3,6 +3,49 @@
 # the specification allows. Cells with slack to spare go back to their LVT
 # twin, which has the same footprint and pins, so the routing stands. Each
 # batch is timed again and undone if the worst setup slack drops.
+#
+# The swaps are chosen on extracted parasitics in a session of its own
+# (flow/scripts/vt_swap_plan.tcl), which writes them to a file, and the
+# final stage only applies that file: extract_parasitics drops the detailed
+# router's patch shapes from the database, and the final stage writes the
+# database after this hook. In cluster run 10, with the extraction in the
+# final stage itself, sign-off's routing check found 3,435 corner-spacing
+# markers where the router had left 2.
+if {![info exists ::env(VT_SWAP_PLAN_OUT)]} {
+  set plan_file $::env(RESULTS_DIR)/6_vt_swap.txt
+  file delete $plan_file
+  set plan_log $::env(LOG_DIR)/6_vt_swap_plan.log
+  if {[catch {exec env VT_SWAP_PLAN_OUT=$plan_file $::env(OPENROAD_EXE) -no_splash -exit \
+      -log $plan_log flow/scripts/vt_swap_plan.tcl >@ stdout 2>@ stderr} message]} {
+    error "vt_swap: the planning session failed ($message), see $plan_log"
+  }
+  if {![file exists $plan_file]} {
+    error "vt_swap: the planning session wrote no $plan_file"
+  }
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set applied 0
+  set file [open $plan_file]
+  foreach line [split [read $file] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      error "vt_swap: unreadable line in $plan_file: $line"
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "vt_swap: $plan_file names $name as $master_name, which the database lacks"
+    }
+    $inst swapMaster $master
+    incr applied
+  }
+  close $file
+  puts "vt_swap: $applied cells swapped to LVT from $plan_file"
+  return
+}
 set vt_target [expr {[info exists ::env(SLVT_TARGET)] ? $::env(SLVT_TARGET) : 0.23}]
 set vt_min_slack 40.0
 set vt_batch 400
@@ -65,6 +108,9 @@ if {$unmatched} {
   error "vt_swap: $unmatched SLVT cells of the timing graph have no database instance"
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
+foreach entry $candidates {
+  set first_master([[lindex $entry 1] getName]) [[[lindex $entry 1] getMaster] getName]
+}
 puts "vt_swap: [llength $candidates] SLVT cells with at least $vt_min_slack ps of setup slack"
 
 # SWAP IN BATCHES
@@ -92,6 +138,15 @@ for {set start 0} {$start < [llength $candidates] && $swapped < $needed} {incr s
     incr swapped [llength $batch]
   }
 }
+
+set file [open $::env(VT_SWAP_PLAN_OUT) w]
+foreach inst [$block getInsts] {
+  if {[info exists first_master([$inst getName])] &&
+      [[$inst getMaster] getName] ne $first_master([$inst getName])} {
+    puts $file [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $file
 
 lassign [vt_counts $block] cells slvt
 puts [format "vt_swap: %d swapped to LVT, %d undone, %d of %d cells SLVT (%.1f%%), setup WNS %.1f ps" \
