@@ -7,6 +7,9 @@ clocks and placement parasitics unless the stage says otherwise. Overflow is
 from a global route of the placed database that is not kept. Area is the die.
 The record of each run, with the tool's lines, the cause and the fix, is in
 the level's file named in the last column.
+signoff.csv is written by the sign-off command (``signoff run ... --record``)
+from a whole sign-off run, and holds that run's main figures. Flat timing
+across the levels is in flat_timing.rst.
 
 .. list-table::
    :header-rows: 1
@@ -223,12 +226,12 @@ the level's file named in the last column.
      - cluster/route.rst
    * - cluster
      - 10
-     - detailed routing, not finished at landing
-     - +28.8 at global route
+     - GDS; sign-off run (detailed routing run again from the global route)
+     - +16.5 (flow), setup met in sign-off
      - 0
-     - -61.6 at global route
+     - -46.9 (sign-off, FF)
      - 0
-     - 4 after the 6th iteration
+     - 2 (router), sign-off drc clean
      - 100.656 x 140.940
      - cluster/route.rst
    * - lsu
@@ -273,12 +276,12 @@ the level's file named in the last column.
      - lsu/route.rst
    * - lsu
      - 10
-     - detailed routing, not finished at landing
-     - +0.2 at global route
+     - GDS; sign-off run (detailed routing run again from the global route)
+     - -11.8 (flow), -8.1 (sign-off, SS)
+     - -0.031 (sign-off)
+     - -159.4 (sign-off, FF)
      - 0
-     - -203.2 at global route
      - 0
-     - 1,931 after the 1st iteration
      - 176.472 x 58.860
      - lsu/route.rst
    * - array
@@ -287,6 +290,16 @@ the level's file named in the last column.
      - +80.0 (flow), -111.9 (sign-off)
      - -0.157 (sign-off)
      - -0.7 (sign-off)
+     - 0
+     - 0
+     - 276.048 x 368.010
+     - array/route.rst
+   * - array
+     - 7
+     - GDS with both partitions; sign-off run on the routed partitions' views
+     - -29.0 (flow, clock-tree views); setup met in sign-off
+     - 0
+     - -31.1 (sign-off, FF)
      - 0
      - 0
      - 276.048 x 368.010

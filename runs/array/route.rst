@@ -51,10 +51,8 @@ Detailed routing ended with no violations. The final report at SS, with
 extracted parasitics and the clock-tree views, read a setup WNS of
 +80.0 ps and a hold WNS of -2.1 ps at FF. Its own drop analysis, with the
 flow's default sources rather than the bump plan, read 3.10% on VDD and
-2.46% on VSS. The picture is routed.png, and clock_tree.png shows the
-tree.
-
-.. image:: routed.png
+2.46% on VSS. clock_tree.png shows run 6's tree; routed.png now shows run
+7 (below).
 
 The GDS merge stopped, because it takes the partitions' routed GDS, which
 did not exist yet:
@@ -204,3 +202,10 @@ do not reach. The scan stitching enters each partition chain straight from
 its scan_in port, as the RTL wires it; a top register near the port ahead of
 the partition chain would make the long wire a register-to-register path.
 That is a change to the top's scan stitching and is not made in this run.
+
+The GDS merge, which takes both partitions' routed GDS, was run once they
+existed (``do-gds``). The top's views were then written again from the
+partitions' routed databases (each corner in a session of its own), and
+sign-off was run on them (``signoff run signoff/array.toml -j 4 --record``).
+
+.. image:: routed.png

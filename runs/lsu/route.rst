@@ -85,7 +85,46 @@ cells (all by threshold voltage) and removed none:
 The worst hold path ends at ``u_lanes/g_lane[2].u_index/g_entry[7].value[13]``
 behind the entry's clock gate. With global-route parasitics the gate's leaf
 buffer took 112 ps and the last clock net 87 ps at FF, so the register is
-clocked about 250 ps after the launching index register. The placement
-estimate had not shown it. Detailed routing was in its second optimization
-pass (1,931 violations) when this pass was landed, so the unit has no GDS,
-final netlist or sign-off run yet.
+clocked about 250 ps after the launching index register. The placement estimate had not shown it: read on the same global-route
+database with placement parasitics, the two registers' clocks arrive
+within 12 ps of each other at SS (319.1 and 307.5 ps, clock wires as M5)
+and the path holds by +33.2 ps; with the global-route parasitics the
+capture clock arrives at 579.2 ps against 339.8 ps. The tree builder
+balanced the gated branch on its own wire estimate, and the routed clock
+nets below the gate (guides on M2 and M3 for most of their length) are far
+slower than that estimate.
+
+The first attempt at detailed routing stopped with the previous pass.
+Detailed routing was run again from the same database (6 threads) and took
+4 h 3 min, ending clean:
+
+.. code-block:: text
+
+   violations after each pass: 12094 1931 1482 121 35 8 1 1 0
+
+Final stage (the SLVT swap chosen in a session of its own, see the
+cluster's record):
+
+.. code-block:: text
+
+   vt_swap: 6868 of 30276 cells SLVT (22.7%), setup WNS 15.6 ps
+   vt_swap: 0 swapped to LVT, 0 undone, 6868 of 30276 cells SLVT (22.7%), setup WNS 15.6 ps
+   finish report_worst_slack
+   worst slack max -11.81
+                                  -156.38   slack (VIOLATED)
+
+Own checks on ``6_final.odb``:
+
+.. code-block:: text
+
+   FAIL hold_share lsu: 13.38% (limit under 10.0%), 657.3 of 4912.1 um2, 6442 holdN cells
+   PASS slvt_share lsu: 22.47% (limit at most 25.0%)
+   FAIL utilization lsu: 61.63% (target 52.0% within 1.0 points), cells 4968.0 um2 and macros 1123.6 um2 in a core of 174.312 x 56.700 um
+   scan_shift: spa_lsu, 3 chains, 6229 flops, balance ok 0.4%
+   scan_shift: PASS
+
+The hold miss of the gated entries stays in this database: the hold ECO on
+routed databases does not work yet (runs/array/route.rst, Hold ECO trial).
+The fix belongs to the tree: a clock wire estimate that matches the layers
+the clock nets are routed on, or the clock nets held to M4 and M5, so that
+the tree builder balances the gated branches against what routing gives.

@@ -14,40 +14,45 @@ SRAMs), `cluster` (placed four times, the west pair mirrored) and `lsu`
 (four 128x64 1R1W register files). The specification is doc/plan.rst and
 doc/interface.rst.
 
-![Placed top](runs/array/placed.png)
+![Routed top, run 7](runs/array/routed.png)
 
 ## Status
 
 Not signed off. This is the first full pass: every level has been taken
-through the clock tree and routing, with the targets and misses below. The
-full-size RTL passes its self-checking testbench and is frozen at commit
-`b0b911e` (doc/plan.rst, RTL freeze).
+through the clock tree, routing and GDS, and has had a whole sign-off run,
+with the targets and misses below. The full-size RTL passes its
+self-checking testbench and is frozen at commit `b0b911e` (doc/plan.rst, RTL
+freeze); the one later RTL change only holds the RTL's own checks until
+reset (design review R3-4).
 
-Layout figures come from run 10 of each partition and run 6 of the top
-(runs/runs.rst). The top is routed to M7 with its H-tree on M6 and M7, and
-has had a whole sign-off run against views of the partitions' clock-tree
-databases. The partitions were still in detailed routing when this pass was
-landed, so they have no GDS or sign-off run yet, and neither has the top's
-GDS. The runs and their records are in runs/, and every open sign-off item
-is listed in signoff/pending with its reason.
+Layout figures come from run 10 of each partition and run 7 of the top
+(runs/runs.rst). The top is routed to M7 with its H-tree on M6 and M7; it
+was placed and its tree built against the partitions' clock-tree views, and
+signed off against their routed views. The main misses: the SRAM supply
+grids of both partitions are not joined to the core grid (so grid, LVS and
+drop fail there), hold in the load-store unit (-159 ps at FF on clock-gated
+entries that the routed clock tree clocks late), flat insertion delay and
+skew, and partition utilization above 52%. Every open sign-off item is
+listed in signoff/pending with its reason; the runs and their records are in
+runs/, and flat timing in runs/flat_timing.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 800 MHz, WNS >= 0 | top +80.0 ps in the flow's final report, but -111.9 ps in sign-off on two scan-port endpoints (scan_in[8] to u_lsu/scan_in[0]); partitions not routed to the end: after global routing and setup repair cluster +28.8 ps, lsu +0.2 ps | top run 6, partitions run 10 (runs/) |
-| hold at FF | >= 0 | top -0.7 ps (sign-off, one scan link); partitions after global routing, unrepaired: cluster -61.6 ps, lsu -203.2 ps | same runs |
+| core clock at SS, setup | 800 MHz, WNS >= 0 | sign-off: cluster met, lsu -8.1 ps (9 input endpoints) and -16.3 ps on scan_out[1], top met; flat -139.6 ps on scan_in[8] into the load-store unit's first scan flop | partitions run 10, top run 7 (runs/) |
+| hold at FF | >= 0 | sign-off: cluster -46.9 ps, lsu -159.4 ps, top -31.1 ps; flat -158.5 ps | same runs |
 | setup / hold uncertainty | 40 ps / 8 ps | in every SDC | constraints/ |
 | AXI input and output delay | 560 ps | in the SDC; the load-store unit keeps 550 ps of it inside | constraints/, doc/plan.rst |
 | register port delay | 680 ps | in the SDC | constraints/ |
-| partition utilization | 52% (routed) | not measured routed; clock-tree databases: cluster 53.5%, lsu 61.6% | run 9 trees, doc/checks.rst |
+| partition utilization | 52% (routed) | cluster 53.48%, lsu 61.63% | run 10, make cluster-util lsu-util |
 | channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 5, doc/floorplan.rst |
-| insertion delay | at most 595 ps | not measured flat; estimated from the views 512.8 ps at SS | top run 6 tap report |
-| skew | at most 100 ps | not measured flat; estimated from the views 120.8 ps at SS, 78.4 ps at FF | top run 6 tap report |
-| five partition taps | within 25 ps | 12.6 ps at SS, 10.8 ps at FF (placement parasitics) | top run 6 tap report |
-| hold buffers | under 10% of cell area per level | top 3.38%; cluster 8.60% and lsu 13.38% on their clock-tree databases | top run 6, partitions run 9 trees |
-| idle power | at most 15% of full load at TT | 4.02% (clock-tree and placed databases, not routed) | doc/checks.rst |
-| SLVT share | at most 25% of cells | top 15.62%; partitions not routed (cluster 27.6% before the final stage's swap, 23.0% after it in a trial) | top run 6, flow/scripts/vt_swap.tcl |
-| static IR drop | at most 3% (1.0% partition, 2.0% top) | not measured by sign-off; the flow's own analysis of the top reads 3.10% with its default sources | top run 6 |
-| scan chains | balanced within 10%, every chain shifts | cluster 0.2%, lsu 0.6%, top 0.0% (11 chains); shift simulation passes on all three placed netlists | run 5, doc/dft.rst |
+| insertion delay | at most 595 ps | flat 738.1 ps at SS, 529.6 ps at FF | top run 7 with partitions run 10, runs/flat_timing.rst |
+| skew | at most 100 ps | flat 341.3 ps at SS, 272.6 ps at FF | same |
+| five partition taps | within 25 ps | flat 9.5 ps at SS, 6.5 ps at FF | same |
+| hold buffers | under 10% of cell area per level | top 3.76%, cluster 8.60%, lsu 13.38% | routed databases, run 10 and top run 7 |
+| idle power | at most 15% of full load at TT | 6.70% | make idle-power on the routed databases |
+| SLVT share | at most 25% of cells | top 15.32%, cluster 22.99%, lsu 22.47% | routed databases |
+| static IR drop | 1.0% in a partition, 2.0% at the top | partitions not computed (their SRAM grids are open); top: see signoff/pending | sign-off runs |
+| scan chains | balanced within 10%, every chain shifts | cluster 0.2%, lsu 0.4%, top 0.0% (11 chains); shift simulation passes on all three final netlists | make scan-sims, doc/dft.rst |
 | MAC per cycle | 8 | 8.000 | bench run `workload` |
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` |
 | bank accesses per cycle | 16 | 16.000 | bench run `workload` |
