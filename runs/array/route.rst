@@ -209,3 +209,33 @@ partitions' routed databases (each corner in a session of its own), and
 sign-off was run on them (``signoff run signoff/array.toml -j 4 --record``).
 
 .. image:: routed.png
+
+Run 7, sign-off
+---------------
+
+First on the clock-tree views, before the partitions' GDS existed
+(``signoff run signoff/array.toml -j 4``): setup -29.0 ps on
+``scan_in[8]`` to ``u_lsu/scan_in[0]``, hold -1.7 ps (3 endpoints), TT clock
+slew 74.9 ps at ``u_stream_ctl/ld_addr[15]/CLK`` (3 pins); electrical and
+gate-level simulation passed. Then on the routed partitions' views and the
+merged GDS (``--record``):
+
+.. code-block:: text
+
+   OPEN  slack        hold/func/FF: -0.031102 ns, u_spine_mem/ix_data[340]$_DFF_P_/QN to u_lsu/mem_ix_data[84]; 9 of 8020 endpoints miss
+   OPEN  clocks       slew/func/TT: 74.924 ps (at most 60), u_stream_ctl/ld_addr[15]$_DFF_P_/CLK; 3 of 3224 pins over
+   FAIL  macros       lef/spa_cluster, lef/spa_lsu: 11 differences from the LEF that the layout was made with:
+                      the obstructions on LVTN, the obstructions on LVTP, ... and 6 more
+   OPEN  lvs          shorts: 3 shorts: the inside of u_cluster_3 to u_spine_mem/_0141_ to u_spine_mem/net2801,
+                      net897 to the inside of u_cluster_1, cluster_ix_data[70] to the inside of u_cluster_2 ...
+   ir                 VDD 0.77% (5.40 mV), VSS 0.53% (3.71 mV), at the 210 bump points of each rail
+
+Setup passes at every corner on the routed views: the load-store unit's
+routed scan input needs less setup than its clock-tree view gave. The hold
+miss and the three shorts have one cause: the top was placed, balanced and
+routed against the partitions' clock-tree abstracts. Those have no
+obstructions over the wiring that the partitions' detailed routing added
+later, so top wires run where partition wires now are, and the ports'
+timing moved. The top must be run again, from synthesis, on the routed
+abstracts; continuing run 7's placement would not do, because the database
+keeps the abstracts it was placed with.

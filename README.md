@@ -32,7 +32,9 @@ signed off against their routed views. The main misses: the SRAM supply
 grids of both partitions are not joined to the core grid (so grid, LVS and
 drop fail there), hold in the load-store unit (-159 ps at FF on clock-gated
 entries that the routed clock tree clocks late), flat insertion delay and
-skew, and partition utilization above 52%. Every open sign-off item is
+skew, partition utilization above 52%, and three shorts at the top between
+top wires and partition wiring (the top was routed against the partitions'
+clock-tree abstracts). Every open sign-off item is
 listed in signoff/pending with its reason; the runs and their records are in
 runs/, and flat timing in runs/flat_timing.rst.
 
@@ -51,7 +53,7 @@ runs/, and flat timing in runs/flat_timing.rst.
 | hold buffers | under 10% of cell area per level | top 3.76%, cluster 8.60%, lsu 13.38% | routed databases, run 10 and top run 7 |
 | idle power | at most 15% of full load at TT | 6.70% | make idle-power on the routed databases |
 | SLVT share | at most 25% of cells | top 15.32%, cluster 22.99%, lsu 22.47% | routed databases |
-| static IR drop | 1.0% in a partition, 2.0% at the top | partitions not computed (their SRAM grids are open); top: see signoff/pending | sign-off runs |
+| static IR drop | 1.0% in a partition, 2.0% at the top | top 0.77% (VDD) and 0.53% (VSS) with the bump plan, partitions counted by their Liberty power (estimate); partitions not computed (their SRAM grids are open) | top run 7 and partitions run 10 sign-off |
 | scan chains | balanced within 10%, every chain shifts | cluster 0.2%, lsu 0.4%, top 0.0% (11 chains); shift simulation passes on all three final netlists | make scan-sims, doc/dft.rst |
 | MAC per cycle | 8 | 8.000 | bench run `workload` |
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` |
