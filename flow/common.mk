@@ -61,7 +61,14 @@ export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/grt_repair.tcl
+
+# DETAILED ROUTE
+# Run 10's router cleared the load-store unit by its 8th pass; the cluster
+# kept 2 markers from its 8th pass to its 64th, about an hour more. Passes
+# past 20 are left out; what is left then shows at sign-off (routing, drc).
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINAL REPORT
 # Late cells get their supply nets, and SLVT cells with slack to spare go

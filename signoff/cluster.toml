@@ -32,6 +32,18 @@ output_ns = [-0.090, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
+# The permutation field (bits 112:105) is decoded by the inter-cluster switch
+# at the top, and bits 127:113 are reserved (interface specification,
+# Microinstruction), so the cluster reads neither.
+[[allow]]
+what = "unread_input"
+names = ["uop_data[105]", "uop_data[106]", "uop_data[107]", "uop_data[108]", "uop_data[109]",
+  "uop_data[110]", "uop_data[111]", "uop_data[112]", "uop_data[113]", "uop_data[114]",
+  "uop_data[115]", "uop_data[116]", "uop_data[117]", "uop_data[118]", "uop_data[119]",
+  "uop_data[120]", "uop_data[121]", "uop_data[122]", "uop_data[123]", "uop_data[124]",
+  "uop_data[125]", "uop_data[126]", "uop_data[127]"]
+reason = "perm[3:0] (bits 112:105) is decoded by the inter-cluster switch at the top, and bits 127:113 are reserved (interface specification, Microinstruction)"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/models/fakeram_256x64.v"]

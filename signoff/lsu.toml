@@ -101,3 +101,26 @@ model = ["sim/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.v"]
+
+# FIXED AND UNREAD AXI FIELDS
+# The unit drives the AXI fields that the interface specification fixes (Loads
+# and stores: one ID, INCR bursts; Top ports: at most 16 beats), and reads no
+# response ID, since it issues one ID and expects responses in order.
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_awburst", "axi_arid", "axi_arburst", "axi_awlen[4]", "axi_awlen[5]",
+  "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "fixed AXI fields: ID 0, INCR bursts, at most 16 beats (interface specification, Loads and stores)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rid"]
+reason = "one ID for each direction and responses in order (interface specification, Loads and stores), so response IDs are not read"
+
+# An indexed address is ADDR + 4 * X[i] modulo 2^32 (interface specification,
+# Further rules): bits 31:30 of each 32-bit index word leave the address.
+[[allow]]
+what = "unread_input"
+names = ["mem_ix_data[30]", "mem_ix_data[31]", "mem_ix_data[62]", "mem_ix_data[63]",
+  "mem_ix_data[94]", "mem_ix_data[95]", "mem_ix_data[126]", "mem_ix_data[127]"]
+reason = "bits 31:30 of each index word are shifted out of ADDR + 4 * X[i] modulo 2^32 (interface specification, Further rules)"

@@ -18,10 +18,3 @@ export IO_PLACER_V = M5
 # where the columns face each other.
 export MACRO_ROWS_HALO_X = 10
 
-# DROP ANALYSIS IN THE FINAL REPORT
-# Left out: the SRAM grid's M5 straps join the macros' M4 bars but not the
-# core grid, so the flow's analysis stops on the first open shape
-# (PSM-0069, cluster run 10). The partition's drop is sign-off's (ir), on
-# the same grid.
-export PWR_NETS_VOLTAGES =
-export GND_NETS_VOLTAGES =

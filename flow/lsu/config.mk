@@ -13,10 +13,3 @@ export CORE_AREA = 1.080 1.080 175.392 57.780
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# DROP ANALYSIS IN THE FINAL REPORT
-# Left out: the SRAM grid's M5 straps join the macros' M4 bars but not the
-# core grid, so the flow's analysis stops on the first open shape
-# (PSM-0069, cluster run 10). The partition's drop is sign-off's (ir), on
-# the same grid.
-export PWR_NETS_VOLTAGES =
-export GND_NETS_VOLTAGES =

@@ -18,9 +18,13 @@ add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # SRAM GRID
-# The macros carry their supply on M4 bars. M5 straps cross every macro at
-# half the core pitch and drop onto each bar. The 1 um offset keeps the last
-# pair inside the narrower register file (8.36 um).
+# The macros carry their supply on M4 bars and obstruct M1 to M4 only, so the
+# core's M5 straps run on over them, and this grid only drops vias from those
+# straps onto each bar. A grid of its own with M5 straps over the macros
+# (run 10) joined the bars but nothing of the core grid, since the
+# core's M3 and M5 straps both run north to south and were cut around the
+# macros: every macro's supply was open at sign-off (grid, lvs, macros, ir).
+# At the 5.4 um pitch at least one VDD and one VSS strap crosses even the
+# narrower register file (8.36 um).
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
