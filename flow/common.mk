@@ -51,6 +51,10 @@ export TNS_END_PERCENT = 100
 # CLOCK TREE
 # Timing is repaired in the post-tree hook, after the SDC is read again
 # against the built tree.
+# Leaf clusters of at most 12 sinks within 20 um, so that no leaf net is
+# long enough to break the 60 ps clock-pin slew on M2 and M3.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,7 +1,11 @@
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um, and the tree is routed
-# on M4 and M5 (19 ohm/um on M5).
-set_wire_rc -clock -layer M5
+# The global router holds only the tree's inner nets to M4 and up. Leaf
+# nets, which carry most of the clock wire, go on the signal layers and
+# mostly on M2 and M3 (run 10), so the tree is built for M3's resistance
+# (36 ohm/um). With M5's 19 ohm/um, leaf nets of up to 175 um were taken
+# for fast: clock-pin slew reached 162 ps in the cluster and 257 ps in the
+# load-store unit at the typical corner.
+set_wire_rc -clock -layer M3
 
 # MACRO CLOCK PINS
 # The tree builder gives the macros a tree of their own, which clocks them
