@@ -1,86 +1,156 @@
-# HOLD ECO ON THE ROUTED DATABASE
-# NOT PART OF THE FLOW YET: no stage sources this script. Its one trial, on
-# the top's 6_1_fill.odb of top run 6 in a session of its own, repaired hold
-# from -0.7 to +10.0 ps with 86 buffers and legalized them, but the detailed
-# router then worked on every net and stood at 216,581 violations at 30% of
-# its first pass (the top's own routing had 761 there), so the trial was
-# stopped (runs/array/route.rst, Hold ECO trial).
-#
-# Meant to be sourced by the final stage's hook on 6_1_fill.odb. Hold after the tree
-# was repaired with placement parasitics, and what global and detailed
-# routing added to it is repaired here with extracted parasitics, read for
-# each corner on its own (with one read, the fast corner's hold read 6 ps
-# off sign-off's). Only the new buffers move: every other cell is locked
-# around legalization, and only the nets of the new cells lose their wires
-# and are routed again. Setup is kept by the repair's setup margin of 0.
-#
-# Settings: HOLD_SLACK_MARGIN (ps, the flow's own), HOLD_ECO_MAX_PERCENT
-# (buffer area the repair may add, percent of the design's), HOLD_ECO = 0
-# skips the stage (written to the log).
-if {[info exists ::env(HOLD_ECO)] && !$::env(HOLD_ECO)} {
-  puts "hold_eco: skipped (HOLD_ECO = 0)"
-  return
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# SOURCE
+# The filled database of HOLD_ECO_SOURCE (a flow variant, base by default)
+# is repaired into the 6_1_fill.odb of this run's own FLOW_VARIANT.
+# Parasitics come from child sessions (hold_eco_extract.tcl), because
+# extract_parasitics drops the detailed router's patch shapes from the
+# database it has loaded.
+set source_variant [expr {[info exists ::env(HOLD_ECO_SOURCE)] ? $::env(HOLD_ECO_SOURCE) : "base"}]
+if {$source_variant eq $::env(FLOW_VARIANT)} {
+  error "hold_eco: FLOW_VARIANT must differ from the source variant $source_variant"
 }
-set eco_margin $::env(HOLD_SLACK_MARGIN)
-set eco_percent [expr {[info exists ::env(HOLD_ECO_MAX_PERCENT)] ? $::env(HOLD_ECO_MAX_PERCENT) : 20}]
+set source_odb ../$source_variant/6_1_fill.odb
+set source_sdc ../$source_variant/6_1_fill.sdc
+file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
+if {![file exists $::env(RESULTS_DIR)/$source_odb]} {
+  error "hold_eco: no $::env(RESULTS_DIR)/$source_odb"
+}
+
+proc hold_eco_measure {odb sdc name} {
+  set spef $::env(RESULTS_DIR)/hold_eco_$name.spef
+  set figure_file $::env(REPORTS_DIR)/hold_eco_$name.txt
+  set log $::env(LOG_DIR)/hold_eco_extract_$name.log
+  file delete $spef $figure_file
+  if {[catch {exec env HOLD_ECO_ODB=$odb HOLD_ECO_SDC=$sdc HOLD_ECO_SPEF=$spef \
+      HOLD_ECO_SLACK=$figure_file {*}$::env(OPENROAD_CMD) -no_splash -log $log \
+      flow/scripts/hold_eco_extract.tcl >@ stdout 2>@ stderr} message]} {
+    error "hold_eco: the extraction session failed ($message), see $log"
+  }
+  if {![file exists $figure_file] || ![file exists $spef]} {
+    error "hold_eco: the extraction session wrote no $figure_file or $spef"
+  }
+  set file [open $figure_file]
+  set figures [dict create]
+  foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+      error "hold_eco: unreadable line in $figure_file: $line"
+    }
+    dict set figures [lindex $line 0] [lindex $line 1] [lindex $line 2]
+  }
+  close $file
+  foreach corner $::env(CORNERS) {
+    foreach check {setup hold} {
+      if {![dict exists $figures $check $corner]} {
+        error "hold_eco: $figure_file has no $check slack at the $corner corner"
+      }
+    }
+  }
+  if {![dict exists $figures hold_endpoints all]} {
+    error "hold_eco: $figure_file has no count of hold endpoints"
+  }
+  return [list $spef $figures]
+}
+
+# PARASITICS BEFORE
+lassign [hold_eco_measure $source_odb $source_sdc before] spef before
+load_design $source_odb $source_sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+set margin $::env(HOLD_SLACK_MARGIN)
 set block [ord::get_db_block]
 
-# PARASITICS, ONE READ PER CORNER
-proc hold_eco_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+# STATE BEFORE
+# Masters and places of every cell, and the pins of every signal net, so
+# that the nets the repair touches can be found afterwards.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+set unwired_before 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [net_pins $net]
+  dict set nets_before [$net getName] $pins
+  if {[llength $pins] > 1 && [$net getWire] eq "NULL"} {
+    incr unwired_before
   }
 }
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-set eco_spef $::env(RESULTS_DIR)/6_hold_eco_before.spef
-hold_eco_extract $eco_spef
-set hold_before [sta::worst_slack -min]
-set setup_before [sta::worst_slack -max]
-puts [format "hold_eco: before, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
-file delete $eco_spef
-
-if {$hold_before >= $eco_margin} {
-  puts "hold_eco: nothing to repair"
-  return
-}
+puts "hold_eco: $unwired_before signal nets without wires before the repair"
 
 # REPAIR
-set old_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] 1
-}
+# Every placed cell is locked before the repair, because the resizer
+# legalizes as it goes and moved about 900 old cells in the first try.
+# Resized cells are freed again for legalization.
 remove_fillers
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
-repair_timing -hold -hold_margin $eco_margin -setup_margin 0 \
-  -max_buffer_percent $eco_percent -verbose
-
-# PLACE ONLY THE NEW CELLS
-set new_insts {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $old_insts [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend new_insts $inst
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "hold_eco: [llength $new_insts] cells added"
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -start_incremental
+repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose
+
+# PLACE ONLY NEW AND RESIZED CELLS
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "hold_eco: $added cells added, $resized resized"
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
 }
+check_placement
 
-# ROUTE THE TOUCHED NETS AGAIN
+# NETS TO ROUTE AGAIN
+# A net is routed again if its pins changed or one of its cells is new,
+# resized or moved. Every other net keeps its wires, so the router only
+# fills the gaps.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed_cells $inst
+  }
+}
 set touched [dict create]
-foreach inst $new_insts {
+foreach inst $changed_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -88,28 +158,100 @@ foreach inst $new_insts {
     }
   }
 }
-set rewired 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+# A few nets come back from the resizer without wires although their pins
+# and cells are as before (4 on the cluster), and are routed again too. Many
+# of them would mean that wires were lost some other way, and the router
+# would then work on far more than this ECO, so the run stops.
+set restored {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched $name] &&
+      [llength [net_pins $net]] > 1 && [$net getWire] eq "NULL"} {
+    lappend restored $name
+  }
+}
+puts "hold_eco: [llength $restored] nets without wires and with unchanged pins: $restored"
+if {[llength $restored] > $unwired_before + [dict size $touched] / 10} {
+  error "hold_eco: [llength $restored] unchanged nets lost their wires, against [dict size $touched] changed nets"
+}
+foreach name $restored {
+  dict set touched $name [$block findNet $name]
+}
+
+set destroyed 0
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rewired
+    incr destroyed
   }
 }
-puts "hold_eco: [dict size $touched] nets touched, $rewired wires removed"
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_hold_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
+puts "hold_eco: [llength $changed_cells] cells changed, [dict size $touched] nets to route again, $destroyed wires removed"
 
-# AFTER
-hold_eco_extract $eco_spef
-file delete $eco_spef
-puts [format "hold_eco: after, setup WNS %.1f ps, hold WNS %.1f ps" \
-  [sta::worst_slack -max] [sta::worst_slack -min]]
+# ROUTING
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
+log_cmd write_db $::env(RESULTS_DIR)/6_hold_eco_grt.odb
+
+# The router's first pass routes every net that has a guide again, wired or
+# not, so the nets that keep their wires lose their guides here.
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr unguided
+  }
+}
+puts "hold_eco: guides removed from $unguided routed nets"
+
+# Same arguments as the flow's detailed route.
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/hold_eco_drc.rpt
+file delete $drc_report
+log_cmd detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
+if {![design_is_routed]} {
+  error "hold_eco: the design has unrouted nets after detailed routing"
+}
+set violations [detailed_route_num_drvs]
+if {![string is integer -strict $violations]} {
+  error "hold_eco: no violation count from the router ($violations)"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/hold_eco_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach name {6_1_fill.sdc 6_final.sdc} {
+  file copy -force $::env(RESULTS_DIR)/$source_sdc $::env(RESULTS_DIR)/$name
+}
+
+# PARASITICS AFTER
+lassign [hold_eco_measure 6_1_fill.odb 6_1_fill.sdc after] spef after
+puts "hold_eco: router left $violations violations ($drc_report)"
+puts "hold_eco: worst slack (ps)      before    after"
+foreach corner $::env(CORNERS) {
+  foreach check {setup hold} {
+    puts [format "hold_eco:   %-6s %-6s %9.1f %8.1f" $corner $check \
+      [dict get $before $check $corner] [dict get $after $check $corner]]
+  }
+}
+puts [format "hold_eco:   endpoints missing hold %3d %8d" \
+  [dict get $before hold_endpoints all] [dict get $after hold_endpoints all]]
