@@ -235,6 +235,148 @@ flop before that, so that one LRF flop drops out of chain 0::
     SCAN chain 1 expected 2124 measured 2124 bits 211 mismatches 0 unknown 0 ok
     scan_shift: FAIL 1 of 2 chains
 
+Scan links after the tree
+-------------------------
+
+The chains are stitched by location before the clock tree exists, so two
+neighbours in a chain often hang on different leaf nets of the tree. A link
+between two leaves has the skew between them and the 5% derate on the clock
+path below their common point, on top of the hold uncertainty and the
+10 ps repair margin, and hold repair then puts a delay cell on it. A link
+within one leaf shares its whole clock path, and in our trials none of
+them needed a hold cell.
+
+flow/scripts/scan_restitch.tcl re-orders the flops inside each chain once
+the tree is built. It is meant for the post-tree hook, after the macro
+clock pins are joined and before the SDC is read again, and the hook does
+not source it yet. The script:
+
+- finds every chain by tracing from its ``scan_in`` port through SI and QN,
+  passing any buffer on a link,
+- keeps each chain's flops, head port, tail flop and length, so the tail
+  stays the ungated flop that the stitcher put nearest ``scan_out``,
+- groups the other flops by the net at their clock pin, walks each group by
+  nearest neighbour, and orders the groups by nearest neighbour from the
+  ``scan_in`` pin, improved by 2-opt on the group centroids, with the tail's
+  own group last,
+- joins each SI pin to QN of its new predecessor, gives the first flop the
+  net that fed the old first flop, and removes buffers left without a load,
+- traces every chain again and checks its flops, order, tail and port.
+
+Long links are not buffered by the script, because ``repair_design`` after
+global routing sizes them. The script stops with an error on a flop in no
+chain or in two, a chain that forks, stops, loops or ends at another port,
+a tail on a gated clock, and any change of flops, length or tail after the
+reconnection. It was seen to stop on a copy of the load-store database in
+which one SI pin had been cut::
+
+    scan_restitch: chain 2 forks or stops after 2 flops at u_lanes/_226_ (scan loads: )
+
+Per chain it prints, and writes to ``scan_restitch.rpt`` in the reports
+folder, the flops, the leaves, the leaf changes along the chain and the
+chain wire (Manhattan, pin to pin), each before and after.
+
+Trial
+~~~~~
+
+We ran the flow's clock tree stage (``do-cts``, one thread) twice on copies
+of the ``3_place`` databases of run 11 of each partition: once with the
+post-tree hook as it stands, and once with a copy of the hook that sources
+the script just before its ``CONSTRAINTS AFTER THE TREE`` section. Hold
+cells are the cells named ``holdN``. A hold cell ends on SI when every load
+that it reaches through other hold cells is an SI pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``spa_lsu`` as is
+     - ``spa_lsu`` re-ordered
+     - ``spa_cluster`` as is
+     - ``spa_cluster`` re-ordered
+   * - leaf changes along the chains
+     - 5,179
+     - 798
+     - 3,470
+     - 516
+   * - chain wire (um)
+     - 8,964
+     - 23,447
+     - 7,219
+     - 12,251
+   * - hold endpoints before repair
+     - 6,112
+     - 2,388
+     - 3,525
+     - 1,173
+   * - hold cells
+     - 5,961
+     - 2,185
+     - 3,294
+     - 956
+   * - hold cell area (um2, share of cell area)
+     - 608.3 (12.2%)
+     - 222.9 (4.8%)
+     - 336.2 (7.5%)
+     - 97.5 (2.3%)
+   * - area added by hold repair (repair log)
+     - +13.4%
+     - +7.0%
+     - +5.7%
+     - +2.6%
+   * - hold cells that end on SI
+     - 3,481
+     - 481
+     - 2,316
+     - 329
+   * - worst hold slack at the end of the hook (ps)
+     - -13.5
+     - -16.4
+     - -18.8
+     - -18.6
+   * - worst setup slack at the end of the hook (ps)
+     - -55.3
+     - -27.9
+     - -8.3
+     - -8.3
+
+Every SI pin still behind a hold cell after the re-order sits on a leaf
+change or on the link from ``scan_in``. The worst hold endpoint of the
+load-store unit is in both runs the first flop of chain 2, fed from
+``scan_in[2]``, which the order cannot help. In the cluster it is
+``rst_n_q``, a functional path.
+
+The chains cost more wire, 2.6 times as much in the load-store unit and
+1.7 times in the cluster. A leaf net of about eight flops spans 17 um
+(median half-perimeter in the load-store unit), because the flops of one
+gated entry lie along the bit columns of its datapath, while the stitcher's
+serpentine takes about 1.4 um a link.
+
+We also tried a version that ordered the leaf groups by their clock arrival
+at the fast corner as well, so that a link steps to an earlier leaf where it
+can. In the load-store unit it left 21 links that step to a leaf more than
+10 ps later (306 in the stitched order), but the hold cells fell only from
+2,185 to 2,171. The arrival order matters little here, so the simpler order
+was kept.
+
+The shift test passed on netlists written from both re-ordered databases
+after hold repair, with the chain reports of the placement::
+
+    SCAN chain 0 expected 2070 measured 2070 bits 211 mismatches 0 unknown 0 ok
+    SCAN chain 1 expected 2080 measured 2080 bits 201 mismatches 0 unknown 0 ok
+    SCAN chain 2 expected 2079 measured 2079 bits 202 mismatches 0 unknown 0 ok
+    scan_shift: spa_lsu, 3 chains, 6229 flops, balance ok 0.5%
+    scan_shift: PASS
+    SCAN chain 0 expected 2136 measured 2136 bits 201 mismatches 0 unknown 0 ok
+    SCAN chain 1 expected 2122 measured 2122 bits 215 mismatches 0 unknown 0 ok
+    scan_shift: spa_cluster, 2 chains, 4258 flops, balance ok 0.7%
+    scan_shift: PASS
+
+Not done: global and detailed routing of the re-ordered databases, the
+``shift`` mode timing, and sign-off. The routing cost of the longer chains
+and the slew and capacitance repair of their long links after global
+routing are therefore not known.
+
 Reset check
 -----------
 
