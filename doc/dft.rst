@@ -272,6 +272,10 @@ which one SI pin had been cut::
 
     scan_restitch: chain 2 forks or stops after 2 flops at u_lanes/_226_ (scan loads: )
 
+No link in the trial databases below carried a buffer. On a copy with one
+buffer put on a link in mid-chain and one on the link from ``scan_in[0]``,
+the first was removed and the second kept, feeding the new first flop.
+
 Per chain it prints, and writes to ``scan_restitch.rpt`` in the reports
 folder, the flops, the leaves, the leaf changes along the chain and the
 chain wire (Manhattan, pin to pin), each before and after.

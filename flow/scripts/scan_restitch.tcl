@@ -40,12 +40,11 @@ proc restitch_gated {net} {
 }
 
 # Scan loads of a net, through buffers: SI pins of scan flops and scan_out
-# ports. Buffers on the way are returned too. A QN net also feeds the
-# functional logic, whose buffers are walked but lead to no scan load.
+# ports. A QN net also feeds the functional logic, whose buffers are walked
+# but lead to no scan load.
 proc restitch_loads {net} {
   set pins {}
   set ports {}
-  set buffers {}
   set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -66,13 +65,12 @@ proc restitch_loads {net} {
       } elseif {[regexp {^(BUF|HB)} $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend buffers $inst
           lappend nets $output
         }
       }
     }
   }
-  list $pins $ports $buffers
+  list $pins $ports
 }
 
 # Follows a chain from its scan_in port to the port it ends at.
@@ -82,7 +80,7 @@ proc restitch_trace {block index} {
   set flops {}
   set seen {}
   while 1 {
-    lassign [restitch_loads $net] pins ports buffers
+    lassign [restitch_loads $net] pins ports
     if {[llength $pins] + [llength $ports] != 1} {
       set names {}
       foreach pin $pins {
