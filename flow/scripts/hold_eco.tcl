@@ -201,8 +201,7 @@ puts "hold_eco: [llength $changed_cells] cells changed, [dict size $touched] net
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
 log_cmd write_db $::env(RESULTS_DIR)/6_hold_eco_grt.odb
 
-# The router's first pass routes every net that has a guide again, wired or
-# not, so the nets that keep their wires lose their guides here.
+# Only the nets to be routed keep their guides.
 set unguided 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

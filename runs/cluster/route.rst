@@ -167,3 +167,104 @@ cluster-util``):
    PASS slvt_share cluster: 22.99% (limit at most 25.0%)
    FAIL utilization cluster: 53.48% (target 52.0% within 1.0 points), cells 4501.9 um2 and macros 2809.0 um2 in a core of 98.496 x 138.780 um
 
+
+Hold ECO
+--------
+
+Run 10's routed database misses hold at the fast corner. The tree step
+repaired hold with placement parasitics, and the wire that routing added
+is not repaired by the flow. The worst paths end at bank 3 and on scan
+links in output buffer 0, whose capture clocks arrive 105 to 115 ps after
+their launch clocks at the fast corner (bank 3's clock pin at 281.7 ps,
+the launching register at 167.3 ps). Slower threshold flavours, which keep
+the routing, moved the worst hold only from -46.9 to -44.8 ps in a trial
+with 550 swaps, since the worst paths are a register and one HB4xp67
+already. Hold buffers are therefore needed, and with them new routing.
+
+The hold ECO is a stage of its own (``make cluster-hold-eco``, from
+``flow/eco.mk``). It reads ``6_1_fill.odb`` of the flow variant base and
+writes ``6_1_fill.odb`` of the variant holdeco, which then gets the flow's
+final report and GDS:
+
+- A child session extracts the database, and the ECO session reads that
+  SPEF once per corner. Extraction drops the router's patch shapes from
+  the database it has loaded. The first trial, on the top, extracted in the
+  editing session, and its router stood at 216,581 violations at 30% of
+  its first pass (Top clock tree and routing, Hold ECO trial).
+- Fill is removed and every placed cell is locked. ``repair_timing -hold``
+  then runs with the flow's 10 ps hold margin and a setup margin of 0 at
+  both corners, and only new or resized cells are legalized. Without the
+  lock, the resizer's own legalization moved 885 old cells, and 2,525 nets
+  had to be routed again instead of 974.
+- Every net whose pins changed, or whose cells are new, resized or moved,
+  loses its wire. The resizer had already removed the wires of all 974, and
+  4 nets with unchanged pins came back without wires as well. The stage
+  stops when such nets exceed a tenth of the touched ones.
+- Incremental global routing gives the touched nets their guides, and the
+  other nets lose theirs. Detailed routing takes the flow's own arguments.
+  On ASAP7 these are only the pass limit (``-droute_end_iter 20``), because
+  the platform sets no via-in-pin layers, so the trial's call differed from
+  the flow's only in its 64 passes.
+- Fill is placed again and the supplies are connected. A second child
+  session extracts the result and reads hold and setup at both corners.
+
+We tested the stage on a copy of run 10's database in
+``build/eco-cluster``, with three threads. The repair took 8 minutes:
+
+.. code-block:: text
+
+   hold_eco_extract: fast hold worst slack -46.9 ps
+   hold_eco_extract: 155 endpoints miss hold
+   [INFO RSZ-0046] Found 324 endpoints with hold violations.
+       final |       3 |       1 |            0 |    +0.7% |   3.603 |   0.000 | u_srf/g_bank[3].u_bank/u_ram/addr_in[7]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   hold_eco: 485 cells added, 0 resized
+   hold_eco: 485 cells changed, 974 nets to route again, 0 wires removed
+
+The fast corner's hold before the repair equals sign-off's on run 10,
+though the flow counts 155 failing endpoints where sign-off counted 139.
+The resizer stayed at -27.3 ps on bank 3's ``wd_in[39]`` from its 40th to
+its 320th iteration, and ended 6.4 ps short of the margin on its own
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - run 10, extracted
+     - after the repair, resizer's estimate
+     - after routing, extracted
+   * - hold, fast
+     - -46.9
+     - +3.6 (worse corner)
+     - not reached
+   * - hold, slow
+     - +7.5
+     - at least +3.6
+     - not reached
+   * - setup, slow
+     - +16.5
+     - not read
+     - not reached
+   * - setup, fast
+     - +213.5
+     - not read
+     - not reached
+
+Detailed routing did not fit the ECO's budget:
+
+- Pin access covers the whole block every time, 11 to 18 minutes at two
+  or three threads.
+- With guides on every net, the first pass visited the whole die and
+  stood at 906 violations at 30% after 15 minutes (10.6 GB); run 10's own
+  first pass had 2,580 there. We stopped it.
+- With guides only on the 974 touched nets (7,096 guides against
+  308,039), the first pass took the same time and stood at 917 at 30%.
+- A single pass in the router's marker-driven mode (``-single_step_dr``,
+  then ``drt::step_dr`` with ripup mode 0) finished at once and routed
+  nothing, because an unrouted net makes no marker. With
+  ``-no_pin_access`` the router crashed while reading the guides.
+
+A first pass over the die costs about an hour at three threads here,
+however small the change, so the routed result, its extracted slack and
+the sign-off figure on it are still open.
