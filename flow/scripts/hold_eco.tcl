@@ -201,16 +201,6 @@ puts "hold_eco: [llength $changed_cells] cells changed, [dict size $touched] net
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
 log_cmd write_db $::env(RESULTS_DIR)/6_hold_eco_grt.odb
 
-# Only the nets to be routed keep their guides.
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr unguided
-  }
-}
-puts "hold_eco: guides removed from $unguided routed nets"
-
 # Same arguments as the flow's detailed route.
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1

@@ -200,8 +200,9 @@ final report and GDS:
   loses its wire. The resizer had already removed the wires of all 974, and
   4 nets with unchanged pins came back without wires as well. The stage
   stops when such nets exceed a tenth of the touched ones.
-- Incremental global routing gives the touched nets their guides, and the
-  other nets lose theirs. Detailed routing takes the flow's own arguments.
+- Incremental global routing gives the touched nets new guides, and the
+  result is kept as ``6_hold_eco_grt.odb``. Detailed routing takes the
+  flow's own arguments.
   On ASAP7 these are only the pass limit (``-droute_end_iter 20``), because
   the platform sets no via-in-pin layers, so the trial's call differed from
   the flow's only in its 64 passes.
@@ -256,15 +257,26 @@ Detailed routing did not fit the ECO's budget:
 - Pin access covers the whole block every time, 11 to 18 minutes at two
   or three threads.
 - With guides on every net, the first pass visited the whole die and
-  stood at 906 violations at 30% after 15 minutes (10.6 GB); run 10's own
+  stood at 906 violations at 30% after 15 minutes (10.6 GB). Run 10's own
   first pass had 2,580 there. We stopped it.
 - With guides only on the 974 touched nets (7,096 guides against
-  308,039), the first pass took the same time and stood at 917 at 30%.
+  308,039), the first pass took the same time and stood at 917 at 30% and
+  1,472 at 60%. At 70%, after 39 minutes, the router stopped on a pin of an
+  untouched net:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin u_srf/u_landing_fifo/g_entry\[13\].entry\[18\]$_DFF_P_/SE does not have access point
+
+  Since the guides changed neither the time nor the count, the stage keeps
+  them on every net.
 - A single pass in the router's marker-driven mode (``-single_step_dr``,
   then ``drt::step_dr`` with ripup mode 0) finished at once and routed
   nothing, because an unrouted net makes no marker. With
   ``-no_pin_access`` the router crashed while reading the guides.
 
-A first pass over the die costs about an hour at three threads here,
-however small the change, so the routed result, its extracted slack and
-the sign-off figure on it are still open.
+A first pass over the die costs 50 minutes or more at three threads here,
+however small the change, and the stage has not yet routed to the end. The
+routed result, its extracted slack, the final report and GDS of the
+variant, and sign-off's figure on it are still open, and so is DRT-1231,
+which may stop the stage's own run as well.
