@@ -202,10 +202,12 @@ final report and GDS:
   stops when such nets exceed a tenth of the touched ones.
 - Incremental global routing gives the touched nets new guides, and the
   result is kept as ``6_hold_eco_grt.odb``. Detailed routing takes the
-  flow's own arguments.
-  On ASAP7 these are only the pass limit (``-droute_end_iter 20``), because
-  the platform sets no via-in-pin layers, so the trial's call differed from
-  the flow's only in its 64 passes.
+  routing arguments that the flow builds from the platform and design
+  settings. On ASAP7 that is only the pass limit
+  (``DETAILED_ROUTE_END_ITERATION``), since the platform sets no via-in-pin
+  layers. The trial's call (``-droute_end_iter 64``) therefore routed as
+  run 10's own detailed route did, and the missing arguments were not the
+  cause of its failure.
 - Fill is placed again and the supplies are connected. A second child
   session extracts the result and reads hold and setup at both corners.
 
