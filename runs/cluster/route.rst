@@ -205,9 +205,9 @@ final report and GDS:
   routing arguments that the flow builds from the platform and design
   settings. On ASAP7 that is only the pass limit
   (``DETAILED_ROUTE_END_ITERATION``), since the platform sets no via-in-pin
-  layers. The trial's call (``-droute_end_iter 64``) therefore routed as
-  run 10's own detailed route did, and the missing arguments were not the
-  cause of its failure.
+  layers. The trial's call (``-droute_end_iter 64``) therefore matched the
+  flow's call of that time, which run 10's log shows with 64 passes too,
+  and the missing arguments were not the cause of its failure.
 - Fill is placed again and the supplies are connected. A second child
   session extracts the result and reads hold and setup at both corners.
 
