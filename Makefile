@@ -55,3 +55,4 @@ include flow/handoff.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/signoff.mk
+include flow/eco.mk
