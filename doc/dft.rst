@@ -376,10 +376,42 @@ after hold repair, with the chain reports of the placement::
     scan_shift: spa_cluster, 2 chains, 4258 flops, balance ok 0.7%
     scan_shift: PASS
 
-Not done: global and detailed routing of the re-ordered databases, the
-``shift`` mode timing, and sign-off. The routing cost of the longer chains
-and the slew and capacitance repair of their long links after global
-routing are therefore not known.
+We then ran the flow's global routing stage (``do-5_1_grt``, one thread)
+on the re-ordered load-store database and compared it with the same stage
+of run 11, which had the tree as is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 11
+     - re-ordered
+   * - routed nets
+     - 31,489
+     - 28,089
+   * - global route wire (um)
+     - 212,058
+     - 212,752
+   * - usage, overflow
+     - 27.5%, 0
+     - 28.3%, 0
+   * - extra router iterations to clear overflow
+     - 15
+     - 12
+   * - slew violations repaired after global routing
+     - 85 nets
+     - 82 nets
+   * - worst setup and hold slack at the end of the stage (ps)
+     - -20.2, -112.4
+     - +0.2, -105.4
+
+The longer chains are offset by the hold cells that they save, and the
+slew repair after global routing finds no more long nets than before. We
+did not look up the endpoints of the hold miss at the end of the stage in
+either run.
+
+Not done: global routing of the re-ordered cluster, detailed routing of
+either, the ``shift`` mode timing, and sign-off.
 
 Reset check
 -----------
