@@ -88,6 +88,11 @@ foreach iterm $::macro_clock_pins {
     [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# SCAN LINKS
+# Chains are re-ordered by clock leaf before hold repair (run 11's trial:
+# lsu hold cells 5,961 to 2,185, cluster 3,294 to 956).
+source flow/scripts/scan_restitch.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets follow the mean clock arrival once the tree is built, so
 # the SDC is read again with clock_tree_built set.
