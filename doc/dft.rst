@@ -494,8 +494,10 @@ run with a reset term removed has not been tried.
 Not covered
 -----------
 
-- The shift test has run on placed netlists only, not after the clock tree,
-  timing repair or routing.
+- The shift test has run on the placed netlists and on the final netlists
+  of partition run 10 and top run 7 (``SCAN_STAGE=6_final``). The chains
+  re-ordered after the tree have been simulated on tree-stage copies only
+  (see above), not yet on a routed netlist.
 - Shift timing and hold on the chains are left to the sign-off's ``shift``
   mode. No lockup latch is used, because every flop is on the one clock.
 - No capture test, ATPG or fault coverage has been run, and no scan DEF is
