@@ -304,6 +304,36 @@ across the levels is in flat_timing.rst.
      - 0
      - 276.048 x 368.010
      - array/route.rst
+   * - cluster
+     - 11
+     - global route; detailed routing killed for memory, then stopped for time
+     - +0.03 (flow, after global routing)
+     - -
+     - -113.1 (global-route parasitics, FF)
+     - 0
+     - not routed
+     - 100.656 x 140.940
+     - cluster/route.rst
+   * - lsu
+     - 11
+     - GDS; sign-off run
+     - -44.35 (flow), -48.1 (sign-off, SS)
+     - -0.153 (sign-off)
+     - -68.2 (sign-off, FF)
+     - 0
+     - 2
+     - 176.472 x 58.860
+     - lsu/route.rst
+   * - array
+     - 8
+     - GDS with both partitions' run 10; sign-off run on their routed views
+     - -92.34 (flow, on scan_en); -20.3 (sign-off, SS)
+     - -0.044 (sign-off)
+     - -10.0 (sign-off, FF)
+     - 0
+     - 0
+     - 276.048 x 368.010
+     - array/route.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as

@@ -1,4 +1,23 @@
 name,figure,value
+array,bench_alu_per_cycle,8
+array,bench_bank_per_cycle,16
+array,bench_beat_per_cycle,1
+array,bench_cycles,3038
+array,bench_mac_per_cycle,8
+array,bench_window_end_ns,2461.97
+array,bench_window_start_ns,2274.47
+array,cell_area_um2,2166.53
+array,core_area_um2,101439
+array,die_area_um2,101588
+array,excepted_endpoints,0
+array,exceptions,2
+array,hold_slack_ns,-0.009993
+array,period_ns,1.25
+array,power_mw,112.279
+array,setup_slack_ns,-0.020342
+array,synth_cells,12901
+array,timed_endpoints,16586
+array,wire_length_um,254814
 cluster,bench_alu_per_cycle,8
 cluster,bench_bank_per_cycle,16
 cluster,bench_beat_per_cycle,1
@@ -25,15 +44,15 @@ lsu,bench_cycles,3038
 lsu,bench_mac_per_cycle,8
 lsu,bench_window_end_ns,2461.97
 lsu,bench_window_start_ns,2274.47
-lsu,cell_area_um2,4912.12
+lsu,cell_area_um2,4992.47
 lsu,core_area_um2,9883.49
 lsu,die_area_um2,10387.1
 lsu,excepted_endpoints,0
 lsu,exceptions,2
-lsu,hold_slack_ns,-0.1594
+lsu,hold_slack_ns,-0.068207
 lsu,period_ns,1.25
-lsu,power_mw,26.5413
-lsu,setup_slack_ns,-0.016264
-lsu,synth_cells,22977
+lsu,power_mw,26.7294
+lsu,setup_slack_ns,-0.048052
+lsu,synth_cells,23000
 lsu,timed_endpoints,26640
-lsu,wire_length_um,172440
+lsu,wire_length_um,156424

@@ -239,3 +239,63 @@ later, so top wires run where partition wires now are, and the ports'
 timing moved. The top must be run again, from synthesis, on the routed
 abstracts; continuing run 7's placement would not do, because the database
 keeps the abstracts it was placed with.
+
+Run 8
+-----
+
+Run 8 is the top again from its floorplan, now against the views written
+from the routed partitions of run 10 (``make array-final
+PARTITION_BUILD=build/p10``, three threads). ``build/p10`` held a copy of
+the partitions' run 10 results, because their run 11 was starting in their
+own build folders. Its flow settings are run 7's; the global-route hook
+that holds the tree's inner nets to M4 and up (``flow/scripts/grt_pre.tcl``)
+was sourced too, and changes nothing the platform's settings had not set.
+Figures, ps:
+
+.. code-block:: text
+
+   after the tree (cts_post.tcl)      setup -106.89   hold +9.26   (810 hold buffers)
+   after global routing and repair    setup -127.67   hold -19.93  overflow 0
+   detailed routing                   4385 564 347 1 0 violations, 1 h 43 min
+   final report                       setup -92.34    hold -7.94
+
+The flow's setup miss is ``scan_en`` into ``u_lsu``: the flow leaves
+``scan_en`` free so that shift paths get hold repair, and so times it as a
+functional input. Sign-off holds it in func mode and times it at the shift
+clock in shift mode, where it passes.
+
+The tap report of the final database matches the spine taps to the
+partitions' registers within 8.8 and 9.5 ps at FF (run 7: about 100 ps,
+from the clock-tree views). Own checks: hold buffers 3.82% of cell area,
+SLVT 15.31% of cells (``make array-holdshare array-slvt``).
+
+Sign-off (``signoff run signoff/array.toml -j 3 --record``), with run 10's
+partition GDS copied into the partitions' result folders for its layout
+checks:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS: -0.020342 ns (at least 0), scan_in[4] to u_cluster_2/scan_in[0]; 3 of 8020 endpoints miss
+   OPEN  slack        hold/func/FF: -0.009993 ns (at least 0), u_spine_mem/st_data[207]$_DFF_P_/QN to u_spine_mem/st_data[335]$_DFF_P_/D; 30 of 8020 endpoints miss
+   OPEN  clocks       slew/func/TT: 61.935 ps (at most 60), u_taps/cluster_busy_q[1]$_SDFF_PN0_/CLK; 1 of 3224 pins over
+   FAIL  electrical   slew/func/SS: 1 pins over; worst u_taps/u_tap_lsu/u_icg/ENA 0.3235 ns (at most 0.32)
+   FAIL  ir           drop/VDD: 2.2014 % (at most 2), 15.4 mV at u_cluster_1 (226.033, 304.739)
+   FAIL  ir           drop/VSS: 2.3073 % (at most 2), 16.2 mV at u_lsu (137.46, 29.684)
+   PASS  macros, lvs  (run 7's LEF differences and three shorts are gone)
+
+Running the top on the routed views removed run 7's shorts and LEF
+differences and took hold from -31.1 to -10.0 ps. What is left:
+
+- Setup on ``scan_in[4]`` into a cluster's chain, the long wire from the
+  north edge that run 7 showed on ``scan_in[8]``. A top register ahead of
+  each partition chain would make it a register-to-register path.
+- Hold of -10.0 ps on 30 spine paths at FF: what routing added after the
+  tree's repair. The hold ECO stage does not yet route in reasonable time
+  (runs/cluster/route.rst, Hold ECO).
+- Drop of 2.20% and 2.31%, against run 7's 0.77% and 0.53% on the same
+  grid and bump plan. This run's analysis loads each cluster with 17.6 mW
+  from its view; whether run 7's loaded the partitions at all was not
+  checked, since its sign-off folder has since been overwritten. The grid
+  needs more strap or via capacity over the partitions.
+- One tap gate's enable (0.3235 ns against 0.32 ns) and one clock pin at
+  TT (61.9 ps against 60 ps).

@@ -33,6 +33,11 @@ threads.
      - run 9 clock tree
      - own repair after global routing, setup only
      - see below
+   * - 11
+     - synthesis, then the tree again
+     - SRAM supply from the core straps, clock tree for M3 wire with smaller
+       leaf clusters, detailed routing bounded at 20 passes
+     - stopped in detailed routing (killed once for memory, then for time)
 
 Run 6: congestion over the banks
 --------------------------------
@@ -282,3 +287,57 @@ however small the change, and the stage has not yet routed to the end. The
 routed result, its extracted slack, the final report and GDS of the
 variant, and sign-off's figure on it are still open, and so is DRT-1231,
 which may stop the stage's own run as well.
+
+
+Run 11
+------
+
+Run 11 carries three changes, each from a fault that run 10's sign-off or
+its layout showed.
+
+- SRAM supply. Run 10's SRAM grid put M5 straps on the banks' M4 bars and
+  joined nothing of the core grid, whose M3 and M5 straps also run north to
+  south and were cut around the banks, so every bank's VDD and VSS was open
+  (sign-off grid, lvs, macros, ir). The banks obstruct only M1 to M4, so
+  the core's M5 straps now run on over them, and the macro grid only drops
+  vias from those straps onto the bars (``flow/scripts/pdn_partition.tcl``).
+  ``check_power_grid`` on the floorplan: "All shapes on net VDD are
+  connected", and the same for VSS.
+- Clock wire estimate. The global router holds only the tree's inner nets
+  to the clock layers (M4 and up); leaf nets go on the signal layers, mostly
+  M2 and M3. Run 10's tree was built for M5's 19 ohm/um, and its leaf nets
+  under the stream buffers' slot gates, up to 60 um across, reached 162 ps
+  of clock-pin slew at TT. The tree is now built for M3 (36 ohm/um), with
+  leaf clusters of at most 12 sinks within 20 um.
+- Detailed routing stops after 20 passes (run 10 kept 2 markers from its
+  8th pass to its 64th, about an hour).
+
+The tree step, with the hook's repair:
+
+.. code-block:: text
+
+   clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 -sink_clustering_max_diameter 20
+   [INFO RSZ-0046] Found 3525 endpoints with hold violations.
+       final |       5 |      56 |            0 |    +5.7% | -18.554 | -952.782 | rst_n_q$_DFF_P_/D
+    214.80 setup skew
+   worst slack max -8.27
+   worst slack min -18.75
+
+After global routing (overflow 0) and the hook's setup repair, hold read
+-113.1 ps at FF with global-route parasitics, on output buffer 0's slot
+registers behind their slot gate. The capture clock arrives 213 ps after
+the launch clock (``u_comm/received_word``, behind the receive gate). The
+largest parts are the wire from ``clkbuf_1_1__f_clk`` to the leaf buffer
+(60.1 ps, 180 ps slew, 25.5 fF of wire to ten loads), that leaf buffer's
+net to four slot gates 39 um away, and the last leaf net (62.9 ps). The
+tree builder's own delay model saw these branches as balanced, so the
+smaller clusters and the M3 estimate did not remove the miss. The hold ECO
+above is the repair for it once it routes in reasonable time.
+
+Detailed routing (six threads) reached 11,138 violations after its first
+pass and 1,989 after its second. It was then killed by the kernel for
+memory (``Out of memory: Killed process 27382 (openroad.bin)``, 12 GB),
+while two detailed routes, a hold ECO trial and the top's sign-off shared
+the machine's 47 GB. It was started again from the global-route database
+and stopped by hand during its first pass, since it could not finish with
+time left for the final stage and sign-off. Run 11 has no routed database.

@@ -27,6 +27,11 @@ the table says otherwise.
    * - 10
      - from run 9's tree, own repair after global routing, setup only
      - see below
+   * - 11
+     - register files grouped at the east end, SRAM supply from the core
+       straps, clock tree for M3 wire with smaller leaf clusters, detailed
+       routing bounded at 20 passes
+     - see below
 
 Run 7: the W head register
 --------------------------
@@ -128,3 +133,99 @@ routed databases does not work yet (runs/array/route.rst, Hold ECO trial).
 The fix belongs to the tree: a clock wire estimate that matches the layers
 the clock nets are routed on, or the clock nets held to M4 and M5, so that
 the tree builder balances the gated branches against what routing gives.
+
+
+Run 11
+------
+
+Run 10's clock nets were the cause of its hold miss, and their layout was
+the cause of that. Its routed clock nets were on average 1.4 to 2.6 times
+their half-perimeter, as signal nets of the same pin count are, but the
+nets of the gated index entries in lane 2 ran at 4.5 to 5.2 times: the
+leaf buffer that clocks four entry gates had 110 um of wire for a
+half-perimeter of 21 um, and entry 7's leaf 175 um for 39 um. The four
+register files stood one in each quarter of the width, flush with the north
+edge. Over a register file M1 to M4 are blocked and M5 runs north to south,
+so no layer crosses one from east to west, and nets between the pockets
+went round under the macros. Run 11 changes:
+
+- Floorplan. The register files stand together at the east end, centred
+  between the north and south edges, as two back-to-back pairs (R0 and MY):
+  the first faces the open core to the west, the middle two face a shared
+  12 um pin channel, and the last faces an 8 um channel along the east edge
+  (``flow/lsu/macros.tcl``). The core west of them is one block about
+  120 um wide.
+- SRAM supply from the core's M5 straps, the clock tree for M3 wire with
+  leaf clusters of 12 sinks within 20 um, and detailed routing bounded at
+  20 passes, as in the cluster's run 11.
+
+The tree step, with the hook's repair:
+
+.. code-block:: text
+
+   clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 -sink_clustering_max_diameter 20
+   [INFO RSZ-0046] Found 6112 endpoints with hold violations.
+       final |      26 |     103 |            0 |   +13.4% | -13.319 | -189.480 | u_lanes/store_word[40]$_DFF_P_/SI
+    216.53 setup skew
+   worst slack max -55.28
+   worst slack min -13.49
+
+Hold repair after the tree again took 13.4% more area, most of it on scan
+links between neighbours on different clock leaves. A re-order of the
+chains by clock leaf after the tree, tried on a copy of this placement,
+cut the hold cells from 5,961 to 2,185 (12.2% to 4.8% of cell area) and
+left the shift simulation passing (doc/dft.rst, Scan links after the tree).
+It is in the flow from the next run; run 11 does not have it.
+
+After global routing (overflow 0) the hook's setup repair ended at
+-20.2 ps, and hold read -112.4 ps at FF with global-route parasitics.
+
+Detailed routing (six threads, on a machine shared with the top's run and
+sign-off) took 4 h 6 min and stopped at its pass limit with 2 markers:
+
+.. code-block:: text
+
+   violations after each pass: 12848 1917 1407 124 43 35 35 2 2 2 2 2 2 2 2 2 2 2
+
+Final stage. The flow's drop analysis runs again now that the register
+files' supply is joined to the grid:
+
+.. code-block:: text
+
+   vt_swap: 0 swapped to LVT, 0 undone, 6799 of 30972 cells SLVT (22.0%), setup WNS 34.5 ps
+   Percentage drop  : 0.40 %      (VDD)
+   Percentage drop  : 0.32 %      (VSS)
+   worst slack max -44.35
+
+Own checks on ``6_final.odb``:
+
+.. code-block:: text
+
+   FAIL hold_share lsu: 14.54% (limit under 10.0%), 725.8 of 4992.5 um2, 7140 holdN cells
+   PASS slvt_share lsu: 21.75% (limit at most 25.0%)
+   FAIL utilization lsu: 62.32% (target 52.0% within 1.0 points), cells 5035.7 um2 and macros 1123.6 um2 in a core of 174.312 x 56.700 um
+
+.. image:: routed.png
+
+Sign-off (``signoff run signoff/lsu.toml -j 8 --record``):
+
+.. code-block:: text
+
+   PASS  grid, macros, ir   drop 0.38% on VDD and 0.29% on VSS (run 10: both supplies open)
+   OPEN  slack        hold/func/FF: -0.068207 ns, u_lanes/store_word[28]$_DFF_P_/QN to u_lanes/g_lane[0].u_store/g_entry[1].value[28]$_DFF_P_/D; 156 of 12943 endpoints miss
+   OPEN  slack        setup/func/SS: -0.048052 ns, mem_st_data[15] to u_lanes/store_word[15]$_DFF_P_/D; 11 of 12943 endpoints miss
+   OPEN  clocks       slew/func/TT: 193.15 ps (at most 60), u_lanes/g_lane[0].u_store/g_entry[1].value[27]$_DFF_P_/CLK; 112 of 6229 pins over
+   OPEN  clocks       port_skew/func/SS/clk: 0.069454 ns (at most 0.0625); 23 of 1085 port registers over
+   OPEN  electrical   slew/func/SS: 39 pins over; worst u_lanes/g_lane[2].u_index/_2131_/B 0.3524 ns (at most 0.32)
+   FAIL  routing      rules/Short/M4: 2: VDD and u_rd/buffer_data[58] at 138.081 32.796 um, inst:u_rd/u_buffer_low/u_ram and u_rd/buffer_data[58]
+   OPEN  lvs          shorts: 1 shorts: VDD to u_rd/buffer_data[58] on M4 at 138.060 32.796 um
+
+The supply fault is gone, and hold at FF went from -159.4 ps on 1,196
+endpoints to -68.2 ps on 156. The worst hold paths now run from the
+store-word input registers into the store entries, the same kind of
+gated branch that is clocked late once routed. Clock-pin slew is lower
+(193 ps on 112 pins against 257 ps on 189) but the 12-sink, 20 um leaf
+clusters did not bring it to 60 ps. The one short sits at a pin of the
+mirrored register file ``u_rd/u_buffer_low``, whose pins face east; the
+router kept it from its 8th pass to its limit. Run 10's register files,
+all unmirrored, routed clean, so the mirrored pair is the first suspect.

@@ -14,7 +14,7 @@ SRAMs), `cluster` (placed four times, the west pair mirrored) and `lsu`
 (four 128x64 1R1W register files). The specification is doc/plan.rst and
 doc/interface.rst.
 
-![Routed top, run 7](runs/array/routed.png)
+![Routed top, run 8](runs/array/routed.png)
 
 ## Status
 
@@ -25,36 +25,38 @@ self-checking testbench and is frozen at commit `b0b911e` (doc/plan.rst, RTL
 freeze); the one later RTL change only holds the RTL's own checks until
 reset (design review R3-4).
 
-Layout figures come from run 10 of each partition and run 7 of the top
-(runs/runs.rst). The top is routed to M7 with its H-tree on M6 and M7; it
-was placed and its tree built against the partitions' clock-tree views, and
-signed off against their routed views. The main misses: the SRAM supply
-grids of both partitions are not joined to the core grid (so grid, LVS and
-drop fail there), hold in the load-store unit (-159 ps at FF on clock-gated
-entries that the routed clock tree clocks late), flat insertion delay and
-skew, partition utilization above 52%, and three shorts at the top between
-top wires and partition wiring (the top was routed against the partitions'
-clock-tree abstracts). Every open sign-off item is
-listed in signoff/pending with its reason; the runs and their records are in
-runs/, and flat timing in runs/flat_timing.rst.
+Layout figures come from run 8 of the top, run 11 of the load-store unit
+and run 10 of the cluster (runs/runs.rst). The top is routed to M7 with its
+H-tree on M6 and M7, placed, balanced and signed off against the routed
+partitions' views of run 10. The load-store unit's run 11 joins its SRAM
+supply to the core grid and groups its register files at the east end; the
+cluster's run 11, with the same supply fix, did not finish routing, so the
+cluster's figures are still run 10's, whose SRAM supply is open. The main
+misses: hold after routing in every level (a hold ECO stage exists but does
+not yet route in reasonable time), partition clock-pin slew and flat skew
+and insertion delay, hold-buffer share and utilization of the load-store
+unit, the top's static drop (2.2% against 2.0%), and scan inputs into the
+partition chains at the top. Every open sign-off item is listed in
+signoff/pending with its reason; the runs and their records are in runs/,
+and flat timing in runs/flat_timing.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 800 MHz, WNS >= 0 | sign-off: cluster met, lsu -8.1 ps (9 input endpoints) and -16.3 ps on scan_out[1], top met; flat -139.6 ps on scan_in[8] into the load-store unit's first scan flop | partitions run 10, top run 7 (runs/) |
-| hold at FF | >= 0 | sign-off: cluster -46.9 ps, lsu -159.4 ps, top -31.1 ps; flat -158.5 ps | same runs |
+| core clock at SS, setup | 800 MHz, WNS >= 0 | sign-off: cluster met (run 10), lsu -48.1 ps (11 input endpoints, run 11), top -20.3 ps on scan_in[4] into a cluster chain (run 8); flat -103.6 ps on scan_in[10] | top run 8, lsu run 11, cluster run 10 (runs/) |
+| hold at FF | >= 0 | sign-off: cluster -46.9 ps (run 10), lsu -68.2 ps (run 11; run 10: -159.4), top -10.0 ps (run 8); flat -158.5 ps (with lsu run 10) | same runs |
 | setup / hold uncertainty | 40 ps / 8 ps | in every SDC | constraints/ |
 | AXI input and output delay | 560 ps | in the SDC; the load-store unit keeps 550 ps of it inside | constraints/, doc/plan.rst |
 | register port delay | 680 ps | in the SDC | constraints/ |
-| partition utilization | 52% (routed) | cluster 53.48%, lsu 61.63% | run 10, make cluster-util lsu-util |
+| partition utilization | 52% (routed) | cluster 53.48% (run 10), lsu 62.32% (run 11) | make cluster-util lsu-util |
 | channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 5, doc/floorplan.rst |
-| insertion delay | at most 595 ps | flat 738.1 ps at SS, 529.6 ps at FF | top run 7 with partitions run 10, runs/flat_timing.rst |
-| skew | at most 100 ps | flat 341.3 ps at SS, 272.6 ps at FF | same |
-| five partition taps | within 25 ps | flat 9.5 ps at SS, 6.5 ps at FF | same |
-| hold buffers | under 10% of cell area per level | top 3.76%, cluster 8.60%, lsu 13.38% | routed databases, run 10 and top run 7 |
-| idle power | at most 15% of full load at TT | 6.70% | make idle-power on the routed databases |
-| SLVT share | at most 25% of cells | top 15.32%, cluster 22.99%, lsu 22.47% | routed databases |
-| static IR drop | 1.0% in a partition, 2.0% at the top | top 0.77% (VDD) and 0.53% (VSS) with the bump plan, partitions counted by their Liberty power (estimate); partitions not computed (their SRAM grids are open) | top run 7 and partitions run 10 sign-off |
-| scan chains | balanced within 10%, every chain shifts | cluster 0.2%, lsu 0.4%, top 0.0% (11 chains); shift simulation passes on all three final netlists | make scan-sims, doc/dft.rst |
+| insertion delay | at most 595 ps | flat 755.2 ps at SS, 546.0 ps at FF | top run 8 with partitions run 10, runs/flat_timing.rst |
+| skew | at most 100 ps | flat 281.9 ps at SS, 245.1 ps at FF | same |
+| five partition taps | within 25 ps | flat 13.3 ps at SS, 9.2 ps at FF | same |
+| hold buffers | under 10% of cell area per level | top 3.82% (run 8), cluster 8.60% (run 10), lsu 14.54% (run 11) | routed databases |
+| idle power | at most 15% of full load at TT | 6.70% | make idle-power on the routed databases of partitions run 10 and top run 7 |
+| SLVT share | at most 25% of cells | top 15.31% (run 8), cluster 22.99% (run 10), lsu 21.75% (run 11) | routed databases |
+| static IR drop | 1.0% in a partition, 2.0% at the top | top 2.20% (VDD) and 2.31% (VSS) with the bump plan (fails); lsu 0.38% and 0.29%; cluster not computed (run 10 SRAM grid open) | top run 8 and lsu run 11 sign-off |
+| scan chains | balanced within 10%, every chain shifts | cluster 0.2%, lsu 0.4%, top 0.0% (11 chains); shift simulation passes on the final netlists of partitions run 10 and top run 7 | make scan-sims, doc/dft.rst |
 | MAC per cycle | 8 | 8.000 | bench run `workload` |
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` |
 | bank accesses per cycle | 16 | 16.000 | bench run `workload` |
