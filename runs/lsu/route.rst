@@ -204,6 +204,8 @@ Own checks on ``6_final.odb``:
    FAIL hold_share lsu: 14.54% (limit under 10.0%), 725.8 of 4992.5 um2, 7140 holdN cells
    PASS slvt_share lsu: 21.75% (limit at most 25.0%)
    FAIL utilization lsu: 62.32% (target 52.0% within 1.0 points), cells 5035.7 um2 and macros 1123.6 um2 in a core of 174.312 x 56.700 um
+   scan_shift: spa_lsu, 3 chains, 6229 flops, balance ok 0.5%
+   scan_shift: PASS
 
 .. image:: routed.png
 

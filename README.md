@@ -56,7 +56,7 @@ and flat timing in runs/flat_timing.rst.
 | idle power | at most 15% of full load at TT | 6.70% | make idle-power on the routed databases of partitions run 10 and top run 7 |
 | SLVT share | at most 25% of cells | top 15.31% (run 8), cluster 22.99% (run 10), lsu 21.75% (run 11) | routed databases |
 | static IR drop | 1.0% in a partition, 2.0% at the top | top 2.20% (VDD) and 2.31% (VSS) with the bump plan (fails); lsu 0.38% and 0.29%; cluster not computed (run 10 SRAM grid open) | top run 8 and lsu run 11 sign-off |
-| scan chains | balanced within 10%, every chain shifts | cluster 0.2%, lsu 0.4%, top 0.0% (11 chains); shift simulation passes on the final netlists of partitions run 10 and top run 7 | make scan-sims, doc/dft.rst |
+| scan chains | balanced within 10%, every chain shifts | cluster 0.2%, lsu 0.4%, top 0.0% (11 chains); shift simulation passes on the final netlists of partitions run 10, top run 7 and lsu run 11 | make scan-sims, doc/dft.rst |
 | MAC per cycle | 8 | 8.000 | bench run `workload` |
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` |
 | bank accesses per cycle | 16 | 16.000 | bench run `workload` |
