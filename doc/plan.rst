@@ -223,6 +223,37 @@ are replaced by the first synthesis.
      - 252 x 336 (long side north to south)
      - two cluster columns, the spine and two channels
 
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+The outlines are set again from routed areas, so that the routed
+utilization lands at 52% and each die stays inside the specification's
+goal for it (cluster at most 14,600 um2, lsu at most 11,850 um2, array at
+most 106,100 um2). The margin between core and die is 1.08 um on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - routed area it starts from (um2)
+     - change since
+     - core (um)
+     - die (um, um2)
+   * - cluster
+     - 4,501.9 cells + 2,809.0 macros (run 10)
+     - re-order of the chains by clock leaf: about -230 (trial on run 11's tree, 2,338 fewer hold cells)
+     - 98.496 x 138.780, unchanged, 51.8% expected
+     - 100.656 x 140.940, 14,186
+   * - lsu
+     - 5,035.9 cells + 1,123.6 macros (run 11, 62.3%)
+     - re-order: -402 at the tree step (trial on run 11's tree), leaf split: about +100
+     - 183.168 x 61.560, 52.0% expected
+     - 185.328 x 63.720, 11,809
+
+The lsu core keeps the 3:1 outline to within 0.3%. Its width is a multiple
+of 0.432 um, so that the partition stays centred on an M5 track at the top.
+The run 12 figures replace these estimates in the run records.
+
 From south to north the die holds a 6 um band for the AXI port buffers, the
 LSU centred on the south edge, a 12 um channel, the south cluster pair, a
 12 um channel and the north cluster pair at the north edge. The spine runs
@@ -236,10 +267,12 @@ stream pipelines towards the LSU.
 - Outline ratios are width to height. The die's 4:3 is its long side to its
   short side, standing north to south (design review DR-10).
 - SRAM pins face the logic. No macro pin faces another macro's back across
-  less than 10 um. Macros sit flush with a core edge, so no row shorter than
-  14 um is left beside them. The cluster's inner bank column is the one
-  exception: it stands in the middle of the core height so that the channel
-  between the columns opens at both ends, and its rows stop 10 um from it.
+  less than 10 um. Every row holds a tap cell, the short rows beside and
+  between macros too. The cluster's inner bank column stands in the middle
+  of the core height so that the channel between the columns opens at both
+  ends, and its rows stop 10 um from it. The lsu's four register files stand
+  in a row at the east end, centred between north and south, all in R0, each
+  with a 10.5 um pin channel on its west side.
 - Partitions route M1 to M5. The top routes to M7, carries the H-tree on M6
   and M7 only, and uses M8 and M9 for power.
 

@@ -44,7 +44,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PRE_IO_PLACEMENT_TCL = flow/$(DESIGN_NICKNAME)/pins.tcl
 export PLACE_DENSITY = 0.62
 # Chains are stitched by location once the pins and cells have places.
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_connect.tcl
 export TNS_END_PERCENT = 100
 

@@ -35,7 +35,7 @@ set targets {
     orientations {R0}
     max_layer M5
     supply_layer M5
-    free_standing 0
+    free_standing 4
   }
 }
 if {![dict exists $targets $level]} {
@@ -169,15 +169,28 @@ foreach inst $macros {
 }
 
 # ROWS
-# A row shorter than 14 um gets no tap cell.
-set short {}
-foreach row [$block getRows] {
-  lassign [microns [$row getBBox]] left bottom right top
-  if {$right - $left < 14.0} {
-    lappend short "[$row getName] ([format %.2f [expr {$right - $left}]] um)"
+# Every row, the short ones between macros too, holds a tap cell.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    lappend taps [$inst getBBox]
   }
 }
-result [expr {![llength $short]}] rows "[llength [$block getRows]] rows, [llength $short] shorter than 14 um [lrange $short 0 4]"
+set bare {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set tapped 0
+  foreach tap $taps {
+    if {[$tap yMin] == [$row_box yMin] && [$tap xMin] >= [$row_box xMin] && [$tap xMax] <= [$row_box xMax]} {
+      set tapped 1
+      break
+    }
+  }
+  if {!$tapped} {
+    lappend bare [$row getName]
+  }
+}
+result [expr {![llength $bare]}] rows "[llength [$block getRows]] rows, [llength $bare] without a tap cell [lrange $bare 0 4]"
 
 # PINS
 set clock_middle {left 0 right 0 bottom 0 top 0}

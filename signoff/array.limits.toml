@@ -71,3 +71,7 @@ min = 16.0
 [[goal]]
 figure = "bench_beat_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 106100

@@ -10,6 +10,11 @@ include flow/common.mk
 # From make cluster-outline on the synthesis with LRF_DEPTH at 4.
 export DIE_AREA = 0 0 100.656 140.940
 export CORE_AREA = 1.080 1.080 99.576 139.860
+# PLACEMENT
+# Run 10 packed its cells to the flow's 0.62 and left the corner above the
+# outer bank column without cells. The target now follows the design's own
+# density plus a tenth of what is left.
+export PLACE_DENSITY_LB_ADDON = 0.10
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -88,6 +88,11 @@ foreach iterm $::macro_clock_pins {
     [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# LEAF SPLIT
+# Leaf nets wider than 16 um get copies of their buffer (clock_leaf_split.tcl).
+source flow/scripts/clock_leaf_split.tcl
+leaf_split $block 16.0
+
 # SCAN LINKS
 # Chains are re-ordered by clock leaf before hold repair (run 11's trial:
 # lsu hold cells 5,961 to 2,185, cluster 3,294 to 956).

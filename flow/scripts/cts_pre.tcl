@@ -29,3 +29,35 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts_pre: [llength $::macro_clock_pins] macro clock pins cut from the tree"
+
+# CLOCK GATES
+# Each clock gate moves to the centre of the registers it clocks, so that the
+# tree below it stays short. Run 11's cluster clocked a gated stream-buffer
+# slot 213 ps late, through leaf nets that ran 39 um from the tree to the
+# slot's gate. The tree step's legalisation puts the gates back on rows.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  if {$sinks && ![$inst isFixed]} {
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    incr gates_moved
+  }
+}
+puts "cts_pre: $gates_moved clock gates moved to the centre of their registers"
