@@ -39,7 +39,9 @@ each check reads the routed database of its level
 selects another stage for every level (``CHECK_STAGE=3_place``), and
 ``CHECK_INPUT`` names one database or netlist (``.v``) for a single check.
 ``CHECK_LIMIT`` replaces the limit. The idle-power check takes
-``POWER_STAGE``, or ``POWER_INPUT_<level>`` for one level.
+``POWER_STAGE``, or ``POWER_INPUT_<level>`` for one level. The hold-buffer
+and SLVT checks read their level and pick its standard cells through the
+same procs (``scripts/level.tcl``), so both count the same cells.
 
 Hold-buffer share
 -----------------
@@ -49,8 +51,9 @@ A cell counts as a hold buffer when the resizer's hold repair named it
 flow frees the HB cells for hold repair alone, so we count them too wherever
 they come from. On the synthesized netlist the HB cells are synthesis
 buffers, and the figure there is an upper bound only. The denominator is the
-area of every standard cell except fill, decap and tap cells (LEF classes
-``CORE SPACER`` and ``CORE WELLTAP``), which raises the share slightly.
+area of every standard cell except fill, decap, tap, end and antenna cells
+(LEF classes ``CORE SPACER``, ``CORE WELLTAP``, ``ENDCAP`` and
+``CORE ANTENNACELL``), which raises the share slightly.
 Macros and, at the top, the partitions are left out.
 
 SLVT share
@@ -136,76 +139,123 @@ beside it.
 Results
 -------
 
-Runs of 2026-12-20 on copies of the databases in ``build/checks/db/``, made
-with ``make <check> CHECK_INPUT=...`` and, for idle power, ``make
-idle-power`` with ``POWER_INPUT_<level>`` set to the same copies. No routed
-database existed yet. The latest database of each level gave:
+The latest figures come from the routed databases (``6_final.odb``) of the
+runs named in the table. The own checks were run there with ``make
+LEVEL-holdshare LEVEL-slvt LEVEL-util``, and the idle power with ``make
+idle-power`` while the build held top run 7 and partition run 10.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - level
-     - database
+     - run
      - figure
      - limit
      - verdict
    * - hold-buffer share
      - cluster
-     - clock tree, 21:05 (``cluster_4_cts_2105.odb``)
-     - 8.60% (3,753 ``holdN`` cells, 382.8 of 4,452.8 um2)
+     - 10
+     - 8.60% (382.8 of 4,452.8 um2)
      - under 10%
      - pass
    * - hold-buffer share
      - lsu
-     - clock tree, 21:03 (``lsu_4_cts_2103.odb``)
-     - 13.38% (6,442 ``holdN`` cells, 657.3 of 4,912.1 um2)
+     - 11
+     - 14.54% (7,140 ``holdN`` cells, 725.8 of 4,992.5 um2)
      - under 10%
      - fail
    * - hold-buffer share
      - array
-     - placement, 16:36 (``array_3_place.odb``)
-     - 0.00%, no hold repair yet
+     - 8
+     - 3.82%
      - under 10%
      - pass
    * - SLVT share
      - cluster
-     - clock tree, 21:05
-     - 27.59% (8,448 of 30,615)
+     - 10
+     - 22.99%
      - at most 25%
-     - fail
+     - pass
    * - SLVT share
      - lsu
-     - clock tree, 21:03
-     - 22.08% (6,748 of 30,566)
+     - 11
+     - 21.75%
      - at most 25%
      - pass
    * - SLVT share
      - array
-     - placement, 16:36
-     - 16.38% (2,125 of 12,972)
+     - 8
+     - 15.31%
      - at most 25%
      - pass
    * - utilization
      - cluster
-     - clock tree, 21:05
+     - 10
      - 53.48%
      - 51 to 53%
      - fail
    * - utilization
      - lsu
-     - clock tree, 21:03
-     - 61.63%
+     - 11
+     - 62.32%
      - 51 to 53%
      - fail
    * - idle power
      - all
-     - the three above
-     - 4.02% (4.245 of 105.691 mW)
+     - top 7, partitions 10
+     - 6.70% (7.372 of 109.993 mW)
      - at most 15%
      - pass
 
-Earlier databases of the same day:
+Idle power by level from that run, at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - full load (mW)
+     - idle (mW)
+     - idle / full
+     - macros full / idle (mW)
+   * - array (own cells)
+     - 9.001
+     - 6.694
+     - 74.4%
+     - 4.562 / 4.562
+   * - cluster (four)
+     - 89.279
+     - 0.539
+     - 0.6%
+     - 36.771 / 2.062
+   * - lsu
+     - 11.713
+     - 0.140
+     - 1.2%
+     - 17.732 / 0.516
+   * - total
+     - 109.993
+     - 7.372
+     - 6.7%
+     - 59.065 / 7.140
+
+Idle power is almost all the top's own registers on the two spine taps,
+which never stop. In each partition only leakage is left. The two microcode
+macros hang on the spine's tree and draw the same 4.562 mW idle as at full
+load. The macro figures rest on the typical-only views of the kit's SRAM
+macros and are estimates. The routed top, with its H-tree and spine trees,
+reads 9.001 mW at full load and 6.694 mW idle, against 5.828 mW and
+3.512 mW for its placement with the 60 ps stand-in slew below.
+
+Before any level was routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first figures came from copies of the placed and clock-tree databases
+of 2026-12-20 in ``build/checks/db/``, made with ``make <check>
+CHECK_INPUT=...`` and, for idle power, ``make idle-power`` with
+``POWER_INPUT_<level>`` set to the same copies. The hold shares of the
+clock-tree databases of 21:05 (cluster) and 21:03 (load-store unit) equal
+those of the routed run 10 of each.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +272,10 @@ Earlier databases of the same day:
      - 7.64%
      - 28.14%
      - 53.06%
+   * - cluster clock tree, 21:05 (``cluster_4_cts_2105.odb``)
+     - 8.60%
+     - 27.59%
+     - 53.48%
    * - lsu placement, 20:16 (``lsu_3_place.odb``)
      - 0.00%
      - 29.21%
@@ -234,68 +288,23 @@ Earlier databases of the same day:
      - 12.31%
      - 22.51%
      - 60.93%
+   * - lsu clock tree, 21:03 (``lsu_4_cts_2103.odb``)
+     - 13.38%
+     - 22.08%
+     - 61.63%
+   * - array placement, 16:36 (``array_3_place.odb``)
+     - 0.00%
+     - 16.38%
+     -
 
-The SLVT share also fails on the synthesized netlists (cluster 38.73%, top
-25.89%), so synthesis and repair both take too many SLVT cells. The
-load-store unit passes after the clock tree only because its hold buffers
-(RVT) dilute the share, and its hold share fails there. Between placement
-and the clock tree both partitions gain 8 to 12 points of utilization,
-mostly in hold buffers, so the outlines should be taken from the routed
-databases. Outlines that give 52% with the present ratio and margins:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - database
-     - core (um)
-     - die (um)
-   * - cluster
-     - clock tree, 21:05
-     - 99.891 x 140.746
-     - 102.060 x 143.100
-   * - lsu
-     - clock tree, 21:03
-     - 189.774 x 61.729
-     - 191.970 x 63.990
-
-Idle power by level, from the run on the latest databases:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - full load (mW)
-     - idle (mW)
-     - idle / full
-     - macros full / idle (mW)
-   * - array (own cells)
-     - 5.828
-     - 3.512
-     - 60.3%
-     - 4.562 / 4.562
-   * - cluster (four)
-     - 88.584
-     - 0.597
-     - 0.7%
-     - 36.771 / 2.062
-   * - lsu
-     - 11.279
-     - 0.136
-     - 1.2%
-     - 17.732 / 0.516
-   * - total
-     - 105.691
-     - 4.245
-     - 4.0%
-     - 59.065 / 7.140
-
-Idle power is almost all the top's own registers on the two spine taps,
-which never stop. In each partition only leakage is left. The two microcode
-macros hang on the spine's tree and draw the same 4.562 mW idle as at full
-load. The macro figures rest on the typical-only fakeram views and are
-estimates. An earlier run on the cluster and load-store clock trees of 19:59
-and 20:22 gave 4.10%.
+The idle ratio on the three latest of these was 4.02% (4.245 of
+105.691 mW), and 4.10% with the cluster and load-store trees of 19:59 and
+20:22. The SLVT share also failed on the synthesized netlists (cluster
+38.73%, top 25.89%), so synthesis and repair both took too many SLVT cells.
+The final stage's SLVT swap brought the cluster to 22.99% in run 10.
+Between placement and the clock tree both partitions gained 8 to 12 points
+of utilization, mostly in hold buffers, so outlines are taken from routed
+databases.
 
 Tests
 -----
@@ -343,11 +352,10 @@ missing tool fails the test.
 Limits of the checks
 --------------------
 
-- The top was analysed without its H-tree, with the 60 ps stand-in slew
-  and without the tree's own buffers. Without the stand-in the same database
-  gave 21.228 mW at full load and 7.250 mW idle, and the total ratio 6.71%
-  with the clock trees of 19:59 and 20:22.
-  The check must be run again on the routed databases.
+- A level without its clock tree is analysed with the 60 ps stand-in
+  slew. The routed databases have their trees, so the figures under
+  Results do not use it. Without the stand-in, the placed top gave
+  21.228 mW at full load and 7.250 mW idle.
 - The activity of combinational nets is propagated by OpenSTA, not traced,
   so glitches and correlation between signals are not seen.
 - Register mapping relies on the synthesis keeping RTL register names. A

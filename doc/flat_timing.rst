@@ -189,8 +189,14 @@ is still a ``FAIL``.
 Runs so far
 ~~~~~~~~~~~
 
+The first run on routed databases, top run 8 with the partitions of run
+10, has its own record (Flat timing and clock figures, top run 8). It fails
+on hold at both corners, on setup at SS through ``scan_in[10]``, on
+insertion delay and the host tap's match at SS, and on skew at both
+corners.
+
 No level had a routed database while the scripts were written, so both
-were run on what existed, with ``FLAT_DEVELOPMENT=1``. None of these
+were first run on what existed, with ``FLAT_DEVELOPMENT=1``. None of these
 figures is a sign-off figure.
 
 - Run A read the synthesized netlists (the top synthesized from the current
@@ -262,7 +268,8 @@ the cells that drive them, and OpenSTA's SPEF reader takes
 net, so the node and its resistors are lost. Runs B and C renamed those 37
 nets in their own copies to get past it. The H-tree script now names its
 nets ``clk_*``, apart from its cells, and the top's run 6 SPEF has no such
-net names; no flat run has read it yet.
+net names. The flat run on top run 8 annotated every loaded driver of its
+SPEF.
 
 Tests
 -----
@@ -313,10 +320,10 @@ The tests fail, and do not skip, when ``sta`` is not installed.
 Open points
 -----------
 
-- No figure here comes from routed databases with extracted parasitics.
-  ``make flat-timing`` and ``make clock-figures`` must be run once the
-  three ``6_final`` results exist. Until then flat timing stays in
-  signoff/pending.
+- The flat run on routed databases read the partitions of run 10.
+  Load-store run 11, whose register files moved to cut the skew of its
+  gated index entries, has not been timed flat. Flat timing stays in
+  signoff/pending until a run passes.
 - The macros have one typical view, used at both corners with a 10%
   derate, so every figure that passes through a macro is an estimate.
 - One SPEF serves both corners, because ASAP7 has one set of extraction

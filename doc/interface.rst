@@ -2,13 +2,11 @@ Lane array interface
 ====================
 
 The lane array (``spa_array``) has one core clock, ``clk``, at 800 MHz in the
-``func`` mode and 100 MHz in the ``shift`` mode. Every port of the top and of
-the two hardened partitions is registered next to its pin and sampled on the
-rising edge of ``clk``. This note gives what is seen at the ports and
-registers: the top's ports, the register map of the register port, the
-microinstruction, the partition ports, and the outcome wherever two requests
-can meet on one address or resource. Cycle numbers count rising edges of
-``clk``.
+``func`` mode and 100 MHz in the ``shift`` mode. A control processor drives
+it through the register port, and it moves streams to and from the NoC over
+its AXI4 master. Every port of the top and of the two hardened partitions is
+registered next to its pin and sampled on the rising edge of ``clk``. Cycle
+numbers count rising edges of ``clk``.
 
 Top ports
 ---------
@@ -132,9 +130,9 @@ A request is ``ctl_req`` high with ``ctl_we``, ``ctl_addr`` and
 high, and may change them, or start the next request, from the following
 cycle. ``ctl_ack`` is high for exactly one cycle per request, and for a read
 ``ctl_rdata`` is valid in that cycle. ``ctl_rdata`` is zero in every other
-cycle. The first acknowledge comes no earlier than the third cycle after
-``ctl_req`` rises. The port never stalls a request for longer than four
-cycles while the array is out of reset.
+cycle. If ``ctl_req`` is first sampled high at edge *n*, ``ctl_ack`` is
+sampled high at edge *n* + 3 at the earliest and, while the array is out of
+reset, at edge *n* + 7 at the latest.
 
 Addresses select 32-bit registers. An address not listed reads zero and
 ignores writes, and the request is still acknowledged. Bits of a register not
@@ -157,7 +155,7 @@ Register map
    * - 0x001
      - ``CONTROL``
      - WO
-     - bit 0 ``KSTART``, bit 1 ``LSTART``, bit 2 ``SSTART``; writing 1 starts a kernel, a load or a store
+     - bit 0 ``KSTART``, bit 1 ``LSTART``, bit 2 ``SSTART``, each starting a kernel, a load or a store when written with 1
    * - 0x002
      - ``STATUS``
      - RO
@@ -165,7 +163,7 @@ Register map
    * - 0x003
      - ``ERROR``
      - RW1C
-     - bit 0 ``UCODE_ACTIVE``, bit 1 ``AXI_READ``, bit 2 ``AXI_WRITE``, bit 3 ``START_BUSY``; sticky
+     - bit 0 ``UCODE_ACTIVE``, bit 1 ``AXI_READ``, bit 2 ``AXI_WRITE``, bit 3 ``START_BUSY``, all sticky
    * - 0x004
      - ``IRQ_STATUS``
      - RW1C
@@ -205,7 +203,7 @@ Register map
    * - 0x031 + 2k
      - ``STREAMk_LENGTH`` (k = 0 to 5)
      - RW
-     - bits 11:0, length in words, 0 to 2048; 0 leaves the stream unused
+     - bits 11:0, length in words, 0 to 2048 (0 leaves the stream unused)
    * - 0x040
      - ``LOAD_ADDR``
      - RW
@@ -248,8 +246,8 @@ are the kernel outputs ``OUT0`` and ``OUT1``. All registers reset to zero,
 except ``ID``.
 
 ``ctl_irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
-``IRQ_ENABLE`` are both set. ``IRQ_STATUS.ERROR`` is set in the cycle that
-any ``ERROR`` bit becomes set.
+``IRQ_ENABLE`` are both set. ``IRQ_STATUS.ERROR`` is set when an ``ERROR``
+bit goes from 0 to 1.
 
 Microcode writes
 ----------------
@@ -259,7 +257,8 @@ Writes to ``UCODE_DATA0`` to ``UCODE_DATA2`` are staged. A write to
 staged words and its own, and then ``UCODE_ADDR`` counts up by one (511 wraps
 to 0). Rows 0 to 255 are in microcode macro 0 and rows 256 to 511 in macro 1.
 
-While a kernel runs, the macro that holds ``KERNEL_START`` (bit 8) is active.
+From a kernel's start until ``STATUS.KBUSY`` clears, the macro that holds its
+``KERNEL_START`` (bit 8) is active.
 A ``UCODE_DATA3`` write to the other macro goes through at once. A
 ``UCODE_DATA3`` write to the active macro is refused: the row is not written,
 ``UCODE_ADDR`` does not move, ``ERROR.UCODE_ACTIVE`` is set, and the request
@@ -286,10 +285,10 @@ takes the next one:
    microinstruction.
 4. Otherwise the next address is one higher.
 
-A count gives the number of times the body runs; a count of 0 runs it once,
-as a count of 1 does. Both counters load their counts at the start. A loop
-whose end is never reached does nothing. Loop 1 is the inner loop, nested
-inside loop 0 or after it.
+A count gives the number of times the body runs, and a count of 0 runs it
+once, as a count of 1 does. Both counters load their counts at the start. A
+loop whose end is never reached does nothing. Loop 1 is the inner loop,
+nested inside loop 0 or after it.
 
 The kernel issues one microinstruction every cycle, with no stall, from the
 first to the last. Before the first, the array sends each cluster its stream
@@ -412,10 +411,10 @@ ALU operations (a and b are the two operands, 32 bits):
      - bitwise
    * - 8, 9, 10
      - ``SHL``, ``SHR``, ``SRA``
-     - a shifted by b[4:0]; ``SRA`` copies the sign
+     - a shifted by b[4:0], with the sign copied by ``SRA``
    * - 11, 12, 13
      - ``CLT``, ``CLTU``, ``CEQ``
-     - 1 if a < b (signed), a < b (unsigned), a = b, else 0; also the ALU's condition
+     - 1 if a < b (signed), a < b (unsigned), a = b, else 0, which also sets the ALU's condition
    * - 14
      - ``SEL``
      - a if the ALU's condition is 1, else b
@@ -495,10 +494,10 @@ runs, because the array has one index stream.
      - address of word i
      - AXI transfers
    * - 0, unit stride
-     - ADDR + 4i; ADDR bits 3:0 are taken as zero
+     - ADDR + 4i, with ADDR bits 3:0 taken as zero
      - INCR bursts of up to 16 beats of 16 bytes, never across a 4 KB boundary
    * - 1, strided
-     - ADDR + STRIDE * i; bits 1:0 of the sum are taken as zero
+     - ADDR + STRIDE * i, with bits 1:0 of the sum taken as zero
      - one single-beat transfer of 4 bytes for each word
    * - 2, indexed
      - ADDR + 4 * X[i], where X is the index stream at ``INDEX_SRF``
@@ -527,24 +526,47 @@ Requests that meet
 
    * - case
      - outcome
-   * - register writes during a kernel, load or store
-     - take effect at the next start of that kind
+   * - write to a kernel's, load's or store's own registers (``KERNEL_*``,
+       ``LOOP*``, ``STREAM*``, ``LOAD_*``, ``STORE_*``, ``INDEX_SRF``) while
+       one of that kind runs
+     - takes effect at the next start of that kind
    * - start of a kind that is busy
-     - refused, ``ERROR.START_BUSY``
+     - refused, ``ERROR.START_BUSY`` set
+   * - indexed start while another indexed stream runs
+     - refused, ``ERROR.START_BUSY`` set
+   * - indexed load and indexed store in one ``CONTROL`` write
+     - the load starts, the store is refused with ``ERROR.START_BUSY``
    * - microcode write to the idle macro during a kernel
      - written at once
    * - microcode write to the active macro
-     - refused, ``ERROR.UCODE_ACTIVE``, acknowledged
+     - refused with ``ERROR.UCODE_ACTIVE``, ``UCODE_ADDR`` unchanged,
+       acknowledged as usual
    * - load and store on overlapping memory
-     - order free: AXI keeps no order between reads and writes. Software starts the second after the first is done.
-   * - a load, store or kernel on overlapping SRF rows
+     - order free, because AXI keeps no order between reads and writes.
+       Software starts the second after the first is done.
+   * - strided or indexed store that writes one word twice
+     - order free, so either word may remain
+   * - a load, store or kernel and another one still running, where either
+       writes SRF rows that the other reads or writes
      - order free. Software starts the second after the first is done.
-   * - two streams in one bank
-     - both run at full rate; the bank arbiter alternates
+   * - a kernel output block that overlaps another block of the same kernel,
+       or an indexed load whose block overlaps its own index block
+     - order free
+   * - two moving streams in one bank
+     - both run at full rate, because the bank arbiter alternates between them
    * - three or more moving streams in one bank
-     - memory streams slow down; kernel input is undefined
+     - memory streams slow down. Kernel input can run empty and kernel
+       output can overflow, which is undefined and flagged by the RTL
+       assertion.
+   * - LRF read and write of one address in one cycle
+     - the read returns the value from before the write
+   * - several clusters naming one cluster in ``perm``
+     - each receives that cluster's word
+   * - ``ERROR`` or ``IRQ_STATUS`` event in the same cycle as a
+       write-1-to-clear of its own bit
+     - the bit stays set
    * - AXI error response
-     - data as received, the stream completes, error bit set
+     - data as received, the stream completes, the error bit is set
    * - register request during reset
      - held by the requester, acknowledged after reset ends
 
@@ -585,11 +607,7 @@ Further rules
   kernel runs, and are undefined while one runs.
 - ``STATUS.KMACRO`` reads zero while no kernel runs.
 - A ``CONTROL`` write with several start bits starts each kind that it
-  names, in the order kernel, load, store. If it names an indexed load and an
-  indexed store, the load starts and the store is refused.
-- ``IRQ_STATUS.ERROR`` is set when an ``ERROR`` bit goes from 0 to 1. An
-  event in the same cycle as a write-1-to-clear of its own bit leaves the bit
-  set.
+  names, in the order kernel, load, store.
 - ``KERNEL_END`` and the loop ends are compared with all nine bits of the
   program counter, and the loop starts use bits 7:0 within the kernel's
   macro. A kernel whose end lies in the other macro never ends, and only a
@@ -784,7 +802,7 @@ north edge:
    * - ``stat_ld_busy``, ``stat_st_busy``
      - out
      - 1, 1
-     - load words not all sent to the clusters; store responses not all received
+     - load words not all sent to the clusters, and store responses not all received
    * - ``stat_rd_err``, ``stat_wr_err``
      - out
      - 1, 1

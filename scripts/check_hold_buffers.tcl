@@ -9,29 +9,8 @@ proc fail {text} {
 }
 
 # DESIGN
-# A database is read as it is. A netlist is linked against the kit's LEF and
-# any extra LEF that the level needs (the partitions' abstracts at the top).
-if {![file readable $input]} {
-  fail "cannot read $input"
-}
-if {[string match *.odb $input]} {
-  read_db $input
-} else {
-  set kit $::env(PLATFORM_DIR)/lef
-  read_lef $kit/asap7_tech_1x_201209.lef
-  foreach flavour {R L SL} {
-    read_lef $kit/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  foreach lef [concat [glob $kit/fakeram_256x*.lef $kit/fakeregfile_128x64.lef] $::env(CHECK_LEFS)] {
-    read_lef $lef
-  }
-  read_verilog $input
-  link_design $::env(CHECK_TOP)
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "no design in $input"
-}
+source [file join [file dirname [info script]] level.tcl]
+set block [read_level $input]
 
 # CELL AREA
 # Fill, decap and tap cells are left out of the standard-cell area, which
@@ -44,16 +23,9 @@ set cell_count 0
 set hold_area 0.0
 set hold_named 0
 set hold_delay 0
-set left_out 0
-foreach inst [$block getInsts] {
+lassign [standard_cells $block] cells left_out
+foreach inst $cells {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP CORE_ANTENNACELL}} {
-    incr left_out
-    continue
-  }
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
   incr cell_count

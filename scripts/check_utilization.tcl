@@ -10,14 +10,11 @@ proc fail {text} {
 }
 
 # DESIGN
-if {![file readable $input] || ![string match *.odb $input]} {
+if {![string match *.odb $input]} {
   fail "cannot read $input as a database"
 }
-read_db $input
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "no design in $input"
-}
+source [file join [file dirname [info script]] level.tcl]
+set block [read_level $input]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # USED AREA

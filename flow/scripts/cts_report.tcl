@@ -35,18 +35,10 @@ puts [format "hold buffers: %d cells, %.1f of %.1f um2 standard-cell area (%.1f%
   $hold_count $hold_area $cell_area [expr {100 * $hold_area / $cell_area}]]
 
 # SETUP AND HOLD AT BOTH CORNERS
+source [file join [file dirname [info script]] slack_summary.tcl]
 foreach scene {slow fast} {
-  foreach side {max min} {
-    set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0]
-    set total 0.0
-    foreach path_end $paths {
-      set total [expr {$total + [get_property $path_end slack]}]
-    }
-    set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $scene] 0] slack]
-    puts [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps, %d failing endpoints" \
-      $scene $side $worst $total [llength $paths]]
-  }
+  slack_summary $scene max
+  slack_summary $scene min
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports/cts_setup_ss.rpt

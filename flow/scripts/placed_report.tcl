@@ -10,17 +10,9 @@ set dbu [$block getDbUnitsPerMicron]
 report_design_area
 
 # SETUP AT SS, HOLD AT FF
-foreach {scene side} {slow max fast min} {
-  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0]
-  set total 0.0
-  foreach path_end $paths {
-    set total [expr {$total + [get_property $path_end slack]}]
-  }
-  set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $scene] 0] slack]
-  puts [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps, %d failing endpoints" \
-    $scene $side $worst $total [llength $paths]]
-}
+source [file join [file dirname [info script]] slack_summary.tcl]
+slack_summary slow max
+slack_summary fast min
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports/placed_setup_ss.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 \
