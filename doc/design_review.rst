@@ -5,7 +5,7 @@ The architecture plan was reviewed against the requirements before design
 work started, by working concrete cases through it. A second reading of the
 plan added the cases R2-1 to R2-6, the first stitching of the scan chains
 added R3-1, and the clock tree, routing and sign-off runs that followed added
-R3-2 to R3-4. Each fault found is listed with its fix
+R3-2 to R3-4, and reading the routed layouts added F1 to F4. Each fault found is listed with its fix
 and the test or run that covers it. Where the cover is not built yet, the
 table says so.
 
@@ -187,3 +187,52 @@ taps running.
        synthesis removes, so the netlists do not change. This is the only
        change after RTL freeze (doc/plan.rst, RTL freeze).
      - the top's gate-level simulation in sign-off, the bench (all runs)
+   * - F1
+     - The lsu's north pins (``mem_*``, ``cmd_*``, ``stat_*``) spread from
+       x = 51 to 225 um at the top, while the spine above them is 75 um wide,
+       so those lanes fan out through the 10.5 um lower channel.
+     - low
+     - Measured on top run 8: of 496 north nets, the top's end lies within
+       1.7 um of the pin in x at the median, 31 um at the 90th percentile and
+       64 um at most, and the nets' half-perimeter is 35 um at the median and
+       75 um at the 90th percentile. Global routing has no overflow (M2 7.2%,
+       M3 17.1% used), and the congestion map is hot only where the spine
+       meets the lsu. The pins stay spread.
+     - top run 8 global route and congestion map
+   * - F2
+     - The lsu's run 11 routed picture shows its south-west corner, about
+       55 x 25 um, without standard cells, while the 52% counts the whole
+       core.
+     - medium
+     - Cause: the placer packs cells to its target density and leaves empty
+       whatever no net pulls on. Run 11 placed at 0.62 against a design
+       density of 0.42. Run 12 sets the target to the design's density plus
+       a tenth of the rest (0.488), and its placement still leaves 21.9% of
+       the core outside the macros at under 10% cell density, the south-west
+       corner among it (runs/lsu/placed.png). The next run takes a smaller
+       addition. Open.
+     - lsu runs 11 and 12, placement
+   * - F3
+     - The cluster's row-less channel between the bank columns and the
+       corner above the outer column hold no cells, about 15% of the core.
+     - medium
+     - Run 12's floorplan has 2,737 um2 (20.0% of the core) outside the
+       banks without rows, because the 10 um row halo (``MACRO_ROWS_HALO_X``)
+       cuts rows on every side of every bank, not only in the channel, and
+       21.3% of the core outside the banks holds under 10% cells after
+       placement. Both columns centred, the one alternative tried at
+       placement, gave 0.4% less wire (156,268 against 156,956 um), 2 ps less
+       setup slack at global route, 20.4% row-less and 22.2% nearly empty, so
+       the present arrangement stays. The next run cuts rows only in the
+       channel, which gives back about 1,100 um2 west of the inner column and
+       beside the outer column. Open.
+     - cluster run 12 placement, trial placement with both columns centred
+   * - F4
+     - The tap gates arrive 70 to 87 ps later at the slow corner than the
+       plan's estimate (H-tree 150 ps and tap gate 40 ps).
+     - medium
+     - The 595 ps are shared again from the measured tap arrivals (260 to
+       277 ps in top run 8): 270 ps for the H-tree with its tap gate, 300 ps
+       for each partition's tree and 25 ps between taps (doc/plan.rst,
+       Clock). Both partitions' trees exceed their share today. Open.
+     - top run 8 tap report, flat timing
