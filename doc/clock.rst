@@ -133,12 +133,15 @@ Routing layers
 --------------
 
 The tree runs on M6 and M7. ``set_routing_layers -clock M6-M7`` is set in
-the clock tree step and kept in the database for the global router. Besides
-the H-tree nets, it also takes the upper nets of the spine trees to M6 and
-M7. The leaf nets of the spine trees drive registers and route on the
-signal layers. The stubs from
-each tap buffer to its gate and from the gate to the partition pin are
-about 1 um and stay on the pin layers.
+the clock tree step, and the global-route hook sets the clock layers again
+from ``MIN_CLK_ROUTING_LAYER``, which the top therefore sets to M6. With the
+platform's M4 there, run 8's global route put most of the H-tree on M4 and
+M5 (30 guides off M6 and M7 in the tap report of its ``5_1_grt``
+database). Besides the H-tree nets, the setting also takes the upper nets
+of the spine trees to M6 and M7. The leaf nets of the spine trees drive
+registers and route on the signal layers. The stubs from each tap buffer to
+its gate and from the gate to the partition pin are about 1 um and stay on
+the pin layers.
 
 The M6 straps of the top's grid come in pairs every 5.4 um. A leaf wire
 laid over a pair finds no M6 track in its routing cell, and the router
@@ -160,14 +163,23 @@ Flow
 The top's clock tree step runs in this order:
 
 #. flow/array/cts_pre.tcl sets the clock wire estimate to M6 and the clock
-   layers, sources htree.tcl, cuts the two microcode macros' clock pins, and
-   sets ``CTS_ARGS`` to ``-sink_clustering_enable -clk_nets`` with the two
+   layers, sources htree.tcl, cuts the two microcode macros' clock pins,
+   sets the clock wire estimate to M3 for the builder, and sets
+   ``CTS_ARGS`` to ``-sink_clustering_enable -clk_nets`` with the two
    spine tap nets only. Clock net repair is left out, so that the H-tree is
    not buffered again. The partitions' clock pins stay on their tap gates.
 #. The tree builder builds the two spine trees.
-#. flow/array/cts_post.tcl joins each macro to the nearest leaf of its
-   spine tap's tree, matches the spine taps' delay, reads the SDC again with
+#. flow/array/cts_post.tcl splits every spine leaf net wider than 40 um,
+   joins each macro to the nearest leaf of its spine tap's tree, matches
+   the spine taps' delay on the M6 estimate, reads the SDC again with
    ``clock_tree_built`` set, and repairs setup and then hold.
+
+Two steps outside the tree step belong to the clock too. The top's
+placement hook (flow/array/place_post.tcl) moves each tap gate next to its
+partition pin right after global placement, so that the placement's repair
+buffers the gate's enable and test enable over their real length. The top's
+global-route hook (flow/array/grt_post.tcl) runs the common repair and then
+repairs hold once more on global-route parasitics.
 
 flow/array/config.mk names the two hooks in place of the common ones. The
 common hooks cut every block's clock pins, which at the top would cut the
@@ -272,6 +284,138 @@ two endpoints on ``u_lsu/scan_in[0]``, which is fed from the ``scan_in[8]``
 port without a register. Hold was repaired to +10.0 ps with 289 buffers
 after the tree and 132 more after global routing. We did not look further
 into the scan input path, since no clock path is on it.
+
+Fixes after run 8
+-----------------
+
+Run 8's sign-off left three clock misses at the top: the enable slew of the
+load-store tap gate (0.3235 ns against 0.32 ns at SS), one register clock
+pin at 61.9 ps against 60 ps at TT, and hold of -10.0 ps at FF on 30 spine
+paths. We read them in run 8's databases:
+
+- Tap gate enable. ``u_taps/u_tap_lsu/u_icg/ENA`` was driven by a BUFx2 at
+  (117, 231) um, with the gate at the load-store pin at (138, 67) um, so
+  185 um of wire. htree.tcl moves the gate there in the tree step, after
+  placement's repair, and the repair after global routing leaves the nets
+  of held tree cells alone. The gates now move at the end of global
+  placement.
+- Clock-pin slew. ``u_taps/cluster_busy_q[1]`` stands at the north end of
+  cluster 1's spine edge, and the tree builder put it on a leaf with seven
+  ``u_host`` registers 100 um away. Of the 167 spine leaf nets, 24 spanned
+  more than 40 um (up to 143 um), although the builder was asked for
+  clusters of 40 um. Leaves wider than that are now split
+  (flow/scripts/clock_leaf_split.tcl, with the builder's dummy loads lifted
+  off for it).
+- Spine hold. Both ends of the worst path are ``u_spine_mem`` registers on
+  the spine tap. The launch leaf spanned 83 um and the capture leaf hung
+  47 um from its driver on an upper net 66 um across, and the two clocks
+  were 80 ps apart at FF. The builder had been given M6's resistance for
+  wires that mostly route on M2 to M5, hold was repaired on that estimate,
+  and global routing put the H-tree on M4 and M5. The flow's hold slack
+  fell from +9.3 ps after the tree to -19.9 ps after global routing, and
+  nothing repaired it after that. The builder now works on M3's
+  resistance, leaves are split, the H-tree is held to M6 and M7 at global
+  routing, and the top repairs hold again on global-route parasitics.
+
+We judged the fixes at global routing, with three threads, against the views
+of partition run 10 (``PARTITION_BUILD=build/p10``), in three trials. The
+builder worked on M3's resistance in all three.
+
+- trial A (build/top-fix): run 8's ``3_2_place_iop`` database with the new
+  placement hook, the tree with leaves split at 16 um as in the partitions,
+  and clock layers from M4 at global routing as in run 8,
+- trial B (build/top-fix2): trial A's placement, leaves split at 40 um,
+- trial C (build/top-fix3): trial B's tree, clock layers from M6.
+
+Placement took 5.5 minutes, the tree step 3 minutes and global routing
+with both repairs 8 minutes. The flow's figures come from its logs. The
+timing rows come from OpenSTA on each ``5_1_grt`` database with
+global-route parasitics, one corner a session, the ``func`` SDC with
+``scan_en`` low and its 5% derates. The hold cells are counted by the
+project's hold-buffer check, and the tap report ran with
+``TAP_STAGE=5_1_grt`` (for run 8 on a copy of its database in
+build/top-fix-run8). Figures in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 8
+     - trial A
+     - trial B
+     - trial C
+   * - spine leaves split, buffer copies
+     - none
+     - 87, 199
+     - 22, 53
+     - as B
+   * - hold buffers after the tree (flow)
+     - 810
+     - 836
+     - 485
+     - as B
+   * - flow hold slack after global routing, before the new repair
+     - -19.9
+     - -34.2
+     - -28.4
+     - -8.7
+   * - hold buffers added at global routing
+     - none
+     - 563
+     - 350
+     - 167
+   * - hold cells, share of cell area
+     - 810, 3.82%
+     - 1,547, 6.76%
+     - 1,280, 5.82%
+     - 1,097, 5.03%
+   * - setup at SS
+     - -52.8 (4 scan inputs into partitions)
+     - +38.7
+     - +51.3
+     - +62.2 (``scan_out[8]``)
+   * - hold at FF
+     - -19.9 (11 endpoints)
+     - +9.4
+     - +9.4
+     - +10.0
+   * - worst register clock-pin slew at TT
+     - 88.8 (``cluster_busy_q[1]``, 2 pins over 60)
+     - 43.9
+     - 36.5
+     - 43.5
+   * - slew at ``u_tap_lsu/u_icg/ENA``, SS
+     - 334.5
+     - 68.4
+     - 68.4
+     - 68.3
+   * - spine and host register clock arrival at FF, earliest to latest
+     - 341.6 to 460.1
+     - 340.3 to 471.5
+     - 337.0 to 460.9
+     - 312.8 to 408.1
+   * - tap report at SS and FF
+     - FAIL (30 H-tree guides off M6 and M7, host tap +27.0 at SS)
+     - not run
+     - FAIL (32 guides off M6 and M7)
+     - PASS (host +14.1 and -15.9, spine +21.9 and -7.7)
+
+Splitting at 16 um cost hold buffers without a gain in slew. Its 199
+copies loaded the upper nets of the spine trees unevenly and spread the
+register arrivals further. Holding the H-tree to M6 and M7 did the most for
+hold: the spread of the spine and host register arrivals at FF fell by
+23 ps against run 8, and the repair at global routing needed 167 buffers.
+Trial C's settings are the ones in the scripts. The partition taps spread
+12.1 ps at SS and 10.6 ps at FF in run 8 and in trials B and C, since the
+tap report estimates the H-tree on M6 whatever the router did.
+
+Not done: detailed routing, the sign-off run and flat timing of trial C.
+The figures above rest on global-route parasitics, and run 8's sign-off
+read hold 10 ps better than its global route. The gate enables of
+``u_cluster_1`` and ``u_cluster_3`` carry the slowest enable slews left
+(190.8 and 186.8 ps at SS, limit 320). The flow's own setup figure stays
+at -134.5 ps in trial C, on ``scan_en`` into ``u_lsu``, which the flow
+times as a functional input (run 8's record).
 
 Open points
 -----------

@@ -19,17 +19,23 @@ Scan ports
    * - level
      - ports
      - chain k runs
-   * - ``spa_cluster``, ``spa_lsu``
+   * - ``spa_cluster``
      - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - ``scan_in[k]``, partition flops, ``scan_out[k]``
+   * - ``spa_lsu``
+     - ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``scan_in[k]``, partition flops, ``scan_out[k]``
    * - ``spa_array``
-     - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
-     - ``scan_in[k]``, one partition chain, top flops, ``scan_out[k]``
+     - ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``scan_in[k]``, head register ``scan_head_k``, one partition chain,
+       top flops, ``scan_out[k]``
 
-``scan_in[2c+1:2c]`` of the top enter cluster ``c`` and ``scan_in[9:8]`` the
-load-store unit, as the RTL connects them. The RTL ties every ``scan_out``
-low. Stitching removes each tie cell and drives the port from the end of its
-chain through a ``BUFx2`` placed at the pin.
+``scan_in[2c+1:2c]`` of the top reach cluster ``c`` and ``scan_in[10:8]`` the
+load-store unit, as the RTL connects them. The flow puts a head register
+between each top ``scan_in`` and its partition chain (see Head registers).
+The RTL ties every ``scan_out`` low. Stitching removes each tie cell and
+drives the port from the end of its chain through a ``BUFx2`` placed at the
+pin.
 
 Stitching
 ---------
@@ -64,6 +70,8 @@ Order rules:
 - The last flop of every chain is clocked without a clock gate in its path,
   so no chain ends on a gated branch. It is the ungated flop nearest the
   ``scan_out`` pin.
+- At the top, each chain starts at a head register at its ``scan_in`` pin,
+  which is added after the stitching, and then enters its partition chain.
 - At the top, each chain leaves its partition chain and runs through a slice
   of one serpentine over the top's own flops, walked from the south. Slices
   go to the chains in the order of their partition pins from the south. The
@@ -170,6 +178,108 @@ no mismatch and no unknown bit on any chain:
    scan_shift: PASS
    scan_shift: spa_array, 11 chains, 26485 flops, balance ok 0.0%
    scan_shift: PASS
+
+Head registers
+--------------
+
+In top run 8 each ``scan_in`` port drove its partition chain through the
+port buffer and a long wire, timed against the register port's 680 ps
+budget in ``func``. Sign-off found setup at SS short by 20.3 ps on
+``scan_in[4]`` into ``u_cluster_2``, and flat timing by 103.6 ps on
+``scan_in[10]`` into the load-store unit, whose pins lie 300 um from the
+north edge.
+
+Each top chain now starts at a head register. flow/array/place_post.tcl,
+the top's ``POST_GLOBAL_PLACE_TCL`` hook, sources the common port register
+and stitching scripts and then, for every ``scan_in[k]``:
+
+- puts an ``SDFHx1`` named ``scan_head_k`` one row inside the core below
+  the pin, fed from the port buffer at both ``D`` and ``SI``, so it loads
+  ``scan_in[k]`` in every mode,
+- moves the partition pin and anything else that the port buffer drove to
+  its ``QN``,
+- clocks it from the host tap with the register port's registers (htree.tcl
+  takes ``scan_head_*`` onto that tap), ungated.
+
+The wire down to the partition is then a register-to-register path with the
+whole cycle, and the port budget covers only the wire to the head. No
+constraint or exception was added for it. The head adds one flop to every
+chain, so the chains stay balanced, and the inversion at its ``QN`` changes
+each chain's parity with its length. The hook adds the heads to
+``scan_chains.rpt`` (the ``head`` field and the lengths) and judges the
+balance again.
+
+The top's stitching reads the partition chain lengths from
+``views/NAME_chains.rpt`` in the top's build folder.
+flow/array/partition_chains.tcl traces each chain of the partition database
+that the views come from (``PARTITION_BUILD``), from ``scan_in[k]`` through
+SI, QN and any buffer to ``scan_out[k]``, and stops on a fork, a break, a
+loop, a chain that ends at another port or a scan flop on no chain. Before,
+the stitching read the reports in build/cluster and build/lsu, whatever
+partition run they came from. Run 10's partitions gave 2,127
+and 2,131 for the cluster and 2,075, 2,081 and 2,073 for the load-store
+unit, the lengths that the shift test measured on their final netlists.
+The tracer was seen to fail on a copy of run 10's cluster database with the
+``SI`` pin of ``u_alu0/b_q[17]`` cut, and wrote no report::
+
+    partition_chains: chain 0 forks or stops after 877 flops (0 SI pins, ports )
+
+We took the top from run 8's ``3_2_place_iop`` database through global
+routing in build/top-fix (trial A, whose placement trials B and C share,
+see Top clock, Fixes after run 8) against the views of partition run 10:
+
+.. code-block:: text
+
+   place_post: 5 tap gates at their partition clk pins
+   port_registers: 85 port registers moved to their pins; farthest before 56.3 um (ctl_we u_host/we_q$_DFF_P_)
+   scan_stitch: 11 chains, 2407 to 2408 flops, balance ok (0.0%)
+   place_post: 11 scan head registers, chains 2408 to 2409 flops, balance ok (0.0%)
+
+Paths on ``scan_in`` at global routing (trial C, OpenSTA with global-route
+parasitics, ``func`` with ``scan_en`` low, 5% derates), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - run 8, setup SS
+     - trial C, setup SS
+     - trial C, hold FF
+   * - ``scan_in[4]`` to ``u_cluster_2/scan_in[0]``
+     - -14.4
+     - +581.0 (from ``scan_head_4``)
+     - +214.6
+   * - ``scan_in[10]`` to ``u_lsu/scan_in[2]``
+     - -52.8
+     - +508.3 (from ``scan_head_10``)
+     - +252.1
+   * - ``scan_in[4]`` and ``scan_in[10]`` to their heads
+     - none
+     - +245.3 and +176.0
+     - +62.4 and +53.0
+
+The shift test passed on trial C's global-route netlist, written from its
+``5_1_grt`` database by tests/scan/write_netlist.tcl, with the final
+netlists of partition run 10 and the report above (scripts/scan_shift.tcl
+by hand, since the make target reads build/array; 14 minutes):
+
+.. code-block:: text
+
+   SCAN chain 0 expected 2409 measured 2409 bits 201 mismatches 0 unknown 0 ok
+   SCAN chain 8 expected 2408 measured 2408 bits 202 mismatches 0 unknown 0 ok
+   scan_shift: spa_array, 11 chains, 26496 flops, balance ok 0.0%
+   scan_shift: PASS
+
+Chains 1 to 7 read as chain 0, and 9 and 10 as chain 8. The same netlists
+with run 8's report, which has no heads, fail on every chain and on the
+flop count::
+
+    SCAN chain 0 expected 2408 measured 2409 bits 201 mismatches 113 unknown 1 FAIL
+    scan_shift: FAIL chains hold 26485 flops, the netlist has 26496
+    scan_shift: FAIL 11 of 11 chains
+
+The heads have not been routed in detail or signed off, and the ``shift``
+mode has not been timed on them.
 
 Shift test
 ----------
@@ -497,7 +607,8 @@ Not covered
 - The shift test has run on the placed netlists and on the final netlists
   of partition run 10 and top run 7 (``SCAN_STAGE=6_final``). The chains
   re-ordered after the tree have been simulated on tree-stage copies only
-  (see above), not yet on a routed netlist.
+  (see above), not yet on a routed netlist. The top's head registers have
+  been simulated on trial C's global-route netlist only.
 - Shift timing and hold on the chains are left to the sign-off's ``shift``
   mode. No lockup latch is used, because every flop is on the one clock.
 - No capture test, ATPG or fault coverage has been run, and no scan DEF is

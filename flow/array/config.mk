@@ -19,8 +19,11 @@ export PDN_TCL = flow/array/pdn.tcl
 export POST_PDN_TCL = flow/array/bump_check.tcl
 
 # ROUTING
-# The top routes to M7 and carries the H-tree on M6 and M7.
+# The top routes to M7 and carries the H-tree on M6 and M7. The global-route
+# hook holds the tree's inner nets to MIN_CLK_ROUTING_LAYER and up, and the
+# platform's M4 let the router take most of the H-tree to M4 and M5.
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
 
 # PLACEMENT
 # The port buffers would otherwise be the smallest buffer left usable, an HB
@@ -34,6 +37,8 @@ export PLACE_DENSITY = 0.60
 # sign-off's extraction.
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
+# Tap gates to their pins, port registers, chains and scan head registers.
+export POST_GLOBAL_PLACE_TCL = flow/array/place_post.tcl
 
 # CLOCK TREE
 # The top builds its H-tree in its own hooks. The common hooks would cut the
@@ -41,6 +46,9 @@ export CAP_MARGIN = 15
 # the macros are.
 export PRE_CTS_TCL = flow/array/cts_pre.tcl
 export POST_CTS_TCL = flow/array/cts_post.tcl
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = flow/array/grt_post.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = flow/array/final_rc.tcl

@@ -1,6 +1,32 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# LEAF SPLIT
+# The tree builder's clusters do not hold their diameter at the top either.
+# In top run 8, 24 of 167 spine leaf nets spanned more than 40 um, one of
+# them 143 um, and a register 100 um from its leaf buffer had 61.9 ps of
+# clock-pin slew at TT. Leaves wider than the builder's own 40 um are split.
+# At the partitions' 16 um, 199 buffer copies loaded the nets above them
+# unevenly, and hold after global routing fell from -28.4 to -34.2 ps. The
+# split passes over a leaf that drives anything but registers, so the
+# builder's dummy loads come off their leaf nets for it and go back after.
+source flow/scripts/clock_leaf_split.tcl
+set dummy_loads {}
+foreach inst [$block getInsts] {
+  if {[string match clkload* [$inst getName]]} {
+    set iterm [$inst findITerm A]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend dummy_loads [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+leaf_split $block 40.0
+foreach entry $dummy_loads {
+  lassign $entry iterm net
+  $iterm connect $net
+}
+
 # MACRO CLOCK PINS
 # Each macro joins the nearest net of its own spine tap's tree that clocks
 # registers, so it stays on the tap that the RTL gives it.
@@ -58,7 +84,9 @@ foreach entry $::macro_clock_pins {
 # do: at a tap gate's arrival plus the partition's own tree, which the
 # view gives as the min and max clock tree path arcs. Arrivals are taken
 # without derating. With both corners loaded, the latest arrival of a pin is
-# the slow corner's and the earliest the fast corner's.
+# the slow corner's and the earliest the fast corner's. The clock wires are
+# estimated on M6 again from here, the H-tree's own layer.
+set_wire_rc -clock -layer M6
 set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement

@@ -35,6 +35,11 @@ foreach inst [$block getInsts] {
 puts "cts_pre: [llength $::macro_clock_pins] macro clock pins cut from the tree"
 
 # TREE BUILDER
+# The spine trees are built for M3's resistance, as the partitions' trees
+# are, since their leaf nets route on M2 and M3. The H-tree above them was
+# placed by script and is estimated on M6 again after the builder.
+set_wire_rc -clock -layer M3
+
 # Only the spine taps' nets get a tree, so the H-tree above them and the
 # tap gates' stubs are not buffered again. Clock net repair is left out for
 # the same reason. Leaf clusters are held to 40 um across: in top run 6 a

@@ -57,9 +57,11 @@ puts "htree: [llength $partition_taps] partition taps"
 # SPINE TAPS
 # The floorplan's buffer removal takes out the two spine tap buffers, which
 # leaves their registers on the clk port net. They are put back under their
-# RTL names, with the registers of the modules that each tap clocks.
+# RTL names, with the registers of the modules that each tap clocks. The
+# scan head registers that placement adds at the north edge go on the host
+# tap with the register port.
 set spine_modules {
-  host {u_host u_reset u_taps}
+  host {u_host u_reset u_taps scan_head_*}
   spine {u_useq u_stream_ctl u_spine_uop u_xsw u_spine_mem}
 }
 set spine_taps {}
@@ -73,7 +75,13 @@ foreach {tap modules} $spine_modules {
         continue
       }
       set owner [lindex [split [[$iterm getInst] getName] /] 0]
-      if {$owner in $modules && ![string match *u_tap_* [[$iterm getInst] getName]]} {
+      set matched 0
+      foreach pattern $modules {
+        if {[string match $pattern $owner]} {
+          set matched 1
+        }
+      }
+      if {$matched && ![string match *u_tap_* [[$iterm getInst] getName]]} {
         lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       }
     }

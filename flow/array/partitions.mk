@@ -31,6 +31,24 @@ endef
 $(eval $(call partition_views,cluster,fakeram_256x64))
 $(eval $(call partition_views,lsu,fakeregfile_128x64))
 
+# PARTITION CHAINS
+# The top's stitching takes each partition chain's length from the database
+# that the views come from, traced from its scan_in pin to its scan_out pin.
+define partition_chains
+$(VIEWS)/$(1)_chains.rpt: $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(PARTITION_STAGE).odb \
+    flow/array/partition_chains.tcl
+	@mkdir -p $(VIEWS) $(WORK_HOME)/logs
+	PARTITION_ODB=$$< PARTITION_CHAINS_OUT=$$@ \
+	  $$(OPENROAD_CMD) -no_splash -log $(WORK_HOME)/logs/chains_$(1).log flow/array/partition_chains.tcl
+endef
+
+$(foreach name,$(PARTITIONS),$(eval $(call partition_chains,$(name))))
+$(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)/3_3_place_gp.odb: \
+    $(foreach name,$(PARTITIONS),$(VIEWS)/$(name)_chains.rpt)
+
+export SCAN_REPORT_CLUSTER = $(VIEWS)/cluster_chains.rpt
+export SCAN_REPORT_LSU = $(VIEWS)/lsu_chains.rpt
+
 export ADDITIONAL_LEFS += $(foreach name,$(PARTITIONS),$(VIEWS)/$(name).lef)
 export SLOW_LIB_FILES += $(foreach name,$(PARTITIONS),$(VIEWS)/$(name)_slow.lib)
 export FAST_LIB_FILES += $(foreach name,$(PARTITIONS),$(VIEWS)/$(name)_fast.lib)
