@@ -209,8 +209,10 @@ taps running.
        density of 0.42. Run 12 sets the target to the design's density plus
        a tenth of the rest (0.488), and its placement still leaves 21.9% of
        the core outside the macros at under 10% cell density, the south-west
-       corner among it (runs/lsu/placed.png). The next run takes a smaller
-       addition. Open.
+       corner among it (runs/lsu/placed.png). A trial placement of run 12's
+       floorplan with two hundredths of the rest (0.44) left 13.4% nearly
+       empty, for 5.6% more wire (104,313 against 98,775 um), and the next
+       run takes it. Open until that run's routed picture.
      - lsu runs 11 and 12, placement
    * - F3
      - The cluster's row-less channel between the bank columns and the
@@ -223,9 +225,10 @@ taps running.
        placement. Both columns centred, the one alternative tried at
        placement, gave 0.4% less wire (156,268 against 156,956 um), 2 ps less
        setup slack at global route, 20.4% row-less and 22.2% nearly empty, so
-       the present arrangement stays. The next run cuts rows only in the
-       channel, which gives back about 1,100 um2 west of the inner column and
-       beside the outer column. Open.
+       the present arrangement stays. The macro script now cuts rows only in
+       the channel and leaves the flow's 2 um halo elsewhere: the floorplan
+       then has 1,548 um2 (11.3%) without rows instead of 2,737, and every
+       row holds a tap (trial floorplan). Open until the next run.
      - cluster run 12 placement, trial placement with both columns centred
    * - F4
      - The tap gates arrive 70 to 87 ps later at the slow corner than the

@@ -169,7 +169,7 @@ Power grid
    * - layer
      - use
      - width (um)
-     - pitch (um)
+     - pitch per rail (um)
    * - M1, M2
      - rails on every row left in the spine, channels and band
      - 0.018
@@ -183,23 +183,37 @@ Power grid
      - 0.12
      - 2.7
    * - M6
-     - straps over the whole die, joining the partitions' M5 pins
+     - straps over the spine and channels
      - 0.288
      - 5.4
+   * - M6 (partitions)
+     - straps over each partition, joining its M5 pins
+     - 0.288
+     - 2.7
    * - M7
      - straps over the whole die
      - 0.544
-     - 10.8 (a rail every 5.4)
+     - 10.8
    * - M8, M9
-     - bump mesh, two straps of each rail under every bump row and column
+     - mesh over the whole die, the two rails alternating every 5 um
      - 1.6
-     - 50 per rail, 12 apart in a pair
+     - 10
 
-The partitions bring their supply to M5 pins. A macro grid on each partition
-drops vias from the M6 straps onto those pins wherever they cross, and the
-microcode grid does the same through its own M5 straps. Via arrays between M6
-and M7 use a cut pitch of 0.078 um and between M8 and M9 of 0.114 um,
-because pdngen's default arrays break the kit's via spacing there.
+The partitions bring their supply to M5 pins, 0.12 um wide, one of each rail
+every 5.4 um. A macro grid over each partition replaces the spine's M6
+straps with its own at twice their density and drops vias from M6 onto the
+M5 pins wherever they cross. The denser straps cost no routing there,
+because the top routes almost nothing across a partition: in top run 8,
+about 450 um of M6 and M7 signal wire lay over the partitions against 18,000
+um over the spine and channels. The spine keeps the lighter M6 for the
+H-tree and its buses. M7 keeps one pitch over the whole die. Partition
+straps on M7 would cut the core's M7 straps into stubs below the load-store
+unit and in the channels, and pdngen joins those stubs with M8 slivers. Two
+of them lie 0.56 um apart, under the 1 um that long M8 edges need (rule
+M8.S.8 of the kit's deck). The microcode grid drops vias through its own M5
+straps. Via arrays between M6 and M7 use a cut pitch of 0.078 um and between
+M8 and M9 of 0.114 um, because pdngen's default arrays break the kit's via
+spacing there. Strap widths and via arrays are those of top run 8's grid.
 
 Bumps
 -----
@@ -226,13 +240,174 @@ left out.
      - 46.505 + 50j, j = 0 to 6
      - 35
 
-Under each bump run two M9 straps of its own rail, at the bump's x +/- 6 um,
-and two M8 straps at its y +/- 6 um. The hook after the grid
+Under each bump run two M9 straps of its own rail, at the bump's x +/- 5 um,
+and two M8 straps at its y +/- 5 um. The 10 um strap pitch divides the 50 um
+lattice, so every bump of both rails finds its straps. The hook after the grid
 (flow/array/bump_check.tcl) checks this for every bump and writes the IR
 sources, three M9 points on each strap under each bump, to the report
 bumps.rpt in the TOML form of the sign-off power sources. The IR analysis of
 the top feeds the grid only there. The drop budget at the top is 2.0% from
 the bumps to the partitions' pins.
+
+Static drop
+-----------
+
+The top's share of the drop is 2.0% from the bumps to the partitions' pins,
+14 mV on each rail at 0.7 V. Sign-off's drop analysis uses the kit's sheet
+resistances (0.38 ohm per square on M6, 0.401 on M7 to M9), feeds each rail
+only at its bump points and loads each partition with the power of its own
+sign-off run.
+
+- Load. Top run 8's sign-off measured 112.3 mW, 160 mA on each rail over
+  0.102 mm2, or 4.6 mA for each of a rail's 35 bumps. A cluster draws
+  25.2 mA over 14,190 um2 and the load-store unit 37.9 mA over 10,390 um2,
+  twice a cluster's current density.
+- Entry. The analysis puts a partition's current in at the middle of each of
+  its M5 pin shapes (seen in the current report of top run 8), so most of a
+  cluster's current enters along the cluster's horizontal centre line and
+  must reach an M8 strap of its rail from there.
+- Spreading. As a sheet resistance of one rail (strap sheet resistance times
+  pitch over width), the layers compare as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - top run 8 grid (ohm)
+     - this grid (ohm)
+   * - partition M5 pins
+     - 20.8
+     - 20.8
+   * - M6 over the partitions
+     - 7.1
+     - 3.6
+   * - M7
+     - 8.0
+     - 8.0
+   * - M8, M9
+     - 6.3
+     - 2.5
+
+Top run 8's grid put each rail's M8 straps in pairs 12 um apart on the
+50 um bump pitch, so a cluster's centre line lay about 20 um of M7 and M5 pin
+away from the nearest VDD strap of the mesh. Sign-off read 2.20% on VDD at
+``u_cluster_1`` and 2.31% on VSS at ``u_lsu``. To find where that drop sat,
+we repeated the analysis on run 8's routed database with one layer at a time
+made 100 times less resistive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer made 100 times less resistive
+     - VDD drop (%)
+   * - none
+     - 2.20
+   * - V5, the vias on the partitions' M5 pins
+     - 2.16
+   * - M8, M9 and the vias to them
+     - 1.73
+   * - M6
+     - 1.35
+   * - M7 and V6
+     - 1.14
+   * - M5
+     - 0.84
+
+The drop sat in the short path over the partitions, from the M5 pins through
+M6 and M7 to a distant mesh strap, and hardly in the vias on the partition
+pins. The grid is changed there:
+
+- M8 and M9 carry a strap of each rail every 10 um. No point of a partition
+  is then more than 5 um of M7 from an M8 strap of either rail.
+- M6 over the partitions runs at twice the spine's density, so each M5 pin
+  has a via every 2.7 um instead of 5.4 um.
+- M7 stays as it was. Denser M7 over the partitions took the drop down by
+  another 0.14 to 0.24 points (table below), but its straps leave the M8
+  slivers described under Power grid.
+
+Each grid below was built by pdngen on top run 8's routed database, in place
+of that run's supply wires. OpenROAD's drop analysis then ran as sign-off
+runs it, with the kit's sheet and via resistances, run 8's instance loads
+and the bump points of the grid's own floorplan. On run 8's own grid this
+gives sign-off's figures exactly. The rows marked sign-off are sign-off's
+own power and drop checks on the rebuilt database. There the load-store unit
+was given run 10's 26.54 mW through ``power.macro_mw``, because its sign-off
+run on record (run 11) belongs to another GDS. The floorplan rows are the
+top's floorplan against the partition views of run 10, where only the
+partitions and the microcode macros are placed and loaded (104.7 mW of the
+112.3 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - database
+     - VDD (%)
+     - VSS (%)
+   * - top run 8
+     - routed, run 8 sign-off
+     - 2.20
+     - 2.31
+   * - top run 8
+     - routed, rebuilt
+     - 2.20
+     - 2.31
+   * - mesh at 10 um
+     - routed, rebuilt
+     - 1.52
+     - 1.64
+   * - mesh, M6 over the partitions (this grid)
+     - routed, rebuilt
+     - 1.25
+     - 1.26
+   * - mesh, M6 over the partitions (this grid)
+     - routed, rebuilt, sign-off
+     - 1.25
+     - 1.26
+   * - mesh, M7 over the partitions
+     - routed, rebuilt
+     - 1.36
+     - 1.41
+   * - mesh, M6 and M7 over the partitions
+     - routed, rebuilt
+     - 1.10
+     - 1.01
+   * - mesh, M6 and M7 over the partitions
+     - routed, rebuilt, sign-off
+     - 1.10
+     - 1.01
+   * - top run 8
+     - floorplan
+     - 2.20
+     - 2.30
+   * - mesh, M6 over the partitions (this grid)
+     - floorplan
+     - 1.25
+     - 1.25
+   * - mesh, M6 and M7 over the partitions
+     - floorplan
+     - 1.10
+     - 1.00
+
+The grid now leaves about 0.75 points of the top's 2.0%. Drop scales with
+load, so the partitions' power can grow by about 60% before the top reaches
+its share. The worst points are still a cluster on VDD (8.74 mV at
+``u_cluster_1``) and the load-store unit on VSS (8.79 mV), both from the
+sign-off row.
+
+A partition without a sign-off run of its own on the same GDS counts only
+what its Liberty view states, which is nothing (top run 8's power report
+lists 0 W for each partition instance), and the drop then reads far too low.
+Top run 7's sign-off counted the partitions that way and read 0.77%. The
+top's sign-off configuration therefore holds the analysed macro power
+(``macro_power_mw``) to at least 96 mW. In top run 8 the five partitions and
+the two microcode macros drew 104.7 mW, and one cluster fewer leaves 87.1
+mW, so the floor lies half a cluster below run 8's figure. It must be set
+again once any partition's power moves by more than about 15%. On the
+rebuilt database the floor failed the run in which the load-store unit
+counted 0 W, because its sign-off run on record belongs to another GDS (78.2
+mW), and passed with the unit at its run 10 power (104.7 mW). With the unit
+at 0 W, the grid with M7 over the partitions read only 0.58% on VSS.
 
 Placement
 ---------
@@ -253,8 +428,15 @@ What is not done yet
 
 - The H-tree, the tap gates' placement and the spine taps are not built. The
   clock is ideal at placement.
-- The grid has been through OpenROAD's connectivity check only (every VDD
-  and VSS shape connected), not through IR analysis or DRC. The via cut
-  pitches follow the kit notes and are not yet proven on this die.
+- The grid of this note has been through the drop analysis (Static drop)
+  and OpenROAD's connectivity check (every VDD and VSS shape connected), but
+  not yet through routing, sign-off's DRC check or LVS. Top run 8's grid, with
+  the same strap widths and via arrays, passed sign-off's DRC check, which
+  ran the deck on 208 of the die's 1,036 windows. The kit's deck was also run
+  by hand on the grid's M4 to M9 and V4 to V8 alone, without cells,
+  partitions or signal wires. It found only the four via rules
+  (V4.M5.AUX.2 to V7.M8.AUX.2) that top run 8's grid breaks as well and that
+  stock blocks break too. The same run on the grid with M7 over the
+  partitions found the M8.S.8 marker that led to leaving M7 as it was.
 - The partition views come from placed partitions without a clock tree, so
   their clock-to-output arcs lack the partition's own insertion delay.

@@ -298,8 +298,41 @@ through an ICG whose enable is held at 1.
 
 Targets, flat, at both corners: insertion delay at most 595 ps, skew at most
 100 ps, the five partition taps within 25 ps of each other, and the two spine
-taps within the same 25 ps. The first estimate is about 150 ps of H-tree,
+taps within the same 25 ps. The first estimate was about 150 ps of H-tree,
 40 ps of tap gate and 250 ps of partition tree, 440 ps in all.
+
+The measured split is different, and the 595 ps are now shared as follows
+(slow corner, late arrival at the clock pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - share (ps)
+     - measured (ps)
+     - what limits it
+   * - H-tree and tap gate, to each partition's ``clk`` pin
+     - 270
+     - 260 to 277 (top run 8, tap report)
+     - the trunk from the north pin to the LSU tap, about 370 um on M6 and M7,
+       and about 40 ps of ICG
+   * - partition tree, ``clk`` pin to the latest register or macro
+     - 300
+     - lsu 272 to 452 (run 12 tree step, placement parasitics), cluster 196 to
+       478 (flat, top run 8 on runs 10)
+     - the tree builder's split of registers and clock gates into two trees,
+       balanced by a chain of delay buffers at the register root (four of
+       about 25 ps in lsu run 12), and long level-3 wires round the register
+       files
+   * - spread between the taps
+     - 25
+     - 13.3 (flat, top run 8)
+     -
+
+So each partition's registers must arrive between about 225 and 300 ps after
+its ``clk`` pin at the slow corner, which keeps flat skew under 100 ps. Both
+partitions exceed it today, and the lsu's late end (port registers above the
+register files) also sets its port skew and its input hold.
 
 SRAM clock pins hang on the register tree of their level, not on a separate
 macro tree.
@@ -345,6 +378,53 @@ checks the sum. Hold repair uses the HB delay cells, which the platform's
 don't-use pattern bars. One HB cell replaces about five buffers, and each
 SRAM input needs about 55 ps of hold.
 
+Hold margin taken by routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree step repairs hold on placement parasitics, and routing takes part
+of that margin away again. We measured the loss at the fast corner for every
+endpoint that misses hold on a routed database: its slack there, with the
+extracted parasitics, against its slack on the same run's tree database read
+as the tree step reads it (placement parasitics, clock wire of M3 in a
+partition and M6 at the top). Both sides read the routed database's SDC, so
+port delays refer to the same clock pin (``flow/scripts/hold_eco_margin.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - endpoints missing hold after routing
+     - loss, worst
+     - loss, 90th percentile
+     - loss, median
+     - clock arrival the larger part
+     - data the larger part
+   * - load-store unit, run 11
+     - 211
+     - 98.8 ps
+     - 80.5 ps
+     - 46.6 ps
+     - 169
+     - 42
+   * - top, run 8
+     - 30
+     - 30.1 ps
+     - 20.7 ps
+     - 15.5 ps
+     - 30
+     - 0
+
+Clock arrival is the later capture clock less the later launch clock. In
+the load-store unit it is 36.2 ps of the mean loss of 46.2 ps, and faster
+data 7.5 ps. The loss is not spread evenly. Of the 211 endpoints, 102 are
+registers of lane 0's store buffer, and so are 47 of the 52 that lose more
+than 60 ps. Their last leaf nets were estimated at 14.6 fF and 4.6 ps at the
+tree, and routed they carry 31.8 fF with 60.6 ps of wire delay and 183 ps of
+slew at the clock pin. A hold margin for all endpoints at the tree would
+therefore pay at every register for a few leaves. Note also that 24 of the
+211 endpoints (lane input registers ``store_word``) already missed hold after
+the tree, by up to 13.5 ps.
+
 Vt mix: LVT first (flops and clock buffers), then RVT and SLVT. SLVT stays
 under 25% of cells.
 
@@ -353,16 +433,18 @@ Power
 
 - Partitions: M1 and M2 rails, M3 and M5 straps, supply pins on M5, straps
   across every SRAM. Static IR drop at most 1.0% inside a partition.
-- Top: M1 and M2 rails in the spine and channels, M5 to M7 straps, and an M8
-  and M9 mesh. At most 2.0% from the bumps to the partition pins, so the two
-  levels add to 3.0%.
+- Top: M1 and M2 rails in the spine and channels, M5 to M7 straps with M6
+  at twice the density over the partitions, and an M8 and M9 mesh with a
+  strap of each rail every 10 um. At most 2.0% from the bumps to the
+  partition pins, so the two levels add to 3.0%. The grid is derived in the
+  top-level floorplan (Static drop).
 - Bumps are 16 um square. Each rail's bumps lie on a 50 um square lattice,
   and the VSS lattice is offset 25 um from VDD. The IR sources are the M9
   strap points under each bump.
 - SRAM power for IR is 1.5 mW for each 256-word macro and 1.2 mW for each
   1R1W macro. The top's analysis loads each hardened partition with the power
-  of its own full-load run (cells and SRAMs), and a partition with zero power
-  fails the analysis.
+  of its own full-load run (cells and SRAMs). A floor of 96 mW on the
+  analysed macro power fails a run that leaves any partition without it.
 - Idle power is cut by the tap gates, SRAM chip enables held low and the
   fine-grain gates. Standard-cell power at idle must stay under 15% of full
   load at TT. Unread kernel input is discarded at kernel end, so a parked

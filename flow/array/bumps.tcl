@@ -34,10 +34,12 @@ foreach net {VDD VSS} shift {0.0 25.0} {
 }
 
 # STRAPS UNDER THE BUMPS
-# Two M9 straps and two M8 straps of the bump's own rail, 12 um apart, cross
-# under every bump. The offsets are the first strap centres from the core's
-# origin.
+# M9 and M8 straps of alternate rails stand 5 um apart, so each rail has a
+# strap every 10 um and two of its own under every bump, 5 um either side of
+# its centre. The 10 um step divides the 50 um lattice, and VSS straps fall
+# on the VSS bumps because the lattices are 25 um apart. The offsets are the
+# first VDD strap centres from the core's origin.
 set strap_width 1.6
-set strap_pair 12.0
-set strap_offset_x [expr {fmod($vdd_x - $strap_pair / 2 - double([$core xMin]) / $dbu, $bump_pitch)}]
-set strap_offset_y [expr {fmod($vdd_y - $strap_pair / 2 - double([$core yMin]) / $dbu, $bump_pitch)}]
+set strap_pitch 10.0
+set strap_offset_x [expr {fmod($vdd_x - $strap_pitch / 2 - double([$core xMin]) / $dbu, $strap_pitch)}]
+set strap_offset_y [expr {fmod($vdd_y - $strap_pitch / 2 - double([$core yMin]) / $dbu, $strap_pitch)}]

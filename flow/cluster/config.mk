@@ -18,8 +18,4 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# MACRO ROWS
-# Half the 20 um channel between the bank columns, so that no row is left
-# where the columns face each other.
-export MACRO_ROWS_HALO_X = 10
 

@@ -42,3 +42,40 @@ foreach inst $banks x [list $inner_x $inner_x $outer_x $outer_x] \
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
 
+
+# CHANNEL ROWS
+# Where the two columns face each other, the channel carries only the outer
+# banks' pin wires, so its rows are cut here. Elsewhere the banks keep the
+# flow's 2 um row halo. Run 12 cut rows 10 um from every side of every bank,
+# which left 20% of the core without rows.
+set channel_left [expr {round(($inner_x + $width) * $dbu)}]
+set channel_right [expr {round($outer_x * $dbu)}]
+set channel_bottom [expr {round(max($inner_bottom_y, $outer_bottom_y) * $dbu)}]
+set channel_top [expr {round(min($inner_top_y, $outer_top_y) * $dbu) + round($height * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $channel_top || [$box yMax] <= $channel_bottom \
+      || [$box xMin] >= $channel_right || [$box xMax] <= $channel_left} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_left [$box xMin]
+  set row_right [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set left_sites [expr {($channel_left - $row_left) / $site_width}]
+  if {$left_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $left_sites $site_width
+  }
+  set right_start [expr {$row_left + (($channel_right - $row_left + $site_width - 1) / $site_width) * $site_width}]
+  set right_sites [expr {($row_right - $right_start) / $site_width}]
+  if {$right_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $right_start $row_y $orient HORIZONTAL $right_sites $site_width
+  }
+  incr cut
+}
+puts "cluster macros: $cut rows cut from the channel between the bank columns"

@@ -13,10 +13,12 @@ export DIE_AREA = 0 0 185.328 63.720
 export CORE_AREA = 1.080 1.080 184.248 62.640
 
 # PLACEMENT
-# Run 11 packed its cells to the flow's 0.62 and left the south-west corner,
-# about 55 x 25 um, without cells. The target now follows the design's own
-# density plus a tenth of what is left.
-export PLACE_DENSITY_LB_ADDON = 0.10
+# The placer packs cells to its target and leaves empty what no net pulls
+# on. Run 11 placed at 0.62 and left the south-west corner, about 55 x 25 um,
+# without cells, and run 12 at the design's own density plus a tenth of the
+# rest (0.49) still left 21.9% of the core nearly empty. Two hundredths
+# (0.44) left 13.4%, for 5.6% more wire at placement.
+export PLACE_DENSITY_LB_ADDON = 0.02
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
