@@ -227,8 +227,10 @@ taps running.
        setup slack at global route, 20.4% row-less and 22.2% nearly empty, so
        the present arrangement stays. The macro script now cuts rows only in
        the channel and leaves the flow's 2 um halo elsewhere: the floorplan
-       then has 1,548 um2 (11.3%) without rows instead of 2,737, and every
-       row holds a tap (trial floorplan). Open until the next run.
+       then has 1,548 um2 (11.3%) without rows instead of 2,737, every row
+       holds a tap, and a placement with it leaves 16.0% of the core outside
+       the banks nearly empty instead of 21.3% (placement of the committed
+       flow at f7fcbd8). Open until the next routed run.
      - cluster run 12 placement, trial placement with both columns centred
    * - F4
      - The tap gates arrive 70 to 87 ps later at the slow corner than the

@@ -387,7 +387,8 @@ endpoint that misses hold on a routed database: its slack there, with the
 extracted parasitics, against its slack on the same run's tree database read
 as the tree step reads it (placement parasitics, clock wire of M3 in a
 partition and M6 at the top). Both sides read the routed database's SDC, so
-port delays refer to the same clock pin (``flow/scripts/hold_eco_margin.tcl``).
+port delays refer to the same clock pin (``make LEVEL-hold-margin``, from
+``flow/eco.mk``).
 
 .. list-table::
    :header-rows: 1
@@ -418,12 +419,13 @@ Clock arrival is the later capture clock less the later launch clock. In
 the load-store unit it is 36.2 ps of the mean loss of 46.2 ps, and faster
 data 7.5 ps. The loss is not spread evenly. Of the 211 endpoints, 102 are
 registers of lane 0's store buffer, and so are 47 of the 52 that lose more
-than 60 ps. Their last leaf nets were estimated at 14.6 fF and 4.6 ps at the
-tree, and routed they carry 31.8 fF with 60.6 ps of wire delay and 183 ps of
-slew at the clock pin. A hold margin for all endpoints at the tree would
-therefore pay at every register for a few leaves. Note also that 24 of the
-211 endpoints (lane input registers ``store_word``) already missed hold after
-the tree, by up to 13.5 ps.
+than 60 ps. At the worst of them (entry 1 of that buffer) the last leaf net
+was estimated at 14.6 fF and 4.6 ps at the tree, and routed it carries
+31.8 fF with 60.6 ps of wire delay and 183 ps of slew at the clock pin. A
+hold margin for all endpoints at the tree would therefore pay at every
+register for a few leaves. Note also that 24 of the 211 endpoints (lane
+input registers ``store_word``) already missed hold after the tree, by up
+to 13.5 ps.
 
 Vt mix: LVT first (flops and clock buffers), then RVT and SLVT. SLVT stays
 under 25% of cells.

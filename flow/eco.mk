@@ -1,21 +1,77 @@
 # HOLD ECO
 # make LEVEL-hold-eco repairs hold on the level's routed and filled database
-# (flow variant base) into the variant holdeco, then runs the flow's final
-# report and GDS on that variant. HOLD_ECO_HOME points it at another work
-# folder that holds a copy of the level's results.
+# (flow variant base) into the variant holdeco, routes the changed nets in a
+# scratch session and runs the flow's final report and GDS on that variant.
+# HOLD_ECO_HOME points it at another work folder laid out as the flow's
+# (results/asap7/LEVEL/base with 6_1_fill.odb and 6_1_fill.sdc). The stage
+# is not yet part of LEVEL-final: its routing has not been run to the end
+# (runs/lsu/route.rst, Hold ECO).
 HOLD_ECO_VARIANT = holdeco
-# Detailed routing repeats exactly only at a fixed thread count.
-HOLD_ECO_CORES = 3
+# Two threads, pinned, because detailed routing repeats exactly only at a
+# fixed thread count, and two partition routes may share the machine.
+HOLD_ECO_CORES = 2
 
+hold_eco_home = $(or $(HOLD_ECO_HOME),build/$(1))
+hold_eco_results = $(call hold_eco_home,$(1))/results/asap7/$(1)
 hold_eco_orfs = $(call orfs,$(1)) NUM_CORES=$(HOLD_ECO_CORES) \
-  FLOW_VARIANT=$(HOLD_ECO_VARIANT) $(if $(HOLD_ECO_HOME),WORK_HOME=$(HOLD_ECO_HOME))
+  FLOW_VARIANT=$(HOLD_ECO_VARIANT) WORK_HOME=$(call hold_eco_home,$(1))
+hold_eco_scripts = $(addprefix flow/scripts/,hold_eco_route.tcl hold_eco_scratch.tcl \
+  hold_eco_splice.tcl hold_eco_measure.tcl hold_eco_extract.tcl)
 
 define hold_eco_rules
-$(1)-hold-eco:
+$(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_hold_eco_grt.odb: \
+    $(call hold_eco_results,$(1))/base/6_1_fill.odb flow/scripts/hold_eco.tcl
 	$$(call hold_eco_orfs,$(1)) -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco.tcl
+
+$(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_final.odb: \
+    $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_hold_eco_grt.odb $(hold_eco_scripts)
+	$$(call hold_eco_orfs,$(1)) -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco_route.tcl
 	$$(call hold_eco_orfs,$(1)) do-6_report do-gds
 
-.PHONY: $(1)-hold-eco
+$(1)-hold-eco: $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_final.odb
+
+# FINAL VIEWS
+# The ECO's final files replace the flow's in the base variant, which
+# sign-off, the hand-off and the top read. base/6_1_fill.odb stays the
+# routed database before the ECO and remains its source.
+$(1)-hold-eco-final: $(1)-hold-eco
+	for view in odb def v spef sdc gds; do \
+	  cp $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_final.$$$$view \
+	    $(call hold_eco_results,$(1))/base/6_final.$$$$view || exit 1; \
+	done
+
+.PHONY: $(1)-hold-eco $(1)-hold-eco-final
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call hold_eco_rules,$(level))))
+
+# HOLD MARGIN TAKEN BY ROUTING
+# make LEVEL-hold-margin compares hold at FF on the routed database with the
+# tree database of the same run (doc/plan.rst, Hold margin taken by
+# routing). HOLD_MARGIN_RESULTS names the folder that holds 4_cts.odb and
+# 6_final.odb, .sdc and .spef, the level's base results by default. The
+# tree step reads clock wire as M6 at the top and as M3 in a partition.
+HOLD_MARGIN = build/hold-margin
+hold_margin_results = $(abspath $(or $(HOLD_MARGIN_RESULTS),build/$(1)/results/asap7/$(1)/base))
+hold_margin_orfs = $(call orfs,$(1)) NUM_CORES=$(HOLD_ECO_CORES) WORK_HOME=$(HOLD_MARGIN)/$(1) \
+  VIEWS=$(abspath build/array/views) -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco_margin.tcl
+
+define hold_margin_rules
+$(1)-hold-margin:
+	@mkdir -p $(HOLD_MARGIN)/$(1)
+	HOLD_MARGIN_ODB=$(call hold_margin_results,$(1))/6_final.odb \
+	  HOLD_MARGIN_SDC=$(call hold_margin_results,$(1))/6_final.sdc \
+	  HOLD_MARGIN_SPEF=$(call hold_margin_results,$(1))/6_final.spef \
+	  HOLD_MARGIN_ENDPOINTS=$(abspath $(HOLD_MARGIN))/$(1)/endpoints.txt \
+	  $$(call hold_margin_orfs,$(1)) FLOW_VARIANT=routed
+	HOLD_MARGIN_ODB=$(call hold_margin_results,$(1))/4_cts.odb \
+	  HOLD_MARGIN_SDC=$(call hold_margin_results,$(1))/6_final.sdc \
+	  HOLD_MARGIN_CLOCK_LAYER=$(if $(filter array,$(1)),M6,M3) \
+	  HOLD_MARGIN_ENDPOINTS=$(abspath $(HOLD_MARGIN))/$(1)/endpoints.txt \
+	  HOLD_MARGIN_REPORT=$(abspath $(HOLD_MARGIN))/$(1)/margin.rpt \
+	  $$(call hold_margin_orfs,$(1)) FLOW_VARIANT=tree
+
+.PHONY: $(1)-hold-margin
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call hold_margin_rules,$(level))))

@@ -1,11 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/scripts/hold_eco_measure.tcl
 
 # SOURCE
 # The filled database of HOLD_ECO_SOURCE (a flow variant, base by default)
-# is repaired into the 6_1_fill.odb of this run's own FLOW_VARIANT.
-# Parasitics come from child sessions (hold_eco_extract.tcl), because
-# extract_parasitics drops the detailed router's patch shapes from the
-# database it has loaded.
+# is repaired into 6_hold_eco_grt.odb of this run's own FLOW_VARIANT, and
+# hold_eco_route.tcl routes it into 6_1_fill.odb. Parasitics come from
+# child sessions (hold_eco_extract.tcl), because extract_parasitics drops
+# the detailed router's patch shapes from the database it has loaded.
 set source_variant [expr {[info exists ::env(HOLD_ECO_SOURCE)] ? $::env(HOLD_ECO_SOURCE) : "base"}]
 if {$source_variant eq $::env(FLOW_VARIANT)} {
   error "hold_eco: FLOW_VARIANT must differ from the source variant $source_variant"
@@ -15,41 +16,6 @@ set source_sdc ../$source_variant/6_1_fill.sdc
 file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
 if {![file exists $::env(RESULTS_DIR)/$source_odb]} {
   error "hold_eco: no $::env(RESULTS_DIR)/$source_odb"
-}
-
-proc hold_eco_measure {odb sdc name} {
-  set spef $::env(RESULTS_DIR)/hold_eco_$name.spef
-  set figure_file $::env(REPORTS_DIR)/hold_eco_$name.txt
-  set log $::env(LOG_DIR)/hold_eco_extract_$name.log
-  file delete $spef $figure_file
-  if {[catch {exec env HOLD_ECO_ODB=$odb HOLD_ECO_SDC=$sdc HOLD_ECO_SPEF=$spef \
-      HOLD_ECO_SLACK=$figure_file {*}$::env(OPENROAD_CMD) -no_splash -log $log \
-      flow/scripts/hold_eco_extract.tcl >@ stdout 2>@ stderr} message]} {
-    error "hold_eco: the extraction session failed ($message), see $log"
-  }
-  if {![file exists $figure_file] || ![file exists $spef]} {
-    error "hold_eco: the extraction session wrote no $figure_file or $spef"
-  }
-  set file [open $figure_file]
-  set figures [dict create]
-  foreach line [split [string trim [read $file]] \n] {
-    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
-      error "hold_eco: unreadable line in $figure_file: $line"
-    }
-    dict set figures [lindex $line 0] [lindex $line 1] [lindex $line 2]
-  }
-  close $file
-  foreach corner $::env(CORNERS) {
-    foreach check {setup hold} {
-      if {![dict exists $figures $check $corner]} {
-        error "hold_eco: $figure_file has no $check slack at the $corner corner"
-      }
-    }
-  }
-  if {![dict exists $figures hold_endpoints all]} {
-    error "hold_eco: $figure_file has no count of hold endpoints"
-  }
-  return [list $spef $figures]
 }
 
 # PARASITICS BEFORE
@@ -197,50 +163,14 @@ dict for {name net} $touched {
 }
 puts "hold_eco: [llength $changed_cells] cells changed, [dict size $touched] nets to route again, $destroyed wires removed"
 
-# ROUTING
+# GLOBAL ROUTING
+# Detailed routing follows in hold_eco_route.tcl, which takes the guides
+# of the touched nets from this session.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
 log_cmd write_db $::env(RESULTS_DIR)/6_hold_eco_grt.odb
+write_guides $::env(RESULTS_DIR)/hold_eco_all.guide
 
-# Same arguments as the flow's detailed route.
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report $::env(REPORTS_DIR)/hold_eco_drc.rpt
-file delete $drc_report
-log_cmd detailed_route -output_drc $drc_report -verbose 1 {*}$arguments
-if {![design_is_routed]} {
-  error "hold_eco: the design has unrouted nets after detailed routing"
-}
-set violations [detailed_route_num_drvs]
-if {![string is integer -strict $violations]} {
-  error "hold_eco: no violation count from the router ($violations)"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/hold_eco_antennas.log
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-foreach name {6_1_fill.sdc 6_final.sdc} {
-  file copy -force $::env(RESULTS_DIR)/$source_sdc $::env(RESULTS_DIR)/$name
-}
-
-# PARASITICS AFTER
-lassign [hold_eco_measure 6_1_fill.odb 6_1_fill.sdc after] spef after
-puts "hold_eco: router left $violations violations ($drc_report)"
-puts "hold_eco: worst slack (ps)      before    after"
-foreach corner $::env(CORNERS) {
-  foreach check {setup hold} {
-    puts [format "hold_eco:   %-6s %-6s %9.1f %8.1f" $corner $check \
-      [dict get $before $check $corner] [dict get $after $check $corner]]
-  }
-}
-puts [format "hold_eco:   endpoints missing hold %3d %8d" \
-  [dict get $before hold_endpoints all] [dict get $after hold_endpoints all]]
+set file [open $::env(RESULTS_DIR)/hold_eco_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+file copy -force $::env(RESULTS_DIR)/$source_sdc $::env(RESULTS_DIR)/6_hold_eco_grt.sdc

@@ -1,9 +1,9 @@
 # HOLD ECO, EXTRACTION SESSION
-# Started by hold_eco.tcl on the database before and after the repair. The
-# SPEF goes to HOLD_ECO_SPEF and the worst slack of each corner, read back
-# from it one corner at a time, to HOLD_ECO_SLACK. This session writes no
-# database, because extract_parasitics drops the detailed router's patch
-# shapes from the one it has loaded.
+# Started by hold_eco.tcl before the repair and by hold_eco_route.tcl after
+# routing. The SPEF goes to HOLD_ECO_SPEF and the worst slack of each
+# corner, read back from it one corner at a time, to HOLD_ECO_SLACK. This
+# session writes no database, because extract_parasitics drops the detailed
+# router's patch shapes from the one it has loaded.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HOLD_ECO_ODB) $::env(HOLD_ECO_SDC)
 set_propagated_clock [all_clocks]

@@ -231,3 +231,128 @@ clusters did not bring it to 60 ps. The one short sits at a pin of the
 mirrored register file ``u_rd/u_buffer_low``, whose pins face east; the
 router kept it from its 8th pass to its limit. Run 10's register files,
 all unmirrored, routed clean, so the mirrored pair is the first suspect.
+
+
+Hold ECO
+--------
+
+Run 11 misses hold once routed: -68.2 ps at FF on 156 endpoints, -49.7 ps
+at TT and -25.4 ps at SS (sign-off). Most of the loss is the later clock
+arrival on routed leaf nets (doc/plan.rst, Hold margin taken by routing).
+The hold ECO repairs it on the routed database and routes only what it
+changed (``make lsu-hold-eco``, ``flow/eco.mk``, at two threads). It is
+not yet a step of ``make lsu-final``, because its routing has not been run
+to the end:
+
+- The repair session (``hold_eco.tcl``) reads the filled database of the
+  variant base with parasitics from a child extraction, locks every placed
+  cell, runs ``repair_timing -hold`` with the flow's 10 ps margin and a setup
+  margin of 0, legalizes only the new cells and takes the wires off every
+  net that they touch. It stops when more unchanged nets lose their wires
+  than a tenth of the touched ones. Incremental global routing gives the
+  touched nets guides, and the result is kept as ``6_hold_eco_grt.odb``.
+- The routing session (``hold_eco_route.tcl``) writes the design as DEF and
+  routes in a scratch session read from it (``hold_eco_scratch.tcl``). There
+  every other signal net is a special net whose wires are fixed shapes, so
+  the router neither rips them up nor looks for access to their pins. Cells
+  and shapes more than 2 um from the guides are removed and the routing
+  layers blocked there. The first round ends before the router's
+  stubborn-tile pass, and the nets that the remaining markers name, held
+  ones too, are routed again in a second and third round. The routed nets' wires are read back from the
+  scratch DEF into the database (``hold_eco_splice.tcl``), since
+  ``read_def -incremental`` leaves net wiring out. Fill and a child
+  extraction follow.
+- The flow's final report and GDS run on the variant holdeco, and
+  ``make lsu-hold-eco-final`` copies its ``6_final`` files (odb, def, v,
+  spef, sdc, gds) over those of the base variant, which sign-off, the
+  hand-off and the top read.
+  ``base/6_1_fill.odb`` stays the source of the ECO.
+
+The splice was checked on run 11 itself: the wires of its 31,250 nets
+without a non-default rule were taken off and read back from its DEF, and
+every net came back with the same opcode count and the same segments and
+vias. A DEF with an unknown via, a missing net or a point without
+coordinates stops it.
+
+Test on run 11
+~~~~~~~~~~~~~~
+
+We ran the stage on a copy of run 11's filled database in ``build/eco-lsu``
+(``make lsu-hold-eco HOLD_ECO_HOME=build/eco-lsu``, two threads), on a
+machine shared with two partition routes of about 12 GB each. The repair
+session took 3 minutes:
+
+.. code-block:: text
+
+   hold_eco_extract: fast hold worst slack -68.3 ps
+   hold_eco_extract: 211 endpoints miss hold
+   [INFO RSZ-0046] Found 562 endpoints with hold violations.
+       final |       0 |      67 |            0 |    +0.6% | -31.995 | -761.530 | u_lanes/store_word[11]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   hold_eco: 365 cells added, 0 resized
+   hold_eco: 365 cells changed, 729 nets to route again, 0 wires removed
+
+The extracted slack before the repair equals sign-off's on run 11 at FF
+(-68.3 against -68.2 ps) and at SS (-25.4 ps). All 365 new cells are
+HB4xp67. The resizer stopped at -32.0 ps on the lane input register
+``store_word[11]``, fed from ``mem_st_data[11]`` through three HB4xp67
+cells already. Its capture clock arrives 95 ps after the mean clock at FF
+but only 27 ps after it at SS, so the delay that hold needs at FF (about
+42 ps with the margin) costs about 90 ps at SS, where setup has 68.6 ps.
+Buffers cannot close such an endpoint. Its clock arrival has to come down.
+
+Routing tries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - set-up
+     - outcome
+   * - 1
+     - every other net held, one round, 20 passes
+     - pin access 8 min, passes 0 to 4 in 29 min (violations 649, 103, 56,
+       19, 19, peak 8.0 GB); the stubborn-tile pass then grew to 15 GB,
+       and we stopped it for memory
+   * - 2, 3
+     - window of 2 um round the guides (53% of the die), rounds
+     - stopped by the memory guard (under 6 GB available on the machine)
+       during pin access, while other jobs held the memory
+   * - 4
+     - as 2, first round bounded at 5 passes
+     - pin access 7 min, passes 0 to 4 in 35 min with the same counts as
+       try 1 (peak 7.0 GB), so the window changed nothing that the router
+       saw; the bound of 5 still let the stubborn-tile pass start, and the
+       memory guard stopped it at 10.6 GB
+   * - 5
+     - first round bounded at 4 passes
+     - see below
+
+The router's pin access and its first two passes visit the whole die
+whatever the window, and together they take about 35 minutes at two
+threads here.
+
+Try 5 bounded the first round at 4 passes. It took 38 minutes (pin access
+7 min, passes 0 to 4 in 29 min, peak 7.0 GB) and left 19 markers, the same
+as try 1 after its fifth pass. Its scratch session then stopped on a line of
+its own script, which had been edited while it ran, after it had written
+the routed DEF and the markers. The second round was therefore started from
+them (``HOLD_ECO_FIRST_ROUND=2``). The markers named 27 nets, among them the
+clock leaf net ``clknet_2_2__leaf_u_lanes/g_lane[3].u_store/g_entry[7].entry_clk``.
+Its window covered 18% of the die (peak 2.8 GB). Its passes left 156, 31,
+8 and 8 markers in about 12 minutes. It was in the stubborn-tile passes,
+with a third round still allowed, when its session was ended, and it was
+not run again. The routed result, its extracted slack at SS, TT
+and FF, the hold-buffer share and sign-off on it are therefore still open.
+
+The repair alone cannot meet the targets either:
+
+- The resizer left -32.0 ps at the ``store_word`` inputs (above), so hold
+  at FF stays negative after the ECO whatever routing gives.
+- 365 more HB4xp67 cells raise the hold-buffer share. Run 11 stands at
+  14.54% (``scripts/check_hold_buffers.tcl`` on ``6_final.odb``); the ECO
+  adds 37.3 um2 of them, which by the same count gives about 15.2%.
+- Only the touched nets and the nets that markers name are routed again,
+  so run 11's own short at ``u_rd/u_buffer_low`` stays as it is.
+- The ECO's checks and figures cover the func SDC with scan enable free,
+  as the flow reads it. Shift mode was not timed here.
