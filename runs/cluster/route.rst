@@ -341,3 +341,110 @@ while two detailed routes, a hold ECO trial and the top's sign-off shared
 the machine's 47 GB. It was started again from the global-route database
 and stopped by hand during its first pass, since it could not finish with
 time left for the final stage and sign-off. Run 11 has no routed database.
+
+
+Run 12
+------
+
+Run 12 is the first partition run with the scan chains re-ordered by clock
+leaf after the tree, and it carries four more changes (commit f1f69f0):
+
+- Port registers. After global placement every register that a port
+  reaches through buffers alone is moved to its pin, and detailed placement
+  legalizes it there (298 registers, the farthest 43.6 um away before,
+  ``ld_data_q[16]``).
+- Placement density. The target is the design's own density plus a tenth
+  of the rest (0.569 here) instead of the flow's 0.62.
+- Leaf split. Every leaf clock net whose registers span more than 16 um
+  (half-perimeter) gets copies of its buffer, fed from the same net and
+  placed at the centre of each group (36 of 149 leaves, 41 copies; the
+  widest leaf spanned 28.6 um).
+- Clock gates moved to the centre of their registers before the tree. On
+  the load-store unit's placement this gave the same database as without
+  it, since global placement had already put the gates there.
+
+The tree step, with the re-order and the hook's repair:
+
+.. code-block:: text
+
+   leaf_split: 149 leaves, 36 over 16.0 um split with 41 buffer copies; widest leaf before 28.6 um
+   scan_restitch: 4258 flops on 2 chains, 0 link buffers removed
+   [INFO RSZ-0046] Found 969 endpoints with hold violations.
+       final |      14 |       0 |            0 |    +2.7% | -40.239 | -1634.619 | uop_q[17]$_DFF_P_/D
+   worst slack max -26.38
+   worst slack min -37.71
+
+Run 11's tree step found 3,525 endpoints with hold violations and added
+5.7% of area. After global routing (overflow 0, 30.2% of the resources)
+and the hook's repair, setup read -1.5 ps and hold -18.3 ps with
+global-route parasitics (run 11: +0.03 and -113.1 ps).
+
+Detailed routing (seven threads, beside the load-store unit's) took
+2 h 49 min, 12.2 GB at its peak, and stopped at its 20-pass limit with the
+two markers of run 10, at the first read-data pin of banks 1 and 3:
+
+.. code-block:: text
+
+   violations after each pass: 11344 2046 1479 118 21 5 4 2 2 2 2 2 2 2 2 2 2 2
+
+Final stage and own checks on ``6_final.odb``:
+
+.. code-block:: text
+
+   vt_swap: 1878 swapped to LVT, 0 undone, 6642 of 28881 cells SLVT (23.0%), setup WNS -7.8 ps
+   Percentage drop  : 0.65 %      (VDD)
+   Percentage drop  : 0.54 %      (VSS)
+   PASS hold_share cluster: 4.37% (limit under 10.0%), 187.5 of 4294.1 um2, 1850 holdN cells
+   PASS slvt_share cluster: 22.98% (limit at most 25.0%)
+   PASS utilization cluster: 52.32% (target 52.0% within 1.0 points), cells 4343.2 um2 and macros 2809.0 um2 in a core of 98.496 x 138.780 um
+   scan_shift: spa_cluster, 2 chains, 4258 flops, balance ok 0.8%
+   scan_shift: PASS
+
+.. image:: routed.png
+
+Sign-off (``signoff run signoff/cluster.toml -j 6 --record``):
+
+.. code-block:: text
+
+   PASS  grid, lvs, macros   (failed only on run 10's stale pending rows, which are now removed)
+   PASS  ir           drop/VDD 0.32929 % (at most 1), drop/VSS 0.28843 %
+   PASS  drc, equiv, rtl, gatesim, bench, coverage, mutants, power (17.92 mW at TT), structure, crossings
+   OPEN  slack        hold/func/FF: -0.015354 ns, uop_data[61] to uop_q[61]$_DFF_P_/D; 47 of 8904 endpoints miss
+   OPEN  slack        setup/func/SS: -0.007839 ns, scan_in[0] to cfg_count_q[0]$_DFF_P_/SI; 2 of 8904 endpoints miss
+   OPEN  slack        output_hold/func/FF: -0.008376 ns, uop_q[17]$_DFF_P_/QN to scan_out[0]; 18 of 105 endpoints miss
+   OPEN  clocks       slew/func/TT: 95.924 ps (at most 60), u_srf/g_output[1].u_buffer/g_slot[2].slot_high[12]$_DFF_P_/CLK; 13 of 4258 pins over
+   PASS  clocks       port_skew/func/SS/clk: 0.040634 ns (at most 0.0625)
+   OPEN  electrical   slew/func/SS: 13 pins over; worst u_srf/g_bank[1].u_arbiter/_411_/A1 0.351 ns (at most 0.32)
+   OPEN  routing      rules/Metal_Spacing/M4: 2 (bank_rdata[0] of bank 1, bank_rdata[128] of bank 3)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 10
+     - run 12
+   * - hold at FF
+     - -46.9 ps, 139 endpoints
+     - -15.4 ps, 47 endpoints
+   * - setup at SS
+     - +7.0 ps
+     - -7.8 ps (scan_in[0], 2 endpoints)
+   * - clock-pin slew at TT
+     - 161.9 ps, 91 pins
+     - 95.9 ps, 13 pins
+   * - slew pins over 0.32 ns at SS
+     - 36
+     - 13
+   * - SRAM supply (grid, lvs, macros, ir)
+     - open
+     - joined, drop 0.33% and 0.29%
+   * - hold buffers, utilization
+     - 8.60%, 53.48%
+     - 4.37%, 52.32%
+
+The SRAM supply fix of run 11 is confirmed at sign-off. What remains is
+hold at the input registers behind ``uop_data`` and at the scan output,
+the 13 slowest clock pins under the output buffers' slot gates, and the
+two M4 markers at the banks' first read-data pin, which neither run 10 nor
+run 12 removed within the pass limit. The hold ECO (runs/lsu/route.rst,
+Hold ECO) is not yet run on this database.
