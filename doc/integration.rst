@@ -9,10 +9,11 @@ port is registered next to its pin. The behaviour at the ports is specified
 in the interface note (Lane array interface), and this note gives what the
 chip needs to place and connect the block.
 
-The array is not signed off. The last complete pass is top run 8, built on
-the routed views of partition run 10, and load-store run 11 has had a
-sign-off run of its own. Run 12 of both partitions is in progress. Each figure
-below names the run that gave it, and the open items are listed at the end.
+The array is not signed off. The last complete top is run 8, built on the
+routed views of partition run 10. Run 12 of both partitions has been routed
+and has had a sign-off run of its own, and no top has been built on it yet.
+Each figure below names the run that gave it, and the open items are
+listed at the end.
 
 Outline
 -------
@@ -40,7 +41,7 @@ next top run.
    * - ``spa_lsu``
      - 185.328 x 63.720
      - flow/lsu/config.mk
-     - 12, in progress
+     - 12
    * - ``spa_array``
      - 276.048 x 368.010 (0.1016 mm2)
      - derived from the partition views
@@ -412,14 +413,14 @@ the main ones are:
   cannot pass either.
 - Flat insertion delay at SS and flat skew at both corners (above).
 - Hold after routing at every level: top -10.0 ps (run 8), cluster
-  -46.9 ps (run 10), load-store unit -68.2 ps (run 11), and flat
-  -158.5 ps at FF with partition run 10. The hold ECO on a routed database does not yet route in reasonable
-  time.
-- Setup into the partition scan chains from the north edge at the top.
-- The top's static drop, 2.20% and 2.31% against 2.0%.
-- The cluster's SRAM supply in run 10, which is open, so its drop and LVS
-  fail. Run 11 joined it but did not finish routing, and run 12 carries the
-  same fix.
-- Utilization, 53.48% in cluster run 10 and 62.32% in load-store run 11,
-  and the load-store unit's hold-buffer share, 14.54% in run 11. Run 12 carries a larger load-store outline and the scan re-order
-  for these, and has not finished.
+  -15.4 ps and load-store unit -36.1 ps at FF (runs 12, at the input
+  registers), and flat -158.5 ps at FF with partition run 10. The hold ECO
+  stage routes its nets but is not yet clean at sign-off.
+- Setup into the partition scan chains from the north edge at the top
+  (run 8; the flow now adds a scan head register at each scan input).
+- The top's static drop, 2.20% and 2.31% against 2.0% on run 8; the new top
+  grid reads 1.25% on run 8's database and is not yet routed.
+- The load-store unit's utilization, 53.16% in run 12 against 52% within
+  one point. The cluster (52.32%) and both hold-buffer shares (4.37% and
+  8.91%) pass in run 12, and both partitions' SRAM supply, grid, lvs and
+  drop pass.

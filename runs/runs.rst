@@ -334,6 +334,26 @@ across the levels is in flat_timing.rst.
      - 0
      - 276.048 x 368.010
      - array/route.rst
+   * - cluster
+     - 12
+     - GDS; sign-off run
+     - -2.35 (flow), -7.8 (sign-off, SS)
+     - -0.010 (sign-off)
+     - -15.4 (sign-off, FF)
+     - 0
+     - 2
+     - 100.656 x 140.940
+     - cluster/route.rst
+   * - lsu
+     - 12
+     - GDS; sign-off run
+     - +4.9 (flow), -23.7 (sign-off, SS)
+     - -0.024 (sign-off)
+     - -36.1 (sign-off, FF)
+     - 0
+     - 0
+     - 185.328 x 63.720
+     - lsu/route.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as

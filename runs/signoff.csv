@@ -44,15 +44,15 @@ lsu,bench_cycles,3038
 lsu,bench_mac_per_cycle,8
 lsu,bench_window_end_ns,2461.97
 lsu,bench_window_start_ns,2274.47
-lsu,cell_area_um2,4992.47
-lsu,core_area_um2,9883.49
-lsu,die_area_um2,10387.1
+lsu,cell_area_um2,4815.28
+lsu,core_area_um2,11275.8
+lsu,die_area_um2,11809.1
 lsu,excepted_endpoints,0
 lsu,exceptions,2
-lsu,hold_slack_ns,-0.068207
+lsu,hold_slack_ns,-0.036141
 lsu,period_ns,1.25
-lsu,power_mw,26.7294
-lsu,setup_slack_ns,-0.048052
+lsu,power_mw,27.0279
+lsu,setup_slack_ns,-0.023695
 lsu,synth_cells,23000
 lsu,timed_endpoints,26640
-lsu,wire_length_um,156424
+lsu,wire_length_um,168842

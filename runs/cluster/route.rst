@@ -448,3 +448,36 @@ the 13 slowest clock pins under the output buffers' slot gates, and the
 two M4 markers at the banks' first read-data pin, which neither run 10 nor
 run 12 removed within the pass limit. The hold ECO (runs/lsu/route.rst,
 Hold ECO) is not yet run on this database.
+
+Hold ECO on run 12
+~~~~~~~~~~~~~~~~~~
+
+The hold ECO stage (runs/lsu/route.rst, Hold ECO) was run on a copy of run
+12's filled database (``make cluster-hold-eco HOLD_ECO_HOME=build/eco-cluster12
+HOLD_ECO_CORES=4``). The whole stage, repair, routing, extraction, final
+report and GDS, took 17 minutes:
+
+.. code-block:: text
+
+   hold_eco: 28 cells added, 0 resized
+   hold_eco: 28 cells changed, 56 nets to route again, 0 wires removed
+   hold_eco_scratch: 28986 nets held with 115425 shapes and 9248 patches, 56 nets to route
+   hold_eco_route: round 1, 56 nets, 0 violations left, 5.9 minutes so far
+   hold_eco: worst slack (ps)      before    after
+   hold_eco:   slow   setup       -2.3     -2.4
+   hold_eco:   slow   hold         1.6     12.7
+   hold_eco:   fast   hold       -12.1    -11.6
+   hold_eco:   endpoints missing hold  53       49
+
+The repair stopped at ``uop_q[61]``, an input register behind
+``uop_data[61]``, from its 10th iteration on: more hold delay there would
+break setup at SS. Sign-off on the result (``--out
+build/signoff-cluster12eco``, not recorded) read hold -15.3 ps at FF on 46
+endpoints (before: -15.4 ps on 47) and output hold -4.0 ps (before: -8.4 ps).
+Its routing check found three corner-spacing markers that run 12 did not
+have, on M2 and M3 next to rerouted nets (for example
+``u_srf/g_bank[2].u_arbiter/_007_`` against ``_032_`` at 83.08, 105.74 um),
+beside the two M4 markers of run 12. The scratch router saw no violation
+there, so the held nets' special wiring does not give it every spacing rule
+against them. The stage is therefore not yet part of ``make cluster-final``,
+and run 12's own database stays the cluster's result.

@@ -356,3 +356,121 @@ The repair alone cannot meet the targets either:
   so run 11's own short at ``u_rd/u_buffer_low`` stays as it is.
 - The ECO's checks and figures cover the func SDC with scan enable free,
   as the flow reads it. Shift mode was not timed here.
+
+
+Run 12
+------
+
+Run 12 carries the re-order of the scan chains by clock leaf and the
+changes of the cluster's run 12 (port registers at their pins, placement
+density from the design's own, leaf split at 16 um, clock gates at their
+registers' centre), with three of its own (commit f1f69f0):
+
+- Outline from run 11's routed area at 52%, less the re-order's saving
+  measured at the tree (doc/plan.rst, Partition outlines): core 183.168 x
+  61.560 um, die 185.328 x 63.720 um (11,809 um2 against the 11,850 um2
+  goal; run 11: 176.472 x 58.860 um).
+- Register files all in R0, in a row at the east end, each with a 10.5 um
+  pin channel on its west side. Run 11's mirrored pair left a short at a
+  pin of the mirrored file.
+- Placement density 0.488 (the design's 0.42 plus a tenth of the rest).
+
+Placement moved 835 port registers to their pins (the farthest 41.6 um
+away before, ``u_wr/active`` for ``stat_st_busy``). The tree step:
+
+.. code-block:: text
+
+   leaf_split: 332 leaves, 195 over 16.0 um split with 275 buffer copies; widest leaf before 43.1 um
+   scan_restitch: 6229 flops on 3 chains, 0 link buffers removed
+   [INFO RSZ-0046] Found 2291 endpoints with hold violations.
+       final |     136 |       0 |            0 |    +7.7% | -49.488 | -2929.182 | u_lanes/store_word[42]$_DFF_P_/SI
+   worst slack max -38.65
+   worst slack min -49.94
+
+The port registers that the hold repair could not reach are the lane input
+registers ``store_word``, which are clocked latest: at SS with placement
+parasitics they arrive at up to 435 ps, against a median of 339 ps over
+all registers. The parent net above their leaf (``clkbuf_3_7_0_clk_regs``,
+17 loads with the leaf copies, 61.6 fF) reached them through 100 ps of wire.
+Trials of the tree step on the same placement, without the leaf split and
+with leaf clusters of 8 sinks within 12 um, ended their hold repair between
+-16.7 and -108.0 ps on the same registers, so the result moves a lot with
+small changes and no setting was kept from them.
+
+After global routing (overflow 0, 25.8% of the resources) and the hook's
+repair, setup read +0.05 ps and hold -38.3 ps with global-route parasitics
+(run 11: -20.2 and -112.4 ps). Detailed routing (seven threads, beside the
+cluster's) took 3 h 9 min, 12.7 GB at its peak, and ended clean after its
+8th pass:
+
+.. code-block:: text
+
+   violations after each pass: 10449 1601 1015 26 13 9 9 0
+
+Final stage and own checks on ``6_final.odb``:
+
+.. code-block:: text
+
+   vt_swap: 270 swapped to LVT, 0 undone, 6522 of 28359 cells SLVT (23.0%), setup WNS 8.0 ps
+   Percentage drop  : 0.43 %      (VDD)
+   Percentage drop  : 0.38 %      (VSS)
+   PASS hold_share lsu: 8.91% (limit under 10.0%), 429.0 of 4815.3 um2, 4236 holdN cells
+   PASS slvt_share lsu: 22.77% (limit at most 25.0%)
+   FAIL utilization lsu: 53.16% (target 52.0% within 1.0 points), cells 4870.6 um2 and macros 1123.6 um2 in a core of 183.168 x 61.560 um
+   scan_shift: spa_lsu, 3 chains, 6229 flops, balance ok 1.1%
+   scan_shift: PASS
+
+.. image:: routed.png
+
+Sign-off (``signoff run signoff/lsu.toml -j 6 --record``):
+
+.. code-block:: text
+
+   PASS  routing, lvs   (failed only on run 11's stale pending rows, which are now removed)
+   PASS  grid, macros, ir (drop/VDD 0.35086 %, drop/VSS 0.28557 %), drc, equiv, rtl, gatesim, bench, coverage, power (27.03 mW at TT)
+   PASS  clocks       port_skew/func/SS/clk: 0.054645 ns (at most 0.0625), u_lanes/store_word[49]$_DFF_P_/CLK at 0.3446, mean 0.2899
+   OPEN  clocks       slew/func/TT: 60.953 ps (at most 60), u_lanes/g_lane[0].u_store/g_entry[0].value[5]$_DFF_P_/CLK; 2 of 6229 pins over
+   OPEN  slack        hold/func/FF: -0.036141 ns, mem_st_data[26] to u_lanes/store_word[26]$_DFF_P_/D; 175 of 12943 endpoints miss
+   OPEN  slack        hold/func/TT: -0.003275 ns, mem_st_data[26] to u_lanes/store_word[26]$_DFF_P_/D; 2 of 12943 endpoints miss
+   OPEN  slack        output_hold/func/FF: -0.001326 ns, u_lanes/store_credit[3]$_SDFF_PP0_/QN to mem_st_credit[3]
+   OPEN  slack        setup/func/SS: -0.023695 ns, scan_in[1] to u_lanes/g_lane[0].u_store/g_entry[10].value[20]$_DFF_P_/SI; 1 of 12943 endpoints miss
+   OPEN  electrical   slew/func/SS: 16 pins over; worst u_lanes/g_lane[0].u_store/g_entry[7].value[22]$_DFF_P_/SE 0.3325 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 11
+     - run 12
+   * - hold at FF
+     - -68.2 ps, 156 endpoints
+     - -36.1 ps, 175 endpoints
+   * - hold at TT, SS
+     - -49.7 ps, -25.4 ps
+     - -3.3 ps, passes
+   * - setup at SS
+     - -48.1 ps (11 input endpoints), output -5.3 ps
+     - -23.7 ps (1 scan link), outputs pass
+   * - clock-pin slew at TT
+     - 193.2 ps, 112 pins
+     - 60.95 ps, 2 pins
+   * - port-register skew at SS
+     - 69.5 ps
+     - 54.6 ps
+   * - slew pins over 0.32 ns at SS
+     - 39
+     - 16
+   * - routing and lvs
+     - 1 short at the mirrored register file
+     - clean
+   * - hold buffers, utilization
+     - 14.54%, 62.32%
+     - 8.91%, 53.16%
+
+The leaf split brought clock-pin slew from 193 to 61 ps, and with it most of
+the hold that routing took away. The register files in R0 routed clean. The
+worst hold paths are now the lane input registers ``store_word`` behind
+``mem_st_data``, whose clock arrives about 55 ps after the port registers'
+mean, so their input needs hold delay at FF that setup at SS cannot pay
+for. Utilization is 0.16 points over its band with the die 41 um2 inside
+its goal, so the cell area, not the outline, has to come down.

@@ -18,45 +18,55 @@ doc/interface.rst.
 
 ## Status
 
-Not signed off. This is the first full pass: every level has been taken
-through the clock tree, routing and GDS, and has had a whole sign-off run,
-with the targets and misses below. The full-size RTL passes its
-self-checking testbench and is frozen at commit `b0b911e` (doc/plan.rst, RTL
-freeze); the one later RTL change only holds the RTL's own checks until
-reset (design review R3-4).
+Not signed off. Every level has been taken through the clock tree,
+routing and GDS and has had a whole sign-off run, with the targets and
+misses below. The full-size RTL passes its self-checking testbench and is
+frozen at commit `b0b911e` (doc/plan.rst, RTL freeze); the one later RTL
+change only holds the RTL's own checks until reset (design review R3-4).
 
-Layout figures come from run 8 of the top, run 11 of the load-store unit
-and run 10 of the cluster (runs/runs.rst). The top is routed to M7 with its
-H-tree on M6 and M7, placed, balanced and signed off against the routed
-partitions' views of run 10. The load-store unit's run 11 joins its SRAM
-supply to the core grid and groups its register files at the east end; the
-cluster's run 11, with the same supply fix, did not finish routing, so the
-cluster's figures are still run 10's, whose SRAM supply is open. The main
-misses: hold after routing in every level (a hold ECO stage exists but does
-not yet route in reasonable time), partition clock-pin slew and flat skew
-and insertion delay, hold-buffer share and utilization of the load-store
-unit, the top's static drop (2.2% against 2.0%), and scan inputs into the
-partition chains at the top. Every open sign-off item is listed in
-signoff/pending with its reason; the runs and their records are in runs/,
-and flat timing in runs/flat_timing.rst.
+Layout figures come from run 12 of both partitions and run 8 of the top
+(runs/runs.rst). The partitions' run 12 re-orders the scan chains by clock
+leaf, moves port registers to their pins and splits wide clock leaves; the
+load-store unit got a new outline at 52% and its register files in R0. Both
+routed (the lsu clean, the cluster with two M4 markers at bank pins). The
+SRAM supply, grid, lvs, macros and ir now pass in both partitions, and the
+lsu's routing and lvs pass too. The top's run 8 was built on the partitions'
+run 10 views; its fixes since then (a scan head register at each scan
+input, tap gates at their pins after placement, hold repair after global
+routing, the H-tree held to M6 and M7, and a denser grid over the
+partitions, which reads 1.25% of drop on run 8's database) are judged at
+global routing only, and no top has been routed on run 12's partitions
+yet. The main misses: hold at FF at the partitions' input registers
+(cluster -15.4 ps, lsu -36.1 ps), where the hold delay at FF costs more
+setup at SS than is left; the cluster's 13 slowest clock pins (95.9 ps at
+TT); slew on 13 and 16 pins; the lsu's utilization at 53.16%; and at the
+top everything that rests on run 8 (drop, scan inputs, spine hold) and flat
+skew and insertion delay. The hold ECO stage routes the cluster's 56
+changed nets in 5.9 minutes, but it moved hold only from -15.4 to -15.3 ps,
+since the input registers bind, and sign-off found three corner-spacing
+markers beside the rerouted nets, so it is not yet part of
+`make LEVEL-final`. Every open sign-off item is listed in signoff/pending
+with its reason; the runs and their records are in runs/, and flat timing
+in runs/flat_timing.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 800 MHz, WNS >= 0 | sign-off: cluster met (run 10), lsu -48.1 ps (11 input endpoints, run 11), top -20.3 ps on scan_in[4] into a cluster chain (run 8); flat -103.6 ps on scan_in[10] | top run 8, lsu run 11, cluster run 10 (runs/) |
-| hold at FF | >= 0 | sign-off: cluster -46.9 ps (run 10), lsu -68.2 ps (run 11; run 10: -159.4), top -10.0 ps (run 8); flat -158.5 ps (with lsu run 10) | same runs |
+| core clock at SS, setup | 800 MHz, WNS >= 0 | sign-off: cluster -7.8 ps on scan_in[0] (2 endpoints), lsu -23.7 ps on scan_in[1] (1 endpoint), top -20.3 ps on scan_in[4] (run 8); flat -103.6 ps on scan_in[10] (top run 8 with partitions run 10) | cluster and lsu run 12, top run 8 (runs/) |
+| hold at FF | >= 0 | sign-off: cluster -15.4 ps (47 endpoints), lsu -36.1 ps (175 endpoints, input registers), top -10.0 ps (run 8); flat -158.5 ps (with lsu run 10) | same runs |
 | setup / hold uncertainty | 40 ps / 8 ps | in every SDC | constraints/ |
 | AXI input and output delay | 560 ps | in the SDC; the load-store unit keeps 550 ps of it inside | constraints/, doc/plan.rst |
 | register port delay | 680 ps | in the SDC | constraints/ |
-| partition utilization | 52% (routed) | cluster 53.48% (run 10), lsu 62.32% (run 11) | make cluster-util lsu-util |
+| partition utilization | 52% (routed) | cluster 52.32% (passes within 1 point), lsu 53.16% (fails by 0.16) | run 12, make cluster-util lsu-util |
+| die area (the specification's goals) | cluster 14,600, lsu 11,850, array 106,100 um2 | cluster 14,186, lsu 11,809 (runs 12), array 101,588 (run 8; about 103,990 with run 12's lsu outline) | flow/*/config.mk, doc/plan.rst (Partition outlines) |
 | channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 5, doc/floorplan.rst |
 | insertion delay | at most 595 ps | flat 755.2 ps at SS, 546.0 ps at FF | top run 8 with partitions run 10, runs/flat_timing.rst |
 | skew | at most 100 ps | flat 281.9 ps at SS, 245.1 ps at FF | same |
 | five partition taps | within 25 ps | flat 13.3 ps at SS, 9.2 ps at FF | same |
-| hold buffers | under 10% of cell area per level | top 3.82% (run 8), cluster 8.60% (run 10), lsu 14.54% (run 11) | routed databases |
+| hold buffers | under 10% of cell area per level | top 3.82% (run 8), cluster 4.37%, lsu 8.91% (runs 12) | routed databases |
 | idle power | at most 15% of full load at TT | 6.70% | make idle-power on the routed databases of partitions run 10 and top run 7 |
-| SLVT share | at most 25% of cells | top 15.31% (run 8), cluster 22.99% (run 10), lsu 21.75% (run 11) | routed databases |
-| static IR drop | 1.0% in a partition, 2.0% at the top | top 2.20% (VDD) and 2.31% (VSS) with the bump plan (fails); lsu 0.38% and 0.29%; cluster not computed (run 10 SRAM grid open) | top run 8 and lsu run 11 sign-off |
-| scan chains | balanced within 10%, every chain shifts | cluster 0.2%, lsu 0.4%, top 0.0% (11 chains); shift simulation passes on the final netlists of partitions run 10, top run 7 and lsu run 11 | make scan-sims, doc/dft.rst |
+| SLVT share | at most 25% of cells | top 15.31% (run 8), cluster 22.98%, lsu 22.77% (runs 12) | routed databases |
+| static IR drop | 1.0% in a partition, 2.0% at the top | top 2.20% (VDD) and 2.31% (VSS) on run 8 (fails; the new grid reads 1.25% on run 8's database, not yet routed); cluster 0.33% and 0.29%, lsu 0.35% and 0.29% | top run 8 and partition runs 12 sign-off |
+| scan chains | balanced within 10%, every chain shifts | cluster 0.8%, lsu 1.1% (runs 12), top 0.0% (11 chains); shift simulation passes on the final netlists of partitions run 12, top run 7 | make scan-sims, doc/dft.rst |
 | MAC per cycle | 8 | 8.000 | bench run `workload` |
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` |
 | bank accesses per cycle | 16 | 16.000 | bench run `workload` |
