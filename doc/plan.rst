@@ -318,12 +318,13 @@ The measured split is different, and the 595 ps are now shared as follows
        and about 40 ps of ICG
    * - partition tree, ``clk`` pin to the latest register or macro
      - 300
-     - lsu 272 to 452 (run 12 tree step, placement parasitics), cluster 196 to
-       478 (flat, top run 8 on runs 10)
+     - cluster 214 to 341, lsu 241 to 389 (runs 12, routed and extracted,
+       SS with the 5% late derate)
      - the tree builder's split of registers and clock gates into two trees,
        balanced by a chain of delay buffers at the register root (four of
        about 25 ps in lsu run 12), and long level-3 wires round the register
-       files
+       files (lsu run 12's tree step: 272 to 452 ps with placement
+       parasitics)
    * - spread between the taps
      - 25
      - 13.3 (flat, top run 8)
@@ -331,8 +332,9 @@ The measured split is different, and the 595 ps are now shared as follows
 
 So each partition's registers must arrive between about 225 and 300 ps after
 its ``clk`` pin at the slow corner, which keeps flat skew under 100 ps. Both
-partitions exceed it today, and the lsu's late end (port registers above the
-register files) also sets its port skew and its input hold.
+partitions exceed it today (the cluster by 41 ps and the lsu by 89 ps at the
+late end, with spreads of 127 and 148 ps), and the late input registers
+also set the partitions' input hold.
 
 SRAM clock pins hang on the register tree of their level, not on a separate
 macro tree.
