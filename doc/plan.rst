@@ -252,7 +252,11 @@ most 106,100 um2). The margin between core and die is 1.08 um on each side.
 
 The lsu core keeps the 3:1 outline to within 0.3%. Its width is a multiple
 of 0.432 um, so that the partition stays centred on an M5 track at the top.
-The run 12 figures replace these estimates in the run records.
+Run 12 routed at 52.32% in the cluster and 53.16% in the lsu, whose leaf
+split (275 buffer copies) and hold repair came out larger than estimated.
+With the die at 11,809 um2 against its 11,850 um2 goal, the lsu's cell
+area has to come down by 18 um2 to enter the band of one point, and by
+131 um2 to reach 52%.
 
 From south to north the die holds a 6 um band for the AXI port buffers, the
 LSU centred on the south edge, a 12 um channel, the south cluster pair, a
