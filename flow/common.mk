@@ -55,6 +55,13 @@ export TNS_END_PERCENT = 100
 # long enough to break the 60 ps clock-pin slew on M2 and M3.
 export CTS_CLUSTER_SIZE = 12
 export CTS_CLUSTER_DIAMETER = 20
+# Clock gates count as macro sinks for the builder, which grouped them four
+# to a net over up to 98 um (cluster run 12), so that their clock pins spread
+# over 67 ps at SS. They are grouped within 20 um, as the registers are.
+# CTS_ARGS replaces the flow's arguments, so the two above are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 20
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

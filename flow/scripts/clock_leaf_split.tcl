@@ -33,17 +33,18 @@ proc leaf_split_span {points} {
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Groups of points, each spanning at most limit (dbu, half-perimeter).
-proc leaf_split_groups {points limit} {
+# Groups of points, each spanning at most limit (dbu, half-perimeter) and,
+# where count is given, holding at most count points.
+proc leaf_split_groups {points limit {count 0}} {
   lassign [leaf_split_span $points] dx dy
-  if {[llength $points] < 2 || $dx + $dy <= $limit} {
+  if {[llength $points] < 2 || ($dx + $dy <= $limit && ($count == 0 || [llength $points] <= $count))} {
     return [list $points]
   }
   set axis [expr {$dx >= $dy ? 1 : 2}]
   set sorted [lsort -integer -index $axis $points]
   set half [expr {[llength $sorted] / 2}]
-  concat [leaf_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [leaf_split_groups [lrange $sorted $half end] $limit]
+  concat [leaf_split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $count] \
+    [leaf_split_groups [lrange $sorted $half end] $limit $count]
 }
 
 proc leaf_split_center {points} {

@@ -92,4 +92,7 @@ proc port_registers_place {block} {
     $moved [expr {double($worst_before) / $dbu}] $worst_name]
 }
 
-port_registers_place [ord::get_db_block]
+# The tree hook sources this file for port_register_walk alone.
+if {![info exists ::port_registers_walk_only]} {
+  port_registers_place [ord::get_db_block]
+}
