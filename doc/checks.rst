@@ -85,19 +85,19 @@ The workload's activity comes from the RTL bench, built by Verilator with
 ``--trace`` and a small main program that writes the trace of one time window
 only (``trace_main.cpp``). Two runs are traced:
 
-- Full load is the ``workload`` case over its steady-state window, the 150
-  cycles between its two window events (``window_start_ns`` and
-  ``window_end_ns``), with the load, the kernel and the store overlapped.
-- Idle is the ``kernel_tail`` case with a wait of 400 cycles before its
-  ``END``. The kernel ends with unread input, which is discarded, and the
-  last store completes before the wait. We trace 300 cycles of the wait,
-  from 50 cycles after it starts.
+- The ``workload`` case gives the full-load window, the 150 cycles between
+  its two window events (``window_start_ns`` and ``window_end_ns``), with the
+  load, the kernel and the store overlapped. A wait of 400 cycles is added
+  before its ``END``, and 300 cycles of it, from 50 cycles after the last
+  store, give the first idle window.
+- The ``kernel_tail`` case gives the second idle window the same way. Its
+  kernel ends with unread input, which is discarded (design review R2-5).
 
 Each window is traced in a first run to find its times and in a second to
 write it. ``vcd_activity.py`` turns each trace into one line per bit, with
 its toggle count and the fraction of time it is high. Before any analysis the
 check confirms that every partition tap toggles on every cycle of the
-full-load window and never in the idle window.
+full-load window and never in either idle window.
 
 Each level is analysed with OpenSTA (``openroad``) on its own database, with
 the TT Liberty of the three standard-cell flavours and the one Liberty view

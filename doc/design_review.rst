@@ -130,8 +130,9 @@ taps running.
      - medium
      - Unread input rows are discarded and their prefetch stopped at kernel
        end.
-     - ``kernel_tail`` run, idle power after a kernel that leaves input
-       unread (power run not built yet)
+     - ``kernel_tail`` run, and the second idle figure of ``make
+       idle-power`` after it (6.64% on partition runs 12 and top run 8, no
+       tap toggling in the parked window)
    * - R2-6
      - The hold budget counts margins at both partition ports, but every
        crossing passes a spine register and has only one.

@@ -58,8 +58,9 @@ Pins and keep-outs
 ------------------
 
 Every signal pin is on M5, on the north or the south edge. The positions
-below are from the routed database of top run 8, and the order along each
-edge is written by ``make handoff`` to ``array_pins.csv``.
+below are from the routed database of top run 8. The pin order file
+doc/pins/array_pins.csv lists every pin along its edge with its layer,
+position and budget (Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +200,13 @@ add:
      - 1.0%
      - 0.38% VDD, 0.29% VSS (run 11 sign-off)
 
-Power at TT from ``make idle-power`` on the routed databases of top run 7
-and partition run 10. Full load is the steady-state window of the
-``workload`` run (load, kernel and store overlapped). Parked is the array
-after the ``kernel_tail`` run, with every partition tap closed and the SRAM
-chip enables low.
+Power at TT from ``make idle-power`` on the routed databases of partition
+run 12 and top run 8, with ``POWER_RESULTS_<level>`` pointed at copies of
+those results. Full load is the steady-state window of the ``workload`` run
+(load, kernel and store overlapped). Parked is 300 cycles of a wait after
+the same run has finished, with every partition tap closed and the SRAM chip
+enables low. The last columns park the array in the same way after the
+``kernel_tail`` run, whose kernel leaves input unread (design review R2-5).
 
 .. list-table::
    :header-rows: 1
@@ -211,35 +214,43 @@ chip enables low.
    * - level
      - cells, full load (mW)
      - cells, parked (mW)
+     - cells, parked after ``kernel_tail`` (mW)
      - macros, full load (mW)
      - macros, parked (mW)
    * - top, own cells
-     - 9.001
-     - 6.694
+     - 9.154
+     - 6.807
+     - 6.809
      - 4.562
      - 4.562
    * - ``spa_cluster``, each
-     - 22.25 to 22.44
-     - 0.135
+     - 22.60 to 22.78
+     - 0.131 to 0.132
+     - 0.128 to 0.129
      - 9.193
      - 0.516
    * - ``spa_lsu``
-     - 11.713
-     - 0.140
+     - 12.546
+     - 0.136
+     - 0.138
      - 17.732
      - 0.516
    * - array
-     - 109.993
-     - 7.372
+     - 112.365
+     - 7.468
+     - 7.462
      - 59.065
      - 7.140
 
-One array takes about 169 mW at full load and 14.5 mW parked, and eight take
-about 1.35 W and 116 mW. Parked power is mostly the top's own registers on
+One array takes about 171 mW at full load and 14.6 mW parked, and eight take
+about 1.37 W and 117 mW. Parked power is mostly the top's own registers on
 the two spine taps, which never stop, and the microcode macros. The
-standard-cell ratio is 6.70% against the 15% limit. Sign-off's power check,
-averaged over the whole ``workload`` run rather than its steady window, gives
-112.3 mW for the array (top run 8).
+standard-cell ratio is 6.65% parked after the workload and 6.64% after
+``kernel_tail``, against the 15% limit (top run 7 with partition run 10 gave
+6.70%). Top run 8 was built on the views of partition run 10, so the top's
+figure comes from a top that has not met run 12's partitions. Sign-off's
+power check, averaged over the whole ``workload`` run rather than its steady
+window, gives 112.3 mW for the array (top run 8).
 
 Resets
 ------
@@ -396,12 +407,239 @@ those views and are estimates:
 Hand-off views
 --------------
 
-``make handoff`` collects for each level under build/handoff/LEVEL/: GDS,
-LEF abstract, Liberty at SS and FF (the partitions also at TT), netlist,
-SPEF, the ``func`` and ``shift`` SDC and the pin order. Each corner's
-Liberty is written in a session with only that corner loaded. The set in
-the build folder was made from top run 7 and partition run 10. It has not
-been made from top run 8.
+``make handoff`` writes the views of every level into build/handoff/LEVEL/
+from the level's signing database, the results of its final stage.
+``HANDOFF`` names another folder, and ``HANDOFF_RESULTS_<level>`` another
+results folder for one level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - routed layout (the top's holds the partitions' own GDS)
+   * - ``LEVEL.lef``
+     - abstract, class BLOCK, with every layer obstructed over the outline
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``LEVEL_typ.lib``
+     - timing model at TT (0.70 V, 25 C), for power
+   * - ``LEVEL.v``
+     - final netlist
+   * - ``LEVEL.spef``
+     - extracted parasitics, for every corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+   * - ``LEVEL_budgets.csv``
+     - partitions only: the port budgets of the ``func`` SDC, a row per bus
+   * - ``LEVEL_pins.csv``
+     - pin order, committed as doc/pins/LEVEL_pins.csv
+
+- Each timing model is written by flow/array/abstract.tcl in an openroad
+  session that holds only its own corner, because with several corners
+  loaded the fast model takes the slow clock-to-output delays. The top's
+  models are written on the partitions' models of the same corner.
+- The partitions' models and LEFs are written as the top's flow writes its
+  own, with ``scan_en`` left free. Made from run 12, they are byte for byte
+  the views that top run 9 reads. The top's own models hold ``scan_en`` low,
+  as ``func`` does.
+- The models are scalar. A setup or hold constraint is one value, taken at
+  the input driver of the partition's SDC, and the clock pin carries a
+  minimum and a maximum tree path. The supplies ``VDD`` and ``VSS`` stand as
+  plain inputs without capacitance.
+- The flow extracts with the kit's one set of RC rules, so the parasitics
+  are the same at every corner. One SPEF is handed over and is read at SS,
+  FF and TT alike. Copies named per corner would be identical, so none are
+  made.
+- The SDC files take each port budget from the mean clock arrival at the
+  port registers through ``at_mean_arrival``, which the sign-off
+  installation provides (/opt/signoff/sdc.tcl). The chip's timing
+  environment must provide it too, or replace the reference by the mean
+  arrival of the Clock table above.
+- The budget files hold the figures of the table in Port timing and
+  partition budgets, per bus, with ``scan_en`` marked ``constant_0`` because
+  ``func`` holds it low.
+
+The pin order of each level is generated by flow/scripts/pin_order.tcl from
+the routed database and the level's ``func`` SDC, and committed in doc/pins/.
+``make pin-order`` writes the committed files again, and ``make
+pin-order-check`` generates them afresh and fails where one differs. A pin
+with several shapes has a row for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``edge``
+     - N, E, S or W for a pin on that edge, ``over`` for a supply strap
+       across the block
+   * - ``index``
+     - order along the edge, west to east or south to north
+   * - ``pin``, ``direction``, ``layer``
+     - as in the LEF
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape
+   * - ``budget``
+     - ``input``, ``output``, ``clock``, ``supply`` or ``constant_0``
+   * - ``max_ps``, ``min_ps``
+     - the SDC's input or output delay against the mean clock arrival
+
+The committed files come from cluster and load-store run 12 and top run 8.
+The top's file changes with the next top run and must then be written
+again. On a copy of doc/pins/ with the x position of ``scan_in[5]`` changed
+in the top's file, ``make pin-order-check`` passed the two partitions and
+failed the top.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads every view of the hand-off folder once. It
+builds nothing, so a missing view fails it, and it fails on an error or a
+warning while reading, a missing file or a line that it cannot parse. Each
+session prints one verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - session
+     - what must hold
+   * - LEF
+     - openroad, ``read_lef`` after the kit's technology LEF
+     - one macro of the level's name, class BLOCK, with exactly the pin
+       order's pins, each with a shape on its listed layer
+   * - SPEF with the netlist
+     - sta, once per corner (the top with the partitions' models of that
+       corner)
+     - the netlist links, the SPEF reads without a warning, and every
+       driver with a load is annotated
+   * - Liberty
+     - sta, once per corner
+     - the library's name, voltage and temperature are the corner's, the
+       pins and directions are the pin order's, and every pin has a timing
+       arc, apart from the ports that the netlist leaves unread or tied and
+       those that the model holds constant (``scan_en`` at the top)
+   * - pin order
+     - ``cmp``
+     - doc/pins/ holds the hand-off's file
+   * - GDS, SDC, budgets
+     - file test
+     - present and not empty
+
+We ran it on the views of cluster and load-store run 12 and top run 8
+(build/handoff-dev), and all 24 verdicts passed, for example:
+
+.. code-block:: text
+
+   PASS handoff lef cluster: spa_cluster, class BLOCK, 100.656 x 140.940 um, 334 pins as in the pin order
+   PASS handoff spef lsu slow: lsu.spef on lsu.v, every loaded driver of 28986 nets annotated (436 drivers without loads), 36 ports unread or tied
+   PASS handoff liberty array fast: spa_array at 0.77 V and 0.0 C, 506 pins as in the pin order (supplies VDD, VSS as plain inputs), 677 arc sets, 29 unread, tied or constant pins without an arc
+
+The pins without an arc are the cluster's ``uop_data[127:105]``, which the
+cluster does not read, the load-store unit's unread ``axi_bid``,
+``axi_rid`` and top two bits of each index word, and its constant
+``axi_arid``, ``axi_awid``, ``axi_arburst``, ``axi_awburst`` and top four
+bits of ``axi_arlen`` and ``axi_awlen``. The top shows the same AXI ports.
+``scan_en`` has no arc in the top's models, which hold it low. The
+partitions' models time it, since they are written with it free.
+
+We then ran it on a copy of that folder with four faults: the pin
+``xsw_tx_data[7]`` taken out of the cluster's LEF, the load-store SPEF cut
+to 80% of its lines, the top's SS model under the TT model's name, and two
+rows of the load-store pin order swapped. It found each of them and failed
+(the load-store Liberty sessions fail too, because their SPEF session wrote
+no port list):
+
+.. code-block:: text
+
+   FAIL handoff lef cluster: 1 pin problems: xsw_tx_data[7] is missing
+   FAIL handoff spef lsu slow: read_spef build/handoff-dev-bad/lsu/lsu.spef: Error: 1670 build/handoff-dev-bad/lsu/lsu.spef line 1294698, syntax error
+   FAIL handoff liberty lsu slow: missing build/handoff-dev-bad/check/lsu_quiet_ports_slow.txt, which the SPEF read-back writes
+   FAIL handoff liberty array typ: nominal 0.63 V and 100.0 C, expected 0.70 V and 25.0 C
+   FAIL handoff pin_order lsu: doc/pins/lsu_pins.csv differs from build/handoff-dev-bad/lsu/lsu_pins.csv or is missing
+   handoff-check: 9 failed
+
+View accuracy
+-------------
+
+The top was timed in sta on the partitions' Liberty models and then flat,
+with the same netlists and SPEF of the hand-off folder, in ``func`` with the
+same uncertainty and 5% derates (``make handoff-timing``). Each path between
+a partition and a spine register is keyed by its spine end: the endpoint of
+a path that leaves a partition, the startpoint of one that enters it. The
+AXI paths between the load-store unit and the top's ports are left out.
+
+The figures come from the hand-off folder of cluster and load-store run 12
+and top run 9, which was placed, balanced and routed on the views of those
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths, check, corner
+     - ends
+     - worst flat (ps)
+     - worst on models (ps)
+     - models minus flat (ps), range and mean
+   * - out of a partition, setup, SS
+     - 569
+     - 465.4
+     - 475.9
+     - +4.0 to +13.4 (+10.3)
+   * - out of a partition, hold, SS
+     - 569
+     - 85.9
+     - 100.5
+     - +6.6 to +23.2 (+16.5)
+   * - into a partition, setup, SS
+     - 894
+     - 413.8
+     - 449.5
+     - +14.2 to +94.2 (+34.0)
+   * - into a partition, hold, SS
+     - 894
+     - 151.4
+     - 183.8
+     - -42.9 to +39.6 (+13.2)
+   * - out of a partition, setup, FF
+     - 569
+     - 793.1
+     - 795.5
+     - +0.2 to +6.9 (+2.6)
+   * - out of a partition, hold, FF
+     - 569
+     - 9.0
+     - 18.8
+     - +6.0 to +15.1 (+11.7)
+   * - into a partition, setup, FF
+     - 894
+     - 778.2
+     - 801.4
+     - +10.4 to +61.8 (+22.1)
+   * - into a partition, hold, FF
+     - 894
+     - 52.5
+     - 72.1
+     - -18.8 to +21.6 (+8.3)
+
+The models read more slack than flat timing on almost every path, so a
+result on them is not a sign-off figure. Out of a partition they read 6 to
+15 ps more hold at FF. A model has one clock-to-output delay per arc for
+setup and hold alike, which the top's early derate shortens less than flat
+timing's own early path through the partition's tree, clock gate and hold
+buffer (traced on top run 8, where flat timing read -4.5 ps at
+``u_spine_mem/ix_data[103]`` and the models +7.2 ps). In run 9 the worst such
+path, into ``u_host/write_error_q``, reads 9.0 ps flat and 18.8 ps on the
+models.
+
+Into a partition the models read up to 94 ps more setup slack at SS and
+62 ps at FF. On top run 8 the largest differences were on the ``uop_data``
+inputs, where the model's scalar setup constraint at the pin is longer than
+the path that flat timing traces to the input register. We have not traced
+how ``write_timing_model`` arrives at that constraint. Flat timing (Flat timing and clock
+figures) stays the judge of every path between levels.
 
 Not signed off
 --------------
@@ -411,16 +649,20 @@ the main ones are:
 
 - Neither partition has a sign-off run that passes, so the top's sign-off
   cannot pass either.
-- Flat insertion delay at SS and flat skew at both corners (above).
-- Hold after routing at every level: top -10.0 ps (run 8), cluster
-  -15.4 ps and load-store unit -36.1 ps at FF (runs 12, at the input
-  registers), and flat -158.5 ps at FF with partition run 10. The hold ECO
-  stage routes its nets but is not yet clean at sign-off.
-- Setup into the partition scan chains from the north edge at the top
-  (run 8; the flow now adds a scan head register at each scan input).
-- The top's static drop, 2.20% and 2.31% against 2.0% on run 8; the new top
-  grid reads 1.25% on run 8's database and is not yet routed.
+- Flat insertion delay at SS (634.7 ps against 595 ps) and flat skew (172.3
+  ps at SS, 139.3 ps at FF, against 100 ps), from partition runs 12 and top
+  run 9.
+- Hold at FF: cluster -15.4 ps and load-store unit -36.1 ps at their input
+  registers against the port budget (runs 12), top -5.2 ps on one scan link
+  (run 9). Flat timing has five misses, at most -5.2 ps. The hold ECO stage
+  is not yet part of the final stage.
+- Flat setup at SS: -2.3 ps on one bank write inside each cluster.
+- The top's equivalence and RTL checks fail on the 11 partition scan inputs,
+  because the scan head registers are added in placement and not in the RTL.
+- Slew over 0.32 ns on 66 pins of top run 9, on long routed spine wires.
 - The load-store unit's utilization, 53.16% in run 12 against 52% within
-  one point. The cluster (52.32%) and both hold-buffer shares (4.37% and
-  8.91%) pass in run 12, and both partitions' SRAM supply, grid, lvs and
-  drop pass.
+  one point. The cluster (52.32%) and every hold-buffer share (cluster
+  4.37%, load-store unit 8.91%, top 5.42%) pass, and so do both partitions'
+  SRAM supply, grid, lvs and drop and the top's drop (1.59% and 1.29%).
+- The partitions' models read up to 15 ps more hold than flat timing on
+  paths out of a partition at FF (View accuracy).

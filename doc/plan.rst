@@ -458,6 +458,35 @@ Power
   load at TT. Unread kernel input is discarded at kernel end, so a parked
   array has every partition tap closed.
 
+Both idle figures are measured by ``make idle-power`` at TT, on the final
+database of every level with its SPEF, from RTL traces of the testbench:
+
+- Full load is the standard-cell power over the steady-state window of the
+  ``workload`` run (150 cycles), with that window's activity.
+- The first idle figure comes from the same run. A wait of 400 cycles is
+  added before the run's end, and the idle window is 300 cycles of it,
+  starting 50 cycles after the last store has finished. No kernel or stream
+  is active then and every partition tap is closed, as when the array parks
+  between frames.
+- The second idle figure is taken the same way after the ``kernel_tail``
+  run, whose kernel leaves seven words of its input stream unread in every
+  cluster (design review R2-5). It shows that the unread rows are discarded
+  and the taps close.
+- Each idle figure must be at most 15% of full load. The check also fails if
+  any partition tap toggles in either idle window.
+
+The trace annotates the register outputs (matched by their RTL names), the
+clock network down to every clock gate, and the ports. On the databases of
+partition run 12 and top run 8 that is 12.6% of the pins, counting each
+cluster copy (11,176 of 107,794 in the cluster, 18,053 of 99,332 in the
+load-store unit, 10,230 of 50,849 at the top). The power engine propagates
+activity to every other pin, so the combinational share rests on the
+registers' toggle rates. The sign-off command's power check annotates every
+pin from a gate-level run (100% of 50,326 pins on top run 8, against its
+floor of 95%), but it averages over the whole workload run and gives no idle
+figure. The SRAM models have a typical view only, so every macro power
+figure is an estimate. The idle ratio counts standard cells only.
+
 Scan
 ----
 

@@ -4,7 +4,7 @@
 # when one before it fails, and the target fails if any did.
 SIGNOFF_CORES ?= 6
 SIGNOFF_STEPS = signoff-cluster signoff-lsu signoff-array own-checks flat-timing clock-figures \
-  array-taps scan-sims reset-xcheck
+  array-taps scan-sims reset-xcheck handoff-check pin-order-check handoff-timing
 
 signoff:
 	$(MAKE) cluster-final lsu-final

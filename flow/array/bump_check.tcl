@@ -63,3 +63,21 @@ close $file
 if {[llength $missing]} {
   error "bump check: [llength $missing] bumps lack their straps, first [lindex $missing 0]"
 }
+
+# SIGN-OFF SOURCES
+# signoff/array.toml carries a copy of these lines. A die that moved leaves
+# the copy off the straps, and sign-off's ir then stops on a source that
+# lies on no wire, so the floorplan stops here first.
+set config_file [expr {[info exists ::env(BUMP_CONFIG)] ? $::env(BUMP_CONFIG) : "signoff/array.toml"}]
+set file [open $config_file]
+set config [split [read $file] \n]
+close $file
+foreach line $sources {
+  set key [lindex [split $line =] 0]
+  set copy [lsearch -inline -glob $config "$key=*"]
+  if {$copy ne $line} {
+    error "bump check: $config_file [string trim $key] differs from this floorplan's bump plan; copy it from reports/bumps.rpt"
+  }
+}
+puts "bump check: $config_file sources match"
+

@@ -221,14 +221,35 @@ foreach window $::env(POWER_WINDOWS) {
     }
     lassign [annotate_clock $root $scope_key] reached gates untraced
 
+    # ANNOTATED PINS
+    # The share of pins whose activity comes from the trace (registers,
+    # the clock network and what read_vcd matched). The rest is propagated.
+    sta::redirect_string_begin
+    report_activity_annotation
+    set summary [sta::redirect_string_end]
+    set pins 0
+    set unannotated ""
+    foreach line [split [string trim $summary] \n] {
+      if {![regexp {^\s*(\S+)\s+([0-9]+)$} $line -> source count]} {
+        fail "report_activity_annotation line not understood: $line"
+      }
+      incr pins $count
+      if {$source eq "unannotated"} {
+        set unannotated $count
+      }
+    }
+    if {$unannotated eq "" || $pins == 0} {
+      fail "report_activity_annotation gave no unannotated count"
+    }
+
     set power [sta::design_power [sta::cmd_scene]]
     set total [lindex $power 3]
     set macro [lindex $power 19]
     set pad [lindex $power 23]
     set cells [expr {$total - $macro - $pad}]
-    set line [format "POWER %s %s %s cells_mw %.4f macro_mw %.4f registers %d matched %d clock_pins %d clock_gates %d untraced_gates %d" \
+    set line [format "POWER %s %s %s cells_mw %.4f macro_mw %.4f registers %d matched %d clock_pins %d clock_gates %d untraced_gates %d annotated_pins %d pins %d" \
       $level $window_name $scope [expr {1e3 * $cells}] [expr {1e3 * $macro}] \
-      [llength $registers] $matched $reached $gates [llength $untraced]]
+      [llength $registers] $matched $reached $gates [llength $untraced] [expr {$pins - $unannotated}] $pins]
     puts $line
     puts $report $line
   }

@@ -2,18 +2,20 @@
 #include <cstdlib>
 #include <memory>
 #include <string>
+#include <vector>
 
 #include "Vpower_bench.h"
 #include "verilated.h"
 #include "verilated_vcd_c.h"
 
-static double plusarg_ns(VerilatedContext* context, const char* name) {
-  std::string match = context->commandArgsPlusMatch(name);
-  if (match.empty()) {
-    return -1.0;
-  }
-  return std::atof(match.c_str() + std::string(name).size() + 1);
-}
+struct Window {
+  uint64_t from;
+  uint64_t to;
+  std::string file;
+  std::unique_ptr<VerilatedVcdC> vcd;
+  bool open = false;
+  bool done = false;
+};
 
 int main(int argc, char** argv) {
   const std::unique_ptr<VerilatedContext> context{new VerilatedContext};
@@ -21,32 +23,48 @@ int main(int argc, char** argv) {
   context->traceEverOn(true);
   const std::unique_ptr<Vpower_bench> bench{new Vpower_bench{context.get(), ""}};
 
-  // TRACE WINDOW
-  // Times are in ps, the precision of the bench. The file is opened at the
-  // window's first time slot, so its first dump holds every value.
-  double from_ns = plusarg_ns(context.get(), "trace_from_ns=");
-  double to_ns = plusarg_ns(context.get(), "trace_to_ns=");
-  std::string file = context->commandArgsPlusMatch("trace_file=");
-  bool tracing = from_ns >= 0.0 && to_ns > from_ns && !file.empty();
-  uint64_t from = static_cast<uint64_t>(from_ns * 1000.0 + 0.5);
-  uint64_t to = static_cast<uint64_t>(to_ns * 1000.0 + 0.5);
-  VerilatedVcdC vcd;
-  bool open = false;
-  bool done = false;
+  // TRACE WINDOWS
+  // Each +trace=FROM_NS:TO_NS:FILE writes one window of this run to its own
+  // file. Times are in ps, the precision of the bench. A file is opened at
+  // its window's first time slot, so its first dump holds every value.
+  std::vector<Window> windows;
+  for (int index = 1; index < argc; index++) {
+    std::string argument = argv[index];
+    if (argument.rfind("+trace=", 0) != 0) {
+      continue;
+    }
+    double from_ns = 0.0;
+    double to_ns = 0.0;
+    int consumed = 0;
+    if (std::sscanf(argument.c_str(), "+trace=%lf:%lf:%n", &from_ns, &to_ns, &consumed) != 2 || consumed == 0
+        || to_ns <= from_ns || argument.size() <= static_cast<size_t>(consumed)) {
+      std::printf("TRACE argument %s not understood\n", argument.c_str());
+      return 1;
+    }
+    Window window;
+    window.from = static_cast<uint64_t>(from_ns * 1000.0 + 0.5);
+    window.to = static_cast<uint64_t>(to_ns * 1000.0 + 0.5);
+    window.file = argument.substr(consumed);
+    windows.push_back(std::move(window));
+  }
 
   while (!context->gotFinish()) {
     bench->eval();
     uint64_t now = context->time();
-    if (tracing && !done && now >= from) {
-      if (!open) {
-        bench->trace(&vcd, 99);
-        vcd.open(file.c_str() + std::string("+trace_file=").size());
-        open = true;
+    for (Window& window : windows) {
+      if (window.done || now < window.from) {
+        continue;
       }
-      vcd.dump(now);
-      if (now >= to) {
-        vcd.close();
-        done = true;
+      if (!window.open) {
+        window.vcd.reset(new VerilatedVcdC);
+        bench->trace(window.vcd.get(), 99);
+        window.vcd->open(window.file.c_str());
+        window.open = true;
+      }
+      window.vcd->dump(now);
+      if (now >= window.to) {
+        window.vcd->close();
+        window.done = true;
       }
     }
     if (!bench->eventsPending()) {
@@ -56,9 +74,12 @@ int main(int argc, char** argv) {
   }
   bench->final();
   std::printf("TRACE end_ns %.3f\n", context->time() / 1000.0);
-  if (tracing && !done) {
-    std::printf("TRACE window %.3f to %.3f ns not reached\n", from_ns, to_ns);
-    return 1;
+  int status = 0;
+  for (const Window& window : windows) {
+    if (!window.done) {
+      std::printf("TRACE window %.3f to %.3f ns not reached\n", window.from / 1000.0, window.to / 1000.0);
+      status = 1;
+    }
   }
-  return 0;
+  return status;
 }
