@@ -354,6 +354,16 @@ across the levels is in flat_timing.rst.
      - 0
      - 185.328 x 63.720
      - lsu/route.rst
+   * - array
+     - 9
+     - GDS with both partitions' run 12; sign-off release run
+     - -10.34 (flow, on scan_en); +94.7 (sign-off, SS)
+     - 0 (sign-off)
+     - -5.2 (sign-off, FF)
+     - 0
+     - 0
+     - 279.288 x 372.330
+     - array/route.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as

@@ -6,18 +6,18 @@ array,bench_cycles,3038
 array,bench_mac_per_cycle,8
 array,bench_window_end_ns,2461.97
 array,bench_window_start_ns,2274.47
-array,cell_area_um2,2166.53
-array,core_area_um2,101439
-array,die_area_um2,101588
+array,cell_area_um2,2243.22
+array,core_area_um2,103836
+array,die_area_um2,103987
 array,excepted_endpoints,0
 array,exceptions,2
-array,hold_slack_ns,-0.009993
+array,hold_slack_ns,-0.005155
 array,period_ns,1.25
-array,power_mw,112.279
-array,setup_slack_ns,-0.020342
+array,power_mw,114.548
+array,setup_slack_ns,0.09468
 array,synth_cells,12901
-array,timed_endpoints,16586
-array,wire_length_um,254814
+array,timed_endpoints,16630
+array,wire_length_um,258938
 cluster,bench_alu_per_cycle,8
 cluster,bench_bank_per_cycle,16
 cluster,bench_beat_per_cycle,1

@@ -299,3 +299,84 @@ differences and took hold from -31.1 to -10.0 ps. What is left:
   needs more strap or via capacity over the partitions.
 - One tap gate's enable (0.3235 ns against 0.32 ns) and one clock pin at
   TT (61.9 ps against 60 ps).
+
+Run 9
+-----
+
+Run 9 is the top from synthesis on the views of partition runs 12, read from
+their own build folders (``make array-final NUM_CORES=6``). It carries the
+fixes judged at global routing on run 8: a scan head register at each scan
+input, the tap gates at their pins after placement, spine leaves over 40 um
+split, hold repair after global routing, the H-tree held to M6 and up, and
+the denser grid over the partitions. The die follows the lsu's new outline
+(279.288 x 372.330 um, 103,987 um2). Figures, ps:
+
+.. code-block:: text
+
+   after the tree (cts_post.tcl)      setup -25.81    hold +5.18   (938 hold buffers)
+   after global routing and repair    setup -34.62    hold +10.01  (253 more) overflow 0
+   detailed routing                   4459 648 448 3 2 ... 0 violations, 1 h 11 min
+   final report                       setup -10.34    hold -8.32   (2 endpoints)
+
+The flow's setup miss is ``scan_en`` into ``u_lsu`` again (run 8 above).
+Tree step: 11 scan heads, chains of 2,408 and 2,409 flops; 19 of 167 spine
+leaves over 40 um split with 60 buffer copies; the host tap got five delay
+cells and the spine tap three.
+
+Sign-off (``signoff run signoff/array.toml --record --only`` for the
+recorded figures, then the whole release run), against run 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 8
+     - run 9
+   * - setup at SS
+     - -20.3 (scan_in[4])
+     - +94.7
+   * - hold at FF
+     - -10.0 (30 endpoints)
+     - -5.2 (1 endpoint, a scan link from ``u_spine_mem`` to ``u_host``)
+   * - ir (VDD, VSS, %)
+     - 2.20, 2.31
+     - 1.585, 1.286 (pass)
+   * - clock-pin slew at TT
+     - 61.9 (1 pin)
+     - pass
+   * - slew over 0.32 ns at SS
+     - 1 pin
+     - 66 pins (fail)
+   * - equiv and rtl
+     - pass
+     - fail on 11 partition scan_in pins
+   * - power (mW)
+     - 112.3
+     - 114.5
+
+The scan heads fixed setup at the scan inputs but broke equivalence. They are
+added in placement, so the synthesised netlist and the RTL drive each
+partition's ``scan_in`` straight from the port, and the final netlist
+through a head. ``[[inserted]]`` takes top ports only: a trial with
+``u_cluster_*/scan_in*`` added stopped with "matches no port of the final
+netlist". The heads belong in the RTL as a scan-input pipeline stage.
+
+The 66 slew pins are on long routed spine wires and on one wide net. A
+BUFx2 drives a 146 um wire from ``u_spine_mem/ix_data[191]`` (0.392 ns at its
+load), and a BUFx10 drives 123 loads in ``u_xsw`` (0.142 ns at the driver,
+0.375 ns at the far loads). The repair after global routing saw both under
+the limit on global-route parasitics. They need a slew repair on the routed
+database, as part of the ECO stage.
+
+The drop passes once the sign-off bump plan was copied from this
+floorplan's ``reports/bumps.rpt``. The first release run had stopped on a
+source that lay on no wire, because the die had moved with the lsu's outline
+and ``signoff/array.toml`` still held run 8's bump points. The floorplan's
+bump check now fails when the two differ (seen failing on run 8's copy).
+
+The tap report (``make array-taps``) fails: 8 H-tree guides run off M6 and
+M7, most on ``clk_centre`` (M5 45.0, 57.6 and 30.2 um). Partition taps
+spread 11.3 ps at SS, and the spine taps sit 21.4 and 13.5 ps above the
+partitions' mean in that estimate (flat timing, runs/flat_timing.rst, reads
+4.4 and 12.3). Own checks: hold buffers 5.42% of cell area, SLVT 14.71% of
+cells.
