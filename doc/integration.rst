@@ -9,11 +9,12 @@ port is registered next to its pin. The behaviour at the ports is specified
 in the interface note (Lane array interface), and this note gives what the
 chip needs to place and connect the block.
 
-The array is not signed off. The last complete top is run 8, built on the
-routed views of partition run 10. Run 12 of both partitions has been routed
-and has had a sign-off run of its own, and no top has been built on it yet.
-Each figure below names the run that gave it, and the open items are
-listed at the end.
+The array is not signed off. The current databases are cluster and
+load-store run 12 and top run 9, which was placed, balanced and routed on the
+views of partition runs 12. Each figure below names the run that gave it.
+Where run 9 has no figure of its own, the figure of top run 8 (built on
+partition run 10) is kept and named as such. The open items are listed at
+the end.
 
 Outline
 -------
@@ -46,19 +47,23 @@ next top run.
      - 276.048 x 368.010 (0.1016 mm2)
      - derived from the partition views
      - top runs 4 to 8
+   * - ``spa_array``
+     - 279.288 x 372.330 (0.1040 mm2)
+     - derived from the partition views
+     - top run 9
 
 The plan derives the run 12 outlines from routed areas (Floorplan,
-Partition outlines). The load-store outline of run 12 will give the next
-top run a die of 279.288 x 372.330 um (0.1040 mm2), with a lower channel of
-9.99 um and the load-store unit at x = 47.088 um. We computed these with the
-outline script's rules, and no top run has used them yet. Both dies stand 4:3 with the
-long side north to south, within the die-area goal of 106,100 um2.
+Partition outlines). Top run 9 is the first top on them. The load-store
+outline of run 12 gives it a die of 279.288 x 372.330 um (0.1040 mm2), with
+a lower channel of 9.99 um and the load-store unit at x = 47.088 um. Both
+dies stand 4:3 with the long side north to south, within the die-area goal
+of 106,100 um2.
 
 Pins and keep-outs
 ------------------
 
 Every signal pin is on M5, on the north or the south edge. The positions
-below are from the routed database of top run 8. The pin order file
+below are from the routed database of top run 9. The pin order file
 doc/pins/array_pins.csv lists every pin along its edge with its layer,
 position and budget (Hand-off views).
 
@@ -68,20 +73,20 @@ position and budget (Hand-off views).
    * - edge
      - ports
      - pins
-     - position along the edge (um, run 8)
+     - position along the edge (um, run 9)
    * - south
      - ``axi_*`` (AXI4 master, 128-bit data)
      - 394
-     - 50.4 to 225.0, under the load-store unit
+     - 47.8 to 230.9, under the load-store unit
    * - north
      - ``clk``
      - 1
-     - 137.580, the middle of the spine
+     - 140.076, the middle of the spine
    * - north
      - ``ctl_*`` (register port), ``rst_n``, ``por_n``, ``scan_en``,
        ``scan_in[10:0]``, ``scan_out[10:0]``
      - 109
-     - 102.7 to 173.4, over the spine
+     - 102.7 to 176.6, over the spine
    * - east, west
      - ``VDD``, ``VSS``
      - supply only
@@ -115,8 +120,8 @@ nothing to a partition until two cycles after its tap opens. The two spine
 taps are never gated, so the register port always answers. In ``shift``
 ``scan_en`` opens every gate.
 
-Flat clock figures, from scripts/clock_figures.tcl on top run 8 with the
-routed partitions of run 10 (Flat timing and clock figures, top run 8):
+Flat clock figures, from scripts/clock_figures.tcl on top run 9 with the
+routed partitions of runs 12 (Flat timing and clock figures, top run 9):
 
 .. list-table::
    :header-rows: 1
@@ -126,30 +131,37 @@ routed partitions of run 10 (Flat timing and clock figures, top run 8):
      - FF
      - target
    * - insertion delay, ``clk`` pin to the latest sink
-     - 755.2 ps (fails)
-     - 546.0 ps
+     - 634.7 ps (fails)
+     - 432.3 ps
      - at most 595 ps
    * - skew
-     - 281.9 ps (fails)
-     - 245.1 ps (fails)
+     - 172.3 ps (fails)
+     - 139.3 ps (fails)
      - at most 100 ps
    * - spread of the five partition taps
-     - 13.3 ps
-     - 9.2 ps
+     - 14.6 ps
+     - 12.8 ps
      - within 25 ps
    * - mean arrival, partition registers
-     - 544.4 ps
-     - 355.2 ps
+     - 527.0 ps
+     - 339.7 ps
      -
    * - mean arrival, host tap registers (register port)
-     - 587.2 ps
-     - 377.3 ps
+     - 522.6 ps
+     - 337.3 ps
      -
 
-The latest sinks and the skew are set by the gated index entries of
-load-store run 10, whose clock nets routed at up to five times their
-half-perimeter. Load-store run 11 moved its register files for this, and its
-routed database has not yet been timed flat with the top.
+In run 9 the load-store unit's register-file read clocks and gated store
+entries arrive last, and the clusters' stream-buffer fill slots first. These
+sinks set the insertion delay and the skew. Top run 8 on partition run 10
+read 755.2 ps of insertion at SS, and 281.9 ps of skew at SS and 245.1 ps at
+FF.
+
+The tap report of top run 9 (``make array-taps``) estimates the taps at SS
+from the partitions' views (spread 11.3 ps) and then fails, because 8
+stretches of the H-tree's route guides lie off M6 and M7. Most of them are
+on M5 on ``clk_centre`` (45.0, 57.6 and 30.2 um). The report stops there,
+so run 9 has no tap report at FF. The flat figures above cover both corners.
 
 Supply and power
 ----------------
@@ -164,22 +176,24 @@ two M9 and two M8 straps of its rail, and the supply enters there.
    :header-rows: 1
 
    * - rail
-     - bumps (run 8 die)
+     - bumps (run 9 die)
      - first centre (um)
      - IR sources
    * - ``VDD``
      - 35 (5 x 7)
-     - 25.524, 21.505
+     - 27.144, 23.665
      - 210 points on M9
    * - ``VSS``
      - 35 (5 x 7)
-     - 50.524, 46.505
+     - 52.144, 48.665
      - 210 points on M9
 
 The lattice is placed from the die centre by flow/array/bumps.tcl, so it
-moves with the next die. Note that the top's abstract shows its supply as
-strap ends on the east and west edges and M9 only as an obstruction. The
-bump connection is therefore not described by the abstract.
+moved with the die of run 9. On the die of run 8 the first centres were
+25.524, 21.505 um (VDD) and 50.524, 46.505 um (VSS). Note that the top's
+abstract shows its supply as strap ends on the east and west edges and M9
+only as an obstruction. The bump connection is therefore not described by
+the abstract.
 
 The specification's 3% static drop is shared between the levels, whose drops
 add:
@@ -192,21 +206,21 @@ add:
      - measured
    * - top, bumps to the partition pins
      - 2.0%
-     - 2.20% VDD, 2.31% VSS (top run 8 sign-off, fails)
+     - 1.59% VDD (11.1 mV), 1.29% VSS (9 mV), passes (top run 9 sign-off)
    * - ``spa_cluster``
      - 1.0%
-     - not computed (run 10's SRAM grid is open)
+     - 0.33% VDD, 0.29% VSS (run 12 sign-off)
    * - ``spa_lsu``
      - 1.0%
-     - 0.38% VDD, 0.29% VSS (run 11 sign-off)
+     - 0.35% VDD, 0.29% VSS (run 12 sign-off)
 
 Power at TT from ``make idle-power`` on the routed databases of partition
-run 12 and top run 8, with ``POWER_RESULTS_<level>`` pointed at copies of
-those results. Full load is the steady-state window of the ``workload`` run
-(load, kernel and store overlapped). Parked is 300 cycles of a wait after
-the same run has finished, with every partition tap closed and the SRAM chip
-enables low. The last columns park the array in the same way after the
-``kernel_tail`` run, whose kernel leaves input unread (design review R2-5).
+runs 12 and top run 9, read from their own build folders. Full load is the
+steady-state window of the ``workload`` run (load, kernel and store
+overlapped). Parked is 300 cycles of a wait after the same run has
+finished, with every partition tap closed and the SRAM chip enables low.
+The last columns park the array in the same way after the ``kernel_tail``
+run, whose kernel leaves input unread (design review R2-5).
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +232,9 @@ enables low. The last columns park the array in the same way after the
      - macros, full load (mW)
      - macros, parked (mW)
    * - top, own cells
-     - 9.154
-     - 6.807
-     - 6.809
+     - 9.859
+     - 7.533
+     - 7.535
      - 4.562
      - 4.562
    * - ``spa_cluster``, each
@@ -236,21 +250,21 @@ enables low. The last columns park the array in the same way after the
      - 17.732
      - 0.516
    * - array
-     - 112.365
-     - 7.468
-     - 7.462
+     - 113.070
+     - 8.194
+     - 8.188
      - 59.065
      - 7.140
 
-One array takes about 171 mW at full load and 14.6 mW parked, and eight take
-about 1.37 W and 117 mW. Parked power is mostly the top's own registers on
+One array takes about 172 mW at full load and 15.3 mW parked, and eight take
+about 1.38 W and 123 mW. Parked power is mostly the top's own registers on
 the two spine taps, which never stop, and the microcode macros. The
-standard-cell ratio is 6.65% parked after the workload and 6.64% after
-``kernel_tail``, against the 15% limit (top run 7 with partition run 10 gave
-6.70%). Top run 8 was built on the views of partition run 10, so the top's
-figure comes from a top that has not met run 12's partitions. Sign-off's
-power check, averaged over the whole ``workload`` run rather than its steady
-window, gives 112.3 mW for the array (top run 8).
+standard-cell ratio is 7.25% parked after the workload and 7.24% after
+``kernel_tail``, against the specification's 15% limit. Top run 8 on the
+same partitions gave 6.65% and 6.64%, and the rise is in the top's own cells
+(7.533 mW parked against 6.807 mW). Sign-off's power check, averaged over the
+whole ``workload`` run rather than its steady window, gives 114.5 mW for the
+array (top run 9).
 
 Resets
 ------
@@ -299,15 +313,17 @@ Scan
    * - chains
      - 11, chain k through chain k mod 2 of cluster k / 2 (k = 0 to 7) and
        chain k - 8 of the load-store unit (k = 8 to 10)
-   * - lengths (top run 8)
-     - 2,408 (chains 0 to 7) and 2,407 (chains 8 to 10), 26,485 flops
+   * - lengths (top run 9)
+     - 2,409 (chains 0 to 7) and 2,408 (chains 8 to 10), 26,496 flops
 
-Every stage inverts, because the ASAP7 scan flop has only an inverted
-output, so a chain of odd length (chains 8 to 10) returns its input
-inverted. The shift simulation passes on the final netlists of top run 7,
-cluster run 10 and load-store run 11 (Design for test). From partition run
-12 on, the chains are re-ordered inside each partition after the clock tree,
-which keeps their lengths.
+From top run 9 on, each chain starts at a scan head register in the top.
+Top run 8 had chains of 2,408 and 2,407 flops, 26,485 in all. Every stage
+inverts, because the ASAP7 scan flop has only an inverted output, so a
+chain of odd length (chains 0 to 7 in run 9) returns its input inverted.
+The shift simulation passes on the final netlists of top run 9 and cluster
+and load-store run 12, through all 11 chains with a balance of 0.0% (Design
+for test). From partition run 12 on, the chains are re-ordered inside each
+partition after the clock tree, which keeps their lengths.
 
 Port timing and partition budgets
 ---------------------------------
@@ -336,12 +352,12 @@ latency from the table in Clock above.
      - 3,000 / 0
      - 3,000 / 0
 
-In the sign-off of top run 8 every AXI and register-port path met setup and
-hold at SS, TT and FF. The three setup misses at SS were ``scan_in[4]``,
-``scan_in[10]`` and ``scan_in[5]`` (worst -20.3 ps), each a long wire from
-the north edge into a partition chain, and the 30 hold misses at FF are all
-inside the spine. We read the port slack once more in sta, on sign-off's
-database and parasitics of that run:
+In the sign-off of top run 9 every port path met setup and hold at SS, TT
+and FF in both modes. The worst setup at SS is +94.7 ps at ``scan_in[8]``,
+now that each scan input starts at a head register (run 8 read -20.3 ps
+on ``scan_in[4]``). The one hold miss at FF, -5.2 ps, is a scan
+link inside the spine. We read the port slack once more in sta, in ``func``
+on sign-off's database, parasitics and partition models of that run:
 
 .. list-table::
    :header-rows: 1
@@ -350,17 +366,29 @@ database and parasitics of that run:
      - worst setup slack at SS (ps)
      - worst hold slack at FF (ps)
    * - ``axi_*`` inputs
-     - 126.1
-     - 58.9
+     - 151.4
+     - 46.4
    * - ``axi_*`` outputs
-     - 210.3
-     - 107.2
+     - 233.4
+     - 133.4
    * - ``ctl_*`` inputs, ``rst_n``, ``por_n``
-     - 172.1
-     - 21.1
+     - 103.0
+     - 3.6
    * - ``ctl_*`` outputs
-     - 333.5
-     - 53.4
+     - 334.8
+     - 44.9
+   * - ``scan_in``
+     - 94.7
+     - 33.3
+   * - ``scan_out``
+     - 123.1
+     - 70.6
+
+Note that the register-port inputs keep only 3.6 ps of hold at FF
+(``ctl_addr[1]`` into ``u_host``), where run 8 kept 21.1 ps. Flat timing of
+run 9, which follows the AXI paths to the load-store unit's own registers,
+reads 120.3 ps of setup at SS and 31.0 ps of hold at FF on the AXI inputs,
+and 233.3 ps and 121.7 ps on the outputs.
 
 Paths between levels always pass through a spine register. Each partition
 holds the hold margin of its crossings, so the top needs no hold buffers on
@@ -383,11 +411,13 @@ in the partitions' ``func`` SDC:
      - 700 / -50
      - 700 / -90
 
-In flat timing of top run 8 with partition run 10 the crossings keep at
-least 50.3 ps of hold at SS but -5.4 ps at FF (a cluster's store lane into
-``u_spine_mem``). On its own, load-store run 11 misses its input setup by
-48.1 ps on ``mem_st_data`` and its output hold by 5.9 ps on ``mem_ld_data``,
-and cluster run 10 misses output hold by 9.8 ps on ``stat_lbusy``.
+In flat timing of top run 9 with partition runs 12 the crossings keep at
+least 85.9 ps of hold at SS and 9.0 ps at FF (the load-store unit's write
+error flag into ``u_host``). Top run 8 with partition run 10 had -5.4 ps at
+FF. On their own, the sign-off runs 12 of both partitions miss hold at their
+input registers, where the input is timed against the port budget (cluster
+-15.4 ps, load-store unit -36.1 ps). Flat timing, with the spine registers
+that really drive them, has no miss on those paths.
 
 Typical-only SRAM models
 ------------------------
@@ -486,11 +516,12 @@ with several shapes has a row for each.
    * - ``max_ps``, ``min_ps``
      - the SDC's input or output delay against the mean clock arrival
 
-The committed files come from cluster and load-store run 12 and top run 8.
-The top's file changes with the next top run and must then be written
-again. On a copy of doc/pins/ with the x position of ``scan_in[5]`` changed
-in the top's file, ``make pin-order-check`` passed the two partitions and
-failed the top.
+The committed files come from cluster and load-store run 12 and top run 9.
+A level's file changes with its next run and must then be written again. On
+a copy of doc/pins/ from top run 8 with the x position of ``scan_in[5]``
+changed in the top's file, ``make pin-order-check`` passed the two
+partitions and failed the top. It has not been repeated on the files of
+run 9.
 
 Read-back
 ~~~~~~~~~
@@ -528,13 +559,14 @@ session prints one verdict.
      - file test
      - present and not empty
 
-We ran it on the views of cluster and load-store run 12 and top run 8
-(build/handoff-dev), and all 24 verdicts passed, for example:
+We ran it on the views of cluster and load-store run 12 and top run 9
+(build/handoff), and all 24 verdicts passed, for example:
 
 .. code-block:: text
 
    PASS handoff lef cluster: spa_cluster, class BLOCK, 100.656 x 140.940 um, 334 pins as in the pin order
    PASS handoff spef lsu slow: lsu.spef on lsu.v, every loaded driver of 28986 nets annotated (436 drivers without loads), 36 ports unread or tied
+   PASS handoff lef array: spa_array, class BLOCK, 279.288 x 372.330 um, 506 pins as in the pin order
    PASS handoff liberty array fast: spa_array at 0.77 V and 0.0 C, 506 pins as in the pin order (supplies VDD, VSS as plain inputs), 677 arc sets, 29 unread, tied or constant pins without an arc
 
 The pins without an arc are the cluster's ``uop_data[127:105]``, which the
@@ -545,10 +577,12 @@ bits of ``axi_arlen`` and ``axi_awlen``. The top shows the same AXI ports.
 ``scan_en`` has no arc in the top's models, which hold it low. The
 partitions' models time it, since they are written with it free.
 
-We then ran it on a copy of that folder with four faults: the pin
-``xsw_tx_data[7]`` taken out of the cluster's LEF, the load-store SPEF cut
-to 80% of its lines, the top's SS model under the TT model's name, and two
-rows of the load-store pin order swapped. It found each of them and failed
+The fault test has not been repeated on run 9. We ran it on a copy of the
+earlier hand-off folder of partition runs 12 and top run 8
+(build/handoff-dev) with four faults: the pin ``xsw_tx_data[7]`` taken out
+of the cluster's LEF, the load-store SPEF cut to 80% of its lines, the top's
+SS model under the TT model's name, and two rows of the load-store pin order
+swapped. It found each of them and failed
 (the load-store Liberty sessions fail too, because their SPEF session wrote
 no port list):
 
