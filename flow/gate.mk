@@ -5,6 +5,13 @@
 %-topcheck:
 	$(call own,$*,scripts/check_top_floorplan.tcl)
 
+# TOP NETLIST
+# Synthesis of the top alone. The flow's synth target also reads the
+# partitions' views, which CI places beside it.
+array-netlist:
+	$(call orfs,array) build/array/results/asap7/array/base/1_2_yosys.v
+.PHONY: array-netlist
+
 # TAP ARRIVALS
 # One session a corner, on the top's database of TAP_STAGE.
 TAP_STAGE ?= 6_final
