@@ -64,3 +64,201 @@ Findings
 
 Not done: routing, extraction, and any tree balancing beyond the stock
 builder.
+
+
+Run 13 tree
+-----------
+
+For run 13 we rebuilt the partition trees with the same scripts as the
+cluster (runs/cluster/cts_trial.rst, Run 13 tree) and judged them at global
+routing. Every trial starts from a new placement made with the committed
+flow (run 12's synthesis, placement density addition 0.02) and ends after
+global routing, at three threads. Run 12's own ``5_1_grt`` database is
+measured in the same way.
+
+The tree-step changes of these trials (``flow/scripts/cts_tree.tcl`` and
+its callers) are kept on the branch ``run13`` and are not yet in the flow of
+``main``. The cluster gains on hold, clock-pin slew, port registers and
+area, but its scan links lose setup at SS (-15.4 to -39.0 ps at global
+routing) and its latest arrival stays over the 300 ps share. The load-store
+unit loses hold endpoints and clock-pin slew. The next run takes the changes
+only with the lsu's late input leaves explained and both outlines shrunk to
+the smaller cell area, since both utilizations fall under the band.
+
+Causes in run 12
+~~~~~~~~~~~~~~~~
+
+Read at SS with global-route parasitics on run 12's global-route database:
+
+- The 167 clock gates form the builder's macro tree, grouped four to a net
+  within 67 um, and the 1,111 registers outside them its register tree.
+  Four delay buffers stand at the register root, and the root buffer's input
+  sees the clock at 136 ps. The gates' clock pins spread from 168 to 256 ps,
+  and 135 of the 167 gates clock registers spread over more than 32 um (up
+  to 78 um).
+- The register tree's eight branch nets carry 13 to 25 leaf buffers each,
+  with 100 to 233 um of guides. The lane input registers ``store_word`` sit
+  at the north edge, far from these branches, and were clocked up to
+  52.8 ps after the mean at FF.
+- The register files' clock buffers hung on branch nets and were the
+  latest sinks (414.1 ps at ``u_wr/u_buffer_low`` rclk).
+- Every clock buffer is a BUFx24: 1,337 of them, 585 um2 or 12% of the
+  cell area, more than the 131 um2 by which the cell area had to come down.
+
+Changes
+~~~~~~~
+
+The changes are those listed in the cluster's record. Here the gate clones
+add 205 gates, 372 gated subtree roots come out, and 1,296 of the 1,304
+leaf buffers become BUFx8.
+
+Trials
+~~~~~~
+
+Each trial ran ``make cts grt`` of the flow on a copy of the placement, as
+in the cluster's record, and the figures come from the same reports. The
+trials that reached global routing:
+
+- Trial 5: the scripts as left, without the step that gives a register on a
+  branch net a leaf of its own (it finds none here). The tree step's report
+  lines of the scripts as left were checked against trial 5's by running
+  the post-tree hook again on the same post-tree snapshot. Every line
+  matched. The database itself was not built again.
+- Trial 8: without the gates' feeds as port leaf feeds and with early port
+  leaves stepped back a level.
+- Trial 9: trial 5 with that step back.
+
+Trial 1 was stopped in global routing, and trials 2 to 4, 6 and 7 in the
+tree step, for faults in the port leaf choice or for port leaves that
+overshot. Figures in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - trial 5
+     - trial 8
+     - trial 9
+   * - late clock arrival at SS, earliest to latest (ps)
+     - 265.7 to 414.1
+     - 247.6 to 401.8
+     - 271.7 to 427.3
+     - 202.1 to 423.8
+   * - late clock arrival at FF (ps)
+     - 164.5 to 288.2
+     - 154.8 to 267.2
+     - 167.3 to 278.3
+     - 127.3 to 281.9
+   * - mean register arrival at SS and FF (ps)
+     - 314.1, 198.9
+     - 287.0, 180.1
+     - 290.7, 182.9
+     - 290.7, 182.4
+   * - input registers against the mean at SS (ps)
+     - -23.7 to +52.3
+     - -54.5 to +48.2
+     - -37.4 to +72.0
+     - -100.8 to +61.6
+   * - input registers against the mean at FF (ps)
+     - -15.1 to +52.8
+     - -34.7 to +44.6
+     - -20.8 to +65.2
+     - -62.6 to +50.1
+   * - input registers after the mean at FF (of 934)
+     - 301
+     - 286
+     - 373
+     - 229
+   * - port register skew at SS and FF (ps, bar 62.5)
+     - 52.3, 52.8
+     - 54.5, 44.6
+     - 72.0, 65.2
+     - 100.8, 62.6
+   * - clock-pin slew at TT, worst (ps) and pins over 60
+     - 69.7, 25
+     - 84.0, 6
+     - 68.6, 6
+     - 82.5, 1
+   * - setup WNS, TNS, endpoints at SS (ps)
+     - -42.0, -105.0, 15
+     - -53.3, -114.6, 3
+     - -41.9, -43.1, 2
+     - -41.7, -70.5, 2
+   * - setup WNS, TNS, endpoints at TT (ps)
+     - +106.8
+     - +106.2
+     - +105.0
+     - +105.5
+   * - setup WNS, TNS, endpoints at FF (ps)
+     - +190.1
+     - +189.8
+     - +187.4
+     - +188.0
+   * - hold WNS, TNS, endpoints at SS (ps)
+     - +22.7
+     - -9.7, -16.6, 3
+     - -13.2, -29.5, 4
+     - -30.5, -182.4, 17
+   * - hold WNS, TNS, endpoints at TT (ps)
+     - -2.4, -2.4, 1
+     - -17.0, -506.4, 67
+     - -25.6, -113.6, 10
+     - -31.6, -1066.7, 130
+   * - hold WNS, TNS, endpoints at FF (ps)
+     - -34.6, -853.6, 136
+     - -38.9, -3366.6, 325
+     - -44.2, -2521.3, 226
+     - -51.2, -5496.1, 457
+   * - hold buffers, share of cell area (hold_share check)
+     - 4,236, 8.91%
+     - 3,301, 7.41%
+     - 3,687, 8.21%
+     - 3,533, 7.90%
+   * - cell area (um2) and utilization (utilization check)
+     - 4,870.6, 53.16%
+     - 4,561.4, 50.42%
+     - 4,600.5, 50.76%
+     - 4,585.6, 50.63%
+   * - flow log after global routing, worst setup and hold (ps)
+     - +0.1, -38.3
+     - +0.1, -35.6
+     - +5.0, -45.0
+     - +1.0, -71.9
+
+Trial 5 is the best of these, and the scripts as left give it. Against
+run 12 at global routing:
+
+- The cell area falls by 309 um2 (4,561.4 against 4,870.6 um2), so 52%
+  now fits the die: utilization is 50.42%. The clock buffers take 305.9
+  um2 instead of 584.8 um2, the 205 gate clones 63 um2, and hold buffers
+  fall from 4,236 to 3,301 cells (7.41% of cell area).
+- The mean arrival falls by 27 ps at SS and 19 ps at FF, and the latest
+  sink at FF comes 21 ps sooner (267.2 against 288.2 ps).
+- Clock pins over 60 ps at TT fall from 25 to 6, but the worst rises to
+  84.0 ps, on the lane 0 store entries, whose leaf nets route long.
+
+What is still missed:
+
+- The lane input registers ``store_word`` at the north corners are still
+  clocked up to 44.6 ps after the mean at FF. The tree step aimed their
+  port leaves at 20 ps before the mean (its estimate: -52.1 to +15.4 ps for
+  all port leaves at SS), mostly on the nets that feed the gates, and the
+  estimate did not hold at global routing. Those feeds route mostly on M4
+  and M5, as the branch nets do, so the layers do not explain it, and we
+  did not find the cause. Hold at FF is -38.9 ps on 325 endpoints
+  (``store_word``, the write buffers' data inputs and ``axi_wready`` into
+  the W register) against -34.6 ps on 136, and at TT -17.0 ps on 67.
+- The write buffers' clock pins arrive at 259.7 to 264.2 ps at FF (late
+  arrival), 80 ps after the mean, which sets the hold misses at their data
+  inputs.
+- The latest sink at SS is 401.8 ps against the plan's 300 ps share, and
+  the mean is at 287 ps.
+- Port register skew is 54.5 ps at SS, inside the 62.5 ps bar but above
+  run 12's 52.3 ps. Trial 8 reached 72.0 ps and trial 9 100.8 ps, because
+  port leaves moved to higher nets together load those nets differently
+  from the few that stay there.
+- Setup at SS fails on 3 scan links by up to -53.3 ps.
+- Utilization is under the check's band of 51 to 53%. The outline would
+  have to shrink to come back into it, which this work does not change.
+- Detailed routing, extraction and sign-off were not run on any trial.
