@@ -5,7 +5,7 @@ The architecture plan was reviewed against the requirements before design
 work started, by working concrete cases through it. A second reading of the
 plan added the cases R2-1 to R2-6, the first stitching of the scan chains
 added R3-1, and the clock tree, routing and sign-off runs that followed added
-R3-2 to R3-4, and reading the routed layouts added F1 to F4. Each fault found is listed with its fix
+R3-2 to R3-4, and reading the routed layouts and CI added F1 to F6. Each fault found is listed with its fix
 and the test or run that covers it. Where the cover is not built yet, the
 table says so.
 
@@ -242,3 +242,27 @@ taps running.
        for each partition's tree and 25 ps between taps (doc/plan.rst,
        Clock). Both partitions' trees exceed their share today. Open.
      - top run 8 tap report, flat timing
+   * - F5
+     - CI takes 25 to 40 minutes, against an aim of 20, and the three
+       levels' function runs go one after another.
+     - low
+     - The function runs already overlap the flow, which is the longest
+       path: the cluster's placement, then the top's. The top's synthesis
+       now runs beside the partitions' placement (``make array-netlist``,
+       since the flow's synth target also reads the partitions' views), and
+       the three early constraint runs go side by side. A clean clone
+       passed in 1,993 s on a machine shared with a sign-off run and two
+       placement trials: the cluster placed in 20 minutes, the top in 11
+       (17 before) and the early runs took 2 minutes (4.5 before). The
+       aim of 20 minutes is not met. The top cannot start from the
+       partitions' floorplans, because its scan stitching reads their
+       placed chains. Open.
+     - CI at ``f469eec``
+   * - F6
+     - The floorplan and scan-chain check runs in CI for the cluster and the
+       top, but not for the lsu.
+     - low
+     - CI runs ``make lsu-check`` after the lsu's placement. It passed on
+       the clean clone (utilization 43.8%, every macro and row rule, 3
+       chains of 2,061 to 2,085 flops).
+     - CI at ``f469eec``

@@ -1,0 +1,98 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``dc65686``. It is not signed off. The sign-off
+command's release runs judged the routed databases of cluster run 12,
+load-store unit run 12 and top run 9, each with that commit's
+configuration and pending list, and every level fails. The partitions were
+built by the flow of commit ``f1f69f0`` and the top by that of ``9a9c906``.
+A clean ``make signoff`` has not been run at the release commit, so the
+databases come from the runs named, not from one rebuild.
+
+.. code-block:: text
+
+   signoff run signoff/cluster.toml --release -j 3
+   signoff run signoff/lsu.toml --release -j 3
+   signoff run signoff/array.toml --release -j 6
+
+The top's first release run stopped in ir: ``signoff/array.toml`` still held
+run 8's bump points, which lie off the straps of run 9's die. The points
+were copied again from the floorplan's bump report and the top was run
+again from the start. The partitions' runs were made before that change,
+which touches only the top's configuration.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - passed
+     - failed
+   * - cluster
+     - SIGNOFF FAIL
+     - 25
+     - routing, slack, clocks, electrical
+   * - lsu
+     - SIGNOFF FAIL
+     - 26
+     - slack, clocks, electrical
+   * - array
+     - SIGNOFF FAIL
+     - 25
+     - equiv, rtl, slack, electrical, levels
+
+Every level passes lock, size, structure, design, bench, coverage, mutants,
+gatesim, crossings, placement, macros, grid, lvs, drc, ir, power,
+parasitics, corners, sdc, constrained, exceptions, goals and record. The
+partitions pass equiv and rtl, the lsu and the top pass routing, and the top
+passes clocks.
+Antenna, frozen, rebuilt and faults are not applicable, and levels is not
+applicable to the partitions.
+
+Open items
+----------
+
+Lines from the runs' output, with the pending reasons cut:
+
+.. code-block:: text
+
+   cluster
+   fail slew/func/SS: 13 pins over; worst u_srf/g_bank[1].u_arbiter/_411_/A1 0.351 ns (at most 0.32)
+   fail setup/func/SS: -0.007839 ns (at least 0), scan_in[0] to cfg_count_q[0]$_DFF_P_/SI; 2 of 8904 endpoints miss
+   fail hold/func/FF: -0.015354 ns (at least 0), uop_data[61] to uop_q[61]$_DFF_P_/D; 47 of 8904 endpoints miss
+   fail output_hold/func/FF: -0.008376 ns (at least 0), uop_q[17]$_DFF_P_/QN to scan_out[0]; 18 of 105 endpoints miss
+   fail rules/Metal_Spacing/M4: 2 (u_srf/g_bank[1].u_bank/u_ram at u_srf/bank_rdata[0], g_bank[3] at bank_rdata[128])
+   fail slew/func/TT: 95.924 ps (at most 60), u_srf/g_output[1].u_buffer/g_slot[2].slot_high[12]$_DFF_P_/CLK; 13 of 4258 pins over
+
+   lsu
+   fail slew/func/SS: 16 pins over; worst u_lanes/g_lane[0].u_store/g_entry[7].value[22]$_DFF_P_/SE 0.3325 ns (at most 0.32)
+   fail setup/func/SS: -0.023695 ns (at least 0), scan_in[1] to u_lanes/g_lane[0].u_store/g_entry[10].value[20]$_DFF_P_/SI; 1 of 12943 endpoints miss
+   fail hold/func/TT: -0.003275 ns (at least 0), mem_st_data[26] to u_lanes/store_word[26]$_DFF_P_/D; 2 of 12943 endpoints miss
+   fail hold/func/FF: -0.036141 ns (at least 0), mem_st_data[26] to u_lanes/store_word[26]$_DFF_P_/D; 175 of 12943 endpoints miss
+   fail output_hold/func/FF: -0.001326 ns (at least 0), u_lanes/store_credit[3]$_SDFF_PP0_/QN to mem_st_credit[3]; 1 of 377 endpoints miss
+   fail slew/func/TT: 60.953 ps (at most 60), u_lanes/g_lane[0].u_store/g_entry[0].value[5]$_DFF_P_/CLK; 2 of 6229 pins over
+
+   array
+   fail slew/func/SS: 66 pins over; worst u_spine_mem/_1568_/A 0.3917 ns (at most 0.32), u_xsw/_1512_/B 0.3746 ns (at most 0.32)
+   fail hold/func/FF: -0.005155 ns (at least 0), u_spine_mem/st_valid[8]$_SDFF_PN0_/QN to u_host/write_error_q$_SDFF_PN0_/SI; 1 of 8042 endpoints miss
+   fail macros: 11 of 1697 macro inputs differ from the synthesised netlist: u_lsu/scan_in[0], u_lsu/scan_in[1], u_lsu/scan_in[2], u_cluster_3/scan_in[0], u_cluster_3/scan_in[1] and 6 more
+   fail macros: 11 of 1697 macro inputs differ from the RTL: u_lsu/scan_in[0], ... (rtl)
+   fail spa_cluster: build/signoff/cluster/report.json says FAIL
+   fail spa_lsu: build/signoff/lsu/report.json says FAIL
+
+The shift mode repeats the func lines at each corner. The causes and the
+planned fixes stand in signoff/pending, the runs' records (cluster,
+load-store unit and top ``route.rst``) and the README.
+
+Beside the sign-off command, the project's own checks on the same
+databases: hold buffers 4.37%, 8.91% and 5.42% of cell area, SLVT 22.98%,
+22.77% and 14.71% of cells (all pass), utilization 52.32% (pass) and 53.16%
+(fail) in the partitions, idle power 7.25% and 7.24% (pass), scan shift on
+every final netlist (pass), hand-off read-back (24 of 24 pass). Flat timing
+fails setup by 2.3 ps and hold by 5.2 ps, and the flat clock figures fail
+insertion (634.7 ps at SS) and skew (172.3 ps at SS, 139.3 ps at FF);
+``make array-taps`` fails on 8 H-tree guides off M6 and M7
+(runs/flat_timing.rst, runs/array/route.rst).

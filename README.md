@@ -14,68 +14,70 @@ SRAMs), `cluster` (placed four times, the west pair mirrored) and `lsu`
 (four 128x64 1R1W register files). The specification is doc/plan.rst and
 doc/interface.rst.
 
-![Routed top, run 8](runs/array/routed.png)
+![Routed top, run 9](runs/array/routed.png)
 
 ## Status
 
-Not signed off. Every level has been taken through the clock tree,
-routing and GDS and has had a whole sign-off run, with the targets and
-misses below. The full-size RTL passes its self-checking testbench and is
-frozen at commit `b0b911e` (doc/plan.rst, RTL freeze); the one later RTL
-change only holds the RTL's own checks until reset (design review R3-4).
+Not signed off. Release 1.0 is commit `dc65686` (tag `v1.0`): the sign-off command's
+release runs (`signoff run signoff/NAME.toml --release`) judged the routed
+databases of cluster and lsu run 12 and of top run 9 with the configuration
+and pending list of that commit, and every level fails (runs/release.rst).
+The databases were built by the flow of commit `f1f69f0` (partitions) and
+`9a9c906` (top); `make signoff` from a clean checkout has not been run at
+the release commit. The full-size RTL passes its self-checking testbench and
+is frozen at `b0b911e` (doc/plan.rst, RTL freeze).
 
-Layout figures come from run 12 of both partitions and run 8 of the top
-(runs/runs.rst). The partitions' run 12 re-orders the scan chains by clock
-leaf, moves port registers to their pins and splits wide clock leaves; the
-load-store unit got a new outline at 52% and its register files in R0. Both
-routed (the lsu clean, the cluster with two M4 markers at bank pins). The
-SRAM supply, grid, lvs, macros and ir now pass in both partitions, and the
-lsu's routing and lvs pass too. The top's run 8 was built on the partitions'
-run 10 views; its fixes since then (a scan head register at each scan
-input, tap gates at their pins after placement, hold repair after global
-routing, the H-tree held to M6 and M7, and a denser grid over the
-partitions, which reads 1.25% of drop on run 8's database) are judged at
-global routing only, and no top has been routed on run 12's partitions
-yet. The main misses: hold at FF at the partitions' input registers
-(cluster -15.4 ps, lsu -36.1 ps), where the hold delay at FF costs more
-setup at SS than is left; the cluster's 13 slowest clock pins (95.9 ps at
-TT); slew on 13 and 16 pins; the lsu's utilization at 53.16%; and at the
-top everything that rests on run 8 (drop, scan inputs, spine hold) and flat
-skew and insertion delay. The hold ECO stage routes the cluster's 56
-changed nets in 5.9 minutes, but it moved hold only from -15.4 to -15.3 ps,
-since the input registers bind, and sign-off found three corner-spacing
-markers beside the rerouted nets, so it is not yet part of
-`make LEVEL-final`. Every open sign-off item is listed in signoff/pending
-with its reason; the runs and their records are in runs/, and flat timing
-in runs/flat_timing.rst.
+Closed at every level: the SRAM supply, grid, lvs, macros, drop and drc,
+setup at FF, the hold-buffer and SLVT shares, the scan chains and their
+shift simulation, idle power, the die-area goals, and every function check
+(design, bench, coverage, mutants, gatesim). The top's setup at SS and its
+drop now pass too (top run 9). Open, each with its row in signoff/pending:
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock at SS, setup | 800 MHz, WNS >= 0 | sign-off: cluster -7.8 ps on scan_in[0] (2 endpoints), lsu -23.7 ps on scan_in[1] (1 endpoint), top -20.3 ps on scan_in[4] (run 8); flat -103.6 ps on scan_in[10] (top run 8 with partitions run 10) | cluster and lsu run 12, top run 8 (runs/) |
-| hold at FF | >= 0 | sign-off: cluster -15.4 ps (47 endpoints), lsu -36.1 ps (175 endpoints, input registers), top -10.0 ps (run 8); flat -158.5 ps (with lsu run 10) | same runs |
-| setup / hold uncertainty | 40 ps / 8 ps | in every SDC | constraints/ |
-| AXI input and output delay | 560 ps | in the SDC; the load-store unit keeps 550 ps of it inside | constraints/, doc/plan.rst |
-| register port delay | 680 ps | in the SDC | constraints/ |
-| partition utilization | 52% (routed) | cluster 52.32% (passes within 1 point), lsu 53.16% (fails by 0.16) | run 12, make cluster-util lsu-util |
-| die area (the specification's goals) | cluster 14,600, lsu 11,850, array 106,100 um2 | cluster 14,186, lsu 11,809 (runs 12), array 101,588 (run 8; about 103,990 with run 12's lsu outline) | flow/*/config.mk, doc/plan.rst (Partition outlines) |
-| channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 5, doc/floorplan.rst |
-| insertion delay | at most 595 ps | flat 755.2 ps at SS, 546.0 ps at FF | top run 8 with partitions run 10, runs/flat_timing.rst |
-| skew | at most 100 ps | flat 281.9 ps at SS, 245.1 ps at FF | same |
-| five partition taps | within 25 ps | flat 13.3 ps at SS, 9.2 ps at FF | same |
-| hold buffers | under 10% of cell area per level | top 3.82% (run 8), cluster 4.37%, lsu 8.91% (runs 12) | routed databases |
-| idle power | at most 15% of full load at TT | 6.70% | make idle-power on the routed databases of partitions run 10 and top run 7 |
-| SLVT share | at most 25% of cells | top 15.31% (run 8), cluster 22.98%, lsu 22.77% (runs 12) | routed databases |
-| static IR drop | 1.0% in a partition, 2.0% at the top | top 2.20% (VDD) and 2.31% (VSS) on run 8 (fails; the new grid reads 1.25% on run 8's database, not yet routed); cluster 0.33% and 0.29%, lsu 0.35% and 0.29% | top run 8 and partition runs 12 sign-off |
-| scan chains | balanced within 10%, every chain shifts | cluster 0.8%, lsu 1.1% (runs 12), top 0.0% (11 chains); shift simulation passes on the final netlists of partitions run 12, top run 7 | make scan-sims, doc/dft.rst |
-| MAC per cycle | 8 | 8.000 | bench run `workload` |
-| ALU operations per cycle | 8 | 8.000 | bench run `workload` |
-| bank accesses per cycle | 16 | 16.000 | bench run `workload` |
-| AXI beats per cycle | 1.0 | 1.000 | bench run `workload` |
-| microinstruction to all clusters | at most 5 cycles | 4, by construction (not visible at the ports) | doc/top.rst |
-| inter-cluster transfer | at most 4 cycles | 4 | bench run `ops` |
-| cluster cells | about 21,000 | 26,919 with its four macros (flow synthesis, `LRF_DEPTH` 4) | doc/plan.rst, Sizing |
-| lsu cells | about 19,000 | 22,243 (flow synthesis, run 5) | runs/lsu/placed.rst |
-| top cells of its own | about 10,000 | 12,901 (flow synthesis, run 5) | runs/array/placed.rst run 5 |
+- Hold at FF: the partitions' input registers against the port budget
+  (cluster -15.4 ps, lsu -36.1 ps) and one scan link at the top (-5.2 ps).
+  Flat timing has five misses, at most -5.2 ps. The hold ECO stage is not
+  yet part of the final stage.
+- Setup at SS on one scan link in each partition (cluster -7.8 ps, lsu
+  -23.7 ps), and flat -2.3 ps on a bank write inside each cluster.
+- The partition clock trees: TT clock-pin slew (cluster 95.9 ps on 13 pins,
+  lsu 60.95 ps on 2), flat insertion 634.7 ps at SS and flat skew 172.3 ps.
+- Slew over 0.32 ns at SS on 13 cluster, 16 lsu and 66 top pins.
+- Two M4 spacing markers at the cluster banks' first read-data pin.
+- The top's equiv and rtl checks on the 11 partition scan inputs, which now
+  pass a scan head register that the flow adds in placement.
+- The lsu's utilization (53.16% against 52% within one point).
+- The H-tree is not held to M6 and M7 everywhere (8 global-route guides off
+  those layers in top run 9).
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| core clock at SS, setup | 800 MHz, WNS >= 0 | cluster -7.8 ps on scan_in[0] (2 endpoints), lsu -23.7 ps on scan_in[1] (1 endpoint), top +94.7 ps; flat -2.3 ps (4 endpoints in the clusters) | cluster and lsu run 12, top run 9, flat on both | `f1f69f0`, `9a9c906` |
+| hold at FF | >= 0 | cluster -15.4 ps (47 endpoints) and lsu -36.1 ps (175 endpoints) at their input registers, top -5.2 ps (1 endpoint); flat -5.2 ps (5 endpoints) | same | same |
+| setup / hold uncertainty | 40 ps / 8 ps | in every SDC | constraints/ | `dc65686` |
+| AXI input and output delay | 560 ps | in the SDC; the load-store unit keeps 550 ps of it inside | constraints/, doc/plan.rst | `dc65686` |
+| register port delay | 680 ps | in the SDC | constraints/ | `dc65686` |
+| partition utilization | 52% (routed) | cluster 52.32% (passes within 1 point), lsu 53.16% (fails by 0.16) | run 12, make cluster-util lsu-util | `f1f69f0` |
+| die area (the specification's goals) | cluster 14,600, lsu 11,850, array 106,100 um2 | cluster 14,186, lsu 11,809, array 103,987 | partitions run 12, top run 9 | `f1f69f0`, `9a9c906` |
+| channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 5, doc/floorplan.rst | `9a9c906` |
+| insertion delay | at most 595 ps | flat 634.7 ps at SS (fails), 432.3 ps at FF | top run 9 with partitions run 12, runs/flat_timing.rst | `9a9c906` |
+| skew | at most 100 ps | flat 172.3 ps at SS, 139.3 ps at FF (fail) | same | same |
+| five partition taps | within 25 ps | flat 14.6 ps at SS, 12.8 ps at FF | same | same |
+| spine taps | within 25 ps of the partitions' mean | flat 4.4 and 12.3 ps at SS, 2.3 and 4.6 ps at FF | same | same |
+| clock-pin slew | at most 60 ps at TT | cluster 95.9 ps (13 pins), lsu 60.95 ps (2 pins), top passes | sign-off, runs 12 and 9 | `f1f69f0`, `9a9c906` |
+| hold buffers | under 10% of cell area per level | cluster 4.37%, lsu 8.91%, top 5.42% | make own-checks on the routed databases | `f1f69f0`, `9a9c906` |
+| idle power | at most 15% of full load at TT | 7.25% parked after the workload, 7.24% after a kernel that leaves input unread | make idle-power on partitions run 12 and top run 9 | `dc65686` |
+| SLVT share | at most 25% of cells | cluster 22.98%, lsu 22.77%, top 14.71% | make own-checks | `f1f69f0`, `9a9c906` |
+| static IR drop | 1.0% in a partition, 2.0% at the top | cluster 0.33% and 0.29%, lsu 0.35% and 0.29%, top 1.59% and 1.29% (VDD, VSS) | sign-off, runs 12 and 9 | `f1f69f0`, `9a9c906` |
+| scan chains | balanced within 10%, every chain shifts | cluster 0.8%, lsu 1.1%, top 0.0% (11 chains); shift simulation passes on every final netlist | make scan-sims on runs 12 and 9, doc/dft.rst | `dc65686` |
+| MAC per cycle | 8 | 8.000 | bench run `workload` | `b0b911e` |
+| ALU operations per cycle | 8 | 8.000 | bench run `workload` | `b0b911e` |
+| bank accesses per cycle | 16 | 16.000 | bench run `workload` | `b0b911e` |
+| AXI beats per cycle | 1.0 | 1.000 | bench run `workload` | `b0b911e` |
+| microinstruction to all clusters | at most 5 cycles | 4, by construction (not visible at the ports) | doc/top.rst | `b0b911e` |
+| inter-cluster transfer | at most 4 cycles | 4 | bench run `ops` | `b0b911e` |
+| cluster cells | about 21,000 | 26,919 with its four macros (flow synthesis, `LRF_DEPTH` 4) | doc/plan.rst, Sizing | `b0b911e` |
+| lsu cells | about 19,000 | 22,243 (flow synthesis, run 5) | runs/lsu/placed.rst | `b0b911e` |
+| top cells of its own | about 10,000 | 12,901 (flow synthesis) | runs/array/placed.rst run 5, sign-off size on run 9 | `9a9c906` |
 
 ## Tools
 
@@ -105,7 +107,8 @@ The flow builds each level under build/ (make it a link to a cache folder):
 
     make cluster-final lsu-final     # partitions to GDS
     make array-final                 # top, with the routed partitions' views
-    make handoff                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order
+    make handoff                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC, budgets, pin order
+    make handoff-check handoff-timing  # read every view back, models against flat timing
     make signoff                     # all of the above, signoff run on every level, own checks
 
 The project's own checks, for what the sign-off command does not measure:
@@ -119,9 +122,9 @@ The project's own checks, for what the sign-off command does not measure:
 
 `.ci/run` runs the test command, the function checks of sign-off on every
 level (design, bench, coverage, mutants), every level through placement with
-the placement gate and the floorplan and scan chain check on the cluster and
-the floorplan check on the top, and the early constraint checks of every
-level.
+the placement gate on the cluster, the floorplan and scan chain check on
+both partitions and the floorplan check on the top, and the early constraint
+checks of every level.
 
 ## Layout of the repository
 
