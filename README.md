@@ -115,7 +115,8 @@ The project's own checks, for what the sign-off command does not measure:
 
     make own-checks                  # hold-buffer share, SLVT share, utilization, idle power
     make flat-timing clock-figures   # flat timing in sta across the levels, insertion, skew, taps
-    make array-taps                  # tap arrivals at SS and FF
+    make array-taps                  # every level to GDS, then tap arrivals at SS and FF and H-tree wire by layer
+    make array-tap-report            # the same report on the databases as they stand
     make cluster-check array-topcheck  # floorplan rules of the partitions and the top
     make reset-xcheck                # four-state reset simulation
     make cluster-scan-sim SCAN_STAGE=6_final   # scan shift simulation
