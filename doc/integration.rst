@@ -688,8 +688,9 @@ the main ones are:
   run 9.
 - Hold at FF: cluster -15.4 ps and load-store unit -36.1 ps at their input
   registers against the port budget (runs 12), top -5.2 ps on one scan link
-  (run 9). Flat timing has five misses, at most -5.2 ps. The hold ECO stage
-  is not yet part of the final stage.
+  (run 9). Flat timing has five misses, at most -5.2 ps. The hold ECO is
+  the last stage of the cluster's final target from the next run on, and is
+  left out of the load-store unit's.
 - Flat setup at SS: -2.3 ps on one bank write inside each cluster.
 - The top's equivalence and RTL checks fail on the 11 partition scan inputs,
   because the scan head registers are added in placement and not in the RTL.

@@ -1,27 +1,44 @@
 # HOLD ECO
 # make LEVEL-hold-eco repairs hold on the level's routed and filled database
 # (flow variant base) into the variant holdeco, routes the changed nets in a
-# scratch session and runs the flow's final report and GDS on that variant.
-# HOLD_ECO_HOME points it at another work folder laid out as the flow's
-# (results/asap7/LEVEL/base with 6_1_fill.odb and 6_1_fill.sdc). The stage
-# is not yet part of LEVEL-final: its routing has not been run to the end
-# (runs/lsu/route.rst, Hold ECO).
+# scratch session, checks them on the whole design and runs the flow's final
+# report and GDS on that variant. HOLD_ECO_HOME points it at another work
+# folder laid out as the flow's (results/asap7/LEVEL/base with 6_1_fill.odb
+# and 6_1_fill.sdc). For the levels in HOLD_ECO_LEVELS it is the last stage
+# of LEVEL-final.
 HOLD_ECO_VARIANT = holdeco
-# Two threads, pinned, because detailed routing repeats exactly only at a
-# fixed thread count, and two partition routes may share the machine.
-HOLD_ECO_CORES = 2
+# The load-store unit is left out of its final target. Its ECO on run 12
+# took setup at SS at sign-off from -23.7 to -158.3 ps (two more HB4xp67
+# behind scan_in[2], five in a row) and output setup to -10.7 ps
+# (scan_out[0]), because the repair reads the flow's constraints, in which
+# SCAN_EN_FREE gives the scan ports the whole cycle, while sign-off's func
+# mode holds them to 800 ps.
+HOLD_ECO_LEVELS = cluster
+# Three threads, pinned, because detailed routing repeats exactly only at a
+# fixed thread count. The ECO's figures in runs/ were made with three.
+HOLD_ECO_CORES = 3
 
 hold_eco_home = $(or $(HOLD_ECO_HOME),build/$(1))
 hold_eco_results = $(call hold_eco_home,$(1))/results/asap7/$(1)
 hold_eco_orfs = $(call orfs,$(1)) NUM_CORES=$(HOLD_ECO_CORES) \
   FLOW_VARIANT=$(HOLD_ECO_VARIANT) WORK_HOME=$(call hold_eco_home,$(1))
+hold_eco_skip = $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/hold_eco_skip_nets.txt
 hold_eco_scripts = $(addprefix flow/scripts/,hold_eco_route.tcl hold_eco_scratch.tcl \
-  hold_eco_splice.tcl hold_eco_measure.tcl hold_eco_extract.tcl)
+  hold_eco_splice.tcl hold_eco_check.tcl hold_eco_measure.tcl hold_eco_extract.tcl)
 
 define hold_eco_rules
+# A try that stops on GRT-0183 adds a net to hold_eco_skip_nets.txt
+# (hold_eco.tcl), and the next try leaves it alone. Any other stop, or a try
+# that adds no net, ends the stage.
 $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_hold_eco_grt.odb: \
     $(call hold_eco_results,$(1))/base/6_1_fill.odb flow/scripts/hold_eco.tcl
-	$$(call hold_eco_orfs,$(1)) -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco.tcl
+	rm -f $(call hold_eco_skip,$(1))
+	for try in 1 2 3 4 5 6; do \
+	  before=$$$$(cat $(call hold_eco_skip,$(1)) 2>/dev/null | wc -l); \
+	  $$(call hold_eco_orfs,$(1)) -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco.tcl && exit 0; \
+	  after=$$$$(cat $(call hold_eco_skip,$(1)) 2>/dev/null | wc -l); \
+	  test $$$$after -gt $$$$before || exit 1; \
+	done; exit 1
 
 $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_final.odb: \
     $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_hold_eco_grt.odb $(hold_eco_scripts)
@@ -33,17 +50,22 @@ $(1)-hold-eco: $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_final.odb
 # FINAL VIEWS
 # The ECO's final files replace the flow's in the base variant, which
 # sign-off, the hand-off and the top read. base/6_1_fill.odb stays the
-# routed database before the ECO and remains its source.
+# routed database before the ECO and remains its source. The copies keep
+# their times, so that copying again does not make the top's views out of
+# date.
 $(1)-hold-eco-final: $(1)-hold-eco
-	for view in odb def v spef sdc gds; do \
-	  cp $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_final.$$$$view \
-	    $(call hold_eco_results,$(1))/base/6_final.$$$$view || exit 1; \
+	for view in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 6_1_merged.gds 6_final.gds; do \
+	  cp -p $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/$$$$view \
+	    $(call hold_eco_results,$(1))/base/$$$$view || exit 1; \
 	done
 
 .PHONY: $(1)-hold-eco $(1)-hold-eco-final
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call hold_eco_rules,$(level))))
+
+# Stage of LEVEL-final and LEVEL-abstract (Makefile) for HOLD_ECO_LEVELS.
+hold_eco_stage = $(if $(filter $(1),$(HOLD_ECO_LEVELS)),$(MAKE) --no-print-directory $(1)-hold-eco-final)
 
 # HOLD MARGIN TAKEN BY ROUTING
 # make LEVEL-hold-margin compares hold at FF on the routed database with the

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/hold_eco_measure.tcl
+source flow/scripts/hold_eco_splice.tcl
 
 # SOURCE
 # The filled database of HOLD_ECO_SOURCE (a flow variant, base by default)
@@ -61,6 +62,11 @@ foreach net [$block getNets] {
 }
 puts "hold_eco: $unwired_before signal nets without wires before the repair"
 
+# WIRING BEFORE THE REPAIR
+# Kept for nets that the repair leaves without wires but with their pins.
+set source_def $::env(RESULTS_DIR)/hold_eco_source.def
+write_def $source_def
+
 # REPAIR
 # Every placed cell is locked before the repair, because the resizer
 # legalizes as it goes and moved about 900 old cells in the first try.
@@ -77,7 +83,60 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
-repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose
+
+# The incremental global router stops the repair with GRT-0183 (heap
+# underflow during 3D maze routing) on some new buffer nets. On the
+# load-store unit's run 12 a delay cell at the midpoint of store_head[72],
+# in the pin channel west of u_rd/u_buffer_high, did so, and a test buffer
+# placed there alone failed the same way, while one beside the load routed.
+# The net that such a buffer was put on is therefore written to
+# hold_eco_skip_nets.txt, and the stage (flow/eco.mk) starts again with the
+# nets of that file held dont_touch during the repair.
+set skip_file $::env(RESULTS_DIR)/hold_eco_skip_nets.txt
+set skipped {}
+if {[file exists $skip_file]} {
+  set file [open $skip_file]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "hold_eco: net $name of $skip_file is not in the design"
+    }
+    $net setDoNotTouch 1
+    lappend skipped $net
+  }
+  close $file
+}
+puts "hold_eco: [llength $skipped] nets left alone by the repair"
+if {[catch {repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose} message]} {
+  if {$message ne "GRT-0183"} {
+    error $message
+  }
+  # The resizer numbers its cells in the order it makes them.
+  set newest "NULL"
+  set newest_number -1
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]] &&
+        [regexp {(\d+)$} [$inst getName] -> number] && $number > $newest_number} {
+      set newest $inst
+      set newest_number $number
+    }
+  }
+  if {$newest eq "NULL"} {
+    error "hold_eco: GRT-0183 in the repair before any cell was added"
+  }
+  set file [open $skip_file a]
+  foreach iterm [$newest getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      puts $file [[$iterm getNet] getName]
+      puts "hold_eco: [[$iterm getNet] getName] is left alone in the next try"
+    }
+  }
+  close $file
+  error "hold_eco: GRT-0183 in the repair on the net of [$newest getName], try again"
+}
+foreach net $skipped {
+  $net setDoNotTouch 0
+}
 
 # PLACE ONLY NEW AND RESIZED CELLS
 set added 0
@@ -133,23 +192,36 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# A few nets come back from the resizer without wires although their pins
-# and cells are as before (4 on the cluster), and are routed again too. Many
-# of them would mean that wires were lost some other way, and the router
-# would then work on far more than this ECO, so the run stops.
-set restored {}
+# Some nets come back from the resizer without wires although their pins
+# and cells are as before, because the repair put a buffer on them and took
+# it off again (none on the cluster's run 12, 166 on the load-store unit's,
+# mostly the input registers' port nets). They get their wires back from
+# the DEF written before the repair. Those with a non-default rule, which
+# the splice does not read, are routed again. Many of those would mean that
+# wires were lost some other way, and the router would then work on far
+# more than this ECO, so the run stops.
+set restored [dict create]
+set rerouted {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched $name] &&
       [llength [net_pins $net]] > 1 && [$net getWire] eq "NULL"} {
-    lappend restored $name
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      dict set restored $name $net
+    } else {
+      lappend rerouted $name
+    }
   }
 }
-puts "hold_eco: [llength $restored] nets without wires and with unchanged pins: $restored"
-if {[llength $restored] > $unwired_before + [dict size $touched] / 10} {
-  error "hold_eco: [llength $restored] unchanged nets lost their wires, against [dict size $touched] changed nets"
+if {[dict size $restored] > 0} {
+  hold_eco_splice $block $source_def $restored
 }
-foreach name $restored {
+puts "hold_eco: [dict size $restored] nets without wires and with unchanged pins given their wires back"
+puts "hold_eco: [llength $rerouted] such nets with a non-default rule routed again: $rerouted"
+if {[llength $rerouted] > $unwired_before + [dict size $touched] / 10} {
+  error "hold_eco: [llength $rerouted] unchanged nets lost their wires, against [dict size $touched] changed nets"
+}
+foreach name $rerouted {
   dict set touched $name [$block findNet $name]
 }
 

@@ -174,6 +174,32 @@ if {!$in_nets} {
 }
 
 # HELD NETS
+# The router applies corner spacing only between regular nets, and against
+# obstructions, but not against special wiring. Held nets that an earlier
+# round's check named beside a rerouted net (HOLD_ECO_VISIBLE) therefore
+# also get a copy of their shapes on M2 and up as obstructions. The
+# obstructions are checked one rectangle at a time, so a junction of wire
+# and via enclosure can bar a little more than the rule asks, and only these
+# few nets get them.
+set visible [dict create]
+if {[info exists ::env(HOLD_ECO_VISIBLE)] && $::env(HOLD_ECO_VISIBLE) ne ""} {
+  set file [open $::env(HOLD_ECO_VISIBLE)]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} {
+      dict set visible [string map {\\ ""} $name] 1
+    }
+  }
+  close $file
+}
+proc obstruct {layer x1 y1 x2 y2} {
+  global block obstructions
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2} {
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    incr obstructions
+  }
+}
+set obstructions 0
+
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
@@ -184,6 +210,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $to_route [$net getName]]} {
     continue
   }
+  set key [string map {\\ ""} [$net getName]]
+  set shown [dict exists $visible $key]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
@@ -200,14 +228,23 @@ foreach net [$block getNets] {
             set via [$shape getVia]
           }
           odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+          if {$shown} {
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+              obstruct [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+            }
+          }
         } else {
           odb::dbSBox_create $swire [$shape getTechLayer] \
             [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          if {$shown} {
+            obstruct [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          }
         }
         incr held_shapes
       }
     }
-    set key [string map {\\ ""} [$net getName]]
     if {[dict exists $patches $key]} {
       foreach patch [dict get $patches $key] {
         lassign $patch layer x1 y1 x2 y2
@@ -215,6 +252,9 @@ foreach net [$block getNets] {
           continue
         }
         odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+        if {$shown} {
+          obstruct [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        }
         incr held_patches
       }
       dict unset patches $key
@@ -228,6 +268,7 @@ if {[dict size $patches] > 0} {
   error "hold_eco_scratch: patches of [dict size $patches] nets matched no held net: [lrange [dict keys $patches] 0 9]"
 }
 puts "hold_eco_scratch: $held nets held with $held_shapes shapes and $held_patches patches, [dict size $to_route] nets to route"
+puts "hold_eco_scratch: [dict size $visible] held nets shown to the router by $obstructions obstructions"
 
 # GUIDES
 read_guides $::env(HOLD_ECO_GUIDES)

@@ -187,9 +187,11 @@ with 550 swaps, since the worst paths are a register and one HB4xp67
 already. Hold buffers are therefore needed, and with them new routing.
 
 The hold ECO is a stage of its own (``make cluster-hold-eco``, from
-``flow/eco.mk``). It reads ``6_1_fill.odb`` of the flow variant base and
-writes ``6_1_fill.odb`` of the variant holdeco, which then gets the flow's
-final report and GDS:
+``flow/eco.mk``), and the last stage of ``make cluster-final``. It reads
+``6_1_fill.odb`` of the flow variant base and writes ``6_1_fill.odb`` of
+the variant holdeco, which then gets the flow's final report and GDS. The
+list below is the stage as first tried on run 10; runs/lsu/route.rst (Hold
+ECO) describes it as it now stands:
 
 - A child session extracts the database, and the ECO session reads that
   SPEF once per corner. Extraction drops the router's patch shapes from
@@ -452,10 +454,10 @@ Hold ECO) is not yet run on this database.
 Hold ECO on run 12
 ~~~~~~~~~~~~~~~~~~
 
-The hold ECO stage (runs/lsu/route.rst, Hold ECO) was run on a copy of run
-12's filled database (``make cluster-hold-eco HOLD_ECO_HOME=build/eco-cluster12
-HOLD_ECO_CORES=4``). The whole stage, repair, routing, extraction, final
-report and GDS, took 17 minutes:
+The hold ECO stage (runs/lsu/route.rst, Hold ECO) was first run on a copy
+of run 12's filled database (``make cluster-hold-eco
+HOLD_ECO_HOME=build/eco-cluster12 HOLD_ECO_CORES=4``). The whole stage,
+repair, routing, extraction, final report and GDS, took 17 minutes:
 
 .. code-block:: text
 
@@ -463,21 +465,176 @@ report and GDS, took 17 minutes:
    hold_eco: 28 cells changed, 56 nets to route again, 0 wires removed
    hold_eco_scratch: 28986 nets held with 115425 shapes and 9248 patches, 56 nets to route
    hold_eco_route: round 1, 56 nets, 0 violations left, 5.9 minutes so far
+
+The repair stopped at ``uop_q[61]``, an input register behind
+``uop_data[61]``, from its 10th iteration on, since more hold delay there
+would break setup at SS. Sign-off on that result (``--out
+build/signoff-cluster12eco``, not recorded) read hold -15.3 ps at FF on 46
+endpoints (before: -15.4 ps on 47) and output hold -4.0 ps (before:
+-8.4 ps). Its routing check found three corner-spacing markers that run 12
+did not have, and its sampled DRC deck two of them:
+
+.. code-block:: text
+
+   Corner Spacing/M2: g_lrf[5].u_lrf/net2536 and net4873 at 18.029 105.471 um
+   Corner Spacing/M3: u_srf/g_bank[2].u_arbiter/_007_ and u_srf/g_bank[2].u_arbiter/_032_ at 83.079 105.738 um
+   Corner Spacing/M3: u_srf/u_store_buffer/_0034_ and u_srf/u_store_buffer/_0313_ at 77.571 119.172 um
+   fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (18.03, 105.47)
+   fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (83.08, 105.74)
+
+Each marker pairs a rerouted net (``net4873``, ``_007_``, ``_0034_``) with
+a held one. The rule is the platform LEF's ``LEF58_CORNERSPACING
+CONVEXCORNER ... SPACING 0.02`` on M2 and M3. At the first marker the
+M2 enclosure of ``net4873``'s new VIA12 ends 3 nm left of and 18 nm above
+the M2 enclosure of a VIA23 of ``net2536``, so the corners stand 18.2 nm
+apart. We read the three places from the trial's final DEF with the
+router's checker (``drt::check_drc`` on a box of 6 um round each). With
+both nets regular it reports all three. With only the held neighbour turned
+into special wiring, as the scratch session does, it reports none of them.
+The router therefore does not apply corner spacing between a regular net
+and special wiring, and the scratch session could not see these rules.
+Holding the neighbours as obstructions instead does make the checker apply
+the rule, but to each rectangle on its own, so wire ends and via enclosures
+gave four false corner markers beside the three real ones. Holding every
+net that way would bar the router from legal places, so we did not.
+
+The routing session now checks each round on the spliced database, where
+every net is regular again, with the router's checker in a child session
+(``hold_eco_check.tcl``) over the round's guides and 3 um round them. The
+checker works in tiles of 7 routing cells, and two details mattered:
+
+- At the flow's cells of 0.57 um, the check of the whole die grew past
+  23 GB and was killed by the kernel twice. With cells of 1.71 um (tiles of
+  12 um) the same check took 116 s and 8.4 GB at three threads.
+- At tile edges the checker reports false markers (302 over the first
+  trial's die at the flow's cells, none of them real). A marker on a net of
+  the round counts as it is when it lies at least 0.5 um inside its tile,
+  and otherwise only if a second check, on cells scaled so that it lies
+  inside a tile, finds it again. Tried at the flow's cells on the first
+  trial's database, the check kept the corner-spacing markers at 77.57,
+  119.17 um and 83.08, 105.74 um and dropped five false markers of
+  ``u_srf/u_load_buffer/net2274`` at the tile edge at x = 75.8 um. At the
+  12 um tiles it found the three markers of the first trial again, on the
+  second trial's first round.
+
+A marker of the check sends the round's own nets into the next round. Its
+held nets are from then on shown to the scratch router as obstructions as
+well as special wiring, which makes the router keep corner spacing to
+them. Only those few nets get the copies, since obstructions are checked a
+rectangle at a time and bar a little more than the rule at wire and via
+junctions.
+
+We ran the stage again on a fresh copy of run 12
+(``make cluster-hold-eco HOLD_ECO_HOME=build/eco-cluster12b``, three
+threads). The repair and the first round gave the same 28 HB4xp67 cells,
+56 nets and routed DEF as the first trial, byte for byte. The first
+session's check was killed for memory at the flow's cells. After that
+change the routing session was started again from its second round
+(``HOLD_ECO_FIRST_ROUND=2``, which takes round 1 from its routed DEF), with
+a first version of the rounds that routed both nets of each marker again:
+
+.. code-block:: text
+
+   hold_eco_check: 41 markers in the box, 3 on nets of the round
+   hold_eco_route: round 1, 56 nets, 0 router violations, 3 check markers on them, 2.1 minutes so far
+   hold_eco_route: round 2, 6 nets, 0 router violations, 2 check markers on them, 5.2 minutes so far
+   hold_eco_route: round 3, 4 nets, 0 router violations, 0 check markers on them, 8.1 minutes so far
+
+Round 2 left two new corner-spacing markers, each between a pair's held
+net and its next neighbour (``net2536`` against ``g_lrf[5].u_lrf/_099_``
+on M3, ``_032_`` against ``u_srf/g_bank[2].bank_request[1]`` on M2). On the
+load-store unit the same version did not settle in five rounds, which led
+to the obstruction copies above. Sign-off's routing check on this second
+trial (``--only routing -j 1 --out build/signoff-eco2-routing``, 861 s)
+found only the two M4 markers of run 12.
+
+The third trial, in ``build/eco-cluster12c``, took the repair and round 1
+of the second and routed from round 2 on with the stage as it now stands,
+followed by the flow's final report and GDS:
+
+.. code-block:: text
+
+   hold_eco_route: round 1, 56 nets, 0 router violations, 3 check markers on them, 0.0 minutes so far
+   hold_eco_scratch: 3 held nets shown to the router by 226 obstructions
+   hold_eco_route: round 2, 3 nets, 0 router violations, 0 check markers on them, 2.0 minutes so far
+   hold_eco: routing took 2.0 minutes in 2 rounds, check left 0 markers, the scratch router 0
    hold_eco: worst slack (ps)      before    after
    hold_eco:   slow   setup       -2.3     -2.4
    hold_eco:   slow   hold         1.6     12.7
+   hold_eco:   fast   setup      216.5    216.5
    hold_eco:   fast   hold       -12.1    -11.6
    hold_eco:   endpoints missing hold  53       49
 
-The repair stopped at ``uop_q[61]``, an input register behind
-``uop_data[61]``, from its 10th iteration on: more hold delay there would
-break setup at SS. Sign-off on the result (``--out
-build/signoff-cluster12eco``, not recorded) read hold -15.3 ps at FF on 46
-endpoints (before: -15.4 ps on 47) and output hold -4.0 ps (before: -8.4 ps).
-Its routing check found three corner-spacing markers that run 12 did not
-have, on M2 and M3 next to rerouted nets (for example
-``u_srf/g_bank[2].u_arbiter/_007_`` against ``_032_`` at 83.08, 105.74 um),
-beside the two M4 markers of run 12. The scratch router saw no violation
-there, so the held nets' special wiring does not give it every spacing rule
-against them. The stage is therefore not yet part of ``make cluster-final``,
-and run 12's own database stays the cluster's result.
+Round 2 routed ``net4873``, ``_007_`` and ``_0034_`` again beside their
+held neighbours shown as obstructions, and the check found nothing. The
+stage was not run in one piece in this form. From its parts it takes about
+22 minutes at three threads: the repair 4 minutes, the first round 8
+minutes and its check 2, round 2 and its check 2, fill and extraction 2,
+and the final report and GDS 5.
+
+Sign-off on the third trial (``signoff run build/eco-cluster12c/cluster.toml
+--only routing,slack -j 3 --out build/signoff-eco2c``) found only the two M4
+markers of run 12, and no slack worse than run 12's:
+
+.. code-block:: text
+
+   OPEN  slack        31 of 36 items passed, 256 s
+   OPEN  routing      5 of 6 items passed, 430 s
+           fail rules/Metal_Spacing/M4: 2 in .../signoff-eco2c/routing/violations.txt: inst:u_srf/g_bank[1].u_bank/u_ram and u_srf/bank_rdata[0] at 46.148 70.392 um, inst:u_srf/g_bank[3].u_bank/u_ram and u_srf/bank_rdata[128] at 82.868 43.128 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - first trial
+     - third trial
+   * - cells added, nets routed
+     - 
+     - 28 HB4xp67, 56 nets
+     - 28 HB4xp67, 56 + 3 nets in 2 rounds
+   * - check markers left, scratch router violations
+     - 
+     - not checked, 0
+     - 0, 0
+   * - sign-off routing markers
+     - 2 (M4, bank pins)
+     - 5 (the 2 and 3 corner spacing)
+     - 2 (the same M4 pair)
+   * - setup at SS, TT, FF (func)
+     - -7.8, +134.5, +208.4 ps
+     - -7.8, +134.5, +208.4 ps
+     - -7.8, +134.5, +208.4 ps
+   * - hold at SS, TT (func)
+     - +1.5, +2.0 ps
+     - +12.7, +11.3 ps
+     - +12.7, +11.3 ps
+   * - hold at FF (func and shift)
+     - -15.4 ps, 47 endpoints
+     - -15.3 ps, 46 endpoints
+     - -15.3 ps, 46 endpoints
+   * - output hold at FF
+     - -8.4 ps, 18 endpoints
+     - -4.0 ps, 15 endpoints
+     - -4.0 ps, 15 endpoints
+   * - hold-buffer share (own check)
+     - 4.37%
+     - not read
+     - 4.43%
+   * - stage time
+     - 
+     - 17 min at four threads
+     - about 22 min at three threads (estimated from its parts)
+
+Sign-off's DRC deck on the third trial (``--only drc -j 3 --out
+build/signoff-eco2c-drc``, 786 s) passed on its default draw of 36 of the
+die's 165 windows. The first trial's run also used the default draw and
+found two of the three markers. Whether both draws cover the same windows
+was not checked. The deck was not run on the second trial: at one thread
+it took 5 minutes a window, and we stopped that run after the first.
+
+The hold figure is still set by the input registers behind ``uop_data``,
+whose clock arrives late, so the ECO moves hold at FF by 0.1 ps. Its worth
+on the cluster is in output hold and the corners' other endpoints. Every held net that a
+marker names gets obstruction copies, so a marker beside a held net can
+still need one more round, and the stage fails when six rounds leave any.

@@ -240,33 +240,70 @@ Run 11 misses hold once routed: -68.2 ps at FF on 156 endpoints, -49.7 ps
 at TT and -25.4 ps at SS (sign-off). Most of the loss is the later clock
 arrival on routed leaf nets (doc/plan.rst, Hold margin taken by routing).
 The hold ECO repairs it on the routed database and routes only what it
-changed (``make lsu-hold-eco``, ``flow/eco.mk``, at two threads). It is
-not yet a step of ``make lsu-final``, because its routing has not been run
-to the end:
+changed (``make lsu-hold-eco``, ``flow/eco.mk``), at three threads, pinned.
+It is the last stage of ``make cluster-final``. ``make lsu-final`` leaves
+it out for now, because on run 12 it made setup at the scan ports worse
+(Hold ECO on run 12, below):
 
 - The repair session (``hold_eco.tcl``) reads the filled database of the
   variant base with parasitics from a child extraction, locks every placed
   cell, runs ``repair_timing -hold`` with the flow's 10 ps margin and a setup
   margin of 0, legalizes only the new cells and takes the wires off every
-  net that they touch. It stops when more unchanged nets lose their wires
-  than a tenth of the touched ones. Incremental global routing gives the
-  touched nets guides, and the result is kept as ``6_hold_eco_grt.odb``.
+  net that they touch. Nets that the repair leaves without wires but with
+  their pins get their wires back from a DEF written before the repair.
+  Such nets with a non-default rule are routed again, and the session
+  stops when they exceed a tenth of the touched ones. Incremental
+  global routing gives the touched nets guides, and the result is kept as
+  ``6_hold_eco_grt.odb``.
+  When the global router stops the repair with GRT-0183 (Hold ECO on run
+  12, below), the net of the last new buffer is written to
+  ``hold_eco_skip_nets.txt`` and the session starts again with that net
+  held dont_touch, up to six tries.
 - The routing session (``hold_eco_route.tcl``) writes the design as DEF and
   routes in a scratch session read from it (``hold_eco_scratch.tcl``). There
   every other signal net is a special net whose wires are fixed shapes, so
   the router neither rips them up nor looks for access to their pins. Cells
   and shapes more than 2 um from the guides are removed and the routing
   layers blocked there. The first round ends before the router's
-  stubborn-tile pass, and the nets that the remaining markers name, held
-  ones too, are routed again in a second and third round. The routed nets' wires are read back from the
+  stubborn-tile pass. The routed nets' wires are read back from the
   scratch DEF into the database (``hold_eco_splice.tcl``), since
-  ``read_def -incremental`` leaves net wiring out. Fill and a child
-  extraction follow.
+  ``read_def -incremental`` leaves net wiring out.
+- After each round a child session runs the router's checker on the
+  spliced database, where every net is regular again, over the round's
+  guides and 3 um round them (``hold_eco_check.tcl``), because the scratch
+  router does not apply corner spacing against special wiring (cluster
+  route record, Hold ECO on run 12). The nets of the round that a marker of
+  this check names are routed again in the next round, and its held nets
+  are shown to the scratch router from then on by a copy of their shapes
+  on M2 and up as obstructions, which it checks corner spacing against. A
+  marker of the scratch router itself sends every net that it names, held
+  ones too, into the next round. The rounds end when the check finds
+  nothing on the round's nets, and the stage fails when six rounds leave
+  any. Fill and a child extraction follow.
 - The flow's final report and GDS run on the variant holdeco, and
   ``make lsu-hold-eco-final`` copies its ``6_final`` files (odb, def, v,
-  spef, sdc, gds) over those of the base variant, which sign-off, the
-  hand-off and the top read.
-  ``base/6_1_fill.odb`` stays the source of the ECO.
+  spef, sdc, gds, with the merged GDS) over those of the base variant,
+  which sign-off, the hand-off and the top read, keeping their times.
+  ``base/6_1_fill.odb`` stays the source of the ECO. For the levels in
+  ``HOLD_ECO_LEVELS`` (the cluster), ``make LEVEL-final`` runs the flow to
+  its final stage and then this target, and ``make LEVEL-abstract`` does
+  the same before the flow's abstract.
+
+A dry run (``make -n cluster-final``, then ``make -n
+cluster-hold-eco-final``, with the flow's long arguments cut) shows the
+order:
+
+.. code-block:: text
+
+   make -f $(FLOW_HOME)/Makefile ... synth floorplan place cts route finish
+   make --no-print-directory cluster-hold-eco-final
+   rm -f build/cluster/results/asap7/cluster/holdeco/hold_eco_skip_nets.txt
+   for try in 1 2 3 4 5 6; do ... NUM_CORES=3 FLOW_VARIANT=holdeco WORK_HOME=build/cluster -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco.tcl && exit 0; ... done; exit 1
+   make -f $(FLOW_HOME)/Makefile ... NUM_CORES=3 FLOW_VARIANT=holdeco WORK_HOME=build/cluster -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco_route.tcl
+   make -f $(FLOW_HOME)/Makefile ... NUM_CORES=3 FLOW_VARIANT=holdeco WORK_HOME=build/cluster do-6_report do-gds
+   for view in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 6_1_merged.gds 6_final.gds; do cp -p ...holdeco/$view ...base/$view || exit 1; done
+
+``make -n lsu-final`` shows the flow's line alone.
 
 The splice was checked on run 11 itself: the wires of its 31,250 nets
 without a non-default rule were taken off and read back from its DEF, and
@@ -474,3 +511,172 @@ worst hold paths are now the lane input registers ``store_word`` behind
 mean, so their input needs hold delay at FF that setup at SS cannot pay
 for. Utilization is 0.16 points over its band with the die 41 um2 inside
 its goal, so the cell area, not the outline, has to come down.
+
+Hold ECO on run 12
+~~~~~~~~~~~~~~~~~~
+
+We ran the hold ECO stage on a copy of run 12's filled database in
+``build/eco-lsu12`` (``make lsu-hold-eco HOLD_ECO_HOME=build/eco-lsu12``,
+three threads). Its first try stopped in the repair on the global router:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net u_wr/u_buffer_high/net8173: heap underflow during 3D maze routing.
+
+The router is called from the repair's parasitics update
+(``RepairHold::makeHoldDelay`` into ``GlobalRouter::updateDirtyRoutes``, in
+a debugger). The new HB4xp67 sat at 112.48, 25.65 um, the midpoint between
+the driver of ``store_head[72]`` (96.71 um) and the hold buffer that it
+feeds (127.82 um), in the pin channel west of ``u_rd/u_buffer_high``. A
+test buffer put there by ``insert_buffer`` alone failed the same way in
+incremental global routing, also with ``-allow_congestion``, while one at
+127.0 um routed. A placement parasitics source (``est::set_parasitics_src``)
+and a session without incremental global routing both still reached the
+router, and ``-max_iterations`` does not bound the hold repair. The stage
+now writes the net that the last new buffer was put on to
+``hold_eco_skip_nets.txt`` and starts the repair again with that net held
+dont_touch. The second try finished the repair, and then stopped on the
+guard for lost wires:
+
+.. code-block:: text
+
+   hold_eco: 1 nets left alone by the repair
+   final |       0 |       0 |            0 |    +0.2% | -37.735 | -1452.549 | u_lanes/store_word[26]$_DFF_P_/D
+   hold_eco: 116 cells added, 0 resized
+   Error: hold_eco.tcl, 204 hold_eco: 166 unchanged nets lost their wires, against 232 changed nets
+
+The 166 nets, mostly the ``mem_st_data``, ``mem_ix_data`` and ``cmd_*``
+port nets of the input registers, had had a delay cell put on and taken
+off again by the repair, which left their pins as they were and their
+wires gone. They now get their wires back from a DEF of the database
+written before the repair (``hold_eco_splice.tcl``), and only nets with a
+non-default rule would be routed again. The third try (the stage's own
+command, with the skip file of the first) took 4 minutes:
+
+.. code-block:: text
+
+   hold_eco_splice: wires of 166 nets read from build/eco-lsu12/results/asap7/lsu/holdeco/hold_eco_source.def
+   hold_eco: 166 nets without wires and with unchanged pins given their wires back
+   hold_eco: 116 cells changed, 232 nets to route again, 0 wires removed
+
+The first routing round took 17 minutes (pin access and passes 0 to 4,
+violations 194, 26, 14, 3 and 3). Its check on the whole design found 28
+markers on the round's nets: 25 corner-spacing markers against held nets
+and the three shorts that the scratch router had left. The first version of
+the rounds routed both nets of each marker again, and the fault moved to
+the held net's next neighbour each time:
+
+.. code-block:: text
+
+   hold_eco_route: round 1, 232 nets, 3 router violations, 28 check markers on them, 20.1 minutes so far
+   hold_eco_route: round 2, 51 nets, 0 router violations, 9 check markers on them, 33.7 minutes so far
+   hold_eco_route: round 3, 17 nets, 0 router violations, 3 check markers on them, 40.6 minutes so far
+   hold_eco_route: round 4, 6 nets, 0 router violations, 6 check markers on them, 44.4 minutes so far
+   hold_eco_route: round 5, 10 nets, 0 router violations, 5 check markers on them, 50.0 minutes so far
+
+Its sixth round failed because the scratch script was edited while the
+session read it. The rounds now route only the round's own nets again and
+show the held nets that a marker names to the scratch router as
+obstructions (Hold ECO, above). From round 2 on, with round 1 taken
+from its routed DEF:
+
+.. code-block:: text
+
+   hold_eco_scratch: 26 held nets shown to the router by 1387 obstructions
+   hold_eco_route: round 2, 28 nets, 1 router violations, 2 check markers on them, 15.2 minutes so far
+   hold_eco_scratch: 28 held nets shown to the router by 94 obstructions
+   hold_eco_route: round 3, 3 nets, 1 router violations, 0 check markers on them, 20.4 minutes so far
+
+The scratch router's last marker in rounds 2 and 3 was an end-of-line
+keep-out of ``u_lanes/g_lane[2].u_store/net8123`` against three of the
+obstruction copies, which the check on the whole design did not find. The
+rounds therefore end on the check alone, and that session was stopped in
+round 4 and started again from there, which replayed rounds 1 to 3 and
+ended at round 3. Fill, extraction, the final report and GDS followed.
+
+The stage's own extraction, with the flow's constraints:
+
+.. code-block:: text
+
+   hold_eco: routing took 0.0 minutes in 3 rounds, check left 0 markers, the scratch router 1
+   hold_eco: worst slack (ps)      before    after
+   hold_eco:   slow   setup        4.9      1.6
+   hold_eco:   slow   hold        22.1     21.9
+   hold_eco:   fast   setup      226.5    221.1
+   hold_eco:   fast   hold       -37.7    -37.8
+   hold_eco:   endpoints missing hold 227      220
+
+(The routing time reads 0.0 because that session only replayed rounds 1 to
+3.) The path that ran to the end took about 54 minutes at three threads:
+the repair 4 minutes, the first round 17 minutes and its check 3, rounds 2
+and 3 with their checks 22, and fill, extraction, final report and GDS 8.
+The two stopped repair tries took 8 minutes more, and the first version's
+rounds 2 to 6 took 41.
+
+Sign-off on the result (``signoff run build/eco-lsu12/lsu.toml --only
+routing,slack -j 3 --out build/signoff-eco-lsu12``) against run 12's own
+sign-off:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 394 s
+   OPEN  slack        30 of 36 items passed, 291 s
+           fail setup/func/SS: -0.15833 ns (at least 0), scan_in[2] to u_lanes/store_word[42]$_DFF_P_/SI; 2 of 12943 endpoints miss
+           fail output_setup/func/SS: -0.010711 ns (at least 0), u_rd/u_agen/cursor[21]$_DFFE_PP_/QN to scan_out[0]; 1 of 377 endpoints miss
+           fail hold/func/FF: -0.035871 ns (at least 0), mem_st_data[26] to u_lanes/store_word[26]$_DFF_P_/D; 163 of 12943 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - after the ECO
+   * - cells added, nets routed
+     - 
+     - 116 HB4xp67, 232 + 28 + 3 nets in 3 rounds, 166 nets given their wires back
+   * - router violations left
+     - 
+     - check 0, scratch router 1 (against its obstruction copies)
+   * - sign-off routing markers, DRC deck
+     - 0, pass
+     - 0, pass (36 of 133 windows)
+   * - setup at SS, func
+     - -23.7 ps (1 endpoint)
+     - -158.3 ps (2 endpoints)
+   * - output setup at SS, func
+     - +23.1 ps
+     - -10.7 ps (1 endpoint)
+   * - setup at TT, FF, func
+     - +131.4 ps, +213.7 ps
+     - +55.5 ps, +169.8 ps
+   * - hold at SS, func
+     - +22.1 ps
+     - +21.9 ps
+   * - hold at TT, func and shift
+     - -3.3 ps (2 endpoints)
+     - -4.0 ps (1 endpoint)
+   * - hold at FF, func and shift
+     - -36.1 ps (175 endpoints)
+     - -35.9 ps (163 endpoints)
+   * - output hold at FF
+     - -1.3 ps (1 endpoint)
+     - +0.8 ps
+   * - hold-buffer share (own check)
+     - 8.91%
+     - 9.13%
+
+The ECO made setup worse at the scan ports. The worst path runs from
+``scan_in[2]`` with its 800 ps input delay through five HB4xp67 cells, two
+of them new (``hold7946``, ``hold7947``), to a lane input register's scan
+input. The flow leaves scan enable free (``SCAN_EN_FREE``), and its
+constraints then give the scan ports the whole cycle, so the repair, which
+reads them, saw no setup limit there. Sign-off's func mode holds the scan
+ports to the functional 800 ps. The new ``hold8178`` on the path to
+``scan_out[0]`` did the same at the output. The stage is therefore not part
+of ``make lsu-final``, and run 12 stays the load-store unit's result. The
+repair has to read sign-off's functional constraints (scan enable held low,
+scan ports at 800 ps) before it can join, which was not done here. Its
+hold at FF stays set by the ``store_word`` input registers, as on run 11.
+Sign-off's DRC deck on the result (``--only drc -j 3 --out
+build/signoff-eco-lsu12-drc``, 686 s) passed on its default draw of 36 of
+the die's 133 windows.

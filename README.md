@@ -35,8 +35,9 @@ drop now pass too (top run 9). Open, each with its row in signoff/pending:
 
 - Hold at FF: the partitions' input registers against the port budget
   (cluster -15.4 ps, lsu -36.1 ps) and one scan link at the top (-5.2 ps).
-  Flat timing has five misses, at most -5.2 ps. The hold ECO stage is not
-  yet part of the final stage.
+  Flat timing has five misses, at most -5.2 ps. The hold ECO is now the
+  last stage of `make cluster-final` (not yet in a signed run) and is left
+  out of the lsu's, whose repair broke setup on a scan input.
 - Setup at SS on one scan link in each partition (cluster -7.8 ps, lsu
   -23.7 ps), and flat -2.3 ps on a bank write inside each cluster.
 - The partition clock trees: TT clock-pin slew (cluster 95.9 ps on 13 pins,
