@@ -9,11 +9,12 @@ port is registered next to its pin. The behaviour at the ports is specified
 in the interface note (Lane array interface), and this note gives what the
 chip needs to place and connect the block.
 
-The array is not signed off. The last complete top is run 8, built on the
-routed views of partition run 10. Run 12 of both partitions has been routed
-and has had a sign-off run of its own, and no top has been built on it yet.
-Each figure below names the run that gave it, and the open items are
-listed at the end.
+The array is not signed off. The current databases are cluster and
+load-store run 12 and top run 9, which was placed, balanced and routed on the
+views of partition runs 12. Each figure below names the run that gave it.
+Where run 9 has no figure of its own, the figure of top run 8 (built on
+partition run 10) is kept and named as such. The open items are listed at
+the end.
 
 Outline
 -------
@@ -46,20 +47,25 @@ next top run.
      - 276.048 x 368.010 (0.1016 mm2)
      - derived from the partition views
      - top runs 4 to 8
+   * - ``spa_array``
+     - 279.288 x 372.330 (0.1040 mm2)
+     - derived from the partition views
+     - top run 9
 
 The plan derives the run 12 outlines from routed areas (Floorplan,
-Partition outlines). The load-store outline of run 12 will give the next
-top run a die of 279.288 x 372.330 um (0.1040 mm2), with a lower channel of
-9.99 um and the load-store unit at x = 47.088 um. We computed these with the
-outline script's rules, and no top run has used them yet. Both dies stand 4:3 with the
-long side north to south, within the die-area goal of 106,100 um2.
+Partition outlines). Top run 9 is the first top on them. The load-store
+outline of run 12 gives it a die of 279.288 x 372.330 um (0.1040 mm2), with
+a lower channel of 9.99 um and the load-store unit at x = 47.088 um. Both
+dies stand 4:3 with the long side north to south, within the die-area goal
+of 106,100 um2.
 
 Pins and keep-outs
 ------------------
 
 Every signal pin is on M5, on the north or the south edge. The positions
-below are from the routed database of top run 8, and the order along each
-edge is written by ``make handoff`` to ``array_pins.csv``.
+below are from the routed database of top run 9. The pin order file
+doc/pins/array_pins.csv lists every pin along its edge with its layer,
+position and budget (Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -67,20 +73,20 @@ edge is written by ``make handoff`` to ``array_pins.csv``.
    * - edge
      - ports
      - pins
-     - position along the edge (um, run 8)
+     - position along the edge (um, run 9)
    * - south
      - ``axi_*`` (AXI4 master, 128-bit data)
      - 394
-     - 50.4 to 225.0, under the load-store unit
+     - 47.8 to 230.9, under the load-store unit
    * - north
      - ``clk``
      - 1
-     - 137.580, the middle of the spine
+     - 140.076, the middle of the spine
    * - north
      - ``ctl_*`` (register port), ``rst_n``, ``por_n``, ``scan_en``,
        ``scan_in[10:0]``, ``scan_out[10:0]``
      - 109
-     - 102.7 to 173.4, over the spine
+     - 102.7 to 176.6, over the spine
    * - east, west
      - ``VDD``, ``VSS``
      - supply only
@@ -114,8 +120,8 @@ nothing to a partition until two cycles after its tap opens. The two spine
 taps are never gated, so the register port always answers. In ``shift``
 ``scan_en`` opens every gate.
 
-Flat clock figures, from scripts/clock_figures.tcl on top run 8 with the
-routed partitions of run 10 (Flat timing and clock figures, top run 8):
+Flat clock figures, from scripts/clock_figures.tcl on top run 9 with the
+routed partitions of runs 12 (Flat timing and clock figures, top run 9):
 
 .. list-table::
    :header-rows: 1
@@ -125,30 +131,37 @@ routed partitions of run 10 (Flat timing and clock figures, top run 8):
      - FF
      - target
    * - insertion delay, ``clk`` pin to the latest sink
-     - 755.2 ps (fails)
-     - 546.0 ps
+     - 634.7 ps (fails)
+     - 432.3 ps
      - at most 595 ps
    * - skew
-     - 281.9 ps (fails)
-     - 245.1 ps (fails)
+     - 172.3 ps (fails)
+     - 139.3 ps (fails)
      - at most 100 ps
    * - spread of the five partition taps
-     - 13.3 ps
-     - 9.2 ps
+     - 14.6 ps
+     - 12.8 ps
      - within 25 ps
    * - mean arrival, partition registers
-     - 544.4 ps
-     - 355.2 ps
+     - 527.0 ps
+     - 339.7 ps
      -
    * - mean arrival, host tap registers (register port)
-     - 587.2 ps
-     - 377.3 ps
+     - 522.6 ps
+     - 337.3 ps
      -
 
-The latest sinks and the skew are set by the gated index entries of
-load-store run 10, whose clock nets routed at up to five times their
-half-perimeter. Load-store run 11 moved its register files for this, and its
-routed database has not yet been timed flat with the top.
+In run 9 the load-store unit's register-file read clocks and gated store
+entries arrive last, and the clusters' stream-buffer fill slots first. These
+sinks set the insertion delay and the skew. Top run 8 on partition run 10
+read 755.2 ps of insertion at SS, and 281.9 ps of skew at SS and 245.1 ps at
+FF.
+
+The tap report of top run 9 (``make array-taps``) estimates the taps at SS
+from the partitions' views (spread 11.3 ps) and then fails, because 8
+stretches of the H-tree's route guides lie off M6 and M7. Most of them are
+on M5 on ``clk_centre`` (45.0, 57.6 and 30.2 um). The report stops there,
+so run 9 has no tap report at FF. The flat figures above cover both corners.
 
 Supply and power
 ----------------
@@ -163,22 +176,24 @@ two M9 and two M8 straps of its rail, and the supply enters there.
    :header-rows: 1
 
    * - rail
-     - bumps (run 8 die)
+     - bumps (run 9 die)
      - first centre (um)
      - IR sources
    * - ``VDD``
      - 35 (5 x 7)
-     - 25.524, 21.505
+     - 27.144, 23.665
      - 210 points on M9
    * - ``VSS``
      - 35 (5 x 7)
-     - 50.524, 46.505
+     - 52.144, 48.665
      - 210 points on M9
 
 The lattice is placed from the die centre by flow/array/bumps.tcl, so it
-moves with the next die. Note that the top's abstract shows its supply as
-strap ends on the east and west edges and M9 only as an obstruction. The
-bump connection is therefore not described by the abstract.
+moved with the die of run 9. On the die of run 8 the first centres were
+25.524, 21.505 um (VDD) and 50.524, 46.505 um (VSS). Note that the top's
+abstract shows its supply as strap ends on the east and west edges and M9
+only as an obstruction. The bump connection is therefore not described by
+the abstract.
 
 The specification's 3% static drop is shared between the levels, whose drops
 add:
@@ -191,19 +206,21 @@ add:
      - measured
    * - top, bumps to the partition pins
      - 2.0%
-     - 2.20% VDD, 2.31% VSS (top run 8 sign-off, fails)
+     - 1.59% VDD (11.1 mV), 1.29% VSS (9 mV), passes (top run 9 sign-off)
    * - ``spa_cluster``
      - 1.0%
-     - not computed (run 10's SRAM grid is open)
+     - 0.33% VDD, 0.29% VSS (run 12 sign-off)
    * - ``spa_lsu``
      - 1.0%
-     - 0.38% VDD, 0.29% VSS (run 11 sign-off)
+     - 0.35% VDD, 0.29% VSS (run 12 sign-off)
 
-Power at TT from ``make idle-power`` on the routed databases of top run 7
-and partition run 10. Full load is the steady-state window of the
-``workload`` run (load, kernel and store overlapped). Parked is the array
-after the ``kernel_tail`` run, with every partition tap closed and the SRAM
-chip enables low.
+Power at TT from ``make idle-power`` on the routed databases of partition
+runs 12 and top run 9, read from their own build folders. Full load is the
+steady-state window of the ``workload`` run (load, kernel and store
+overlapped). Parked is 300 cycles of a wait after the same run has
+finished, with every partition tap closed and the SRAM chip enables low.
+The last columns park the array in the same way after the ``kernel_tail``
+run, whose kernel leaves input unread (design review R2-5).
 
 .. list-table::
    :header-rows: 1
@@ -211,35 +228,43 @@ chip enables low.
    * - level
      - cells, full load (mW)
      - cells, parked (mW)
+     - cells, parked after ``kernel_tail`` (mW)
      - macros, full load (mW)
      - macros, parked (mW)
    * - top, own cells
-     - 9.001
-     - 6.694
+     - 9.859
+     - 7.533
+     - 7.535
      - 4.562
      - 4.562
    * - ``spa_cluster``, each
-     - 22.25 to 22.44
-     - 0.135
+     - 22.60 to 22.78
+     - 0.131 to 0.132
+     - 0.128 to 0.129
      - 9.193
      - 0.516
    * - ``spa_lsu``
-     - 11.713
-     - 0.140
+     - 12.546
+     - 0.136
+     - 0.138
      - 17.732
      - 0.516
    * - array
-     - 109.993
-     - 7.372
+     - 113.070
+     - 8.194
+     - 8.188
      - 59.065
      - 7.140
 
-One array takes about 169 mW at full load and 14.5 mW parked, and eight take
-about 1.35 W and 116 mW. Parked power is mostly the top's own registers on
+One array takes about 172 mW at full load and 15.3 mW parked, and eight take
+about 1.38 W and 123 mW. Parked power is mostly the top's own registers on
 the two spine taps, which never stop, and the microcode macros. The
-standard-cell ratio is 6.70% against the 15% limit. Sign-off's power check,
-averaged over the whole ``workload`` run rather than its steady window, gives
-112.3 mW for the array (top run 8).
+standard-cell ratio is 7.25% parked after the workload and 7.24% after
+``kernel_tail``, against the specification's 15% limit. Top run 8 on the
+same partitions gave 6.65% and 6.64%, and the rise is in the top's own cells
+(7.533 mW parked against 6.807 mW). Sign-off's power check, averaged over the
+whole ``workload`` run rather than its steady window, gives 114.5 mW for the
+array (top run 9).
 
 Resets
 ------
@@ -288,15 +313,17 @@ Scan
    * - chains
      - 11, chain k through chain k mod 2 of cluster k / 2 (k = 0 to 7) and
        chain k - 8 of the load-store unit (k = 8 to 10)
-   * - lengths (top run 8)
-     - 2,408 (chains 0 to 7) and 2,407 (chains 8 to 10), 26,485 flops
+   * - lengths (top run 9)
+     - 2,409 (chains 0 to 7) and 2,408 (chains 8 to 10), 26,496 flops
 
-Every stage inverts, because the ASAP7 scan flop has only an inverted
-output, so a chain of odd length (chains 8 to 10) returns its input
-inverted. The shift simulation passes on the final netlists of top run 7,
-cluster run 10 and load-store run 11 (Design for test). From partition run
-12 on, the chains are re-ordered inside each partition after the clock tree,
-which keeps their lengths.
+From top run 9 on, each chain starts at a scan head register in the top.
+Top run 8 had chains of 2,408 and 2,407 flops, 26,485 in all. Every stage
+inverts, because the ASAP7 scan flop has only an inverted output, so a
+chain of odd length (chains 0 to 7 in run 9) returns its input inverted.
+The shift simulation passes on the final netlists of top run 9 and cluster
+and load-store run 12, through all 11 chains with a balance of 0.0% (Design
+for test). From partition run 12 on, the chains are re-ordered inside each
+partition after the clock tree, which keeps their lengths.
 
 Port timing and partition budgets
 ---------------------------------
@@ -325,12 +352,12 @@ latency from the table in Clock above.
      - 3,000 / 0
      - 3,000 / 0
 
-In the sign-off of top run 8 every AXI and register-port path met setup and
-hold at SS, TT and FF. The three setup misses at SS were ``scan_in[4]``,
-``scan_in[10]`` and ``scan_in[5]`` (worst -20.3 ps), each a long wire from
-the north edge into a partition chain, and the 30 hold misses at FF are all
-inside the spine. We read the port slack once more in sta, on sign-off's
-database and parasitics of that run:
+In the sign-off of top run 9 every port path met setup and hold at SS, TT
+and FF in both modes. The worst setup at SS is +94.7 ps at ``scan_in[8]``,
+now that each scan input starts at a head register (run 8 read -20.3 ps
+on ``scan_in[4]``). The one hold miss at FF, -5.2 ps, is a scan
+link inside the spine. We read the port slack once more in sta, in ``func``
+on sign-off's database, parasitics and partition models of that run:
 
 .. list-table::
    :header-rows: 1
@@ -339,17 +366,29 @@ database and parasitics of that run:
      - worst setup slack at SS (ps)
      - worst hold slack at FF (ps)
    * - ``axi_*`` inputs
-     - 126.1
-     - 58.9
+     - 151.4
+     - 46.4
    * - ``axi_*`` outputs
-     - 210.3
-     - 107.2
+     - 233.4
+     - 133.4
    * - ``ctl_*`` inputs, ``rst_n``, ``por_n``
-     - 172.1
-     - 21.1
+     - 103.0
+     - 3.6
    * - ``ctl_*`` outputs
-     - 333.5
-     - 53.4
+     - 334.8
+     - 44.9
+   * - ``scan_in``
+     - 94.7
+     - 33.3
+   * - ``scan_out``
+     - 123.1
+     - 70.6
+
+Note that the register-port inputs keep only 3.6 ps of hold at FF
+(``ctl_addr[1]`` into ``u_host``), where run 8 kept 21.1 ps. Flat timing of
+run 9, which follows the AXI paths to the load-store unit's own registers,
+reads 120.3 ps of setup at SS and 31.0 ps of hold at FF on the AXI inputs,
+and 233.3 ps and 121.7 ps on the outputs.
 
 Paths between levels always pass through a spine register. Each partition
 holds the hold margin of its crossings, so the top needs no hold buffers on
@@ -372,11 +411,13 @@ in the partitions' ``func`` SDC:
      - 700 / -50
      - 700 / -90
 
-In flat timing of top run 8 with partition run 10 the crossings keep at
-least 50.3 ps of hold at SS but -5.4 ps at FF (a cluster's store lane into
-``u_spine_mem``). On its own, load-store run 11 misses its input setup by
-48.1 ps on ``mem_st_data`` and its output hold by 5.9 ps on ``mem_ld_data``,
-and cluster run 10 misses output hold by 9.8 ps on ``stat_lbusy``.
+In flat timing of top run 9 with partition runs 12 the crossings keep at
+least 85.9 ps of hold at SS and 9.0 ps at FF (the load-store unit's write
+error flag into ``u_host``). Top run 8 with partition run 10 had -5.4 ps at
+FF. On their own, the sign-off runs 12 of both partitions miss hold at their
+input registers, where the input is timed against the port budget (cluster
+-15.4 ps, load-store unit -36.1 ps). Flat timing, with the spine registers
+that really drive them, has no miss on those paths.
 
 Typical-only SRAM models
 ------------------------
@@ -396,12 +437,243 @@ those views and are estimates:
 Hand-off views
 --------------
 
-``make handoff`` collects for each level under build/handoff/LEVEL/: GDS,
-LEF abstract, Liberty at SS and FF (the partitions also at TT), netlist,
-SPEF, the ``func`` and ``shift`` SDC and the pin order. Each corner's
-Liberty is written in a session with only that corner loaded. The set in
-the build folder was made from top run 7 and partition run 10. It has not
-been made from top run 8.
+``make handoff`` writes the views of every level into build/handoff/LEVEL/
+from the level's signing database, the results of its final stage.
+``HANDOFF`` names another folder, and ``HANDOFF_RESULTS_<level>`` another
+results folder for one level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - routed layout (the top's holds the partitions' own GDS)
+   * - ``LEVEL.lef``
+     - abstract, class BLOCK, with every layer obstructed over the outline
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``LEVEL_typ.lib``
+     - timing model at TT (0.70 V, 25 C), for power
+   * - ``LEVEL.v``
+     - final netlist
+   * - ``LEVEL.spef``
+     - extracted parasitics, for every corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
+   * - ``LEVEL_budgets.csv``
+     - partitions only: the port budgets of the ``func`` SDC, a row per bus
+   * - ``LEVEL_pins.csv``
+     - pin order, committed as doc/pins/LEVEL_pins.csv
+
+- Each timing model is written by flow/array/abstract.tcl in an openroad
+  session that holds only its own corner, because with several corners
+  loaded the fast model takes the slow clock-to-output delays. The top's
+  models are written on the partitions' models of the same corner.
+- The partitions' models and LEFs are written as the top's flow writes its
+  own, with ``scan_en`` left free. Made from run 12, they are byte for byte
+  the views that top run 9 reads. The top's own models hold ``scan_en`` low,
+  as ``func`` does.
+- The models are scalar. A setup or hold constraint is one value, taken at
+  the input driver of the partition's SDC, and the clock pin carries a
+  minimum and a maximum tree path. The supplies ``VDD`` and ``VSS`` stand as
+  plain inputs without capacitance.
+- The flow extracts with the kit's one set of RC rules, so the parasitics
+  are the same at every corner. One SPEF is handed over and is read at SS,
+  FF and TT alike. Copies named per corner would be identical, so none are
+  made.
+- The SDC files take each port budget from the mean clock arrival at the
+  port registers through ``at_mean_arrival``, which the sign-off
+  installation provides (/opt/signoff/sdc.tcl). The chip's timing
+  environment must provide it too, or replace the reference by the mean
+  arrival of the Clock table above.
+- The budget files hold the figures of the table in Port timing and
+  partition budgets, per bus, with ``scan_en`` marked ``constant_0`` because
+  ``func`` holds it low.
+
+The pin order of each level is generated by flow/scripts/pin_order.tcl from
+the routed database and the level's ``func`` SDC, and committed in doc/pins/.
+``make pin-order`` writes the committed files again, and ``make
+pin-order-check`` generates them afresh and fails where one differs. A pin
+with several shapes has a row for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``edge``
+     - N, E, S or W for a pin on that edge, ``over`` for a supply strap
+       across the block
+   * - ``index``
+     - order along the edge, west to east or south to north
+   * - ``pin``, ``direction``, ``layer``
+     - as in the LEF
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape
+   * - ``budget``
+     - ``input``, ``output``, ``clock``, ``supply`` or ``constant_0``
+   * - ``max_ps``, ``min_ps``
+     - the SDC's input or output delay against the mean clock arrival
+
+The committed files come from cluster and load-store run 12 and top run 9.
+A level's file changes with its next run and must then be written again. On
+a copy of doc/pins/ from top run 8 with the x position of ``scan_in[5]``
+changed in the top's file, ``make pin-order-check`` passed the two
+partitions and failed the top. It has not been repeated on the files of
+run 9.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads every view of the hand-off folder once. It
+builds nothing, so a missing view fails it, and it fails on an error or a
+warning while reading, a missing file or a line that it cannot parse. Each
+session prints one verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - session
+     - what must hold
+   * - LEF
+     - openroad, ``read_lef`` after the kit's technology LEF
+     - one macro of the level's name, class BLOCK, with exactly the pin
+       order's pins, each with a shape on its listed layer
+   * - SPEF with the netlist
+     - sta, once per corner (the top with the partitions' models of that
+       corner)
+     - the netlist links, the SPEF reads without a warning, and every
+       driver with a load is annotated
+   * - Liberty
+     - sta, once per corner
+     - the library's name, voltage and temperature are the corner's, the
+       pins and directions are the pin order's, and every pin has a timing
+       arc, apart from the ports that the netlist leaves unread or tied and
+       those that the model holds constant (``scan_en`` at the top)
+   * - pin order
+     - ``cmp``
+     - doc/pins/ holds the hand-off's file
+   * - GDS, SDC, budgets
+     - file test
+     - present and not empty
+
+We ran it on the views of cluster and load-store run 12 and top run 9
+(build/handoff), and all 24 verdicts passed, for example:
+
+.. code-block:: text
+
+   PASS handoff lef cluster: spa_cluster, class BLOCK, 100.656 x 140.940 um, 334 pins as in the pin order
+   PASS handoff spef lsu slow: lsu.spef on lsu.v, every loaded driver of 28986 nets annotated (436 drivers without loads), 36 ports unread or tied
+   PASS handoff lef array: spa_array, class BLOCK, 279.288 x 372.330 um, 506 pins as in the pin order
+   PASS handoff liberty array fast: spa_array at 0.77 V and 0.0 C, 506 pins as in the pin order (supplies VDD, VSS as plain inputs), 677 arc sets, 29 unread, tied or constant pins without an arc
+
+The pins without an arc are the cluster's ``uop_data[127:105]``, which the
+cluster does not read, the load-store unit's unread ``axi_bid``,
+``axi_rid`` and top two bits of each index word, and its constant
+``axi_arid``, ``axi_awid``, ``axi_arburst``, ``axi_awburst`` and top four
+bits of ``axi_arlen`` and ``axi_awlen``. The top shows the same AXI ports.
+``scan_en`` has no arc in the top's models, which hold it low. The
+partitions' models time it, since they are written with it free.
+
+The fault test has not been repeated on run 9. We ran it on a copy of the
+earlier hand-off folder of partition runs 12 and top run 8
+(build/handoff-dev) with four faults: the pin ``xsw_tx_data[7]`` taken out
+of the cluster's LEF, the load-store SPEF cut to 80% of its lines, the top's
+SS model under the TT model's name, and two rows of the load-store pin order
+swapped. It found each of them and failed
+(the load-store Liberty sessions fail too, because their SPEF session wrote
+no port list):
+
+.. code-block:: text
+
+   FAIL handoff lef cluster: 1 pin problems: xsw_tx_data[7] is missing
+   FAIL handoff spef lsu slow: read_spef build/handoff-dev-bad/lsu/lsu.spef: Error: 1670 build/handoff-dev-bad/lsu/lsu.spef line 1294698, syntax error
+   FAIL handoff liberty lsu slow: missing build/handoff-dev-bad/check/lsu_quiet_ports_slow.txt, which the SPEF read-back writes
+   FAIL handoff liberty array typ: nominal 0.63 V and 100.0 C, expected 0.70 V and 25.0 C
+   FAIL handoff pin_order lsu: doc/pins/lsu_pins.csv differs from build/handoff-dev-bad/lsu/lsu_pins.csv or is missing
+   handoff-check: 9 failed
+
+View accuracy
+-------------
+
+The top was timed in sta on the partitions' Liberty models and then flat,
+with the same netlists and SPEF of the hand-off folder, in ``func`` with the
+same uncertainty and 5% derates (``make handoff-timing``). Each path between
+a partition and a spine register is keyed by its spine end: the endpoint of
+a path that leaves a partition, the startpoint of one that enters it. The
+AXI paths between the load-store unit and the top's ports are left out.
+
+The figures come from the hand-off folder of cluster and load-store run 12
+and top run 9, which was placed, balanced and routed on the views of those
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths, check, corner
+     - ends
+     - worst flat (ps)
+     - worst on models (ps)
+     - models minus flat (ps), range and mean
+   * - out of a partition, setup, SS
+     - 569
+     - 465.4
+     - 475.9
+     - +4.0 to +13.4 (+10.3)
+   * - out of a partition, hold, SS
+     - 569
+     - 85.9
+     - 100.5
+     - +6.6 to +23.2 (+16.5)
+   * - into a partition, setup, SS
+     - 894
+     - 413.8
+     - 449.5
+     - +14.2 to +94.2 (+34.0)
+   * - into a partition, hold, SS
+     - 894
+     - 151.4
+     - 183.8
+     - -42.9 to +39.6 (+13.2)
+   * - out of a partition, setup, FF
+     - 569
+     - 793.1
+     - 795.5
+     - +0.2 to +6.9 (+2.6)
+   * - out of a partition, hold, FF
+     - 569
+     - 9.0
+     - 18.8
+     - +6.0 to +15.1 (+11.7)
+   * - into a partition, setup, FF
+     - 894
+     - 778.2
+     - 801.4
+     - +10.4 to +61.8 (+22.1)
+   * - into a partition, hold, FF
+     - 894
+     - 52.5
+     - 72.1
+     - -18.8 to +21.6 (+8.3)
+
+The models read more slack than flat timing on almost every path, so a
+result on them is not a sign-off figure. Out of a partition they read 6 to
+15 ps more hold at FF. A model has one clock-to-output delay per arc for
+setup and hold alike, which the top's early derate shortens less than flat
+timing's own early path through the partition's tree, clock gate and hold
+buffer (traced on top run 8, where flat timing read -4.5 ps at
+``u_spine_mem/ix_data[103]`` and the models +7.2 ps). In run 9 the worst such
+path, into ``u_host/write_error_q``, reads 9.0 ps flat and 18.8 ps on the
+models.
+
+Into a partition the models read up to 94 ps more setup slack at SS and
+62 ps at FF. On top run 8 the largest differences were on the ``uop_data``
+inputs, where the model's scalar setup constraint at the pin is longer than
+the path that flat timing traces to the input register. We have not traced
+how ``write_timing_model`` arrives at that constraint. Flat timing (Flat timing and clock
+figures) stays the judge of every path between levels.
 
 Not signed off
 --------------
@@ -411,16 +683,21 @@ the main ones are:
 
 - Neither partition has a sign-off run that passes, so the top's sign-off
   cannot pass either.
-- Flat insertion delay at SS and flat skew at both corners (above).
-- Hold after routing at every level: top -10.0 ps (run 8), cluster
-  -15.4 ps and load-store unit -36.1 ps at FF (runs 12, at the input
-  registers), and flat -158.5 ps at FF with partition run 10. The hold ECO
-  stage routes its nets but is not yet clean at sign-off.
-- Setup into the partition scan chains from the north edge at the top
-  (run 8; the flow now adds a scan head register at each scan input).
-- The top's static drop, 2.20% and 2.31% against 2.0% on run 8; the new top
-  grid reads 1.25% on run 8's database and is not yet routed.
+- Flat insertion delay at SS (634.7 ps against 595 ps) and flat skew (172.3
+  ps at SS, 139.3 ps at FF, against 100 ps), from partition runs 12 and top
+  run 9.
+- Hold at FF: cluster -15.4 ps and load-store unit -36.1 ps at their input
+  registers against the port budget (runs 12), top -5.2 ps on one scan link
+  (run 9). Flat timing has five misses, at most -5.2 ps. The hold ECO is
+  the last stage of the cluster's final target from the next run on, and is
+  left out of the load-store unit's.
+- Flat setup at SS: -2.3 ps on one bank write inside each cluster.
+- The top's equivalence and RTL checks fail on the 11 partition scan inputs,
+  because the scan head registers are added in placement and not in the RTL.
+- Slew over 0.32 ns on 66 pins of top run 9, on long routed spine wires.
 - The load-store unit's utilization, 53.16% in run 12 against 52% within
-  one point. The cluster (52.32%) and both hold-buffer shares (4.37% and
-  8.91%) pass in run 12, and both partitions' SRAM supply, grid, lvs and
-  drop pass.
+  one point. The cluster (52.32%) and every hold-buffer share (cluster
+  4.37%, load-store unit 8.91%, top 5.42%) pass, and so do both partitions'
+  SRAM supply, grid, lvs and drop and the top's drop (1.59% and 1.29%).
+- The partitions' models read up to 15 ps more hold than flat timing on
+  paths out of a partition at FF (View accuracy).

@@ -76,6 +76,15 @@ flow (run 12's synthesis, placement density addition 0.02) and ends after
 global routing, at three threads. Run 12's own ``5_1_grt`` database is
 measured in the same way.
 
+The tree-step changes of these trials (``flow/scripts/cts_tree.tcl`` and
+its callers) are kept on the branch ``run13`` and are not yet in the flow of
+``main``. The cluster gains on hold, clock-pin slew, port registers and
+area, but its scan links lose setup at SS (-15.4 to -39.0 ps at global
+routing) and its latest arrival stays over the 300 ps share. The load-store
+unit loses hold endpoints and clock-pin slew. The next run takes the changes
+only with the lsu's late input leaves explained and both outlines shrunk to
+the smaller cell area, since both utilizations fall under the band.
+
 Causes in run 12
 ~~~~~~~~~~~~~~~~
 
