@@ -240,23 +240,41 @@ most 106,100 um2). The margin between core and die is 1.08 um on each side.
      - core (um)
      - die (um, um2)
    * - cluster
-     - 4,501.9 cells + 2,809.0 macros (run 10)
-     - re-order of the chains by clock leaf: about -230 (trial on run 11's tree, 2,338 fewer hold cells)
-     - 98.496 x 138.780, unchanged, 51.8% expected
-     - 100.656 x 140.940, 14,186
+     - 4,134.2 cells + 2,809.0 macros (run 13 tree, trial 10, global route)
+     - none: the scan re-order and the run 13 tree are in that area
+     - 97.146 x 136.890, 52.2% expected
+     - 99.306 x 139.050, 13,809
    * - lsu
-     - 5,035.9 cells + 1,123.6 macros (run 11, 62.3%)
-     - re-order: -402 at the tree step (trial on run 11's tree), leaf split: about +100
-     - 183.168 x 61.560, 52.0% expected
-     - 185.328 x 63.720, 11,809
+     - 4,561.4 cells + 1,123.6 macros (run 13 tree, trial 5, global route)
+     - none, as for the cluster
+     - 180.144 x 60.480, 52.2% expected
+     - 182.304 x 62.640, 11,420
 
-The lsu core keeps the 3:1 outline to within 0.3%. Its width is a multiple
-of 0.432 um, so that the partition stays centred on an M5 track at the top.
-Run 12 routed at 52.32% in the cluster and 53.16% in the lsu, whose leaf
-split (275 buffer copies) and hold repair came out larger than estimated.
-With the die at 11,809 um2 against its 11,850 um2 goal, the lsu's cell
-area has to come down by 18 um2 to enter the band of one point, and by
-131 um2 to reach 52%.
+Global routing is the last stage of the flow that adds cells, so its area
+stands for the routed one (run 12: 52.32% in the cluster and 53.16% in the
+lsu, at global routing and routed alike). The run 13 tree took 209 um2
+from the cluster and 309 um2 from the lsu (clock buffers cut to BUFx8,
+fewer hold cells), which left both under the band with the run 12 outlines
+(50.79% and 50.42%), so both cores shrink.
+
+Each core is sized for about 52.2% of the table's cells and macros, with
+the die on whole sites (0.054 um) and rows (0.27 um): 6,943.2 um2 in
+13,298.3 um2 is 52.21% for the cluster, and 5,685.0 um2 in 10,895.1 um2 is
+52.18% for the lsu. We aimed 0.2 points above 52% because the later tree
+trials were expected to remove hold cells, and the check's band of 51 to
+53% still leaves about 0.7 points for what the hold ECO on the routed
+database adds. The cluster die
+keeps its 1 : 1.4 at 1 : 1.4002. The lsu core width stays a multiple of
+0.432 um, so that the partition stays centred on an M5 track at the top,
+and the core is 2.98 : 1. Run 13's databases at global routing measured
+52.05% in the cluster (trial 14) and 52.28% in the lsu (trial 15),
+with the utilization check in these cores.
+
+The top's die follows from the outlines by the rules of the top's outline
+hook: 276.210 x 368.280 um (101,723 um2 against the goal of 106,100 um2),
+with channels of 11.07 um (lower) and 9.99 um (upper) and a spine of
+77.598 um. These figures are computed from those rules and were not yet
+produced by a top floorplan.
 
 From south to north the die holds a 6 um band for the AXI port buffers, the
 LSU centred on the south edge, a 12 um channel, the south cluster pair, a

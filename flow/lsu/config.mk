@@ -8,9 +8,9 @@ include flow/common.mk
 
 # OUTLINE
 # Sized for 52% of routed cell and macro area with the scan re-order in
-# (doc/plan.rst, Partition outlines): 183.168 x 61.56 um of core.
-export DIE_AREA = 0 0 185.328 63.720
-export CORE_AREA = 1.080 1.080 184.248 62.640
+# (doc/plan.rst, Partition outlines): 180.144 x 60.48 um of core.
+export DIE_AREA = 0 0 182.304 62.640
+export CORE_AREA = 1.080 1.080 181.224 61.560
 
 # PLACEMENT
 # The placer packs cells to its target and leaves empty what no net pulls

@@ -11,6 +11,12 @@
 # Every group but the first gets a copy of the leaf buffer, fed from the
 # same net and placed at the group's centre, so that no sink gains a level
 # of the tree. The next legalisation moves the copies onto rows.
+#
+# Where near_um is given, a leaf that needs no split still has its buffer
+# moved to the centre of its sinks if it stands further away than that. The builder left such buffers
+# up to 20 um from their only register (lsu trial 5: a lane 0 store entry,
+# whose leaf net detoured round the crowded lanes and gave 84 ps of
+# clock-pin slew at the typical corner).
 
 proc leaf_split_sinks {iterms} {
   set points {}
@@ -57,7 +63,7 @@ proc leaf_split_center {points} {
   list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
 }
 
-proc leaf_split {block limit_um} {
+proc leaf_split {block limit_um {near_um 0}} {
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {round($limit_um * $dbu)}]
   set leaves {}
@@ -78,7 +84,7 @@ proc leaf_split {block limit_um} {
         set leaf 0
       }
     }
-    if {$leaf && $driver ne "" && [llength $sinks] > 1 \
+    if {$leaf && $driver ne "" && [llength $sinks] \
         && [string match BUF* [[$driver getMaster] getName]]} {
       lappend leaves [list $net $driver $sinks]
     }
@@ -86,7 +92,9 @@ proc leaf_split {block limit_um} {
 
   set split 0
   set added 0
+  set moved 0
   set worst 0
+  set near [expr {round($near_um * $dbu)}]
   foreach leaf $leaves {
     lassign $leaf net driver sinks
     set groups [leaf_split_groups [leaf_split_sinks $sinks] $limit]
@@ -95,6 +103,13 @@ proc leaf_split {block limit_um} {
       set worst [expr {$dx + $dy}]
     }
     if {[llength $groups] < 2} {
+      lassign [$driver getLocation] driver_x driver_y
+      lassign [leaf_split_center [lindex $groups 0]] center_x center_y
+      if {$near > 0 && abs($driver_x - $center_x) + abs($driver_y - $center_y) > $near} {
+        $driver setLocation $center_x $center_y
+        $driver setPlacementStatus PLACED
+        incr moved
+      }
       continue
     }
     incr split
@@ -119,7 +134,7 @@ proc leaf_split {block limit_um} {
       incr added
     }
   }
-  puts [format "leaf_split: %d leaves, %d over %.1f um split with %d buffer copies; widest leaf before %.1f um" \
-    [llength $leaves] $split $limit_um $added [expr {double($worst) / $dbu}]]
+  puts [format "leaf_split: %d leaves, %d over %.1f um split with %d buffer copies, %d buffers moved to their sinks; widest leaf before %.1f um" \
+    [llength $leaves] $split $limit_um $added $moved [expr {double($worst) / $dbu}]]
   return $added
 }

@@ -68,10 +68,35 @@ foreach iterm $::macro_clock_pins {
     [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# DUMMY LOADS
+# The builder hangs inverters and buffers with open outputs (clkload) on
+# its nets to balance the tree as it built it. The steps below rebuild that
+# tree, so the dummies only slow the nets they sit on (cluster trial 11: a
+# CKINVDCx11 on clknet_2_3_0_clk, whose far loads saw 175 ps of slew at SS).
+# They are removed, and the steps below balance the tree again.
+set dummies_removed 0
+foreach inst [$block getInsts] {
+  if {![string match clkload* [$inst getName]]} {
+    continue
+  }
+  set open 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set open 0
+    }
+  }
+  if {$open} {
+    odb::dbInst_destroy $inst
+    incr dummies_removed
+  }
+}
+puts "cts_post: $dummies_removed dummy loads removed"
+
 # LEAF SPLIT
-# Leaf nets wider than 16 um get copies of their buffer (clock_leaf_split.tcl).
+# Leaf nets wider than 16 um get copies of their buffer (clock_leaf_split.tcl),
+# and leaf buffers more than 4 um from their sinks' centre move there.
 source flow/scripts/clock_leaf_split.tcl
-leaf_split $block 16.0
+leaf_split $block 16.0 4.0
 
 # REGISTERS ON BRANCH NETS
 # The builder hangs a few registers straight on a branch net. Such a net
@@ -282,6 +307,18 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 puts "cts_post: $gate_delays_removed delay buffers removed above the clock gates"
 
+# BRANCH SPLIT
+# The inner nets of both trees were left long and loaded (cluster trial 10:
+# clknet_2_3_0_clk_regs with 23 leaf buffers over 155 um, its far leaves
+# 86 ps after the branch buffer at SS; lsu trial 5: 17 to 21 loads over
+# about 100 um on the nets that fed the store_word port leaves). The tree
+# step's estimate misses most of that wire delay, so the port leaves and
+# macro buffers aimed on such nets landed 40 to 90 ps late after global
+# routing. Every inner net is cut to at most 12 loads within 40 um, as the
+# gate clones are. This comes after the delay buffers above the gates are
+# taken out, since their loads then join the net above.
+branch_split $block 40.0 12
+
 # Root chain trim
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -437,7 +474,34 @@ for {set level 1} {$level < [llength $feed_levels]} {incr level} {
     incr index
   }
 }
-tap_offsets $block $taps $choice
+set offsets [tap_offsets $block $taps $choice]
+
+# A port tap that still lands more than 25 ps before its target gets a
+# BUFx4 in front of it, beside it, for about a stage of delay. The level
+# above its nearest branch can be the register tree's root net, which
+# clocked command_addr 76.7 ps before the mean at SS after global routing
+# (lsu trial 12), past the 62.5 ps that the port registers are held to.
+set taps_delayed 0
+foreach tap $taps offset $offsets {
+  lassign $tap buffer sinks target
+  if {![string match clkport_* [$buffer getName]] || $offset >= $target - 25.0} {
+    continue
+  }
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set name "[$buffer getName]_delay"
+  set delay [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $name]
+  set delay_net [odb::dbNet_create $block ${name}_net]
+  $delay_net setSigType CLOCK
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $delay_net
+  $input disconnect
+  $input connect $delay_net
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  incr taps_delayed
+}
+puts "cts_post: $taps_delayed port taps given a delay buffer"
 
 # Leaves left without sinks go.
 set emptied 0
@@ -489,11 +553,21 @@ source flow/scripts/scan_restitch.tcl
 # the SDC is read again with clock_tree_built set.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
+
+# The flow leaves scan_en free, and the SDC then gives scan_in the whole
+# cycle. Sign-off times scan_in in func with 800 ps like every other input,
+# so the repair is held to that here: with the whole cycle, hold repair put
+# three HB4 cells on each chain head (cluster trial 10, 413 ps at SS) and
+# setup failed at SS by up to 39 ps.
+set_input_delay {*}$outside -max 800 [get_ports scan_in*]
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Hold repair keeps 15 ps of setup at the slow corner, because global
+# routing took up to 20 ps from the input paths that it had delayed (cluster
+# trial 10: xsw_rx_data[12] at -4.7 ps behind three HB4 cells).
 repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing_helper -hold -setup_margin 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

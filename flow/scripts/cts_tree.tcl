@@ -284,3 +284,97 @@ proc tap_offsets {block taps levels} {
   }
   return $offsets
 }
+
+# Inner nets of the ungated tree (every load a buffer or a clock gate) whose
+# loads span more than limit_um (half-perimeter) or number more than count
+# are cut into groups, each driven by a copy of the net's buffer at the
+# group's centre and fed from the same net. Nets are taken from the deepest
+# up, so that a net sees the copies added below it before its own turn.
+# Nets driven from the first two buffer levels below the clk port are not
+# cut. Copies made at the second level land on the port's first net, which
+# then ran 184 um to 9 loads, and the buffer at its far end switched 99 ps
+# after its driver at SS (cluster trial 12, clknet_0_clk).
+proc branch_split {block limit_um count} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($limit_um * $dbu)}]
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [feed_net $driver] eq "" || [llength [[feed_net $driver] getBTerms]]
+        || ![ungated $net]} {
+      continue
+    }
+    set inner 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set inner 0
+        break
+      }
+    }
+    if {!$inner || $loads < 2} {
+      continue
+    }
+    set depth 0
+    set above [feed_net $driver]
+    while {$above ne "" && ![llength [$above getBTerms]]} {
+      incr depth
+      set up [net_driver $above]
+      if {$up eq ""} {
+        break
+      }
+      set above [feed_net $up]
+    }
+    if {$depth >= 2} {
+      lappend candidates [list $net $depth]
+    }
+  }
+
+  set split 0
+  set added 0
+  foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+    set net [lindex $candidate 0]
+    set driver [net_driver $net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set groups [leaf_split_groups [leaf_split_sinks $loads] $limit $count]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr split
+    set feed [feed_net $driver]
+    $driver setLocation {*}[leaf_split_center [lindex $groups 0]]
+    $driver setPlacementStatus PLACED
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      set name "[$driver getName]_branch[incr index]"
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set copy_net [odb::dbNet_create $block "[$net getName]_branch$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $feed
+      [$copy findITerm Y] connect $copy_net
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation {*}[leaf_split_center $group]
+      $copy setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts [format "branch_split: %d of %d inner nets over %.1f um or %d loads split with %d buffer copies" \
+    $split [llength $candidates] $limit_um $count $added]
+  return $added
+}
