@@ -50,8 +50,8 @@ set_output_delay {*}$outside -min 0 $north_outputs
 # SCAN
 # scan_en, scan_in and scan_out move only in shift. This mode holds scan_en
 # low and gives the scan data the register port's budget, in the flow too.
-# Each scan_in ends at a head register next to its pin, which the flow adds
-# after global placement, so the budget covers a short wire only. Where the
+# Each scan_in ends at a head register next to its pin (scan_head_q in the
+# RTL), so the budget covers a short wire only. Where the
 # flow leaves scan_en free, the enable gets the whole cycle, so that its tree
 # is not sized for a budget that only holds in shift.
 set scan_max 680

@@ -5,7 +5,7 @@ The architecture plan was reviewed against the requirements before design
 work started, by working concrete cases through it. A second reading of the
 plan added the cases R2-1 to R2-6, the first stitching of the scan chains
 added R3-1, and the clock tree, routing and sign-off runs that followed added
-R3-2 to R3-4, and reading the routed layouts and CI added F1 to F6. Each fault found is listed with its fix
+R3-2 to R3-5, and reading the routed layouts and CI added F1 to F6. Each fault found is listed with its fix
 and the test or run that covers it. Where the cover is not built yet, the
 table says so.
 
@@ -188,6 +188,20 @@ taps running.
        synthesis removes, so the netlists do not change. This is the only
        change after RTL freeze (doc/plan.rst, RTL freeze).
      - the top's gate-level simulation in sign-off, the bench (all runs)
+   * - R3-5
+     - Each top scan input ran to its partition chain as a long wire on the
+       register port's 680 ps budget and missed setup at SS (top run 8,
+       -20.3 ps on ``scan_in[4]``). Top run 9 put a head register at each
+       pin in placement, and sign-off's equiv and rtl checks then failed on
+       the 11 partition ``scan_in`` pins, which the head stood in front of
+       in the layout only.
+     - medium
+     - ``spa_array`` registers ``scan_in`` into ``scan_head_q`` on the host
+       clock and feeds the partitions from it. The register does nothing in
+       the RTL's function, since the partitions read ``scan_in`` only once
+       scan is stitched. The stitching keeps each head first in its chain.
+     - the top's equiv and rtl checks, the shift simulation at the top,
+       the bench (all runs)
    * - F1
      - The lsu's north pins (``mem_*``, ``cmd_*``, ``stat_*``) spread from
        x = 51 to 225 um at the top, while the spine above them is 75 um wide,

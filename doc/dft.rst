@@ -27,12 +27,12 @@ Scan ports
      - ``scan_in[k]``, partition flops, ``scan_out[k]``
    * - ``spa_array``
      - ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
-     - ``scan_in[k]``, head register ``scan_head_k``, one partition chain,
-       top flops, ``scan_out[k]``
+     - ``scan_in[k]``, head register ``scan_head_q[k]``, one partition
+       chain, top flops, ``scan_out[k]``
 
 ``scan_in[2c+1:2c]`` of the top reach cluster ``c`` and ``scan_in[10:8]`` the
-load-store unit, as the RTL connects them. The flow puts a head register
-between each top ``scan_in`` and its partition chain (see Head registers).
+load-store unit through the head registers ``scan_head_q``, as the RTL
+connects them (see Head registers).
 The RTL ties every ``scan_out`` low. Stitching removes each tie cell and
 drives the port from the end of its chain through a ``BUFx2`` placed at the
 pin.
@@ -70,8 +70,10 @@ Order rules:
 - The last flop of every chain is clocked without a clock gate in its path,
   so no chain ends on a gated branch. It is the ungated flop nearest the
   ``scan_out`` pin.
-- At the top, each chain starts at a head register at its ``scan_in`` pin,
-  which is added after the stitching, and then enters its partition chain.
+- At the top, each chain starts at the head register that its ``scan_in``
+  feeds, and then enters its partition chain. The head's ``SI`` takes the
+  net at its ``D``, so it loads the same value in every mode, and it never
+  joins the pool of top flops.
 - At the top, each chain leaves its partition chain and runs through a slice
   of one serpentine over the top's own flops, walked from the south. Slices
   go to the chains in the order of their partition pins from the south. The
@@ -189,25 +191,28 @@ budget in ``func``. Sign-off found setup at SS short by 20.3 ps on
 ``scan_in[10]`` into the load-store unit, whose pins lie 300 um from the
 north edge.
 
-Each top chain now starts at a head register. flow/array/place_post.tcl,
-the top's ``POST_GLOBAL_PLACE_TCL`` hook, sources the common port register
-and stitching scripts and then, for every ``scan_in[k]``:
+Each top chain now starts at a head register. From top run 10 on the heads
+are in the RTL: ``spa_array`` registers ``scan_in`` into ``scan_head_q`` on
+the host tap and feeds the partitions from it. Top runs 8 and 9 added them
+in placement, which left the partitions' ``scan_in`` pins behind a register
+that neither the synthesized netlist nor the RTL had, so sign-off's equiv
+and rtl checks failed on those 11 pins in run 9.
 
-- puts an ``SDFHx1`` named ``scan_head_k`` one row inside the core below
-  the pin, fed from the port buffer at both ``D`` and ``SI``, so it loads
-  ``scan_in[k]`` in every mode,
-- moves the partition pin and anything else that the port buffer drove to
-  its ``QN``,
-- clocks it from the host tap with the register port's registers (htree.tcl
-  takes ``scan_head_*`` onto that tap), ungated.
+- The head is a plain register in the RTL, swapped for an ``SDFHx1`` with
+  the other flops. port_registers.tcl moves it next to its pin, as it does
+  every port register.
+- The stitching walks from each ``scan_in`` port through the port buffer to
+  the head's ``D``, connects its ``SI`` to the same net, and follows its
+  ``QN`` to the partition pin. A port that reaches its partition through no
+  head, or a head at any pin other than ``D``, stops the stitching.
+- htree.tcl takes ``scan_head_*`` onto the host tap, as the RTL clocks them.
 
 The wire down to the partition is then a register-to-register path with the
 whole cycle, and the port budget covers only the wire to the head. No
 constraint or exception was added for it. The head adds one flop to every
 chain, so the chains stay balanced, and the inversion at its ``QN`` changes
-each chain's parity with its length. The hook adds the heads to
-``scan_chains.rpt`` (the ``head`` field and the lengths) and judges the
-balance again.
+each chain's parity with its length. ``scan_chains.rpt`` names each chain's
+head and counts it in the chain's length.
 
 The top's stitching reads the partition chain lengths from
 ``views/NAME_chains.rpt`` in the top's build folder.

@@ -196,6 +196,13 @@ from random register values and the stream buffer's underrun check fired
 before reset had acted (design review R3-4). The checks are not
 synthesized, so the netlists are those of the frozen RTL.
 
+A second change put a head register between each top ``scan_in`` and its
+partition chain (``scan_head_q`` in ``spa_array``), which placement had
+added before, so that the top's netlist and RTL agree at the partitions'
+scan pins (design review R3-5). It adds 11 flops to the top and changes no
+function. The bench, coverage and mutation pass on the changed RTL, with
+the same survivors at the top.
+
 Floorplan
 ---------
 

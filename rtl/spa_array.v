@@ -167,6 +167,15 @@ module spa_array (
 
   assign scan_out = 11'd0;
 
+  // SCAN HEADS
+  // Each partition chain takes its scan input from a register on the host
+  // tap next to the scan_in pin, so that the long wire to the partition is
+  // a register-to-register path rather than part of the port budget.
+  reg  [10:0]  scan_head_q;
+
+  always @(posedge host_clk)
+    scan_head_q <= scan_in;
+
   // RESET PIPELINE
   spa_reset u_reset (
     .clk           (host_clk),
@@ -395,7 +404,7 @@ module spa_array (
     .stat_kbusy    (stat_kbusy[0]),
     .stat_lbusy    (stat_lbusy[0]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[1:0]),
+    .scan_in       (scan_head_q[1:0]),
     .scan_out      (partition_scan_out[1:0])
   );
 
@@ -427,7 +436,7 @@ module spa_array (
     .stat_kbusy    (stat_kbusy[1]),
     .stat_lbusy    (stat_lbusy[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:2]),
+    .scan_in       (scan_head_q[3:2]),
     .scan_out      (partition_scan_out[3:2])
   );
 
@@ -459,7 +468,7 @@ module spa_array (
     .stat_kbusy    (stat_kbusy[2]),
     .stat_lbusy    (stat_lbusy[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[5:4]),
+    .scan_in       (scan_head_q[5:4]),
     .scan_out      (partition_scan_out[5:4])
   );
 
@@ -491,7 +500,7 @@ module spa_array (
     .stat_kbusy    (stat_kbusy[3]),
     .stat_lbusy    (stat_lbusy[3]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:6]),
+    .scan_in       (scan_head_q[7:6]),
     .scan_out      (partition_scan_out[7:6])
   );
 
@@ -571,7 +580,7 @@ module spa_array (
     .stat_wr_err   (lsu_stat_wr_err),
     .stat_rst      (lsu_stat_rst),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[10:8]),
+    .scan_in       (scan_head_q[10:8]),
     .scan_out      (partition_scan_out[10:8])
   );
 

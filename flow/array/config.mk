@@ -32,12 +32,17 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
-# Slew and capacitance are repaired with margin: top run 6 left 20 scan
-# enable and scan input pins up to 0.349 ns against the SDC's 0.32 ns at
-# sign-off's extraction.
-export SLEW_MARGIN = 15
+# Slew and capacitance are repaired with margin. On top run 9 the routed
+# slew of the pins that ended over 250 ps was 1.22 times the global-route
+# estimate at the median and 1.49 times at the 90th percentile, and 66 pins
+# ended over the SDC's 320 ps with estimates of 172 to 252 ps. A margin of
+# 35% puts the estimate at 208 ps or less. The switch's select nets drove up
+# to 123 loads from one buffer, so the repair after global routing also
+# holds nets to 32 loads.
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 15
-# Tap gates to their pins, port registers, chains and scan head registers.
+export REPAIR_MAX_FANOUT = 32
+# Tap gates to their pins, port registers and chains.
 export POST_GLOBAL_PLACE_TCL = flow/array/place_post.tcl
 
 # CLOCK TREE

@@ -58,8 +58,7 @@ puts "htree: [llength $partition_taps] partition taps"
 # The floorplan's buffer removal takes out the two spine tap buffers, which
 # leaves their registers on the clk port net. They are put back under their
 # RTL names, with the registers of the modules that each tap clocks. The
-# scan head registers that placement adds at the north edge go on the host
-# tap with the register port.
+# scan head registers at the north edge go on the host tap, as in the RTL.
 set spine_modules {
   host {u_host u_reset u_taps scan_head_*}
   spine {u_useq u_stream_ctl u_spine_uop u_xsw u_spine_mem}

@@ -29,13 +29,17 @@ set outer_x [expr {$core_right - $width}]
 set inner_x [expr {$outer_x - $channel - $width}]
 
 # place_macro puts the pins on the M4 tracks (0.048 um) and may round up, so
-# positions are kept on whole rows.
+# positions are kept on whole rows. The banks of a column stand one row
+# apart: rd_out[0] lies 48 nm above a bank's bottom edge, and with the banks
+# abutting, the router left its M4 wire within spacing of the lower bank's
+# obstruction in both columns (cluster runs 10 and 12, bank_rdata[0] and
+# bank_rdata[128]).
 set row 0.27
 set middle [expr {($core_bottom + $core_top) / 2}]
-set inner_bottom_y [expr {$core_bottom + floor(($middle - $height - $core_bottom) / $row) * $row}]
-set inner_top_y [expr {$inner_bottom_y + $height}]
+set inner_bottom_y [expr {$core_bottom + floor(($middle - $height - $row / 2 - $core_bottom) / $row) * $row}]
+set inner_top_y [expr {$inner_bottom_y + $height + $row}]
 set outer_bottom_y $core_bottom
-set outer_top_y [expr {$core_bottom + $height}]
+set outer_top_y [expr {$core_bottom + $height + $row}]
 
 foreach inst $banks x [list $inner_x $inner_x $outer_x $outer_x] \
     y [list $inner_top_y $inner_bottom_y $outer_top_y $outer_bottom_y] {

@@ -27,6 +27,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+if {[info exists ::env(REPAIR_MAX_FANOUT)]} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+}
 repair_design_helper
 foreach net $held_nets {
   $net setDoNotTouch 0

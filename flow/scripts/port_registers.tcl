@@ -60,7 +60,7 @@ proc port_registers_place {block} {
       continue
     }
     set name [$bterm getName]
-    if {$name eq "clk" || [string match scan_* $name]} {
+    if {$name eq "clk" || $name eq "scan_en" || [string match scan_out* $name]} {
       continue
     }
     set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]

@@ -379,12 +379,16 @@ if {![llength $partitions]} {
   }
 
   # Each scan_in port reaches one partition scan_in pin, through the port
-  # buffer and any repair buffers that timing-driven placement put on the
-  # long wire from the north edge to the load-store unit.
+  # buffer, its head register and any buffers or inverters on the long wire
+  # from the north edge. The head shifts from the net that feeds its D, so
+  # that it takes the same value in every mode, and it stays first in its
+  # chain.
   set chains {}
+  set heads {}
   foreach index $ports {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set pin NULL
+    set head NULL
     for {set step 0} {$step < 32} {incr step} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -395,21 +399,64 @@ if {![llength $partitions]} {
       if {$pin ne "NULL"} {
         break
       }
+      set next NULL
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          set net [[[$iterm getInst] findITerm Y] getNet]
-          break
+        if {![$iterm isInputSignal]} {
+          continue
         }
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] ne "D" || $head ne "NULL"} {
+            error "scan_stitch: scan_in\[$index\] reaches [$inst getName] at [[$iterm getMTerm] getName]"
+          }
+          set head $inst
+          [$inst findITerm SI] connect $net
+          set next [[$inst findITerm QN] getNet]
+        } else {
+          set next [[$inst findITerm Y] getNet]
+        }
+        break
       }
+      if {$next eq "NULL"} {
+        break
+      }
+      set net $next
     }
     if {$pin eq "NULL"} {
       error "scan_stitch: scan_in\[$index\] reaches no partition"
     }
+    if {$head eq "NULL"} {
+      error "scan_stitch: scan_in\[$index\] reaches its partition through no head register"
+    }
+    dict set heads $index [$head getName]
     set inst [$pin getInst]
     regexp {\[([0-9]+)\]} [[$pin getMTerm] getName] -> inner
-    set inner_length [dict get [dict get $chain_lengths [[$inst getMaster] getName]] $inner]
+    set inner_length [expr {[dict get [dict get $chain_lengths [[$inst getMaster] getName]] $inner] + 1}]
     set exit_pin [$inst findITerm "scan_out\[$inner\]"]
     lappend chains [list $index $inst $inner $inner_length $exit_pin]
+  }
+
+  # The heads leave the pool of top flops.
+  set head_names [dict values $heads]
+  set kept {}
+  foreach flop $flops {
+    if {$flop ni $head_names} {
+      lappend kept $flop
+    }
+  }
+  set flops $kept
+  dict for {key members} $groups {
+    set kept {}
+    foreach flop $members {
+      if {$flop ni $head_names} {
+        lappend kept $flop
+      }
+    }
+    if {[llength $kept]} {
+      dict set groups $key $kept
+    } else {
+      dict unset groups $key
+    }
   }
 
   # Top flops are shared out to fill the chains to one level. A partition
@@ -487,9 +534,10 @@ if {![llength $partitions]} {
     lappend points $chain_exit
     set length [expr {$inner_length + [llength $order]}]
     dict set lengths $index $length
-    lappend report_lines [format "chain %d scan_in\[%d\] scan_out\[%d\] length %d partition %s scan_out\[%d\] %d top %d wire_um %.1f tail %s" \
-      $index $index $index $length [$inst getName] $inner $inner_length [llength $order] \
-      [expr {double([scan_wire $points]) / $dbu}] [expr {[llength $order] ? [lindex $order end] : "partition"}]]
+    lappend report_lines [format "chain %d scan_in\[%d\] scan_out\[%d\] length %d partition %s scan_out\[%d\] %d top %d wire_um %.1f tail %s head %s" \
+      $index $index $index $length [$inst getName] $inner [expr {$inner_length - 1}] [llength $order] \
+      [expr {double([scan_wire $points]) / $dbu}] [expr {[llength $order] ? [lindex $order end] : "partition"}] \
+      [dict get $heads $index]]
   }
   if {$position != [llength $serpentine]} {
     error "scan_stitch: $position of [llength $serpentine] top flops placed on chains"
@@ -505,7 +553,7 @@ set longest [tcl::mathfunc::max {*}[dict values $lengths]]
 set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
 set balance [expr {$longest <= 1.1 * $shortest ? "ok" : "FAIL"}]
 set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-puts $file "design [$block getName] scan_flops [llength $flops] chains [dict size $lengths] shortest $shortest longest $longest"
+puts $file "design [$block getName] scan_flops [expr {[llength $flops] + ([info exists heads] ? [dict size $heads] : 0)}] chains [dict size $lengths] shortest $shortest longest $longest"
 puts $file [format "balance %s spread %.1f%% limit 10%%" $balance $spread]
 puts $file "bus groups walked whole $::scan_whole, spread flop by flop $::scan_split"
 foreach line [lsort -dictionary $report_lines] {
