@@ -38,6 +38,31 @@ if {$balance eq ""} {
   lappend failures "chain lengths unbalanced ($balance, limit 10%)"
 }
 
+# INVERTERS AT THE CHAIN ENDS
+# Counted on the database that the top netlist was written from, in a file
+# beside it (tests/scan/chain_inverters.tcl).
+set inverters_path [file rootname [lindex $netlists 0]].inverters
+if {![file exists $inverters_path]} {
+  puts "scan_shift: no inverter counts in $inverters_path"
+  exit 1
+}
+set inverters {}
+set file [open $inverters_path]
+foreach line [split [string trim [read $file]] \n] {
+  if {![regexp {^chain ([0-9]+) inverters ([0-9]+)$} $line -> index count]} {
+    puts "scan_shift: unreadable line in $inverters_path: $line"
+    exit 1
+  }
+  dict set inverters $index $count
+}
+close $file
+for {set index 0} {$index < $chains} {incr index} {
+  if {![dict exists $inverters $index]} {
+    lappend failures "chain $index missing from $inverters_path"
+    dict set inverters $index 0
+  }
+}
+
 # FLOPS IN THE NETLISTS
 # Every scan flop under the top must sit on a chain, so the chain lengths add
 # up to the flops found by walking the netlist hierarchy.
@@ -101,7 +126,7 @@ if {![file exists $cells]} {
 # SIMULATION
 set file [open $work/lengths.txt w]
 for {set index 0} {$index < $chains} {incr index} {
-  puts $file [dict get $lengths $index]
+  puts $file "[dict get $lengths $index] [dict get $inverters $index]"
 }
 close $file
 set sources [concat tests/scan/scan_shift_tb.v tests/scan/icg_cells.v $cells [glob sim/models/*.v] $netlists]

@@ -21,8 +21,9 @@ module scan_shift_tb;
     .scan_out (scan_out)
   );
 
-  // EXPECTED LENGTHS
+  // EXPECTED LENGTHS AND INVERTERS
   integer length [0:CHAINS-1];
+  integer inverters [0:CHAINS-1];
   integer file;
   integer count;
   integer chain;
@@ -39,9 +40,9 @@ module scan_shift_tb;
       $finish;
     end
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      count = $fscanf(file, "%d\n", length[chain]);
-      if (count != 1) begin
-        $display("SCAN FAIL no length for chain %0d", chain);
+      count = $fscanf(file, "%d %d\n", length[chain], inverters[chain]);
+      if (count != 2) begin
+        $display("SCAN FAIL no length and inverter count for chain %0d", chain);
         $finish;
       end
     end
@@ -65,8 +66,9 @@ module scan_shift_tb;
   end
 
   // SHIFT
-  // Every flop passes QN to the next SI, so a chain of odd length returns
-  // the pattern inverted. The first bits out are the flops' unknown start
+  // Every flop passes QN to the next SI, so a chain returns the pattern
+  // inverted when its length and the inverters at its ends add up to an odd
+  // number. The first bits out are the flops' unknown start
   // state, so the chain's length is one more than the count of leading X
   // bits.
   integer cycle;
@@ -110,7 +112,7 @@ module scan_shift_tb;
         else
           seen_known[chain] = 1'b1;
         if (cycle + 1 >= length[chain]) begin
-          expected = pattern[chain*MAX_BITS + cycle + 1 - length[chain]] ^ (length[chain] % 2);
+          expected = pattern[chain*MAX_BITS + cycle + 1 - length[chain]] ^ ((length[chain] + inverters[chain]) % 2);
           if (scan_out[chain] === 1'bx || scan_out[chain] === 1'bz)
             unknown[chain] = unknown[chain] + 1;
           else if (scan_out[chain] !== expected)
