@@ -53,7 +53,11 @@ Order rules:
 - SI of each flop is fed from QN of the flop before it. ``SDFHx1`` to
   ``SDFHx4`` have no Q, so every stage inverts and a chain of odd length
   returns its input inverted. We keep the inversion rather than add
-  inverters, and the shift test expects it.
+  inverters, and the shift test expects it. At the top the RTL's head
+  register feeds its partition through an inverter after ``QN``, so the
+  test also counts the inverters between each chain's ports and its ends on
+  the database (tests/scan/chain_inverters.tcl): one on every top chain
+  from run 10 on, none in the partitions.
 - In a partition the flops are cut into one strip per chain across the line
   from the ``scan_in`` pins to the ``scan_out`` pins (columns in the
   cluster, whose scan pins sit at the north and south ends of its spine

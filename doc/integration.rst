@@ -13,8 +13,11 @@ The array is not signed off. The current databases are cluster and
 load-store run 12 and top run 9, which was placed, balanced and routed on the
 views of partition runs 12. Each figure below names the run that gave it.
 Where run 9 has no figure of its own, the figure of top run 8 (built on
-partition run 10) is kept and named as such. The open items are listed at
-the end.
+partition run 10) is kept and named as such. Top run 10 followed on the same
+partitions with the scan heads in the RTL. It has the same die and the same
+pin ranges, and the figures that it changed are named as run 10: the pin
+order file, flat timing, the open items. The open items are listed at the
+end.
 
 Outline
 -------
@@ -63,7 +66,8 @@ Pins and keep-outs
 ------------------
 
 Every signal pin is on M5, on the north or the south edge. The positions
-below are from the routed database of top run 9. The pin order file
+below are from the routed databases of top runs 9 and 10, which place the
+pins within the same ranges in a different order. The pin order file
 doc/pins/array_pins.csv lists every pin along its edge with its layer,
 position and budget (Hand-off views).
 
@@ -73,7 +77,7 @@ position and budget (Hand-off views).
    * - edge
      - ports
      - pins
-     - position along the edge (um, run 9)
+     - position along the edge (um, runs 9 and 10)
    * - south
      - ``axi_*`` (AXI4 master, 128-bit data)
      - 394
@@ -316,7 +320,8 @@ Scan
    * - lengths (top run 9)
      - 2,409 (chains 0 to 7) and 2,408 (chains 8 to 10), 26,496 flops
 
-From top run 9 on, each chain starts at a scan head register in the top.
+From top run 9 on, each chain starts at a scan head register in the top,
+which is part of the RTL (``scan_head_q``) from run 10 on.
 Top run 8 had chains of 2,408 and 2,407 flops, 26,485 in all. Every stage
 inverts, because the ASAP7 scan flop has only an inverted output, so a
 chain of odd length (chains 0 to 7 in run 9) returns its input inverted.
@@ -683,18 +688,17 @@ the main ones are:
 
 - Neither partition has a sign-off run that passes, so the top's sign-off
   cannot pass either.
-- Flat insertion delay at SS (634.7 ps against 595 ps) and flat skew (172.3
-  ps at SS, 139.3 ps at FF, against 100 ps), from partition runs 12 and top
-  run 9.
+- Flat insertion delay at SS (625.7 ps against 595 ps) and flat skew (165.4
+  ps at SS, 133.2 ps at FF, against 100 ps), from partition runs 12 and top
+  run 10.
 - Hold at FF: cluster -15.4 ps and load-store unit -36.1 ps at their input
-  registers against the port budget (runs 12), top -5.2 ps on one scan link
-  (run 9). Flat timing has five misses, at most -5.2 ps. The hold ECO is
+  registers against the port budget (runs 12), top -2.0 ps on one scan link
+  (run 10). Flat timing has five misses, at most -2.0 ps. The hold ECO is
   the last stage of the cluster's final target from the next run on, and is
   left out of the load-store unit's.
 - Flat setup at SS: -2.3 ps on one bank write inside each cluster.
-- The top's equivalence and RTL checks fail on the 11 partition scan inputs,
-  because the scan head registers are added in placement and not in the RTL.
-- Slew over 0.32 ns on 66 pins of top run 9, on long routed spine wires.
+- Slew over 0.32 ns on 4 pins of top run 10 (66 in run 9), at the loads of
+  one net in the switch.
 - The load-store unit's utilization, 53.16% in run 12 against 52% within
   one point. The cluster (52.32%) and every hold-buffer share (cluster
   4.37%, load-store unit 8.91%, top 5.42%) pass, and so do both partitions'

@@ -364,6 +364,16 @@ across the levels is in flat_timing.rst.
      - 0
      - 279.288 x 372.330
      - array/route.rst
+   * - array
+     - 10
+     - GDS with both partitions' run 12, scan heads in the RTL; sign-off run
+     - -1.76 (flow, on scan_en); +13.3 (sign-off, SS)
+     - 0 (sign-off)
+     - -2.0 (sign-off, FF)
+     - 0
+     - 0
+     - 279.288 x 372.330
+     - array/route.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as

@@ -380,3 +380,75 @@ spread 11.3 ps at SS, and the spine taps sit 21.4 and 13.5 ps above the
 partitions' mean in that estimate (flat timing, runs/flat_timing.rst, reads
 4.4 and 12.3). Own checks: hold buffers 5.42% of cell area, SLVT 14.71% of
 cells.
+
+Run 10
+------
+
+Run 10 is the top from synthesis on the same views of partition runs 12
+(``make array-final NUM_CORES=6``). Its changes against run 9:
+
+- The scan heads are registers of the RTL (``scan_head_q``), so the top's
+  netlist and RTL agree at the partitions' ``scan_in`` pins. The stitching
+  walks through each head and keeps it first in its chain, and the port
+  register move puts it next to its pin.
+- Slew is repaired with a 35% margin at placement and after global routing,
+  and nets are held to 32 loads after global routing. On run 9 the routed
+  slew of the pins that ended over 250 ps was 1.22 times the global-route
+  estimate at the median and 1.49 times at the 90th percentile (6,289 pins
+  over 160 ps at global routing against 5,111 routed, read in one session
+  each on run 9's databases); 0.32 ns / 1.49 gives 0.215 ns, so the margin
+  was set to 35%.
+
+Figures, ps:
+
+.. code-block:: text
+
+   after the tree (cts_post.tcl)      setup -13.10    hold +8.94   (722 hold buffers)
+   after global routing and repair    setup -14.95    hold +10.04  (157 more; 1,278 buffers in 147 nets for slew and fanout)
+   detailed routing                   3948 577 380 5 0 violations, 47 min
+   final report                       setup -1.76     hold -0.40   (1 endpoint)
+
+The flow's setup miss is ``scan_en`` into ``u_lsu`` again, which only the
+flow times (the sign-off modes hold ``scan_en`` or give it the shift period).
+Tree step: 17 of 167 spine leaves over 40 um split with 46 buffer copies; the
+host tap got seven delay cells and the spine tap three.
+
+Sign-off (``signoff run signoff/array.toml``, build/s10-array-full), against
+run 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 9
+     - run 10
+   * - setup at SS
+     - +94.7
+     - +13.3
+   * - hold at FF
+     - -5.2 (1 endpoint)
+     - -2.0 (1 endpoint, a scan link from ``u_spine_mem/ix_data[157]`` to
+       ``u_useq/uop_data[127]``)
+   * - slew over 0.32 ns at SS
+     - 66 pins (worst 0.392 ns)
+     - 4 pins (worst 0.326 ns, loads of one net in ``u_xsw``)
+   * - equiv and rtl
+     - fail on 11 partition scan_in pins
+     - pass
+   * - clocks, routing, lvs, ir, grid, macros, power
+     - pass
+     - pass
+
+Setup at SS came down from +94.7 to +13.3 ps (a register-port path from
+``u_host/addr_q[1]`` to ``u_stream_ctl/kernel_length[60]``) and still passes.
+The remaining hold miss and the four slew pins are left to the ECO on the
+routed database, which has not run on the top yet.
+
+Own checks on run 10: hold buffers 4.97% of cell area, SLVT 14.58% of cells,
+the shift simulation passes on all 11 chains of 2,408 and 2,409 flops (it
+first failed every chain with every bit inverted, because the heads feed
+their partitions through an inverter; the test now counts those inverters,
+doc/dft.rst), idle power 7.03% parked after the workload and after a kernel
+that leaves input unread. The tap report still fails on 135 um of
+``clk_centre`` on M5 (runs/array/taps.rst). The pin order of the top moved
+with the new netlist and was written again (doc/pins/array_pins.csv).

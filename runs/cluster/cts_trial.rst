@@ -376,3 +376,251 @@ What is still missed or unchecked:
   them as untraced and clocking every cycle until it maps a clone to its
   gate.
 - Detailed routing, extraction and sign-off were not run on any trial.
+
+
+Run 13 tree, second round
+-------------------------
+
+The tree-step and outline changes of this round are committed on the
+branch ``run13`` (commit ``b46d03d``), from which partition run 13 is being
+routed. The flow of ``main`` does not carry them yet, because the new
+outlines move the top's die and with it the bump plan that sign-off reads
+for the top, which must then follow from a top run on run 13's views.
+
+After trial 10 we read the tree and the failing paths of its global-route
+database at SS (global-route parasitics, late arrival with the 5% derate),
+fixed the causes in the tree step, and ran four more trials on the outline
+of run 13 (doc/plan.rst, Partition outlines). Each ran the tree step and
+global routing at three threads on a new placement of the committed flow,
+and was measured as trials 1 to 10 were.
+
+Causes in trial 10
+~~~~~~~~~~~~~~~~~~
+
+- The scan-link setup misses are scan input paths. ``scan_in[1]`` reaches
+  ``u_srf/g_input[2].u_buffer/fetch_left[6]/SI`` through three HB4xp67
+  cells (``hold4100``, ``hold2714``, ``hold4101``), 413 ps at SS, and
+  ``scan_in[0]`` reaches ``cfg_count_q[2]/SI`` through three more. The
+  flow leaves ``scan_en`` free, and its SDC then gives the scan inputs a
+  maximum input delay of 0, so hold repair saw no setup limit on them.
+  Sign-off's ``func`` mode holds them to 800 ps like every other input.
+  ``xsw_rx_data[12]`` failed by 4.7 ps behind three HB4 cells that hold
+  repair had placed with placement parasitics, with no setup left for what
+  global routing added.
+- The latest sink, bank 2's clock pin at 337.7 ps, hangs on
+  ``clknet_2_3_0_clk_regs``, a BUFx24 with 23 loads over 155.5 um
+  (357 um of route guides). The branch buffer's output switches at
+  248.0 ps and its far leaf buffers at 334.0 ps. The tree step's estimate
+  misses most of that wire, so the macro buffer aimed at the mean landed
+  late.
+- The register tree starts with three delay buffers (outputs at 58.2,
+  85.2 and 111.8 ps), kept to match the gated branches.
+
+Trial 11 showed two more causes:
+
+- The builder hangs 314 inverters and buffers with open outputs
+  (``clkload*``) on its nets to balance the tree as it built it. A net with
+  such a load is not an inner net of buffers and gates, so the split below
+  left it alone. ``clknet_2_3_0_clk`` kept a CKINVDCx11 and nine leaf
+  buffers 22 to 40 um from its driver, which saw 156 to 175 ps of slew at
+  SS. ``delaybuf_0_clk`` took 54 ps behind it, on the way to the latest
+  sink of trial 11 (334.4 ps).
+- The split ran before the delay buffers above the gates were taken out,
+  and their loads then joined the nets above again.
+
+Trial 12 showed the last one: with every inner net cut, the copies of the
+buffers one level below the clk port landed on ``clknet_0_clk``, which
+then ran 184 um to 9 loads. The buffer at its far end switched 99 ps after
+its driver.
+
+Changes
+~~~~~~~
+
+- Both outlines shrink to 52% of the trial areas (doc/plan.rst, Partition
+  outlines).
+- flow/scripts/cts_post.tcl gives ``scan_in`` the functional 800 ps again
+  after the SDC is read, and hold repair keeps 15 ps of setup
+  (``-setup_margin 15``).
+- The builder's dummy loads are removed before the tree is reworked.
+- Leaf buffers more than 4 um from the centre of their sinks move there
+  (``leaf_split``). The builder left some up to 20 um from their only
+  register.
+- Inner nets of the ungated trees are cut to at most 12 loads within 40 um,
+  each group driven by a copy of the net's buffer at its centre
+  (``branch_split`` in flow/scripts/cts_tree.tcl). This runs after the
+  delay buffers above the gates are taken out, and leaves the nets driven
+  from the first two buffer levels below the clk port as built.
+- A port tap that lands more than 25 ps before its target gets a BUFx4 in
+  front of it (the load-store unit's record).
+
+The trials differ as follows:
+
+- Trial 11: the outline, the scan input limit, the hold repair's setup
+  margin, the leaf move, and the split before the gate delays are taken
+  out.
+- Trial 12: as trial 11 with the dummy loads removed and the split moved
+  after the gate delays. Its placement is new, because the flow's macro
+  hook now stands the two banks of each column one row apart
+  (flow/cluster/macros.tcl), and it holds 84 gate clones against trial
+  11's 47.
+- Trial 14: as trial 12 with the top two buffer levels left unsplit and
+  the port tap delay (no tap here was early enough to get one), on trial
+  12's placement. Trial 13 was a load-store unit trial.
+
+Results
+~~~~~~~
+
+Figures as for trials 1 to 10 (flow/scripts/cts_figures.tcl on each
+``5_1_grt`` database, one corner a session, and ``make cluster-holdshare``
+and ``make cluster-util`` with ``CHECK_INPUT`` set). Trials 11 to 14 stand
+in the smaller core, trial 10 and run 12 in the old one. Figures in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - trial 10
+     - trial 11
+     - trial 12
+     - trial 14
+   * - late clock arrival at SS, earliest to latest (ps)
+     - 230.8 to 373.5
+     - 225.4 to 337.7
+     - 228.6 to 334.4
+     - 267.3 to 355.9
+     - 231.2 to 320.6
+   * - late clock arrival at FF (ps)
+     - 144.2 to 255.6
+     - 143.9 to 221.8
+     - 146.6 to 225.0
+     - 175.2 to 234.2
+     - 148.9 to 197.5
+   * - mean register arrival at SS and FF (ps)
+     - 273.5, 177.6
+     - 256.3, 160.9
+     - 251.3, 160.5
+     - 293.1, 191.7
+     - 258.2, 162.0
+   * - input registers against the mean at SS (ps)
+     - -37.4 to +23.4
+     - -46.4 to +18.0
+     - -38.1 to +45.8
+     - -43.9 to +9.9
+     - -35.7 to +18.1
+   * - input registers against the mean at FF (ps)
+     - -22.3 to +36.2
+     - -22.0 to +13.4
+     - -19.5 to +36.1
+     - -28.1 to +5.2
+     - -15.5 to +17.8
+   * - input registers after the mean at FF (of 200)
+     - 77
+     - 37
+     - 37
+     - 5
+     - 108
+   * - port register skew at SS and FF (ps, bar 62.5)
+     - 37.4, 36.2
+     - 46.4, 22.0
+     - 46.4, 37.0
+     - 43.9, 28.1
+     - 35.7, 18.2
+   * - clock-pin slew at TT, worst (ps) and pins over 60
+     - 64.5, 6
+     - 38.1, 0
+     - 41.2, 0
+     - 42.9, 0
+     - 43.5, 0
+   * - setup WNS, TNS, endpoints at SS (ps)
+     - -15.4, -16.8, 2
+     - -39.0, -79.2, 6
+     - -5.4, -5.4, 1
+     - +28.4
+     - +30.8
+   * - setup WNS, TNS, endpoints at TT (ps)
+     - +129.3
+     - +120.0
+     - +145.2
+     - +152.7
+     - +157.2
+   * - setup WNS, TNS, endpoints at FF (ps)
+     - +204.4
+     - +205.5
+     - +226.4
+     - +219.9
+     - +229.8
+   * - hold WNS, TNS, endpoints at SS (ps)
+     - -17.6, -37.4, 5
+     - +12.2
+     - +1.1
+     - +2.1
+     - +9.7
+   * - hold WNS, TNS, endpoints at TT (ps)
+     - -13.8, -36.7, 5
+     - +7.7
+     - -4.1, -4.1, 1
+     - -3.7, -3.7, 2
+     - -1.6, -3.9, 4
+   * - hold WNS, TNS, endpoints at FF (ps)
+     - -23.4, -930.5, 78
+     - -16.3, -49.4, 8
+     - -10.4, -67.9, 22
+     - -15.1, -436.1, 52
+     - -18.0, -607.1, 101
+   * - hold buffers, share of cell area (hold_share check)
+     - 1,850, 4.37%
+     - 1,421, 3.55%
+     - 1,358, 3.38%
+     - 1,312, 3.25%
+     - 1,219, 3.02%
+   * - cell area (um2) and utilization (utilization check)
+     - 4,343.2, 52.32%
+     - 4,134.2, 50.79%
+     - 4,119.2, 52.10%
+     - 4,125.4, 52.14%
+     - 4,113.1, 52.05%
+   * - flow log after global routing, worst setup and hold (ps)
+     - -1.5, -18.3
+     - +2.2, -16.3
+     - +1.8, -10.4
+     - +3.0, -39.1
+     - +30.5, -18.0
+
+Trial 14 is the best, and the scripts as left give it. Against run 12 at
+global routing:
+
+- The latest sink comes 52.9 ps sooner at SS (320.6 against 373.5 ps) and
+  58.1 ps sooner at FF (197.5 against 255.6 ps). The spread of the late
+  arrivals at FF falls from 111.4 to 48.6 ps.
+- Setup passes at every corner (+30.8 ps at SS, against -15.4 ps on two
+  scan inputs). Each scan input now passes two HB4xp67 cells where it
+  passed three in trial 10, with +66.6 and +100.8 ps of setup slack at SS.
+- Hold at FF is -18.0 ps on 101 endpoints (TNS -607.1 ps) against -23.4 ps
+  on 78 (TNS -930.5 ps), and SS passes. Of the 101, 61 are bank data
+  inputs (``wd_in``), 21 are ``uop_q``, 14 are ``u_comm/received_word``
+  and 5 are other input registers. Trial 12 had fewer (-15.1 ps on 52).
+- Port register skew is 35.7 ps at SS and 18.2 ps at FF. The input
+  registers lie between -15.5 and +17.8 ps of the mean at FF, against up
+  to +36.2 ps in run 12.
+- Clock-pin slew is at most 43.5 ps at TT (bank 3's clock pin), hold
+  buffers take 3.02% of the cell area, and utilization is 52.05%.
+
+What is still missed or unchecked:
+
+- The latest sink at SS is 320.6 ps against the plan's 300 ps share. The
+  gated registers sit five stages from the clk pin (two tree levels, a
+  leaf, the gate and its leaf), and the register tree still starts with
+  three delay buffers to match them.
+- 108 of the 200 input registers are clocked after the mean at FF, by at
+  most 17.8 ps. The port leaves aim at 20 ps before the mean on the tree
+  step's estimate (placement parasitics, clock wires taken as M3), which
+  still misses part of the wire delay that global routing shows.
+- Hold at FF still fails at the bank data inputs and at input registers.
+  What the repair can add on the input paths is bounded by the setup
+  margin of 15 ps at SS. Both are left to the routed database's hold ECO.
+- Trial 12's floorplan and placement differ from trial 11's, so trials 11
+  and 12 differ by more than the scripts. Trial 14 shares trial 12's
+  placement.
+- Detailed routing, extraction and sign-off were not run on any trial.
+  Run 13's detailed routing starts from trial 14's databases.

@@ -262,3 +262,245 @@ What is still missed:
 - Utilization is under the check's band of 51 to 53%. The outline would
   have to shrink to come back into it, which this work does not change.
 - Detailed routing, extraction and sign-off were not run on any trial.
+
+
+Run 13 tree, second round
+-------------------------
+
+The tree-step and outline changes of this round are committed on the
+branch ``run13`` (commit ``b46d03d``), from which partition run 13 is being
+routed. The flow of ``main`` does not carry them yet, because the new
+outlines move the top's die and with it the bump plan that sign-off reads
+for the top, which must then follow from a top run on run 13's views.
+
+We read trial 5's global-route database at SS as for the cluster
+(runs/cluster/cts_trial.rst, Run 13 tree, second round), changed the tree
+step with the same scripts, and ran further trials on the outline of run 13
+(doc/plan.rst, Partition outlines), each from one new placement of the
+committed flow.
+
+Causes in trial 5
+~~~~~~~~~~~~~~~~~
+
+- The late ``store_word`` registers hang on port leaves that were fed from
+  long, loaded branch nets. ``clkport_71`` (eight ``store_word`` registers
+  at the north edge) was fed from ``clknet_3_7_0_clk_regs``, a BUFx24 with
+  16 loads over 97.7 um, whose output switched at 272.3 ps at SS. The
+  leaf's output switched at 359.9 ps, and ``store_word[32]`` was the
+  latest input register, 48.2 ps after the mean. The branch above it,
+  ``clknet_1_1_0_clk_regs``, carried 21 loads over 106.9 um. The tree
+  step's estimate put every port leaf between -52.1 and +15.4 ps of the
+  mean, because it misses most of the wire delay of such nets.
+- The setup misses at SS are scan input paths, as in the cluster: the flow's
+  SDC gives the scan inputs the whole cycle, and hold repair put HB4 cells
+  behind them (-53.3 ps at ``g_entry[15].value[18]/SI`` from ``scan_in[1]``).
+- The 84 ps of clock-pin slew at TT is on a lane 0 store entry whose leaf
+  buffer the builder placed 20 um from its only register. The leaf net
+  detoured through the crowded lanes on M2 and M3 (down to y = 4 um and
+  back). A leaf with one register was never moved, and the builder's dummy
+  loads (318 here) kept other leaves, and the inner nets above them, out
+  of the splits.
+
+Trial 12 showed one more: the port taps for ``command_addr`` went to the
+register tree's root net and clocked their registers 76.7 ps before the
+mean at SS, past the 62.5 ps that the port registers are held to.
+
+Changes
+~~~~~~~
+
+The changes are the cluster's. The port tap delay was added for the case
+above: a tap that still lands more than 25 ps before its target on the
+tree step's estimate gets a BUFx4 in front of it.
+
+- Trial 11: the outline, the scan input limit, the hold repair's setup
+  margin, and the split before the gate delays are taken out.
+- Trial 12: as trial 11 with the leaf move, the dummy loads removed and the
+  split moved after the gate delays.
+- Trial 13: as trial 12 with the port tap delay (two taps).
+- Trial 15: as trial 13 with the top two buffer levels left unsplit.
+
+Results
+~~~~~~~
+
+Figures as in the cluster's record, from flow/scripts/cts_figures.tcl on
+each ``5_1_grt`` database and ``make lsu-holdshare`` and ``make lsu-util``.
+Trials 11 to 15 stand in the smaller core, trial 5 and run 12 in the old
+one. Figures in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - trial 5
+     - trial 11
+     - trial 12
+     - trial 13
+     - trial 15
+   * - late clock arrival at SS, earliest to latest (ps)
+     - 265.7 to 414.1
+     - 247.6 to 401.8
+     - 249.1 to 411.5
+     - 223.9 to 386.3
+     - 251.2 to 395.7
+     - 249.8 to 379.9
+   * - late clock arrival at FF (ps)
+     - 164.5 to 288.2
+     - 154.8 to 267.2
+     - 160.5 to 279.9
+     - 145.1 to 253.5
+     - 159.6 to 262.6
+     - 158.4 to 250.0
+   * - mean register arrival at SS and FF (ps)
+     - 314.1, 198.9
+     - 287.0, 180.1
+     - 286.9, 181.4
+     - 286.0, 177.8
+     - 285.8, 177.6
+     - 277.1, 170.9
+   * - input registers against the mean at SS (ps)
+     - -23.7 to +52.3
+     - -54.5 to +48.2
+     - -54.5 to +74.5
+     - -76.7 to +47.7
+     - -50.6 to +47.7
+     - -43.1 to +50.2
+   * - input registers against the mean at FF (ps)
+     - -15.1 to +52.8
+     - -34.7 to +44.6
+     - -21.4 to +56.1
+     - -42.2 to +36.6
+     - -28.1 to +36.6
+     - -23.4 to +39.8
+   * - input registers after the mean at FF (of 934)
+     - 301
+     - 286
+     - 521
+     - 361
+     - 364
+     - 566
+   * - port register skew at SS and FF (ps, bar 62.5)
+     - 52.3, 52.8
+     - 54.5, 44.6
+     - 74.5, 56.1
+     - 76.7, 42.2
+     - 50.6, 36.6
+     - 50.2, 39.8
+   * - clock-pin slew at TT, worst (ps) and pins over 60
+     - 69.7, 25
+     - 84.0, 6
+     - 148.0, 12
+     - 26.4, 0
+     - 26.4, 0
+     - 27.1, 0
+   * - setup WNS, TNS, endpoints at SS (ps)
+     - -42.0, -105.0, 15
+     - -53.3, -114.6, 3
+     - +1.7
+     - -4.2, -16.2, 7
+     - -3.1, -14.1, 8
+     - -6.6, -11.8, 2
+   * - setup WNS, TNS, endpoints at TT (ps)
+     - +106.8
+     - +106.2
+     - +148.1
+     - +143.6
+     - +144.1
+     - +148.0
+   * - setup WNS, TNS, endpoints at FF (ps)
+     - +190.1
+     - +189.8
+     - +228.0
+     - +218.4
+     - +221.2
+     - +223.6
+   * - hold WNS, TNS, endpoints at SS (ps)
+     - +22.7
+     - -9.7, -16.6, 3
+     - -47.2, -457.2, 43
+     - +9.1
+     - +9.2
+     - -3.6, -5.4, 2
+   * - hold WNS, TNS, endpoints at TT (ps)
+     - -2.4, -2.4, 1
+     - -17.0, -506.4, 67
+     - -48.7, -1755.9, 179
+     - -1.6, -1.6, 1
+     - -5.7, -8.2, 2
+     - -12.5, -21.9, 4
+   * - hold WNS, TNS, endpoints at FF (ps)
+     - -34.6, -853.6, 136
+     - -38.9, -3366.6, 325
+     - -59.0, -6907.0, 385
+     - -12.5, -126.8, 19
+     - -21.3, -167.9, 24
+     - -15.4, -432.5, 124
+   * - hold buffers, share of cell area (hold_share check)
+     - 4,236, 8.91%
+     - 3,301, 7.41%
+     - 3,374, 7.57%
+     - 3,162, 7.11%
+     - 3,149, 7.09%
+     - 3,307, 7.42%
+   * - cell area (um2) and utilization (utilization check)
+     - 4,870.6, 53.16%
+     - 4,561.4, 50.42%
+     - 4,567.7, 52.24%
+     - 4,559.0, 52.16%
+     - 4,557.4, 52.14%
+     - 4,572.1, 52.28%
+   * - flow log after global routing, worst setup and hold (ps)
+     - +0.1, -38.3
+     - +0.1, -35.6
+     - +0.3, -59.0
+     - +1.8, -13.3
+     - +3.7, -21.3
+     - +0.9, -15.4
+
+Trial 15 has the scripts as left, the same as the cluster's trial 14, and
+run 13 is built from it. Against run 12 at global routing:
+
+- The latest sink comes 34.2 ps sooner at SS (379.9 against 414.1 ps) and
+  38.2 ps sooner at FF (250.0 against 288.2 ps). The mean falls by 37 ps at
+  SS.
+- No clock pin is over 60 ps at TT (27.1 ps at a register file's read
+  clock, against 69.7 ps and 25 pins). The detoured lane 0 store leaves of
+  trials 5 and 11 (84.0 and 148.0 ps) are gone since trial 12, which
+  brought the leaf moves and the removal of the dummy loads.
+- Setup at SS fails on 2 endpoints by up to 6.6 ps (``axi_wready`` into
+  ``u_wr/u_w/skid[143]``), against -42.0 ps on 15. No scan input fails.
+- Hold at FF is -15.4 ps on 124 endpoints (TNS -432.5 ps) against
+  -34.6 ps on 136 (TNS -853.6 ps). Of the 124, 103 are the AXI read data
+  registers ``u_rd/r_data``, 4 are store entry scan links and the rest are
+  input registers.
+- Port register skew is 50.2 ps at SS and 39.8 ps at FF, against 52.3 and
+  52.8 ps. The port tap delay gave 4 taps a BUFx4. Trial 12, without it,
+  had ``command_addr`` 76.7 ps before the mean at SS.
+- Hold buffers take 7.42% of the cell area, and utilization is 52.28%.
+
+What is still missed or unchecked:
+
+- The latest sink at SS is 379.9 ps against the plan's 300 ps share, and
+  the mean (277.1 ps) is near that share on its own. The latest registers
+  are lane 0 store entries at the east end, beside the register files.
+  On their path at SS, ``clknet_1_1_0_clk`` (7 loads over 96 um, one of
+  the nets that trial 15 leaves unsplit) takes 87 ps to its far load at the
+  register files, the next two stages 44 and 34 ps, and the leaf to its
+  gate 74 ps, against about 30 ps a stage elsewhere. We did not find why
+  the nets there route so slowly (their guides are 3 to 4 times their
+  half-perimeter).
+- 566 of the 934 input registers are clocked after the mean at FF, by at
+  most 39.8 ps (run 12: 301, by up to 52.8 ps). The latest of them are
+  gated port registers (``u_wr/u_w/skid`` and ``data`` behind their
+  gates), which get no port leaf.
+- Hold at SS (-3.6 ps on 2 scan links) and at TT (-12.5 ps on 4) fail
+  where run 12 passed at SS and failed by 2.4 ps at TT. Hold at FF fails at
+  the AXI read data registers, which trial 13 did not. Both are left to
+  the routed database.
+- Trial 13 (with the top two buffer levels split) had fewer hold misses
+  at FF (-21.3 ps on 24) and fewer input registers after the mean (364),
+  but a later latest sink (395.7 ps). Run 13 takes trial 15, because the
+  cluster's trial 14 needs that change and both partitions share the
+  scripts.
+- Detailed routing, extraction and sign-off were not run on any trial.
+  Run 13's detailed routing starts from trial 15's databases.

@@ -14,7 +14,7 @@ SRAMs), `cluster` (placed four times, the west pair mirrored) and `lsu`
 (four 128x64 1R1W register files). The specification is doc/plan.rst and
 doc/interface.rst.
 
-![Routed top, run 9](runs/array/routed.png)
+![Routed top, run 10](runs/array/routed.png)
 
 ## Status
 
@@ -24,52 +24,56 @@ databases of cluster and lsu run 12 and of top run 9 with the configuration
 and pending list of that commit, and every level fails (runs/release.rst).
 The databases were built by the flow of commit `f1f69f0` (partitions) and
 `9a9c906` (top); `make signoff` from a clean checkout has not been run at
-the release commit. The full-size RTL passes its self-checking testbench and
-is frozen at `b0b911e` (doc/plan.rst, RTL freeze).
+the release commit. Since the release, top run 10 (commit `861f45b`, on the
+same partition runs) has the scan heads in the RTL and passes equiv and rtl.
+The full-size RTL passes its self-checking testbench. It was frozen at
+`b0b911e`, and the scan heads are the one functional-neutral change since
+(doc/plan.rst, RTL freeze).
 
 Closed at every level: the SRAM supply, grid, lvs, macros, drop and drc,
 setup at FF, the hold-buffer and SLVT shares, the scan chains and their
 shift simulation, idle power, the die-area goals, and every function check
 (design, bench, coverage, mutants, gatesim). The top's setup at SS and its
-drop now pass too (top run 9). Open, each with its row in signoff/pending:
+drop pass too, and so do its equiv and rtl checks (top run 10). Open, each
+with its row in signoff/pending:
 
 - Hold at FF: the partitions' input registers against the port budget
-  (cluster -15.4 ps, lsu -36.1 ps) and one scan link at the top (-5.2 ps).
-  Flat timing has five misses, at most -5.2 ps. The hold ECO is now the
+  (cluster -15.4 ps, lsu -36.1 ps) and one scan link at the top (-2.0 ps).
+  Flat timing has five misses, at most -2.0 ps. The hold ECO is now the
   last stage of `make cluster-final` (not yet in a signed run) and is left
   out of the lsu's, whose repair broke setup on a scan input.
 - Setup at SS on one scan link in each partition (cluster -7.8 ps, lsu
   -23.7 ps), and flat -2.3 ps on a bank write inside each cluster.
 - The partition clock trees: TT clock-pin slew (cluster 95.9 ps on 13 pins,
-  lsu 60.95 ps on 2), flat insertion 634.7 ps at SS and flat skew 172.3 ps.
-- Slew over 0.32 ns at SS on 13 cluster, 16 lsu and 66 top pins.
-- Two M4 spacing markers at the cluster banks' first read-data pin.
-- The top's equiv and rtl checks on the 11 partition scan inputs, which now
-  pass a scan head register that the flow adds in placement.
+  lsu 60.95 ps on 2), flat insertion 625.7 ps at SS and flat skew 165.4 ps.
+- Slew over 0.32 ns at SS on 13 cluster, 16 lsu and 4 top pins.
+- Two M4 spacing markers at the cluster banks' first read-data pin, where
+  the banks of a column abut (the floorplan now leaves a row between them,
+  not yet in a routed run).
 - The lsu's utilization (53.16% against 52% within one point).
-- The H-tree is not held to M6 and M7 everywhere (8 global-route guides off
-  those layers in top run 9).
+- The H-tree is not held to M6 and M7 everywhere (135 um of `clk_centre`
+  on M5 in top run 10).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock at SS, setup | 800 MHz, WNS >= 0 | cluster -7.8 ps on scan_in[0] (2 endpoints), lsu -23.7 ps on scan_in[1] (1 endpoint), top +94.7 ps; flat -2.3 ps (4 endpoints in the clusters) | cluster and lsu run 12, top run 9, flat on both | `f1f69f0`, `9a9c906` |
-| hold at FF | >= 0 | cluster -15.4 ps (47 endpoints) and lsu -36.1 ps (175 endpoints) at their input registers, top -5.2 ps (1 endpoint); flat -5.2 ps (5 endpoints) | same | same |
+| core clock at SS, setup | 800 MHz, WNS >= 0 | cluster -7.8 ps on scan_in[0] (2 endpoints), lsu -23.7 ps on scan_in[1] (1 endpoint), top +13.3 ps; flat -2.3 ps (4 endpoints in the clusters) | cluster and lsu run 12, top run 10, flat on both | `f1f69f0`, `861f45b` |
+| hold at FF | >= 0 | cluster -15.4 ps (47 endpoints) and lsu -36.1 ps (175 endpoints) at their input registers, top -2.0 ps (1 endpoint); flat -2.0 ps (5 endpoints) | same | same |
 | setup / hold uncertainty | 40 ps / 8 ps | in every SDC | constraints/ | `dc65686` |
 | AXI input and output delay | 560 ps | in the SDC; the load-store unit keeps 550 ps of it inside | constraints/, doc/plan.rst | `dc65686` |
 | register port delay | 680 ps | in the SDC | constraints/ | `dc65686` |
 | partition utilization | 52% (routed) | cluster 52.32% (passes within 1 point), lsu 53.16% (fails by 0.16) | run 12, make cluster-util lsu-util | `f1f69f0` |
-| die area (the specification's goals) | cluster 14,600, lsu 11,850, array 106,100 um2 | cluster 14,186, lsu 11,809, array 103,987 | partitions run 12, top run 9 | `f1f69f0`, `9a9c906` |
+| die area (the specification's goals) | cluster 14,600, lsu 11,850, array 106,100 um2 | cluster 14,186, lsu 11,809, array 103,987 | partitions run 12, top runs 9 and 10 | `f1f69f0`, `861f45b` |
 | channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 5, doc/floorplan.rst | `9a9c906` |
-| insertion delay | at most 595 ps | flat 634.7 ps at SS (fails), 432.3 ps at FF | top run 9 with partitions run 12, runs/flat_timing.rst | `9a9c906` |
-| skew | at most 100 ps | flat 172.3 ps at SS, 139.3 ps at FF (fail) | same | same |
-| five partition taps | within 25 ps | flat 14.6 ps at SS, 12.8 ps at FF | same | same |
-| spine taps | within 25 ps of the partitions' mean | flat 4.4 and 12.3 ps at SS, 2.3 and 4.6 ps at FF | same | same |
-| clock-pin slew | at most 60 ps at TT | cluster 95.9 ps (13 pins), lsu 60.95 ps (2 pins), top passes | sign-off, runs 12 and 9 | `f1f69f0`, `9a9c906` |
-| hold buffers | under 10% of cell area per level | cluster 4.37%, lsu 8.91%, top 5.42% | make own-checks on the routed databases | `f1f69f0`, `9a9c906` |
-| idle power | at most 15% of full load at TT | 7.25% parked after the workload, 7.24% after a kernel that leaves input unread | make idle-power on partitions run 12 and top run 9 | `dc65686` |
-| SLVT share | at most 25% of cells | cluster 22.98%, lsu 22.77%, top 14.71% | make own-checks | `f1f69f0`, `9a9c906` |
-| static IR drop | 1.0% in a partition, 2.0% at the top | cluster 0.33% and 0.29%, lsu 0.35% and 0.29%, top 1.59% and 1.29% (VDD, VSS) | sign-off, runs 12 and 9 | `f1f69f0`, `9a9c906` |
-| scan chains | balanced within 10%, every chain shifts | cluster 0.8%, lsu 1.1%, top 0.0% (11 chains); shift simulation passes on every final netlist | make scan-sims on runs 12 and 9, doc/dft.rst | `dc65686` |
+| insertion delay | at most 595 ps | flat 625.7 ps at SS (fails), 424.4 ps at FF | top run 10 with partitions run 12, runs/flat_timing.rst | `861f45b` |
+| skew | at most 100 ps | flat 165.4 ps at SS, 133.2 ps at FF (fail) | same | same |
+| five partition taps | within 25 ps | flat 6.1 ps at SS, 6.5 ps at FF | same | same |
+| spine taps | within 25 ps of the partitions' mean | flat 10.4 and 13.3 ps at SS, 1.0 and 6.3 ps at FF | same | same |
+| clock-pin slew | at most 60 ps at TT | cluster 95.9 ps (13 pins), lsu 60.95 ps (2 pins), top passes | sign-off, runs 12 and 10 | `f1f69f0`, `861f45b` |
+| hold buffers | under 10% of cell area per level | cluster 4.37%, lsu 8.91%, top 4.97% | make own-checks on the routed databases | `f1f69f0`, `861f45b` |
+| idle power | at most 15% of full load at TT | 7.03% parked after the workload, 7.03% after a kernel that leaves input unread | make idle-power on partitions run 12 and top run 10 | `861f45b` |
+| SLVT share | at most 25% of cells | cluster 22.98%, lsu 22.77%, top 14.58% | make own-checks | `f1f69f0`, `861f45b` |
+| static IR drop | 1.0% in a partition, 2.0% at the top | cluster 0.33% and 0.29%, lsu 0.35% and 0.29%, top 1.58% and 1.29% (VDD, VSS) | sign-off, runs 12 and 10 | `f1f69f0`, `861f45b` |
+| scan chains | balanced within 10%, every chain shifts | cluster 0.8%, lsu 1.1%, top 0.0% (11 chains); shift simulation passes on every final netlist | make scan-sims on runs 12 and 10, doc/dft.rst | `7d16ec3` |
 | MAC per cycle | 8 | 8.000 | bench run `workload` | `b0b911e` |
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` | `b0b911e` |
 | bank accesses per cycle | 16 | 16.000 | bench run `workload` | `b0b911e` |
