@@ -25,8 +25,8 @@ own = $(call orfs,$(1)) -f flow/steps.mk own-step STEP_SCRIPT=$(2)
 upto = $(wordlist 1,$(lastword $(subst :, ,$(filter $(1):%,$(join $(STAGES),$(addprefix :,$(shell seq $(words $(STAGES)))))))),$(STAGES))
 
 define level_rules
-# A partition's hold ECO (flow/eco.mk) runs after the flow's final stage and
-# before its abstract.
+# The routed-database ECO (flow/eco.mk) runs after the flow's final stage
+# and before its abstract, at every level in HOLD_ECO_LEVELS.
 $(foreach stage,$(STAGES),$(1)-$(stage)):
 	$$(call orfs,$(1)) $$(foreach stage,$$(filter-out abstract,$$(call upto,$$(subst $(1)-,,$$@))),$$(call orfs_target,$$(stage)))
 	$$(if $$(filter final abstract,$$(subst $(1)-,,$$@)),$$(call hold_eco_stage,$(1)))

@@ -1,37 +1,41 @@
-# HOLD ECO
-# make LEVEL-hold-eco repairs hold on the level's routed and filled database
-# (flow variant base) into the variant holdeco, routes the changed nets in a
-# scratch session, checks them on the whole design and runs the flow's final
-# report and GDS on that variant. HOLD_ECO_HOME points it at another work
-# folder laid out as the flow's (results/asap7/LEVEL/base with 6_1_fill.odb
-# and 6_1_fill.sdc). For the levels in HOLD_ECO_LEVELS it is the last stage
-# of LEVEL-final.
+# ROUTED-DATABASE ECO
+# make LEVEL-hold-eco repairs slew, capacitance and then hold on the
+# level's routed and filled database (flow variant base) into the variant
+# holdeco, routes the changed nets in a scratch session, checks them on the
+# whole design and runs the flow's final report and GDS on that variant.
+# The repair times sign-off's own modes and constraints, not the flow's.
+# HOLD_ECO_HOME points it at another work folder laid out as the flow's
+# (results/asap7/LEVEL/base with 6_1_fill.odb and 6_1_fill.sdc, and the
+# final stage's 6_vt_swap.txt for a partition). For the levels in
+# HOLD_ECO_LEVELS it is the last stage of LEVEL-final.
 HOLD_ECO_VARIANT = holdeco
-# The load-store unit is left out of its final target. Its ECO on run 12
-# took setup at SS at sign-off from -23.7 to -158.3 ps (two more HB4xp67
-# behind scan_in[2], five in a row) and output setup to -10.7 ps
-# (scan_out[0]), because the repair reads the flow's constraints, in which
-# SCAN_EN_FREE gives the scan ports the whole cycle, while sign-off's func
-# mode holds them to 800 ps.
-HOLD_ECO_LEVELS = cluster
+HOLD_ECO_LEVELS = cluster lsu array
 # Three threads, pinned, because detailed routing repeats exactly only at a
 # fixed thread count. The ECO's figures in runs/ were made with three.
 HOLD_ECO_CORES = 3
 
+# The repair and its figures cover every corner that sign-off times, so the
+# typical one is added to the flow's two. The top's typical view of each
+# partition comes from the same views folder as its slow and fast ones.
+HOLD_ECO_CORNERS = CORNERS="slow fast typ" \
+  TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(foreach name,$$(PARTITIONS),$$(VIEWS)/$$(name)_typ.lib)'
+
 hold_eco_home = $(or $(HOLD_ECO_HOME),build/$(1))
 hold_eco_results = $(call hold_eco_home,$(1))/results/asap7/$(1)
 hold_eco_orfs = $(call orfs,$(1)) NUM_CORES=$(HOLD_ECO_CORES) \
-  FLOW_VARIANT=$(HOLD_ECO_VARIANT) WORK_HOME=$(call hold_eco_home,$(1))
+  FLOW_VARIANT=$(HOLD_ECO_VARIANT) WORK_HOME=$(call hold_eco_home,$(1)) $(HOLD_ECO_CORNERS)
 hold_eco_skip = $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/hold_eco_skip_nets.txt
 hold_eco_scripts = $(addprefix flow/scripts/,hold_eco_route.tcl hold_eco_scratch.tcl \
-  hold_eco_splice.tcl hold_eco_check.tcl hold_eco_measure.tcl hold_eco_extract.tcl)
+  hold_eco_splice.tcl hold_eco_check.tcl hold_eco_measure.tcl hold_eco_extract.tcl hold_eco_load.tcl)
 
 define hold_eco_rules
 # A try that stops on GRT-0183 adds a net to hold_eco_skip_nets.txt
 # (hold_eco.tcl), and the next try leaves it alone. Any other stop, or a try
 # that adds no net, ends the stage.
 $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_hold_eco_grt.odb: \
-    $(call hold_eco_results,$(1))/base/6_1_fill.odb flow/scripts/hold_eco.tcl
+    $(call hold_eco_results,$(1))/base/6_1_fill.odb flow/scripts/hold_eco.tcl \
+    $(addprefix flow/scripts/,hold_eco_load.tcl hold_eco_measure.tcl hold_eco_extract.tcl) \
+    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 	rm -f $(call hold_eco_skip,$(1))
 	for try in 1 2 3 4 5 6; do \
 	  before=$$$$(cat $(call hold_eco_skip,$(1)) 2>/dev/null | wc -l); \

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/scripts/hold_eco_load.tcl
 source flow/scripts/hold_eco_measure.tcl
 source flow/scripts/hold_eco_splice.tcl
 
@@ -19,13 +20,40 @@ if {![file exists $::env(RESULTS_DIR)/$source_odb]} {
   error "hold_eco: no $::env(RESULTS_DIR)/$source_odb"
 }
 
-# PARASITICS BEFORE
-lassign [hold_eco_measure $source_odb $source_sdc before] spef before
-load_design $source_odb $source_sdc
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# THRESHOLD FLAVOURS OF THE FINAL STAGE
+# The partitions' final stage swaps SLVT cells with slack to spare to LVT
+# (flow/scripts/vt_swap.tcl) after 6_1_fill.odb is written, and sign-off
+# reads the swapped 6_final.odb. The swaps of that stage are applied here
+# first, so that the repair starts from the netlist that sign-off timed.
+hold_eco_read $::env(RESULTS_DIR)/$source_odb
+set block [ord::get_db_block]
+set swapped 0
+if {[string match *final_pre.tcl [expr {[info exists ::env(PRE_FINAL_REPORT_TCL)] ? $::env(PRE_FINAL_REPORT_TCL) : ""}]]} {
+  set plan_file $::env(RESULTS_DIR)/../$source_variant/6_vt_swap.txt
+  if {![file exists $plan_file]} {
+    error "hold_eco: no $plan_file, the threshold swaps of the final stage"
+  }
+  set file [open $plan_file]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {[llength $line] != 2 || $inst eq "NULL" || $master eq "NULL"} {
+      error "hold_eco: unusable line in $plan_file: $line"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  close $file
 }
+puts "hold_eco: $swapped cells swapped to LVT as in the final stage"
+set start_odb $::env(RESULTS_DIR)/hold_eco_source.odb
+write_db $start_odb
+
+# PARASITICS AND FIGURES BEFORE
+# The repair times sign-off's func mode at every corner of CORNERS.
+lassign [hold_eco_measure $start_odb before 1] spef before
+hold_eco_annotate func $spef
 report_worst_slack -max
 report_worst_slack -min
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -84,6 +112,14 @@ source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 
+# Nets that the repair changes get placement parasitics, and every other
+# net keeps its SPEF. Without a parasitics source the resizer warns with
+# EST-0027 and times a changed net with no wire at all, and its slew repair
+# on cluster run 12 left the bank arbiters at 407 ps once routed. With
+# global-route parasitics the slew repair of top run 9 was still on its
+# first nets after more than ten minutes and was stopped.
+est::set_parasitics_src placement
+
 # The incremental global router stops the repair with GRT-0183 (heap
 # underflow during 3D maze routing) on some new buffer nets. On the
 # load-store unit's run 12 a delay cell at the midpoint of store_head[72],
@@ -107,7 +143,97 @@ if {[file exists $skip_file]} {
   close $file
 }
 puts "hold_eco: [llength $skipped] nets left alone by the repair"
-if {[catch {repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose} message]} {
+
+# SLEW AND CAPACITANCE MARGIN
+# A net that the repair changes is timed on placement parasitics until it
+# is routed again. The margin makes the highest ratio of routed to
+# estimated slew measured before the repair (hold_eco_extract.tcl) fit
+# under the limit, and serves for capacitance as well.
+set ratio [dict get $before slew_ratio highest]
+set electrical_margin [expr {max(0, int(ceil(100.0 * (1.0 - 1.0 / $ratio))))}]
+puts "hold_eco: routed slew up to $ratio times the estimate on [dict get $before slew_ratio pins] pins, margin $electrical_margin%"
+
+# NETS FOR THE SLEW AND CAPACITANCE REPAIR
+# Only nets over a limit on their routed parasitics, at any corner, are
+# repaired. Every other net is held dont_touch for the repair, since its
+# routed figure is exact and the margin would only make it move. Nets at
+# cells held dont_touch (the top's H-tree and tap gates) stay held, as in
+# the repair after global routing, and are listed.
+set violating [dict create]
+foreach check {max_slew max_capacitance} {
+  foreach violation [hold_eco_violations $check] {
+    # The timer prints names without the database's escapes.
+    set name [lindex $violation 0]
+    set term "NULL"
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+      set slash [string last / $candidate]
+      if {$slash < 0} {
+        set term [$block findBTerm $candidate]
+      } else {
+        set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          set term [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+        }
+      }
+      if {$term ne "NULL"} {
+        break
+      }
+    }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "hold_eco: no net at $name, which is over its $check limit"
+    }
+    dict set violating [[$term getNet] getName] [$term getNet]
+  }
+}
+set at_held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $violating [$net getName]]} {
+        lappend at_held [$net getName]
+        dict unset violating [$net getName]
+      }
+    }
+  }
+}
+set held_for_design {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch] &&
+      ![dict exists $violating [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_for_design $net
+  }
+}
+puts "hold_eco: [dict size $violating] nets over a slew or capacitance limit to repair"
+puts "hold_eco: [llength $at_held] such nets at cells held dont_touch left alone: [lsort -unique $at_held]"
+
+# The func SDC holds scan_en low, and the resizer leaves a net with a
+# constant value alone. Sign-off still checks slew there (lsu run 12: 16
+# scan enable pins of lane 0's store entries at 332.5 ps), so the case is
+# lifted for the slew and capacitance repair and set again for hold.
+set scan_enable [get_ports scan_en]
+if {[catch {
+  unset_case_analysis $scan_enable
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
+  set_case_analysis 0 $scan_enable
+  foreach net $held_for_design {
+    $net setDoNotTouch 0
+  }
+  set held_for_design {}
+  set design_added 0
+  set design_resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr design_added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      incr design_resized
+    }
+  }
+  puts "hold_eco: slew and capacitance repair added $design_added cells and resized $design_resized"
+  repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose
+} message]} {
   if {$message ne "GRT-0183"} {
     error $message
   }
@@ -239,6 +365,25 @@ puts "hold_eco: [llength $changed_cells] cells changed, [dict size $touched] net
 # Detailed routing follows in hold_eco_route.tcl, which takes the guides
 # of the touched nets from this session.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
+
+# The incremental global router can also take the wires off nets that the
+# repair did not touch (two on top run 9, u_host/_0095_ and
+# u_spine_mem/_1026_). They get their wires back from the DEF as above.
+set restored [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched $name] &&
+      [llength [net_pins $net]] > 1 && [$net getWire] eq "NULL"} {
+    if {[$net getNonDefaultRule] ne "NULL" || [dict get $nets_before $name] ne [net_pins $net]} {
+      error "hold_eco: $name lost its wires in global routing and cannot take them from the DEF"
+    }
+    dict set restored $name $net
+  }
+}
+if {[dict size $restored] > 0} {
+  hold_eco_splice $block $source_def $restored
+}
+puts "hold_eco: [dict size $restored] untouched nets given their wires back after global routing"
 log_cmd write_db $::env(RESULTS_DIR)/6_hold_eco_grt.odb
 write_guides $::env(RESULTS_DIR)/hold_eco_all.guide
 

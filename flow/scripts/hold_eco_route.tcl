@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/scripts/hold_eco_load.tcl
 source flow/scripts/hold_eco_measure.tcl
 source flow/scripts/hold_eco_splice.tcl
 
@@ -260,17 +261,10 @@ foreach name {6_1_fill.sdc 6_final.sdc} {
   file copy -force $::env(RESULTS_DIR)/6_hold_eco_grt.sdc $::env(RESULTS_DIR)/$name
 }
 
-# PARASITICS AFTER
-set before [hold_eco_read_figures $::env(REPORTS_DIR)/hold_eco_before.txt]
-lassign [hold_eco_measure 6_1_fill.odb 6_1_fill.sdc after] spef after
+# PARASITICS AND FIGURES AFTER
+set before [hold_eco_read_lines $::env(REPORTS_DIR)/hold_eco_before.txt]
+lassign [hold_eco_measure $::env(RESULTS_DIR)/6_1_fill.odb after] spef after
 puts [format "hold_eco: routing took %.1f minutes in %d rounds, check left %d markers, the scratch router %d" \
   $minutes [expr {min($round, $rounds)}] $check_markers $violations]
-puts "hold_eco: worst slack (ps)      before    after"
-foreach corner $::env(CORNERS) {
-  foreach check {setup hold} {
-    puts [format "hold_eco:   %-6s %-6s %9.1f %8.1f" $corner $check \
-      [dict get $before $check $corner] [dict get $after $check $corner]]
-  }
-}
-puts [format "hold_eco:   endpoints missing hold %3d %8d" \
-  [dict get $before hold_endpoints all] [dict get $after hold_endpoints all]]
+hold_eco_report $before $after
+hold_eco_setup_guard $before $after [lindex $::env(CORNERS) 0]

@@ -380,3 +380,87 @@ spread 11.3 ps at SS, and the spine taps sit 21.4 and 13.5 ps above the
 partitions' mean in that estimate (flat timing, runs/flat_timing.rst, reads
 4.4 and 12.3). Own checks: hold buffers 5.42% of cell area, SLVT 14.71% of
 cells.
+
+ECO on run 9
+------------
+
+The routed-database ECO (runs/lsu/route.rst, ECO against sign-off's
+constraints) is now the last stage of ``make array-final``. We ran it on a
+copy of run 9 with the partitions' run 12 views from that run
+(``make array-hold-eco`` in a work folder of its own, three threads). The
+whole stage took 67 minutes: the repair 5, routing 50, then extraction,
+timing, the final report and GDS.
+
+Before the repair the stage's figures equal sign-off's on run 9 in func
+mode (setup at SS 94.7 ps, hold at FF -5.2 ps, 66, 54 and 59 slew pins at
+SS, TT and FF). The 66 slew pins lie on eight nets. Routed slew on the spine
+is up to twice the placement estimate (``u_xsw/_1567_/B``, 387.0 ps routed
+and 190.2 ps estimated, highest of 4,782 load pins at 160 ps or more), so
+the eight nets were repaired with a margin of 51%:
+
+.. code-block:: text
+
+   hold_eco: routed slew up to 2.035 times the estimate on 4782 pins, margin 51%
+   hold_eco: 8 nets over a slew or capacitance limit to repair
+   [INFO RSZ-0038] Inserted 14 buffers in 8 nets.
+   hold_eco: slew and capacitance repair added 14 cells and resized 3
+   hold_eco: 51 cells added, 3 resized
+   hold_eco: 2 untouched nets given their wires back after global routing
+   hold_eco_route: round 1, 99 nets, 3 router violations, 13 check markers on them, 35.1 minutes so far
+   hold_eco_route: round 2, 8 nets, 0 router violations, 1 check markers on them, 48.6 minutes so far
+   hold_eco_route: round 3, 1 nets, 0 router violations, 0 check markers on them, 50.2 minutes so far
+
+The 14 buffers split the long ``u_spine_mem`` wires (BUFx4f to BUFx6f every
+few tens of microns) and the ``u_xsw`` net of 123 loads (two BUFx24), and
+three ``u_spine_mem`` drivers were sized up. The hold repair added 37
+HB4xp67. No net at a held cell (H-tree, tap gates) was over a limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage's per-corner timing, func)
+     - run 9
+     - after the ECO
+   * - setup at SS, TT, FF (ps)
+     - 94.7, 236.8, 301.1
+     - 95.0, 237.0, 301.3
+   * - hold at SS, TT, FF (ps)
+     - 20.5, 12.3, -5.2 (1 endpoint)
+     - 26.1, 17.2, 3.8
+   * - slew pins over 320 ps at SS, TT, FF
+     - 66, 54, 59 (worst 391.7 ps)
+     - 0, 0, 0
+   * - capacitance pins over the limit
+     - 0
+     - 0
+   * - cells added, resized
+     -
+     - 14 buffers and 37 HB4xp67, 3 resized
+   * - nets routed, router violations, check markers
+     -
+     - 99 + 8 + 1 in 3 rounds, 0, 0
+
+In shift mode the stage read the same hold and slew figures as in func,
+and setup moved by 0.3 ps. The stage was run before its slew repair lifted the ``scan_en``
+case (runs/lsu/route.rst), which changes only nets that are constant in
+func mode and over a limit, and the top had none. The timing views are
+those of partition run 12, not of the partitions after their own ECO.
+
+Sign-off on the result (``signoff run signoff/array.toml --only
+slack,electrical,clocks -j 2 --out build/signoff-eco-array``) passes every
+timing, slew and capacitance item in both modes at all three corners:
+
+.. code-block:: text
+
+   pass setup/func/SS 0.095008 ns (at least 0), scan_in[8] to scan_head_8/D
+   pass hold/func/FF 0.003802 ns (at least 0), u_spine_mem/ld_data[194]$_DFF_P_/QN to u_spine_mem/st_data[375]$_DFF_P_/SI
+   pass slew/func/SS 0 pins over; worst u_xsw/_1859_/B 0.3075 ns (at most 0.32)
+   PASS  clocks       10 of 10 items passed, 528 s
+   fail pending/*: nothing fails under the pending row array:slack: remove the row
+   fail pending/*: nothing fails under the pending row array:electrical: remove the row
+
+The two pending rows for slack and electrical must go now. Hold at FF
+(+3.8 ps) is the same in func and shift, as is the slew (worst 307.5 ps at
+SS). Sign-off's drc and lvs were not run on the result, and its routing
+check (``--only routing -j 1``) was stopped unfinished after 22 minutes.
+The stage's own check on the whole design left no marker.

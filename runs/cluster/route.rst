@@ -638,3 +638,105 @@ whose clock arrives late, so the ECO moves hold at FF by 0.1 ps. Its worth
 on the cluster is in output hold and the corners' other endpoints. Every held net that a
 marker names gets obstruction copies, so a marker beside a held net can
 still need one more round, and the stage fails when six rounds leave any.
+
+ECO against sign-off's constraints on run 12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage now repairs slew and capacitance ahead of hold and times both in
+sign-off's own modes (runs/lsu/route.rst, ECO against sign-off's
+constraints). Two trials on a copy of run 12 shaped it.
+
+The second trial (no parasitics source, every corner in one timing
+session) routed clean in two rounds, and the stage then stopped itself:
+
+.. code-block:: text
+
+   hold_eco:   func  setup      slow        -5.7     -8.9
+   hold_eco:   func  slew_pins  slow          13        8
+   hold_eco:   func  worst_slew slow       351.0    407.1
+   Error: hold_eco_route.tcl, 271 hold_eco: the ECO broke setup: func setup at slow from -5.7 to -8.9 ps
+
+The setup path, ``scan_in[0]`` through three HB4xp67 to
+``cfg_count_q[0]/SI``, was the same as run 12's, and its register and
+cells were untouched. The port budget had moved with its reference
+register, which the SDC takes from every corner that is loaded: sign-off
+picked ``g_input[2].u_buffer/g_slot[0].slot[0]`` (276.0 ps at SS), the
+stage's one session ``g_slot[2].slot[22]`` (277.4 ps). The stage now
+times each corner in a session of its own, and its figures before the
+repair then equal sign-off's. The slew got worse because the resizer had
+timed its new nets with no wire (``EST-0027``): the buffers that it put on
+the nets into the bank arbiters were sized for no wire, and once routed
+the arbiter inputs and one new buffer (``u_srf/wire4857``) stood at 394
+to 407 ps.
+
+The stage as it now stands ran to the end on a fresh copy of run 12
+(``make cluster-hold-eco`` in a work folder of its own, three threads, on a
+machine with a load of about 20) in about an hour, 38 minutes of it
+routing:
+
+.. code-block:: text
+
+   hold_eco: 1878 cells swapped to LVT as in the final stage
+   hold_eco_extract: routed over estimated slew on 12955 pins: median 1.117, 95% 1.442, highest 3.189 (u_srf/g_bank\[1\].u_bank/u_ram/wd_in[38] 251.9 ps routed, 79.0 ps estimated)
+   hold_eco: routed slew up to 3.189 times the estimate on 12955 pins, margin 69%
+   hold_eco: 6 nets over a slew or capacitance limit to repair
+   hold_eco: slew and capacitance repair added 12 cells and resized 5
+   hold_eco: 36 cells added, 5 resized
+   hold_eco: 1 untouched nets given their wires back after global routing
+   hold_eco_route: round 1, 76 nets, 1 router violations, 15 check markers on them, 21.6 minutes so far
+   hold_eco_route: round 2, 12 nets, 0 router violations, 2 check markers on them, 35.4 minutes so far
+   hold_eco_route: round 3, 1 nets, 0 router violations, 0 check markers on them, 38.1 minutes so far
+
+The 13 slew pins lie on six nets, into the bank arbiters and two slot
+gates' enables. They took 12 buffers (BUFx2 to BUFx5), and five drivers
+were sized up (two AND3 and an AO32 in the stream buffers, two BUFx2 to
+BUFx5). The hold repair added 24 HB4xp67 and stopped again at ``uop_q[61]``
+(RSZ-0064).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage's per-corner timing, func)
+     - run 12
+     - after the ECO
+   * - setup at SS, TT, FF (ps)
+     - -7.8, 134.5, 208.4
+     - -8.1, 132.6, 209.5
+   * - hold at SS, TT, FF (ps, failing endpoints with outputs)
+     - 1.5, 2.0, -15.4 (65)
+     - 11.8, 10.6, -13.9 (61)
+   * - slew pins over 320 ps at SS
+     - 13 (worst 351.0 ps)
+     - 0
+   * - capacitance pins over the limit
+     - 0
+     - 0
+   * - cells added, resized
+     -
+     - 12 buffers and 24 HB4xp67, 5 resized
+   * - nets routed, check markers left
+     -
+     - 76 + 12 + 1 in 3 rounds, 0
+
+Setup at SS stays on ``scan_in[0]`` to ``cfg_count_q[0]/SI``, 0.3 ps
+lower, within the stage's 1 ps guard. Hold at FF is still set by the
+``uop_data`` input registers.
+
+Sign-off on the result (``signoff run signoff/cluster.toml --only
+slack,electrical,clocks,routing,lvs -j 2 --out build/signoff-eco-cluster``;
+its clocks check was stopped unfinished):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.008073 ns (at least 0), scan_in[0] to cfg_count_q[0]$_DFF_P_/SI; 2 of 8904 endpoints miss, by 0.01095 ns in all
+   fail hold/func/FF: -0.013859 ns (at least 0), uop_data[61] to uop_q[61]$_DFF_P_/D; 42 of 8904 endpoints miss, by 0.2609 ns in all
+   fail output_hold/func/FF: -0.006581 ns (at least 0), u_comm/tx_data[7]$_DFF_P_/QN to xsw_tx_data[7]; 19 of 105 endpoints miss, by 0.0627 ns in all
+   fail pending/*: nothing fails under the pending row cluster:electrical: remove the row
+
+Slew and capacitance pass at every corner, and so does lvs, so the pending
+row for electrical must go. The routing check found only run 12's two M4
+markers at the banks' first read-data pin. Setup at SS misses on the same two endpoints as
+run 12 (-7.8 and -2.3 ps before, -8.1 and -2.9 ps after). Hold at FF went
+from -15.4 ps on 47 endpoints to -13.9 ps on 42, and output hold from
+-8.4 ps on 18 to -6.6 ps on 19, now on ``xsw_tx_data[7]``. The output miss
+on one more port was not looked into.

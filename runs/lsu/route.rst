@@ -241,9 +241,10 @@ at TT and -25.4 ps at SS (sign-off). Most of the loss is the later clock
 arrival on routed leaf nets (doc/plan.rst, Hold margin taken by routing).
 The hold ECO repairs it on the routed database and routes only what it
 changed (``make lsu-hold-eco``, ``flow/eco.mk``), at three threads, pinned.
-It is the last stage of ``make cluster-final``. ``make lsu-final`` leaves
-it out for now, because on run 12 it made setup at the scan ports worse
-(Hold ECO on run 12, below):
+It is the last stage of ``make LEVEL-final`` at all three levels. Since
+run 12 it repairs slew and capacitance ahead of hold, and both repairs are
+timed in sign-off's own modes (ECO against sign-off's constraints, below).
+The list gives the stage as it was first built:
 
 - The repair session (``hold_eco.tcl``) reads the filled database of the
   variant base with parasitics from a child extraction, locks every placed
@@ -285,7 +286,7 @@ it out for now, because on run 12 it made setup at the scan ports worse
   spef, sdc, gds, with the merged GDS) over those of the base variant,
   which sign-off, the hand-off and the top read, keeping their times.
   ``base/6_1_fill.odb`` stays the source of the ECO. For the levels in
-  ``HOLD_ECO_LEVELS`` (the cluster), ``make LEVEL-final`` runs the flow to
+  ``HOLD_ECO_LEVELS`` (cluster, lsu and array), ``make LEVEL-final`` runs the flow to
   its final stage and then this target, and ``make LEVEL-abstract`` does
   the same before the flow's abstract.
 
@@ -303,7 +304,9 @@ order:
    make -f $(FLOW_HOME)/Makefile ... NUM_CORES=3 FLOW_VARIANT=holdeco WORK_HOME=build/cluster do-6_report do-gds
    for view in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 6_1_merged.gds 6_final.gds; do cp -p ...holdeco/$view ...base/$view || exit 1; done
 
-``make -n lsu-final`` shows the flow's line alone.
+``make -n lsu-final`` and ``make -n array-final`` now end with
+``lsu-hold-eco-final`` and ``array-hold-eco-final`` in the same way
+(ECO against sign-off's constraints, below).
 
 The splice was checked on run 11 itself: the wires of its 31,250 nets
 without a non-default rule were taken off and read back from its DEF, and
@@ -680,3 +683,185 @@ hold at FF stays set by the ``store_word`` input registers, as on run 11.
 Sign-off's DRC deck on the result (``--only drc -j 3 --out
 build/signoff-eco-lsu12-drc``, 686 s) passed on its default draw of 36 of
 the die's 133 windows.
+
+ECO against sign-off's constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run 12 trial above broke setup because the repair read the flow's SDC.
+The stage now times the design as sign-off does and repairs slew and
+capacitance ahead of hold. It is the last stage of ``make LEVEL-final`` for
+cluster, lsu and array (``HOLD_ECO_LEVELS`` in ``flow/eco.mk``), at three
+threads, pinned.
+
+- Constraints. The repair session reads ``constraints/LEVEL_func.sdc``
+  with ``SCAN_EN_FREE`` unset (``hold_eco_load.tcl``), so scan enable is
+  held low and the scan ports keep their functional 800 ps, as in
+  sign-off's func mode. The SDC is read after the SPEF, because it measures
+  the port budgets from the mean clock arrival of the routed tree.
+- Corners. The stage adds the typical corner to the flow's slow and fast
+  ones (``CORNERS`` and ``TYP_LIB_FILES``, with the partitions' typical
+  views at the top), since sign-off times TT and run 12 missed hold there.
+- Netlist. A partition's final stage swaps SLVT cells with slack to spare
+  to LVT after ``6_1_fill.odb`` is written, and sign-off reads the swapped
+  ``6_final.odb``. The stage applies the final stage's own swap file
+  (``6_vt_swap.txt``) first, so that it starts from the netlist that
+  sign-off timed.
+- Extraction. On cluster and lsu run 12 and top run 9 the flow's
+  ``6_final.spef`` and sign-off's SPEF are equal apart from the path
+  divider, since both use the platform's RC rules and the same via
+  resistances. The stage therefore extracts in a child session as the
+  flow's final report does. It then times each mode at each corner in a
+  session of its own, three at a time, because the SDC takes its reference
+  register for the port budgets from every corner that is loaded. With all
+  three corners in one session the cluster read setup at SS 2.1 ps and hold
+  at FF 1.8 ps away from sign-off. Per corner, every func figure before the
+  repair equals sign-off's at all three levels.
+- Slew and capacitance. Only nets over a limit on their extracted
+  parasitics, at any corner, are repaired (``repair_design``). Every other
+  net is held dont_touch for that step, because its figure is exact and a
+  margin would only move it. Nets at cells held dont_touch (the top's
+  H-tree and tap gates) stay held and are listed. The func SDC holds
+  ``scan_en`` low, and the resizer leaves a constant net alone, so the case
+  is lifted for this step and set again for hold. The hold repair follows
+  as before, with the flow's 10 ps margin and a setup margin of 0.
+- Margin. A changed net is timed on placement parasitics until it is
+  routed. Before the repair, the extraction session compares routed slew
+  with the placement estimate at every load pin of a signal net whose
+  routed slew is at least 160 ps (half the kit's 320 ps limit). The slew and
+  capacitance margin is the one that makes the highest ratio fit,
+  1 - 1/ratio, rounded up.
+- Lost wires. Incremental global routing can take the wires off nets that
+  the repair did not touch (two on top run 9, one on cluster run 12). They
+  get their wires back from the DEF written before the repair, as the
+  resizer's own losses do.
+- Setup guard. After routing, a loss of setup at SS of more than 1 ps in
+  either mode that ends below zero stops the stage. Given the trial's
+  figures above (func setup at SS from -23.7 to -158.3 ps) it stops, and
+  given a drift of 0.5 ps it passes (a short Tcl test of
+  ``hold_eco_setup_guard``). It also stopped the cluster's second trial
+  below.
+
+Two findings shaped the last two points. Without a parasitics source the
+resizer warned ``EST-0027 no estimated parasitics. Using wire load
+models.`` and timed every net that it changed with no wire at all. On the
+cluster its slew repair then left the bank arbiters at 407.1 ps once routed
+(351.0 ps before). With global-route parasitics the slew repair of top run
+9 stood at its 7,000th of 15,830 nets for more than ten minutes, and we
+stopped it. The stage now sets the placement source
+(``est::set_parasitics_src placement``). A probe on the cluster showed that
+the nets that the repair does not change keep their SPEF figures with a
+source set.
+
+Shift mode is timed but not repaired. OpenSTA passes no clock through a
+clock gate whose SE is held at 1, so the registers behind the gates are
+untimed in the stage's shift figures (cluster run 12: shift hold at SS
+30.3 ps in the stage, 1.5 ps at sign-off). Sign-off times them, and its
+func and shift hold figures were equal at every level on runs 12 and 9.
+
+Dry runs in the ECO's work folder (``make -n LEVEL-final``, then ``make -n
+array-hold-eco-final``, long arguments cut) show the order at every level:
+
+.. code-block:: text
+
+   make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/lsu/config.mk ... synth floorplan place cts route finish
+   make --no-print-directory lsu-hold-eco-final
+   make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/array/config.mk ... synth floorplan place cts route finish
+   make --no-print-directory array-hold-eco-final
+   for try in 1 2 3 4 5 6; do ... NUM_CORES=3 FLOW_VARIANT=holdeco WORK_HOME=build/array CORNERS="slow fast typ" TYP_LIB_FILES=... STEP_SCRIPT=flow/scripts/hold_eco.tcl && exit 0; ... done; exit 1
+   make -f $(FLOW_HOME)/Makefile ... NUM_CORES=3 FLOW_VARIANT=holdeco ... STEP_SCRIPT=flow/scripts/hold_eco_route.tcl
+   make -f $(FLOW_HOME)/Makefile ... NUM_CORES=3 FLOW_VARIANT=holdeco ... do-6_report do-gds
+   for view in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 6_1_merged.gds 6_final.gds; do cp -p ...holdeco/$view ...base/$view || exit 1; done
+
+``make signoff`` runs ``cluster-final lsu-final`` before ``array-final``.
+The top's views are written from each partition's ``base/6_final.odb``
+(``PARTITION_ODB=build/cluster/results/asap7/cluster/base/6_final.odb`` in
+a dry run of ``views``), and its GDS merges ``base/6_final.gds`` of both
+(``ADDITIONAL_GDS``). By then the partitions' final stage has replaced
+those with its ECO's files, which are newer than the views, so the top's
+flow starts again from its views and takes the ECO'd partitions.
+
+We ran the stage on a fresh copy of run 12 (``make lsu-hold-eco`` in a work
+folder of its own, three threads, on a machine with a load of about 20).
+Its first try was stopped by hand when the slew repair left the one net
+over its limit alone, because ``scan_en`` was constant. The second, with
+the case lifted for that step, ran to the end in 107 minutes, 80 of them
+routing:
+
+.. code-block:: text
+
+   hold_eco: 270 cells swapped to LVT as in the final stage
+   hold_eco_extract: routed over estimated slew on 13103 pins: median 1.050, 95% 1.355, highest 3.034 (u_wr/_0913_/A 252.9 ps routed, 83.4 ps estimated)
+   hold_eco: routed slew up to 3.034 times the estimate on 13103 pins, margin 68%
+   [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+   hold_eco: 171 cells added, 1 resized
+   hold_eco: 2 untouched nets given their wires back after global routing
+   hold_eco_route: round 1, 342 nets, 16 router violations, 52 check markers on them, 37.1 minutes so far
+   hold_eco_route: round 2, 47 nets, 1 router violations, 7 check markers on them, 63.3 minutes so far
+   hold_eco_route: round 3, 4 nets, 1 router violations, 0 check markers on them, 79.9 minutes so far
+
+The 16 slew pins are on one scan enable net of lane 0's store entries,
+which took two BUFx24 and a larger driver. The hold repair added 168
+HB4xp67 and one buffer. It stopped again at the ``store_word`` input
+registers (RSZ-0064), whose clock arrives late. The scratch router's last marker is against its own
+obstruction copies, and the check on the whole design found none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage's per-corner timing, func)
+     - run 12
+     - after the ECO
+   * - setup at SS, TT, FF (ps)
+     - -23.7, 131.4, 213.7
+     - -23.6, 130.7, 209.9
+   * - hold at SS, TT, FF (ps, failing endpoints with outputs)
+     - 22.1, -3.3 (2), -36.1 (176)
+     - 21.9, -3.4 (2), -35.6 (111)
+   * - slew pins over 320 ps at SS, TT, FF
+     - 16, 7, 16 (worst 333.2 ps)
+     - 0, 0, 0
+   * - capacitance pins over the limit
+     - 0
+     - 0
+   * - cells added, resized
+     -
+     - 2 buffers, 168 HB4xp67 and 1 buffer, 1 resized
+   * - nets routed, check markers left
+     -
+     - 342 + 47 + 4 in 3 rounds, 0
+
+The figures before the repair equal sign-off's release run on run 12. The
+worst setup path at SS stays on ``scan_in[1]`` and did not move, against
+-158.3 ps in the trial that read the flow's SDC, but other input paths
+lost setup (sign-off, below). Hold at FF and TT is still set by the
+``store_word`` inputs, which need their clock earlier. In the stage's
+shift figures hold at FF read -32.7 ps before and -33.2 ps after, on
+registers that OpenSTA times in that mode.
+
+Sign-off on the result (``signoff run signoff/lsu.toml --only
+slack,electrical,clocks,routing,lvs -j 3 --out build/signoff-eco-lsu``)
+found what the stage's own figures did not show:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.023571 ns (at least 0), scan_in[1] to u_lanes/g_lane[0].u_store/g_entry[10].value[20]$_DFF_P_/SI; 53 of 12943 endpoints miss, by 0.4078 ns in all
+   fail hold/func/FF: -0.035623 ns (at least 0), mem_st_data[26] to u_lanes/store_word[26]$_DFF_P_/D; 111 of 12943 endpoints miss, by 1.004 ns in all
+   fail pending/*: nothing fails under the pending row lsu:electrical: remove the row
+
+Clock-pin slew at TT stays at run 12's 60.95 ps on two pins. Slew passes at
+every corner, output hold at FF passes (it was -1.3 ps on
+``mem_st_credit[3]``), and routing and lvs pass. The worst setup path did not
+move, but 52 more endpoints now miss setup at SS, among them the input
+registers behind ``cmd_stride[29]`` (-21.4 ps), ``mem_ix_data[93]``
+(-17.2 ps) and ``cmd_count[1]`` (-15.1 ps). The hold repair put HB4xp67
+cells on those port paths with a setup margin of 0 in its own view, which
+takes the port budget from a reference register chosen over three corners
+and times the new nets on placement parasitics. After routing, in
+sign-off's view, the paths ended up to 21.4 ps short. The stage's guard
+compared only the worst slack and passed. It now also stops the stage
+when more endpoints miss setup at SS than before (checked on these figures
+in the Tcl test, 1 before and 53 after, but not yet on a run). The hold
+repair needs a setup margin that covers this gap, which was not tried
+here, so this result must not be taken into the load-store unit's
+database, and ``make lsu-final`` will stop at the guard until the margin is
+in.
