@@ -693,9 +693,10 @@ the main ones are:
   run 10.
 - Hold at FF: cluster -15.4 ps and load-store unit -36.1 ps at their input
   registers against the port budget (runs 12), top -2.0 ps on one scan link
-  (run 10). Flat timing has five misses, at most -2.0 ps. The hold ECO is
-  the last stage of the cluster's final target from the next run on, and is
-  left out of the load-store unit's.
+  (run 10). Flat timing has five misses, at most -2.0 ps. The routed-database
+  ECO (slew, capacitance and hold against sign-off's own modes) is the last
+  stage of the cluster's and the top's final targets, and is left out of the
+  load-store unit's, where it broke setup at SS on 53 input paths of run 12.
 - Flat setup at SS: -2.3 ps on one bank write inside each cluster.
 - Slew over 0.32 ns on 4 pins of top run 10 (66 in run 9), at the loads of
   one net in the switch.

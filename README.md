@@ -39,9 +39,13 @@ with its row in signoff/pending:
 
 - Hold at FF: the partitions' input registers against the port budget
   (cluster -15.4 ps, lsu -36.1 ps) and one scan link at the top (-2.0 ps).
-  Flat timing has five misses, at most -2.0 ps. The hold ECO is now the
-  last stage of `make cluster-final` (not yet in a signed run) and is left
-  out of the lsu's, whose repair broke setup on a scan input.
+  Flat timing has five misses, at most -2.0 ps. The routed-database ECO
+  (slew, capacitance, then hold, timed with sign-off's own modes) is the
+  last stage of `make cluster-final` and `make array-final`. On copies of
+  the sign-off databases it cleared every slew pin of cluster run 12 and top
+  run 9 and the top's hold miss, but not the input-register misses, and it
+  is left out of the lsu's final target, where it broke setup at SS on 53
+  input paths.
 - Setup at SS on one scan link in each partition (cluster -7.8 ps, lsu
   -23.7 ps), and flat -2.3 ps on a bank write inside each cluster.
 - The partition clock trees: TT clock-pin slew (cluster 95.9 ps on 13 pins,
