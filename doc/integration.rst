@@ -692,14 +692,16 @@ the main ones are:
   ps at SS, 133.2 ps at FF, against 100 ps), from partition runs 12 and top
   run 10.
 - Hold at FF: cluster -15.4 ps and load-store unit -36.1 ps at their input
-  registers against the port budget (runs 12), top -2.0 ps on one scan link
-  (run 10). Flat timing has five misses, at most -2.0 ps. The routed-database
+  registers against the port budget (runs 12). The top passes after its ECO
+  (run 10, +9.6 ps). Flat timing has four misses inside the clusters, at
+  most -1.4 ps. The routed-database
   ECO (slew, capacitance and hold against sign-off's own modes) is the last
   stage of the cluster's and the top's final targets, and is left out of the
   load-store unit's, where it broke setup at SS on 53 input paths of run 12.
 - Flat setup at SS: -2.3 ps on one bank write inside each cluster.
-- Slew over 0.32 ns on 4 pins of top run 10 (66 in run 9), at the loads of
-  one net in the switch.
+- Slew over 0.32 ns on 13 cluster and 16 load-store unit pins (runs 12).
+  The top has none after its ECO (66 pins in run 9, 4 in run 10 before
+  it).
 - The load-store unit's utilization, 53.16% in run 12 against 52% within
   one point. The cluster (52.32%) and every hold-buffer share (cluster
   4.37%, load-store unit 8.91%, top 5.42%) pass, and so do both partitions'

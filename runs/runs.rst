@@ -366,10 +366,10 @@ across the levels is in flat_timing.rst.
      - array/route.rst
    * - array
      - 10
-     - GDS with both partitions' run 12, scan heads in the RTL; sign-off run
+     - GDS with both partitions' run 12, scan heads in the RTL, then the routed-database ECO; sign-off run before and after the ECO
      - -1.76 (flow, on scan_en); +13.3 (sign-off, SS)
      - 0 (sign-off)
-     - -2.0 (sign-off, FF)
+     - -2.0 before the ECO, +9.6 after (sign-off, FF)
      - 0
      - 0
      - 279.288 x 372.330

@@ -6,18 +6,18 @@ array,bench_cycles,3038
 array,bench_mac_per_cycle,8
 array,bench_window_end_ns,2461.97
 array,bench_window_start_ns,2274.47
-array,cell_area_um2,2243.22
+array,cell_area_um2,2337.92
 array,core_area_um2,103836
 array,die_area_um2,103987
 array,excepted_endpoints,0
 array,exceptions,2
-array,hold_slack_ns,-0.005155
+array,hold_slack_ns,0.009638
 array,period_ns,1.25
-array,power_mw,114.548
-array,setup_slack_ns,0.09468
-array,synth_cells,12901
+array,power_mw,114.296
+array,setup_slack_ns,0.013254
+array,synth_cells,12923
 array,timed_endpoints,16630
-array,wire_length_um,258938
+array,wire_length_um,258258
 cluster,bench_alu_per_cycle,8
 cluster,bench_bank_per_cycle,16
 cluster,bench_beat_per_cycle,1

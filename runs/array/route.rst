@@ -523,6 +523,13 @@ run 9:
      - pass
      - pass
 
+The whole run took 2 h 19 min and ended ``SIGNOFF FAIL array (not signed
+off): 26 passed; failed: record; open: slack, electrical, levels``. drc
+passed on 213 of the die's 1,064 windows, as the command draws them, and so
+did mutants, gatesim, bench and coverage on the RTL with the heads. The
+record check failed because the cell area (2,331.9 against 2,243.2 um2) and
+the setup slack moved past their 2% from the figures recorded on run 9.
+
 Setup at SS came down from +94.7 to +13.3 ps (a register-port path from
 ``u_host/addr_q[1]`` to ``u_stream_ctl/kernel_length[60]``) and still passes.
 The remaining hold miss and the four slew pins are left to the ECO on the
@@ -536,3 +543,58 @@ doc/dft.rst), idle power 7.03% parked after the workload and after a kernel
 that leaves input unread. The tap report still fails on 135 um of
 ``clk_centre`` on M5 (runs/array/taps.rst). The pin order of the top moved
 with the new netlist and was written again (doc/pins/array_pins.csv).
+
+Run 10, ECO
+-----------
+
+The routed-database ECO, now the last stage of ``make array-final``, ran on
+run 10 in its own build folder (``make array-hold-eco-final``, three
+threads, 35 minutes). Routed slew on this database was 1.05 times the
+estimate at the median and up to 2.07 times, so the two nets over a limit
+were repaired with a 52% margin:
+
+.. code-block:: text
+
+   hold_eco: routed slew up to 2.074 times the estimate on 2084 pins, margin 52%
+   hold_eco: 2 nets over a slew or capacitance limit to repair
+   hold_eco: slew and capacitance repair added 2 cells and resized 0
+   hold_eco: 59 cells added, 0 resized
+   hold_eco_route: round 1, 118 nets, 1 router violations, 10 check markers on them, 17.9 minutes so far
+   hold_eco_route: round 2, 10 nets, 0 router violations, 0 check markers on them, 22.4 minutes so far
+   hold_eco: routing took 22.4 minutes in 2 rounds, check left 0 markers, the scratch router 0
+
+Sign-off on the result (``signoff run signoff/array.toml --record --only
+size,structure,equiv,placement,slack,electrical,clocks,routing,power,lvs,gatesim``,
+build/s10-array-eco), against run 10 before the ECO, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 10
+     - run 10 with the ECO
+   * - setup at SS
+     - +13.3
+     - +13.3
+   * - hold at FF
+     - -2.0 (1 endpoint)
+     - +9.6
+   * - slew over 0.32 ns at SS
+     - 4 pins (worst 0.326 ns)
+     - none (worst 0.300 ns)
+   * - size, structure, equiv, placement, clocks, power, gatesim, routing, lvs
+     - pass
+     - pass
+
+The run ended ``SIGNOFF FAIL array (not signed off): 9 passed; failed:
+slack, electrical`` only because the two pending rows had nothing left
+under them, and they were then removed. It wrote the main figures to
+runs/signoff.csv (cell area 2,337.9 um2, setup slack 13.3 ps, hold slack
+9.6 ps, power 114.3 mW). Shift mode reads the same hold and slew figures.
+Hold buffers are 5.20% of cell area and SLVT cells 14.53% after the ECO.
+The shift simulation of the ECO's netlist had not finished when this was
+written; the one before the ECO passes (Run 10 above).
+The slack and electrical
+rows of the top are gone from signoff/pending, and the top now fails only
+``levels``, since neither partition passes. drc and ir were not run again
+on the ECO's result; the full run before it passed both.

@@ -25,7 +25,9 @@ and pending list of that commit, and every level fails (runs/release.rst).
 The databases were built by the flow of commit `f1f69f0` (partitions) and
 `9a9c906` (top); `make signoff` from a clean checkout has not been run at
 the release commit. Since the release, top run 10 (commit `861f45b`, on the
-same partition runs) has the scan heads in the RTL and passes equiv and rtl.
+same partition runs) has the scan heads in the RTL and passes equiv and rtl,
+and its routed-database ECO (flow of `495ac46`) closed the top's hold and
+slew. Partition run 13 (branch `run13`) is being routed.
 The full-size RTL passes its self-checking testbench. It was frozen at
 `b0b911e`, and the scan heads are the one functional-neutral change since
 (doc/plan.rst, RTL freeze).
@@ -34,12 +36,14 @@ Closed at every level: the SRAM supply, grid, lvs, macros, drop and drc,
 setup at FF, the hold-buffer and SLVT shares, the scan chains and their
 shift simulation, idle power, the die-area goals, and every function check
 (design, bench, coverage, mutants, gatesim). The top's setup at SS and its
-drop pass too, and so do its equiv and rtl checks (top run 10). Open, each
-with its row in signoff/pending:
+drop pass too, and so do its equiv and rtl checks, its hold and its slew
+(top run 10 with its ECO): the top now fails only because neither partition
+passes. Open, each with its row in signoff/pending:
 
 - Hold at FF: the partitions' input registers against the port budget
-  (cluster -15.4 ps, lsu -36.1 ps) and one scan link at the top (-2.0 ps).
-  Flat timing has five misses, at most -2.0 ps. The routed-database ECO
+  (cluster -15.4 ps, lsu -36.1 ps). The top passes after its ECO (+9.6 ps).
+  Flat timing has four misses, at most -1.4 ps, inside the clusters. The
+  routed-database ECO
   (slew, capacitance, then hold, timed with sign-off's own modes) is the
   last stage of `make cluster-final` and `make array-final`. On copies of
   the sign-off databases it cleared every slew pin of cluster run 12 and top
@@ -50,7 +54,8 @@ with its row in signoff/pending:
   -23.7 ps), and flat -2.3 ps on a bank write inside each cluster.
 - The partition clock trees: TT clock-pin slew (cluster 95.9 ps on 13 pins,
   lsu 60.95 ps on 2), flat insertion 625.7 ps at SS and flat skew 165.4 ps.
-- Slew over 0.32 ns at SS on 13 cluster, 16 lsu and 4 top pins.
+- Slew over 0.32 ns at SS on 13 cluster and 16 lsu pins (the top has none
+  after its ECO).
 - Two M4 spacing markers at the cluster banks' first read-data pin, where
   the banks of a column abut (the floorplan now leaves a row between them,
   not yet in a routed run).
@@ -61,7 +66,7 @@ with its row in signoff/pending:
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock at SS, setup | 800 MHz, WNS >= 0 | cluster -7.8 ps on scan_in[0] (2 endpoints), lsu -23.7 ps on scan_in[1] (1 endpoint), top +13.3 ps; flat -2.3 ps (4 endpoints in the clusters) | cluster and lsu run 12, top run 10, flat on both | `f1f69f0`, `861f45b` |
-| hold at FF | >= 0 | cluster -15.4 ps (47 endpoints) and lsu -36.1 ps (175 endpoints) at their input registers, top -2.0 ps (1 endpoint); flat -2.0 ps (5 endpoints) | same | same |
+| hold at FF | >= 0 | cluster -15.4 ps (47 endpoints) and lsu -36.1 ps (175 endpoints) at their input registers, top +9.6 ps after its ECO; flat -1.4 ps (4 endpoints inside the clusters) | same, top run 10 with its ECO | `f1f69f0`, `495ac46` |
 | setup / hold uncertainty | 40 ps / 8 ps | in every SDC | constraints/ | `dc65686` |
 | AXI input and output delay | 560 ps | in the SDC; the load-store unit keeps 550 ps of it inside | constraints/, doc/plan.rst | `dc65686` |
 | register port delay | 680 ps | in the SDC | constraints/ | `dc65686` |
@@ -73,9 +78,9 @@ with its row in signoff/pending:
 | five partition taps | within 25 ps | flat 6.1 ps at SS, 6.5 ps at FF | same | same |
 | spine taps | within 25 ps of the partitions' mean | flat 10.4 and 13.3 ps at SS, 1.0 and 6.3 ps at FF | same | same |
 | clock-pin slew | at most 60 ps at TT | cluster 95.9 ps (13 pins), lsu 60.95 ps (2 pins), top passes | sign-off, runs 12 and 10 | `f1f69f0`, `861f45b` |
-| hold buffers | under 10% of cell area per level | cluster 4.37%, lsu 8.91%, top 4.97% | make own-checks on the routed databases | `f1f69f0`, `861f45b` |
+| hold buffers | under 10% of cell area per level | cluster 4.37%, lsu 8.91%, top 5.20% | make own-checks on the routed databases (top after its ECO) | `f1f69f0`, `495ac46` |
 | idle power | at most 15% of full load at TT | 7.03% parked after the workload, 7.03% after a kernel that leaves input unread | make idle-power on partitions run 12 and top run 10 | `861f45b` |
-| SLVT share | at most 25% of cells | cluster 22.98%, lsu 22.77%, top 14.58% | make own-checks | `f1f69f0`, `861f45b` |
+| SLVT share | at most 25% of cells | cluster 22.98%, lsu 22.77%, top 14.53% | make own-checks | `f1f69f0`, `495ac46` |
 | static IR drop | 1.0% in a partition, 2.0% at the top | cluster 0.33% and 0.29%, lsu 0.35% and 0.29%, top 1.58% and 1.29% (VDD, VSS) | sign-off, runs 12 and 10 | `f1f69f0`, `861f45b` |
 | scan chains | balanced within 10%, every chain shifts | cluster 0.8%, lsu 1.1%, top 0.0% (11 chains); shift simulation passes on every final netlist | make scan-sims on runs 12 and 10, doc/dft.rst | `7d16ec3` |
 | MAC per cycle | 8 | 8.000 | bench run `workload` | `b0b911e` |
