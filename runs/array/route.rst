@@ -380,3 +380,221 @@ spread 11.3 ps at SS, and the spine taps sit 21.4 and 13.5 ps above the
 partitions' mean in that estimate (flat timing, runs/flat_timing.rst, reads
 4.4 and 12.3). Own checks: hold buffers 5.42% of cell area, SLVT 14.71% of
 cells.
+
+ECO on run 9
+------------
+
+The routed-database ECO (runs/lsu/route.rst, ECO against sign-off's
+constraints) is now the last stage of ``make array-final``. We ran it on a
+copy of run 9 with the partitions' run 12 views from that run
+(``make array-hold-eco`` in a work folder of its own, three threads). The
+whole stage took 67 minutes: the repair 5, routing 50, then extraction,
+timing, the final report and GDS.
+
+Before the repair the stage's figures equal sign-off's on run 9 in func
+mode (setup at SS 94.7 ps, hold at FF -5.2 ps, 66, 54 and 59 slew pins at
+SS, TT and FF). The 66 slew pins lie on eight nets. Routed slew on the spine
+is up to twice the placement estimate (``u_xsw/_1567_/B``, 387.0 ps routed
+and 190.2 ps estimated, highest of 4,782 load pins at 160 ps or more), so
+the eight nets were repaired with a margin of 51%:
+
+.. code-block:: text
+
+   hold_eco: routed slew up to 2.035 times the estimate on 4782 pins, margin 51%
+   hold_eco: 8 nets over a slew or capacitance limit to repair
+   [INFO RSZ-0038] Inserted 14 buffers in 8 nets.
+   hold_eco: slew and capacitance repair added 14 cells and resized 3
+   hold_eco: 51 cells added, 3 resized
+   hold_eco: 2 untouched nets given their wires back after global routing
+   hold_eco_route: round 1, 99 nets, 3 router violations, 13 check markers on them, 35.1 minutes so far
+   hold_eco_route: round 2, 8 nets, 0 router violations, 1 check markers on them, 48.6 minutes so far
+   hold_eco_route: round 3, 1 nets, 0 router violations, 0 check markers on them, 50.2 minutes so far
+
+The 14 buffers split the long ``u_spine_mem`` wires (BUFx4f to BUFx6f every
+few tens of microns) and the ``u_xsw`` net of 123 loads (two BUFx24), and
+three ``u_spine_mem`` drivers were sized up. The hold repair added 37
+HB4xp67. No net at a held cell (H-tree, tap gates) was over a limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage's per-corner timing, func)
+     - run 9
+     - after the ECO
+   * - setup at SS, TT, FF (ps)
+     - 94.7, 236.8, 301.1
+     - 95.0, 237.0, 301.3
+   * - hold at SS, TT, FF (ps)
+     - 20.5, 12.3, -5.2 (1 endpoint)
+     - 26.1, 17.2, 3.8
+   * - slew pins over 320 ps at SS, TT, FF
+     - 66, 54, 59 (worst 391.7 ps)
+     - 0, 0, 0
+   * - capacitance pins over the limit
+     - 0
+     - 0
+   * - cells added, resized
+     -
+     - 14 buffers and 37 HB4xp67, 3 resized
+   * - nets routed, router violations, check markers
+     -
+     - 99 + 8 + 1 in 3 rounds, 0, 0
+
+In shift mode the stage read the same hold and slew figures as in func,
+and setup moved by 0.3 ps. The stage was run before its slew repair lifted the ``scan_en``
+case (runs/lsu/route.rst), which changes only nets that are constant in
+func mode and over a limit, and the top had none. The timing views are
+those of partition run 12, not of the partitions after their own ECO.
+
+Sign-off on the result (``signoff run signoff/array.toml --only
+slack,electrical,clocks -j 2 --out build/signoff-eco-array``) passes every
+timing, slew and capacitance item in both modes at all three corners:
+
+.. code-block:: text
+
+   pass setup/func/SS 0.095008 ns (at least 0), scan_in[8] to scan_head_8/D
+   pass hold/func/FF 0.003802 ns (at least 0), u_spine_mem/ld_data[194]$_DFF_P_/QN to u_spine_mem/st_data[375]$_DFF_P_/SI
+   pass slew/func/SS 0 pins over; worst u_xsw/_1859_/B 0.3075 ns (at most 0.32)
+   PASS  clocks       10 of 10 items passed, 528 s
+   fail pending/*: nothing fails under the pending row array:slack: remove the row
+   fail pending/*: nothing fails under the pending row array:electrical: remove the row
+
+On run 9 the two pending rows for slack and electrical would go. Hold at FF
+(+3.8 ps) is the same in func and shift, as is the slew (worst 307.5 ps at
+SS). Sign-off's drc and lvs were not run on the result, and its routing
+check (``--only routing -j 1``) was stopped unfinished after 22 minutes.
+The stage's own check on the whole design left no marker.
+
+Run 10
+------
+
+Run 10 is the top from synthesis on the same views of partition runs 12
+(``make array-final NUM_CORES=6``). Its changes against run 9:
+
+- The scan heads are registers of the RTL (``scan_head_q``), so the top's
+  netlist and RTL agree at the partitions' ``scan_in`` pins. The stitching
+  walks through each head and keeps it first in its chain, and the port
+  register move puts it next to its pin.
+- Slew is repaired with a 35% margin at placement and after global routing,
+  and nets are held to 32 loads after global routing. On run 9 the routed
+  slew of the pins that ended over 250 ps was 1.22 times the global-route
+  estimate at the median and 1.49 times at the 90th percentile (6,289 pins
+  over 160 ps at global routing against 5,111 routed, read in one session
+  each on run 9's databases); 0.32 ns / 1.49 gives 0.215 ns, so the margin
+  was set to 35%.
+
+Figures, ps:
+
+.. code-block:: text
+
+   after the tree (cts_post.tcl)      setup -13.10    hold +8.94   (722 hold buffers)
+   after global routing and repair    setup -14.95    hold +10.04  (157 more; 1,278 buffers in 147 nets for slew and fanout)
+   detailed routing                   3948 577 380 5 0 violations, 47 min
+   final report                       setup -1.76     hold -0.40   (1 endpoint)
+
+The flow's setup miss is ``scan_en`` into ``u_lsu`` again, which only the
+flow times (the sign-off modes hold ``scan_en`` or give it the shift period).
+Tree step: 17 of 167 spine leaves over 40 um split with 46 buffer copies; the
+host tap got seven delay cells and the spine tap three.
+
+Sign-off (``signoff run signoff/array.toml``, build/s10-array-full), against
+run 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 9
+     - run 10
+   * - setup at SS
+     - +94.7
+     - +13.3
+   * - hold at FF
+     - -5.2 (1 endpoint)
+     - -2.0 (1 endpoint, a scan link from ``u_spine_mem/ix_data[157]`` to
+       ``u_useq/uop_data[127]``)
+   * - slew over 0.32 ns at SS
+     - 66 pins (worst 0.392 ns)
+     - 4 pins (worst 0.326 ns, loads of one net in ``u_xsw``)
+   * - equiv and rtl
+     - fail on 11 partition scan_in pins
+     - pass
+   * - clocks, routing, lvs, ir, grid, macros, power
+     - pass
+     - pass
+
+The whole run took 2 h 19 min and ended ``SIGNOFF FAIL array (not signed
+off): 26 passed; failed: record; open: slack, electrical, levels``. drc
+passed on 213 of the die's 1,064 windows, as the command draws them, and so
+did mutants, gatesim, bench and coverage on the RTL with the heads. The
+record check failed because the cell area (2,331.9 against 2,243.2 um2) and
+the setup slack moved past their 2% from the figures recorded on run 9.
+
+Setup at SS came down from +94.7 to +13.3 ps (a register-port path from
+``u_host/addr_q[1]`` to ``u_stream_ctl/kernel_length[60]``) and still passes.
+The remaining hold miss and the four slew pins are left to the ECO on the
+routed database, which has not run on the top yet.
+
+Own checks on run 10: hold buffers 4.97% of cell area, SLVT 14.58% of cells,
+the shift simulation passes on all 11 chains of 2,408 and 2,409 flops (it
+first failed every chain with every bit inverted, because the heads feed
+their partitions through an inverter; the test now counts those inverters,
+doc/dft.rst), idle power 7.03% parked after the workload and after a kernel
+that leaves input unread. The tap report still fails on 135 um of
+``clk_centre`` on M5 (runs/array/taps.rst). The pin order of the top moved
+with the new netlist and was written again (doc/pins/array_pins.csv).
+
+Run 10, ECO
+-----------
+
+The routed-database ECO, now the last stage of ``make array-final``, ran on
+run 10 in its own build folder (``make array-hold-eco-final``, three
+threads, 35 minutes). Routed slew on this database was 1.05 times the
+estimate at the median and up to 2.07 times, so the two nets over a limit
+were repaired with a 52% margin:
+
+.. code-block:: text
+
+   hold_eco: routed slew up to 2.074 times the estimate on 2084 pins, margin 52%
+   hold_eco: 2 nets over a slew or capacitance limit to repair
+   hold_eco: slew and capacitance repair added 2 cells and resized 0
+   hold_eco: 59 cells added, 0 resized
+   hold_eco_route: round 1, 118 nets, 1 router violations, 10 check markers on them, 17.9 minutes so far
+   hold_eco_route: round 2, 10 nets, 0 router violations, 0 check markers on them, 22.4 minutes so far
+   hold_eco: routing took 22.4 minutes in 2 rounds, check left 0 markers, the scratch router 0
+
+Sign-off on the result (``signoff run signoff/array.toml --record --only
+size,structure,equiv,placement,slack,electrical,clocks,routing,power,lvs,gatesim``,
+build/s10-array-eco), against run 10 before the ECO, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 10
+     - run 10 with the ECO
+   * - setup at SS
+     - +13.3
+     - +13.3
+   * - hold at FF
+     - -2.0 (1 endpoint)
+     - +9.6
+   * - slew over 0.32 ns at SS
+     - 4 pins (worst 0.326 ns)
+     - none (worst 0.300 ns)
+   * - size, structure, equiv, placement, clocks, power, gatesim, routing, lvs
+     - pass
+     - pass
+
+The run ended ``SIGNOFF FAIL array (not signed off): 9 passed; failed:
+slack, electrical`` only because the two pending rows had nothing left
+under them, and they were then removed. It wrote the main figures to
+runs/signoff.csv (cell area 2,337.9 um2, setup slack 13.3 ps, hold slack
+9.6 ps, power 114.3 mW). Shift mode reads the same hold and slew figures.
+Hold buffers are 5.20% of cell area and SLVT cells 14.53% after the ECO.
+The shift simulation of the ECO's netlist had not finished when this was
+written; the one before the ECO passes (Run 10 above).
+The slack and electrical
+rows of the top are gone from signoff/pending, and the top now fails only
+``levels``, since neither partition passes. drc and ir were not run again
+on the ECO's result; the full run before it passed both.

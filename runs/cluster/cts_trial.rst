@@ -381,6 +381,12 @@ What is still missed or unchecked:
 Run 13 tree, second round
 -------------------------
 
+The tree-step and outline changes of this round are committed on the
+branch ``run13`` (commit ``b46d03d``), from which partition run 13 is being
+routed. The flow of ``main`` does not carry them yet, because the new
+outlines move the top's die and with it the bump plan that sign-off reads
+for the top, which must then follow from a top run on run 13's views.
+
 After trial 10 we read the tree and the failing paths of its global-route
 database at SS (global-route parasitics, late arrival with the 5% derate),
 fixed the causes in the tree step, and ran four more trials on the outline

@@ -267,6 +267,12 @@ What is still missed:
 Run 13 tree, second round
 -------------------------
 
+The tree-step and outline changes of this round are committed on the
+branch ``run13`` (commit ``b46d03d``), from which partition run 13 is being
+routed. The flow of ``main`` does not carry them yet, because the new
+outlines move the top's die and with it the bump plan that sign-off reads
+for the top, which must then follow from a top run on run 13's views.
+
 We read trial 5's global-route database at SS as for the cluster
 (runs/cluster/cts_trial.rst, Run 13 tree, second round), changed the tree
 step with the same scripts, and ran further trials on the outline of run 13
