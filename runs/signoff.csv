@@ -44,15 +44,15 @@ lsu,bench_cycles,3038
 lsu,bench_mac_per_cycle,8
 lsu,bench_window_end_ns,2461.97
 lsu,bench_window_start_ns,2274.47
-lsu,cell_area_um2,4815.28
-lsu,core_area_um2,11275.8
-lsu,die_area_um2,11809.1
+lsu,cell_area_um2,4517.29
+lsu,core_area_um2,10895.1
+lsu,die_area_um2,11419.5
 lsu,excepted_endpoints,0
 lsu,exceptions,2
-lsu,hold_slack_ns,-0.036141
+lsu,hold_slack_ns,-0.011365
 lsu,period_ns,1.25
-lsu,power_mw,27.0279
-lsu,setup_slack_ns,-0.023695
+lsu,power_mw,27.0938
+lsu,setup_slack_ns,0.005294
 lsu,synth_cells,23000
-lsu,timed_endpoints,26640
-lsu,wire_length_um,168842
+lsu,timed_endpoints,27024
+lsu,wire_length_um,173720

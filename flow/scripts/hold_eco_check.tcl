@@ -82,9 +82,15 @@ proc inner_scale {x1 y1 x2 y2} {
   foreach scale {1.0 1.15 1.3 1.45 1.6 1.75 1.9} {
     set tile [expr {round($step * $scale) * 7}]
     set ok 1
-    foreach {low high origin} [list $x1 $x2 [$die xMin] $y1 $y2 [$die yMin]] {
+    foreach {low high origin end} [list $x1 $x2 [$die xMin] [$die xMax] $y1 $y2 [$die yMin] [$die yMax]] {
+      # A tile side on the die's edge is no tile edge that a wire crosses,
+      # so a marker at the die's edge needs no room on that side.
       set offset [expr {($low - $origin) % $tile}]
-      if {$offset < $inside || $offset + ($high - $low) > $tile - $inside} {
+      set tile_low [expr {$low - $offset}]
+      set at_low [expr {$tile_low <= $origin}]
+      set at_high [expr {$tile_low + $tile >= $end}]
+      if {(!$at_low && $offset < $inside) ||
+          (!$at_high && $offset + ($high - $low) > $tile - $inside)} {
         set ok 0
       }
     }
