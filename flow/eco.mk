@@ -13,7 +13,9 @@ HOLD_ECO_VARIANT = holdeco
 # repair, held to no setup margin, left 53 input paths short of setup at SS
 # after routing (up to 21.4 ps), and the stage's guard now stops on that.
 # It comes back once the hold repair keeps a setup margin and a run shows it.
-HOLD_ECO_LEVELS = cluster array
+# The cluster is left out too: on run 13 the repair took setup at SS from
+# +40.4 to -19.0 ps (18 endpoints), and the guard stopped the stage.
+HOLD_ECO_LEVELS = array
 # Three threads, pinned, because detailed routing repeats exactly only at a
 # fixed thread count. The ECO's figures in runs/ were made with three.
 HOLD_ECO_CORES = 3
