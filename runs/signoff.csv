@@ -25,18 +25,18 @@ cluster,bench_cycles,3038
 cluster,bench_mac_per_cycle,8
 cluster,bench_window_end_ns,2461.97
 cluster,bench_window_start_ns,2274.47
-cluster,cell_area_um2,4294.12
-cluster,core_area_um2,13669.3
-cluster,die_area_um2,14186.5
+cluster,cell_area_um2,4062.85
+cluster,core_area_um2,13298.3
+cluster,die_area_um2,13808.5
 cluster,excepted_endpoints,0
 cluster,exceptions,2
-cluster,hold_slack_ns,-0.015354
+cluster,hold_slack_ns,-0.023078
 cluster,period_ns,1.25
-cluster,power_mw,17.9159
-cluster,setup_slack_ns,-0.007839
+cluster,power_mw,17.7575
+cluster,setup_slack_ns,0.040358
 cluster,synth_cells,26915
-cluster,timed_endpoints,18018
-cluster,wire_length_um,220192
+cluster,timed_endpoints,18186
+cluster,wire_length_um,206048
 lsu,bench_alu_per_cycle,8
 lsu,bench_bank_per_cycle,16
 lsu,bench_beat_per_cycle,1
