@@ -18,6 +18,19 @@ doc/interface.rst.
 
 ## Status
 
+Partition run 13 (the tree step, outlines and banks one row apart now in
+the flow) routed with no router violations at both partitions. Its sign-off
+runs (recorded in runs/signoff.csv): the lsu passes every check but slack
+(hold at FF -11.4 ps on 117 endpoints, mostly scan links; setup at SS
++5.3 ps; clock-pin slew 18.4 ps; no slew pins; drop 0.88%); the cluster
+passes routing and clocks, and misses hold at FF (-23.1 ps, 69 endpoints),
+output hold (-5.0 ps) and slew on 3 pins at SS and 40 at FF (setup at SS
++40.4 ps). The routed-database ECO broke the cluster's setup on run 13 and
+is now only in array-final. Top run 11 on the run 13 views was built to GDS
+with its ECO (flow's figures: setup at SS -0.5 ps, hold at FF +10.0 ps) and
+was not signed off; flat timing, the tap report and idle power were not run
+on it. The figures below are those of the earlier runs that they name.
+
 Not signed off. Release 1.0 is commit `dc65686` (tag `v1.0`): the sign-off command's
 release runs (`signoff run signoff/NAME.toml --release`) judged the routed
 databases of cluster and lsu run 12 and of top run 9 with the configuration
