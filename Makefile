@@ -39,6 +39,11 @@ $(1)-report:
 	$$(call own,$(1),flow/scripts/placed_report.tcl)
 	klayout -zz -r flow/scripts/layout_image.py -rd level=$(1)
 
+# The routed picture under runs/ (flow/scripts/routed_image.py), from the
+# ECO's final report where the level has the routed-database ECO.
+$(1)-routed-image:
+	klayout -zz -r flow/scripts/routed_image.py -rd level=$(1) -rd eco=$$(if $$(filter $(1),$$(HOLD_ECO_LEVELS)),1,0)
+
 $(1)-cts-report:
 	$$(call own,$(1),flow/scripts/cts_report.tcl)
 
@@ -48,7 +53,7 @@ $(1)-check:
 $(1)-clean:
 	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects
 
-.PHONY: $(foreach stage,$(STAGES) outline report cts-report check clean,$(1)-$(stage))
+.PHONY: $(foreach stage,$(STAGES) outline report routed-image cts-report check clean,$(1)-$(stage))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -592,8 +592,9 @@ under them, and they were then removed. It wrote the main figures to
 runs/signoff.csv (cell area 2,337.9 um2, setup slack 13.3 ps, hold slack
 9.6 ps, power 114.3 mW). Shift mode reads the same hold and slew figures.
 Hold buffers are 5.20% of cell area and SLVT cells 14.53% after the ECO.
-The shift simulation of the ECO's netlist had not finished when this was
-written; the one before the ECO passes (Run 10 above).
+The shift simulation on the ECO's final netlist (top run 10 with the ECO)
+finished after this record was first written and passes on all 11 chains,
+as the one before the ECO did (Run 10 above).
 The slack and electrical
 rows of the top are gone from signoff/pending, and the top now fails only
 ``levels``, since neither partition passes. drc and ir were not run again
