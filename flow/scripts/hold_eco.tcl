@@ -57,7 +57,110 @@ hold_eco_annotate func $spef
 report_worst_slack -max
 report_worst_slack -min
 set margin $::env(HOLD_SLACK_MARGIN)
+# Setup slack that the hold repair leaves on the paths it delays
+# (flow/eco.mk, HOLD_ECO_SETUP_MARGIN).
+if {![info exists ::env(HOLD_ECO_SETUP_MARGIN)] || ![string is double -strict $::env(HOLD_ECO_SETUP_MARGIN)]} {
+  error "hold_eco: HOLD_ECO_SETUP_MARGIN is not set to a number"
+}
+set setup_margin $::env(HOLD_ECO_SETUP_MARGIN)
 set block [ord::get_db_block]
+
+# ENDPOINT HOLD
+# The resizer's hold repair leaves paths that end at an output port alone,
+# and it stalls on paths that start at an input port: on cluster run 13
+# output hold at FF stayed at -5.0 ps on 55 outputs through the repair, and
+# the repair then stopped at -0.7 ps on four input registers (ld_valid_q
+# and three more); on lsu run 13 it stopped at -11.6 ps on scan_in[0] to a
+# store entry's scan input, with 149 ps of setup at SS on that path. Each
+# endpoint under the hold margin at the fast corner gets a delay cell in
+# front of it, one per round: in front of the output buffer for an output
+# port, in front of the pin for a register or macro input. The endpoint's
+# setup at the slow corner must keep the setup margin plus three times the
+# hold delay still missing (an HB cell is about three times slower at SS
+# than at FF: 110 against 36 ps for HB4xp67 on cluster run 13). The step
+# runs for the output ports before the repair, so that the repair does not
+# stall on them, and for every endpoint after it. The new nets are timed
+# without wires until they are routed, which reads a little less delay than
+# they will have.
+proc hold_eco_endpoint_hold {margin setup_margin outputs_only} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach corner {fast slow} {
+    if {$corner ni $::env(CORNERS)} {
+      error "hold_eco: no $corner corner for the endpoint hold step in CORNERS"
+    }
+  }
+  set added 0
+  set left {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set pin [$path pin]
+      set name [get_full_name $pin]
+      set is_port [expr {[string first / $name] < 0}]
+      if {$is_port || !$outputs_only} {
+        lappend endpoints [list $pin $name $is_port [expr {[$path slack] * 1e12}]]
+      }
+    }
+    set inserted 0
+    foreach entry $endpoints {
+      lassign $entry pin name is_port hold
+      set setup_path [find_timing_paths -to $pin -path_delay max -corner slow]
+      if {$setup_path eq ""} {
+        error "hold_eco: no setup path to $name"
+      }
+      set setup [expr {[$setup_path slack] * 1e12}]
+      if {$setup < $setup_margin + 3.0 * ($margin - $hold)} {
+        lappend left [format "%s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
+        continue
+      }
+      if {$is_port} {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+          error "hold_eco: no net at the output $name"
+        }
+        set drivers {}
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+          }
+        }
+        if {[llength $drivers] != 1} {
+          error "hold_eco: the output $name has [llength $drivers] drivers"
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+          }
+        }
+        if {[llength $inputs] != 1} {
+          error "hold_eco: the driver [$inst getName] of $name has [llength $inputs] inputs"
+        }
+        set load [get_pins [$inst getName]/[[[lindex $inputs 0] getMTerm] getName]]
+      } else {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set load $pin
+      }
+      if {[$inst isDoNotTouch]} {
+        lappend left "$name (at a cell held dont_touch)"
+        continue
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $load -buffer_name hold_end \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr inserted
+    }
+    puts "hold_eco: endpoint hold round $round[expr {$outputs_only ? " (outputs)" : ""}]: [llength $endpoints] endpoints under the margin, $inserted delay cells added"
+    incr added $inserted
+    if {!$inserted} {
+      break
+    }
+  }
+  puts "hold_eco: endpoint hold step added $added delay cells; left: [lsort -unique $left]"
+}
 
 # STATE BEFORE
 # Masters and places of every cell, and the pins of every signal net, so
@@ -232,7 +335,9 @@ if {[catch {
     }
   }
   puts "hold_eco: slew and capacitance repair added $design_added cells and resized $design_resized"
-  repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose
+  hold_eco_endpoint_hold $margin $setup_margin 1
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $margin -verbose
+  hold_eco_endpoint_hold $margin $setup_margin 0
 } message]} {
   if {$message ne "GRT-0183"} {
     error $message
@@ -363,8 +468,12 @@ puts "hold_eco: [llength $changed_cells] cells changed, [dict size $touched] net
 
 # GLOBAL ROUTING
 # Detailed routing follows in hold_eco_route.tcl, which takes the guides
-# of the touched nets from this session.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
+# of the touched nets from this session. Congestion is allowed here: on lsu
+# run 13 the incremental route of 406 changed nets among the routed ones
+# stopped with GRT-0116, where the gcells' capacity counts the detailed
+# router's wires. The congestion report is kept, and the detailed routing
+# and its checks (hold_eco_route.tcl) decide whether the ECO routes clean.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
 
 # The incremental global router can also take the wires off nets that the
 # repair did not touch (two on top run 9, u_host/_0095_ and
