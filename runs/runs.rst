@@ -374,6 +374,26 @@ across the levels is in flat_timing.rst.
      - 0
      - 279.288 x 372.330
      - array/route.rst
+   * - cluster
+     - 13
+     - GDS, then the routed-database ECO; sign-off run before and after the ECO
+     - +40.4 (sign-off, SS); +40.1 after the ECO
+     - 0 (sign-off)
+     - -23.1 before the ECO, +5.9 after (sign-off, FF)
+     - 0
+     - 0
+     - 99.306 x 139.050
+     - cluster/route.rst
+   * - lsu
+     - 13
+     - GDS, then the routed-database ECO; sign-off run before and after the ECO
+     - +5.3 (sign-off, SS); +4.5 after the ECO
+     - 0 (sign-off)
+     - -11.4 before the ECO, +4.8 after (sign-off, FF)
+     - 0
+     - 0
+     - 182.304 x 62.640
+     - lsu/route.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as

@@ -25,18 +25,18 @@ cluster,bench_cycles,3038
 cluster,bench_mac_per_cycle,8
 cluster,bench_window_end_ns,2461.97
 cluster,bench_window_start_ns,2274.47
-cluster,cell_area_um2,4062.85
+cluster,cell_area_um2,4096.51
 cluster,core_area_um2,13298.3
 cluster,die_area_um2,13808.5
 cluster,excepted_endpoints,0
 cluster,exceptions,2
-cluster,hold_slack_ns,-0.023078
+cluster,hold_slack_ns,0.005904
 cluster,period_ns,1.25
-cluster,power_mw,17.7575
-cluster,setup_slack_ns,0.040358
+cluster,power_mw,17.768
+cluster,setup_slack_ns,0.040056
 cluster,synth_cells,26915
 cluster,timed_endpoints,18186
-cluster,wire_length_um,206048
+cluster,wire_length_um,206964
 lsu,bench_alu_per_cycle,8
 lsu,bench_bank_per_cycle,16
 lsu,bench_beat_per_cycle,1
@@ -44,15 +44,15 @@ lsu,bench_cycles,3038
 lsu,bench_mac_per_cycle,8
 lsu,bench_window_end_ns,2461.97
 lsu,bench_window_start_ns,2274.47
-lsu,cell_area_um2,4517.29
+lsu,cell_area_um2,4548.62
 lsu,core_area_um2,10895.1
 lsu,die_area_um2,11419.5
 lsu,excepted_endpoints,0
 lsu,exceptions,2
-lsu,hold_slack_ns,-0.011365
+lsu,hold_slack_ns,0.004774
 lsu,period_ns,1.25
-lsu,power_mw,27.0938
-lsu,setup_slack_ns,0.005294
+lsu,power_mw,27.1185
+lsu,setup_slack_ns,0.004514
 lsu,synth_cells,23000
 lsu,timed_endpoints,27024
-lsu,wire_length_um,173720
+lsu,wire_length_um,174812

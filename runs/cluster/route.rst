@@ -740,3 +740,94 @@ run 12 (-7.8 and -2.3 ps before, -8.1 and -2.9 ps after). Hold at FF went
 from -15.4 ps on 47 endpoints to -13.9 ps on 42, and output hold from
 -8.4 ps on 18 to -6.6 ps on 19, now on ``xsw_tx_data[7]``. The output miss
 on one more port was not looked into.
+
+Run 13
+------
+
+Run 13 carries the partition tree step of the run 13 tree trials
+(cts_trial.rst, Run 13 tree, second round), its outline from run 12's
+routed area at 52% (core 97.146 x 136.890 um, die 99.306 x 139.050 um,
+13,808 um2 against the 14,600 um2 goal) and a row between the banks of a
+column. It was built first on branch ``run13`` and built again from a
+clean build folder on main (``make cluster-abstract``, six threads), which
+gave the same routed database: the ECO below read the same setup and hold
+at every corner as the first build's sign-off.
+
+Detailed routing took 42 min at six threads, 11.9 GB at its peak, and ended
+clean after its 7th pass (run 12 left two M4 markers at the banks' first
+read-data pin):
+
+.. code-block:: text
+
+   violations after each pass: 10215 1650 1205 41 2 2 0
+
+Sign-off of the routed database (``signoff run signoff/cluster.toml
+--record``, first build): routing and clocks pass (TT clock-pin slew 21.1 ps,
+run 12 95.9 ps); setup at SS +40.4 ps; hold at FF -23.1 ps on 69 endpoints
+(a stream-buffer slot to bank 2's ``wd_in[10]``), at TT -8.8 ps; output
+hold at FF -5.0 ps on 55 of 105 outputs; slew over 0.32 ns on 3 pins at SS
+(a slot gate's enable, 0.3362 ns) and 40 at FF; drop 0.28% and 0.32%.
+
+Run 13, ECO
+-----------
+
+The routed-database ECO (``make cluster-hold-eco``, three threads) was run
+three times on run 13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - setup at SS
+     - hold at FF (endpoints)
+     - outcome
+   * - hold repair with no setup margin (first build)
+     - +40.4 to -19.0 (18 endpoints)
+     - not read
+     - the stage's setup guard stopped it
+   * - 20 ps setup margin
+     - +40.4 to +38.5
+     - -23.1 (124) to -5.1 (60)
+     - routed clean; the repair left every output port under its budget
+       (``xsw_tx_data[27]`` -5.1 ps) and stalled at -0.7 ps on four
+       registers fed by input ports (``ld_valid_q``, ``cfg_valid_q``,
+       ``uop_valid_q``, ``uop_q[79]``)
+   * - 20 ps setup margin and the endpoint hold step
+     - +40.4 to +40.1
+     - -23.1 (124) to +5.9 (0)
+     - kept: routed in 19.8 min in 4 rounds, 0 markers
+
+The resizer's hold repair put no cell in front of an output port and
+stalled on the four paths from input ports, while those endpoints had 106
+to 175 ps of setup at SS (read on the second ECO's result). The endpoint hold step (flow/scripts/
+hold_eco.tcl, Endpoint hold) puts an HB1xp67 in front of each such
+endpoint, one per round, while setup at SS keeps the margin plus three
+times the missing hold. The kept ECO's own figures (sign-off's modes and
+extraction, hold_eco_route.log):
+
+.. code-block:: text
+
+   hold_eco: endpoint hold step added 126 delay cells (outputs, before the repair)
+   [INFO RSZ-0032] Inserted 203 hold buffers.
+   hold_eco: endpoint hold step added 83 delay cells (after the repair)
+   hold_eco: 421 cells changed, 815 nets to route again, 398 wires removed
+   hold_eco: routing took 19.8 minutes in 4 rounds, check left 0 markers, the scratch router 0
+   hold_eco: figure (ps, pins)              before    after
+   hold_eco:   func  setup          slow       40.4     40.1
+   hold_eco:   func  hold           fast      -23.1      5.9
+   hold_eco:   func  hold           typ        -8.8     16.5
+   hold_eco:   func  hold_endpoints fast        124        0
+   hold_eco:   func  slew_pins      slow          3        0
+   hold_eco:   func  slew_pins      fast         40        0
+   hold_eco:   shift hold           fast       -1.5      8.3
+
+Own checks on the ECO's ``6_final.odb``:
+
+.. code-block:: text
+
+   PASS hold_share cluster: 3.80% (limit under 10.0%), 155.6 of 4096.5 um2, 1422 holdN cells and 209 other HB cells
+   PASS slvt_share cluster: 22.64% (limit at most 25.0%)
+   PASS utilization cluster: 52.31% (target 52.0% within 1.0 points), cells 4146.8 um2 and macros 2809.0 um2 in a core of 97.146 x 136.890 um
+   scan_shift: PASS
+
+.. image:: routed.png

@@ -865,3 +865,79 @@ repair needs a setup margin that covers this gap, which was not tried
 here, so this result must not be taken into the load-store unit's
 database, and ``make lsu-final`` will stop at the guard until the margin is
 in.
+
+Run 13
+------
+
+Run 13 carries the partition tree step of the run 13 tree trials
+(cts_trial.rst, Run 13 tree) and its outline from run 12's routed area at
+52% (core 180.144 x 60.480 um, die 182.304 x 62.640 um, 11,420 um2 against
+the 11,850 um2 goal). It was built first on branch ``run13`` and built
+again from a clean build folder on main (``make lsu-abstract``, six
+threads), which gave the same routed database: sign-off of the second build
+read setup at SS +5.3 ps and hold at FF -11.4 ps, as the first.
+
+Detailed routing took 1 h 9 min at six threads, 14.6 GB at its peak, and
+ended clean after its 7th pass:
+
+.. code-block:: text
+
+   violations after each pass: 11479 1509 815 37 7 7 0
+
+Sign-off of the routed database (``signoff run signoff/lsu.toml --record``,
+both builds): 27 checks pass, clocks and electrical among them (TT
+clock-pin slew 18.4 ps, run 12 60.95 ps; no slew pins); only slack is
+open: setup at SS +5.3 ps; hold at FF -11.4 ps on 117 endpoints (worst
+``scan_in[0]`` to ``u_wr/u_w/u_store/g_entry[1].value[52]/SI``, the rest
+mostly scan links between store entries), at TT -2.4 ps; output hold at FF
+-5.5 ps on ``scan_out[2]``; drop 0.88% and 0.29%; utilization 52.28%.
+
+Run 13, ECO
+-----------
+
+Run 12's ECO, with no setup margin, had left 53 input paths short of setup
+at SS. On run 13 the ECO ran twice (``make lsu-hold-eco``, three threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - outcome
+   * - 20 ps setup margin
+     - the repair added 203 cells and stalled at -11.6 ps on ``scan_in[0]``
+       to the store entry's scan input, which has 149 ps of setup at SS;
+       the incremental global route of the 406 changed nets then stopped
+       with GRT-0116 (congestion), before detailed routing
+   * - 20 ps setup margin, the endpoint hold step, congestion allowed in
+       the incremental global route
+     - kept: 388 cells added, routed in 17.3 min in 4 rounds, 0 markers
+
+The gcells' capacity in the incremental global route counts the detailed
+router's wires, and the load-store unit is the densest level; detailed
+routing and the stage's check on the whole design are the measure. The
+global router wrote no congestion report when it was allowed to go on, so
+where it saw congestion was not read. The kept ECO's own figures:
+
+.. code-block:: text
+
+   hold_eco: endpoint hold step added 74 delay cells (outputs, before the repair)
+   hold_eco: endpoint hold step added 115 delay cells (after the repair)
+   hold_eco: 388 cells changed, 772 nets to route again, 384 wires removed
+   hold_eco: routing took 17.3 minutes in 4 rounds, check left 0 markers, the scratch router 0
+   hold_eco: figure (ps, pins)              before    after
+   hold_eco:   func  setup          slow        5.3      4.5
+   hold_eco:   func  hold           fast      -11.4      4.8
+   hold_eco:   func  hold_endpoints fast        118        0
+   hold_eco:   shift hold           fast       -8.7      9.6
+   hold_eco:   shift hold_endpoints fast         46        0
+
+Own checks on the ECO's ``6_final.odb``:
+
+.. code-block:: text
+
+   PASS hold_share lsu: 8.06% (limit under 10.0%), 366.4 of 4548.6 um2, 3506 holdN cells and 189 other HB cells
+   PASS slvt_share lsu: 22.45% (limit at most 25.0%)
+   PASS utilization lsu: 52.57% (target 52.0% within 1.0 points), cells 4603.4 um2 and macros 1123.6 um2 in a core of 180.144 x 60.480 um
+   scan_shift: PASS
+
+.. image:: routed.png
