@@ -458,6 +458,31 @@ register for a few leaves. Note also that 24 of the 211 endpoints (lane
 input registers ``store_word``) already missed hold after the tree, by up
 to 13.5 ps.
 
+Routed-database ECO
+~~~~~~~~~~~~~~~~~~~
+
+The last stage of ``make LEVEL-final`` at every level (``flow/eco.mk``,
+``flow/scripts/hold_eco.tcl``) repairs the routed database against
+sign-off's own modes and extraction: slew and capacitance first, on the
+nets over a limit only, then hold with 10 ps of margin at FF. Three rules
+come from the runs that needed them (runs/cluster/route.rst and
+runs/lsu/route.rst, Run 13, ECO):
+
+- The hold repair keeps 20 ps of setup at SS on every path it delays. New
+  nets are timed on placement parasitics until they are routed, and with
+  no margin cluster run 13 lost 59 ps of setup at SS once routed.
+- An endpoint hold step puts an HB1xp67 in front of each output port under
+  the margin (before the repair, which leaves output ports alone) and in
+  front of each endpoint that the repair leaves under it (after the repair,
+  which stalled on paths from input ports), while the endpoint keeps the
+  setup margin plus three times the missing hold at SS.
+- The incremental global route of the changed nets may end congested;
+  detailed routing and the stage's check on the whole design decide.
+
+The stage stops if setup at SS gets worse in either mode or more endpoints
+miss it. On run 13 it took hold at FF from -23.1 to +5.9 ps in the cluster
+and from -11.4 to +4.8 ps in the load-store unit, with 0 router markers.
+
 Vt mix: LVT first (flops and clock buffers), then RVT and SLVT. SLVT stays
 under 25% of cells.
 

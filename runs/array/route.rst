@@ -599,3 +599,64 @@ The slack and electrical
 rows of the top are gone from signoff/pending, and the top now fails only
 ``levels``, since neither partition passes. drc and ir were not run again
 on the ECO's result; the full run before it passed both.
+
+Run 11
+------
+
+Run 11 was the top from synthesis on the views of partition runs 13 before
+their ECO, with the scan heads and its own routed-database ECO (``make
+array-final``). It routed with 0 router violations; the flow's figures after
+the ECO were setup at SS -0.5 ps on one endpoint and hold at FF +10.0 ps
+(-1.7 ps before the ECO), with no slew pins. It was not signed off, and
+flat timing, the tap report and idle power were not run on it, because the
+partitions' ECO was changed before it could be: its views were no longer
+those of the partitions to be signed off. Its build folder was lost with
+the machine.
+
+Run 12
+------
+
+Run 12 is the top from synthesis on the views of partition runs 13 after
+their routed-database ECO (runs/cluster/route.rst and runs/lsu/route.rst,
+Run 13, ECO), from a clean build folder (``make array-final``, six threads,
+58 min with the ECO). The die is 276.210 x 368.280 um (101,723 um2 against
+the 106,100 um2 goal). The global route's guides keep every H-tree net on
+M6 and M7 (``clk_centre`` 45 um on M6 and 196 um on M7; runs/array/taps.rst).
+Detailed routing took 21.7 min and ended clean after its 7th pass:
+
+.. code-block:: text
+
+   violations after each pass: 4009 614 347 17 4 4 0
+
+The routed-database ECO added 53 hold cells on scan links of the spine
+(endpoint hold step: none needed) and routed them in 9.6 min in 2 rounds
+with 0 markers:
+
+.. code-block:: text
+
+   hold_eco: figure (ps, pins)              before    after
+   hold_eco:   func  setup          slow        3.4      3.4
+   hold_eco:   func  hold           fast        3.7      7.6
+   hold_eco:   func  hold_endpoints fast          0        0
+   hold_eco:   func  slew_pins      slow          0        0
+   hold_eco:   shift hold           fast        3.7      7.6
+
+Own checks and the other scripts on the result:
+
+.. code-block:: text
+
+   PASS hold_share array: 5.27% (limit under 10.0%), 122.7 of 2327.2 um2, 1083 holdN cells and 157 other HB cells
+   PASS slvt_share array: 14.46% (limit at most 25.0%)
+   PASS idle_power: standard-cell power idle 7.848 mW is 6.71% of full load 116.900 mW at TT, and 7.841 mW (6.71%) parked after a kernel that leaves input unread
+   PASS tap arrivals at slow
+   PASS tap arrivals at fast
+   scan_shift: spa_array, 11 chains, 26496 flops, balance ok 0.0%
+   scan_shift: PASS
+   reset_xcheck: PASS
+   handoff-check: 0 failed
+
+Flat timing passes in both modes at both corners (setup +3.4 ps at SS, hold
++6.7 ps at FF); of the clock figures, skew (138.6 ps) and the spine tap
+(29.7 ps) miss at SS (runs/flat_timing.rst).
+
+.. image:: routed.png
