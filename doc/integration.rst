@@ -9,15 +9,14 @@ port is registered next to its pin. The behaviour at the ports is specified
 in the interface note (Lane array interface), and this note gives what the
 chip needs to place and connect the block.
 
-The array is not signed off. The current databases are cluster and
-load-store run 12 and top run 9, which was placed, balanced and routed on the
-views of partition runs 12. Each figure below names the run that gave it.
-Where run 9 has no figure of its own, the figure of top run 8 (built on
-partition run 10) is kept and named as such. Top run 10 followed on the same
-partitions with the scan heads in the RTL. It has the same die and the same
-pin ranges, and the figures that it changed are named as run 10: the pin
-order file, flat timing, the open items. The open items are listed at the
-end.
+The current databases are cluster and load-store run 13 with their
+routed-database ECO and top run 12, placed, balanced and routed on the views
+of those partitions. All three pass their sign-off runs; two flat clock
+figures at SS stay open (Not signed off). The flat clock figures, the tap
+report, the view accuracy and the open items below are from these runs.
+The other figures of this note name the earlier run that gave them (cluster
+and load-store run 12, top runs 8 to 10) and were not taken again on run
+13 and 12, apart from those in the README's targets table.
 
 Outline
 -------
@@ -124,8 +123,8 @@ nothing to a partition until two cycles after its tap opens. The two spine
 taps are never gated, so the register port always answers. In ``shift``
 ``scan_en`` opens every gate.
 
-Flat clock figures, from scripts/clock_figures.tcl on top run 9 with the
-routed partitions of runs 12 (Flat timing and clock figures, top run 9):
+Flat clock figures, from scripts/clock_figures.tcl on top run 12 with the
+routed partitions of runs 13 after their ECO (runs/flat_timing.rst):
 
 .. list-table::
    :header-rows: 1
@@ -135,37 +134,42 @@ routed partitions of runs 12 (Flat timing and clock figures, top run 9):
      - FF
      - target
    * - insertion delay, ``clk`` pin to the latest sink
-     - 634.7 ps (fails)
-     - 432.3 ps
+     - 579.2 ps
+     - 380.7 ps
      - at most 595 ps
    * - skew
-     - 172.3 ps (fails)
-     - 139.3 ps (fails)
+     - 138.6 ps (fails)
+     - 97.7 ps
      - at most 100 ps
    * - spread of the five partition taps
-     - 14.6 ps
-     - 12.8 ps
+     - 9.2 ps
+     - 8.1 ps
      - within 25 ps
    * - mean arrival, partition registers
-     - 527.0 ps
-     - 339.7 ps
+     - 492.9 ps
+     - 310.4 ps
      -
    * - mean arrival, host tap registers (register port)
-     - 522.6 ps
-     - 337.3 ps
-     -
+     - 484.6 ps
+     - 307.2 ps
+     - within 25 ps of the partitions' mean
+   * - mean arrival, spine tap registers
+     - 463.2 ps (29.7 ps early, fails)
+     - 303.1 ps
+     - within 25 ps of the partitions' mean
 
-In run 9 the load-store unit's register-file read clocks and gated store
-entries arrive last, and the clusters' stream-buffer fill slots first. These
-sinks set the insertion delay and the skew. Top run 8 on partition run 10
-read 755.2 ps of insertion at SS, and 281.9 ps of skew at SS and 245.1 ps at
-FF.
+In run 12 the load-store unit's gated store entries arrive last
+(``g_lane[0]`` entry 11, 579.2 ps at SS) and the spine tap's registers first
+(``u_spine_uop/north_data[112]``, 440.6 ps). Top run 9 on partition runs 12
+read 634.7 ps of insertion and 172.3 ps of skew at SS, and top run 8 on
+partition run 10 755.2 ps and 281.9 ps.
 
-The tap report of top run 9 (``make array-taps``) estimates the taps at SS
-from the partitions' views (spread 11.3 ps) and then fails, because 8
-stretches of the H-tree's route guides lie off M6 and M7. Most of them are
-on M5 on ``clk_centre`` (45.0, 57.6 and 30.2 um). The report stops there,
-so run 9 has no tap report at FF. The flat figures above cover both corners.
+The tap report of top run 12 (``make array-tap-report``, runs/array/taps.rst)
+passes at both corners: it estimates the taps from the partitions' views
+(spread 11.8 ps at SS) and finds the H-tree's route guides on M6 and M7
+only. In top run 9 it had failed on 8 stretches of ``clk_centre`` on M4 and
+M5. Its estimate of the spine tap at SS (3.1 ps from the partitions' mean)
+differs from flat timing's 29.7 ps; flat timing is the measure.
 
 Supply and power
 ----------------
@@ -610,9 +614,10 @@ a partition and a spine register is keyed by its spine end: the endpoint of
 a path that leaves a partition, the startpoint of one that enters it. The
 AXI paths between the load-store unit and the top's ports are left out.
 
-The figures come from the hand-off folder of cluster and load-store run 12
-and top run 9, which was placed, balanced and routed on the views of those
-partitions.
+The figures come from the hand-off folder of cluster and load-store run 13
+after their routed-database ECO and top run 12, which was placed, balanced
+and routed on the views of those partitions (``make handoff-timing`` on
+2026-12-22).
 
 .. list-table::
    :header-rows: 1
@@ -624,48 +629,48 @@ partitions.
      - models minus flat (ps), range and mean
    * - out of a partition, setup, SS
      - 569
-     - 465.4
-     - 475.9
-     - +4.0 to +13.4 (+10.3)
+     - 516.4
+     - 526.3
+     - +5.0 to +17.8 (+9.8)
    * - out of a partition, hold, SS
      - 569
-     - 85.9
-     - 100.5
-     - +6.6 to +23.2 (+16.5)
+     - 132.3
+     - 147.8
+     - +0.1 to +26.7 (+16.5)
    * - into a partition, setup, SS
      - 894
-     - 413.8
-     - 449.5
-     - +14.2 to +94.2 (+34.0)
+     - 411.2
+     - 434.4
+     - +12.5 to +95.0 (+33.3)
    * - into a partition, hold, SS
      - 894
-     - 151.4
-     - 183.8
-     - -42.9 to +39.6 (+13.2)
+     - 172.4
+     - 203.2
+     - -42.4 to +32.7 (+9.4)
    * - out of a partition, setup, FF
      - 569
-     - 793.1
-     - 795.5
-     - +0.2 to +6.9 (+2.6)
+     - 847.6
+     - 848.9
+     - +0.4 to +13.0 (+1.8)
    * - out of a partition, hold, FF
      - 569
-     - 9.0
-     - 18.8
-     - +6.0 to +15.1 (+11.7)
+     - 31.9
+     - 42.9
+     - -4.7 to +13.6 (+10.9)
    * - into a partition, setup, FF
      - 894
-     - 778.2
-     - 801.4
-     - +10.4 to +61.8 (+22.1)
+     - 749.4
+     - 768.9
+     - +10.3 to +65.9 (+21.9)
    * - into a partition, hold, FF
      - 894
-     - 52.5
-     - 72.1
-     - -18.8 to +21.6 (+8.3)
+     - 78.0
+     - 93.4
+     - -22.6 to +16.2 (+5.3)
 
 The models read more slack than flat timing on almost every path, so a
-result on them is not a sign-off figure. Out of a partition they read 6 to
-15 ps more hold at FF. A model has one clock-to-output delay per arc for
+result on them is not a sign-off figure. Out of a partition they read up to
+13.6 ps more hold at FF (run 9: 6 to 15 ps). A model has one clock-to-output delay per arc for
 setup and hold alike, which the top's early derate shortens less than flat
 timing's own early path through the partition's tree, clock gate and hold
 buffer (traced on top run 8, where flat timing read -4.5 ps at
@@ -673,8 +678,8 @@ buffer (traced on top run 8, where flat timing read -4.5 ps at
 path, into ``u_host/write_error_q``, reads 9.0 ps flat and 18.8 ps on the
 models.
 
-Into a partition the models read up to 94 ps more setup slack at SS and
-62 ps at FF. On top run 8 the largest differences were on the ``uop_data``
+Into a partition the models read up to 95 ps more setup slack at SS and
+66 ps at FF. On top run 8 the largest differences were on the ``uop_data``
 inputs, where the model's scalar setup constraint at the pin is longer than
 the path that flat timing traces to the input register. We have not traced
 how ``write_timing_model`` arrives at that constraint. Flat timing (Flat timing and clock
@@ -683,28 +688,19 @@ figures) stays the judge of every path between levels.
 Not signed off
 --------------
 
-Every open item stands in signoff/pending with its figure. For integration
-the main ones are:
+Every open item stands in signoff/pending with its figure. Cluster and
+load-store unit run 13 with their routed-database ECO pass their sign-off
+runs, and so do every own script on them and on top run 12 (README,
+Status). What remains for integration:
 
-- Neither partition has a sign-off run that passes, so the top's sign-off
-  cannot pass either.
-- Flat insertion delay at SS (625.7 ps against 595 ps) and flat skew (165.4
-  ps at SS, 133.2 ps at FF, against 100 ps), from partition runs 12 and top
-  run 10.
-- Hold at FF: cluster -15.4 ps and load-store unit -36.1 ps at their input
-  registers against the port budget (runs 12). The top passes after its ECO
-  (run 10, +9.6 ps). Flat timing has four misses inside the clusters, at
-  most -1.4 ps. The routed-database
-  ECO (slew, capacitance and hold against sign-off's own modes) is the last
-  stage of the cluster's and the top's final targets, and is left out of the
-  load-store unit's, where it broke setup at SS on 53 input paths of run 12.
-- Flat setup at SS: -2.3 ps on one bank write inside each cluster.
-- Slew over 0.32 ns on 13 cluster and 16 load-store unit pins (runs 12).
-  The top has none after its ECO (66 pins in run 9, 4 in run 10 before
-  it).
-- The load-store unit's utilization, 53.16% in run 12 against 52% within
-  one point. The cluster (52.32%) and every hold-buffer share (cluster
-  4.37%, load-store unit 8.91%, top 5.42%) pass, and so do both partitions'
-  SRAM supply, grid, lvs and drop and the top's drop (1.59% and 1.29%).
-- The partitions' models read up to 15 ps more hold than flat timing on
-  paths out of a partition at FF (View accuracy).
+- Flat skew at SS, 138.6 ps against 100 ps (97.7 ps at FF passes): the
+  spine tap's registers arrive first (``u_spine_uop/north_data[112]``,
+  440.6 ps) and the load-store unit's gated store entries last (579.2 ps).
+- The spine tap's mean sink arrival at SS, 29.7 ps from the partitions'
+  mean against 25 ps (7.2 ps at FF).
+- The partitions' models read up to 13.6 ps more hold than flat timing on
+  paths out of a partition at FF (View accuracy). Flat timing passes on
+  every path (hold +6.7 ps at FF).
+- The power of the SRAM and register-file macros is only what their
+  Liberty states, so power and drop are estimates there (the sign-off
+  command's note on every level).

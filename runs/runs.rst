@@ -394,6 +394,26 @@ across the levels is in flat_timing.rst.
      - 0
      - 182.304 x 62.640
      - lsu/route.rst
+   * - array
+     - 11
+     - GDS with partition runs 13 before their ECO, then its own ECO; not signed off
+     - -0.5 (flow, SS, after the ECO)
+     - -
+     - -1.7 before the ECO, +10.0 after (flow, FF)
+     - 0
+     - 0
+     - not recorded
+     - array/route.rst
+   * - array
+     - 12
+     - GDS with partition runs 13 after their ECO, then its own ECO; SIGNOFF PASS
+     - +3.4 (sign-off, SS)
+     - 0 (sign-off)
+     - +3.7 before the ECO, +7.6 after (sign-off, FF)
+     - 0
+     - 0
+     - 276.210 x 368.280
+     - array/route.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as

@@ -659,4 +659,17 @@ Flat timing passes in both modes at both corners (setup +3.4 ps at SS, hold
 +6.7 ps at FF); of the clock figures, skew (138.6 ps) and the spine tap
 (29.7 ps) miss at SS (runs/flat_timing.rst).
 
+Sign-off (``signoff run signoff/array.toml --record -j 4``, 55 min, with
+both partitions' passing runs in their own folders):
+
+.. code-block:: text
+
+   SIGNOFF PASS array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   ir drop/VDD | 1.4846 % (at most 2), 10.4 mV at u_cluster_3 (224.376, 149.452)
+   ir drop/VSS | 1.3766 % (at most 2), 9.64 mV at u_cluster_0 (52.026, 298.479)
+   levels spa_cluster | .../so-cluster/report.json says PASS
+   levels spa_lsu | .../so-lsu/report.json says PASS
+   clocks slew/func/TT | 43.783 ps (at most 60), u_useq/kbusy_q[2]$_SDFF_PN0_/CLK; 0 of 3235 pins over
+   clocks port_skew/func/SS/clk | 0.035109 ns (at most 0.0625); 0 of 108 port registers over
+
 .. image:: routed.png
