@@ -1,5 +1,55 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``fb479cb`` (tag ``v1.1``). The sign-off command's
+release runs judged the routed databases of cluster run 13 and load-store
+unit run 13, each with its routed-database ECO, and of top run 12, built on
+their views, with that commit's configuration and pending list. The
+databases were built from an empty build folder by the flow of commit
+``2fc0937`` one stage after another (``make cluster-abstract
+lsu-abstract``, ``make cluster-hold-eco lsu-hold-eco``, ``make
+array-final``), not by one ``make signoff`` from a clean checkout.
+
+.. code-block:: text
+
+   signoff run signoff/cluster.toml --release --out build/rel-cluster -j 3
+   signoff run signoff/lsu.toml --release --out build/rel-lsu -j 3
+   signoff run signoff/array.toml --release --out build/rel-array -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - passed
+     - failed
+     - not applicable
+   * - cluster
+     - SIGNOFF PASS
+     - 29
+     - none
+     - frozen, antenna, rebuilt, levels, faults
+   * - lsu
+     - SIGNOFF PASS
+     - 29
+     - none
+     - frozen, antenna, rebuilt, levels, faults
+   * - array
+     - SIGNOFF PASS
+     - 30
+     - none
+     - frozen, antenna, rebuilt, faults
+
+The project's own scripts pass on the same databases, apart from two flat
+clock figures at SS that stay in signoff/pending: skew 138.6 ps against
+100 ps and the spine tap 29.7 ps from the partitions' mean against 25 ps
+(runs/flat_timing.rst). The sign-off command does not measure these.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``dc65686``. It is not signed off. The sign-off
 command's release runs judged the routed databases of cluster run 12,
@@ -22,7 +72,7 @@ again from the start. The partitions' runs were made before that change,
 which touches only the top's configuration.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +103,7 @@ Antenna, frozen, rebuilt and faults are not applicable, and levels is not
 applicable to the partitions.
 
 Open items
-----------
+~~~~~~~~~~
 
 Lines from the runs' output, with the pending reasons cut:
 

@@ -43,10 +43,12 @@ array-final`, then the sign-off command and each script), not as one `make
 signoff`; `make signoff` from a clean checkout has not been run on this
 flow.
 
-Release 1.0 is commit `dc65686` (tag `v1.0`): the sign-off command's
-release runs judged the routed databases of cluster and lsu run 12 and of
-top run 9, and every level failed (runs/release.rst). The databases above
-are newer than that release. The full-size RTL passes its self-checking
+Release 1.1 is commit `fb479cb` (tag `v1.1`): the sign-off command's
+release runs (`signoff run signoff/NAME.toml --release`) on the databases
+above give SIGNOFF PASS on cluster (29 checks), lsu (29) and array (30)
+(runs/release.rst). The two flat clock figures above stay open. Release
+1.0 (commit `dc65686`, tag `v1.0`) judged cluster and lsu run 12 and top
+run 9, and every level failed. The full-size RTL passes its self-checking
 testbench. It was frozen at `b0b911e`, and the scan heads are the one
 functional-neutral change since (doc/plan.rst, RTL freeze).
 
