@@ -41,18 +41,55 @@ hold_eco_skip = $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/hold_eco_skip_
 hold_eco_scripts = $(addprefix flow/scripts/,hold_eco_route.tcl hold_eco_scratch.tcl \
   hold_eco_splice.tcl hold_eco_check.tcl hold_eco_measure.tcl hold_eco_extract.tcl hold_eco_load.tcl)
 
+# CLOCK ECO
+# For the levels in CLOCK_ECO_LEVELS, a first round on the routed database
+# makes only clock changes (flow/scripts/clock_eco.tcl, HOLD_ECO_MODE=clock)
+# into the variant clockeco, routes them as the hold ECO routes its cells,
+# and the hold ECO then starts from that variant. At the top it matches the
+# spine taps to the partitions' registers on the routed parasitics.
+CLOCK_ECO_VARIANT = clockeco
+CLOCK_ECO_LEVELS = array
+hold_eco_source = $(if $(filter $(1),$(CLOCK_ECO_LEVELS)),$(CLOCK_ECO_VARIANT),base)
+clock_eco_orfs = $(call orfs,$(1)) NUM_CORES=$(HOLD_ECO_CORES) HOLD_ECO_SETUP_MARGIN=$(HOLD_ECO_SETUP_MARGIN) \
+  FLOW_VARIANT=$(CLOCK_ECO_VARIANT) WORK_HOME=$(call hold_eco_home,$(1)) $(HOLD_ECO_CORNERS) \
+  HOLD_ECO_MODE=clock
+
+define clock_eco_rules
+$(call hold_eco_results,$(1))/$(CLOCK_ECO_VARIANT)/6_hold_eco_grt.odb: \
+    $(call hold_eco_results,$(1))/base/6_1_fill.odb flow/scripts/hold_eco.tcl flow/scripts/clock_eco.tcl \
+    flow/array/view_latency.tcl \
+    $(addprefix flow/scripts/,hold_eco_load.tcl hold_eco_measure.tcl hold_eco_extract.tcl) \
+    constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+	$$(call clock_eco_orfs,$(1)) -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco.tcl
+
+# The final stage's threshold swaps go with the database, for the hold
+# ECO that starts from it.
+$(call hold_eco_results,$(1))/$(CLOCK_ECO_VARIANT)/6_1_fill.odb: \
+    $(call hold_eco_results,$(1))/$(CLOCK_ECO_VARIANT)/6_hold_eco_grt.odb $(hold_eco_scripts)
+	$$(call clock_eco_orfs,$(1)) -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco_route.tcl
+	test ! -f $(call hold_eco_results,$(1))/base/6_vt_swap.txt || \
+	  cp -p $(call hold_eco_results,$(1))/base/6_vt_swap.txt $(call hold_eco_results,$(1))/$(CLOCK_ECO_VARIANT)/
+
+$(1)-clock-eco: $(call hold_eco_results,$(1))/$(CLOCK_ECO_VARIANT)/6_1_fill.odb
+
+.PHONY: $(1)-clock-eco
+endef
+
+$(foreach level,$(CLOCK_ECO_LEVELS),$(eval $(call clock_eco_rules,$(level))))
+
 define hold_eco_rules
 # A try that stops on GRT-0183 adds a net to hold_eco_skip_nets.txt
 # (hold_eco.tcl), and the next try leaves it alone. Any other stop, or a try
 # that adds no net, ends the stage.
 $(call hold_eco_results,$(1))/$(HOLD_ECO_VARIANT)/6_hold_eco_grt.odb: \
-    $(call hold_eco_results,$(1))/base/6_1_fill.odb flow/scripts/hold_eco.tcl \
+    $(call hold_eco_results,$(1))/$(call hold_eco_source,$(1))/6_1_fill.odb flow/scripts/hold_eco.tcl \
     $(addprefix flow/scripts/,hold_eco_load.tcl hold_eco_measure.tcl hold_eco_extract.tcl) \
     constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 	rm -f $(call hold_eco_skip,$(1))
 	for try in 1 2 3 4 5 6; do \
 	  before=$$$$(cat $(call hold_eco_skip,$(1)) 2>/dev/null | wc -l); \
-	  $$(call hold_eco_orfs,$(1)) -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco.tcl && exit 0; \
+	  $$(call hold_eco_orfs,$(1)) HOLD_ECO_SOURCE=$(call hold_eco_source,$(1)) \
+	    -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco.tcl && exit 0; \
 	  after=$$$$(cat $(call hold_eco_skip,$(1)) 2>/dev/null | wc -l); \
 	  test $$$$after -gt $$$$before || exit 1; \
 	done; exit 1

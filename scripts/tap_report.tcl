@@ -50,6 +50,8 @@ proc view_tree {master corner} {
   error "tap_report: no $corner view of $master in $key"
 }
 
+source flow/array/view_latency.tcl
+
 # PARTITION TAPS
 set partitions {}
 foreach name {u_cluster_0 u_cluster_1 u_cluster_2 u_cluster_3 u_lsu} {
@@ -64,8 +66,9 @@ foreach name {u_cluster_0 u_cluster_1 u_cluster_2 u_cluster_3 u_lsu} {
   }
   set arrival [rise_arrival $name/clk]
   lassign [view_tree [[$inst getMaster] getName] $corner] tree_min tree_max
+  lassign [view_latency [[$inst getMaster] getName] $corner tap_report] registers latency
   lappend partitions [list $name $gate $arrival [get_property [get_pins $name/clk] slew_max_rise] \
-    $tree_min $tree_max]
+    $tree_min $tree_max $registers $latency]
 }
 
 # SPINE TAPS
@@ -117,15 +120,17 @@ foreach tap {host spine} {
 set tap_arrivals [lmap entry $partitions {lindex $entry 2}]
 set spread [expr {[tcl::mathfunc::max {*}$tap_arrivals] - [tcl::mathfunc::min {*}$tap_arrivals]}]
 set register_mean 0.0
+set register_count 0
 set earliest 1e9
 set latest -1e9
 foreach entry $partitions {
-  lassign $entry name gate arrival slew tree_min tree_max
-  set register_mean [expr {$register_mean + $arrival + ($tree_min + $tree_max) / 2.0}]
+  lassign $entry name gate arrival slew tree_min tree_max registers latency
+  set register_mean [expr {$register_mean + $registers * ($arrival + $latency)}]
+  incr register_count $registers
   set earliest [expr {min($earliest, $arrival + $tree_min)}]
   set latest [expr {max($latest, $arrival + $tree_max)}]
 }
-set register_mean [expr {$register_mean / [llength $partitions]}]
+set register_mean [expr {$register_mean / $register_count}]
 foreach entry $spine_taps {
   lassign $entry name count output first mean last
   set earliest [expr {min($earliest, $first)}]
@@ -177,13 +182,13 @@ lappend lines "Propagated clock, placement parasitics with clock wires on M6, no
 lappend lines ""
 lappend lines [format "%-14s %-28s %9s %8s %9s %9s %9s" partition tap "at clk" slew "tree min" "tree max" "reg mean"]
 foreach entry $partitions {
-  lassign $entry name gate arrival slew tree_min tree_max
+  lassign $entry name gate arrival slew tree_min tree_max registers latency
   lappend lines [format "%-14s %-28s %9.1f %8.1f %9.1f %9.1f %9.1f" $name $gate $arrival $slew \
-    $tree_min $tree_max [expr {$arrival + ($tree_min + $tree_max) / 2.0}]]
+    $tree_min $tree_max [expr {$arrival + $latency}]]
 }
 lappend lines ""
 lappend lines [format "partition taps: spread %.1f ps (limit %.1f)" $spread $limit]
-lappend lines [format "partition registers: mean arrival %.1f ps (tap plus the view's mid tree)" $register_mean]
+lappend lines [format "partition registers: mean arrival %.1f ps over %d registers (tap plus each partition's mean register latency)" $register_mean $register_count]
 lappend lines ""
 lappend lines [format "%-28s %6s %9s %9s %9s %9s %9s" "spine tap" sinks output first mean last "mean-part"]
 foreach entry $spine_taps {

@@ -44,6 +44,39 @@ if {[regexp {^[4-6]_} $stage]} {
 # slow corner's clock-to-output delay and hides hold at the top.
 set cell [[ord::get_db_block] getName]
 write_timing_model -library_name ${cell}_$::env(PARTITION_CORNER) $::env(PARTITION_LIB_OUT)
+
+# REGISTER LATENCY
+# The mean clock arrival of the registers from the clk pin, without
+# derating, for the top's spine taps (flow/array/view_latency.tcl).
+if {[info exists ::env(PARTITION_LATENCY_OUT)]} {
+  if {abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6} {
+    error "abstract: time unit is [sta::unit_scale time] s, not ps"
+  }
+  unset_timing_derate
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *DF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "abstract: no clock pin at [$inst getName]"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e29} {
+      error "abstract: no clock arrival at [$inst getName]/CLK"
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    error "abstract: no registers"
+  }
+  set file [open $::env(PARTITION_LATENCY_OUT) w]
+  puts $file [format "registers %d mean_ps %.2f" $count [expr {$sum / $count}]]
+  close $file
+}
 if {[info exists ::env(PARTITION_LEF_OUT)]} {
   write_abstract_lef -bloat_occupied_layers $::env(PARTITION_LEF_OUT)
 }

@@ -81,84 +81,17 @@ foreach entry $::macro_clock_pins {
 
 # SPINE TAP DELAY
 # A spine tap's registers must see the clock when the partitions' registers
-# do: at a tap gate's arrival plus the partition's own tree, which the
-# view gives as the min and max clock tree path arcs. Arrivals are taken
-# without derating. With both corners loaded, the latest arrival of a pin is
-# the slow corner's and the earliest the fast corner's. The clock wires are
+# do: at a tap gate's arrival plus the partition's own tree, whose mean
+# register latency comes beside the view (flow/array/view_latency.tcl),
+# weighted by each partition's register count. Arrivals are taken without
+# derating. With both corners loaded, the latest arrival of a pin is the
+# slow corner's and the earliest the fast corner's. The clock wires are
 # estimated on M6 again from here, the H-tree's own layer.
 set_wire_rc -clock -layer M6
 set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement
-
-proc view_tree {master corner} {
-  set key [string toupper $corner]_LIB_FILES
-  foreach file $::env($key) {
-    if {[file extension $file] ne ".lib"} {
-      continue
-    }
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    if {![regexp "cell \\(\"?$master\"?\\)" $text]} {
-      continue
-    }
-    set latency {}
-    foreach bound {min max} {
-      if {![regexp "timing_type : ${bound}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[-0-9.eE+\]+)\"\\)" \
-          $text -> value]} {
-        error "cts_post: no ${bound}_clock_tree_path arc in $file"
-      }
-      lappend latency $value
-    }
-    return $latency
-  }
-  error "cts_post: no $corner view of $master in $key"
-}
-
-proc spine_arrivals {net} {
-  set sums {0.0 0.0}
-  set count 0
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach load [$net getITerms] {
-      if {[$load getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$load getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-        continue
-      }
-      set pin [get_pins [$inst getName]/[[$load getMTerm] getName]]
-      lset sums 0 [expr {[lindex $sums 0] + [get_property $pin arrival_max_rise]}]
-      lset sums 1 [expr {[lindex $sums 1] + [get_property $pin arrival_min_rise]}]
-      incr count
-    }
-  }
-  return [list [expr {[lindex $sums 0] / $count}] [expr {[lindex $sums 1] / $count}]]
-}
-
-proc spine_error {net} {
-  set block [ord::get_db_block]
-  set target {0.0 0.0}
-  foreach name $::htree_partitions {
-    set pin [get_pins $name/clk]
-    set master [[[$block findInst $name] getMaster] getName]
-    foreach corner {slow fast} index {0 1} property {arrival_max_rise arrival_min_rise} {
-      lassign [view_tree $master $corner] tree_min tree_max
-      lset target $index [expr {[lindex $target $index] \
-        + ([get_property $pin $property] + ($tree_min + $tree_max) / 2.0) / [llength $::htree_partitions]}]
-    }
-  }
-  lassign [spine_arrivals $net] slow fast
-  return [list [expr {$slow - [lindex $target 0]}] [expr {$fast - [lindex $target 1]}]]
-}
+source flow/array/view_latency.tcl
 
 proc worst {offsets} {
   return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
@@ -166,7 +99,7 @@ proc worst {offsets} {
 
 foreach tap {host spine} tap_net $::htree_spine_nets {
   set inst [$block findInst u_taps/u_tap_$tap/u_buf]
-  set offsets [spine_error [$block findNet $tap_net]]
+  set offsets [spine_error [$block findNet $tap_net] $::htree_partitions]
   puts [format "cts_post: %s registers %+.1f ps (slow) and %+.1f ps (fast) from the partitions'" $tap {*}$offsets]
 
   # A tap whose registers come late by more than half a leaf stage moves up
@@ -188,7 +121,7 @@ foreach tap {host spine} tap_net $::htree_spine_nets {
     $inst setDoNotTouch 1
     $centre_net setDoNotTouch 1
     estimate_parasitics -placement
-    set offsets [spine_error [$block findNet $tap_net]]
+    set offsets [spine_error [$block findNet $tap_net] $::htree_partitions]
     puts [format "cts_post: %s tap on the centre net, %+.1f ps and %+.1f ps" $tap {*}$offsets]
   }
 
@@ -208,7 +141,7 @@ foreach tap {host spine} tap_net $::htree_spine_nets {
     $delay rename $name
     [[$delay findITerm Y] getNet] rename clk_${tap}_delay_$count
     estimate_parasitics -placement
-    set trial [spine_error [$block findNet $tap_net]]
+    set trial [spine_error [$block findNet $tap_net] $::htree_partitions]
     # remove_buffers strips every buffer when its list comes out empty.
     if {[worst $trial] >= [worst $offsets]} {
       set cells [get_cells $name]

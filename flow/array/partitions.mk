@@ -1,7 +1,8 @@
 # PARTITION VIEWS
 # The top reads each hardened partition as a LEF abstract and one Liberty
 # model per corner (the typical one serves power and drop analysis), written from the partition's routed database with its
-# extracted parasitics. Set PARTITION_STAGE=3_place (or 2_floorplan) to work
+# extracted parasitics, and for SS and FF the registers' mean clock latency
+# (flow/array/view_latency.tcl). Set PARTITION_STAGE=3_place (or 2_floorplan) to work
 # against an earlier stage, and PARTITION_BUILD to take the partitions from
 # another build folder.
 PARTITION_STAGE ?= 6_final
@@ -10,17 +11,18 @@ VIEWS = $(WORK_HOME)/views
 PARTITIONS = cluster lsu
 
 define partition_views
-$(VIEWS)/$(1).lef $(VIEWS)/$(1)_slow.lib $(VIEWS)/$(1)_fast.lib $(VIEWS)/$(1)_typ.lib &: \
+$(VIEWS)/$(1).lef $(VIEWS)/$(1)_slow.lib $(VIEWS)/$(1)_fast.lib $(VIEWS)/$(1)_typ.lib \
+    $(VIEWS)/$(1)_slow.latency $(VIEWS)/$(1)_fast.latency &: \
     $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(PARTITION_STAGE).odb \
     constraints/$(1)_func.sdc flow/array/abstract.tcl
 	@mkdir -p $(VIEWS) $(WORK_HOME)/logs
 	PARTITION_ODB=$$< PARTITION_SDC=constraints/$(1)_func.sdc PARTITION_CORNER=slow \
 	  PARTITION_LIBS="$$(WC_NLDM_LIB_FILES) $$(KIT)/lib/NLDM/$(2).lib" \
-	  PARTITION_LIB_OUT=$(VIEWS)/$(1)_slow.lib PARTITION_LEF_OUT=$(VIEWS)/$(1).lef \
+	  PARTITION_LIB_OUT=$(VIEWS)/$(1)_slow.lib PARTITION_LATENCY_OUT=$(VIEWS)/$(1)_slow.latency PARTITION_LEF_OUT=$(VIEWS)/$(1).lef \
 	  $$(OPENROAD_CMD) -no_splash -log $(WORK_HOME)/logs/views_$(1)_slow.log flow/array/abstract.tcl
 	PARTITION_ODB=$$< PARTITION_SDC=constraints/$(1)_func.sdc PARTITION_CORNER=fast \
 	  PARTITION_LIBS="$$(BC_NLDM_LIB_FILES) $$(KIT)/lib/NLDM/$(2).lib" \
-	  PARTITION_LIB_OUT=$(VIEWS)/$(1)_fast.lib \
+	  PARTITION_LIB_OUT=$(VIEWS)/$(1)_fast.lib PARTITION_LATENCY_OUT=$(VIEWS)/$(1)_fast.latency \
 	  $$(OPENROAD_CMD) -no_splash -log $(WORK_HOME)/logs/views_$(1)_fast.log flow/array/abstract.tcl
 	PARTITION_ODB=$$< PARTITION_SDC=constraints/$(1)_func.sdc PARTITION_CORNER=typ \
 	  PARTITION_LIBS="$$(TC_NLDM_LIB_FILES) $$(KIT)/lib/NLDM/$(2).lib" \

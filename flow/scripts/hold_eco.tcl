@@ -52,8 +52,17 @@ write_db $start_odb
 
 # PARASITICS AND FIGURES BEFORE
 # The repair times sign-off's func mode at every corner of CORNERS.
+set eco_mode [expr {[info exists ::env(HOLD_ECO_MODE)] ? $::env(HOLD_ECO_MODE) : "hold"}]
+if {$eco_mode ni {hold clock}} {
+  error "hold_eco: HOLD_ECO_MODE is $eco_mode, not hold or clock"
+}
 lassign [hold_eco_measure $start_odb before 1] spef before
-hold_eco_annotate func $spef
+if {$eco_mode eq "clock"} {
+  source flow/scripts/clock_eco.tcl
+  clock_eco_annotate $spef
+} else {
+  hold_eco_annotate func $spef
+}
 report_worst_slack -max
 report_worst_slack -min
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -247,123 +256,132 @@ if {[file exists $skip_file]} {
 }
 puts "hold_eco: [llength $skipped] nets left alone by the repair"
 
-# SLEW AND CAPACITANCE MARGIN
-# A net that the repair changes is timed on placement parasitics until it
-# is routed again. The margin makes the highest ratio of routed to
-# estimated slew measured before the repair (hold_eco_extract.tcl) fit
-# under the limit, and serves for capacitance as well.
-set ratio [dict get $before slew_ratio highest]
-set electrical_margin [expr {max(0, int(ceil(100.0 * (1.0 - 1.0 / $ratio))))}]
-puts "hold_eco: routed slew up to $ratio times the estimate on [dict get $before slew_ratio pins] pins, margin $electrical_margin%"
+# CLOCK ECO
+# With HOLD_ECO_MODE=clock the stage makes only the clock moves of
+# clock_eco.tcl in place of the repair, and hold_eco_route.tcl routes
+# them (flow/eco.mk, CLOCK_ECO_LEVELS). The hold ECO then runs on its
+# result.
+if {$eco_mode eq "clock"} {
+  clock_eco_step $setup_margin
+} else {
+  # SLEW AND CAPACITANCE MARGIN
+  # A net that the repair changes is timed on placement parasitics until it
+  # is routed again. The margin makes the highest ratio of routed to
+  # estimated slew measured before the repair (hold_eco_extract.tcl) fit
+  # under the limit, and serves for capacitance as well.
+  set ratio [dict get $before slew_ratio highest]
+  set electrical_margin [expr {max(0, int(ceil(100.0 * (1.0 - 1.0 / $ratio))))}]
+  puts "hold_eco: routed slew up to $ratio times the estimate on [dict get $before slew_ratio pins] pins, margin $electrical_margin%"
 
-# NETS FOR THE SLEW AND CAPACITANCE REPAIR
-# Only nets over a limit on their routed parasitics, at any corner, are
-# repaired. Every other net is held dont_touch for the repair, since its
-# routed figure is exact and the margin would only make it move. Nets at
-# cells held dont_touch (the top's H-tree and tap gates) stay held, as in
-# the repair after global routing, and are listed.
-set violating [dict create]
-foreach check {max_slew max_capacitance} {
-  foreach violation [hold_eco_violations $check] {
-    # The timer prints names without the database's escapes.
-    set name [lindex $violation 0]
-    set term "NULL"
-    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-      set slash [string last / $candidate]
-      if {$slash < 0} {
-        set term [$block findBTerm $candidate]
-      } else {
-        set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
-        if {$inst ne "NULL"} {
-          set term [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+  # NETS FOR THE SLEW AND CAPACITANCE REPAIR
+  # Only nets over a limit on their routed parasitics, at any corner, are
+  # repaired. Every other net is held dont_touch for the repair, since its
+  # routed figure is exact and the margin would only make it move. Nets at
+  # cells held dont_touch (the top's H-tree and tap gates) stay held, as in
+  # the repair after global routing, and are listed.
+  set violating [dict create]
+  foreach check {max_slew max_capacitance} {
+    foreach violation [hold_eco_violations $check] {
+      # The timer prints names without the database's escapes.
+      set name [lindex $violation 0]
+      set term "NULL"
+      foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set slash [string last / $candidate]
+        if {$slash < 0} {
+          set term [$block findBTerm $candidate]
+        } else {
+          set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
+          if {$inst ne "NULL"} {
+            set term [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+          }
+        }
+        if {$term ne "NULL"} {
+          break
         }
       }
-      if {$term ne "NULL"} {
-        break
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "hold_eco: no net at $name, which is over its $check limit"
+      }
+      dict set violating [[$term getNet] getName] [$term getNet]
+    }
+  }
+  set at_held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $violating [$net getName]]} {
+          lappend at_held [$net getName]
+          dict unset violating [$net getName]
+        }
       }
     }
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-      error "hold_eco: no net at $name, which is over its $check limit"
-    }
-    dict set violating [[$term getNet] getName] [$term getNet]
-  }
-}
-set at_held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [dict exists $violating [$net getName]]} {
-        lappend at_held [$net getName]
-        dict unset violating [$net getName]
-      }
-    }
-  }
-}
-set held_for_design {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch] &&
-      ![dict exists $violating [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held_for_design $net
-  }
-}
-puts "hold_eco: [dict size $violating] nets over a slew or capacitance limit to repair"
-puts "hold_eco: [llength $at_held] such nets at cells held dont_touch left alone: [lsort -unique $at_held]"
-
-# The func SDC holds scan_en low, and the resizer leaves a net with a
-# constant value alone. Sign-off still checks slew there (lsu run 12: 16
-# scan enable pins of lane 0's store entries at 332.5 ps), so the case is
-# lifted for the slew and capacitance repair and set again for hold.
-set scan_enable [get_ports scan_en]
-if {[catch {
-  unset_case_analysis $scan_enable
-  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
-  set_case_analysis 0 $scan_enable
-  foreach net $held_for_design {
-    $net setDoNotTouch 0
   }
   set held_for_design {}
-  set design_added 0
-  set design_resized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-      incr design_added
-    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-      incr design_resized
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch] &&
+        ![dict exists $violating [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held_for_design $net
     }
   }
-  puts "hold_eco: slew and capacitance repair added $design_added cells and resized $design_resized"
-  hold_eco_endpoint_hold $margin $setup_margin 1
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $margin -verbose
-  hold_eco_endpoint_hold $margin $setup_margin 0
-} message]} {
-  if {$message ne "GRT-0183"} {
-    error $message
-  }
-  # The resizer numbers its cells in the order it makes them.
-  set newest "NULL"
-  set newest_number -1
-  foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]] &&
-        [regexp {(\d+)$} [$inst getName] -> number] && $number > $newest_number} {
-      set newest $inst
-      set newest_number $number
+  puts "hold_eco: [dict size $violating] nets over a slew or capacitance limit to repair"
+  puts "hold_eco: [llength $at_held] such nets at cells held dont_touch left alone: [lsort -unique $at_held]"
+
+  # The func SDC holds scan_en low, and the resizer leaves a net with a
+  # constant value alone. Sign-off still checks slew there (lsu run 12: 16
+  # scan enable pins of lane 0's store entries at 332.5 ps), so the case is
+  # lifted for the slew and capacitance repair and set again for hold.
+  set scan_enable [get_ports scan_en]
+  if {[catch {
+    unset_case_analysis $scan_enable
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
+    set_case_analysis 0 $scan_enable
+    foreach net $held_for_design {
+      $net setDoNotTouch 0
     }
-  }
-  if {$newest eq "NULL"} {
-    error "hold_eco: GRT-0183 in the repair before any cell was added"
-  }
-  set file [open $skip_file a]
-  foreach iterm [$newest getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      puts $file [[$iterm getNet] getName]
-      puts "hold_eco: [[$iterm getNet] getName] is left alone in the next try"
+    set held_for_design {}
+    set design_added 0
+    set design_resized 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells_before $name]} {
+        incr design_added
+      } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        incr design_resized
+      }
     }
+    puts "hold_eco: slew and capacitance repair added $design_added cells and resized $design_resized"
+    hold_eco_endpoint_hold $margin $setup_margin 1
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $margin -verbose
+    hold_eco_endpoint_hold $margin $setup_margin 0
+  } message]} {
+    if {$message ne "GRT-0183"} {
+      error $message
+    }
+    # The resizer numbers its cells in the order it makes them.
+    set newest "NULL"
+    set newest_number -1
+    foreach inst [$block getInsts] {
+      if {![dict exists $cells_before [$inst getName]] &&
+          [regexp {(\d+)$} [$inst getName] -> number] && $number > $newest_number} {
+        set newest $inst
+        set newest_number $number
+      }
+    }
+    if {$newest eq "NULL"} {
+      error "hold_eco: GRT-0183 in the repair before any cell was added"
+    }
+    set file [open $skip_file a]
+    foreach iterm [$newest getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        puts $file [[$iterm getNet] getName]
+        puts "hold_eco: [[$iterm getNet] getName] is left alone in the next try"
+      }
+    }
+    close $file
+    error "hold_eco: GRT-0183 in the repair on the net of [$newest getName], try again"
   }
-  close $file
-  error "hold_eco: GRT-0183 in the repair on the net of [$newest getName], try again"
 }
 foreach net $skipped {
   $net setDoNotTouch 0

@@ -1,0 +1,86 @@
+# PARTITION REGISTER LATENCY BESIDE THE VIEWS
+# flow/array/abstract.tcl writes, beside each partition's Liberty view, a
+# file NAME_CORNER.latency with the number of registers and their mean
+# clock arrival from the partition's clk pin, in ps, without derating. The
+# spine taps are matched to that mean, weighted by each partition's
+# register count, as the flat clock figures take it. The view's own min and
+# max clock tree path arcs gave the mid-range instead, which on partition
+# runs 13 lay about 30 ps before the registers' mean at SS (flat, top run
+# 12: spine tap 29.7 ps early against 3.1 ps in the tap report).
+proc view_latency {master corner caller} {
+  set key [string toupper $corner]_LIB_FILES
+  foreach file $::env($key) {
+    if {[file extension $file] ne ".lib"} {
+      continue
+    }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp "cell \\(\"?$master\"?\\)" $text]} {
+      continue
+    }
+    set latency_file [file rootname $file].latency
+    if {![file readable $latency_file]} {
+      error "$caller: no $latency_file beside the $corner view of $master"
+    }
+    set handle [open $latency_file]
+    set line [string trim [read $handle]]
+    close $handle
+    if {![regexp {^registers (\d+) mean_ps ([-0-9.eE+]+)$} $line -> count mean] || $count == 0} {
+      error "$caller: unparsed $latency_file: $line"
+    }
+    return [list $count $mean]
+  }
+  error "$caller: no $corner view of $master in $key"
+}
+
+# Mean arrival of the registers below a spine tap net, through buffers, at
+# the slow corner (latest) and the fast corner (earliest).
+proc spine_arrivals {net} {
+  set sums {0.0 0.0}
+  set count 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$load getMTerm] getName]]
+      lset sums 0 [expr {[lindex $sums 0] + [get_property $pin arrival_max_rise]}]
+      lset sums 1 [expr {[lindex $sums 1] + [get_property $pin arrival_min_rise]}]
+      incr count
+    }
+  }
+  return [list [expr {[lindex $sums 0] / $count}] [expr {[lindex $sums 1] / $count}]]
+}
+
+# A spine tap's registers against the partitions' registers, slow and fast,
+# in ps: each partition counts with its clk pin's arrival plus its mean
+# register latency, weighted by its register count.
+proc spine_error {net partitions} {
+  set block [ord::get_db_block]
+  set target {0.0 0.0}
+  set registers {0 0}
+  foreach name $partitions {
+    set pin [get_pins $name/clk]
+    set master [[[$block findInst $name] getMaster] getName]
+    foreach corner {slow fast} index {0 1} property {arrival_max_rise arrival_min_rise} {
+      lassign [view_latency $master $corner spine_error] count mean
+      lset target $index [expr {[lindex $target $index] + $count * ([get_property $pin $property] + $mean)}]
+      lset registers $index [expr {[lindex $registers $index] + $count}]
+    }
+  }
+  lassign [spine_arrivals $net] slow fast
+  return [list [expr {$slow - [lindex $target 0] / [lindex $registers 0]}] \
+    [expr {$fast - [lindex $target 1] / [lindex $registers 1]}]]
+}
