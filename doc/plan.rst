@@ -320,7 +320,8 @@ or the reset window, which lasts from reset assertion to four cycles after
 the top's reset ends. The request rises with the register write that starts
 work, and the top sends nothing to a partition until two cycles after its
 tap opens (design review DR-4). The spine's registers hang on two spine taps
-matched to a partition tap plus that partition's own tree. ``spa_host`` and
+matched to the partitions' registers, each partition counted at its tap
+plus the mean clock latency of its own registers. ``spa_host`` and
 the microcode write path are never gated. Their tap cell matches the ICG's
 delay without an enable tied to a constant, because OpenSTA passes no edge
 through an ICG whose enable is held at 1.
@@ -482,6 +483,20 @@ runs/lsu/route.rst, Run 13, ECO):
 The stage stops if setup at SS gets worse in either mode or more endpoints
 miss it. On run 13 it took hold at FF from -23.1 to +5.9 ps in the cluster
 and from -11.4 to +4.8 ps in the load-store unit, with 0 router markers.
+
+At the top a clock round comes first (``flow/scripts/clock_eco.tcl``, the
+variant ``clockeco``). It matches the spine taps to the partitions'
+registers again, now on the routed parasitics, and routes its cells before
+the hold repair starts from its result. The tree step matches them on
+placement parasitics with the clock wires on M6, which on top run 12 read
+the spine tap 3.1 ps from the partitions where flat timing read 29.7 ps at
+SS. The round puts BUFx4 cells in front of the tap's last delay cell while
+the worse corner improves. Both nets that change are stubs between
+neighbouring cells, so the tree's root net keeps its wires. The partitions'
+side is each partition's ``clk`` pin plus the mean clock latency of its
+registers, which the views carry beside the Liberty files
+(``NAME_slow.latency`` and ``NAME_fast.latency``), weighted by register
+count as flat timing weighs them.
 
 Vt mix: LVT first (flops and clock buffers), then RVT and SLVT. SLVT stays
 under 25% of cells.

@@ -673,3 +673,74 @@ both partitions' passing runs in their own folders):
    clocks port_skew/func/SS/clk | 0.035109 ns (at most 0.0625); 0 of 108 port registers over
 
 .. image:: routed.png
+
+Run 12, clock ECO
+-----------------
+
+Flat timing of run 12 read the spine tap's registers 29.7 ps before the
+partitions' mean at SS, where the tree step and the tap report read 7.6 ps
+and 3.1 ps. Two estimates lay behind the tree step's figure. The
+partitions' side was each view's mid-range (min and max clock tree path
+arcs), which on runs 13 sits about 5 ps before the registers' mean,
+weighted by register count. The spine's own side was timed on placement
+parasitics with every clock wire on M6, which read its tree about 17 ps
+slower than extracted.
+
+Each view now carries its registers' mean clock latency beside it
+(``build/array/views/NAME_slow.latency`` and ``NAME_fast.latency``), and a
+clock round on the routed database ahead of the hold ECO
+(``flow/scripts/clock_eco.tcl``, variant ``clockeco``) matches the spine
+taps again on the extracted parasitics. The tree step with the mean latency
+gives the same tree as before (one delay cell on the spine tap, five on the
+host tap; a scratch tree step read -12.1 ps where run 12's had read
+-7.6 ps), so run 12's routed database stands and the round ran on it:
+
+.. code-block:: text
+
+   clock_eco: host tap registers +1.3 ps (slow) and -6.8 ps (fast) from the partitions' (routed, no derating)
+   clock_eco: host tap with 0 delay cells added, +1.3 ps (slow) and -6.8 ps (fast)
+   clock_eco: spine tap registers -19.2 ps (slow) and -11.9 ps (fast) from the partitions' (routed, no derating)
+   clock_eco: spine tap with 1 delay cells added, +5.1 ps (slow) and +2.1 ps (fast)
+   hold_eco: routing took 0.4 minutes in 1 rounds, check left 0 markers, the scratch router 0
+
+The first version put the new cell behind the tap's delay cell, on the
+tree's root net, and stopped in the splice, which carries no non-default
+rule (``hold_eco_splice: net clk_spine_delay_1 has a non-default rule``).
+The cell now goes in front of the delay cell, so only two stubs between
+neighbouring cells change and the root net keeps its wires and its rule.
+
+The hold ECO then started from the clock round's database and took 17 min
+at three threads, with 131 hold cells routed in 3 rounds and 0 markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - run 12 with its ECO
+     - clock round
+     - clock round and hold ECO
+   * - setup, SS
+     - +3.4
+     - +7.9
+     - +7.9
+   * - hold, FF
+     - +7.6
+     - -3.4 (2 endpoints)
+     - +4.2
+   * - spine tap from the partitions, SS, flat
+     - -29.7
+     - 
+     - +4.1
+   * - spine tap from the partitions, FF, flat
+     - -7.2
+     - 
+     - +7.7
+   * - skew, SS, flat
+     - 138.6
+     - 
+     - 136.6
+
+Flat timing passes in func and shift at both corners (setup +7.9 ps at SS,
+hold +4.2 ps at FF), and of the clock figures only skew at SS misses
+(runs/flat_timing.rst). Hold buffers are 5.60% of cell area, SLVT cells
+14.38%, the tap report passes at both corners, and the idle ratio is 6.71%.

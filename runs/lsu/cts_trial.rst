@@ -504,3 +504,47 @@ What is still missed or unchecked:
   scripts.
 - Detailed routing, extraction and sign-off were not run on any trial.
   Run 13's detailed routing starts from trial 15's databases.
+
+Trial 16: late leaves one level up
+----------------------------------
+
+Flat, with the top's clock ECO in (runs/flat_timing.rst), skew at SS is
+136.6 ps, and inside the load-store unit alone the registers spread from
+455.6 to 579.3 ps. The latest are gated: lane 0's store entries, the W
+channel's head and skid registers and the read data registers. Their gates
+hang on leaf nets one or two buffer stages deeper than the other gates
+(lane 0's store gates on ``clkbuf_leaf_68`` and ``_69`` take the clock at
+252 ps at SS on the routed parasitics, 21 ps after the other store gates).
+
+The trial moved every clock gate and ungated leaf buffer whose latest
+register arrived more than 15 ps after the mean to the net that feeds its
+driver, latest first, keeping a move only where that register came earlier
+by at least 3 ps while the block's latest and mean did not rise and setup
+held. Port and macro taps were left alone. It ran in a scratch folder and
+is not in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where it ran (parasitics)
+     - moves kept
+     - registers before (ps)
+     - registers after (ps)
+   * - run 13's routed database (placement, clock wires on M3)
+     - 120 of 135
+     - 246.2 to 365.8, mean 296.0
+     - 242.4 to 354.5, mean 289.5
+   * - the tree step from run 13's placement (placement, M3)
+     - 112 of 120
+     - 247.2 to 359.4, mean 294.3
+     - 247.4 to 356.4, mean 288.1
+
+The moves take 6 ps off the mean but only 3 to 11 ps off the latest
+register. What is left late sits under gates whose own leaves were split
+below the gate (``clkbuf_1_1__f_..._split1``) or under nets that had taken
+their eight moved leaves, and a gated leaf cannot move above its gate. On
+the tree step, setup at SS fell from +134.2 to +117.0 ps on the estimate
+and the block's hold misses were unchanged (-28.5 ps against -28.0 ps).
+The trial does not reach the 100 ps of flat skew, which needs the gated
+subtrees balanced where the tree builder makes them, in both partitions.
+Detailed routing and sign-off were not run on it.
