@@ -188,15 +188,17 @@ Reset events
 2. In that cycle ``rst_n`` (event 3) or ``por_n`` (event 4) falls, the holds
    are released, and the channel named by the argument is stalled for 20
    cycles (1 AW, 2 W, 3 AR, 4 R, 5 B, 0 none).
-3. ``rst_n`` rises after 6 cycles, or ``por_n`` after 16.
+3. ``rst_n`` rises after 6 cycles, or after the number of cycles in
+   argument bits 7:4 where those are not zero, and ``por_n`` after 16.
 4. The next command is presented in the first cycle after the release and
    held until its ack.
 
 With bit 3 of the argument set, step 1 is skipped. The reset then falls in
 the cycle of the command, whatever traffic is open, so a case places it by
 the ``WAIT`` before it. This is how a reset meets a gather, a scatter, or a
-store whose next burst has not yet offered its AW. Argument bits 7:4 must be
-zero.
+store whose next burst has not yet offered its AW. A pulse of one or two
+cycles ends before the partitions have seen the reset, while the top's
+registers have. Argument bits 7:4 must be zero for ``por_n``.
 
 The drain is complete in the first cycle, at least 6 cycles after ``rst_n``
 falls, in which the memory has no open transfer and the array offers none.
@@ -347,7 +349,7 @@ request made out of reset exactly 3 cycles after ``ctl_req`` rose.
      - pass
    * - ``test=reset_stall``
      - 2
-     - 3709
+     - 4799
      - pass
 
 The binary of the same sign-off run also passed every case at each stall
@@ -460,7 +462,12 @@ existed, and single-line edits of a copy of the RTL.
        DECERR and its addresses)
    * - ``EVENT 3`` with argument 0x10 in a copy of ``reset_rst``
      - hand-made copy case
-     - reset event argument 0x10: channel 0 to 5 and bit 3 exist
+     - reset event argument 0x10: channel 0 to 5 and bit 3 exist (before
+       the pulse length was added)
+   * - ``EVENT 4`` with argument 0x10 in a copy of ``reset_por``
+     - hand-made copy case
+     - reset event argument 0x10: channel 0 to 5, bit 3, and bits 7:4 for
+       rst_n only
 
 Limits
 ------

@@ -128,9 +128,11 @@ is presented in the cycle after the previous acknowledge.
        the AXI channel named by argument bits 2:0 (0 none, 1 AW, 2 W, 3 AR,
        4 R, 5 B) for 20 cycles, pull ``rst_n`` low for 6 cycles, and
        continue in the first cycle after its release. With argument bit 3
-       set, the wait is skipped and the reset falls at once.
+       set, the wait is skipped and the reset falls at once. Argument bits
+       7:4, when not zero, give the length of the ``rst_n`` pulse in cycles
+       (1 to 15).
    * - 4
-     - the same with ``por_n`` low for 16 cycles
+     - the same with ``por_n`` low for 16 cycles (argument bits 7:4 zero)
 
 ``mem_init.hex`` is the initial image in 128-bit words with ``@`` word
 addresses (byte address / 16), and unlisted words start at zero.
@@ -166,8 +168,10 @@ Runs
      - five ``rst_n`` resets in mid-traffic, each with one AXI channel
        stalled, each followed by a load and a store; three more at a set time
        during a gather beside a unit-stride store and during a scatter beside
-       a unit-stride load (AW or W stalled), each followed by a load
-     - 3 with arguments 1 to 5, 8, 9 and 10
+       a unit-stride load (AW or W stalled), each followed by a load; three
+       ``rst_n`` pulses of one or two cycles early in a gather, each followed
+       by a gather that must use only its own indices
+     - 3 with arguments 1 to 5, 8, 9 and 10, and 0x18 and 0x28
    * - ``strided``
      - strided loads and stores beside unit-stride streams; strides 36, -20,
        6 from an address with bits 1:0 set, 0, -8, 4100, 4104, 4, 8 and 12;
@@ -346,10 +350,18 @@ same mutants come back until a test catches them.
      - 28 of 30 (1 proved equivalent)
      - 15 of 20 (2 proved equivalent)
      - ``build/verif-mutants/array``
+   * - array
+     - short ``rst_n`` pulses in ``reset_stall``
+     - 28 of 30 (1 proved equivalent)
+     - 16 of 20 (2 proved equivalent)
+     - ``build/mut-array``
 
 The runs before commit 0dddfd3 were made on a checkout of commit 36310d5,
 except ``cluster0``, which ran on the working tree before the new cases were
-written. The RTL was the same in every run. These survivors of the earlier
+written. The ``build/mut-array`` run has the short ``rst_n`` pulses of
+``reset_stall``, and the cluster and load-store runs with them
+(``build/mut-cluster``, ``build/mut-lsu``) gave the same counts as at
+commit 0dddfd3. The RTL was the same in every run. These survivors of the earlier
 cases are now caught:
 
 .. list-table::
@@ -382,6 +394,11 @@ cases are now caught:
    * - array 11
      - bit 24 of the load address cursor held at 0
      - ``axi_errors``, ``ERROR`` and data of the DECERR load
+   * - array 92
+     - the spine's index valid pipeline is not reset
+     - ``reset_stall``, the gathers after the short ``rst_n`` pulses: the
+       index words left in the spine reach the load-store unit after its
+       own reset has ended, and the next gather reads 511 wrong bytes
 
 The survivors below change nothing that the specification lets the bench
 expect at the ports. We looked for a port effect of each by comparing a
@@ -457,11 +474,6 @@ unit-stride load. For the cluster mutants they covered ``workload``,
        for the lsu mutants) were identical, so we found no case in which the
        tap reaches a port through them. Mutant lsu 3 holds the flag high,
        which only keeps the clock running while the unit is idle.
-   * - array 92
-     - the spine's index valid pipeline is not reset
-     - Index words in the spine at the reset still reach the load-store
-       unit, which is draining and clears them in the reset that follows.
-       The reset sweep gave identical traces.
    * - array 102
      - the word count of IN0 in cluster 3 is cleared every cycle
      - This lowers the buffer's busy flag, which only helps hold the cluster

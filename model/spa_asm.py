@@ -108,6 +108,8 @@ class Script:
             note += ", %s stalled" % channels[arg & 7]
         if arg & 8:
             note += ", at once"
+        if arg >> 4:
+            note += ", %d cycles" % (arg >> 4)
         self._add(m.OP_EVENT, data=action, arg=arg, note=note)
 
     def end(self):

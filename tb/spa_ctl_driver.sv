@@ -112,7 +112,7 @@ module spa_ctl_driver (
     end
     if (ctl_ack && ctl_req && !request_served && request_cycle <= leave_cycle && leave_cycle != 32'hFFFF_FFFF)
       $display("cycle %0d: first acknowledge after reset, %0d cycles after the array should leave reset",
-               cycle, cycle - leave_cycle);
+               cycle, int'(cycle) - int'(leave_cycle));
     if (ctl_ack)
       in_request = 1'b0;
   end

@@ -611,13 +611,19 @@ module spa_tb;
   // Waits until the memory holds W at half a burst sent and R at half a
   // burst returned, then stalls the chosen channel and pulls the reset.
   // Argument bit 3 skips the wait, so the reset falls in the cycle of the
-  // command, whatever traffic is open.
+  // command, whatever traffic is open. Bits 7:4 shorten an rst_n pulse to
+  // that many cycles, so that the pin is high again before the partitions
+  // have seen the reset.
   task automatic reset_event(input logic por, input logic [7:0] argument);
-    logic [2:0] channel;
+    logic [2:0]  channel;
+    int unsigned pulse;
     channel = argument[2:0];
-    if (channel > 5 || argument[7:4] != 4'd0) begin
-      fail($sformatf("reset event argument 0x%02x: channel 0 to 5 and bit 3 exist", argument));
+    pulse = por ? 16 : 6;
+    if (channel > 5 || (por && argument[7:4] != 4'd0)) begin
+      fail($sformatf("reset event argument 0x%02x: channel 0 to 5, bit 3, and bits 7:4 for rst_n only", argument));
       channel = 0;
+    end else if (argument[7:4] != 4'd0) begin
+      pulse = argument[7:4];
     end
     if (!argument[3]) begin
       arm = 1'b1;
@@ -638,8 +644,9 @@ module spa_tb;
     drain_cycle = cycle;
     quiet_from = cycle + RESET_LATENCY;
     reset_shadow();
-    $display("cycle %0d: %s low, AXI channel %0d stalled, %s", cycle, por ? "por_n" : "rst_n", channel, u_mem.burst_state());
-    repeat (por ? 16 : 6)
+    $display("cycle %0d: %s low for %0d cycles, AXI channel %0d stalled, %s", cycle, por ? "por_n" : "rst_n", pulse,
+             channel, u_mem.burst_state());
+    repeat (pulse)
       next_cycle();
     if (por)
       por_n = 1'b1;

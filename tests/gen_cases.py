@@ -372,7 +372,9 @@ def case_reset_stall():
         "Three more resets fall at a fixed time during indexed traffic (EVENT 3",
         "with arg bit 3): a gather beside a unit-stride store, and a scatter beside",
         "a unit-stride load, once with AW and once with W stalled. A load follows",
-        "each of them.",
+        "each of them. Three last resets are rst_n pulses of one or two cycles",
+        "(arg bits 7:4) early in a gather, each followed by a gather that must",
+        "use only its own indices.",
     ])
     script = case.script
     case.preload(0x10000, 3, 0, case.words(256))
@@ -426,14 +428,36 @@ def case_reset_stall():
         script.rd(m.ERROR, expect=0)
         script.wr(m.IRQ_STATUS, 0xF)
 
+    # short rst_n pulses while index words are on their way to the load-store unit
+    for index, (wait, pulse) in enumerate(SHORT_PULSES):
+        script.wr(m.INDEX_SRF, 0x240)
+        script.transfer("L", 0x14000, 64, 0, 0, mode=2)
+        script.start(m.LSTART)
+        script.wait(wait)
+        script.event(m.EVENT_RESET, m.RESET_AT_ONCE | (pulse << 4))
+        script.wr(m.INDEX_SRF, 0x240)
+        script.transfer("L", 0x14000, 64, 1, 16 * (9 + index), mode=2)
+        script.start(m.LSTART)
+        script.wait_idle()
+        script.rd(m.ERROR, expect=0)
+
     for channel in range(1, 9):
         case.dump(0xA0000 + 0x1000 * channel, 1, 16 * channel, 64)
+    for index in range(len(SHORT_PULSES)):
+        case.dump(0xA9000 + 0x1000 * index, 1, 16 * (9 + index), 64)
     script.end()
     case.notes += [
         "The targets of the interrupted stores (0x62000 + 0x2000 * arg, 1 KB each,",
         "and 0xC0000, 0xC2000 and 0xC4000, 4 KB each) are left unchecked.",
     ]
     return case
+
+
+# Wait after LSTART and rst_n pulse length. The gather's first index words are
+# in the spine when the pulse ends, and the load-store unit is already out of
+# its own reset when they would reach it, so only the spine's reset keeps them
+# out of the next gather.
+SHORT_PULSES = [(8, 1), (10, 2), (12, 1)]
 
 
 def case_strided():
