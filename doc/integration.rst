@@ -9,14 +9,16 @@ port is registered next to its pin. The behaviour at the ports is specified
 in the interface note (Lane array interface), and this note gives what the
 chip needs to place and connect the block.
 
-The current databases are cluster and load-store run 13 with their
-routed-database ECO and top run 12, placed, balanced and routed on the views
-of those partitions. All three pass their sign-off runs; two flat clock
-figures at SS stay open (Not signed off). The flat clock figures, the tap
-report, the view accuracy and the open items below are from these runs.
-The other figures of this note name the earlier run that gave them (cluster
-and load-store run 12, top runs 8 to 10) and were not taken again on run
-13 and 12, apart from those in the README's targets table.
+This note describes cluster run 13 and load-store run 13, each after its
+routed-database ECO, and top run 12, which was built on the views of those
+partitions and then taken through its clock ECO and its hold ECO on the
+routed database (Top clock tree and routing, Run 12, clock ECO). All three
+pass their sign-off runs, and flat skew at SS stays open (Not signed off).
+Every figure below was read on these databases, or on views and runs made
+from them, unless it names another run. A few figures could not be taken
+again and keep the run that gave them. The fault tests of the hand-off checks and the path
+traces under View accuracy were made on partition runs 12 and top run 8 and
+have not been repeated.
 
 Outline
 -------
@@ -32,43 +34,37 @@ next top run.
    * - level
      - outline (W x H, um)
      - source
-     - runs
+     - run
    * - ``spa_cluster``
-     - 100.656 x 140.940
+     - 99.306 x 139.050
      - flow/cluster/config.mk
-     - 4 to 12
+     - 13
    * - ``spa_lsu``
-     - 176.472 x 58.860
+     - 182.304 x 62.640
      - flow/lsu/config.mk
-     - 1 to 11
-   * - ``spa_lsu``
-     - 185.328 x 63.720
-     - flow/lsu/config.mk
-     - 12
+     - 13
    * - ``spa_array``
-     - 276.048 x 368.010 (0.1016 mm2)
+     - 276.210 x 368.280 (0.1017 mm2)
      - derived from the partition views
-     - top runs 4 to 8
-   * - ``spa_array``
-     - 279.288 x 372.330 (0.1040 mm2)
-     - derived from the partition views
-     - top run 9
+     - top run 12
 
-The plan derives the run 12 outlines from routed areas (Floorplan,
-Partition outlines). Top run 9 is the first top on them. The load-store
-outline of run 12 gives it a die of 279.288 x 372.330 um (0.1040 mm2), with
-a lower channel of 9.99 um and the load-store unit at x = 47.088 um. Both
-dies stand 4:3 with the long side north to south, within the die-area goal
-of 106,100 um2.
+The plan sets the run 13 outlines from routed areas at 52% utilization
+(Floorplan, Partition outlines). The floorplan of top run 12 reports the
+bands from south to north as a 6.21 um band for the AXI port buffers, the
+load-store unit (its lower left at x = 47.088 um), a lower channel of 11.07 um, the
+south cluster pair, an upper channel of 9.99 um and the north cluster pair.
+The spine between the cluster columns is 77.598 um wide. The die stands
+4:3 (1.3333) with the long side north to south, and its 101,723 um2 are
+within the die-area goal of 106,100 um2.
 
 Pins and keep-outs
 ------------------
 
 Every signal pin is on M5, on the north or the south edge. The positions
-below are from the routed databases of top runs 9 and 10, which place the
-pins within the same ranges in a different order. The pin order file
+below are from the final database of top run 12. The pin order file
 doc/pins/array_pins.csv lists every pin along its edge with its layer,
-position and budget (Hand-off views).
+position and budget (Hand-off views), and its 504 signal pins have the
+layers and positions of that database.
 
 .. list-table::
    :header-rows: 1
@@ -76,20 +72,20 @@ position and budget (Hand-off views).
    * - edge
      - ports
      - pins
-     - position along the edge (um, runs 9 and 10)
+     - position along the edge (um, top run 12)
    * - south
      - ``axi_*`` (AXI4 master, 128-bit data)
      - 394
-     - 47.8 to 230.9, under the load-store unit
+     - 47.8 to 227.3, under the load-store unit
    * - north
      - ``clk``
      - 1
-     - 140.076, the middle of the spine
+     - 137.676, near the middle of the spine
    * - north
      - ``ctl_*`` (register port), ``rst_n``, ``por_n``, ``scan_en``,
        ``scan_in[10:0]``, ``scan_out[10:0]``
      - 109
-     - 102.7 to 176.6, over the spine
+     - 101.4 to 174.8, over the spine
    * - east, west
      - ``VDD``, ``VSS``
      - supply only
@@ -123,8 +119,10 @@ nothing to a partition until two cycles after its tap opens. The two spine
 taps are never gated, so the register port always answers. In ``shift``
 ``scan_en`` opens every gate.
 
-Flat clock figures, from scripts/clock_figures.tcl on top run 12 with the
-routed partitions of runs 13 after their ECO (runs/flat_timing.rst):
+The flat clock figures come from scripts/clock_figures.tcl (``make
+clock-figures``) on the final netlists and SPEF of top run 12 after its
+clock ECO and hold ECO and of the partitions' run 13 after their ECO (Flat
+timing and clock figures, top run 12 with the clock ECO):
 
 .. list-table::
    :header-rows: 1
@@ -134,11 +132,11 @@ routed partitions of runs 13 after their ECO (runs/flat_timing.rst):
      - FF
      - target
    * - insertion delay, ``clk`` pin to the latest sink
-     - 579.2 ps
-     - 380.7 ps
+     - 579.3 ps
+     - 380.8 ps
      - at most 595 ps
    * - skew
-     - 138.6 ps (fails)
+     - 136.6 ps (fails)
      - 97.7 ps
      - at most 100 ps
    * - spread of the five partition taps
@@ -146,30 +144,37 @@ routed partitions of runs 13 after their ECO (runs/flat_timing.rst):
      - 8.1 ps
      - within 25 ps
    * - mean arrival, partition registers
-     - 492.9 ps
+     - 493.0 ps
      - 310.4 ps
      -
    * - mean arrival, host tap registers (register port)
-     - 484.6 ps
-     - 307.2 ps
+     - 484.7 ps (8.3 ps early)
+     - 307.3 ps (3.1 ps early)
      - within 25 ps of the partitions' mean
    * - mean arrival, spine tap registers
-     - 463.2 ps (29.7 ps early, fails)
-     - 303.1 ps
+     - 488.9 ps (4.1 ps early)
+     - 318.1 ps (7.7 ps late)
      - within 25 ps of the partitions' mean
 
-In run 12 the load-store unit's gated store entries arrive last
-(``g_lane[0]`` entry 11, 579.2 ps at SS) and the spine tap's registers first
-(``u_spine_uop/north_data[112]``, 440.6 ps). Top run 9 on partition runs 12
-read 634.7 ps of insertion and 172.3 ps of skew at SS, and top run 8 on
-partition run 10 755.2 ps and 281.9 ps.
+At SS the earliest clock pin is an input register of cluster 1
+(``u_cluster_1/ld_data_q[12]``, 442.7 ps). It hangs on the port leaf that
+the cluster's tree step aims 20 ps before the cluster's mean for input hold.
+The latest is a gated store entry in lane 0 of the load-store unit
+(``g_lane[0].u_store/g_entry[11].value[9]``, 579.3 ps). The clock ECO moved
+the spine tap's registers from 29.7 ps before the partitions' mean at SS to
+4.1 ps, and skew from 138.6 to 136.6 ps (top run 12 before and after it).
 
-The tap report of top run 12 (``make array-tap-report``, runs/array/taps.rst)
-passes at both corners: it estimates the taps from the partitions' views
-(spread 11.8 ps at SS) and finds the H-tree's route guides on M6 and M7
-only. In top run 9 it had failed on 8 stretches of ``clk_centre`` on M4 and
-M5. Its estimate of the spine tap at SS (3.1 ps from the partitions' mean)
-differs from flat timing's 29.7 ps; flat timing is the measure.
+The tap report (``make array-tap-report``, scripts/tap_report.tcl) on the
+final database of top run 12 passes at both corners. It estimates the taps
+from the partitions' views and each partition's mean register latency, on
+placement parasitics with the clock wires on M6. The partition taps lie
+within 11.8 ps at SS and 10.3 ps at FF. The spine tap's registers are
+estimated at 17.0 ps after the partitions' mean at SS and 13.6 ps at FF, and
+the host tap's at 0.1 and 4.6 ps before it. The route guides keep the H-tree
+on M6 (240 um) and M7 (379 um). The 13 to 14 um that the report counts on
+each of M1 to M5 are the via stacks at the tree's pins (Tap report, top run
+12). Flat timing reads the spine tap 4.1 ps from the partitions' mean where
+this estimate reads 17.0 ps, and flat timing is the measure.
 
 Supply and power
 ----------------
@@ -184,24 +189,25 @@ two M9 and two M8 straps of its rail, and the supply enters there.
    :header-rows: 1
 
    * - rail
-     - bumps (run 9 die)
+     - bumps (top run 12 die)
      - first centre (um)
      - IR sources
    * - ``VDD``
      - 35 (5 x 7)
-     - 27.144, 23.665
+     - 25.605, 21.640
      - 210 points on M9
    * - ``VSS``
      - 35 (5 x 7)
-     - 52.144, 48.665
+     - 50.605, 46.640
      - 210 points on M9
 
-The lattice is placed from the die centre by flow/array/bumps.tcl, so it
-moved with the die of run 9. On the die of run 8 the first centres were
-25.524, 21.505 um (VDD) and 50.524, 46.505 um (VSS). Note that the top's
-abstract shows its supply as strap ends on the east and west edges and M9
-only as an obstruction. The bump connection is therefore not described by
-the abstract.
+flow/array/bumps.tcl places the lattice from the die centre, so it moves
+with the die. The bump counts are those of the floorplan's bump check, and
+each first centre is the middle of the bump's six source points in the bump
+report of top run 12, which sign-off reads as its drop sources. Note that
+the top's abstract shows its supply as strap ends on the east and west edges
+and M9 only as an obstruction. The bump connection is therefore not
+described by the abstract.
 
 The specification's 3% static drop is shared between the levels, whose drops
 add:
@@ -211,24 +217,28 @@ add:
 
    * - level
      - share
-     - measured
+     - measured (sign-off)
    * - top, bumps to the partition pins
      - 2.0%
-     - 1.59% VDD (11.1 mV), 1.29% VSS (9 mV), passes (top run 9 sign-off)
+     - 1.48% VDD (10.4 mV), 1.38% VSS (9.64 mV), passes (top run 12 after its
+       ECOs)
    * - ``spa_cluster``
      - 1.0%
-     - 0.33% VDD, 0.29% VSS (run 12 sign-off)
+     - 0.28% VDD (1.98 mV), 0.33% VSS (2.28 mV), passes (run 13 after its
+       ECO)
    * - ``spa_lsu``
      - 1.0%
-     - 0.35% VDD, 0.29% VSS (run 12 sign-off)
+     - 0.88% VDD (6.19 mV), 0.29% VSS (2.01 mV), passes (run 13 after its
+       ECO)
 
-Power at TT from ``make idle-power`` on the routed databases of partition
-runs 12 and top run 9, read from their own build folders. Full load is the
-steady-state window of the ``workload`` run (load, kernel and store
-overlapped). Parked is 300 cycles of a wait after the same run has
-finished, with every partition tap closed and the SRAM chip enables low.
-The last columns park the array in the same way after the ``kernel_tail``
-run, whose kernel leaves input unread (design review R2-5).
+Power at TT comes from ``make idle-power`` on the final databases of
+partition runs 13 and top run 12 after their ECOs, read from their own build
+folders (run of 2026-12-23). Full load is the 150-cycle steady-state window
+of the ``workload`` run (load, kernel and store overlapped). Parked is 300
+cycles of a wait after the same run has finished, with every partition tap
+closed and the SRAM chip enables low. The last columns park the array in the
+same way after the ``kernel_tail`` run, whose kernel leaves input unread
+(design review R2-5).
 
 .. list-table::
    :header-rows: 1
@@ -240,39 +250,38 @@ run, whose kernel leaves input unread (design review R2-5).
      - macros, full load (mW)
      - macros, parked (mW)
    * - top, own cells
-     - 9.859
-     - 7.533
-     - 7.535
+     - 9.548
+     - 7.239
+     - 7.241
      - 4.562
      - 4.562
    * - ``spa_cluster``, each
-     - 22.60 to 22.78
-     - 0.131 to 0.132
-     - 0.128 to 0.129
+     - 22.537 to 22.719
+     - 0.121 to 0.122
+     - 0.118 to 0.119
      - 9.193
      - 0.516
    * - ``spa_lsu``
-     - 12.546
-     - 0.136
-     - 0.138
+     - 16.951
+     - 0.124
+     - 0.126
      - 17.732
      - 0.516
    * - array
-     - 113.070
-     - 8.194
-     - 8.188
+     - 116.903
+     - 7.850
+     - 7.843
      - 59.065
      - 7.140
 
-One array takes about 172 mW at full load and 15.3 mW parked, and eight take
-about 1.38 W and 123 mW. Parked power is mostly the top's own registers on
-the two spine taps, which never stop, and the microcode macros. The
-standard-cell ratio is 7.25% parked after the workload and 7.24% after
-``kernel_tail``, against the specification's 15% limit. Top run 8 on the
-same partitions gave 6.65% and 6.64%, and the rise is in the top's own cells
-(7.533 mW parked against 6.807 mW). Sign-off's power check, averaged over the
-whole ``workload`` run rather than its steady window, gives 114.5 mW for the
-array (top run 9).
+Adding cells and macros, one array takes about 176 mW at full load and
+15.0 mW parked, and eight take about 1.41 W and 120 mW. Parked power is
+mostly the top's own registers on the two spine taps, which never stop, and
+the microcode macros. The standard-cell ratio is 6.71% parked after the
+workload and 6.71% after ``kernel_tail``, against the specification's 15%
+limit. Sign-off's power check, averaged over the whole ``workload`` run
+rather than its steady window and with each partition at the power of its
+own sign-off run, gives 113.7 mW for the array.
 
 Resets
 ------
@@ -321,18 +330,21 @@ Scan
    * - chains
      - 11, chain k through chain k mod 2 of cluster k / 2 (k = 0 to 7) and
        chain k - 8 of the load-store unit (k = 8 to 10)
-   * - lengths (top run 9)
+   * - lengths (top run 12)
      - 2,409 (chains 0 to 7) and 2,408 (chains 8 to 10), 26,496 flops
 
-From top run 9 on, each chain starts at a scan head register in the top,
-which is part of the RTL (``scan_head_q``) from run 10 on.
-Top run 8 had chains of 2,408 and 2,407 flops, 26,485 in all. Every stage
-inverts, because the ASAP7 scan flop has only an inverted output, so a
-chain of odd length (chains 0 to 7 in run 9) returns its input inverted.
-The shift simulation passes on the final netlists of top run 9 and cluster
-and load-store run 12, through all 11 chains with a balance of 0.0% (Design
-for test). From partition run 12 on, the chains are re-ordered inside each
-partition after the clock tree, which keeps their lengths.
+Each chain starts at a scan head register in the top (``scan_head_q``),
+which feeds its partition through an inverter. Every flop stage inverts as
+well, because the ASAP7 scan flop has only an inverted output. A chain
+therefore returns its input inverted when its length plus that inverter is
+odd, which holds for chains 8 to 10 and not for chains 0 to 7. The chains
+are re-ordered inside each partition after the clock tree, which keeps their
+lengths.
+
+The shift simulation passes through all 11 chains with a balance of 0.0%
+(Design for test), on the final netlists of cluster and load-store run 13
+after their ECO and of top run 12 after its clock ECO and hold ECO. Flat timing in ``shift`` finds the same 26,496 scan flops on the final
+netlists and passes at both corners.
 
 Port timing and partition budgets
 ---------------------------------
@@ -361,12 +373,14 @@ latency from the table in Clock above.
      - 3,000 / 0
      - 3,000 / 0
 
-In the sign-off of top run 9 every port path met setup and hold at SS, TT
-and FF in both modes. The worst setup at SS is +94.7 ps at ``scan_in[8]``,
-now that each scan input starts at a head register (run 8 read -20.3 ps
-on ``scan_in[4]``). The one hold miss at FF, -5.2 ps, is a scan
-link inside the spine. We read the port slack once more in sta, in ``func``
-on sign-off's database, parasitics and partition models of that run:
+In the sign-off of top run 12 after its ECOs every path met setup and hold
+at SS, TT and FF in both modes, the port paths among them. Its worst output
+paths in ``func`` keep 133.0 ps of setup at SS (``scan_out[9]``) and
+43.5 ps of hold at FF (``scan_out[3]``), and the port registers' clock pins
+lie within 18.7 ps of their mean at SS against 62.5 ps. We read the port
+slack once more in sta, in ``func`` on the final netlist and SPEF of top
+run 12 with the partitions' SS and FF models from the top's build folder,
+which sign-off reads too, one session per corner:
 
 .. list-table::
    :header-rows: 1
@@ -375,29 +389,31 @@ on sign-off's database, parasitics and partition models of that run:
      - worst setup slack at SS (ps)
      - worst hold slack at FF (ps)
    * - ``axi_*`` inputs
-     - 151.4
-     - 46.4
+     - 125.7
+     - 68.0
    * - ``axi_*`` outputs
-     - 233.4
-     - 133.4
+     - 248.3
+     - 124.3
    * - ``ctl_*`` inputs, ``rst_n``, ``por_n``
-     - 103.0
-     - 3.6
+     - 182.1
+     - 16.1
    * - ``ctl_*`` outputs
-     - 334.8
-     - 44.9
+     - 387.9
+     - 46.4
    * - ``scan_in``
-     - 94.7
+     - 192.8
      - 33.3
    * - ``scan_out``
-     - 123.1
-     - 70.6
+     - 132.6
+     - 43.7
 
-Note that the register-port inputs keep only 3.6 ps of hold at FF
-(``ctl_addr[1]`` into ``u_host``), where run 8 kept 21.1 ps. Flat timing of
-run 9, which follows the AXI paths to the load-store unit's own registers,
-reads 120.3 ps of setup at SS and 31.0 ps of hold at FF on the AXI inputs,
-and 233.3 ps and 121.7 ps on the outputs.
+Where sign-off names the same path, these figures agree with its own
+within 0.4 ps (``scan_out[9]``, 132.6 against 133.0 ps). Note that the
+register-port inputs keep only 16.1 ps of hold at FF (``ctl_addr[6]`` into
+``u_host/addr_q[6]``). Flat timing follows the AXI paths to the load-store
+unit's own registers. It reads 97.1 ps of setup at SS and 43.8 ps of hold
+at FF on the AXI inputs, and 242.7 ps and 114.8 ps on the outputs, so the
+AXI inputs keep less setup than the partition model shows.
 
 Paths between levels always pass through a spine register. Each partition
 holds the hold margin of its crossings, so the top needs no hold buffers on
@@ -420,13 +436,13 @@ in the partitions' ``func`` SDC:
      - 700 / -50
      - 700 / -90
 
-In flat timing of top run 9 with partition runs 12 the crossings keep at
-least 85.9 ps of hold at SS and 9.0 ps at FF (the load-store unit's write
-error flag into ``u_host``). Top run 8 with partition run 10 had -5.4 ps at
-FF. On their own, the sign-off runs 12 of both partitions miss hold at their
-input registers, where the input is timed against the port budget (cluster
--15.4 ps, load-store unit -36.1 ps). Flat timing, with the spine registers
-that really drive them, has no miss on those paths.
+In flat timing the crossings keep at least 411.3 ps of setup at SS, and at
+least 106.7 ps of hold at SS and 17.0 ps at FF. The worst hold runs from a
+store-lane register of cluster 0 into ``u_spine_mem/st_data[10]``. On
+their own, the sign-off runs of both partitions time each input against its
+port budget, and both pass hold at FF (cluster +5.9 ps, load-store unit
++4.8 ps on ``axi_wready`` into ``u_wr/u_w/data[2]``, which flat timing
+reads at 43.8 ps).
 
 Typical-only SRAM models
 ------------------------
@@ -480,9 +496,10 @@ results folder for one level.
   loaded the fast model takes the slow clock-to-output delays. The top's
   models are written on the partitions' models of the same corner.
 - The partitions' models and LEFs are written as the top's flow writes its
-  own, with ``scan_en`` left free. Made from run 12, they are byte for byte
-  the views that top run 9 reads. The top's own models hold ``scan_en`` low,
-  as ``func`` does.
+  own, with ``scan_en`` left free. Made from run 13 after its ECO, they are
+  byte for byte the views in the top's build folder, which the sign-off of
+  top run 12 reads. The top's own models hold ``scan_en`` low, as ``func``
+  does.
 - The models are scalar. A setup or hold constraint is one value, taken at
   the input driver of the partition's SDC, and the clock pin carries a
   minimum and a maximum tree path. The supplies ``VDD`` and ``VSS`` stand as
@@ -525,12 +542,13 @@ with several shapes has a row for each.
    * - ``max_ps``, ``min_ps``
      - the SDC's input or output delay against the mean clock arrival
 
-The committed files come from cluster and load-store run 12 and top run 9.
-A level's file changes with its next run and must then be written again. On
-a copy of doc/pins/ from top run 8 with the x position of ``scan_in[5]``
-changed in the top's file, ``make pin-order-check`` passed the two
-partitions and failed the top. It has not been repeated on the files of
-run 9.
+The committed files come from cluster and load-store run 13 and top run 12.
+``make pin-order-check`` on these databases (2026-12-23) generated all three
+afresh and found each the same as its committed file. A level's file changes
+with its next run and must then be written again. On a copy of doc/pins/
+from top run 8 with the x position of ``scan_in[5]`` changed in the top's
+file, ``make pin-order-check`` passed the two partitions and failed the top.
+That fault test has not been repeated on the current files.
 
 Read-back
 ~~~~~~~~~
@@ -568,14 +586,17 @@ session prints one verdict.
      - file test
      - present and not empty
 
-We ran it on the views of cluster and load-store run 12 and top run 9
-(build/handoff), and all 24 verdicts passed, for example:
+We ran it on the views of cluster and load-store run 13 after their ECO
+and of top run 12 after its clock ECO and hold ECO (build/handoff,
+2026-12-23), and all 24 verdicts passed. The partitions' GDS, netlists and
+SPEF in that folder were written on 2026-12-22 from the same partition
+databases and were not written again. Examples:
 
 .. code-block:: text
 
-   PASS handoff lef cluster: spa_cluster, class BLOCK, 100.656 x 140.940 um, 334 pins as in the pin order
-   PASS handoff spef lsu slow: lsu.spef on lsu.v, every loaded driver of 28986 nets annotated (436 drivers without loads), 36 ports unread or tied
-   PASS handoff lef array: spa_array, class BLOCK, 279.288 x 372.330 um, 506 pins as in the pin order
+   PASS handoff lef cluster: spa_cluster, class BLOCK, 99.306 x 139.050 um, 334 pins as in the pin order
+   PASS handoff spef lsu slow: lsu.spef on lsu.v, every loaded driver of 29047 nets annotated (19 drivers without loads), 36 ports unread or tied
+   PASS handoff lef array: spa_array, class BLOCK, 276.210 x 368.280 um, 506 pins as in the pin order
    PASS handoff liberty array fast: spa_array at 0.77 V and 0.0 C, 506 pins as in the pin order (supplies VDD, VSS as plain inputs), 677 arc sets, 29 unread, tied or constant pins without an arc
 
 The pins without an arc are the cluster's ``uop_data[127:105]``, which the
@@ -586,14 +607,13 @@ bits of ``axi_arlen`` and ``axi_awlen``. The top shows the same AXI ports.
 ``scan_en`` has no arc in the top's models, which hold it low. The
 partitions' models time it, since they are written with it free.
 
-The fault test has not been repeated on run 9. We ran it on a copy of the
-earlier hand-off folder of partition runs 12 and top run 8
+The fault test has not been repeated on the current views. We ran it on a
+copy of the earlier hand-off folder of partition runs 12 and top run 8
 (build/handoff-dev) with four faults: the pin ``xsw_tx_data[7]`` taken out
 of the cluster's LEF, the load-store SPEF cut to 80% of its lines, the top's
 SS model under the TT model's name, and two rows of the load-store pin order
-swapped. It found each of them and failed
-(the load-store Liberty sessions fail too, because their SPEF session wrote
-no port list):
+swapped. It found each of them and failed (the load-store Liberty sessions
+fail too, because their SPEF session wrote no port list):
 
 .. code-block:: text
 
@@ -615,9 +635,8 @@ a path that leaves a partition, the startpoint of one that enters it. The
 AXI paths between the load-store unit and the top's ports are left out.
 
 The figures come from the hand-off folder of cluster and load-store run 13
-after their routed-database ECO and top run 12, which was placed, balanced
-and routed on the views of those partitions (``make handoff-timing`` on
-2026-12-22).
+after their routed-database ECO and top run 12 after its clock ECO and hold
+ECO (``make handoff-timing`` on 2026-12-23).
 
 .. list-table::
    :header-rows: 1
@@ -629,33 +648,33 @@ and routed on the views of those partitions (``make handoff-timing`` on
      - models minus flat (ps), range and mean
    * - out of a partition, setup, SS
      - 569
-     - 516.4
-     - 526.3
+     - 539.2
+     - 549.2
      - +5.0 to +17.8 (+9.8)
    * - out of a partition, hold, SS
      - 569
-     - 132.3
-     - 147.8
+     - 106.7
+     - 122.2
      - +0.1 to +26.7 (+16.5)
    * - into a partition, setup, SS
      - 894
-     - 411.2
-     - 434.4
+     - 411.3
+     - 434.5
      - +12.5 to +95.0 (+33.3)
    * - into a partition, hold, SS
      - 894
-     - 172.4
-     - 203.2
+     - 195.3
+     - 226.0
      - -42.4 to +32.7 (+9.4)
    * - out of a partition, setup, FF
      - 569
-     - 847.6
-     - 848.9
+     - 860.7
+     - 862.0
      - +0.4 to +13.0 (+1.8)
    * - out of a partition, hold, FF
      - 569
-     - 31.9
-     - 42.9
+     - 17.0
+     - 28.1
      - -4.7 to +13.6 (+10.9)
    * - into a partition, setup, FF
      - 894
@@ -664,43 +683,47 @@ and routed on the views of those partitions (``make handoff-timing`` on
      - +10.3 to +65.9 (+21.9)
    * - into a partition, hold, FF
      - 894
-     - 78.0
-     - 93.4
+     - 91.3
+     - 106.7
      - -22.6 to +16.2 (+5.3)
 
 The models read more slack than flat timing on almost every path, so a
 result on them is not a sign-off figure. Out of a partition they read up to
-13.6 ps more hold at FF (run 9: 6 to 15 ps). A model has one clock-to-output delay per arc for
+13.6 ps more hold at FF. A model has one clock-to-output delay per arc for
 setup and hold alike, which the top's early derate shortens less than flat
 timing's own early path through the partition's tree, clock gate and hold
 buffer (traced on top run 8, where flat timing read -4.5 ps at
-``u_spine_mem/ix_data[103]`` and the models +7.2 ps). In run 9 the worst such
-path, into ``u_host/write_error_q``, reads 9.0 ps flat and 18.8 ps on the
+``u_spine_mem/ix_data[103]`` and the models +7.2 ps). The worst such path
+now, into ``u_spine_mem/st_data[10]``, reads 17.0 ps flat and 28.1 ps on the
 models.
 
 Into a partition the models read up to 95 ps more setup slack at SS and
 66 ps at FF. On top run 8 the largest differences were on the ``uop_data``
 inputs, where the model's scalar setup constraint at the pin is longer than
-the path that flat timing traces to the input register. We have not traced
-how ``write_timing_model`` arrives at that constraint. Flat timing (Flat timing and clock
-figures) stays the judge of every path between levels.
+the path that flat timing traces to the input register. In the per-end slack
+lists of the current run the largest differences start at
+``u_spine_mem/st_valid[9]`` (SS) and ``u_stream_ctl/cfg_buffer[1]`` (FF),
+and we have not traced those paths. We have not traced how
+``write_timing_model`` arrives at that constraint either. Flat timing (Flat
+timing and clock figures) stays the judge of every path between levels.
 
 Not signed off
 --------------
 
 Every open item stands in signoff/pending with its figure. Cluster and
-load-store unit run 13 with their routed-database ECO pass their sign-off
-runs, and so do every own script on them and on top run 12 (README,
-Status). What remains for integration:
+load-store run 13 with their routed-database ECO pass their sign-off runs
+(SIGNOFF PASS, 28 checks each), and so does top run 12 after its clock ECO
+and hold ECO (SIGNOFF PASS, 29 checks). What remains for integration:
 
-- Flat skew at SS, 138.6 ps against 100 ps (97.7 ps at FF passes): the
-  spine tap's registers arrive first (``u_spine_uop/north_data[112]``,
-  440.6 ps) and the load-store unit's gated store entries last (579.2 ps).
-- The spine tap's mean sink arrival at SS, 29.7 ps from the partitions'
-  mean against 25 ps (7.2 ps at FF).
+- Flat skew at SS, 136.6 ps against 100 ps (97.7 ps at FF passes). The
+  earliest clock pin is an input register of cluster 1
+  (``u_cluster_1/ld_data_q[12]``, 442.7 ps) and the latest a gated store
+  entry of the load-store unit (579.3 ps). The load-store unit's registers
+  alone spread over 123.7 ps at SS, so the partition trees, not the taps,
+  set this figure.
 - The partitions' models read up to 13.6 ps more hold than flat timing on
   paths out of a partition at FF (View accuracy). Flat timing passes on
-  every path (hold +6.7 ps at FF).
+  every path (hold +4.2 ps at FF).
 - The power of the SRAM and register-file macros is only what their
   Liberty states, so power and drop are estimates there (the sign-off
   command's note on every level).

@@ -6,18 +6,18 @@ array,bench_cycles,3038
 array,bench_mac_per_cycle,8
 array,bench_window_end_ns,2461.97
 array,bench_window_start_ns,2274.47
-array,cell_area_um2,2327.23
+array,cell_area_um2,2335.29
 array,core_area_um2,101573
 array,die_area_um2,101723
 array,excepted_endpoints,0
 array,exceptions,2
-array,hold_slack_ns,0.007644
+array,hold_slack_ns,0.004232
 array,period_ns,1.25
-array,power_mw,113.744
-array,setup_slack_ns,0.003401
+array,power_mw,113.746
+array,setup_slack_ns,0.007926
 array,synth_cells,12923
 array,timed_endpoints,16630
-array,wire_length_um,258348
+array,wire_length_um,258406
 cluster,bench_alu_per_cycle,8
 cluster,bench_bank_per_cycle,16
 cluster,bench_beat_per_cycle,1

@@ -18,30 +18,32 @@ doc/interface.rst.
 
 ## Status
 
-Partition runs 13 with their routed-database ECO and top run 12 on their
-views, built from an empty build folder at commit `2fc0937` (flow) and
-signed off with `signoff run signoff/NAME.toml --record` on those
+Partition runs 13 with their routed-database ECO, and top run 12 on their
+views with its clock ECO and hold ECO (runs/array/route.rst, Run 12, clock
+ECO), signed off with `signoff run signoff/NAME.toml --record` on those
 databases (runs/signoff.csv):
 
 - cluster run 13: SIGNOFF PASS, 28 checks.
 - lsu run 13: SIGNOFF PASS, 28 checks.
-- array run 12: SIGNOFF PASS, 29 checks, levels among them (it reads both
-  partitions' PASS).
+- array run 12 with the clock ECO: SIGNOFF PASS, 29 checks, levels among
+  them (it reads both partitions' PASS).
 
 The project's own scripts pass on the same databases: flat timing in func
 and shift at SS and FF, the hold-buffer and SLVT shares, utilization, idle
-power (both figures), the tap report at both corners (the H-tree now stays
-on M6 and M7), scan shift on every level's final netlist, the four-state
-reset check, the hand-off views' read-back and the pin order. Open, in
-signoff/pending: two of the flat clock figures at SS, skew (138.6 ps
-against 100 ps) and the spine tap (29.7 ps from the partitions' mean
-against 25 ps); insertion and both at FF pass (runs/flat_timing.rst).
+power (both figures), the tap report at both corners (the H-tree stays on
+M6 and M7), scan shift on every level's final netlist, the four-state reset
+check, the hand-off views' read-back and the pin order. Of the flat clock
+figures, every one passes at FF, and all but skew at SS: skew there is
+136.6 ps against 100 ps, the one row left in signoff/pending
+(runs/flat_timing.rst). The clock ECO brought the spine tap from 29.7 to
+4.1 ps at SS.
 
-These runs were made one stage after another on this machine
-(`make cluster-abstract lsu-abstract`, the ECO of each partition, `make
-array-final`, then the sign-off command and each script), not as one `make
-signoff`; `make signoff` from a clean checkout has not been run on this
-flow.
+The partitions and the top's routed database were built one stage after
+another on this machine (`make cluster-abstract lsu-abstract`, the ECO of
+each partition, `make array-final`, then the clock ECO and hold ECO of
+`make array-final` at commit `d8aef91`). `make signoff` from a clean
+checkout of `d8aef91` was started in its own folder; the README gives its
+verdicts below where it has finished.
 
 Release 1.1 is commit `fb479cb` (tag `v1.1`): the sign-off command's
 release runs (`signoff run signoff/NAME.toml --release`) on the databases
@@ -54,25 +56,25 @@ functional-neutral change since (doc/plan.rst, RTL freeze).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock at SS, setup | 800 MHz, WNS >= 0 | cluster +40.1 ps, lsu +4.5 ps, top +3.4 ps; flat +3.4 ps | cluster and lsu run 13 with ECO, top run 12, flat on all | `2fc0937` |
-| hold at FF | >= 0 | cluster +5.9 ps, lsu +4.8 ps, top +7.6 ps; flat +6.7 ps | same | `2fc0937` |
+| core clock at SS, setup | 800 MHz, WNS >= 0 | cluster +40.1 ps, lsu +4.5 ps, top +7.9 ps; flat +7.9 ps | cluster and lsu run 13 with ECO, top run 12 with the clock ECO, flat on all | `2fc0937`, `d8aef91` |
+| hold at FF | >= 0 | cluster +5.9 ps, lsu +4.8 ps, top +4.2 ps; flat +4.2 ps | same | `2fc0937`, `d8aef91` |
 | setup / hold uncertainty | 40 ps / 8 ps | in every SDC | constraints/ | `dc65686` |
 | AXI input and output delay | 560 ps | in the SDC; the load-store unit keeps 550 ps of it inside | constraints/, doc/plan.rst | `dc65686` |
 | register port delay | 680 ps | in the SDC | constraints/ | `dc65686` |
 | partition utilization | 52% (routed) | cluster 52.31%, lsu 52.57% (within 1 point) | make cluster-util lsu-util on run 13 with ECO | `2fc0937` |
 | die area (the specification's goals) | cluster 14,600, lsu 11,850, array 106,100 um2 | cluster 13,808, lsu 11,420, array 101,723 | partitions run 13, top run 12 | `2fc0937` |
 | channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 5, doc/floorplan.rst | `9a9c906` |
-| insertion delay | at most 595 ps | flat 579.2 ps at SS, 380.7 ps at FF | top run 12 with partitions run 13, runs/flat_timing.rst | `2fc0937` |
-| skew | at most 100 ps | flat 138.6 ps at SS (fails), 97.7 ps at FF | same | same |
+| insertion delay | at most 595 ps | flat 579.3 ps at SS, 380.8 ps at FF | top run 12 with the clock ECO, partitions run 13, runs/flat_timing.rst | `d8aef91` |
+| skew | at most 100 ps | flat 136.6 ps at SS (fails), 97.7 ps at FF | same | same |
 | five partition taps | within 25 ps | flat 9.2 ps at SS, 8.1 ps at FF | same | same |
-| spine taps | within 25 ps of the partitions' mean | host 8.3 and 3.1 ps; spine 29.7 ps at SS (fails) and 7.2 ps at FF | same | same |
-| clock-pin slew | at most 60 ps at TT | cluster 21.1 ps, lsu 18.4 ps, top 43.8 ps | sign-off, partitions run 13, top run 12 | `2fc0937` |
-| port-register skew | the command's bar (62.5 ps) | cluster 37.3 ps, lsu 47.1 ps at SS | sign-off, run 13 | `2fc0937` |
-| hold buffers | under 10% of cell area per level | cluster 3.80%, lsu 8.06%, top 5.27% | make own-checks on the final databases | `2fc0937` |
-| idle power | at most 15% of full load at TT | 6.71% parked after the workload, 6.71% after a kernel that leaves input unread | make idle-power on partitions run 13 and top run 12 | `2fc0937` |
-| SLVT share | at most 25% of cells | cluster 22.64%, lsu 22.45%, top 14.46% | make own-checks | `2fc0937` |
-| static IR drop | 1.0% in a partition, 2.0% at the top | cluster 0.28% and 0.33%, lsu 0.88% and 0.29%, top 1.48% and 1.38% (VDD, VSS) | sign-off, runs 13 and 12 | `2fc0937` |
-| scan chains | balanced within 10%, every chain shifts | cluster 0.8%, lsu 1.1%, top 0.0% (11 chains); shift simulation passes on every final netlist | make scan-sims on runs 13 and 12, doc/dft.rst | `2fc0937` |
+| spine taps | within 25 ps of the partitions' mean | host 8.3 and 3.1 ps, spine 4.1 and 7.7 ps (SS and FF) | same | same |
+| clock-pin slew | at most 60 ps at TT | cluster 21.1 ps, lsu 18.4 ps, top 43.8 ps | sign-off, partitions run 13, top run 12 with the clock ECO | `2fc0937`, `d8aef91` |
+| port-register skew | the command's bar (62.5 ps) | cluster 37.3 ps, lsu 47.1 ps, top 18.7 ps at SS | sign-off, runs 13 and top run 12 with the clock ECO | `2fc0937`, `d8aef91` |
+| hold buffers | under 10% of cell area per level | cluster 3.80%, lsu 8.06%, top 5.60% | make own-checks on the final databases | `2fc0937`, `d8aef91` |
+| idle power | at most 15% of full load at TT | 6.71% parked after the workload, 6.71% after a kernel that leaves input unread | make idle-power on partitions run 13 and top run 12 with the clock ECO | `d8aef91` |
+| SLVT share | at most 25% of cells | cluster 22.64%, lsu 22.45%, top 14.38% | make own-checks | `2fc0937`, `d8aef91` |
+| static IR drop | 1.0% in a partition, 2.0% at the top | cluster 0.28% and 0.33%, lsu 0.88% and 0.29%, top 1.48% and 1.38% (VDD, VSS) | sign-off, runs 13 and top run 12 with the clock ECO | `2fc0937`, `d8aef91` |
+| scan chains | balanced within 10%, every chain shifts | cluster 0.8%, lsu 1.1%, top 0.0% (11 chains); shift simulation passes on every final netlist | make scan-sims on runs 13 and top run 12 with the clock ECO, doc/dft.rst | `2fc0937`, `d8aef91` |
 | MAC per cycle | 8 | 8.000 | bench run `workload` | `b0b911e` |
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` | `b0b911e` |
 | bank accesses per cycle | 16 | 16.000 | bench run `workload` | `b0b911e` |
@@ -81,8 +83,8 @@ functional-neutral change since (doc/plan.rst, RTL freeze).
 | inter-cluster transfer | at most 4 cycles | 4 | bench run `ops` | `b0b911e` |
 | cluster cells | about 21,000 | 26,919 with its four macros (flow synthesis, `LRF_DEPTH` 4); 28,307 placed after scan, tree and repair | doc/plan.rst, Sizing; own checks on run 13 | `b0b911e`, `2fc0937` |
 | lsu cells | about 19,000 | 22,243 (flow synthesis, run 5); 28,290 placed after scan, tree and repair | runs/lsu/placed.rst; own checks on run 13 | `b0b911e`, `2fc0937` |
-| top cells of its own | about 10,000 | 12,901 (flow synthesis); 15,737 placed after scan, tree and repair | runs/array/placed.rst run 5; own checks on run 12 | `9a9c906`, `2fc0937` |
-| placed cells in all | about 113,000 | 157,255 (four clusters, the lsu and the top, without fill, decap and tap cells) | own checks on runs 13 and 12 | `2fc0937` |
+| top cells of its own | about 10,000 | 12,901 (flow synthesis); 15,816 placed after scan, tree, repair and both ECO rounds | runs/array/placed.rst run 5; own checks on run 12 with the clock ECO | `9a9c906`, `d8aef91` |
+| placed cells in all | about 113,000 | 157,334 (four clusters, the lsu and the top, without fill, decap and tap cells) | own checks on runs 13 and 12 with the clock ECO | `d8aef91` |
 
 ## Tools
 
