@@ -414,6 +414,16 @@ across the levels is in flat_timing.rst.
      - 0
      - 276.210 x 368.280
      - array/route.rst
+   * - array
+     - 12, clock ECO
+     - run 12's routed database through the clock ECO and the hold ECO again; SIGNOFF PASS
+     - +7.9 (sign-off, SS)
+     - 0 (sign-off)
+     - -3.4 after the clock ECO, +4.2 after the hold ECO (sign-off, FF)
+     - 0
+     - 0
+     - 276.210 x 368.280
+     - array/route.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as
