@@ -72,31 +72,6 @@ foreach name {u_cluster_0 u_cluster_1 u_cluster_2 u_cluster_3 u_lsu} {
 }
 
 # SPINE TAPS
-# A spine tap's sinks are found by walking its tree down through buffers.
-proc tree_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } else {
-        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-  return $sinks
-}
-
 set spine_taps {}
 foreach tap {host spine} {
   set inst [$block findInst u_taps/u_tap_$tap/u_buf]

@@ -34,34 +34,43 @@ proc view_latency {master corner caller} {
   error "$caller: no $corner view of $master in $key"
 }
 
-# Mean arrival of the registers below a spine tap net, through buffers, at
-# the slow corner (latest) and the fast corner (earliest).
-proc spine_arrivals {net} {
-  set sums {0.0 0.0}
-  set count 0
+# Clock pins below a spine tap net, found by walking its tree down through
+# buffers, as instance/pin names.
+proc tree_sinks {net} {
+  set sinks {}
   set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
-    foreach load [$net getITerms] {
-      if {[$load getIoType] ne "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      set inst [$load getInst]
+      set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
         }
-        continue
+      } else {
+        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
       }
-      set pin [get_pins [$inst getName]/[[$load getMTerm] getName]]
-      lset sums 0 [expr {[lindex $sums 0] + [get_property $pin arrival_max_rise]}]
-      lset sums 1 [expr {[lindex $sums 1] + [get_property $pin arrival_min_rise]}]
-      incr count
     }
   }
-  return [list [expr {[lindex $sums 0] / $count}] [expr {[lindex $sums 1] / $count}]]
+  return $sinks
+}
+
+# Mean arrival of those pins at the slow corner (latest) and the fast corner
+# (earliest).
+proc spine_arrivals {net} {
+  set sums {0.0 0.0}
+  set sinks [tree_sinks $net]
+  foreach name $sinks {
+    set pin [get_pins $name]
+    lset sums 0 [expr {[lindex $sums 0] + [get_property $pin arrival_max_rise]}]
+    lset sums 1 [expr {[lindex $sums 1] + [get_property $pin arrival_min_rise]}]
+  }
+  return [list [expr {[lindex $sums 0] / [llength $sinks]}] [expr {[lindex $sums 1] / [llength $sinks]}]]
 }
 
 # A spine tap's registers against the partitions' registers, slow and fast,
