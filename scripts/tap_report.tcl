@@ -26,28 +26,16 @@ proc rise_arrival {pin_name} {
 # Each partition's Liberty view carries its own tree as the min and max
 # clock tree path arcs on clk.
 proc view_tree {master corner} {
-  set key [string toupper $corner]_LIB_FILES
-  foreach file $::env($key) {
-    if {[file extension $file] ne ".lib"} {
-      continue
+  lassign [view_library $master $corner tap_report] file text
+  set latency {}
+  foreach bound {min max} {
+    if {![regexp "timing_type : ${bound}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[-0-9.eE+\]+)\"\\)" \
+        $text -> value]} {
+      error "tap_report: no ${bound}_clock_tree_path arc in $file"
     }
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    if {![regexp "cell \\(\"?$master\"?\\)" $text]} {
-      continue
-    }
-    set latency {}
-    foreach bound {min max} {
-      if {![regexp "timing_type : ${bound}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[-0-9.eE+\]+)\"\\)" \
-          $text -> value]} {
-        error "tap_report: no ${bound}_clock_tree_path arc in $file"
-      }
-      lappend latency $value
-    }
-    return $latency
+    lappend latency $value
   }
-  error "tap_report: no $corner view of $master in $key"
+  return $latency
 }
 
 source flow/array/view_latency.tcl

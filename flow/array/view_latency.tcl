@@ -1,13 +1,7 @@
-# PARTITION REGISTER LATENCY BESIDE THE VIEWS
-# flow/array/abstract.tcl writes, beside each partition's Liberty view, a
-# file NAME_CORNER.latency with the number of registers and their mean
-# clock arrival from the partition's clk pin, in ps, without derating. The
-# spine taps are matched to that mean, weighted by each partition's
-# register count, as the flat clock figures take it. The view's own min and
-# max clock tree path arcs gave the mid-range instead, which on partition
-# runs 13 lay about 30 ps before the registers' mean at SS (flat, top run
-# 12: spine tap 29.7 ps early against 3.1 ps in the tap report).
-proc view_latency {master corner caller} {
+# PARTITION VIEWS
+# The Liberty view of a partition master at a corner, from the flow's
+# SLOW_LIB_FILES or FAST_LIB_FILES.
+proc view_library {master corner caller} {
   set key [string toupper $corner]_LIB_FILES
   foreach file $::env($key) {
     if {[file extension $file] ne ".lib"} {
@@ -16,22 +10,32 @@ proc view_latency {master corner caller} {
     set handle [open $file]
     set text [read $handle]
     close $handle
-    if {![regexp "cell \\(\"?$master\"?\\)" $text]} {
-      continue
+    if {[regexp "cell \\(\"?$master\"?\\)" $text]} {
+      return [list $file $text]
     }
-    set latency_file [file rootname $file].latency
-    if {![file readable $latency_file]} {
-      error "$caller: no $latency_file beside the $corner view of $master"
-    }
-    set handle [open $latency_file]
-    set line [string trim [read $handle]]
-    close $handle
-    if {![regexp {^registers (\d+) mean_ps ([-0-9.eE+]+)$} $line -> count mean] || $count == 0} {
-      error "$caller: unparsed $latency_file: $line"
-    }
-    return [list $count $mean]
   }
   error "$caller: no $corner view of $master in $key"
+}
+
+# Beside each view, flow/array/abstract.tcl writes NAME_CORNER.latency with
+# the number of registers and their mean clock arrival from the partition's
+# clk pin, in ps, without derating. The spine taps are matched to that
+# mean, weighted by each partition's register count, as the flat clock
+# figures take it. The view's min and max clock tree path arcs give only the
+# mid-range, about 5 ps before the mean on partition runs 13.
+proc view_latency {master corner caller} {
+  lassign [view_library $master $corner $caller] file
+  set latency_file [file rootname $file].latency
+  if {![file readable $latency_file]} {
+    error "$caller: no $latency_file beside the $corner view of $master"
+  }
+  set handle [open $latency_file]
+  set line [string trim [read $handle]]
+  close $handle
+  if {![regexp {^registers (\d+) mean_ps ([-0-9.eE+]+)$} $line -> count mean] || $count == 0} {
+    error "$caller: unparsed $latency_file: $line"
+  }
+  return [list $count $mean]
 }
 
 # Clock pins below a spine tap net, found by walking its tree down through
