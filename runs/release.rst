@@ -1,6 +1,73 @@
 Releases
 ========
 
+Make signoff from a clean checkout
+----------------------------------
+
+``make -j2 signoff SIGNOFF_CORES=12`` ran on a clone of commit ``d8aef91``
+in a folder of its own, with an empty build folder, from synthesis of every
+level to the last own script. It took 14,751 s (4 h 6 min) and ended with
+status 2, because one of its steps failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   own-checks: 0 of 9 failed
+   flat_timing func slow: PASS setup WNS 7.9 TNS 0.0, hold WNS 23.6 TNS 0.0 ps
+   flat_timing func fast: PASS setup WNS 310.0 TNS 0.0, hold WNS 4.2 TNS 0.0 ps
+   flat_timing shift slow: PASS setup WNS 6411.2 TNS 0.0, hold WNS 23.6 TNS 0.0 ps
+   FAIL skew                     136.6 ps (limit 100 ps) (u_cluster_1/ld_data_q[12]$_DFF_P_/CLK 442.7, u_lsu/u_lanes/g_lane[0].u_store/g_entry[11].value[9]$_DFF_P_/CLK 579.3; late minus early 195.5)
+   clock_figures func slow: FAIL
+   clock_figures func fast: PASS
+   signoff: clock-figures failed
+   PASS tap arrivals at slow
+   PASS tap arrivals at fast
+   scan_shift: PASS
+   scan_shift: PASS
+   scan_shift: PASS
+   reset_xcheck: PASS
+   handoff-check: 0 failed
+   PASS pin_order cluster: doc/pins/cluster_pins.csv is the file generated now
+   PASS pin_order lsu: doc/pins/lsu_pins.csv is the file generated now
+   PASS pin_order array: doc/pins/array_pins.csv is the file generated now
+
+The clone has no lock beside it, so the sign-off runs count ``lock`` as not
+applicable there; CI runs ``signoff lock`` against the lock. The clean
+run's databases against those of partition runs 13 and top run 12 with the
+clock ECO, built stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist, DEF
+     - SPEF
+     - GDS
+   * - cluster
+     - identical
+     - identical but for the date
+     - identical but for the timestamps of its library and structures
+   * - lsu
+     - identical
+     - identical but for the date
+     - identical but for the timestamps
+   * - array
+     - the same cells in the same places and orientations; 1,077 repair
+       cells have other names
+     - differs by those names
+     - differs by those names
+
+On the new target (the partitions' mean register latency in place of the
+views' mid-range) the host tap ends its fifth delay cell 4.3 ps early, where
+run 12's tree step ended 0.3 ps late and stopped. The step therefore tries a
+sixth cell, finds it worse and takes it out, so the cells made after it are
+numbered one higher (run 12's ``u_host/fanout4496`` is ``fanout4497``). The clock ECO, the hold ECO (131 cells) and
+every figure that the sign-off, the own checks, flat timing, the clock
+figures, the tap report, idle power, the scan and reset simulations and the
+view accuracy report are the same on both.
+
 Release 1.1
 -----------
 

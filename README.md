@@ -38,12 +38,17 @@ figures, every one passes at FF, and all but skew at SS: skew there is
 (runs/flat_timing.rst). The clock ECO brought the spine tap from 29.7 to
 4.1 ps at SS.
 
-The partitions and the top's routed database were built one stage after
-another on this machine (`make cluster-abstract lsu-abstract`, the ECO of
-each partition, `make array-final`, then the clock ECO and hold ECO of
-`make array-final` at commit `d8aef91`). `make signoff` from a clean
-checkout of `d8aef91` was started in its own folder; the README gives its
-verdicts below where it has finished.
+`make signoff` from a clean checkout of commit `d8aef91`, in a folder of
+its own with an empty build folder (4 h 6 min on this machine), gives the
+same verdicts: SIGNOFF PASS on cluster (28 checks), lsu (28) and array
+(29), and every own script passes but the flat clock figures at SS, which
+fail on skew alone, so the run ends with `signoff: clock-figures failed`.
+It rebuilt both partitions byte for byte (netlist, DEF, SPEF and GDS, apart
+from dates), and the top with the same cells in the same places: only the
+names of some repair cells differ, because the tree step now tries one more
+delay cell on the host tap and takes it out again. Every figure of its
+sign-off, own checks and flat timing equals the one of the databases above
+(runs/release.rst, Make signoff from a clean checkout).
 
 Release 1.1 is commit `fb479cb` (tag `v1.1`): the sign-off command's
 release runs (`signoff run signoff/NAME.toml --release`) on the databases
