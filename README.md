@@ -50,10 +50,18 @@ delay cell on the host tap and takes it out again. Every figure of its
 sign-off, own checks and flat timing equals the one of the databases above
 (runs/release.rst, Make signoff from a clean checkout).
 
+The commits after `d8aef91` change the testbench (short `rst_n` pulses
+in `reset_stall`, which catch one more of the top's mutants; bench,
+coverage, mutants and the gate-level simulation were run again on every
+level with it and pass), the tap report's code (it reads the same on these
+databases) and the records.
+
 Release 1.1 is commit `fb479cb` (tag `v1.1`): the sign-off command's
-release runs (`signoff run signoff/NAME.toml --release`) on the databases
-above give SIGNOFF PASS on cluster (29 checks), lsu (29) and array (30)
-(runs/release.rst). The two flat clock figures above stay open. Release
+release runs (`signoff run signoff/NAME.toml --release`) on partition runs
+13 and top run 12 before its clock ECO give SIGNOFF PASS on cluster (29
+checks), lsu (29) and array (30) (runs/release.rst). Skew and the spine
+tap at SS were open there; no release run has been made on the clock ECO's
+database. Release
 1.0 (commit `dc65686`, tag `v1.0`) judged cluster and lsu run 12 and top
 run 9, and every level failed. The full-size RTL passes its self-checking
 testbench. It was frozen at `b0b911e`, and the scan heads are the one
