@@ -45,14 +45,28 @@ hold_eco_scripts = $(addprefix flow/scripts/,hold_eco_route.tcl hold_eco_scratch
 # For the levels in CLOCK_ECO_LEVELS, a first round on the routed database
 # makes only clock changes (flow/scripts/clock_eco.tcl, HOLD_ECO_MODE=clock)
 # into the variant clockeco, routes them as the hold ECO routes its cells,
-# and the hold ECO then starts from that variant. At the top it matches the
-# spine taps to the partitions' registers on the routed parasitics.
+# and the hold ECO then starts from that variant. In the load-store unit it
+# swaps cells on the latest registers' clock paths to faster threshold
+# twins until no register arrives after CLOCK_ECO_LATEST_lsu at SS (ps,
+# late with derates, from the clk pin) or setup stops it. At the top it
+# swaps the partition taps' cells to threshold twins so that the
+# partitions' register windows line up, and matches the spine taps to the
+# partitions' registers, both on the routed parasitics.
 CLOCK_ECO_VARIANT = clockeco
-CLOCK_ECO_LEVELS = array
+CLOCK_ECO_LEVELS = lsu array
+# The flat skew budget less the load-store unit's tap: from the cluster's
+# earliest register flat (442.7 ps) plus 100 ps, less the 236.7 ps between
+# the unit's latest register flat and alone (top run 12 with partitions run
+# 13, runs/flat_timing.rst), leaves 306.0 ps, and 6 ps of that are kept for
+# the hold ECO and the rebuilt top (doc/plan.rst, Clock).
+CLOCK_ECO_LATEST_lsu = 300
+# SLVT share of the core cells that the swaps may reach, 1% under the
+# specification's 25%.
+CLOCK_ECO_SLVT = 0.24
 hold_eco_source = $(if $(filter $(1),$(CLOCK_ECO_LEVELS)),$(CLOCK_ECO_VARIANT),base)
 clock_eco_orfs = $(call orfs,$(1)) NUM_CORES=$(HOLD_ECO_CORES) HOLD_ECO_SETUP_MARGIN=$(HOLD_ECO_SETUP_MARGIN) \
   FLOW_VARIANT=$(CLOCK_ECO_VARIANT) WORK_HOME=$(call hold_eco_home,$(1)) $(HOLD_ECO_CORNERS) \
-  HOLD_ECO_MODE=clock
+  HOLD_ECO_MODE=clock CLOCK_ECO_SLVT=$(CLOCK_ECO_SLVT) $(if $(CLOCK_ECO_LATEST_$(1)),CLOCK_ECO_LATEST=$(CLOCK_ECO_LATEST_$(1)))
 
 define clock_eco_rules
 $(call hold_eco_results,$(1))/$(CLOCK_ECO_VARIANT)/6_hold_eco_grt.odb: \

@@ -46,8 +46,9 @@ set cell [[ord::get_db_block] getName]
 write_timing_model -library_name ${cell}_$::env(PARTITION_CORNER) $::env(PARTITION_LIB_OUT)
 
 # REGISTER LATENCY
-# The mean clock arrival of the registers from the clk pin, without
-# derating, for the top's spine taps (flow/array/view_latency.tcl).
+# The mean, earliest and latest clock arrival of the registers from the clk
+# pin, without derating, for the top's spine and partition taps
+# (flow/array/view_latency.tcl).
 if {[info exists ::env(PARTITION_LATENCY_OUT)]} {
   if {abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6} {
     error "abstract: time unit is [sta::unit_scale time] s, not ps"
@@ -55,6 +56,8 @@ if {[info exists ::env(PARTITION_LATENCY_OUT)]} {
   unset_timing_derate
   set sum 0.0
   set count 0
+  set earliest 1e30
+  set latest -1e30
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match *DF* [[$inst getMaster] getName]]} {
       continue
@@ -68,13 +71,16 @@ if {[info exists ::env(PARTITION_LATENCY_OUT)]} {
       error "abstract: no clock arrival at [$inst getName]/CLK"
     }
     set sum [expr {$sum + $arrival}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
     incr count
   }
   if {!$count} {
     error "abstract: no registers"
   }
   set file [open $::env(PARTITION_LATENCY_OUT) w]
-  puts $file [format "registers %d mean_ps %.2f" $count [expr {$sum / $count}]]
+  puts $file [format "registers %d mean_ps %.2f earliest_ps %.2f latest_ps %.2f" $count [expr {$sum / $count}] \
+    $earliest $latest]
   close $file
 }
 if {[info exists ::env(PARTITION_LEF_OUT)]} {

@@ -18,12 +18,23 @@ proc view_library {master corner caller} {
 }
 
 # Beside each view, flow/array/abstract.tcl writes NAME_CORNER.latency with
-# the number of registers and their mean clock arrival from the partition's
-# clk pin, in ps, without derating. The spine taps are matched to that
+# the number of registers and their mean, earliest and latest clock arrival
+# from the partition's clk pin, in ps, without derating. The spine taps are matched to that
 # mean, weighted by each partition's register count, as the flat clock
 # figures take it. The view's min and max clock tree path arcs give only the
 # mid-range, about 5 ps before the mean on partition runs 13.
 proc view_latency {master corner caller} {
+  lassign [view_latency_line $master $corner $caller] count mean
+  return [list $count $mean]
+}
+
+# Earliest and latest register of the view, in ps.
+proc view_latency_range {master corner caller} {
+  lassign [view_latency_line $master $corner $caller] count mean earliest latest
+  return [list $earliest $latest]
+}
+
+proc view_latency_line {master corner caller} {
   lassign [view_library $master $corner $caller] file
   set latency_file [file rootname $file].latency
   if {![file readable $latency_file]} {
@@ -32,10 +43,12 @@ proc view_latency {master corner caller} {
   set handle [open $latency_file]
   set line [string trim [read $handle]]
   close $handle
-  if {![regexp {^registers (\d+) mean_ps ([-0-9.eE+]+)$} $line -> count mean] || $count == 0} {
+  set number {[-0-9.eE+]+}
+  if {![regexp "^registers (\\d+) mean_ps ($number) earliest_ps ($number) latest_ps ($number)\$" $line \
+      -> count mean earliest latest] || $count == 0} {
     error "$caller: unparsed $latency_file: $line"
   }
-  return [list $count $mean]
+  return [list $count $mean $earliest $latest]
 }
 
 # Clock pins below a spine tap net, found by walking its tree down through

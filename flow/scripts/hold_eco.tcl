@@ -220,6 +220,13 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The clock ECO's threshold swaps change no wire. They are made before the
+# incremental global route starts, which would take the wires off every
+# net of a swapped cell.
+if {$eco_mode eq "clock"} {
+  clock_eco_swap_step $setup_margin
+}
 source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
@@ -388,18 +395,32 @@ foreach net $skipped {
 }
 
 # PLACE ONLY NEW AND RESIZED CELLS
+# A cell swapped to a threshold twin (the clock ECO's swaps) keeps its
+# place and its wires, since the twins differ only in their implant layers.
+proc same_footprint {before after} {
+  set db [ord::get_db]
+  set masters [lmap name [list $before $after] {$db findMaster $name}]
+  lassign $masters first second
+  return [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $before {}] eq [regsub {_ASAP7_75t_(R|L|SL)$} $after {}] &&
+    "NULL" ni $masters && [$first getWidth] == [$second getWidth] && [$first getHeight] == [$second getHeight]}]
+}
 set added 0
 set resized 0
+set twins 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
     incr added
   } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    if {[same_footprint [lindex [dict get $cells_before $name] 0] [[$inst getMaster] getName]]} {
+      incr twins
+      continue
+    }
     $inst setPlacementStatus PLACED
     incr resized
   }
 }
-puts "hold_eco: $added cells added, $resized resized"
+puts "hold_eco: $added cells added, $resized resized, $twins swapped to a threshold twin"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -418,8 +439,13 @@ check_placement
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] ||
-      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  if {![dict exists $cells_before $name]} {
+    lappend changed_cells $inst
+    continue
+  }
+  lassign [dict get $cells_before $name] master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient] ||
+      ($master ne [[$inst getMaster] getName] && ![same_footprint $master [[$inst getMaster] getName]])} {
     lappend changed_cells $inst
   }
 }

@@ -93,9 +93,11 @@ set visible [dict create]
 # HOLD_ECO_FIRST_ROUND restarts at a later round: the rounds before it are
 # taken from their routed DEF, log, markers and check as they were left.
 set first_round [expr {[info exists ::env(HOLD_ECO_FIRST_ROUND)] ? $::env(HOLD_ECO_FIRST_ROUND) : 1}]
-set rounds 6
+# A clock ECO of threshold swaps alone changes no net, and has no round.
+set rounds [expr {[dict size $to_route] ? 6 : 0}]
 set passes 4
-set violations ""
+set violations [expr {$rounds ? "" : 0}]
+set check_markers 0
 set start [clock seconds]
 for {set round 1} {$round <= $rounds} {incr round} {
   set nets_file $::env(RESULTS_DIR)/hold_eco_round$round.txt

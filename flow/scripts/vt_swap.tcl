@@ -80,6 +80,16 @@ puts [format "vt_swap: %d of %d cells SLVT (%.1f%%), setup WNS %.1f ps" $slvt $c
   [expr {100.0 * $slvt / $cells}] $wns_before]
 
 # CANDIDATES BY SLACK
+# Clock cells keep their flavor, which the clock ECO sets for the tree's
+# balance (flow/scripts/clock_eco.tcl).
+proc vt_drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 set candidates {}
 set unmatched 0
 foreach cell [get_cells -hierarchical * -filter "ref_name =~ *_ASAP7_75t_SL"] {
@@ -90,7 +100,7 @@ foreach cell [get_cells -hierarchical * -filter "ref_name =~ *_ASAP7_75t_SL"] {
   }
   set name [[$inst getMaster] getName]
   set twin [$db findMaster "[string range $name 0 end-2]L"]
-  if {$twin eq "NULL"} {
+  if {$twin eq "NULL" || [vt_drives_clock $inst]} {
     continue
   }
   set slack 1e9
