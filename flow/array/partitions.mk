@@ -1,8 +1,8 @@
 # PARTITION VIEWS
 # The top reads each hardened partition as a LEF abstract and one Liberty
 # model per corner (the typical one serves power and drop analysis), written from the partition's routed database with its
-# extracted parasitics, and for SS and FF the registers' mean clock latency
-# (flow/array/view_latency.tcl). Set PARTITION_STAGE=3_place (or 2_floorplan) to work
+# extracted parasitics, and for SS and FF the registers' mean, earliest and
+# latest clock latency (flow/array/view_latency.tcl). Set PARTITION_STAGE=3_place (or 2_floorplan) to work
 # against an earlier stage, and PARTITION_BUILD to take the partitions from
 # another build folder.
 PARTITION_STAGE ?= 6_final

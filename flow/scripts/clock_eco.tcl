@@ -158,9 +158,9 @@ proc clock_eco_windows {partitions} {
 # Arrivals are taken without derating, as in the tree step; the derates
 # come back with the constraints.
 #
-# A BUFx4 goes in front of the tap's last delay cell, beside it, while that
-# brings the registers nearer the partitions at the worse of the two
-# corners, up to four. Both nets that change are stubs between neighbouring
+# A BUFx4 goes in front of the tap's last delay cell, beside it, while one
+# more stage of that cell's delay would bring the registers nearer the
+# partitions at the worse of the two corners, up to four. Both nets that change are stubs between neighbouring
 # cells, so the tree's long root net keeps its wires and its non-default
 # rule, and the timing of the stubs on placement parasitics is close to
 # what routing gives them. The stubs take no non-default rule: the hold
@@ -201,6 +201,30 @@ proc clock_eco_spine_taps {} {
       $tap {*}$offsets]
     set count 0
     while {[lindex $offsets 0] < 0 && $count < 4} {
+      # A cell goes in only where one more stage brings the worse corner
+      # nearer, a stage taken as the delay of the cell that drives the last
+      # delay cell, which like the new cell drives a stub. A cell put in
+      # and taken out again would leave the feed net, which has the tree's
+      # non-default rule, to the incremental global route without its wires.
+      set driver ""
+      foreach iterm [[[$last findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "clock_eco: the $tap tap's last delay cell is not driven by a buffer"
+      }
+      set output [get_pins [$driver getName]/Y]
+      set input [get_pins [$driver getName]/A]
+      set step [list \
+        [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}] \
+        [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]]
+      set predicted [lmap offset $offsets delay $step {expr {$offset + $delay}}]
+      if {[worst_offset $predicted] >= [worst_offset $offsets]} {
+        puts [format "clock_eco: %s tap, one more cell would read about %+.1f ps (slow) and %+.1f ps (fast)" $tap {*}$predicted]
+        break
+      }
       set input [$last findITerm A]
       set feed [$input getNet]
       set held {}
@@ -222,33 +246,14 @@ proc clock_eco_spine_taps {} {
       foreach object $held {
         $object setDoNotTouch 1
       }
-      sta::worst_slack_cmd max
-      set trial [spine_error $net $partitions]
-      if {[worst_offset $trial] >= [worst_offset $offsets]} {
-        set cells [get_cells $name]
-        if {[llength $cells] != 1} {
-          error "clock_eco: delay cell $name not found"
-        }
-        # remove_buffers strips every buffer when its list comes out empty.
-        # The feed net keeps its pins, and it is given its wires back from
-        # the DEF after the incremental global route, which reads no
-        # non-default rule.
-        remove_buffers $cells
-        set feed [[$last findITerm A] getNet]
-        if {[$feed getNonDefaultRule] ne "NULL"} {
-          $feed setNonDefaultRule NULL
-        }
-        incr count -1
-        sta::worst_slack_cmd max
-        break
-      }
       foreach stub_net [list $feed $stub] {
         if {[$stub_net getNonDefaultRule] ne "NULL"} {
           $stub_net setNonDefaultRule NULL
         }
       }
       $delay setDoNotTouch 1
-      set offsets $trial
+      sta::worst_slack_cmd max
+      set offsets [spine_error $net $partitions]
       set last $delay
     }
     puts [format "clock_eco: %s tap with %d delay cells added, %+.1f ps (slow) and %+.1f ps (fast)" \
