@@ -39,16 +39,16 @@ proc clock_eco_partitions {} {
 }
 
 # TOP: PARTITION TAPS
-# Flat, the array's skew is the latest register of one partition against
-# the earliest of another, each at its tap's arrival plus its own register
-# latency. The tree step balances the taps themselves, on placement
+# Flat, the array's skew is the latest register of one partition or of the
+# top against the earliest of another, each partition's at its tap's
+# arrival plus its own register latency. The tree step balances the taps themselves, on placement
 # parasitics. Here the window of every partition's registers is its clk
 # pin's arrival on the routed parasitics plus the earliest and latest
 # register latency beside its views (flow/array/view_latency.tcl), without
 # derating, slow from late and fast from early arrivals. At the corner
 # with the larger spread, the tap of the partition that holds the latest
 # register is made faster and the tap of the one that holds the earliest
-# register slower, by a threshold twin of the tap's ICG or tap buffer,
+# register slower (neither where the top's own registers hold it), by a threshold twin of the tap's ICG or tap buffer,
 # which changes no wire. Each round keeps the swap that lowers the larger
 # spread of the two corners most, while the taps stay within 5 ps of the
 # flat tap limit. The windows rest on the routed top and the routed
@@ -71,6 +71,9 @@ proc clock_eco_partition_taps {} {
     set early [expr {$slow >= $fast ? $early_slow : $early_fast}]
     set best ""
     foreach name [list $late $early] direction {faster slower} {
+      if {$name eq "top"} {
+        continue
+      }
       set tap [string range $name 2 end]
       set cells [list [$block findInst u_taps/u_tap_$tap/u_icg] [$block findInst htree_tap_$tap]]
       if {"NULL" in $cells} {
@@ -120,10 +123,35 @@ proc clock_eco_partition_taps {} {
 proc clock_eco_windows {partitions} {
   set block [ord::get_db_block]
   set result {}
+  set top_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match ICG* [$master getName]] && ![string match fake* [$master getName]]} {
+      lappend top_pins $pin
+    }
+  }
   foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
     set earliest 1e30
     set latest -1e30
     set taps {}
+    # The top's own registers count too, as they stand. The spine taps are
+    # matched to the partitions' mean after this step and move them by a
+    # few ps.
+    foreach pin $top_pins {
+      set arrival [get_property $pin $property]
+      if {![string is double -strict $arrival]} {
+        error "clock_eco: no clock arrival at [get_full_name $pin]"
+      }
+      if {$arrival < $earliest} {
+        set earliest $arrival
+        set early($corner) top
+      }
+      if {$arrival > $latest} {
+        set latest $arrival
+        set late($corner) top
+      }
+    }
     foreach name $partitions {
       set tap [get_property [get_pins $name/clk] $property]
       if {![string is double -strict $tap]} {
