@@ -361,10 +361,28 @@ The measured split is different, and the 595 ps are now shared as follows
      -
 
 So each partition's registers must arrive between about 225 and 300 ps after
-its ``clk`` pin at the slow corner, which keeps flat skew under 100 ps. Both
-partitions exceed it today (the cluster by 41 ps and the lsu by 89 ps at the
-late end, with spreads of 127 and 148 ps), and the late input registers
-also set the partitions' input hold.
+its ``clk`` pin at the slow corner, which keeps flat skew under 100 ps.
+
+Flat skew is the latest register of the array against the earliest. What
+counts is therefore each partition's register window, its tap's arrival
+plus its earliest and latest register latency, and how the five windows
+overlap. After partition run 13 the load-store unit's registers arrived
+218.6 to 342.6 ps after its ``clk`` pin (SS, late, with the derates), and
+on top run 12 its latest register set flat skew at 136.6 ps against a
+cluster input register. Two clock ECO rounds on the
+routed databases close it (Routed-database ECO below):
+
+- In the load-store unit, cells on the latest registers' clock paths go to
+  faster threshold twins until no register arrives after 300 ps at SS with
+  the derates (``CLOCK_ECO_LATEST_lsu``). The 300 ps are the cluster's
+  earliest register flat (442.7 ps) plus 100 ps, less the 236.7 ps by which
+  the unit's latest register arrives later flat than alone, less 6 ps kept
+  for the hold ECO and the rebuilt top. Setup stops the round at 311.0 ps
+  on the W channel's skid registers.
+- At the top, the partition taps' gate and buffer take threshold twins that
+  line the windows up: the unit's tap comes earlier, so that its own
+  spread, not the gap between its latest and a cluster's earliest register,
+  sets the figure.
 
 SRAM clock pins hang on the register tree of their level, not on a separate
 macro tree.
@@ -484,22 +502,37 @@ The stage stops if setup at SS gets worse in either mode or more endpoints
 miss it. On run 13 it took hold at FF from -23.1 to +5.9 ps in the cluster
 and from -11.4 to +4.8 ps in the load-store unit, with 0 router markers.
 
-At the top a clock round comes first (``flow/scripts/clock_eco.tcl``, the
-variant ``clockeco``). It matches the spine taps to the partitions'
-registers again, now on the routed parasitics, and routes its cells before
-the hold repair starts from its result. The tree step matches them on
+In the load-store unit and at the top a clock round comes first
+(``flow/scripts/clock_eco.tcl``, the variant ``clockeco``), and the hold
+repair starts from its result. Its threshold swaps keep every wire, since
+a cell's twins differ only in their implant layers, so the routed
+parasitics stay exact. In the unit it swaps the cells on the latest
+register's clock path, one per round, while a swap brings that register
+earlier, lowers neither the unit's earliest register nor setup at SS
+below the lower of its value before and the 20 ps margin, and keeps SLVT
+under 24% of the cells. At the top it swaps the partition taps' ICG and
+tap buffer while the spread of the partitions' register windows falls at
+the worse corner and the taps stay within 20 ps of each other, with each
+partition's earliest and latest register latency taken from beside its
+views. It then matches the spine taps to the partitions'
+registers again, now on the routed parasitics, and routes its cells. The tree step matches them on
 placement parasitics with the clock wires on M6, which on top run 12 read
 the spine tap 3.1 ps from the partitions where flat timing read 29.7 ps at
 SS. The round puts BUFx4 cells in front of the tap's last delay cell while
-the worse corner improves. Both nets that change are stubs between
+one more stage, taken as the delay of the buffer that drives that cell, is
+predicted to bring the worse corner nearer. A cell is never put in and
+taken out again, since the incremental global route would then leave the
+feed net, which has the tree's non-default rule, without its wires. Both
+nets that change are stubs between
 neighbouring cells, so the tree's root net keeps its wires. The partitions'
 side is each partition's ``clk`` pin plus the mean clock latency of its
 registers, which the views carry beside the Liberty files
 (``NAME_slow.latency`` and ``NAME_fast.latency``), weighted by register
 count as flat timing weighs them.
 
-Vt mix: LVT first (flops and clock buffers), then RVT and SLVT. SLVT stays
-under 25% of cells.
+Vt mix: LVT first (flops and clock buffers), then RVT and SLVT. The clock
+gates come from synthesis as RVT, and the clock ECO takes late ones to LVT or
+SLVT. SLVT stays under 25% of cells.
 
 Power
 -----

@@ -424,6 +424,26 @@ across the levels is in flat_timing.rst.
      - 0
      - 276.210 x 368.280
      - array/route.rst
+   * - lsu
+     - 13, clock ECO
+     - run 13's routed database through the clock ECO (25 threshold swaps) and the hold ECO again; SIGNOFF PASS
+     - +4.4 (sign-off, SS)
+     - 0 (sign-off)
+     - -9.8 after the clock ECO, +9.6 after the hold ECO (ECO sessions, FF; +9.6 sign-off)
+     - 0
+     - 0
+     - 182.304 x 62.640
+     - lsu/route.rst
+   * - array
+     - 13
+     - GDS on the views of partition runs 13 with the unit's clock ECO, then the clock ECO and the hold ECO; SIGNOFF PASS
+     - +9.2 (sign-off, SS)
+     - 0 (sign-off)
+     - +3.2 routed, -6.1 after the clock ECO, +9.9 after the hold ECO (FF; +9.9 sign-off)
+     - 0
+     - 0
+     - 276.210 x 368.280
+     - array/route.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as

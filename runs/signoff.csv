@@ -6,18 +6,18 @@ array,bench_cycles,3038
 array,bench_mac_per_cycle,8
 array,bench_window_end_ns,2461.97
 array,bench_window_start_ns,2274.47
-array,cell_area_um2,2335.29
+array,cell_area_um2,2365.69
 array,core_area_um2,101573
 array,die_area_um2,101723
 array,excepted_endpoints,0
 array,exceptions,2
-array,hold_slack_ns,0.004232
+array,hold_slack_ns,0.009942
 array,period_ns,1.25
-array,power_mw,113.746
-array,setup_slack_ns,0.007926
+array,power_mw,113.851
+array,setup_slack_ns,0.009219
 array,synth_cells,12923
 array,timed_endpoints,16630
-array,wire_length_um,258406
+array,wire_length_um,259034
 cluster,bench_alu_per_cycle,8
 cluster,bench_bank_per_cycle,16
 cluster,bench_beat_per_cycle,1
@@ -44,15 +44,15 @@ lsu,bench_cycles,3038
 lsu,bench_mac_per_cycle,8
 lsu,bench_window_end_ns,2461.97
 lsu,bench_window_start_ns,2274.47
-lsu,cell_area_um2,4548.62
+lsu,cell_area_um2,4547.4
 lsu,core_area_um2,10895.1
 lsu,die_area_um2,11419.5
 lsu,excepted_endpoints,0
 lsu,exceptions,2
-lsu,hold_slack_ns,0.004774
+lsu,hold_slack_ns,0.009611
 lsu,period_ns,1.25
-lsu,power_mw,27.1185
-lsu,setup_slack_ns,0.004514
+lsu,power_mw,27.1385
+lsu,setup_slack_ns,0.004428
 lsu,synth_cells,23000
 lsu,timed_endpoints,27024
-lsu,wire_length_um,174812
+lsu,wire_length_um,174808

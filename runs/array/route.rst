@@ -744,3 +744,122 @@ Flat timing passes in func and shift at both corners (setup +7.9 ps at SS,
 hold +4.2 ps at FF), and of the clock figures only skew at SS misses
 (runs/flat_timing.rst). Hold buffers are 5.60% of cell area, SLVT cells
 14.38%, the tap report passes at both corners, and the idle ratio is 6.71%.
+
+Run 13
+------
+
+Run 13 is the top from synthesis on the views of partition runs 13 after
+the load-store unit's clock ECO (runs/lsu/route.rst, Run 13, clock ECO),
+``make array-final`` at six threads on a loaded machine. The views now
+carry each partition's earliest and latest register latency beside the
+mean. The die is run 12's, 276.210 x 368.280 um. The tree step put four
+delay cells on the host tap (five in run 12) and one on the spine tap.
+Detailed routing took 19.3 min and ended clean after its 5th pass:
+
+.. code-block:: text
+
+   violations after each pass: 3952 673 331 4 0
+
+The global router left 148 um of ``clk_centre`` on M4 and M5 (45.0 and
+51.9 um vertical runs on M5 along the spine, 18.8 um on M4), which the tap
+report fails (runs/array/taps.rst). Its congestion report shows M6 at
+2.7% and M7 at 0.4% of their capacity with no overflow, and every other
+H-tree net stayed on M6 and M7. Runs 9 and 10 routed that net the same way
+and run 12 did not. Why the router does not hold it to the clock layers
+that ``grt_pre.tcl`` sets was not found.
+
+Clock ECO
+~~~~~~~~~
+
+Flat timing of a first version of this round read skew at SS at 100.2 ps:
+its partition-tap step had moved the load-store unit's tap 19 ps earlier
+against the clusters (its ICG to LVT and then SLVT), so that the unit's
+command registers (433.2 ps) came before everything, while a register on
+the host tap (``u_taps/cluster_busy_q[1]``, 533.4 ps) set the late end, and
+the step had counted only the partitions. The step now counts the top's
+own registers as well. A second fault stopped that version's hold ECO: on
+the host tap a cell put in and taken out again left its feed net, which has
+the tree's non-default rule, without wires after the incremental global
+route. The spine-tap step now predicts one more stage from the delay of the
+buffer that drives the last delay cell, and never takes a cell out.
+
+.. code-block:: text
+
+   clock_eco: partition registers spread 97.3 ps (slow) and 85.7 ps (fast), taps within 5.6 and 3.6 ps (routed, no derating); earliest in u_cluster_1 and top, latest in u_lsu and u_lsu
+   clock_eco: u_taps/u_tap_lsu/u_icg ICGx4_ASAP7_75t_R to ICGx4_ASAP7_75t_L; spread 94.4 ps (slow) and 82.8 ps (fast), taps within 14.4 and 4.1 ps
+   clock_eco: htree_tap_cluster_1 BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_R; spread 94.1 ps (slow) and 82.8 ps (fast), taps within 18.8 and 4.1 ps
+   clock_eco: host tap, one more cell would read about +19.1 ps (slow) and +5.3 ps (fast)
+   clock_eco: spine tap with 1 delay cells added, +5.7 ps (slow) and +1.6 ps (fast)
+   hold_eco: routing took 0.6 minutes in 1 rounds, check left 0 markers, the scratch router 0
+
+The hold ECO then added 204 cells (2 of them for slew) and routed them in
+13.0 min in 4 rounds with 0 markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps, ECO sessions)
+     - run 13 routed
+     - clock round
+     - clock round and hold ECO
+   * - setup, SS
+     - +8.0
+     - +7.4
+     - +9.2
+   * - hold, FF
+     - +3.2
+     - -6.1 (18 endpoints)
+     - +9.9
+
+Sign-off (``signoff run signoff/array.toml --record``, eight threads) gave
+SIGNOFF PASS, 29 checks: setup at SS +9.2 ps, hold at FF +9.9 ps, TT
+clock-pin slew 52.8 ps, port-register skew 44.4 ps at SS, drop 1.48% VDD
+and 1.38% VSS. Flat timing and every flat clock figure pass at both corners
+(skew 93.6 ps at SS and 79.4 ps at FF; runs/flat_timing.rst). Hold buffers
+are 6.61% of cell area, SLVT cells 14.34%, and the idle ratio is 6.77%.
+
+H-tree layers
+~~~~~~~~~~~~~
+
+The tap report fails on ``clk_centre`` alone (runs/array/taps.rst). In a
+scratch session outside the flow, global routing of run 13's tree database
+(``4_cts.odb``, the platform's layer adjustment, signal layers M2 to M7 and
+clock layers M6 to M7 as ``grt_pre.tcl`` sets them) was run twice, once as
+it stands and once with the non-default rule of the tap's delay nets on
+``clk_centre``. The guides of that net by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - M1
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - as the flow routes it
+     - 6
+     - 6
+     - 6
+     - 16
+     - 9
+     - 9
+     - 3
+   * - with the tree's non-default rule on ``clk_centre``
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 15
+     - 6
+
+With the rule, M1 to M5 hold only the six via stacks at its pins. Of the
+H-tree's nets only the taps' delay nets carry the rule, and the others,
+which have one or two loads where ``clk_centre`` has five, stay on M6 and
+M7 without it. The first case gives the same guides as the flow, so the
+trial reproduces it. The fix is to give the
+H-tree's inner nets the rule in the tree step and build the top again; that
+was not done in this run.
