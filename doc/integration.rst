@@ -10,15 +10,18 @@ in the interface note (Lane array interface), and this note gives what the
 chip needs to place and connect the block.
 
 This note describes cluster run 13 and load-store run 13, each after its
-routed-database ECO, and top run 12, which was built on the views of those
-partitions and then taken through its clock ECO and its hold ECO on the
-routed database (Top clock tree and routing, Run 12, clock ECO). All three
-pass their sign-off runs, and flat skew at SS stays open (Not signed off).
-Every figure below was read on these databases, or on views and runs made
-from them, unless it names another run. A few figures could not be taken
-again and keep the run that gave them. The fault tests of the hand-off checks and the path
-traces under View accuracy were made on partition runs 12 and top run 8 and
-have not been repeated.
+routed-database ECO (the load-store unit's with a clock round first), and
+top run 13, which was built on the views of those partitions and then
+taken through its clock ECO and its hold ECO on the routed database (Top
+clock tree and routing, Run 13). All three pass their sign-off runs, and
+the H-tree's ``clk_centre`` off M6 and M7 stays open (Not signed off). The
+clock figures, sign-off figures, idle power and pin order below were read
+on these databases. Where a section names top run 12, its figures were read
+on that database and were not taken again. The floorplan, pin positions,
+bumps and drop are the same on both top runs (the same die and pin order,
+and sign-off reads the same drop). The fault tests of the hand-off checks
+and the path traces under View accuracy were made on partition runs 12 and
+top run 8 and have not been repeated.
 
 Outline
 -------
@@ -120,9 +123,9 @@ taps are never gated, so the register port always answers. In ``shift``
 ``scan_en`` opens every gate.
 
 The flat clock figures come from scripts/clock_figures.tcl (``make
-clock-figures``) on the final netlists and SPEF of top run 12 after its
-clock ECO and hold ECO and of the partitions' run 13 after their ECO (Flat
-timing and clock figures, top run 12 with the clock ECO):
+clock-figures``) on the final netlists and SPEF of top run 13 after its
+clock ECO and hold ECO and of the partitions' run 13 after their ECOs (Flat
+timing and clock figures, top run 13 with the clock ECO):
 
 .. list-table::
    :header-rows: 1
@@ -132,49 +135,43 @@ timing and clock figures, top run 12 with the clock ECO):
      - FF
      - target
    * - insertion delay, ``clk`` pin to the latest sink
-     - 579.3 ps
-     - 380.8 ps
+     - 533.4 ps
+     - 362.6 ps
      - at most 595 ps
    * - skew
-     - 136.6 ps (fails)
-     - 97.7 ps
+     - 93.6 ps
+     - 79.4 ps
      - at most 100 ps
    * - spread of the five partition taps
-     - 9.2 ps
-     - 8.1 ps
+     - 21.2 ps
+     - 5.6 ps
      - within 25 ps
-   * - mean arrival, partition registers
-     - 493.0 ps
-     - 310.4 ps
-     -
-   * - mean arrival, host tap registers (register port)
-     - 484.7 ps (8.3 ps early)
-     - 307.3 ps (3.1 ps early)
-     - within 25 ps of the partitions' mean
-   * - mean arrival, spine tap registers
-     - 488.9 ps (4.1 ps early)
-     - 318.1 ps (7.7 ps late)
-     - within 25 ps of the partitions' mean
+   * - host tap registers (register port) against the partitions' mean
+     - 11.5 ps
+     - 2.4 ps
+     - within 25 ps
+   * - spine tap registers against the partitions' mean
+     - 2.9 ps
+     - 7.5 ps
+     - within 25 ps
 
-At SS the earliest clock pin is an input register of cluster 1
-(``u_cluster_1/ld_data_q[12]``, 442.7 ps). It hangs on the port leaf that
-the cluster's tree step aims 20 ps before the cluster's mean for input hold.
-The latest is a gated store entry in lane 0 of the load-store unit
-(``g_lane[0].u_store/g_entry[11].value[9]``, 579.3 ps). The clock ECO moved
-the spine tap's registers from 29.7 ps before the partitions' mean at SS to
-4.1 ps, and skew from 138.6 to 136.6 ps (top run 12 before and after it).
+At SS the earliest clock pin is a command register of the load-store unit
+(``u_lsu/command_addr[3]``, 439.8 ps) and the latest a register on the host
+tap (``u_taps/cluster_busy_q[1]``, 533.4 ps). The load-store unit's tap
+arrives about 17 ps before the clusters' at SS on purpose: the top's clock
+ECO gave its tap gate an SLVT twin, so that the unit's late gated registers
+line up with the clusters' earliest ones. The unit's own clock ECO had
+taken its latest register from 342.6 to 311.0 ps after its ``clk`` pin.
+Together they took flat skew at SS from 136.6 ps (top run 12) to 93.6 ps.
 
 The tap report (``make array-tap-report``, scripts/tap_report.tcl) on the
-final database of top run 12 passes at both corners. It estimates the taps
-from the partitions' views and each partition's mean register latency, on
-placement parasitics with the clock wires on M6. The partition taps lie
-within 11.8 ps at SS and 10.3 ps at FF. The spine tap's registers are
-estimated at 17.0 ps after the partitions' mean at SS and 13.6 ps at FF, and
-the host tap's at 0.1 and 4.6 ps before it. The route guides keep the H-tree
-on M6 (240 um) and M7 (379 um). The 13 to 14 um that the report counts on
-each of M1 to M5 are the via stacks at the tree's pins (Tap report, top run
-12). Flat timing reads the spine tap 4.1 ps from the partitions' mean where
-this estimate reads 17.0 ps, and flat timing is the measure.
+final database of top run 13 estimates the partition taps within 17.2 ps at
+SS and 10.0 ps at FF, on placement parasitics with the clock wires on M6,
+and fails at both corners on the H-tree's layers: the route guides leave
+148 um of ``clk_centre`` on M4 and M5 (Tap report, top run 13). Every other
+H-tree net lies on M6 and M7. The chip should not route over the spine on
+M4 and M5 on the strength of the H-tree's layer rule until that is fixed;
+the abstract shows every layer that the block uses.
 
 Supply and power
 ----------------
@@ -634,9 +631,9 @@ a partition and a spine register is keyed by its spine end: the endpoint of
 a path that leaves a partition, the startpoint of one that enters it. The
 AXI paths between the load-store unit and the top's ports are left out.
 
-The figures come from the hand-off folder of cluster and load-store run 13
-after their routed-database ECO and top run 12 after its clock ECO and hold
-ECO (``make handoff-timing`` on 2026-12-23).
+The figures come from the hand-off folder of cluster run 13 and load-store
+run 13 after their routed-database ECO and top run 13 after its clock ECO
+and hold ECO (``make handoff-timing`` on 2026-12-23).
 
 .. list-table::
    :header-rows: 1
@@ -648,48 +645,48 @@ ECO (``make handoff-timing`` on 2026-12-23).
      - models minus flat (ps), range and mean
    * - out of a partition, setup, SS
      - 569
-     - 539.2
-     - 549.2
-     - +5.0 to +17.8 (+9.8)
+     - 550.2
+     - 560.2
+     - +3.3 to +12.8 (+9.2)
    * - out of a partition, hold, SS
      - 569
-     - 106.7
-     - 122.2
-     - +0.1 to +26.7 (+16.5)
+     - 109.2
+     - 127.3
+     - +7.4 to +27.9 (+16.8)
    * - into a partition, setup, SS
      - 894
-     - 411.3
-     - 434.5
-     - +12.5 to +95.0 (+33.3)
+     - 372.4
+     - 402.0
+     - +13.1 to +96.0 (+33.8)
    * - into a partition, hold, SS
      - 894
-     - 195.3
-     - 226.0
-     - -42.4 to +32.7 (+9.4)
+     - 209.4
+     - 239.3
+     - -39.8 to +33.8 (+8.5)
    * - out of a partition, setup, FF
      - 569
-     - 860.7
-     - 862.0
-     - +0.4 to +13.0 (+1.8)
+     - 853.9
+     - 855.3
+     - +0.4 to +6.4 (+1.7)
    * - out of a partition, hold, FF
      - 569
-     - 17.0
-     - 28.1
-     - -4.7 to +13.6 (+10.9)
+     - 24.9
+     - 34.9
+     - +3.9 to +13.7 (+11.0)
    * - into a partition, setup, FF
      - 894
-     - 749.4
-     - 768.9
-     - +10.3 to +65.9 (+21.9)
+     - 741.3
+     - 761.1
+     - +10.5 to +71.2 (+22.0)
    * - into a partition, hold, FF
      - 894
-     - 91.3
-     - 106.7
-     - -22.6 to +16.2 (+5.3)
+     - 98.5
+     - 110.8
+     - -22.8 to +15.5 (+5.2)
 
 The models read more slack than flat timing on almost every path, so a
 result on them is not a sign-off figure. Out of a partition they read up to
-13.6 ps more hold at FF. A model has one clock-to-output delay per arc for
+13.7 ps more hold at FF. A model has one clock-to-output delay per arc for
 setup and hold alike, which the top's early derate shortens less than flat
 timing's own early path through the partition's tree, clock gate and hold
 buffer (traced on top run 8, where flat timing read -4.5 ps at
@@ -710,20 +707,21 @@ timing and clock figures) stays the judge of every path between levels.
 Not signed off
 --------------
 
-Every open item stands in signoff/pending with its figure. Cluster and
-load-store run 13 with their routed-database ECO pass their sign-off runs
-(SIGNOFF PASS, 28 checks each), and so does top run 12 after its clock ECO
-and hold ECO (SIGNOFF PASS, 29 checks). What remains for integration:
+Every open item stands in signoff/pending with its figure. Cluster run 13
+and load-store run 13 with their routed-database ECO pass their sign-off
+runs (SIGNOFF PASS, 28 checks each), and so does top run 13 after its clock
+ECO and hold ECO (SIGNOFF PASS, 29 checks). What remains for integration:
 
-- Flat skew at SS, 136.6 ps against 100 ps (97.7 ps at FF passes). The
-  earliest clock pin is an input register of cluster 1
-  (``u_cluster_1/ld_data_q[12]``, 442.7 ps) and the latest a gated store
-  entry of the load-store unit (579.3 ps). The load-store unit's registers
-  alone spread over 123.7 ps at SS, so the partition trees, not the taps,
-  set this figure.
-- The partitions' models read up to 13.6 ps more hold than flat timing on
-  paths out of a partition at FF (View accuracy). Flat timing passes on
-  every path (hold +4.2 ps at FF).
+- The H-tree net ``clk_centre`` has 148 um on M4 and M5 (vertical runs on
+  M5 along the spine and 18.8 um on M4), where the H-tree should use M6
+  and M7 only. The clock figures it gives pass. A global-route trial with
+  the tree's non-default rule on that net kept it on M6 and M7; the flow
+  does not do that yet.
+- The databases were built stage by stage, not by one ``make signoff``
+  from a clean checkout of the commit that describes them.
+- The partitions' models read up to 13.7 ps more hold than flat timing on
+  paths out of a partition at FF (View accuracy). Flat
+  timing passes on every path (hold +6.7 ps at FF).
 - The power of the SRAM and register-file macros is only what their
   Liberty states, so power and drop are estimates there (the sign-off
   command's note on every level).
