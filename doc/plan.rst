@@ -369,8 +369,9 @@ plus its earliest and latest register latency, and how the five windows
 overlap. After partition run 13 the load-store unit's registers arrived
 218.6 to 342.6 ps after its ``clk`` pin (SS, late, with the derates), and
 on top run 12 its latest register set flat skew at 136.6 ps against a
-cluster input register. Two clock ECO rounds on the
-routed databases close it (Routed-database ECO below):
+cluster input register. Two clock ECO rounds on the routed databases
+close it (Routed-database ECO below), and top run 13 reads 93.6 ps at SS
+and 79.4 ps at FF:
 
 - In the load-store unit, cells on the latest registers' clock paths go to
   faster threshold twins until no register arrives after 300 ps at SS with
@@ -380,9 +381,10 @@ routed databases close it (Routed-database ECO below):
   for the hold ECO and the rebuilt top. Setup stops the round at 311.0 ps
   on the W channel's skid registers.
 - At the top, the partition taps' gate and buffer take threshold twins that
-  line the windows up: the unit's tap comes earlier, so that its own
-  spread, not the gap between its latest and a cluster's earliest register,
-  sets the figure.
+  line the windows up, the top's own registers counted with them. On top
+  run 13 the unit's tap gate went to LVT and one cluster's tap buffer to
+  RVT, so the unit's tap now arrives about 17 ps before the clusters' at
+  SS, within the 25 ps between taps.
 
 SRAM clock pins hang on the register tree of their level, not on a separate
 macro tree.

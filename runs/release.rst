@@ -68,6 +68,56 @@ every figure that the sign-off, the own checks, flat timing, the clock
 figures, the tap report, idle power, the scan and reset simulations and the
 view accuracy report are the same on both.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``c606fce`` (tag ``v1.2``). It is not signed off: the
+sign-off command's release runs pass on every level, and of the project's
+own scripts the tap report fails on the H-tree's layers (148 um of
+``clk_centre`` on M4 and M5, the one row of that commit's signoff/pending).
+The release runs judged the routed databases of cluster run 13 with its
+routed-database ECO, load-store unit run 13 with its clock ECO and
+routed-database ECO, and top run 13 built on their views with its clock ECO
+and routed-database ECO, with that commit's configuration and pending list.
+The databases were built stage by stage from an existing build folder by
+the flow of commits ``1cece65`` (the partitions) and ``730411c`` (the top),
+not by one ``make signoff`` from a clean checkout.
+
+.. code-block:: text
+
+   signoff run signoff/cluster.toml --release --out build/rel-cluster -j 3
+   signoff run signoff/lsu.toml --release --out build/rel-lsu -j 3
+   signoff run signoff/array.toml --release --out build/rel-array -j 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - passed
+     - failed
+     - not applicable
+   * - cluster
+     - SIGNOFF PASS
+     - 29
+     - none
+     - frozen, antenna, rebuilt, levels, faults
+   * - lsu
+     - SIGNOFF PASS
+     - 29
+     - none
+     - frozen, antenna, rebuilt, levels, faults
+   * - array
+     - SIGNOFF PASS
+     - 30
+     - none
+     - frozen, antenna, rebuilt, faults
+
+On the same databases flat timing and every flat clock figure pass at both
+corners (skew 93.6 ps at SS), and so do the hold-buffer and SLVT shares,
+utilization, idle power, the scan and reset simulations, the hand-off checks
+and the pin order (runs/flat_timing.rst, runs/array/route.rst, Run 13).
+
 Release 1.1
 -----------
 

@@ -54,9 +54,12 @@ clean `make signoff` was of commit `d8aef91` (4 h 6 min; runs/release.rst,
 Make signoff from a clean checkout), before the clock ECO reached the
 load-store unit.
 
-Release 1.1 is commit `fb479cb` (tag `v1.1`): the sign-off command's
-release runs on partition runs 13 and top run 12 before its clock ECO gave
-SIGNOFF PASS on every level (runs/release.rst). Release 1.0 (commit
+Release 1.2 is commit `c606fce` (tag `v1.2`), and it is not signed off:
+the sign-off command's release runs on the databases above give SIGNOFF
+PASS on cluster (29 checks), lsu (29) and array (30), and the tap report
+fails on the H-tree's layers (runs/release.rst). Release 1.1 is commit
+`fb479cb` (tag `v1.1`): the release runs on partition runs 13 and top run
+12 before its clock ECO gave SIGNOFF PASS on every level. Release 1.0 (commit
 `dc65686`, tag `v1.0`) judged cluster and lsu run 12 and top run 9, and
 every level failed. The full-size RTL passes its self-checking testbench.
 It was frozen at `b0b911e`, and the scan heads are the one
