@@ -159,6 +159,36 @@ foreach tap {host spine} tap_net $::htree_spine_nets {
     $tap $count {*}$offsets]
 }
 
+# H-TREE RULE
+# The tree builder gives the nets at its roots a non-default rule (double
+# spacing), and the H-tree above them had none. In top runs 9, 10 and 13
+# the global router took 148 um of clk_centre, the one H-tree net with five
+# loads, down to M4 and M5, although the clock layers are M6 to M7. In a
+# global route of run 13's tree database with the rule on that net, it kept
+# to M6 and M7 (runs/array/route.rst, Run 13, H-tree layers). The H-tree's
+# nets from the clk port to the leaf drivers, the nets that the tap report
+# measures, take the rule of the host tap's net. The stubs from the tap
+# buffers to the tap gates and on to the partitions keep none, so that the
+# routed-database ECO can splice them.
+set rule [[$block findNet [lindex $::htree_spine_nets 0]] getNonDefaultRule]
+if {$rule eq "NULL"} {
+  error "cts_post: [lindex $::htree_spine_nets 0] has no non-default rule from the tree builder"
+}
+set ruled {}
+foreach net [list [[$block findBTerm clk] getNet]] {
+  lappend ruled $net
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match htree_* $name] && ![string match *_delay_* $name] && ![string match htree_tap_* $name]} {
+    lappend ruled [[$inst findITerm Y] getNet]
+  }
+}
+foreach net $ruled {
+  $net setNonDefaultRule $rule
+}
+puts "cts_post: rule [$rule getName] on [llength $ruled] H-tree nets: [lmap net $ruled {$net getName}]"
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets follow the mean clock arrival once the tree is built, so
 # the SDC is read again with clock_tree_built set. This also restores the

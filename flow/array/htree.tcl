@@ -211,6 +211,10 @@ foreach {driver pair x y} [list \
 
 # The spine taps go to the centroid of their registers, each behind a leaf
 # driver of its own, so they stand as deep in the tree as the tap gates.
+# Both go on the nearest row clear of the M6 straps, as the tap buffers do:
+# in the global route of top run 14's first tree, the host tap's row lay
+# under a strap pair over the spine, and its 2 um link from the leaf driver
+# went on M4.
 foreach entry $spine_taps {
   lassign $entry tap inst
   set net [[$inst findITerm Y] getNet]
@@ -229,7 +233,7 @@ foreach entry $spine_taps {
     error "htree: [$inst getName] has no loads"
   }
   set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
+  set y [clear_row [expr {$sum_y / $count}] $m6_straps $row_height]
   place_inst -name [$inst getName] -location [list $x $y] -status PLACED
   tree_buffer $leaf_cell [list [$inst getName]/A] htree_$tap clk_$tap [expr {$x - 2.0}] $y
   lappend leaf_drivers htree_$tap
