@@ -11,13 +11,13 @@ chip needs to place and connect the block.
 
 This note describes cluster run 13 and load-store run 13, each after its
 routed-database ECO (the load-store unit's with a clock round first), and
-top run 13, which was built on the views of those partitions and then
+top run 14, which was built on the views of those partitions and then
 taken through its clock ECO and its hold ECO on the routed database (Top
-clock tree and routing, Run 13). All three pass their sign-off runs, and
-the H-tree's ``clk_centre`` off M6 and M7 stays open (Not signed off). The
-clock figures, sign-off figures, idle power and pin order below were read
-on these databases. Where a section names top run 12, its figures were read
-on that database and were not taken again. The floorplan, pin positions,
+clock tree and routing, Run 14). All three pass their sign-off runs and the
+project's own checks. The clock figures, sign-off figures, idle power and
+pin order below were read on these databases. Where a section names top
+run 12 or 13, its figures were read on that database and were not taken
+again; run 14 differs from run 13 only from the clock tree on. The floorplan, pin positions,
 bumps and drop are the same on both top runs (the same die and pin order,
 and sign-off reads the same drop). The fault tests of the hand-off checks
 and the path traces under View accuracy were made on partition runs 12 and
@@ -123,9 +123,9 @@ taps are never gated, so the register port always answers. In ``shift``
 ``scan_en`` opens every gate.
 
 The flat clock figures come from scripts/clock_figures.tcl (``make
-clock-figures``) on the final netlists and SPEF of top run 13 after its
+clock-figures``) on the final netlists and SPEF of top run 14 after its
 clock ECO and hold ECO and of the partitions' run 13 after their ECOs (Flat
-timing and clock figures, top run 13 with the clock ECO):
+timing and clock figures, top run 14):
 
 .. list-table::
    :header-rows: 1
@@ -135,43 +135,44 @@ timing and clock figures, top run 13 with the clock ECO):
      - FF
      - target
    * - insertion delay, ``clk`` pin to the latest sink
-     - 533.4 ps
-     - 362.6 ps
+     - 534.0 ps
+     - 363.8 ps
      - at most 595 ps
    * - skew
-     - 93.6 ps
-     - 79.4 ps
+     - 92.3 ps
+     - 79.7 ps
      - at most 100 ps
    * - spread of the five partition taps
-     - 21.2 ps
-     - 5.6 ps
+     - 18.0 ps
+     - 6.7 ps
      - within 25 ps
    * - host tap registers (register port) against the partitions' mean
-     - 11.5 ps
-     - 2.4 ps
+     - 16.7 ps
+     - 5.7 ps
      - within 25 ps
    * - spine tap registers against the partitions' mean
-     - 2.9 ps
-     - 7.5 ps
+     - 3.6 ps
+     - 8.3 ps
      - within 25 ps
 
 At SS the earliest clock pin is a command register of the load-store unit
-(``u_lsu/command_addr[3]``, 439.8 ps) and the latest a register on the host
-tap (``u_taps/cluster_busy_q[1]``, 533.4 ps). The load-store unit's tap
-arrives about 17 ps before the clusters' at SS on purpose: the top's clock
-ECO gave its tap gate an SLVT twin, so that the unit's late gated registers
-line up with the clusters' earliest ones. The unit's own clock ECO had
-taken its latest register from 342.6 to 311.0 ps after its ``clk`` pin.
-Together they took flat skew at SS from 136.6 ps (top run 12) to 93.6 ps.
+(``u_lsu/command_addr[3]``, 441.7 ps) and the latest one of its write-data
+skid registers (``u_lsu/u_wr/u_w/skid[144]``, 534.0 ps). The load-store
+unit's tap arrives about 16 ps before the clusters' at SS on purpose: the
+top's clock ECO gave its tap gate an LVT twin and two cluster tap buffers
+RVT twins, so that the unit's late gated registers line up with the
+clusters' earliest ones. The unit's own clock ECO had taken its latest
+register from 342.6 to 311.0 ps after its ``clk`` pin. Together they took
+flat skew at SS from 136.6 ps (top run 12) to 93.6 ps (run 13) and 92.3 ps
+(run 14).
 
 The tap report (``make array-tap-report``, scripts/tap_report.tcl) on the
-final database of top run 13 estimates the partition taps within 17.2 ps at
-SS and 10.0 ps at FF, on placement parasitics with the clock wires on M6,
-and fails at both corners on the H-tree's layers: the route guides leave
-148 um of ``clk_centre`` on M4 and M5 (Tap report, top run 13). Every other
-H-tree net lies on M6 and M7. The chip should not route over the spine on
-M4 and M5 on the strength of the H-tree's layer rule until that is fixed;
-the abstract shows every layer that the block uses.
+final database of top run 14 estimates the partition taps within 17.2 ps at
+SS and 6.9 ps at FF, on placement parasitics with the clock wires on M6,
+and passes at both corners: every H-tree net lies on M6 and M7 (244 um and
+381 um), and below M6 the guides hold only the via stacks at the tree's
+pins (Tap report, top run 14). The H-tree's nets carry a double-spacing
+non-default rule. The abstract shows every layer that the block uses.
 
 Supply and power
 ----------------
@@ -632,7 +633,7 @@ a path that leaves a partition, the startpoint of one that enters it. The
 AXI paths between the load-store unit and the top's ports are left out.
 
 The figures come from the hand-off folder of cluster run 13 and load-store
-run 13 after their routed-database ECO and top run 13 after its clock ECO
+run 13 after their routed-database ECO and top run 14 after its clock ECO
 and hold ECO (``make handoff-timing`` on 2026-12-23).
 
 .. list-table::
@@ -645,44 +646,44 @@ and hold ECO (``make handoff-timing`` on 2026-12-23).
      - models minus flat (ps), range and mean
    * - out of a partition, setup, SS
      - 569
-     - 550.2
-     - 560.2
-     - +3.3 to +12.8 (+9.2)
+     - 544.6
+     - 554.6
+     - +3.1 to +12.7 (+9.2)
    * - out of a partition, hold, SS
      - 569
-     - 109.2
-     - 127.3
-     - +7.4 to +27.9 (+16.8)
+     - 112.0
+     - 129.8
+     - +6.5 to +27.8 (+16.8)
    * - into a partition, setup, SS
      - 894
-     - 372.4
-     - 402.0
-     - +13.1 to +96.0 (+33.8)
+     - 371.3
+     - 400.9
+     - +13.1 to +90.7 (+34.1)
    * - into a partition, hold, SS
      - 894
-     - 209.4
-     - 239.3
-     - -39.8 to +33.8 (+8.5)
+     - 208.7
+     - 239.5
+     - -37.1 to +33.8 (+8.3)
    * - out of a partition, setup, FF
      - 569
-     - 853.9
-     - 855.3
-     - +0.4 to +6.4 (+1.7)
+     - 861.6
+     - 862.6
+     - +0.4 to +6.5 (+1.7)
    * - out of a partition, hold, FF
      - 569
-     - 24.9
-     - 34.9
-     - +3.9 to +13.7 (+11.0)
+     - 27.1
+     - 37.1
+     - +2.9 to +13.7 (+11.0)
    * - into a partition, setup, FF
      - 894
-     - 741.3
-     - 761.1
-     - +10.5 to +71.2 (+22.0)
+     - 750.6
+     - 775.3
+     - +10.6 to +68.1 (+22.1)
    * - into a partition, hold, FF
      - 894
-     - 98.5
-     - 110.8
-     - -22.8 to +15.5 (+5.2)
+     - 97.8
+     - 110.1
+     - -20.9 to +15.6 (+5.1)
 
 The models read more slack than flat timing on almost every path, so a
 result on them is not a sign-off figure. Out of a partition they read up to
@@ -691,11 +692,11 @@ setup and hold alike, which the top's early derate shortens less than flat
 timing's own early path through the partition's tree, clock gate and hold
 buffer (traced on top run 8, where flat timing read -4.5 ps at
 ``u_spine_mem/ix_data[103]`` and the models +7.2 ps). The worst such path
-now, into ``u_spine_mem/st_data[10]``, reads 17.0 ps flat and 28.1 ps on the
-models.
+now, into ``u_taps/cluster_busy_q[1]``, reads 27.1 ps flat and 37.1 ps on
+the models.
 
-Into a partition the models read up to 95 ps more setup slack at SS and
-66 ps at FF. On top run 8 the largest differences were on the ``uop_data``
+Into a partition the models read up to 91 ps more setup slack at SS and
+68 ps at FF. On top run 8 the largest differences were on the ``uop_data``
 inputs, where the model's scalar setup constraint at the pin is longer than
 the path that flat timing traces to the input register. In the per-end slack
 lists of the current run the largest differences start at
@@ -707,16 +708,12 @@ timing and clock figures) stays the judge of every path between levels.
 Not signed off
 --------------
 
-Every open item stands in signoff/pending with its figure. Cluster run 13
-and load-store run 13 with their routed-database ECO pass their sign-off
-runs (SIGNOFF PASS, 28 checks each), and so does top run 13 after its clock
-ECO and hold ECO (SIGNOFF PASS, 29 checks). What remains for integration:
+signoff/pending is empty. Cluster run 13 and load-store run 13 with their
+routed-database ECO pass their sign-off runs (SIGNOFF PASS, 28 checks
+each), and so does top run 14 after its clock ECO and hold ECO (SIGNOFF
+PASS, 29 checks), with the project's own checks passing on the same
+databases. What remains for integration:
 
-- The H-tree net ``clk_centre`` has 148 um on M4 and M5 (vertical runs on
-  M5 along the spine and 18.8 um on M4), where the H-tree should use M6
-  and M7 only. The clock figures it gives pass. A global-route trial with
-  the tree's non-default rule on that net kept it on M6 and M7; the flow
-  does not do that yet.
 - The databases were built stage by stage, not by one ``make signoff``
   from a clean checkout of the commit that describes them.
 - The partitions' models read up to 13.7 ps more hold than flat timing on

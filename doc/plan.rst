@@ -313,6 +313,13 @@ root is the ``clk`` pin at the north end of the spine. The trunk runs down
 the spine to the centre of the cluster block, and the H ends at the four
 cluster clock pins, at the middle of each cluster's spine edge. A branch
 continues south to the LSU clock pin at the middle of its north edge.
+The H-tree's nets from the ``clk`` pin to the leaf drivers carry the
+double-spacing non-default rule that the tree builder gives the spine taps'
+nets. Without it, the global router took 148 um of the centre net, the one
+with five loads, down to M4 and M5 in top runs 9, 10 and 13; with it (top
+run 14) every H-tree net lies on M6 and M7 apart from the via stacks at its
+pins. The leaf drivers and the taps stand on rows clear of the M6 straps,
+where the router finds M6 tracks for their short links.
 
 Every partition tap has an ICG (``spa_clock_gate``, test enable on
 ``scan_en``). Its enable is the top's request, or the partition's busy flag,

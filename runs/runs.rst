@@ -444,6 +444,16 @@ across the levels is in flat_timing.rst.
      - 0
      - 276.210 x 368.280
      - array/route.rst
+   * - array
+     - 14
+     - run 13 again from its tree step, the H-tree's nets with the tree's non-default rule, spine taps on rows clear of the M6 straps, then the clock ECO and the hold ECO; SIGNOFF PASS, tap report passes
+     - +23.7 (sign-off, SS)
+     - 0 (sign-off)
+     - +3.0 routed, -3.9 after the clock ECO, +8.9 after the hold ECO (FF; +8.9 sign-off)
+     - 0
+     - 0
+     - 276.210 x 368.280
+     - array/route.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as

@@ -6,18 +6,18 @@ array,bench_cycles,3038
 array,bench_mac_per_cycle,8
 array,bench_window_end_ns,2461.97
 array,bench_window_start_ns,2274.47
-array,cell_area_um2,2365.69
+array,cell_area_um2,2370.01
 array,core_area_um2,101573
 array,die_area_um2,101723
 array,excepted_endpoints,0
 array,exceptions,2
-array,hold_slack_ns,0.009942
+array,hold_slack_ns,0.008918
 array,period_ns,1.25
-array,power_mw,113.851
-array,setup_slack_ns,0.009219
+array,power_mw,113.852
+array,setup_slack_ns,0.0237
 array,synth_cells,12923
 array,timed_endpoints,16630
-array,wire_length_um,259034
+array,wire_length_um,258889
 cluster,bench_alu_per_cycle,8
 cluster,bench_bank_per_cycle,16
 cluster,bench_beat_per_cycle,1

@@ -863,3 +863,70 @@ M7 without it. The first case gives the same guides as the flow, so the
 trial reproduces it. The fix is to give the
 H-tree's inner nets the rule in the tree step and build the top again; that
 was not done in this run.
+
+Run 14
+------
+
+Run 14 is run 13 again from its tree step (``make array-final`` at six
+threads, synthesis, floorplan and placement unchanged), on the same views of
+partition runs 13, with two changes in the tree step:
+
+- ``cts_post.tcl`` gives the nine H-tree nets from the clk port to the leaf
+  drivers the non-default rule that the tree builder puts on the spine taps'
+  nets (``CTS_NDR_0``, double spacing), as the trial above did for
+  ``clk_centre``. The stubs from the tap buffers on stay without a rule,
+  since the routed-database ECO cannot splice a net that has one.
+- ``htree.tcl`` puts each spine tap and its leaf driver on the nearest row
+  clear of the M6 straps, as it did for the tap buffers. A first global
+  route with the rule alone, whose detailed routing was stopped, had the host
+  tap's row under the strap pair over the spine at y = 276.0 to 276.7 um,
+  and the 2 um link from ``htree_host`` to the tap went on M4 (one 2.3 um
+  guide), where run 13 had found an M6 track for it without the rule.
+
+Guides of the H-tree nets after run 14's global route, in um by layer (the
+M1 to M5 figures are one-cell via stacks at pins):
+
+.. code-block:: text
+
+   clk         M1 0.6  M2 1.3  M3 1.3  M4 1.3  M5 1.3  M6 0.6
+   clk_north   M1 1.7  M2 1.7  M3 1.7  M4 1.7  M5 1.7  M6 73.5
+   clk_south   M1 1.7  M2 1.7  M3 1.7  M4 1.7  M5 1.7  M6 73.5
+   clk_lsu     M1 1.1  M2 1.1  M3 1.1  M4 1.1  M5 1.1  M6 2.3   M7 35.3
+   clk_host    M1 1.1  M2 1.1  M3 1.1  M4 1.1  M5 1.1  M6 2.3
+   clk_spine   M1 1.1  M2 1.1  M3 1.1  M4 1.1  M5 1.1  M6 4.0   M7 2.3
+   clk_centre  M1 3.4  M2 3.4  M3 3.4  M4 3.4  M5 3.4  M6 58.7  M7 198.9
+   clk_trunk   M1 1.1  M2 1.1  M3 1.1  M4 1.1  M5 1.1  M6 25.1  M7 72.4
+   clk_root    M1 1.2  M2 1.2  M3 1.2  M4 1.2  M5 1.2  M6 4.0   M7 71.9
+
+``clk_centre`` had M4 33.6 and M5 124.3 um in run 13's global route. The
+global route had no overflow (7.05% of the resources used). Detailed routing
+took 15.9 min and ended clean after its 5th pass:
+
+.. code-block:: text
+
+   violations after each pass: 2592 494 364 3 0
+
+The clock ECO swapped three cells at the partition taps (the load-store
+unit's tap ICG R to L, ``htree_tap_cluster_1`` and ``htree_tap_cluster_0``
+L to R) and added one cell to the spine tap; the hold ECO then added 250
+cells and routed them in 19.3 min in 4 rounds with 0 markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps, ECO sessions)
+     - run 14 routed
+     - clock round
+     - clock round and hold ECO
+   * - setup, SS
+     - +24.8
+     - +32.1
+     - +23.7
+   * - hold, FF
+     - +3.0
+     - -3.9 (24 endpoints)
+     - +8.9
+
+The tap report passes at both corners (runs/array/taps.rst), and flat
+timing and every flat clock figure pass at both corners (skew 92.3 ps at SS
+and 79.7 ps at FF; runs/flat_timing.rst).

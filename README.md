@@ -14,79 +14,73 @@ SRAMs), `cluster` (placed four times, the west pair mirrored) and `lsu`
 (four 128x64 1R1W register files). The specification is doc/plan.rst and
 doc/interface.rst.
 
-![Routed top, run 13](runs/array/routed.png)
+![Routed top, run 14](runs/array/routed.png)
 
 ## Status
 
 Partition runs 13 with their routed-database ECO (the load-store unit's
-now with a clock round ahead of its hold ECO), and top run 13 on their views
-with its clock ECO and hold ECO (runs/array/route.rst, Run 13), signed off
+with a clock round ahead of its hold ECO), and top run 14 on their views
+with its clock ECO and hold ECO (runs/array/route.rst, Run 14), signed off
 with `signoff run signoff/NAME.toml --record` on those databases
 (runs/signoff.csv):
 
 - cluster run 13: SIGNOFF PASS, 28 checks.
 - lsu run 13 with the clock ECO: SIGNOFF PASS, 28 checks.
-- array run 13: SIGNOFF PASS, 29 checks, levels among them (it reads both
+- array run 14: SIGNOFF PASS, 29 checks, levels among them (it reads both
   partitions' PASS).
 
-The project's own scripts pass on the same databases but one: flat timing
-in func and shift at SS and FF, every flat clock figure at both corners
-(skew 93.6 ps at SS, where top run 12 read 136.6 ps; runs/flat_timing.rst),
-the hold-buffer and SLVT shares, utilization, idle power (both figures),
-scan shift on every level's final netlist, the four-state reset check, the
-hand-off views' read-back, the view accuracy report and the pin order. The
-tap report fails at both corners on the H-tree's layers alone: the global
-router left 148 um of `clk_centre` on M4 and M5, where the specification
-carries the H-tree on M6 and M7 only. That is the one row in
-signoff/pending. A global route of run 13's tree database with the tree's
-non-default rule on that net kept it on M6 and M7 (a trial outside the
-flow, runs/array/route.rst, Run 13), so the design is not signed off until
-the tree step gives the H-tree's inner nets that rule and the top is built
-again.
+The project's own scripts pass on the same databases: flat timing in func
+and shift at SS and FF (setup +23.7 ps at SS, hold +6.7 ps at FF), every
+flat clock figure at both corners (skew 92.3 ps at SS and 79.7 ps at FF;
+runs/flat_timing.rst), the tap report with the H-tree on M6 and M7 only
+(runs/array/taps.rst), the hold-buffer and SLVT shares, utilization, idle
+power (both figures), scan shift on every level's final netlist, the
+four-state reset check, the hand-off views' read-back, the view accuracy
+report and the pin order. signoff/pending is empty. Top run 14 gives the
+H-tree's nets the tree builder's non-default rule, which took `clk_centre`
+off M4 and M5, where run 13 had left 148 um of it.
 
-The databases were built stage by stage from the flow of commits `1cece65`
-(the load-store unit's clock ECO and hold ECO, and the cluster's hold ECO
-again, which gave the same files as before) and `730411c` (the top), not by
-one `make signoff` from a clean checkout. The commits after `1cece65`
-change only the top's part of flow/scripts/clock_eco.tcl, which the unit's
-clock round does not run, so its databases were not rebuilt. The last
-clean `make signoff` was of commit `d8aef91` (4 h 6 min; runs/release.rst,
-Make signoff from a clean checkout), before the clock ECO reached the
-load-store unit.
+The databases were built stage by stage: the partitions from the flow of
+commit `1cece65`, the top from the tree step on at `3e57f11`. The commits
+after `1cece65` change only the top's part of flow/scripts/clock_eco.tcl,
+which the unit's clock round does not run, so its databases were not
+rebuilt. The last clean `make signoff` that ran to its end was of commit
+`d8aef91` (4 h 6 min; runs/release.rst, Make signoff from a clean
+checkout), before the clock ECO reached the load-store unit.
 
 Release 1.2 is commit `c606fce` (tag `v1.2`), and it is not signed off:
-the sign-off command's release runs on the databases above give SIGNOFF
-PASS on cluster (29 checks), lsu (29) and array (30), and the tap report
-fails on the H-tree's layers (runs/release.rst). Release 1.1 is commit
-`fb479cb` (tag `v1.1`): the release runs on partition runs 13 and top run
-12 before its clock ECO gave SIGNOFF PASS on every level. Release 1.0 (commit
-`dc65686`, tag `v1.0`) judged cluster and lsu run 12 and top run 9, and
-every level failed. The full-size RTL passes its self-checking testbench.
-It was frozen at `b0b911e`, and the scan heads are the one
+the sign-off command's release runs on partition runs 13 and top run 13
+gave SIGNOFF PASS on cluster (29 checks), lsu (29) and array (30), and the
+tap report failed on the H-tree's layers (runs/release.rst). Release 1.1 is
+commit `fb479cb` (tag `v1.1`): the release runs on partition runs 13 and
+top run 12 before its clock ECO gave SIGNOFF PASS on every level. Release
+1.0 (commit `dc65686`, tag `v1.0`) judged cluster and lsu run 12 and top
+run 9, and every level failed. The full-size RTL passes its self-checking
+testbench. It was frozen at `b0b911e`, and the scan heads are the one
 functional-neutral change since (doc/plan.rst, RTL freeze).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock at SS, setup | 800 MHz, WNS >= 0 | cluster +40.1 ps, lsu +4.4 ps, top +9.2 ps; flat +5.0 ps | cluster run 13 with ECO, lsu run 13 with the clock ECO, top run 13, flat on all | `1cece65`, `730411c` |
-| hold at FF | >= 0 | cluster +5.9 ps, lsu +9.6 ps, top +9.9 ps; flat +6.7 ps | same | `1cece65`, `730411c` |
+| core clock at SS, setup | 800 MHz, WNS >= 0 | cluster +40.1 ps, lsu +4.4 ps, top +23.7 ps; flat +23.7 ps | cluster run 13 with ECO, lsu run 13 with the clock ECO, top run 14, flat on all | `1cece65`, `3e57f11` |
+| hold at FF | >= 0 | cluster +5.9 ps, lsu +9.6 ps, top +8.9 ps; flat +6.7 ps | same | `1cece65`, `3e57f11` |
 | setup / hold uncertainty | 40 ps / 8 ps | in every SDC | constraints/ | `dc65686` |
 | AXI input and output delay | 560 ps | in the SDC; the load-store unit keeps 550 ps of it inside | constraints/, doc/plan.rst | `dc65686` |
 | register port delay | 680 ps | in the SDC | constraints/ | `dc65686` |
 | partition utilization | 52% (routed) | cluster 52.31%, lsu 52.55% (within 1 point) | make own-checks on run 13 with ECO | `1cece65` |
-| die area (the specification's goals) | cluster 14,600, lsu 11,850, array 106,100 um2 | cluster 13,808, lsu 11,420, array 101,723 | partitions run 13, top run 13 | `1cece65`, `730411c` |
+| die area (the specification's goals) | cluster 14,600, lsu 11,850, array 106,100 um2 | cluster 13,808, lsu 11,420, array 101,723 | partitions run 13, top run 14 | `1cece65`, `3e57f11` |
 | channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 5, doc/floorplan.rst | `9a9c906` |
-| insertion delay | at most 595 ps | flat 533.4 ps at SS, 362.6 ps at FF | top run 13, partitions run 13, runs/flat_timing.rst | `730411c` |
-| skew | at most 100 ps | flat 93.6 ps at SS, 79.4 ps at FF | same | same |
-| five partition taps | within 25 ps | flat 21.2 ps at SS, 5.6 ps at FF | same | same |
-| spine taps | within 25 ps of the partitions' mean | host 11.5 and 2.4 ps, spine 2.9 and 7.5 ps (SS and FF) | same | same |
-| H-tree layers | M6 and M7 only | 148 um of `clk_centre` on M4 and M5 (fails); every other H-tree net on M6 and M7 | make array-tap-report on top run 13, runs/array/taps.rst | `730411c` |
-| clock-pin slew | at most 60 ps at TT | cluster 21.1 ps, lsu 18.4 ps, top 52.8 ps | sign-off, partitions run 13, top run 13 | `1cece65`, `730411c` |
-| port-register skew | the command's bar (62.5 ps) | cluster 37.3 ps, lsu 44.4 ps, top 44.4 ps at SS | sign-off, runs 13 | `1cece65`, `730411c` |
-| hold buffers | under 10% of cell area per level | cluster 3.80%, lsu 8.03%, top 6.61% | make own-checks on the final databases | `1cece65`, `730411c` |
-| idle power | at most 15% of full load at TT | 6.77% parked after the workload, 6.77% after a kernel that leaves input unread | make idle-power on partitions run 13 and top run 13 | `730411c` |
-| SLVT share | at most 25% of cells | cluster 22.64%, lsu 22.50%, top 14.34% | make own-checks | `1cece65`, `730411c` |
-| static IR drop | 1.0% in a partition, 2.0% at the top | cluster 0.28% and 0.33%, lsu 0.88% and 0.29%, top 1.48% and 1.38% (VDD, VSS) | sign-off, runs 13 | `1cece65`, `730411c` |
-| scan chains | balanced within 10%, every chain shifts | cluster 0.8%, lsu 1.1%, top 0.0% (11 chains); shift simulation passes on every final netlist | make scan-sims on runs 13, doc/dft.rst | `1cece65`, `730411c` |
+| insertion delay | at most 595 ps | flat 534.0 ps at SS, 363.8 ps at FF | top run 14, partitions run 13, runs/flat_timing.rst | `3e57f11` |
+| skew | at most 100 ps | flat 92.3 ps at SS, 79.7 ps at FF | same | same |
+| five partition taps | within 25 ps | flat 18.0 ps at SS, 6.7 ps at FF | same | same |
+| spine taps | within 25 ps of the partitions' mean | host 16.7 and 5.7 ps, spine 3.6 and 8.3 ps (SS and FF) | same | same |
+| H-tree layers | M6 and M7 only | every H-tree net on M6 and M7 (244 and 381 um), via stacks at pins only below | make array-tap-report on top run 14, runs/array/taps.rst | `3e57f11` |
+| clock-pin slew | at most 60 ps at TT | cluster 21.1 ps, lsu 18.4 ps, top 46.6 ps | sign-off, partitions run 13, top run 14 | `1cece65`, `3e57f11` |
+| port-register skew | the command's bar (62.5 ps) | cluster 37.3 ps, lsu 44.4 ps, top 39.5 ps at SS | sign-off, partitions run 13, top run 14 | `1cece65`, `3e57f11` |
+| hold buffers | under 10% of cell area per level | cluster 3.80%, lsu 8.03%, top 6.85% | make own-checks on the final databases | `1cece65`, `3e57f11` |
+| idle power | at most 15% of full load at TT | 6.77% parked after the workload, 6.77% after a kernel that leaves input unread | make own-checks on partitions run 13 and top run 14 | `3e57f11` |
+| SLVT share | at most 25% of cells | cluster 22.64%, lsu 22.50%, top 14.15% | make own-checks | `1cece65`, `3e57f11` |
+| static IR drop | 1.0% in a partition, 2.0% at the top | cluster 0.28% and 0.33%, lsu 0.88% and 0.29%, top 1.48% and 1.38% (VDD, VSS) | sign-off, partitions run 13, top run 14 | `1cece65`, `3e57f11` |
+| scan chains | balanced within 10%, every chain shifts | cluster 0.8%, lsu 1.1%, top 0.0% (11 chains); shift simulation passes on every final netlist | make scan-sims on partitions run 13 and top run 14, doc/dft.rst | `1cece65`, `3e57f11` |
 | MAC per cycle | 8 | 8.000 | bench run `workload` | `b0b911e` |
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` | `b0b911e` |
 | bank accesses per cycle | 16 | 16.000 | bench run `workload` | `b0b911e` |
@@ -95,8 +89,8 @@ functional-neutral change since (doc/plan.rst, RTL freeze).
 | inter-cluster transfer | at most 4 cycles | 4 | bench run `ops` | `b0b911e` |
 | cluster cells | about 21,000 | 26,919 with its four macros (flow synthesis, `LRF_DEPTH` 4); 28,307 placed after scan, tree and repair | doc/plan.rst, Sizing; own checks on run 13 | `b0b911e`, `2fc0937` |
 | lsu cells | about 19,000 | 22,243 (flow synthesis, run 5); 28,275 placed after scan, tree and repair | runs/lsu/placed.rst; own checks on run 13 with the clock ECO | `b0b911e`, `1cece65` |
-| top cells of its own | about 10,000 | 12,901 (flow synthesis); 16,106 placed after scan, tree, repair and both ECO rounds | runs/array/placed.rst run 5; own checks on run 13 | `9a9c906`, `730411c` |
-| placed cells in all | about 113,000 | 157,609 (four clusters, the lsu and the top, without fill, decap and tap cells) | own checks on runs 13 | `730411c` |
+| top cells of its own | about 10,000 | 12,901 (flow synthesis); 16,156 placed after scan, tree, repair and both ECO rounds | runs/array/placed.rst run 5; own checks on run 14 | `9a9c906`, `3e57f11` |
+| placed cells in all | about 113,000 | 157,659 (four clusters, the lsu and the top, without fill, decap and tap cells) | own checks on partition runs 13 and top run 14 | `3e57f11` |
 
 ## Tools
 
