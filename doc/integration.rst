@@ -705,17 +705,19 @@ and we have not traced those paths. We have not traced how
 ``write_timing_model`` arrives at that constraint either. Flat timing (Flat
 timing and clock figures) stays the judge of every path between levels.
 
-Not signed off
---------------
+Sign-off and open items
+-----------------------
 
 signoff/pending is empty. Cluster run 13 and load-store run 13 with their
 routed-database ECO pass their sign-off runs (SIGNOFF PASS, 28 checks
 each), and so does top run 14 after its clock ECO and hold ECO (SIGNOFF
 PASS, 29 checks), with the project's own checks passing on the same
-databases. What remains for integration:
+databases. Further notes for integration:
 
-- The databases were built stage by stage, not by one ``make signoff``
-  from a clean checkout of the commit that describes them.
+- One ``make signoff`` from a clean checkout of commit ``3e57f11`` gave
+  the same netlists and DEF as the stage-by-stage runs that this note
+  describes, SIGNOFF PASS on every level and every own check passing
+  (Releases, Make signoff from a clean checkout).
 - The partitions' models read up to 13.7 ps more hold than flat timing on
   paths out of a partition at FF (View accuracy). Flat
   timing passes on every path (hold +6.7 ps at FF).

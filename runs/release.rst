@@ -1,8 +1,94 @@
 Releases
 ========
 
-Make signoff from a clean checkout
-----------------------------------
+Make signoff from a clean checkout, commit ``3e57f11``
+----------------------------------------------------
+
+``make -j2 signoff SIGNOFF_CORES=12`` ran on a clone of commit ``3e57f11``
+in a folder of its own, with an empty build folder and the specification's
+locked limits beside it, from synthesis of every level to the last own
+script. It took 14,407 s (4 h 0 min) and ended with status 0: every step
+passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own-checks: 0 of 9 failed
+   flat_timing func slow: PASS setup WNS 23.7 TNS 0.0, hold WNS 23.9 TNS 0.0 ps
+   flat_timing func fast: PASS setup WNS 285.5 TNS 0.0, hold WNS 6.7 TNS 0.0 ps
+   flat_timing shift slow: PASS setup WNS 6404.0 TNS 0.0, hold WNS 23.9 TNS 0.0 ps
+   flat_timing shift fast: PASS setup WNS 6643.9 TNS 0.0, hold WNS 6.7 TNS 0.0 ps
+   clock_figures func slow: PASS
+   clock_figures func fast: PASS
+   PASS tap arrivals at slow
+   PASS tap arrivals at fast
+   scan_shift: PASS
+   scan_shift: PASS
+   scan_shift: PASS
+   reset_xcheck: PASS
+   handoff-check: 0 failed
+   PASS pin_order cluster: doc/pins/cluster_pins.csv is the file generated now
+   PASS pin_order lsu: doc/pins/lsu_pins.csv is the file generated now
+   PASS pin_order array: doc/pins/array_pins.csv is the file generated now
+
+The final netlist and DEF of every level are identical to those of
+partition runs 13 with their ECOs and top run 14, built stage by stage, and
+the SPEF differs only in its date line; the GDS files were not compared.
+Every figure of the sign-off runs, the own checks, flat timing, the clock
+figures, the tap report, idle power, the scan and reset simulations and the
+view accuracy report is the same as on those databases (runs/array/route.rst,
+Run 14; runs/flat_timing.rst; runs/array/taps.rst).
+
+Release 1.3
+-----------
+
+Release 1.3 is signed off. The sign-off command's release runs judged the
+databases of the clean ``make signoff`` above, in the same folder, with the
+locked limits beside it, and gave SIGNOFF PASS on every level; the
+project's own scripts pass on the same databases, and signoff/pending is
+empty. The commits after ``3e57f11`` change only records, documents and
+the pending list, none of the flow's inputs. The release commit is named in
+the README.
+
+.. code-block:: text
+
+   signoff run signoff/cluster.toml --release --out build/rel-cluster -j 4
+   signoff run signoff/lsu.toml --release --out build/rel-lsu -j 4
+   signoff run signoff/array.toml --release --out build/rel-array -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - passed
+     - failed
+     - not applicable
+   * - cluster
+     - SIGNOFF PASS
+     - 29
+     - none
+     - frozen, antenna, rebuilt, levels, faults
+   * - lsu
+     - SIGNOFF PASS
+     - 29
+     - none
+     - frozen, antenna, rebuilt, levels, faults
+   * - array
+     - SIGNOFF PASS
+     - 30
+     - none
+     - frozen, antenna, rebuilt, faults
+
+The clone's pending list still held the ``htree_layers`` row of commit
+``3e57f11``, which names no check of the sign-off command; it was closed by
+the tap report of top run 14 and of this run, and removed in the commit
+after.
+
+Make signoff from a clean checkout, commit ``d8aef91``
+----------------------------------------------------
 
 ``make -j2 signoff SIGNOFF_CORES=12`` ran on a clone of commit ``d8aef91``
 in a folder of its own, with an empty build folder, from synthesis of every

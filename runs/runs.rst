@@ -464,3 +464,10 @@ not full runs. From run 6 on, the WNS and hold columns give the stage that
 the figure was read at, and the DRC column the router's own violation count.
 The top's run 6 was built against views of the partitions' clock-tree
 databases.
+
+Two clean ``make signoff`` runs rebuilt every level from an empty build
+folder (runs/release.rst): that of commit ``d8aef91`` gave the same
+databases as partition runs 13 and top run 12 with its clock ECO, and that
+of commit ``3e57f11`` the same netlists and DEF as partition runs 13 with
+their ECOs (the load-store unit's with its clock ECO) and top run 14, so
+they have no rows of their own.

@@ -18,16 +18,14 @@ doc/interface.rst.
 
 ## Status
 
-Partition runs 13 with their routed-database ECO (the load-store unit's
-with a clock round ahead of its hold ECO), and top run 14 on their views
-with its clock ECO and hold ECO (runs/array/route.rst, Run 14), signed off
-with `signoff run signoff/NAME.toml --record` on those databases
-(runs/signoff.csv):
+Signed off. One `make signoff` from a clean checkout of commit `3e57f11`
+(empty build folder, 4 h 0 min, status 0; runs/release.rst) built every
+level from synthesis to GDS with its routed-database ECO, and gave:
 
-- cluster run 13: SIGNOFF PASS, 28 checks.
-- lsu run 13 with the clock ECO: SIGNOFF PASS, 28 checks.
-- array run 14: SIGNOFF PASS, 29 checks, levels among them (it reads both
-  partitions' PASS).
+- cluster (run 13 with its ECO): SIGNOFF PASS, 29 checks.
+- lsu (run 13 with its clock ECO and hold ECO): SIGNOFF PASS, 29 checks.
+- array (run 14 with its clock ECO and hold ECO): SIGNOFF PASS, 30 checks,
+  levels among them (it reads both partitions' PASS).
 
 The project's own scripts pass on the same databases: flat timing in func
 and shift at SS and FF (setup +23.7 ps at SS, hold +6.7 ps at FF), every
@@ -36,28 +34,25 @@ runs/flat_timing.rst), the tap report with the H-tree on M6 and M7 only
 (runs/array/taps.rst), the hold-buffer and SLVT shares, utilization, idle
 power (both figures), scan shift on every level's final netlist, the
 four-state reset check, the hand-off views' read-back, the view accuracy
-report and the pin order. signoff/pending is empty. Top run 14 gives the
-H-tree's nets the tree builder's non-default rule, which took `clk_centre`
-off M4 and M5, where run 13 had left 148 um of it.
+report and the pin order. signoff/pending is empty. The clean run's
+netlists and DEF are identical to those of partition runs 13 and top run 14
+built stage by stage, so the run records of those runs describe the signed
+databases. The commits after `3e57f11` change only records, documents and
+the pending list.
 
-The databases were built stage by stage: the partitions from the flow of
-commit `1cece65`, the top from the tree step on at `3e57f11`. The commits
-after `1cece65` change only the top's part of flow/scripts/clock_eco.tcl,
-which the unit's clock round does not run, so its databases were not
-rebuilt. The last clean `make signoff` that ran to its end was of commit
-`d8aef91` (4 h 6 min; runs/release.rst, Make signoff from a clean
-checkout), before the clock ECO reached the load-store unit.
+Release 1.3 is signed off: the sign-off command's release runs on the clean
+run's databases give SIGNOFF PASS on cluster (29 checks), lsu (29) and
+array (30) (runs/release.rst, Release 1.3). Release 1.2 is commit `c606fce`
+(tag `v1.2`), not signed off: its release runs passed on every level and the
+tap report failed on the H-tree's layers (148 um of `clk_centre` on M4 and
+M5, fixed in top run 14 by the tree's non-default rule on the H-tree's
+nets). Release 1.1 is commit `fb479cb` (tag `v1.1`) and release 1.0 commit
+`dc65686` (tag `v1.0`), neither signed off. The full-size RTL passes its
+self-checking testbench. It was frozen at `b0b911e`, and the scan heads are
+the one functional-neutral change since (doc/plan.rst, RTL freeze).
 
-Release 1.2 is commit `c606fce` (tag `v1.2`), and it is not signed off:
-the sign-off command's release runs on partition runs 13 and top run 13
-gave SIGNOFF PASS on cluster (29 checks), lsu (29) and array (30), and the
-tap report failed on the H-tree's layers (runs/release.rst). Release 1.1 is
-commit `fb479cb` (tag `v1.1`): the release runs on partition runs 13 and
-top run 12 before its clock ECO gave SIGNOFF PASS on every level. Release
-1.0 (commit `dc65686`, tag `v1.0`) judged cluster and lsu run 12 and top
-run 9, and every level failed. The full-size RTL passes its self-checking
-testbench. It was frozen at `b0b911e`, and the scan heads are the one
-functional-neutral change since (doc/plan.rst, RTL freeze).
+The layout figures below, read on the runs named, were read again, equal,
+on the databases of the clean `make signoff` of `3e57f11`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
