@@ -49,8 +49,8 @@ databases of the clean ``make signoff`` above, in the same folder, with the
 locked limits beside it, and gave SIGNOFF PASS on every level; the
 project's own scripts pass on the same databases, and signoff/pending is
 empty. The commits after ``3e57f11`` change only records, documents and
-the pending list, none of the flow's inputs. The release commit is named in
-the README.
+the pending list, none of the flow's inputs. The release is commit
+``d8e5356`` (tag ``v1.3``).
 
 .. code-block:: text
 

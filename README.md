@@ -40,7 +40,8 @@ built stage by stage, so the run records of those runs describe the signed
 databases. The commits after `3e57f11` change only records, documents and
 the pending list.
 
-Release 1.3 is signed off: the sign-off command's release runs on the clean
+Release 1.3 is commit `d8e5356` (tag `v1.3`), and it is signed off: the
+sign-off command's release runs on the clean
 run's databases give SIGNOFF PASS on cluster (29 checks), lsu (29) and
 array (30) (runs/release.rst, Release 1.3). Release 1.2 is commit `c606fce`
 (tag `v1.2`), not signed off: its release runs passed on every level and the
