@@ -65,3 +65,4 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/signoff.mk
 include flow/eco.mk
+include flow/array_eco.mk

@@ -240,6 +240,14 @@ Register map
      - ``PERF_UOPS``
      - RO
      - microinstructions issued by the last kernel
+   * - 0x062
+     - ``PERF_RBEATS``
+     - RO
+     - bits 11:0, AXI read data beats accepted since the last load started (release 1.4)
+   * - 0x063
+     - ``PERF_WBEATS``
+     - RO
+     - bits 11:0, AXI write data beats accepted since the last store started (release 1.4)
 
 Streams 0 to 3 are the kernel inputs ``IN0`` to ``IN3``, and streams 4 and 5
 are the kernel outputs ``OUT0`` and ``OUT1``. All registers reset to zero,
@@ -518,6 +526,42 @@ A response other than OKAY sets ``ERROR.AXI_READ`` or ``ERROR.AXI_WRITE``. A
 read beat with an error is written to the SRF as it came, and the stream runs
 to its end.
 
+Beat counters
+-------------
+
+``PERF_RBEATS`` counts the read data beats that the array accepts at its
+AXI port, that is the edges at which ``axi_rvalid`` and ``axi_rready`` are
+both high. ``PERF_WBEATS`` counts the write data beats in the same way, at
+``axi_wvalid`` and ``axi_wready``. A ``CONTROL.LSTART`` that starts a load
+clears ``PERF_RBEATS``, and a ``CONTROL.SSTART`` that starts a store clears
+``PERF_WBEATS``. A start that is refused with ``ERROR.START_BUSY`` leaves
+its count as it was.
+
+A load or store moves at most 2,048 words. A unit-stride transfer carries
+four words a beat and a strided or indexed one a single word, so no load or
+store moves more than 2,048 beats. The twelve-bit counts hold up to 4,095 and
+never wrap, even for the undefined lengths up to 4,095 words. Bits 31:12
+read zero, and writes to either register are ignored and acknowledged as
+usual.
+
+A beat is counted two edges after the edge that accepts it. A read returns
+the count as it stood one edge before the read's data was taken, so the
+value returned with ``ctl_ack`` sampled high at edge *a* counts every beat
+accepted at edge *a* - 3 or earlier. A beat accepted at edge *a* - 2,
+*a* - 1 or *a* appears in the next read. Every beat of a load has been
+counted by the time ``STATUS.LBUSY`` clears, and every beat of a store by
+the time ``STATUS.SBUSY`` clears.
+
+Both counts reset to zero with the other registers, on ``rst_n`` and on
+``por_n``. A reset in the middle of a load or store clears the count, and
+the beats that the load-store unit accepts and drops while it drains are not
+counted, because the counters are held in reset until the array leaves
+reset. Both registers therefore read zero in the first request after a
+reset ends, until a new load or store starts.
+
+Release 1.3 has neither register. At 0x062 and 0x063 it reads zero, as at
+any address not listed, and ignores writes.
+
 Requests that meet
 ------------------
 
@@ -569,6 +613,12 @@ Requests that meet
      - data as received, the stream completes, the error bit is set
    * - register request during reset
      - held by the requester, acknowledged after reset ends
+   * - read of ``PERF_RBEATS`` or ``PERF_WBEATS`` acknowledged at edge *a*
+       and a beat accepted at edge *a* - 2 to *a*
+     - the read returns the count without that beat, and the next read
+       includes it
+   * - ``CONTROL.LSTART`` or ``SSTART`` refused while the same kind is busy
+     - its beat count goes on counting the running load or store
 
 Resets
 ------

@@ -497,3 +497,268 @@ Limits
 - A microcode write refused because its macro is active still enters the
   bench's copy of the microcode. This affects only the figures of a run
   that both measures a window and makes such a write, which no case does.
+
+Release 1.4 checks
+------------------
+
+Release 1.4 adds the read-only registers ``PERF_RBEATS`` and ``PERF_WBEATS``
+(*Lane array interface*, section *Beat counters*). Its bench is this bench
+with the patch ``eco/tb.patch``, which ``make eco-sources`` applies to the
+copy in ``build/eco/src``. The cases are those of release 1.3. The bench
+already has the twelve runs that sign-off allows, so the new checks run
+inside the existing cases, on their own loads, stores and resets.
+
+Beat counts
+~~~~~~~~~~~
+
+We count R handshakes (``RVALID`` and ``RREADY``) and W handshakes
+(``WVALID`` and ``WREADY``) at the ports, which are the beats that the memory
+model takes, and keep the totals of the last eight edges. A read
+acknowledged at edge *a* must return the beats from the transfer's start up
+to edge *a* - 3, so every read has one exact expected value, in
+mid-transfer as well as at the end. From a reset until the next start the
+expected value is zero.
+
+The bench follows each kind of transfer from the script's own traffic:
+
+- A ``CONTROL`` write with ``LSTART`` or ``SSTART`` starts that kind unless
+  the kind is running, or unless the start is indexed while an indexed
+  transfer of the other kind runs. The load is taken before the store, as
+  the array takes them.
+- A transfer is running until a read of ``STATUS``, the script's or the
+  bench's, shows its busy bit clear. The bench then reads its count before
+  the script's next command.
+- Before a ``CONTROL`` write that a transfer still taken as running could
+  refuse, the bench reads ``STATUS`` itself, and checks the count of any
+  transfer that has ended unseen.
+- After a refused start the bench reads the refused kind's count at once,
+  and it must not have changed. For ``LSTART`` while ``LBUSY`` (and
+  ``SSTART`` while ``SBUSY``) the write is first held until the running
+  transfer has a beat in its count, so that a count cleared by the refusal
+  shows. A transfer of 16 beats or fewer could end during the wait and is
+  not held for.
+- A refusal counts as certain only while the running transfer still owes
+  beats at the write's ack, by the length and mode that it was started
+  with. Otherwise ``STATUS`` could have cleared between the bench's read and
+  the write, and the run fails with a line that says so. No case comes near
+  it.
+- At ``END`` a transfer still taken as running is settled by a ``STATUS``
+  read, and one that is still busy fails the run.
+
+The bench remains the only requester on the register port. Its reads go
+through the same driver as the script's commands and stand between two
+commands, never inside a ``POLL``, a ``WAIT`` or a reset event. The port
+protocol therefore holds, and the script's own requests go out unchanged,
+only later by the length of the reads. No case times a request from the end
+of a ``POLL``, and where a case places a reset by a ``WAIT`` after a
+``CONTROL`` write, no read falls between the write and the reset. The
+workload's window and figures are unchanged, and its run grew from 3038 to
+3078 cycles.
+
+At ``EVENT 3`` and ``EVENT 4`` the bench drops the running transfers and
+prints the beats that they had. After the release it reads both registers,
+and both must be zero. The first read is presented in the first cycle after
+the release and held through the rest of the reset, in place of the
+script's next command, which follows the two reads. Which register comes
+first alternates from one reset to the next, starting with ``PERF_RBEATS``
+after ``rst_n`` and with ``PERF_WBEATS`` after ``por_n``. A transfer that
+already had all its beats when a reset fell may have ended without its count
+being read, and the bench prints a line for each such transfer. No case has
+one.
+
+Microinstruction probe
+~~~~~~~~~~~~~~~~~~~~~~
+
+A microinstruction must reach all four clusters in the same cycle, at most
+5 cycles after its microcode read (*Stream processor lane array*, section
+*Cycle budgets*). The design takes 4, so a word read from a microcode macro
+at edge *n* is in every cluster input register from edge *n* + 4 (*Top level
+internals*, section *Sequencer*). This is only visible inside the design.
+
+Sign-off's design check refuses a bench that names anything inside ``dut``,
+in whatever build, and an ``[[extra_bench]]`` does not serve either, because
+the mutant runs build every bench on a flattened copy of the design in which
+these registers have no names. The probe therefore stands in ``spa_tb``
+under ``ifdef SPA_PROBES``. Sign-off never defines it, so its ``bench``,
+``gatesim``, ``coverage`` and ``mutants`` checks run the bench without the
+probe. The probe runs outside sign-off, on RTL only, as one of the project's
+own checks. The bench is built by Verilator with ``-DSPA_PROBES`` from the
+patched RTL, the memory models in ``sim/models`` and the cell models of the
+idle-power bench, and it runs the seven cases that start kernels
+(``workload``, ``ops``, ``bank_share``, ``kernel_tail``, ``ucode``,
+``reset_rst`` and ``reset_por``).
+
+In every cycle out of reset the probe compares:
+
+- a read of either ``spa_sram_256x128`` of the sequencer (chip enable high,
+  write enable low) at edge *n* with ``uop_valid_q`` of all four clusters
+  after edge *n* + 4. A read that a cluster lacks, or a valid
+  microinstruction in a cluster with no read behind it, is an error.
+- the word that the macro returned with each cluster's ``uop_q``, bits
+  104:0, which are the bits a cluster keeps.
+- ``uop_last_q``, which must be equal in the four clusters.
+
+The probe counts the microinstructions that it checked. A kernel end
+(``kernel_done`` of the sequencer) with none checked since the last kernel
+end or reset fails the run, and so does a run whose script started a kernel
+that the probe never saw end. The check uses the design's 4 cycles, so a
+pipeline of 5 would meet the specification and still fail here.
+
+Results
+~~~~~~~
+
+Beat counts from ``signoff run signoff/array_eco.toml --only design,bench
+--out build/signoff-tb-2`` (Verilator 5.046, every run passed). The probe
+figures come from the probe build described above, on the same sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - loads and stores read at their end
+     - refused starts read
+     - reads after resets
+     - microinstructions probed (kernels ended)
+   * - ``workload``
+     - 6 and 4
+     - 0
+     - 0
+     - 256 (1)
+   * - ``ops``
+     - 15 and 12
+     - 0
+     - 0
+     - 460 (9)
+   * - ``lengths``
+     - 20 and 20
+     - 2
+     - 0
+     - not run
+   * - ``bank_share``
+     - 6 and 4
+     - 0
+     - 0
+     - 152 (1)
+   * - ``kernel_tail``
+     - 4 and 4
+     - 0
+     - 0
+     - 40 (2)
+   * - ``strided``
+     - 11 and 13
+     - 0
+     - 0
+     - not run
+   * - ``indexed``
+     - 6 and 4
+     - 1
+     - 0
+     - not run
+   * - ``axi_errors``
+     - 6 and 8
+     - 0
+     - 0
+     - not run
+   * - ``ucode``
+     - 8 and 8
+     - 0
+     - 0
+     - 1536 (4)
+   * - ``reset_rst``
+     - 8 and 4
+     - 0
+     - 2 after 1 reset
+     - 167 (1)
+   * - ``reset_por``
+     - 8 and 4
+     - 0
+     - 2 after 1 reset
+     - 174 (1)
+   * - ``reset_stall``
+     - 14 and 16
+     - 0
+     - 22 after 11 resets
+     - not run
+
+Every load and store that a case starts is either read at its end, refused,
+or cut by a reset. In ``reset_rst`` and ``reset_por`` the reset falls with 8
+R beats of the load and 8 W beats of the store counted, half way through a
+16-beat burst of each.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was made to fail on scratch copies of the patched RTL or of
+the bench, outside the repository, with the bench as sign-off builds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - runs that fail
+     - first failure
+   * - RTL copy, ``PERF_RBEATS`` not cleared by ``LSTART``
+     - all twelve
+     - ``PERF_RBEATS`` reads 42 after the load ended, expected 32
+       (``axi_errors``)
+   * - RTL copy, ``PERF_WBEATS`` not cleared by ``SSTART``
+     - all twelve
+     - ``PERF_WBEATS`` reads 42 after the store ended, expected 10
+       (``axi_errors``)
+   * - RTL copy, both counts without reset
+     - ``reset_rst``, ``reset_por``, ``reset_stall``
+     - ``PERF_RBEATS`` reads 9 in the first request after the reset,
+       expected 0 (``reset_rst``), and ``PERF_WBEATS`` reads 8 in the first
+       request after the reset (``reset_por``)
+   * - RTL copy, ``PERF_RBEATS`` cleared by a refused ``LSTART`` too
+     - ``lengths``
+     - ``PERF_RBEATS`` reads 2 after a refused load start, expected 5
+   * - RTL copy, ``PERF_WBEATS`` cleared by a refused ``SSTART`` too
+     - ``lengths``
+     - ``PERF_WBEATS`` reads 1 after a refused store start, expected 4
+   * - RTL copy, W beats counted without ``WREADY``
+     - all but ``workload``, which never stalls
+     - ``PERF_WBEATS`` reads 38 after the store ended, expected 32
+       (``axi_errors``)
+   * - RTL copy, R beat register held at 0, count step of 2, the two
+       registers swapped, or bit 12 of ``PERF_WBEATS`` set
+     - all twelve
+     - a mismatch at the first load or store
+   * - bench copy, read lag of 2 or of 4 edges
+     - ``lengths``
+     - ``PERF_RBEATS`` reads 4 (or 6) after a refused load start,
+       expected 5
+   * - RTL copy, cluster 2 behind one more register
+     - every probed run
+     - cluster 2 input register lacks the microinstruction read 4 edges
+       before
+   * - RTL copy, microcode macro 0 read without its chip enable
+     - every probed run
+     - cluster 0 input register holds a microinstruction 4 edges after an
+       edge without a microcode read, then a kernel ended without one
+       microinstruction checked (``kernel_tail``)
+
+Without the probe, the copy with cluster 2 one register late fails
+``workload``, ``ops`` and ``bank_share`` by their memory images, and passes
+``kernel_tail`` and ``ucode``.
+
+Limits
+~~~~~~
+
+- No case moves more than 512 beats in one transfer, so bits 10 and 11 of
+  either count are never set. An RTL copy with bit 10 of ``PERF_RBEATS``
+  read as 0 passes every run. A strided or indexed transfer of more than
+  1,023 words would reach them.
+- Few starts are refused. ``lengths`` refuses one ``LSTART`` and one
+  ``SSTART`` while a 2048-word transfer runs. ``indexed`` refuses an
+  indexed ``SSTART`` while an indexed load runs, before any store has run,
+  so that read expects zero and would not show a clear.
+- The exact timing of a read (beats up to edge *a* - 3) is only tested where
+  beats are moving when the read is taken, which is the read after the
+  refused ``LSTART`` in ``lengths``. The other reads follow the end of their
+  transfer.
+- The bench does not check that the number of beats matches the transfer's
+  length and mode. It uses that number only to judge whether a refusal is
+  certain.
+- The microinstruction probe runs on RTL only and outside sign-off, as
+  explained above, and only on the runs that start kernels.

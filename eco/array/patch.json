@@ -1,0 +1,3 @@
+{
+  "files": ["eco/array/spa_host_perf_patch.v"]
+}

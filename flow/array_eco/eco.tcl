@@ -1,0 +1,625 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/scripts/hold_eco_load.tcl
+source flow/scripts/hold_eco_measure.tcl
+source flow/scripts/hold_eco_splice.tcl
+
+# SOURCE
+# The top's final database as make array-final leaves it (after its clock
+# ECO and hold ECO) goes into 6_hold_eco_grt.odb of this variant with the
+# patch placed and globally routed, and hold_eco_route.tcl routes it into
+# 6_1_fill.odb, as for the hold ECO.
+# ECO_TRIAL_ODB places the patch on another database of the top (a placed
+# or tree database of a later run, say) and stops after legalization,
+# without timing or routing.
+set trial [info exists ::env(ECO_TRIAL_ODB)]
+set source_odb [expr {$trial ? $::env(ECO_TRIAL_ODB) : "$::env(RESULTS_DIR)/../base/6_final.odb"}]
+set source_sdc [expr {$trial ? "constraints/array_func.sdc" : "$::env(RESULTS_DIR)/../base/6_final.sdc"}]
+set patch_netlist $::env(ECO_PATCH_NETLIST)
+set base_scan_report $::env(ECO_BASE_SCAN_REPORT)
+foreach path [list $source_odb $source_sdc $patch_netlist $base_scan_report] {
+  if {![file exists $path]} {
+    error "array_eco: no $path"
+  }
+}
+file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
+
+hold_eco_read $source_odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+if {$trial} {
+  hold_eco_constrain func
+} else {
+  lassign [hold_eco_measure $source_odb before] spef before
+  hold_eco_annotate func $spef
+}
+
+# STATE BEFORE
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+set source_def $::env(RESULTS_DIR)/array_eco_source.def
+write_def $source_def
+
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+if {!$trial} {
+  source $::env(FASTROUTE_TCL)
+  source_step_tcl PRE GLOBAL_ROUTE
+  global_route -start_incremental
+}
+est::set_parasitics_src placement
+
+# PATCH NETLIST
+# Cells of the synthesized patch as {master name {pin net ...}}, and its
+# ports. Names lose the Verilog escape.
+proc read_patch {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {[regexp {\massign\M} $text]} {
+    error "array_eco: $path has assign statements, which the stage does not read"
+  }
+  set cells {}
+  set ports [dict create]
+  foreach {- direction range name} [regexp -all -inline {\n\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\S+);} $text] {
+    set bits {}
+    if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend bits "$name\[$bit\]"
+      }
+    } else {
+      lappend bits $name
+    }
+    foreach bit $bits {
+      dict set ports $bit $direction
+    }
+  }
+  foreach {- master name body} [regexp -all -inline {\n\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+(\S+)\s+\(([^;]*)\);} $text] {
+    set pins {}
+    foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+      lappend pins $pin [string trim [string map {\\ ""} $net]]
+    }
+    lappend cells [list $master [string map {\\ ""} $name] $pins]
+  }
+  if {[llength $cells] == 0 || [dict size $ports] == 0} {
+    error "array_eco: no cells or ports read from $path"
+  }
+  return [list $cells $ports]
+}
+lassign [read_patch $patch_netlist] patch_cells patch_ports
+puts "array_eco: patch of [llength $patch_cells] cells and [dict size $patch_ports] port bits"
+
+# RELEASE NETS AT THE PATCH PORTS
+proc find_one_inst {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "array_eco: [llength $found] cells match $pattern"
+  }
+  return [lindex $found 0]
+}
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "array_eco: [$inst getName]/$pin has no net"
+  }
+  return $net
+}
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "array_eco: no net at the port $name"
+  }
+  return [$bterm getNet]
+}
+proc named_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "array_eco: no net $name"
+  }
+  return $net
+}
+
+set port_nets [dict create]
+foreach port {axi_rvalid axi_rready axi_wvalid axi_wready} {
+  dict set port_nets $port [port_net $port]
+}
+dict set port_nets lstart [named_net lstart]
+dict set port_nets sstart [named_net sstart]
+dict set port_nets exec_run [pin_net [find_one_inst {u_host/ctl_ack$_SDFF_PN0_}] D]
+dict set port_nets we_qn [pin_net [find_one_inst {u_host/we_q$_DFF_P_}] QN]
+dict set port_nets local_qn [pin_net [find_one_inst {u_host/local_q$_DFF_P_}] QN]
+for {set bit 0} {$bit < 7} {incr bit} {
+  dict set port_nets "index_qn\[$bit\]" [pin_net [find_one_inst "u_host/addr_q\\\[$bit\\\]\$_DFF_P_"] QN]
+}
+set rdata_flops {}
+for {set bit 0} {$bit < 12} {incr bit} {
+  set flop [find_one_inst "u_host/ctl_rdata\\\[$bit\\\]\$_SDFF_PN0_"]
+  lappend rdata_flops $flop
+  dict set port_nets "rdata_in\[$bit\]" [pin_net $flop D]
+}
+
+# The reset is taken from the buffer tree of the host's reset, from the
+# net whose loads lie nearest to the read data register.
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc net_center {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [inst_center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    return ""
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+set host_anchor [inst_center [lindex $rdata_flops 0]]
+set reset_nets [list [named_net array_rst_n]]
+for {set index 0} {$index < [llength $reset_nets]} {incr index} {
+  foreach iterm [[lindex $reset_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend reset_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+set reset_net ""
+foreach net $reset_nets {
+  set center [net_center $net]
+  if {$center ne "" && ($reset_net eq "" || [distance $center $host_anchor] < [distance [net_center $reset_net] $host_anchor])} {
+    set reset_net $net
+  }
+}
+dict set port_nets rst_n $reset_net
+puts "array_eco: reset from [$reset_net getName], one of [llength $reset_nets] nets of the reset tree"
+
+# CELLS AND NETS OF THE PATCH
+# Registers keep the names that the patched RTL gives them in the synthesized
+# netlist (u_host/...), and the other cells and nets are named eco_perf_*.
+# Flops are swapped to their scan twins, as the flow swaps them after its
+# floorplan.
+set scan_enable [named_net scan_en]
+set new_cells {}
+set new_flops {}
+set new_nets [dict create]
+set rdata_out [dict create]
+foreach cell $patch_cells {
+  lassign $cell master_name name pins
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavour]} {
+    set master_name SDFHx${drive}_ASAP7_75t_$flavour
+    set inst_name [string map {[ \\[ ] \\]} "u_host/$name"]
+  } else {
+    set inst_name "u_host/eco_perf_[string trim $name _]"
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "array_eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $inst_name]
+  if {$inst eq "NULL"} {
+    error "array_eco: cannot make $inst_name"
+  }
+  lappend new_cells $inst
+  if {[string match SDFH* $master_name]} {
+    lappend new_flops $inst
+    [$inst findITerm SE] connect $scan_enable
+  }
+  foreach {pin net_name} $pins {
+    if {$pin eq "CLK"} {
+      continue
+    }
+    if {[dict exists $patch_ports $net_name] && [dict get $patch_ports $net_name] eq "input"} {
+      set net [dict get $port_nets $net_name]
+    } else {
+      if {![dict exists $new_nets $net_name]} {
+        set eco_name "u_host/eco_perf_[string map {[ _ ] ""} [string trim $net_name _]]"
+        dict set new_nets $net_name [odb::dbNet_create $block $eco_name]
+      }
+      set net [dict get $new_nets $net_name]
+      if {[dict exists $patch_ports $net_name]} {
+        dict set rdata_out $net_name $net
+      }
+    }
+    [$inst findITerm $pin] connect $net
+  }
+}
+
+# The read data registers take their D from the patch.
+for {set bit 0} {$bit < 12} {incr bit} {
+  if {![dict exists $rdata_out "rdata_out\[$bit\]"]} {
+    error "array_eco: the patch does not drive rdata_out\[$bit\]"
+  }
+  set term [[lindex $rdata_flops $bit] findITerm D]
+  $term disconnect
+  $term connect [dict get $rdata_out "rdata_out\[$bit\]"]
+}
+puts "array_eco: [llength $new_cells] cells, [llength $new_flops] of them scan flops, and [dict size $new_nets] nets added"
+
+# PLACES
+# A cell that reads an AXI port goes beside the port pins it reads, and every
+# other cell goes to the mean of the release cells it connects to, with the
+# reset, scan enable and clock left out because they reach everywhere. Cells
+# that connect only to patch cells take the mean of those, a few times over.
+set global_nets [list $reset_net $scan_enable]
+set axi_nets [lmap port {axi_rvalid axi_rready axi_wvalid axi_wready} {dict get $port_nets $port}]
+proc bterm_center {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set targets [dict create]
+foreach inst $new_cells {
+  set port_points {}
+  set cell_points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net in $global_nets || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$net in $axi_nets} {
+      foreach bterm [$net getBTerms] {
+        lappend port_points [bterm_center $bterm]
+      }
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ni $new_cells} {
+        lappend cell_points [inst_center $other_inst]
+      }
+    }
+  }
+  set points [expr {[llength $port_points] ? $port_points : $cell_points}]
+  if {[llength $points]} {
+    dict set targets $inst [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}] 1]
+  } else {
+    dict set targets $inst [concat $host_anchor 0]
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $new_cells {
+    if {[lindex [dict get $targets $inst] 2]} {
+      continue
+    }
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net in $global_nets} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst && [dict exists $targets $other_inst]} {
+          lappend points [lrange [dict get $targets $other_inst] 0 1]
+        }
+      }
+    }
+    if {[llength $points]} {
+      dict set targets $inst [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}] 0]
+    }
+  }
+}
+foreach inst $new_cells {
+  lassign [dict get $targets $inst] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCK
+# Each new register joins the leaf net of the nearest register of the
+# register port, so it hangs on the host tap that clocks its neighbours.
+set release_flops {}
+set host_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $new_flops} {
+    lappend release_flops $inst
+    if {[string match u_host/* [$inst getName]]} {
+      lappend host_flops $inst
+    }
+  }
+}
+set leaves [dict create]
+foreach flop $new_flops {
+  set here [inst_center $flop]
+  set nearest ""
+  foreach other $host_flops {
+    if {$nearest eq "" || [distance [inst_center $other] $here] < [distance [inst_center $nearest] $here]} {
+      set nearest $other
+    }
+  }
+  set clock_net [pin_net $nearest CLK]
+  [$flop findITerm CLK] connect $clock_net
+  dict incr leaves [$clock_net getName]
+}
+dict for {name count} $leaves {
+  puts "array_eco: $count new registers on the clock net $name"
+}
+
+# SCAN
+# The new registers go into the top chain link (a release register's QN to
+# the next one's SI) nearest to them, in nearest-neighbour order from that
+# link's start. The scan heads stay first in their chains.
+proc flop_successor {flop} {
+  set successors {}
+  foreach iterm [[pin_net $flop QN] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend successors [$iterm getInst]
+    }
+  }
+  return $successors
+}
+set patch_center [list 0 0]
+foreach flop $new_flops {
+  lassign [inst_center $flop] x y
+  set patch_center [list [expr {[lindex $patch_center 0] + $x / [llength $new_flops]}] [expr {[lindex $patch_center 1] + $y / [llength $new_flops]}]]
+}
+set link ""
+foreach flop $release_flops {
+  if {[string match *scan_head* [$flop getName]]} {
+    continue
+  }
+  set successors [flop_successor $flop]
+  if {[llength $successors] != 1 || [string match *scan_head* [[lindex $successors 0] getName]]} {
+    continue
+  }
+  set cost [expr {[distance [inst_center $flop] $patch_center] + [distance [inst_center [lindex $successors 0]] $patch_center]}]
+  if {$link eq "" || $cost < [lindex $link 2]} {
+    set link [list $flop [lindex $successors 0] $cost]
+  }
+}
+if {$link eq ""} {
+  error "array_eco: no top chain link to take the new registers"
+}
+lassign $link link_start link_end
+set order {}
+set left $new_flops
+set here [inst_center $link_start]
+while {[llength $left]} {
+  set best ""
+  foreach flop $left {
+    if {$best eq "" || [distance [inst_center $flop] $here] < [distance [inst_center $best] $here]} {
+      set best $flop
+    }
+  }
+  lappend order $best
+  set left [lsearch -all -inline -not -exact $left $best]
+  set here [inst_center $best]
+}
+set previous_net [pin_net $link_start QN]
+foreach flop $order {
+  [$flop findITerm SI] connect $previous_net
+  set previous_net [pin_net $flop QN]
+}
+set end_si [$link_end findITerm SI]
+$end_si disconnect
+$end_si connect $previous_net
+
+# The chain that took them, followed to its scan_out port.
+set chain ""
+set flop $link_end
+for {set step 0} {$step < 100000 && $chain eq ""} {incr step} {
+  set successors [flop_successor $flop]
+  if {[llength $successors] == 1} {
+    set flop [lindex $successors 0]
+    continue
+  }
+  set net [pin_net $flop QN]
+  set frontier [list $net]
+  for {set depth 0} {$depth < 4 && $chain eq ""} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^scan_out\[(\d+)\]$} [string map {\\ ""} [$bterm getName]] -> chain]} {
+          break
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [llength [[$iterm getInst] getITerms]] <= 4} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {$chain eq ""} {
+    error "array_eco: the chain after [$flop getName] reaches no scan_out port"
+  }
+}
+puts "array_eco: [llength $order] registers stitched between [$link_start getName] and [$link_end getName] on chain $chain"
+
+# SCAN REPORT
+# The release's report with the chain lengths of this database. The shift
+# test reads it.
+set file [open $base_scan_report]
+set lines [split [string trim [read $file]] \n]
+close $file
+set lengths [dict create]
+set chain_lines {}
+set found 0
+foreach line $lines {
+  if {[regexp {^chain (\d+) (\S+) (\S+) length (\d+) (.*)$} $line -> index in out length rest]} {
+    if {$index == $chain} {
+      set length [expr {$length + [llength $order]}]
+      set line "chain $index $in $out length $length $rest eco_added [llength $order]"
+      incr found
+    }
+    dict set lengths $index $length
+  }
+  lappend chain_lines $line
+}
+if {$found != 1} {
+  error "array_eco: chain $chain is not in $base_scan_report"
+}
+set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+set balance [expr {$longest <= 1.1 * $shortest ? "ok" : "FAIL"}]
+set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+foreach line $chain_lines {
+  if {[regexp {^design (\S+) scan_flops (\d+) (.*)$} $line -> design flops -]} {
+    set line "design $design scan_flops [expr {$flops + [llength $order]}] chains [dict size $lengths] shortest $shortest longest $longest"
+  } elseif {[regexp {^balance } $line]} {
+    set line [format "balance %s spread %.1f%% limit 10%%" $balance $spread]
+  }
+  puts $file $line
+}
+close $file
+puts [format "array_eco: chains of %d to %d flops, balance %s (%.1f%%)" $shortest $longest $balance $spread]
+
+# SLEW AND CAPACITANCE OF THE NEW NETS
+# Only the patch's own nets may be buffered, and every release net is held.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch] && [dict exists $nets_before [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set scan_case [get_ports scan_en]
+unset_case_analysis $scan_case
+repair_design -verbose
+set_case_analysis 0 $scan_case
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+# LEGALIZATION
+# Release cells stay locked, so only the new cells find sites.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+set added {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend added $inst
+  } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation] ||
+      [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend moved $name
+  }
+}
+if {[llength $moved]} {
+  error "array_eco: [llength $moved] release cells moved or changed: [lrange $moved 0 9]"
+}
+set file [open $::env(REPORTS_DIR)/array_eco_cells.rpt w]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $added] {
+  lassign [$inst getLocation] x y
+  set target [expr {[dict exists $targets $inst] ? [lrange [dict get $targets $inst] 0 1] : ""}]
+  puts $file [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [expr {$target eq "" ? "-" : [format "%.1f" [expr {double([distance [list $x $y] $target]) / $dbu}]]}]]
+}
+close $file
+puts "array_eco: [llength $added] cells added, no release cell moved"
+if {$trial} {
+  report_worst_slack -max
+  report_worst_slack -min
+  write_db $::env(RESULTS_DIR)/array_eco_trial.odb
+  exit
+}
+
+# NETS TO ROUTE
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    error "array_eco: the patch touches $name, which has a non-default rule"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "array_eco: [dict size $touched] nets to route"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_array_eco.rpt
+
+set restored [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched $name] &&
+      [llength [net_pins $net]] > 1 && [$net getWire] eq "NULL"} {
+    if {[$net getNonDefaultRule] ne "NULL" || [dict get $nets_before $name] ne [net_pins $net]} {
+      error "array_eco: $name lost its wires in global routing and cannot take them from the DEF"
+    }
+    dict set restored $name $net
+  }
+}
+if {[dict size $restored] > 0} {
+  hold_eco_splice $block $source_def $restored
+}
+puts "array_eco: [dict size $restored] untouched nets given their wires back after global routing"
+log_cmd write_db $::env(RESULTS_DIR)/6_hold_eco_grt.odb
+write_guides $::env(RESULTS_DIR)/hold_eco_all.guide
+set file [open $::env(RESULTS_DIR)/hold_eco_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+file copy -force $source_sdc $::env(RESULTS_DIR)/6_hold_eco_grt.sdc
