@@ -5,7 +5,11 @@ The lane array (``spa_array``) has one core clock, ``clk``, at 800 MHz in the
 ``func`` mode and 100 MHz in the ``shift`` mode. A control processor drives
 it through the register port, and it moves streams to and from the NoC over
 its AXI4 master. Every port of the top and of the two hardened partitions is
-registered next to its pin and sampled on the rising edge of ``clk``. Cycle
+registered next to its pin and sampled on the rising edge of ``clk``. The
+one exception is the AXI handshake that the beat counters of release 1.4
+sample (Beat counters): the load-store unit registers it at its pins as
+before, and the counters take it from the pins to registers beside the
+register port within the cycle. Cycle
 numbers count rising edges of ``clk``.
 
 Top ports

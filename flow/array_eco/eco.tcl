@@ -14,6 +14,7 @@ source flow/scripts/hold_eco_splice.tcl
 set trial [info exists ::env(ECO_TRIAL_ODB)]
 set source_odb [expr {$trial ? $::env(ECO_TRIAL_ODB) : "$::env(RESULTS_DIR)/../base/6_final.odb"}]
 set source_sdc [expr {$trial ? "constraints/array_func.sdc" : "$::env(RESULTS_DIR)/../base/6_final.sdc"}]
+file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
 set patch_netlist $::env(ECO_PATCH_NETLIST)
 set base_scan_report $::env(ECO_BASE_SCAN_REPORT)
 foreach path [list $source_odb $source_sdc $patch_netlist $base_scan_report] {
@@ -21,8 +22,6 @@ foreach path [list $source_odb $source_sdc $patch_netlist $base_scan_report] {
     error "array_eco: no $path"
   }
 }
-file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
-
 hold_eco_read $source_odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -279,8 +278,12 @@ puts "array_eco: [llength $new_cells] cells, [llength $new_flops] of them scan f
 # PLACES
 # A cell that reads an AXI port goes beside the port pins it reads, and every
 # other cell goes to the mean of the release cells it connects to, with the
-# reset, scan enable and clock left out because they reach everywhere. Cells
-# that connect only to patch cells take the mean of those, a few times over.
+# reset, scan enable and clock left out because they reach everywhere. A
+# register with no such neighbour (the beat strobes) goes beside the read
+# data register. Other cells that connect only to patch cells take the mean
+# of those, a few times over. The first try left the strobes at that mean,
+# in the spine 60 um south of the counters, where the detailed router kept
+# three shorts against release wires through six rounds.
 set global_nets [list $reset_net $scan_enable]
 set axi_nets [lmap port {axi_rvalid axi_rready axi_wvalid axi_wready} {dict get $port_nets $port}]
 proc bterm_center {bterm} {
@@ -310,7 +313,9 @@ foreach inst $new_cells {
     }
   }
   set points [expr {[llength $port_points] ? $port_points : $cell_points}]
-  if {[llength $points]} {
+  if {[llength $points] == 0 && [string match SDFH* [[$inst getMaster] getName]]} {
+    dict set targets $inst [concat $host_anchor 1]
+  } elseif {[llength $points]} {
     dict set targets $inst [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
       [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}] 1]
   } else {
@@ -436,28 +441,25 @@ set end_si [$link_end findITerm SI]
 $end_si disconnect
 $end_si connect $previous_net
 
-# The chain that took them, followed to its scan_out port.
-set chain ""
-set flop $link_end
-for {set step 0} {$step < 100000 && $chain eq ""} {incr step} {
-  set successors [flop_successor $flop]
-  if {[llength $successors] == 1} {
-    set flop [lindex $successors 0]
-    continue
-  }
-  set net [pin_net $flop QN]
-  set frontier [list $net]
-  for {set depth 0} {$depth < 4 && $chain eq ""} {incr depth} {
+# The chain that took them, followed to its scan_out port. Hold repair put
+# delay cells on some scan links, so a link may pass through buffers.
+proc chain_next {flop} {
+  set frontier [list [pin_net $flop QN]]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach bterm [$net getBTerms] {
         if {[regexp {^scan_out\[(\d+)\]$} [string map {\\ ""} [$bterm getName]] -> chain]} {
-          break
+          return [list port $chain]
         }
       }
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [llength [[$iterm getInst] getITerms]] <= 4} {
-          foreach output [[$iterm getInst] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
             }
@@ -467,9 +469,20 @@ for {set step 0} {$step < 100000 && $chain eq ""} {incr step} {
     }
     set frontier $next
   }
-  if {$chain eq ""} {
-    error "array_eco: the chain after [$flop getName] reaches no scan_out port"
+  error "array_eco: the chain after [$flop getName] reaches neither a scan input nor a scan_out port"
+}
+set flop $link_end
+set chain ""
+for {set step 0} {$step < 100000} {incr step} {
+  lassign [chain_next $flop] kind value
+  if {$kind eq "port"} {
+    set chain $value
+    break
   }
+  set flop $value
+}
+if {$chain eq ""} {
+  error "array_eco: the chain after [$link_end getName] does not end"
 }
 puts "array_eco: [llength $order] registers stitched between [$link_start getName] and [$link_end getName] on chain $chain"
 
