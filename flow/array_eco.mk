@@ -91,3 +91,15 @@ $(ECO_RESULTS)/ecohold/6_final.odb: $(ECO_RESULTS)/ecohold/6_hold_eco_grt.odb $(
 array-eco: $(ECO_RESULTS)/ecohold/6_final.odb $(ECO_SYNTH)
 
 .PHONY: array-eco
+
+# PICTURE
+# The changed top with the nets of both steps highlighted, in runs/array.
+$(ECO_WORK)/image/eco_nets.txt: $(ECO_RESULTS)/ecohold/6_final.odb
+	@mkdir -p $(@D)
+	sort -u $(ECO_RESULTS)/eco/hold_eco_nets.txt $(ECO_RESULTS)/ecohold/hold_eco_nets.txt > $@
+
+array-eco-image: $(ECO_WORK)/image/eco_nets.txt
+	QT_QPA_PLATFORM=offscreen ECO_IMAGE_ODB=$(ECO_RESULTS)/ecohold/6_final.odb ECO_IMAGE_NETS=$< \
+	  ECO_IMAGE_OUT=runs/array/eco.png openroad -no_splash -exit scripts/eco_image.tcl
+
+.PHONY: array-eco-image
