@@ -602,6 +602,67 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# RELEASE WIRES OVER THE NEW CELLS
+# A new cell stands where a filler was, and release nets may run over it on
+# M1 and M2. Held as they are, they leave its pins no access: the first two
+# tries kept three to nine shorts against such wires at the strobes through
+# six routing rounds. Every release net with a wire or via on M1 or M2 within
+# 0.1 um of a new cell is therefore routed again with the patch. Nets with a
+# non-default rule (the H-tree) are left alone.
+set margin [expr {int(0.1 * $dbu)}]
+set boxes {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set union [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+  [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+proc overlaps {box x1 y1 x2 y2} {
+  lassign $box bx1 by1 bx2 by2
+  return [expr {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1}]
+}
+set over_cells {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND} ||
+      [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  set hit 0
+  while {!$hit && [$iterator getNextPath $path]} {
+    while {!$hit && [$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] ni {M1 M2}} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      if {![overlaps $union $x1 $y1 $x2 $y2]} {
+        continue
+      }
+      foreach box $boxes {
+        if {[overlaps $box $x1 $y1 $x2 $y2]} {
+          set hit 1
+          break
+        }
+      }
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] $net
+    lappend over_cells [$net getName]
+  }
+}
+puts "array_eco: [llength $over_cells] release nets with wires over the new cells routed again"
+
 dict for {name net} $touched {
   if {[$net getNonDefaultRule] ne "NULL"} {
     error "array_eco: the patch touches $name, which has a non-default rule"
