@@ -66,3 +66,4 @@ include flow/flat.mk
 include flow/signoff.mk
 include flow/eco.mk
 include flow/array_eco.mk
+include flow/array_eco_checks.mk

@@ -226,9 +226,16 @@ taps running.
        the core outside the macros at under 10% cell density, the south-west
        corner among it (runs/lsu/placed.png). A trial placement of run 12's
        floorplan with two hundredths of the rest (0.44) left 13.4% nearly
-       empty, for 5.6% more wire (104,313 against 98,775 um), and the next
-       run takes it. Open until that run's routed picture.
-     - lsu runs 11 and 12, placement
+       empty, for 5.6% more wire (104,313 against 98,775 um), and run 13
+       takes it. The fix took effect. On run 13's final database the empty
+       corner is 32.5 x 7.5 um (x = 1.08 to 33.6 um, y = 1.08 to 8.6 um,
+       rows over all of it), and cells cover 5.6% of it. They cover 40.3%
+       of run 11's 55 x 25 um corner and 46.2% of the core outside the
+       macros.
+       In 5 um bins, 4.0% of the core outside the macros holds under 10%
+       cells (7.8% in 2.5 um bins). Closed.
+     - lsu runs 11 and 12, placement; run 13 final database, cell density
+       read by bins and regions
    * - F3
      - The cluster's row-less channel between the bank columns and the
        corner above the outer column hold no cells, about 15% of the core.
@@ -245,8 +252,18 @@ taps running.
        then has 1,548 um2 (11.3%) without rows instead of 2,737, every row
        holds a tap, and a placement with it leaves 16.0% of the core outside
        the banks nearly empty instead of 21.3% (placement of the committed
-       flow at f7fcbd8). Open until the next routed run.
-     - cluster run 12 placement, trial placement with both columns centred
+       flow at f7fcbd8). The row fix took effect in run 13: 1,580 um2
+       (11.9%) of its final core has no rows, all of it in the channel, and
+       rows cover 99.8% of the corner above the outer column. The cells do
+       not follow. The east part of that corner (x = 86.0 to 98.2 um,
+       y = 87.4 to 138.0 um, 618 um2) has 4.3% cell cover, and the full
+       column width above the column 17.5%, against 39.2% over the core
+       outside the banks. In 5 um bins, 18.8% of the core outside the banks holds
+       under 10% cells, the channel and this corner. Nothing more was
+       changed, and run 13 passes sign-off with it (utilization 52.31%).
+     - cluster run 12 placement, trial placement with both columns centred;
+       run 13 final database, rows and cell density read by bins and
+       regions
    * - F4
      - The tap gates arrive 70 to 87 ps later at the slow corner than the
        plan's estimate (H-tree 150 ps and tap gate 40 ps).
@@ -254,8 +271,13 @@ taps running.
      - The 595 ps are shared again from the measured tap arrivals (260 to
        277 ps in top run 8): 270 ps for the H-tree with its tap gate, 300 ps
        for each partition's tree and 25 ps between taps (doc/plan.rst,
-       Clock). Both partitions' trees exceed their share today. Open.
-     - top run 8 tap report, flat timing
+       Clock). Top run 14 on partition runs 13 keeps every share at SS: the
+       tap gates arrive at 248.6 to 265.8 ps, the partitions' views give
+       clock trees of at most 253.0 ps (cluster) and 276.2 ps (lsu), and
+       the taps lie within 17.2 ps. Flat, insertion is
+       534.0 ps, skew 92.3 ps and the tap spread 18.0 ps. Closed.
+     - top run 8 tap report, flat timing; top run 14 tap report
+       (runs/array/taps.rst) and flat timing (runs/flat_timing.rst)
    * - F5
      - CI takes 25 to 40 minutes, against an aim of 20, and the three
        levels' function runs go one after another.
@@ -268,10 +290,11 @@ taps running.
        passed in 1,993 s on a machine shared with a sign-off run and two
        placement trials: the cluster placed in 20 minutes, the top in 11
        (17 before) and the early runs took 2 minutes (4.5 before). The
-       aim of 20 minutes is not met. The top cannot start from the
+       aim of 20 minutes was not met there. The top cannot start from the
        partitions' floorplans, because its scan stitching reads their
-       placed chains. Open.
-     - CI at ``f469eec``
+       placed chains. CI on a clean clone of ``a3c743b`` took 832 s and of
+       ``c65f3c5`` 817 s, within the aim of 20 minutes. Closed.
+     - CI at ``f469eec``, ``a3c743b`` and ``c65f3c5``
    * - F6
      - The floorplan and scan-chain check runs in CI for the cluster and the
        top, but not for the lsu.

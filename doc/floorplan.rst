@@ -8,9 +8,13 @@ holds the register port, the sequencer with its two microcode macros, the
 broadcast fan-out, the inter-cluster switch, the stream lanes to the
 load-store unit, the tap clock gates and the reset pipeline. The floorplan
 is built by the hooks in flow/array/ from the partitions' own views, so it
-follows their outlines whenever they change. All figures below come from the
-placement with the placed partition views in the run record "Top placement"
-(run 4).
+follows their outlines whenever they change. The die, partition, macro, pin
+and bump figures below are derived from the signed outlines of partition
+runs 13 (cluster 99.306 x 139.050 um, load-store unit 182.304 x 62.640 um)
+and were read back on the signed database of release 1.3 (top run 14,
+``make array-topcheck`` and the partition positions, see Checks on the
+signed database). The later sections name the run that each of their
+figures comes from.
 
 Die
 ---
@@ -31,37 +35,46 @@ and an M4 track (0.048 um), so that its M4 pins land on the top's tracks.
      - 6.21
      - at least 6 um, rounded up to 23 rows
    * - ``u_lsu``
-     - 58.86
+     - 62.64
      - LSU outline
    * - lower channel
-     - 10.53
+     - 11.07
      - at most 12 um, the south pair on the 2.16 um step
    * - south cluster pair
-     - 140.94
+     - 139.05
      - cluster outline
    * - upper channel
-     - 10.26
+     - 9.99
      - at most 12 um, the north pair on the 2.16 um step
    * - north cluster pair
-     - 140.94
+     - 139.05
      - cluster outline
    * - top row
      - 0.27
      - keeps the outer rails inside the die
    * - die height
-     - 368.01
+     - 368.28
      -
 
-The width follows from the 4:3 rule, read as long side over short side with
-the long side north to south: 368.01 x 0.75 = 276.008 um, rounded up to the
-site (0.054 um), gives 276.048 um. The ratio is then 1.3331. The die is
-276.048 x 368.01 um, or 0.102 mm2.
+Each channel is the widest that keeps the pair above it on the 2.16 um step
+and stays within 12 um. The LSU ends at 6.21 + 62.64 = 68.85 um, and the
+highest step at or below 68.85 + 12 = 80.85 um is 37 x 2.16 = 79.92 um, so
+the south pair starts there and the lower channel is 11.07 um. The south
+pair ends at 218.97 um, and the north pair starts 69 steps above the south
+pair's start, at 228.96 um (69 x 2.16 = 149.04 um is the largest step within
+139.05 + 12 um). The upper channel is 9.99 um. The north pair ends at
+368.01 um, and the top row brings the die to 368.28 um.
 
-The spine takes what the two cluster columns leave: 276.048 - 2 x 100.656 =
-74.736 um. The spine is not a channel between partitions. It is the placement
+The width follows from the 4:3 rule, read as long side over short side with
+the long side north to south: 368.28 x 0.75 = 276.21 um, which is already a
+whole number of sites (5,115 x 0.054 um). The ratio is 1.3333. The die is
+276.210 x 368.280 um, or 101,723 um2.
+
+The spine takes what the two cluster columns leave: 276.210 - 2 x 99.306 =
+77.598 um. The spine is not a channel between partitions. It is the placement
 region of the top's own cells and macros, so the specification's 12 um
 channel limit does not apply to it. The two channels that do separate
-partitions are 10.53 and 10.26 um.
+partitions are 11.07 and 9.99 um.
 
 The core covers the full width and stops one row inside the south and north
 edges, because a rail on the die's edge would stand half outside it. The
@@ -80,27 +93,27 @@ Partition placement
      - port edge
    * - ``u_cluster_0``
      - north-west
-     - 0, 226.80
+     - 0, 228.96
      - MY
      - east, on the spine
    * - ``u_cluster_1``
      - north-east
-     - 175.392, 226.80
+     - 176.904, 228.96
      - R0
      - west, on the spine
    * - ``u_cluster_2``
      - south-west
-     - 0, 75.60
+     - 0, 79.92
      - MY
      - east, on the spine
    * - ``u_cluster_3``
      - south-east
-     - 175.392, 75.60
+     - 176.904, 79.92
      - R0
      - west, on the spine
    * - ``u_lsu``
      - south, centred
-     - 49.68, 6.21
+     - 47.088, 6.21
      - R0
      - AXI south, lanes north
 
@@ -108,8 +121,8 @@ Partition placement
   mirrored so that all four port edges face the spine.
 - The LSU is centred to the nearest multiple of 0.432 um, the smallest step
   that is both a site and an M5 track, because its pins are on M5. It
-  leaves 49.7 um free on the west and 49.9 um on the east, which hold rows
-  for the top's cells.
+  leaves 47.088 um free on the west and 46.818 um on the east, which hold
+  rows for the top's cells.
 - Partitions are placed by instance name and master (``spa_cluster``,
   ``spa_lsu``), so a missing or extra instance stops the floorplan.
 
@@ -118,16 +131,18 @@ Microcode macros
 
 The two ``fakeram_256x128`` macros (16.72 x 84 um) are found by master name.
 They stand back to back on the spine's centre line, centred on the cluster
-block (y = 179.28 to 263.28 um), with their pins facing out to the rows on
-either side: ``u_ucode_0`` R0 with its pins to the west, ``u_ucode_1`` MY
-with its pins to the east.
+block to the nearest 2.16 um step (y = 181.44 to 265.44 um, x = 121.392 to
+154.832 um), with their pins facing out to the rows on either side:
+``u_ucode_0`` R0 with its pins to the west, ``u_ucode_1`` MY with its pins
+to the east.
 
 We did not place them flush against a cluster. Each macro would then cover
-84 um of a cluster's 140.94 um port edge with only the halo left for the
+84 um of a cluster's 139.05 um port edge with only the halo left for the
 cluster's M4 pins to escape. Back to back, they leave rows of
-(74.736 - 2 x 16.72) / 2 - 2 x 2 = 16.6 um on either side (2 um row halo),
-above the 14 um floor, and no macro pin faces another macro. The macro hook
-stops the floorplan if either row falls below 14 um.
+(77.598 - 2 x 16.72) / 2 - 2 x 2 = 18.08 um on either side (2 um row halo,
+18.086 um on the west and 18.072 um on the east once the macros stand on
+whole sites), above the 14 um floor, and no macro pin faces another macro.
+The macro hook stops the floorplan if either row falls below 14 um.
 
 Pins
 ----
@@ -143,15 +158,58 @@ within regions that the hook finds by query.
      - region
    * - ``axi_*`` (394 pins)
      - south
-     - under the LSU, x = 49.68 to 226.152 um
+     - under the LSU, x = 47.088 to 229.392 um
    * - ``clk``
      - north
-     - spine centre, x = 138.024 +/- 0.5 um, the H-tree root
-   * - ``ctl_*``, ``rst_n``, ``por_n``, ``scan_*`` (107 pins)
+     - spine centre, x = 138.105 +/- 0.5 um, the H-tree root
+   * - ``ctl_*``, ``rst_n``, ``por_n``, ``scan_*`` (109 pins)
      - north
      - spine, 2 um in from each north cluster
 
 A port that matches no edge stops the pin step.
+
+Checks on the signed database
+-----------------------------
+
+We ran the top's floorplan check (``make array-topcheck`` with
+``CHECK_ODB`` set to the final database, scripts/check_top_floorplan.tcl) on
+release 1.3's final top database (top run 14), rebuilt from a clean build
+folder. It reads the database only:
+
+.. code-block:: text
+
+   PASS die_ratio              276.210 x 368.280 um, height over width 1.3333 (4:3 within 1%)
+   PASS partitions             5 partitions (5 expected)
+   PASS channels               4 channels, widest 11.07 um (at most 12 um)
+   PASS pins                   504 signal pins, 0 misplaced
+   PASS routing_layers         flow routes M2 to M7 (top layer M7)
+   check_top_floorplan: PASS on build/array/results/asap7/array/base/6_final.odb
+
+The check gives only the widest channel, so the two channels and the spine
+were read from the partitions' boxes in the same database. They match the
+derivation above and the outline hook's own lines in that run's floorplan
+log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - boxes read (um)
+     - width (um)
+   * - lower channel
+     - ``u_lsu`` top at 68.85, south pair from 79.92
+     - 11.07
+   * - upper channel
+     - south pair top at 218.97, north pair from 228.96
+     - 9.99
+   * - spine
+     - west pair to 99.306, east pair from 176.904
+     - 77.598
+
+The microcode macros stand at x = 121.392 and 138.112 um, y = 181.44 um, the
+``clk`` pin at x = 137.676 um, the 394 south pins from x = 47.820 to
+227.340 um and the 110 north pins from x = 101.388 to 174.828 um, each
+inside its region.
 
 Routing layers
 --------------
@@ -219,8 +277,8 @@ Bumps
 -----
 
 Bumps are 16 um square. Each rail's bumps lie on a 50 um lattice. The VDD
-lattice is centred 12.5 um south-west of the die's middle (138.024,
-184.005) and the VSS lattice 12.5 um north-east of it, so the two are 25 um
+lattice is centred 12.5 um south-west of the die's middle (138.105,
+184.14) and the VSS lattice 12.5 um north-east of it, so the two are 25 um
 apart in both directions. Bumps whose square would cross the die's edge are
 left out.
 
@@ -232,12 +290,12 @@ left out.
      - bump centres y (um)
      - bumps
    * - VDD
-     - 25.524 + 50i, i = 0 to 4
-     - 21.505 + 50j, j = 0 to 6
+     - 25.605 + 50i, i = 0 to 4
+     - 21.64 + 50j, j = 0 to 6
      - 35
    * - VSS
-     - 50.524 + 50i, i = 0 to 4
-     - 46.505 + 50j, j = 0 to 6
+     - 50.605 + 50i, i = 0 to 4
+     - 46.64 + 50j, j = 0 to 6
      - 35
 
 Under each bump run two M9 straps of its own rail, at the bump's x +/- 5 um,

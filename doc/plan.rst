@@ -280,16 +280,17 @@ with the utilization check in these cores.
 The top's die follows from the outlines by the rules of the top's outline
 hook: 276.210 x 368.280 um (101,723 um2 against the goal of 106,100 um2),
 with channels of 11.07 um (lower) and 9.99 um (upper) and a spine of
-77.598 um. These figures are computed from those rules and were not yet
-produced by a top floorplan.
+77.598 um. The signed database of release 1.3 (top run 14) has exactly
+these figures, read with the top's floorplan check and from its partition
+positions (Top-level floorplan, Die).
 
-From south to north the die holds a 6 um band for the AXI port buffers, the
-LSU centred on the south edge, a 12 um channel, the south cluster pair, a
-12 um channel and the north cluster pair at the north edge. The spine runs
-north to south between the cluster columns and takes the rest of the width.
-It holds the register port at the north edge, the microcode macros and the
-sequencer, the broadcast fan-out and the switch at the die centre, and the
-stream pipelines towards the LSU.
+From south to north the die holds a 6.21 um band for the AXI port buffers,
+the LSU centred on the south edge, a channel of at most 12 um, the south
+cluster pair, a second such channel and the north cluster pair at the north
+edge. The spine runs north to south between the cluster columns and takes
+the rest of the width. It holds the register port at the north edge, the
+microcode macros and the sequencer, the broadcast fan-out and the switch at
+the die centre, and the stream pipelines towards the LSU.
 
 - East clusters are placed R0 with their ports on their west edge. West
   clusters are placed MY, so their ports face the spine too.

@@ -53,14 +53,18 @@ cluster-util lsu-util: %-util:
 # The bench is built with a trace of time windows (scripts/idle_power).
 # POWER_STAGE names the databases to analyse, POWER_RESULTS_<level> another
 # results folder for one level, and POWER_INPUT_<level> any other database
-# or netlist. POWER_TAIL_CASE replaces the case of the second parked
-# figure. POWER_SESSIONS and POWER_BUILD_JOBS limit the threads.
+# or netlist. POWER_DESIGN and POWER_INCLUDES point the bench at other
+# sources, such as a patched copy. POWER_TAIL_CASE replaces the case of the
+# second parked figure. POWER_SESSIONS and POWER_BUILD_JOBS limit the
+# threads.
 POWER = $(CHECKS)/power
 POWER_STAGE ?= $(CHECK_STAGE)
 POWER_SESSIONS ?= 3
 POWER_BUILD_JOBS ?= 3
-POWER_RTL = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-POWER_BENCH = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+POWER_DESIGN ?= design.json
+POWER_INCLUDES ?= tb rtl
+POWER_RTL = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(POWER_DESIGN)'))['files']))")
+POWER_BENCH = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(POWER_DESIGN)'))['bench']['files']))")
 POWER_MODELS = sim/models/fakeram_256x128.v sim/models/fakeram_256x64.v sim/models/fakeregfile_128x64.v \
   scripts/idle_power/cells.v
 
@@ -69,7 +73,7 @@ $(POWER)/obj/power_bench: $(POWER_MODELS) $(POWER_RTL) $(POWER_BENCH) scripts/id
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --trace --trace-underscore -O2 \
 	  --cc --exe --build -j $(POWER_BUILD_JOBS) --Mdir $(POWER)/obj --prefix Vpower_bench --top-module spa_tb \
-	  -o power_bench -Itb -Irtl $(POWER_MODELS) $(POWER_RTL) $(POWER_BENCH) \
+	  -o power_bench $(addprefix -I,$(POWER_INCLUDES)) $(POWER_MODELS) $(POWER_RTL) $(POWER_BENCH) \
 	  scripts/idle_power/trace_main.cpp > $(POWER)/build.log 2>&1 \
 	  || { echo "FAIL idle_power: bench build failed (see $(POWER)/build.log)"; exit 1; }
 

@@ -64,7 +64,7 @@ on the databases of the clean `make signoff` of `3e57f11`.
 | register port delay | 680 ps | in the SDC | constraints/ | `dc65686` |
 | partition utilization | 52% (routed) | cluster 52.31%, lsu 52.55% (within 1 point) | make own-checks on run 13 with ECO | `1cece65` |
 | die area (the specification's goals) | cluster 14,600, lsu 11,850, array 106,100 um2 | cluster 13,808, lsu 11,420, array 101,723 | partitions run 13, top run 14 | `1cece65`, `3e57f11` |
-| channels between partitions | at most 12 um | 10.53 and 10.26 um | runs/array/placed.rst run 5, doc/floorplan.rst | `9a9c906` |
+| channels between partitions | at most 12 um | 11.07 and 9.99 um | make array-topcheck on top run 14 (widest 11.07 um) and its partition positions, doc/floorplan.rst | `3e57f11` |
 | insertion delay | at most 595 ps | flat 534.0 ps at SS, 363.8 ps at FF | top run 14, partitions run 13, runs/flat_timing.rst | `3e57f11` |
 | skew | at most 100 ps | flat 92.3 ps at SS, 79.7 ps at FF | same | same |
 | five partition taps | within 25 ps | flat 18.0 ps at SS, 6.7 ps at FF | same | same |
