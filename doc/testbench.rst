@@ -582,7 +582,8 @@ these registers have no names. The probe therefore stands in ``spa_tb``
 under ``ifdef SPA_PROBES``. Sign-off never defines it, so its ``bench``,
 ``gatesim``, ``coverage`` and ``mutants`` checks run the bench without the
 probe. The probe runs outside sign-off, on RTL only, as one of the project's
-own checks. The bench is built by Verilator with ``-DSPA_PROBES`` from the
+own checks (``make array-eco-uop-probe``, one of ``make array-eco-checks``).
+The bench is built by Verilator with ``-DSPA_PROBES`` from the
 patched RTL, the memory models in ``sim/models`` and the cell models of the
 idle-power bench, and it runs the seven cases that start kernels
 (``workload``, ``ops``, ``bank_share``, ``kernel_tail``, ``ucode``,
