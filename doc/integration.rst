@@ -20,8 +20,8 @@ run 12 or 13, its figures were read on that database and were not taken
 again; run 14 differs from run 13 only from the clock tree on. The floorplan, pin positions,
 bumps and drop are the same on both top runs (the same die and pin order,
 and sign-off reads the same drop). The fault tests of the hand-off checks
-and the path traces under View accuracy were made on partition runs 12 and
-top run 8 and have not been repeated.
+were made on partition runs 12 and top run 8 and have not been repeated.
+The path traces under View accuracy were made on the release 1.3 rebuild.
 
 Outline
 -------
@@ -489,19 +489,20 @@ results folder for one level.
    * - ``LEVEL_pins.csv``
      - pin order, committed as doc/pins/LEVEL_pins.csv
 
-- Each timing model is written by flow/array/abstract.tcl in an openroad
-  session that holds only its own corner, because with several corners
-  loaded the fast model takes the slow clock-to-output delays. The top's
-  models are written on the partitions' models of the same corner.
-- The partitions' models and LEFs are written as the top's flow writes its
-  own, with ``scan_en`` left free. Made from run 13 after its ECO, they are
-  byte for byte the views in the top's build folder, which the sign-off of
-  top run 12 reads. The top's own models hold ``scan_en`` low, as ``func``
-  does.
-- The models are scalar. A setup or hold constraint is one value, taken at
-  the input driver of the partition's SDC, and the clock pin carries a
-  minimum and a maximum tree path. The supplies ``VDD`` and ``VSS`` stand as
-  plain inputs without capacitance.
+- Each timing model is written by scripts/handoff/timing_view.tcl in an
+  openroad session that holds only its own corner, because with several
+  corners loaded the fast model takes the slow clock-to-output delays. The
+  top's models are written on the partitions' models of the same corner.
+- The partitions' models are written with ``scan_en`` left free, as the
+  top's flow writes its own views. They are not the views in the top's
+  build folder, which flow/array/abstract.tcl writes and which read more
+  slack than the layout has (View accuracy). The top's own models hold
+  ``scan_en`` low, as ``func`` does.
+- Setup and hold constraints are tables over clock and data slew, computed
+  with the partition's own derates. Each output has a latest and an
+  earliest clock-to-output arc, as tables over clock slew and load. The
+  clock pin carries a minimum and a maximum tree path. The supplies ``VDD``
+  and ``VSS`` stand as plain inputs without capacitance.
 - The flow extracts with the kit's one set of RC rules, so the parasitics
   are the same at every corner. One SPEF is handed over and is read at SS,
   FF and TT alike. Copies named per corner would be identical, so none are
@@ -625,85 +626,318 @@ fail too, because their SPEF session wrote no port list):
 View accuracy
 -------------
 
-The top was timed in sta on the partitions' Liberty models and then flat,
-with the same netlists and SPEF of the hand-off folder, in ``func`` with the
-same uncertainty and 5% derates (``make handoff-timing``). Each path between
-a partition and a spine register is keyed by its spine end: the endpoint of
-a path that leaves a partition, the startpoint of one that enters it. The
-AXI paths between the load-store unit and the top's ports are left out.
+The Liberty models of the hand-off are written by
+scripts/handoff/timing_view.tcl, one openroad session for each level and
+corner, from the level's routed database, SPEF and ``func`` SDC. The top's
+flow still writes its own partition models with flow/array/abstract.tcl
+(``write_timing_model``), so that the release's top database builds as
+before, and ``HANDOFF_WRITER=flow/array/abstract.tcl`` writes a hand-off
+folder with that writer for a comparison. The hand-off writer keeps the
+cell, the pins and the ``clk`` pin's clock tree arcs of
+``write_timing_model`` and replaces the rest:
 
-The figures come from the hand-off folder of cluster run 13 and load-store
-run 13 after their routed-database ECO and top run 14 after its clock ECO
-and hold ECO (``make handoff-timing`` on 2026-12-23).
+- Every input has setup and hold constraints as tables over the slew at
+  ``clk`` (5 to 80 ps) and at the input (5 to 320 ps). Each value is the
+  worst slack from the pin with the input launched at the clock edge,
+  taken with the level's own derates, so that the partition's OCV is in the
+  check arc. The top does not derate a check arc.
+- Every output has two clock-to-output arcs, from the latest and from the
+  earliest path, as tables over the slew at ``clk`` and the load (1.44 to
+  92.16 fF). Each arrival is read at the pin with the partition's wire
+  inside and divided by the top's 5% derate, so that the top reads the
+  partition's own early and late arrival. The latest arc carries ``when :
+  "clk"`` and the earliest ``when : "!clk"``. ``clk`` is never held
+  constant, so a timer keeps both, takes the later for setup and the
+  earlier for hold.
+- An input carries the range of its net's capacitance, pins and wire, and
+  an output carries none, because its tables hold the wire already.
+
+The models therefore assume the specification's 5% derate at the top, and
+a timer that honours arc conditions. A timer that drops a conditional arc
+loses either the earliest or the latest path of an output.
+
+``make handoff-timing`` compares two timings with flat timing of the same
+netlists and SPEF, at SS and FF in ``func``:
+
+- the top on the partitions' models, each path between a partition and a
+  spine register or a top port keyed by its end outside the partition,
+- the top's own model, placed in a netlist of its ports and given the port
+  budgets from the arrival of the register that flat timing's
+  ``at_mean_arrival`` chose (scripts/handoff/port_timing.tcl), port by port.
+
+It fails where a model reads more slack than flat timing by more than the
+margins that an integrator keeps (What remains, below, and
+``HANDOFF_VIEW_MARGIN``). ``HANDOFF_TRACE`` names ends whose worst paths
+are reported stage by stage in both timings.
+
+Causes
+~~~~~~
+
+We traced the largest differences of the flow's models on the databases of
+the release 1.3 rebuild (cluster and load-store run 13 after their ECO, top
+run 14 after its ECOs), read from build/handoff-g4/before, whose
+partition models and LEFs are byte for byte those of build/array/views.
+The rows below name the path of each trace and the constraint or arc of
+the model, read from the two writers' Liberty files at the slews and loads
+that the top's path shows.
 
 .. list-table::
    :header-rows: 1
 
-   * - paths, check, corner
+   * - cause in the flow's models
+     - paths
+     - traced path and figures
+   * - constraints without the partition's OCV: ``write_timing_model``
+       takes them without derates
+     - into a partition, setup and hold
+     - ``u_spine_mem/ix_valid[8]`` into the load-store unit's
+       ``mem_ix_valid[0]``, SS: setup constraint 89.9 ps, 115.8 ps with
+       the derates at the same slews; ``scan_head_q[3]`` into
+       ``scan_in[1]`` of cluster 1, SS: hold constraint -10.9 ps, 15.6 ps
+       with the derates
+   * - constraints at one data slew, the SDC's BUFx4 at the pin (13.8 ps
+       at ``mem_ix_valid[0]`` at SS)
+     - into a partition, mostly setup
+     - ``mem_ix_valid[0]`` sees 207.4 ps from a long spine net, and its
+       first hold buffer takes the setup constraint from 115.8 to 184.3 ps;
+       ``u_stream_ctl/cfg_buffer[0]`` into cluster 1, FF: 189.1 ps at the
+       pin, constraint from 1.5 to 54.2 ps
+   * - constraints and arcs at zero slew on ``clk`` (the top's tap gate
+       gives 27 to 47 ps at SS)
+     - both ways
+     - setup constraint at ``mem_ix_valid[0]`` -6.1 ps, hold constraint
+       at ``scan_in[1]`` +11.4 ps, clock-to-output of ``stat_ld_busy``
+       +7.4 ps, each at the top's slew
+   * - one clock-to-output arc, from the latest path, which the top shortens
+       by its early derate for hold
+     - out of a partition, hold
+     - ``mem_ld_data[4]`` into ``u_spine_mem/ld_data[4]``, SS: the arc
+       is 560.7 ps, the earliest path 531.1 ps at the same load (the kit's
+       pins have a smaller capacitance for early delays), 27.8 ps of hold
+       too many; ``axi_wlast``, SS: the arc is 588.5 ps, from the latest
+       path (``u_wr/u_w/valid``), the earliest path from
+       ``u_wr/u_w/data[144]`` 434.3 ps, 137.5 ps of hold too many at the
+       port
+   * - one capacitance at an input and at ``clk``, the larger, which the
+       top's driver also sees on an early path
+     - both ways
+     - the load-store unit's tap gate drives ``clk`` 2.4 ps later at SS on
+       the early capture path of ``mem_ix_valid[0]``; the spine driver of
+       ``mem_st_data[46]`` is 5.2 ps later on the hold path from
+       ``u_spine_mem/st_data[302]``
+   * - clock-to-output tables extended from one load with the output
+       buffer's own table at zero input slew
+     - out of a partition, setup
+     - ``stat_ld_busy`` into ``u_stream_ctl/ld_busy_q``, SS: data
+       12.6 ps early at the register, of which 7.4 ps is the ``clk`` slew
+
+The stage-by-stage trace of the largest difference, ``u_spine_mem/ix_valid[8]``
+into ``mem_ix_valid[0]`` at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - flat
+     - flow's models
+     - hand-off models
+   * - data at the load-store unit's pin (slew 207 ps)
+     - 667.6
+     - 667.5
+     - 667.5
+   * - capture clock at the unit's tap gate output
+     - 1,453.8
+     - 1,456.2
+     - 1,454.7
+   * - the unit's share: the model's setup constraint, in flat timing the
+       data from the pin to the register less the clock from the tap output
+       plus library setup
+     - 177.1
+     - 89.9 (``clk`` pin 1.0 after the tap output)
+     - 178.2 (``clk`` pin 0.9 after the tap output)
+   * - slack
+     - 583.1
+     - 673.8
+     - 584.0
+
+The other candidates are not causes here. Both writers hold one corner per
+session and drive ``clk`` without a cell. The clock tree arcs do not enter
+a check in OpenSTA: on a small test cell, moving both by 400 ps or more
+changed no slack. One difference lies in the comparison, not in the
+models: timed on the partitions' models, the top's ``at_mean_arrival``
+counts the spine's registers only and chooses another reference for the
+port budgets, 421.5 to 483.8 ps against 423.0 to 490.1 ps flat at SS and
+273.7 to 313.6 ps against 267.9 to 309.5 ps at FF. The rows between a
+partition and a port move by up to 6.3 ps with it.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Models minus flat, in ps, as range and mean over the ends, on the same
+databases. The flow's models are build/handoff-g4/before, written with
+``HANDOFF_WRITER=flow/array/abstract.tcl``, and the hand-off models are
+build/handoff-g4/after, each by ``make cluster-handoff lsu-handoff
+array-handoff`` and ``make handoff-timing`` on 2026-12-24. The first
+table times the top on the partitions' models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths, check
      - ends
-     - worst flat (ps)
-     - worst on models (ps)
-     - models minus flat (ps), range and mean
-   * - out of a partition, setup, SS
+     - SS flow's
+     - SS hand-off
+     - FF flow's
+     - FF hand-off
+   * - out of a partition, setup
      - 569
-     - 544.6
-     - 554.6
      - +3.1 to +12.7 (+9.2)
-   * - out of a partition, hold, SS
-     - 569
-     - 112.0
-     - 129.8
-     - +6.5 to +27.8 (+16.8)
-   * - into a partition, setup, SS
-     - 894
-     - 371.3
-     - 400.9
-     - +13.1 to +90.7 (+34.1)
-   * - into a partition, hold, SS
-     - 894
-     - 208.7
-     - 239.5
-     - -37.1 to +33.8 (+8.3)
-   * - out of a partition, setup, FF
-     - 569
-     - 861.6
-     - 862.6
+     - -6.1 to -0.9 (-2.8)
      - +0.4 to +6.5 (+1.7)
-   * - out of a partition, hold, FF
+     - -3.8 to -1.0 (-2.7)
+   * - out of a partition, hold
      - 569
-     - 27.1
-     - 37.1
+     - +6.5 to +27.8 (+16.8)
+     - -0.2 to +4.3 (+2.1)
      - +2.9 to +13.7 (+11.0)
-   * - into a partition, setup, FF
+     - +0.4 to +2.9 (+2.1)
+   * - into a partition, setup
      - 894
-     - 750.6
-     - 775.3
+     - +13.1 to +90.7 (+34.1)
+     - +0.3 to +2.1 (+1.4)
      - +10.6 to +68.1 (+22.1)
-   * - into a partition, hold, FF
+     - +0.6 to +2.4 (+1.7)
+   * - into a partition, hold
      - 894
-     - 97.8
-     - 110.1
+     - -37.1 to +33.8 (+8.3)
+     - -3.0 to -1.1 (-2.3)
      - -20.9 to +15.6 (+5.1)
+     - -3.2 to -1.2 (-2.4)
+   * - load-store unit to a port, setup
+     - 228
+     - +0.2 to +2.0 (+1.4)
+     - -9.0 to -7.4 (-7.8)
+     - +5.7 to +6.9 (+6.4)
+     - +2.0 to +2.8 (+2.6)
+   * - load-store unit to a port, hold
+     - 228
+     - +16.0 to +137.5 (+23.2)
+     - +2.2 to +3.6 (+2.6)
+     - +3.5 to +50.1 (+7.3)
+     - -4.8 to -4.1 (-4.6)
+   * - port to the load-store unit, setup
+     - 138
+     - +21.2 to +35.8 (+27.9)
+     - +6.6 to +7.2 (+7.0)
+     - +5.2 to +13.5 (+8.8)
+     - -3.6 to -3.1 (-3.2)
+   * - port to the load-store unit, hold
+     - 138
+     - +26.1 to +39.9 (+34.4)
+     - -2.9 to -2.2 (-2.6)
+     - +19.5 to +26.5 (+23.9)
+     - +4.2 to +4.7 (+4.4)
 
-The models read more slack than flat timing on almost every path, so a
-result on them is not a sign-off figure. Out of a partition they read up to
-13.7 ps more hold at FF. A model has one clock-to-output delay per arc for
-setup and hold alike, which the top's early derate shortens less than flat
-timing's own early path through the partition's tree, clock gate and hold
-buffer (traced on top run 8, where flat timing read -4.5 ps at
-``u_spine_mem/ix_data[103]`` and the models +7.2 ps). The worst such path
-now, into ``u_taps/cluster_busy_q[1]``, reads 27.1 ps flat and 37.1 ps on
-the models.
+Between the partitions and the spine the worst slack on the hand-off
+models is within 3.2 ps of flat timing's (SS setup 542.0 and 373.2 ps
+against 544.6 and 371.3 ps, FF hold 29.4 and 94.7 ps against 27.1 and
+97.8 ps). The port rows carry the
+shift of the budget reference above, for example 6.3 ps of the 7.0 ps
+into the unit at SS.
 
-Into a partition the models read up to 91 ps more setup slack at SS and
-68 ps at FF. On top run 8 the largest differences were on the ``uop_data``
-inputs, where the model's scalar setup constraint at the pin is longer than
-the path that flat timing traces to the input register. In the per-end slack
-lists of the current run the largest differences start at
-``u_spine_mem/st_valid[9]`` (SS) and ``u_stream_ctl/cfg_buffer[1]`` (FF),
-and we have not traced those paths. We have not traced how
-``write_timing_model`` arrives at that constraint either. Flat timing (Flat
-timing and clock figures) stays the judge of every path between levels.
+The second table times the top's own model at its ports with flat timing's
+reference register. Before this change the comparison left these paths
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports, check
+     - ends
+     - SS flow's
+     - SS hand-off
+     - FF flow's
+     - FF hand-off
+   * - ``axi_*`` inputs, setup
+     - 138
+     - +22.9 to +37.5 (+29.7)
+     - +0.3 to +1.0 (+0.7)
+     - +15.2 to +23.5 (+18.8)
+     - +0.5 to +1.0 (+0.9)
+   * - ``axi_*`` inputs, hold
+     - 138
+     - +45.6 to +60.0 (+54.0)
+     - -1.6 to -0.9 (-1.4)
+     - +24.3 to +31.6 (+28.9)
+     - -1.6 to -1.1 (-1.4)
+   * - ``axi_*`` outputs, setup
+     - 228
+     - +11.4 to +13.4 (+12.8)
+     - -2.9 to -1.3 (-1.7)
+     - +3.9 to +5.1 (+4.6)
+     - -2.2 to -1.4 (-1.6)
+   * - ``axi_*`` outputs, hold
+     - 228
+     - +17.2 to +138.6 (+24.3)
+     - +0.8 to +2.2 (+1.2)
+     - +11.6 to +58.2 (+15.4)
+     - +1.0 to +1.6 (+1.1)
+   * - ``ctl_*``, reset and ``scan_in`` inputs, setup
+     - 63
+     - +32.7 to +38.0 (+36.3)
+     - -0.2 to 0.0 (0.0)
+     - +19.7 to +22.2 (+21.4)
+     - -0.1 to 0.0 (0.0)
+   * - ``ctl_*``, reset and ``scan_in`` inputs, hold
+     - 63
+     - +43.0 to +46.3 (+44.4)
+     - -0.2 to 0.0 (-0.1)
+     - +25.5 to +27.0 (+26.2)
+     - -0.1 to 0.0 (0.0)
+   * - ``ctl_*`` and ``scan_out`` outputs, setup
+     - 45
+     - +5.0 to +5.8 (+5.3)
+     - -0.2 to -0.1 (-0.2)
+     - +2.3 to +3.1 (+2.6)
+     - -0.1 to 0.0 (-0.1)
+   * - ``ctl_*`` and ``scan_out`` outputs, hold
+     - 45
+     - +14.3 to +22.3 (+19.8)
+     - 0.0 to +0.1 (+0.1)
+     - +9.1 to +15.1 (+13.5)
+     - 0.0 to 0.0 (0.0)
+
+Flat timing reads the worst port slack as 87.8 ps of setup at SS
+(``axi_arready``) and 30.1 ps of hold at FF (``scan_in[2]``), and the
+top's hand-off model reads 88.5 and 30.1 ps. The flow's model of the top
+read up to 138.6 ps more hold at ``axi_wlast``, from the load-store unit's
+single clock-to-output arc. On the flow's models ``make handoff-timing``
+fails at both corners (2,648 crossing ends and 903 port ends beyond the
+margins at SS), and on the hand-off models it passes at both.
+
+What remains
+~~~~~~~~~~~~
+
+On the hand-off models the largest excesses over flat timing are, between
+the partitions and the spine, 4.3 ps of hold (``u_spine_mem/ld_data[85]``
+and ``u_xsw/rx_data[16]``, out of a partition at SS) and 2.4 ps of setup
+(into a partition at FF). Between the load-store unit and the ports they
+are 4.7 ps of hold and 7.2 ps of setup, most of it the budget reference,
+and at the top's own model 2.2 ps of hold. The hold excess out of a
+partition comes from the partition's ``clk`` net. The model gives the tap
+gate that net's capacitance at the pin, while flat timing sees part of it
+behind the wire's resistance. On ``u_xsw/rx_data[16]`` the tap gate's
+output is 2.3 ps later on the model at SS, and the rest of the 4.2 ps lies
+in the cluster's tree below its pin. A Liberty model cannot describe that
+wire. Between the points of a table a timer interpolates, which the
+comparison does not exercise at every slew.
+
+An integrator who times with these models must keep 10 ps of setup and
+6 ps of hold beyond the limits, at SS and FF, which covers the largest
+excess above with about 1.3 ps to spare for hold. Flat timing (Flat timing and
+clock figures) stays the judge of every path between levels. Not compared:
+the TT models, which serve power only, the ``shift`` mode, and slews or
+loads outside the tables' axes, where a timer extrapolates.
 
 Sign-off and open items
 -----------------------
@@ -718,9 +952,10 @@ databases. Further notes for integration:
   the same netlists and DEF as the stage-by-stage runs that this note
   describes, SIGNOFF PASS on every level and every own check passing
   (Releases, Make signoff from a clean checkout).
-- The partitions' models read up to 13.7 ps more hold than flat timing on
-  paths out of a partition at FF (View accuracy). Flat
-  timing passes on every path (hold +6.7 ps at FF).
+- The hand-off models read at most 4.7 ps more hold and 7.2 ps more setup
+  than flat timing (View accuracy), so an integrator keeps 6 ps of hold
+  and 10 ps of setup. Flat timing passes on every path (hold +6.7 ps at FF
+  on release 1.3).
 - The power of the SRAM and register-file macros is only what their
   Liberty states, so power and drop are estimates there (the sign-off
   command's note on every level).

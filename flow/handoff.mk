@@ -11,6 +11,13 @@ HANDOFF_CORNERS = slow fast typ
 HANDOFF_KIT = $(FLOW_HOME)/platforms/asap7
 HANDOFF_TIMEOUT ?= 3600
 
+# The top's flow writes the partitions' models with flow/array/abstract.tcl.
+# Their input constraints lack the partition's OCV and hold at one slew
+# only, so the hand-off writes every model with its own writer (Integration
+# notes, View accuracy). HANDOFF_WRITER=flow/array/abstract.tcl writes the
+# flow's kind of model, for a comparison.
+HANDOFF_WRITER ?= scripts/handoff/timing_view.tcl
+
 handoff_macro_cluster = fakeram_256x64
 handoff_macro_lsu = fakeregfile_128x64
 handoff_macro_array = fakeram_256x128
@@ -74,16 +81,16 @@ $(call handoff_file,$(1),_budgets.csv): $(HANDOFF_RESULTS_$(1))/6_final.odb cons
 # the LEF abstract too.
 $(call handoff_file,$(1),.lef) $(call handoff_file,$(1),_slow.lib) &: \
     $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_RESULTS_$(1))/6_final.spef constraints/$(1)_func.sdc \
-    flow/array/abstract.tcl $(if $(filter array,$(1)),$(call handoff_file,cluster,_slow.lib) $(call handoff_file,lsu,_slow.lib))
+    $(HANDOFF_WRITER) $(if $(filter array,$(1)),$(call handoff_file,cluster,_slow.lib) $(call handoff_file,lsu,_slow.lib))
 	$$(call handoff_view,$(1),slow,PARTITION_LEF_OUT=$(call handoff_file,$(1),.lef))
 
 $(call handoff_file,$(1),_fast.lib): $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_RESULTS_$(1))/6_final.spef \
-    constraints/$(1)_func.sdc flow/array/abstract.tcl \
+    constraints/$(1)_func.sdc $(HANDOFF_WRITER) \
     $(if $(filter array,$(1)),$(call handoff_file,cluster,_fast.lib) $(call handoff_file,lsu,_fast.lib))
 	$$(call handoff_view,$(1),fast)
 
 $(call handoff_file,$(1),_typ.lib): $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_RESULTS_$(1))/6_final.spef \
-    constraints/$(1)_func.sdc flow/array/abstract.tcl \
+    constraints/$(1)_func.sdc $(HANDOFF_WRITER) \
     $(if $(filter array,$(1)),$(call handoff_file,cluster,_typ.lib) $(call handoff_file,lsu,_typ.lib))
 	$$(call handoff_view,$(1),typ)
 
@@ -100,15 +107,14 @@ pin_order_run = mkdir -p $(dir $(2)) $(HANDOFF)/logs; \
 
 # The session's own copy of the SDC and its log stay in the work folder, and
 # only the Liberty file moves to the level's folder. The partitions' models
-# are written as the top's flow writes them, with scan_en left free, so that
-# they are the models the top was built on. The top's own models hold
-# scan_en low, as func does.
+# are written with scan_en left free, as the top's flow writes them, and the
+# top's own models hold scan_en low, as func does.
 handoff_view = mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work; \
   PARTITION_ODB=$(HANDOFF_RESULTS_$(1))/6_final.odb PARTITION_SDC=constraints/$(1)_func.sdc \
   $(if $(filter array,$(1)),,SCAN_EN_FREE=1) \
   PARTITION_CORNER=$(2) PARTITION_LIBS="$(call handoff_libs,$(1),$(2))" \
   PARTITION_LIB_OUT=$(HANDOFF)/work/$(1)_$(2).lib PLATFORM_DIR=$(HANDOFF_KIT) $(3) \
-  timeout $(HANDOFF_TIMEOUT) openroad -no_splash -threads 1 -exit flow/array/abstract.tcl \
+  timeout $(HANDOFF_TIMEOUT) openroad -no_splash -threads 1 -exit $(HANDOFF_WRITER) \
   > $(HANDOFF)/work/$(1)_$(2).log 2>&1 || { tail -n 5 $(HANDOFF)/work/$(1)_$(2).log; exit 1; }; \
   mv $(HANDOFF)/work/$(1)_$(2).lib $(call handoff_file,$(1),_$(2).lib)
 
@@ -191,16 +197,28 @@ handoff-check:
 # VIEW ACCURACY
 # The top is timed on the partitions' Liberty views and then flat, on the
 # same netlists and SPEF of the hand-off folder, at SS and FF in func. The
-# worst paths between the partitions and the spine registers are set side
-# by side, keyed by the spine end of each path.
+# worst paths between the partitions and the spine registers or the top's
+# ports are set side by side, keyed by the end outside the partition. The
+# top's own model is then timed at its ports with the budgets of the flat
+# session and compared with flat timing port by port.
 HANDOFF_TIMING = $(HANDOFF)/timing
 HANDOFF_TIMING_CORNERS = slow fast
+
+# An end fails where the views read more setup or hold slack than flat
+# timing by more than these margins, in ps, which integration keeps when it
+# times with the views (Integration notes, View accuracy).
+HANDOFF_VIEW_MARGIN = 10 6
+
+# HANDOFF_TRACE names spine register pins or ports whose worst paths into
+# and out of the partitions are reported stage by stage in both timings.
+HANDOFF_TRACE ?=
 
 handoff-timing-%:
 	@mkdir -p $(HANDOFF_TIMING)
 	VIEW_CORNER=$* VIEW_LIBS="$(call handoff_libs,array,$*)" \
 	  VIEW_NETLIST=$(call handoff_file,array,.v) VIEW_SPEF=$(call handoff_file,array,.spef) \
 	  VIEW_SDC=constraints/array_func.sdc CROSSING_OUT=$(HANDOFF_TIMING)/views_$*.txt \
+	  TRACE_ENDS='$(HANDOFF_TRACE)' TRACE_OUT=$(HANDOFF_TIMING)/views_trace_$*.rpt \
 	  timeout $(HANDOFF_TIMEOUT) sta -no_splash -exit scripts/handoff/view_timing.tcl \
 	  > $(HANDOFF_TIMING)/views_$*.log 2>&1 || { grep -E "FAIL|Error" $(HANDOFF_TIMING)/views_$*.log | tail -n 5; exit 1; }
 	FLAT_ARRAY_NETLIST=$(call handoff_file,array,.v) FLAT_CLUSTER_NETLIST=$(call handoff_file,cluster,.v) \
@@ -208,11 +226,21 @@ handoff-timing-%:
 	  FLAT_CLUSTER_SPEF=$(call handoff_file,cluster,.spef) FLAT_LSU_SPEF=$(call handoff_file,lsu,.spef) \
 	  FLAT_PARASITICS=1 FLAT_DEVELOPMENT=0 FLAT_MODE=func FLAT_CORNER=$* FLAT_LIBS="$(HANDOFF_LIBS_$*)" \
 	  FLAT_MACRO_LIBS="$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(HANDOFF_KIT)/lib/NLDM/$(macro).lib)" \
-	  FLAT_REPORTS=$(HANDOFF_TIMING)/flat_$* CROSSING_OUT=$(HANDOFF_TIMING)/flat_$*.txt \
+	  FLAT_REPORTS=$(HANDOFF_TIMING)/flat_$* CROSSING_OUT=$(HANDOFF_TIMING)/flat_$*.txt PORTS_OUT=$(HANDOFF_TIMING)/flat_ports_$*.txt \
+	  TRACE_ENDS='$(HANDOFF_TRACE)' TRACE_OUT=$(HANDOFF_TIMING)/flat_trace_$*.rpt \
 	  timeout $(HANDOFF_TIMEOUT) sta -no_splash -exit scripts/handoff/flat_crossings.tcl \
 	  > $(HANDOFF_TIMING)/flat_$*.log 2>&1 || { grep -E "FAIL|Error" $(HANDOFF_TIMING)/flat_$*.log | tail -n 5; exit 1; }
-	@tclsh scripts/handoff/compare_crossings.tcl $* $(HANDOFF_TIMING)/flat_$*.txt $(HANDOFF_TIMING)/views_$*.txt \
-	  > $(HANDOFF_TIMING)/accuracy_$*.txt; status=$$?; cat $(HANDOFF_TIMING)/accuracy_$*.txt; exit $$status
+	VIEW_CORNER=$* VIEW_LIBS="$(HANDOFF_LIBS_$*)" VIEW_MODEL=$(call handoff_file,array,_$*.lib) \
+	  VIEW_SDC=constraints/array_func.sdc VIEW_REFERENCE=$(HANDOFF_TIMING)/flat_ports_$*.txt.reference \
+	  VIEW_WORK=$(HANDOFF_TIMING)/ports_$* PORTS_OUT=$(HANDOFF_TIMING)/model_ports_$*.txt \
+	  timeout $(HANDOFF_TIMEOUT) sta -no_splash -exit scripts/handoff/port_timing.tcl \
+	  > $(HANDOFF_TIMING)/model_ports_$*.log 2>&1 || { grep -E "FAIL|Error" $(HANDOFF_TIMING)/model_ports_$*.log | tail -n 5; exit 1; }
+	@status=0; \
+	tclsh scripts/handoff/compare_crossings.tcl $* $(HANDOFF_TIMING)/flat_$*.txt $(HANDOFF_TIMING)/views_$*.txt crossings \
+	  $(HANDOFF_VIEW_MARGIN) > $(HANDOFF_TIMING)/accuracy_$*.txt || status=1; \
+	tclsh scripts/handoff/compare_crossings.tcl $* $(HANDOFF_TIMING)/flat_ports_$*.txt $(HANDOFF_TIMING)/model_ports_$*.txt ports \
+	  $(HANDOFF_VIEW_MARGIN) >> $(HANDOFF_TIMING)/accuracy_$*.txt || status=1; \
+	cat $(HANDOFF_TIMING)/accuracy_$*.txt; exit $$status
 
 handoff-timing: $(foreach corner,$(HANDOFF_TIMING_CORNERS),handoff-timing-$(corner))
 

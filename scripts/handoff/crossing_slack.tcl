@@ -35,3 +35,68 @@ proc crossing_slacks {partitions file} {
   close $channel
   return $count
 }
+
+# Worst setup and hold slack at each data port of the top, keyed by the
+# port: the startpoint of a path from an input, the endpoint of one to an
+# output. The ports are the same in the flat netlist and around the top's
+# own model.
+proc port_slacks {file} {
+  set channel [open $file w]
+  set count 0
+  foreach {direction ports key} [list input [all_inputs -no_clocks] startpoint output [all_outputs] endpoint] {
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+      set worst {}
+      foreach path [find_timing_paths $option $ports -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+        set port [get_full_name [get_property $path $key]]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $port] || $slack < [dict get $worst $port]} {
+          dict set worst $port $slack
+        }
+      }
+      dict for {port slack} $worst {
+        puts $channel [format "%s %s %s %.2f" $direction $side $port $slack]
+        incr count
+      }
+    }
+  }
+  close $channel
+  return $count
+}
+
+# The worst setup and hold path between each named end and the partitions'
+# pins, stage by stage. An end is a spine register pin or a port, the start
+# of a path into a partition or the end of one out of it.
+proc trace_ends {partitions ends file} {
+  set pins {}
+  foreach instance $partitions {
+    foreach pin [get_pins [get_full_name $instance]/*] {
+      if {[get_full_name $pin] ne "[get_full_name $instance]/clk" && [get_property $pin direction] in {input output}} {
+        lappend pins $pin
+      }
+    }
+  }
+  close [open $file w]
+  foreach end $ends {
+    set objects [sta::find_pin $end]
+    if {$objects eq "NULL"} {
+      set objects [get_ports -quiet $end]
+    }
+    if {[llength $objects] != 1 || $objects eq ""} {
+      error "trace_ends: $end is not one pin or port"
+    }
+    set found 0
+    foreach side {max min} {
+      foreach query [list [list -from $objects -through $pins] [list -through $pins -to $objects]] {
+        if {[llength [find_timing_paths {*}$query -path_delay $side]]} {
+          report_checks {*}$query -path_delay $side -format full_clock_expanded \
+            -fields {slew cap input_pins} -digits 2 >> $file
+          incr found
+        }
+      }
+    }
+    if {!$found} {
+      error "trace_ends: no path between $end and a partition"
+    }
+  }
+}

@@ -67,5 +67,22 @@ foreach macro [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakere
 }
 
 source scripts/handoff/crossing_slack.tcl
-set count [crossing_slacks [concat $clusters $lsus] $::env(CROSSING_OUT)]
+set partitions [concat $clusters $lsus]
+set count [crossing_slacks $partitions $::env(CROSSING_OUT)]
 puts "view_timing $corner: $count crossing ends written to $::env(CROSSING_OUT)"
+
+# On the models only the spine's own registers count for at_mean_arrival,
+# so the port budgets may count from another register than in flat timing.
+foreach name [array names ::clock_arrival::chosen clk,*] {
+  set pin $::clock_arrival::chosen($name)
+  set vertex [lindex [$pin vertices] 0]
+  set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
+  set late [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+  puts [format "view_timing %s: port budgets count from %s at %.1f to %.1f ps" $corner [get_full_name $pin] \
+    [expr {$early * 1e12}] [expr {$late * 1e12}]]
+}
+
+if {[info exists ::env(TRACE_ENDS)] && [llength $::env(TRACE_ENDS)]} {
+  trace_ends $partitions $::env(TRACE_ENDS) $::env(TRACE_OUT)
+  puts "traced [llength $::env(TRACE_ENDS)] ends into $::env(TRACE_OUT)"
+}
