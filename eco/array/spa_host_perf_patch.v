@@ -25,8 +25,14 @@ module spa_host_perf_patch (
   reg [11:0] perf_wbeats;
 
   // BEAT STROBES
-  wire axi_rbeat = axi_rvalid & axi_rready;
-  wire axi_wbeat = axi_wvalid & axi_wready;
+  // The AND gates are cells of their own, which stand at the AXI pins.
+  // Synthesis would otherwise merge the strobes' reset into them and take
+  // the host reset across the die.
+  wire axi_rbeat;
+  wire axi_wbeat;
+
+  AND2x2_ASAP7_75t_R u_rbeat (.A(axi_rvalid), .B(axi_rready), .Y(axi_rbeat));
+  AND2x2_ASAP7_75t_R u_wbeat (.A(axi_wvalid), .B(axi_wready), .Y(axi_wbeat));
 
   always @(posedge clk) begin
     if (!rst_n) begin

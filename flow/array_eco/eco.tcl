@@ -148,9 +148,29 @@ proc named_net {name} {
   return $net
 }
 
+# The AXI handshake is taken behind the port buffers, on the nets to and
+# from the load-store unit's pins, so that no port meets logic unbuffered.
+proc buffered_port_net {name} {
+  set port_side [port_net $name]
+  set buffers {}
+  foreach iterm [$port_side getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1 || [llength [$port_side getITerms]] != 1} {
+    error "array_eco: the port $name has no single port buffer"
+  }
+  foreach iterm [[lindex $buffers 0] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $port_side && [$iterm getSigType] ni {POWER GROUND}} {
+      return [$iterm getNet]
+    }
+  }
+  error "array_eco: the port buffer of $name has no net on its other side"
+}
 set port_nets [dict create]
 foreach port {axi_rvalid axi_rready axi_wvalid axi_wready} {
-  dict set port_nets $port [port_net $port]
+  dict set port_nets $port [buffered_port_net $port]
 }
 dict set port_nets lstart [named_net lstart]
 dict set port_nets sstart [named_net sstart]
@@ -276,7 +296,7 @@ for {set bit 0} {$bit < 12} {incr bit} {
 puts "array_eco: [llength $new_cells] cells, [llength $new_flops] of them scan flops, and [dict size $new_nets] nets added"
 
 # PLACES
-# A cell that reads an AXI port goes beside the port pins it reads, and every
+# A cell that reads an AXI port goes beside the port buffers it reads, and every
 # other cell goes to the mean of the release cells it connects to, with the
 # reset, scan enable and clock left out because they reach everywhere. A
 # register with no such neighbour (the beat strobes) goes beside the read
@@ -286,10 +306,6 @@ puts "array_eco: [llength $new_cells] cells, [llength $new_flops] of them scan f
 # three shorts against release wires through six rounds.
 set global_nets [list $reset_net $scan_enable]
 set axi_nets [lmap port {axi_rvalid axi_rready axi_wvalid axi_wready} {dict get $port_nets $port}]
-proc bterm_center {bterm} {
-  set box [$bterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set targets [dict create]
 foreach inst $new_cells {
   set port_points {}
@@ -300,8 +316,10 @@ foreach inst $new_cells {
       continue
     }
     if {$net in $axi_nets} {
-      foreach bterm [$net getBTerms] {
-        lappend port_points [bterm_center $bterm]
+      foreach other [$net getITerms] {
+        if {[regexp {^BUF} [[[$other getInst] getMaster] getName]]} {
+          lappend port_points [inst_center [$other getInst]]
+        }
       }
       continue
     }
