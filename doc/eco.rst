@@ -35,9 +35,12 @@ Release 1.3 reads zero at 0x062 and 0x063, so the read data register's
 addresses, and the rest of the read mux stays as it is. eco/array/
 spa_host_perf_patch.v holds exactly the logic that the database gains: the
 strobes, the counters with their clear and increment, the decode and the OR
-in front of ``ctl_rdata[11:0]``. The flow's own synthesis maps it to 161
-cells, 26 of them flops (``make array-eco-patch``). Its inputs are nets of
-the release database: the four AXI port nets, ``lstart`` and ``sstart``,
+in front of ``ctl_rdata[11:0]``. The flow's own synthesis maps it to 163
+cells, 26 of them flops (``make array-eco-patch``). The two AND gates of the
+strobes are instantiated as cells in that source, because synthesis would
+otherwise merge the strobes' reset into them and take the host reset across
+the die to the AXI pins. Its inputs are nets of the release database: the
+four AXI handshake nets behind their port buffers, ``lstart`` and ``sstart``,
 the host reset, the ``D`` of ``ctl_ack`` (EXEC out of reset), the ``QN`` of
 ``we_q``, ``local_q`` and ``addr_q[6:0]``, and the old ``D`` of
 ``ctl_rdata[11:0]``.
@@ -47,15 +50,18 @@ hold ECO) through two flow variants of its own:
 
 1. ``eco`` (flow/array_eco/eco.tcl): the patch cells are made under their
    RTL names, flops as their scan twins. The two AND gates of the strobes
-   go beside the AXI pins they read, and every other cell to the mean of the
-   release cells it connects to, next to the read data registers at the
-   north edge. Each new register joins the clock net of the nearest
+   go beside the AXI port buffers they read, and every other cell to the
+   mean of the release cells it connects to, next to the read data
+   registers at the north edge. A register with no release neighbour (the
+   strobes) goes beside the read data register. Each new register joins the clock net of the nearest
    register of the register port, so all of them hang on the host tap. They
    are stitched into the top chain link nearest to them, and the scan
    report gets that chain's new length. The new nets alone are repaired for
    slew and capacitance, with every release net held. Release cells stay
    locked while the new cells are legalized, and the stage stops if any
-   release cell moved. The touched nets are routed globally, then in
+   release cell moved. Release nets with M1 or M2 wiring within 0.1 um of a
+   new cell are routed again with the patch, because held as they are they
+   leave the new pins no access. The touched nets are routed globally, then in
    detail as the hold ECO routes its nets (hold_eco_route.tcl), and filled.
 2. ``ecohold``: the release's slew, capacitance and hold repair
    (hold_eco.tcl) with its own margins, routed the same way, then the flow's
@@ -80,7 +86,7 @@ These bounds are sign-off's goals for the changed top
      - reason
    * - cells added
      - 300
-     - the patch's 161 cells, about ten buffers on the two beat nets of
+     - the patch's 163 cells, about ten buffers on the two beat nets of
        about 360 um and on the new nets, and the hold delay that the
        release's repair may add on the touched paths, with room for half
        the patch again
@@ -92,5 +98,6 @@ These bounds are sign-off's goals for the changed top
      - 600
      - about 170 patch nets, about 30 release nets with a new pin (ports,
        starts, reset, scan enable, clock leaves, decode inputs, read data
-       ``D``), the nets of the hold repair, and the neighbours that the
-       router moves to clear its markers
+       ``D``), about 60 release nets with wiring over the new cells, the
+       nets of the hold repair, and the neighbours that the router moves to
+       clear its markers

@@ -81,7 +81,7 @@ on the databases of the clean `make signoff` of `3e57f11`.
 | ALU operations per cycle | 8 | 8.000 | bench run `workload` | `b0b911e` |
 | bank accesses per cycle | 16 | 16.000 | bench run `workload` | `b0b911e` |
 | AXI beats per cycle | 1.0 | 1.000 | bench run `workload` | `b0b911e` |
-| microinstruction to all clusters | at most 5 cycles | 4, by construction (not visible at the ports) | doc/top.rst | `b0b911e` |
+| microinstruction to all clusters | at most 5 cycles | 4 in all four clusters in the same cycle, 2,785 microinstructions over 7 runs (probe assertion, RTL only) | make array-eco-uop-probe, doc/testbench.rst | `760902c` |
 | inter-cluster transfer | at most 4 cycles | 4 | bench run `ops` | `b0b911e` |
 | cluster cells | about 21,000 | 26,919 with its four macros (flow synthesis, `LRF_DEPTH` 4); 28,307 placed after scan, tree and repair | doc/plan.rst, Sizing; own checks on run 13 | `b0b911e`, `2fc0937` |
 | lsu cells | about 19,000 | 22,243 (flow synthesis, run 5); 28,275 placed after scan, tree and repair | runs/lsu/placed.rst; own checks on run 13 with the clock ECO | `b0b911e`, `1cece65` |
