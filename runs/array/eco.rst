@@ -73,15 +73,11 @@ Cells added by the first step (reports/asap7/array/eco/array_eco_cells.rpt):
 Figures
 -------
 
-FIGURES_TABLE
+The fourth try was running when this record was written, and its figures
+follow once its sign-off run ends.
 
 Open points
 -----------
 
-- The synthesis of the patch merged the registers' synchronous reset into
-  the AND3 gates of the strobes, so the host reset net ``net2536`` now also
-  runs to the south edge. The release's hold ECO repaired its slew with
-  buffers. Marking the beat wire to be kept in eco/array/spa_host_perf_patch.v
-  would leave the reset at the strobe registers. This was found after run 3
-  and has not been run.
-- NOT_YET
+- No transfer of the cases moves more than 512 beats, so bits 10 and 11 of
+  either count are never set in the bench (doc/testbench.rst, Limits).
