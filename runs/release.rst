@@ -1,6 +1,25 @@
 Releases
 ========
 
+Release 1.3 rebuilt for the release 1.4 ECO
+-------------------------------------------
+
+The build folder of a new machine started empty, so release 1.3 was built
+again from commit ``c65f3c5`` with the lock's new limits file beside it:
+``make -j2 cluster-final lsu-final`` (7,593 s) and then ``make array-final``
+(11,564 s from the start, the top's synthesis having run beside the
+partitions). Each level was then judged by a plain sign-off run:
+
+.. code-block:: text
+
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each run's record check compares its figures with runs/signoff.csv and
+passed, so the rebuilt databases give release 1.3's figures. The release
+1.4 ECO (runs/array/eco.rst) starts from this top database.
+
 Make signoff from a clean checkout, commit ``3e57f11``
 ----------------------------------------------------
 
