@@ -20,8 +20,8 @@ tb/ in build/eco/src, with a design.json that names the copies
   take ``axi_rvalid & axi_rready`` and ``axi_wvalid & axi_wready`` from the
   top's ports, and two 12-bit counters count the strobes. A started load or
   store clears its counter. The read mux returns them at 0x062 and 0x063.
-- eco/tb.patch adds the testbench's checks of both registers (Verification
-  plan, Release 1.4 checks).
+- eco/tb.patch adds the testbench's checks of both registers (Top-level
+  testbench, Release 1.4 checks).
 
 ``make array-eco-netlist`` synthesizes the patched copy as the top's flow
 synthesizes release 1.3. That netlist is the reference of sign-off's

@@ -42,39 +42,117 @@ and each fix went into flow/array_eco/eco.tcl before the next.
    read the handshake behind the port buffers.
 4. The run recorded under Figures.
 
-Try 3
+Try 4
 -----
 
 .. code-block:: text
 
-   array_eco: patch of 161 cells and 42 port bits
+   array_eco: patch of 163 cells and 42 port bits
    array_eco: reset from net2536, one of 138 nets of the reset tree
    array_eco: 26 new registers on the clock net clknet_leaf_29_host_clk
    array_eco: 26 registers stitched between u_host/ctl_rdata\[9\]$_SDFF_PN0_ and u_host/ctl_rdata\[6\]$_SDFF_PN0_ on chain 3
    array_eco: chains of 2408 to 2435 flops, balance ok (1.1%)
-   array_eco: 166 cells added, no release cell moved
-   array_eco: 62 release nets with wires over the new cells routed again
-   array_eco: 260 nets to route
-   hold_eco_route: round 1, 260 nets, 0 router violations, 9 check markers on them, 12.6 minutes so far
-   hold_eco_route: round 2, 5 nets, 0 router violations, 1 check markers on them, 15.3 minutes so far
-   hold_eco_route: round 3, 1 nets, 0 router violations, 0 check markers on them, 17.2 minutes so far
+   array_eco: 171 cells added, no release cell moved
+   array_eco: 67 release nets with wires over the new cells routed again
+   array_eco: 270 nets to route
+   hold_eco_route: round 1, 270 nets, 0 router violations, 10 check markers on them, 13.1 minutes so far
+   hold_eco_route: round 2, 6 nets, 0 router violations, 1 check markers on them, 16.0 minutes so far
+   hold_eco_route: round 3, 1 nets, 0 router violations, 0 check markers on them, 18.0 minutes so far
+   hold_eco: slew and capacitance repair added 0 cells and resized 0
+   hold_eco: 1 cells added, 0 resized, 0 swapped to a threshold twin
 
-Cells added by the first step (reports/asap7/array/eco/array_eco_cells.rpt):
+``make array-eco`` took 1,850 s at three threads. The first step added 171
+cells (reports/asap7/array/eco/array_eco_cells.rpt):
 
-- 161 patch cells, 26 of them SDFHx1 flops, and 5 buffers that the repair
-  of the new nets put on the two beat nets (BUFx6f at y = 71 to 268 um).
-- 155 cells stand at y = 300 um or above, beside ``ctl_rdata`` at the north
-  edge, and the two AND3 gates of the strobes at the south edge beside the
-  AXI pins (x = 123.1 and 161.8 um). Legalization moved a cell 0.74 um from
-  its target on the mean and 3.9 um at most. No release cell moved.
+- the 163 patch cells, 26 of them SDFHx1 flops, and 8 buffers that the
+  repair of the new nets put on the two beat nets (BUFx6f, y = 3.8 to
+  293.5 um).
+- The two AND2 gates stand beside the AXI port buffers at the south edge
+  (x = 123.2 and 161.8 um), and the other patch cells at y = 300 um or
+  above, beside ``ctl_rdata`` at the north edge. No release cell moved.
 - All 26 registers joined the host leaf ``clknet_leaf_29_host_clk``
   (BUFx24, 20 sinks before), and chain 3 grew from 2,409 to 2,435 flops.
+
+The hold ECO that follows found no net over a slew or capacitance limit
+and added one delay cell. runs/array/eco.png shows the changed top with the
+nets of both steps highlighted (make array-eco-image).
 
 Figures
 -------
 
-The fourth try was running when this record was written, and its figures
-follow once its sign-off run ends.
+Release 1.3 is top run 14 as rebuilt for this ECO (runs/release.rst). The
+timing figures are the stage's own sessions (sign-off's modes and
+constraints, extracted parasitics), and flat timing and the clock figures
+come from ``make array-eco-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - setup at SS, func (ps)
+     - +23.7
+     - +11.5
+   * - hold at FF, func (ps)
+     - +8.9
+     - +8.9
+   * - flat setup at SS / hold at FF (ps)
+     - +23.7 / +6.7
+     - +11.5 / +6.7
+   * - insertion, SS / FF (ps)
+     - 534.0 / 363.8
+     - 534.0 / 363.8
+   * - skew, SS / FF (ps)
+     - 92.3 / 79.7
+     - 92.3 / 79.7
+   * - partition taps, SS / FF (ps)
+     - 18.0 / 6.7
+     - 18.1 / 6.7
+   * - host spine tap, SS / FF (ps)
+     - 16.7 / 5.7
+     - 14.3 / 3.5
+   * - hold buffers, SLVT share
+     - 6.85%, 14.15%
+     - 6.79%, 14.29%
+   * - idle power, both figures
+     - 6.77%, 6.77%
+     - 6.80%, 6.79%
+   * - top cells (without fill, decap and tap cells)
+     - 16,156
+     - 16,328
+   * - top scan chains
+     - 2,408 to 2,409 flops
+     - 2,408 to 2,435 flops (1.1%)
+
+Setup at SS lost 12.2 ps. The worst path now starts at ``addr_q[1]`` of the
+register port and ends at ``u_stream_ctl/st_stride[22]``: the patch's
+address decode hangs on the ``QN`` nets of ``addr_q[6:0]``, so they carry
+more load. The new paths themselves have more slack.
+
+Sign-off of the changed top (``signoff run signoff/array_eco.toml -j 8
+--record``) passed every check that had ended when this was written:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 74 s
+   PASS  electrical   13 of 13 items passed, 49 s
+   PASS  slack        36 of 36 items passed, 51 s
+   PASS  equiv        6 of 6 items passed, 62 s
+   PASS  clocks       10 of 10 items passed, 96 s
+   PASS  bench        15 of 15 items passed, 135 s
+   PASS  gatesim      24 of 24 items passed, 189 s
+   PASS  routing      6 of 6 items passed, 327 s
+   PASS  ir           2 of 2 items passed, 556 s
+   PASS  mutants      2 of 2 items passed, 633 s
+   PASS  rtl          6 of 6 items passed, 715 s
+   PASS  lvs          7 of 7 items passed, 841 s
+
+The project's own checks on the changed top passed as far as they had run:
+hold-buffer and SLVT shares, idle power, flat timing in both modes at both
+corners, the clock figures, the tap report at both corners, the scan shift
+simulation (11 chains, 26,522 flops) and the four-state reset check on the
+patched RTL.
 
 Open points
 -----------

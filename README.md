@@ -18,6 +18,23 @@ doc/interface.rst.
 
 ## Status
 
+Release 1.4 adds two read-only registers, `PERF_RBEATS` (0x062) and
+`PERF_WBEATS` (0x063), which count the AXI data beats of the last load and
+store (doc/interface.rst, Beat counters). It is the top of release 1.3
+changed by an ECO on its final database, with the partitions of release 1.3
+(doc/eco.rst). The RTL and testbench of release 1.3 stay frozen in rtl/ and
+tb/, the change is a patch in eco/, and `make array-eco` makes the changed
+database (runs/array/eco.rst, try 4). Release 1.4 is not yet
+released: its sign-off run and the project's checks on the changed top were
+still running when this was written (runs/array/eco.rst), and no clean
+`make signoff` has covered it yet.
+
+Release 1.3 is still built by the same commands as before (`make
+cluster-final lsu-final array-final`), and `make signoff` builds it, its
+checks, then the ECO and the checks of the changed top.
+
+![Changed top of release 1.4, the ECO's nets highlighted](runs/array/eco.png)
+
 Signed off. One `make signoff` from a clean checkout of commit `3e57f11`
 (empty build folder, 4 h 0 min, status 0; runs/release.rst) built every
 level from synthesis to GDS with its routed-database ECO, and gave:
@@ -118,7 +135,10 @@ The flow builds each level under build/ (make it a link to a cache folder):
     make array-final                 # top, with the routed partitions' views
     make handoff                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC, budgets, pin order
     make handoff-check handoff-timing  # read every view back, models against flat timing
-    make signoff                     # all of the above, signoff run on every level, own checks
+    make eco-sources                 # release 1.4: eco/*.patch applied to a copy of rtl/ and tb/ in build/eco/src
+    make array-eco                   # release 1.4: the ECO on the top's final database
+    make array-eco-checks            # the own checks below, on the changed top
+    make signoff                     # all of the above, signoff run on every level and on array_eco, own checks
 
 The project's own checks, for what the sign-off command does not measure:
 
@@ -131,7 +151,8 @@ The project's own checks, for what the sign-off command does not measure:
     make cluster-scan-sim SCAN_STAGE=6_final   # scan shift simulation
 
 `.ci/run` runs the test command, the function checks of sign-off on every
-level (design, bench, coverage, mutants), every level through placement with
+level and on release 1.4's patched top, array_eco (design, bench, coverage,
+mutants), every level through placement with
 the placement gate on the cluster, the floorplan and scan chain check on
 both partitions and the floorplan check on the top, and the early constraint
 checks of every level.
@@ -143,6 +164,7 @@ checks of every level.
 | rtl/ | the Verilog, one module per file |
 | sim/models/ | behavioural models of the SRAM macros |
 | tb/ | the top-level testbench |
+| eco/ | release 1.4's RTL and testbench patches and the netlist source of its database change |
 | model/ | the Python reference model and microinstruction encoder |
 | tests/ | model tests, the case generator and the generated cases |
 | constraints/ | SDC by level and mode |
