@@ -18,6 +18,25 @@ array,setup_slack_ns,0.0237
 array,synth_cells,12923
 array,timed_endpoints,16630
 array,wire_length_um,258889
+array_eco,bench_alu_per_cycle,8
+array_eco,bench_bank_per_cycle,16
+array_eco,bench_beat_per_cycle,1
+array_eco,bench_cycles,3078
+array_eco,bench_mac_per_cycle,8
+array_eco,bench_window_end_ns,2486.97
+array_eco,bench_window_start_ns,2299.47
+array_eco,cell_area_um2,2392.87
+array_eco,core_area_um2,101573
+array_eco,die_area_um2,101723
+array_eco,excepted_endpoints,0
+array_eco,exceptions,2
+array_eco,hold_slack_ns,0.008918
+array_eco,period_ns,1.25
+array_eco,power_mw,113.884
+array_eco,setup_slack_ns,0.011524
+array_eco,synth_cells,12886
+array_eco,timed_endpoints,16734
+array_eco,wire_length_um,262010
 cluster,bench_alu_per_cycle,8
 cluster,bench_bank_per_cycle,16
 cluster,bench_beat_per_cycle,1

@@ -130,23 +130,23 @@ register port and ends at ``u_stream_ctl/st_stride[22]``: the patch's
 address decode hangs on the ``QN`` nets of ``addr_q[6:0]``, so they carry
 more load. The new paths themselves have more slack.
 
-Sign-off of the changed top (``signoff run signoff/array_eco.toml -j 8
---record``) passed every check that had ended when this was written:
+Sign-off of the changed top, ``signoff run signoff/array_eco.toml -j 8
+--record`` (1,857 s), reading the partitions' own PASS of this rebuild:
 
 .. code-block:: text
 
    PASS  frozen       4 of 4 items passed, 74 s
-   PASS  electrical   13 of 13 items passed, 49 s
-   PASS  slack        36 of 36 items passed, 51 s
    PASS  equiv        6 of 6 items passed, 62 s
-   PASS  clocks       10 of 10 items passed, 96 s
-   PASS  bench        15 of 15 items passed, 135 s
-   PASS  gatesim      24 of 24 items passed, 189 s
-   PASS  routing      6 of 6 items passed, 327 s
-   PASS  ir           2 of 2 items passed, 556 s
-   PASS  mutants      2 of 2 items passed, 633 s
-   PASS  rtl          6 of 6 items passed, 715 s
-   PASS  lvs          7 of 7 items passed, 841 s
+   PASS  goals        10 of 10 items passed, 0 s
+   figures: ... cells_added=172 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=261
+   SIGNOFF PASS array_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The same run reads setup +11.5 ps at SS and hold +8.9 ps at FF, a static
+drop of 1.48% (release 1.3: 1.48% VDD), clock-pin slew 46.6 ps at TT and a
+port skew of 42.7 ps (release 1.3: 39.5 ps; the strobe registers are new
+port registers of the AXI inputs). The record rows of array_eco went into
+runs/signoff.csv. All goals of the change hold: 172 cells added against
+300, none moved or removed, 261 nets rerouted against 600.
 
 The project's own checks on the changed top passed as far as they had run:
 hold-buffer and SLVT shares, idle power, flat timing in both modes at both

@@ -24,10 +24,14 @@ store (doc/interface.rst, Beat counters). It is the top of release 1.3
 changed by an ECO on its final database, with the partitions of release 1.3
 (doc/eco.rst). The RTL and testbench of release 1.3 stay frozen in rtl/ and
 tb/, the change is a patch in eco/, and `make array-eco` makes the changed
-database (runs/array/eco.rst, try 4). Release 1.4 is not yet
-released: its sign-off run and the project's checks on the changed top were
-still running when this was written (runs/array/eco.rst), and no clean
-`make signoff` has covered it yet.
+database (runs/array/eco.rst, try 4). Its sign-off run on this
+session's rebuild gives SIGNOFF PASS array_eco (30 checks, frozen and equiv
+among them; setup +11.5 ps at SS, hold +8.9 ps at FF, 172 cells added and
+261 nets rerouted), and cluster, lsu and array (release 1.3) pass as before
+(runs/release.rst). Release 1.4 is not yet released: the project's checks on
+the changed top had passed up to the reset check, the hand-off of the
+changed top was still running, and no clean `make signoff` has covered the
+ECO yet.
 
 Release 1.3 is still built by the same commands as before (`make
 cluster-final lsu-final array-final`), and `make signoff` builds it, its
