@@ -24,8 +24,8 @@ store (doc/interface.rst, Beat counters). It is the top of release 1.3
 changed by an ECO on its final database, with the partitions of release 1.3
 (doc/eco.rst). The RTL and testbench of release 1.3 stay frozen in rtl/ and
 tb/, the change is a patch in eco/, and `make array-eco` makes the changed
-database (runs/array/eco.rst, try 4). Its sign-off run on this
-session's rebuild gives SIGNOFF PASS array_eco (30 checks, frozen and equiv
+database (runs/array/eco.rst, try 4). Its sign-off run on the
+rebuild of release 1.3 made for it gives SIGNOFF PASS array_eco (30 checks, frozen and equiv
 among them; setup +11.5 ps at SS, hold +8.9 ps at FF, 172 cells added and
 261 nets rerouted), and cluster, lsu and array (release 1.3) pass as before
 (runs/release.rst). Release 1.4 is not yet released: the project's checks on
@@ -39,7 +39,7 @@ checks, then the ECO and the checks of the changed top.
 
 ![Changed top of release 1.4, the ECO's nets highlighted](runs/array/eco.png)
 
-Signed off. One `make signoff` from a clean checkout of commit `3e57f11`
+Release 1.3 is signed off. One `make signoff` from a clean checkout of commit `3e57f11`
 (empty build folder, 4 h 0 min, status 0; runs/release.rst) built every
 level from synthesis to GDS with its routed-database ECO, and gave:
 
