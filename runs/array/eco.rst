@@ -148,11 +148,13 @@ port registers of the AXI inputs). The record rows of array_eco went into
 runs/signoff.csv. All goals of the change hold: 172 cells added against
 300, none moved or removed, 261 nets rerouted against 600.
 
-The project's own checks on the changed top passed as far as they had run:
-hold-buffer and SLVT shares, idle power, flat timing in both modes at both
-corners, the clock figures, the tap report at both corners, the scan shift
-simulation (11 chains, 26,522 flops) and the four-state reset check on the
-patched RTL.
+The project's own checks on the changed top (``make array-eco-checks``,
+3,889 s) ended ``array-eco-checks: 0 of 19 failed``: hold-buffer and SLVT
+shares, idle power, flat timing in both modes at both corners, the clock
+figures, the tap report at both corners, the scan shift simulation (11
+chains, 26,522 flops), the four-state reset check on the patched RTL, the
+changed top's hand-off (32 files) read back with 0 failed, the pin order
+unchanged, view accuracy at both corners, and the microinstruction probe.
 
 Open points
 -----------
