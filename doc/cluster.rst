@@ -289,8 +289,9 @@ Reset
 synchronous, because the ASAP7 scan flip-flops have no asynchronous reset.
 Control state, valid bits, credits, the ALU condition and the accumulators
 are reset. LRF words, buffer rows, FIFO entries, operand and pipeline data,
-the ALU results and the send and receive registers are not, and the
-specification leaves an ALU result open until its first operation.
+the ALU results and the send and receive registers are not. The Lane array
+interface, section Microinstruction, gives the LRF words, the ALU results and
+the received word as undefined after a reset until written.
 ``scan_in`` is unread and ``scan_out`` is tied low, because the chains are
 stitched in the netlist. ``scan_en`` goes to the gates without a register.
 

@@ -304,12 +304,14 @@ chip's reset controller. They are timed as data with the register port's
 
 After ``rst_n`` alone the load-store unit stops issuing, completes an open
 write burst with ``axi_wstrb`` zero, and accepts and drops R and B beats
-until nothing is outstanding. The array leaves reset in the eighth cycle
-after both pins are high, or two cycles after the drain ends if that is
-later. A NoC that never answers therefore holds the array in reset. While in
-reset ``ctl_ack`` stays low and the AXI valid and ready outputs stay low
-apart from the drain. A register request held across reset is acknowledged
-once reset ends. Microcode and SRF contents survive both resets.
+until nothing is outstanding. The array leaves reset 8 cycles after
+``rst_n`` is high, or 6 cycles after the last R or B handshake of the
+drain, whichever is later (interface specification, Resets). A NoC that
+never answers therefore holds the array in reset. While in reset
+``ctl_ack`` stays low and the AXI valid and ready outputs stay low apart
+from the drain. A register request held across reset is acknowledged as a
+request made in the first cycle after reset ends. Microcode and SRF
+contents survive both resets.
 
 Scan
 ----

@@ -139,8 +139,8 @@ sampled high at edge *n* + 3 at the earliest and, while the array is out of
 reset, at edge *n* + 7 at the latest.
 
 Addresses select 32-bit registers. An address not listed reads zero and
-ignores writes, and the request is still acknowledged. Bits of a register not
-listed read zero and ignore writes.
+ignores writes, and the request is still acknowledged. A WO register reads
+zero. Bits of a register not listed read zero and ignore writes.
 
 Register map
 ------------
@@ -223,7 +223,7 @@ Register map
    * - 0x043
      - ``LOAD_MODE``
      - RW
-     - bits 1:0: 0 unit stride, 1 strided, 2 indexed
+     - bits 1:0: 0 unit stride, 1 strided, 2 indexed, 3 as 1
    * - 0x044
      - ``LOAD_SRF``
      - RW
@@ -370,7 +370,8 @@ LRF j is the local register file on one unit input: 0 and 1 are ALU 0's A and
 B, 2 and 3 ALU 1's, 4 and 5 the multiplier's, and 6 the communication unit's.
 Each has ``LRF_DEPTH`` words of 32 bits, one write and one read each cycle.
 A write to an address at or above ``LRF_DEPTH`` is dropped, and a read there
-returns zero. LRF contents are not reset.
+returns zero. LRF words, ALU results and the received word are not reset,
+and are undefined after a reset until written.
 
 Sources for ``lrf_src``: 0 none, 1 ALU 0, 2 ALU 1, 3 multiplier, 4 received
 word, 5 to 8 the head word of input stream 0 to 3, 9 to 15 none. Sources for
@@ -509,22 +510,26 @@ runs, because the array has one index stream.
      - ADDR + 4i, with ADDR bits 3:0 taken as zero
      - INCR bursts of up to 16 beats of 16 bytes, never across a 4 KB boundary
    * - 1, strided
-     - ADDR + STRIDE * i, with bits 1:0 of the sum taken as zero
+     - ADDR + STRIDE * i
      - one single-beat transfer of 4 bytes for each word
    * - 2, indexed
      - ADDR + 4 * X[i], where X is the index stream at ``INDEX_SRF``
      - one single-beat transfer of 4 bytes for each word
 
-The array uses ``axi_arid`` = 0 and ``axi_awid`` = 0, ``axi_arburst`` and
-``axi_awburst`` = INCR, and expects responses in order. On the last beat of a
-unit-stride store, ``axi_wstrb`` masks the lanes past the end of the stream,
-and a unit-stride load drops those lanes. A single-beat transfer enables only
-the four bytes of its word.
+The requests of a load or store are issued in word order. The array uses
+``axi_arid`` = 0 and ``axi_awid`` = 0, ``axi_arburst`` and ``axi_awburst`` =
+INCR, and expects responses in order. On the last beat of a unit-stride
+store, ``axi_wstrb`` masks the lanes past the end of the stream, and a
+unit-stride load drops those lanes. A single-beat transfer enables only the
+four bytes of its word.
 
 A load is done, and ``STATUS.LBUSY`` clears with ``IRQ_STATUS.LDONE`` set,
 when its last word has been written to its bank. A store is done, and
 ``STATUS.SBUSY`` clears with ``IRQ_STATUS.SDONE`` set, when its last write
-response has arrived.
+response has arrived. ``SBUSY`` clears, with ``SDONE`` set, 5 cycles after the
+last B handshake. ``LBUSY`` clears, with ``LDONE`` set, 15 cycles after the
+last R handshake when no other stream moves in the load's bank, and can be
+later when one does.
 
 A response other than OKAY sets ``ERROR.AXI_READ`` or ``ERROR.AXI_WRITE``. A
 read beat with an error is written to the SRF as it came, and the stream runs
@@ -616,7 +621,8 @@ Requests that meet
    * - AXI error response
      - data as received, the stream completes, the error bit is set
    * - register request during reset
-     - held by the requester, acknowledged after reset ends
+     - held by the requester, and acknowledged as a request made in the
+       first cycle after reset ends
    * - read of ``PERF_RBEATS`` or ``PERF_WBEATS`` acknowledged at edge *a*
        and a beat accepted at edge *a* - 2 to *a*
      - the read returns the count without that beat, and the next read
@@ -639,14 +645,16 @@ the register file state reset at once. The load-store unit drains AXI first:
 
 1. An AW, W or AR transfer that is already offered stays unchanged until its
    handshake, and counts as outstanding.
-2. No new AW or AR is offered.
+2. No new AW or AR is offered. A new AR or AW can still first appear up to
+   3 cycles after ``rst_n`` goes low.
 3. The remaining beats of a write burst whose AW is offered or accepted are
    sent with ``axi_wstrb`` zero and ``axi_wlast`` on the last.
 4. R and B beats are accepted and dropped until no transfer is outstanding.
 
 Only then does the load-store unit's logic reset. The array leaves reset 8
-cycles after ``rst_n`` is high and the drain is complete. A NoC that never
-answers therefore holds the array in reset.
+cycles after ``rst_n`` is high, or 6 cycles after the last R or B handshake
+of the drain, whichever is later. A NoC that never answers therefore holds
+the array in reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``ctl_ack`` stays low, and the AXI outputs other than the drain stay low. A
@@ -668,21 +676,19 @@ Further rules
   reset stops it.
 - ``UCODE_DATA0`` to ``UCODE_DATA2`` keep their staged words after a row is
   written.
-- An indexed address is ``ADDR + 4 * X[i]`` modulo 2^32 with bits 1:0 taken
-  as zero.
+- Every address is taken modulo 2^32, with bits 1:0 of a single-beat address
+  taken as zero.
 - Unit-stride bursts are cut greedily: 16 beats, or fewer at the stream's end
   or at a 4 KB boundary.
 - A kernel that pushes fewer words than an output stream's length leaves the
   rest of that block undefined.
-- A load or store of length 0 moves nothing and is done a few cycles after
-  its start. Lengths above 2048 are undefined.
+- A load or store of length 0 moves nothing. Its busy bit clears, with its
+  done bit set, 7 cycles after the first cycle in which it reads 1. Lengths
+  above 2048 are undefined.
 - Microcode and SRF contents are not cleared by either reset.
 - A partition's status outputs follow a descriptor, microinstruction or
   command within four cycles of its input register taking it, and
   ``stat_busy`` stays high until the partition's output registers are idle.
-- After ``rst_n`` alone the array leaves reset 8 cycles after ``rst_n`` is
-  high, or 2 cycles after the load-store unit's ``stat_rst`` falls, whichever
-  is later.
 
 Partition ports
 ---------------
@@ -791,6 +797,9 @@ buffer moves exactly ``cfg_count`` words. On every lane the words of a stream
 travel in order: word *i* of a load or store stream, and index *X[i]*, use
 the lane of cluster *i* mod 4.
 
+The cluster takes a descriptor, microinstruction or credit in any cycle, with
+no minimum delay after the status output or credit that allows it.
+
 Load-store unit (``spa_lsu``), ``axi_*`` on its south edge and the rest on its
 north edge:
 
@@ -840,7 +849,7 @@ north edge:
    * - ``cmd_mode``
      - in
      - 2
-     - 0 unit stride, 1 strided, 2 indexed
+     - 0 unit stride, 1 strided, 2 indexed, 3 as 1
    * - ``cmd_addr``, ``cmd_stride``
      - in
      - 32, 32

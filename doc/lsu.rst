@@ -279,7 +279,6 @@ Behaviour where the specification is open
 
 - A command whose count is zero moves nothing and leaves the busy flags low.
   A command of a kind that is already running is ignored.
-- Mode 3 runs as strided.
 - A single write drives its word on all four lanes, and only the strobes of
   lane ``addr[3:2]`` are set.
 - Error pulses are suppressed during the drain.

@@ -170,8 +170,13 @@ at the last microinstruction.
 Kernel start and done
 ---------------------
 
-Cycle S below is the first cycle in which ``STATUS.KBUSY`` reads 1. For a
-kernel with d descriptors (streams of nonzero length):
+Cycle S below is the first cycle in which ``STATUS.KBUSY`` reads 1. The table
+holds for cluster taps that open at S. When they were already open in cycle
+S - 1, as when a load or store runs, a kernel with streams runs every step
+from S + 2 on one cycle sooner, and two cycles sooner if they were also open
+in S - 2. A kernel with no stream issues in S + 8 either way.
+
+For a kernel with d descriptors (streams of nonzero length):
 
 .. list-table::
    :header-rows: 1
@@ -201,10 +206,9 @@ kernel with d descriptors (streams of nonzero length):
    * - L + 11
      - ``KBUSY`` clear, ``IRQ_STATUS.KDONE`` set
 
-A kernel with no stream skips the descriptors and issues its first
-microinstruction in cycle S + 8. Descriptors of a load or store that are
-waiting go first, so they can delay a kernel's descriptors by up to four
-cycles.
+A kernel with no stream skips the descriptors, and the sequencer enters
+``READY`` in S + 1. Descriptors of a load or store that are waiting go first,
+so they can delay a kernel's descriptors by up to four cycles.
 
 The guards exist because a cluster's status pins show a descriptor or a
 microinstruction only some cycles after its input register takes it. The
@@ -243,7 +247,8 @@ of ``stat_ld_busy`` and every ``stat_lbusy`` are low. The store is done when,
 from 6 cycles after the command, the copy of ``stat_st_busy`` is low. The
 6 cycles cover the load-store unit's input register, at most 4 cycles to its
 status pin and the spine register. A length of zero sends no descriptor and
-no command and completes 6 cycles after the start.
+no command, and its guard is loaded at the start. Its done timing is given in
+the Lane array interface, section Further rules.
 
 Inter-cluster switch
 --------------------
