@@ -43,6 +43,12 @@ selects another stage for every level (``CHECK_STAGE=3_place``), and
 and SLVT checks read their level and pick its standard cells through the
 same procs (``scripts/level.tcl``), so both count the same cells.
 
+``make array-htree-layers`` runs the layer check of the routed H-tree on
+its own, on the top's final database or on the one that ``CHECK_INPUT``
+names. The tap report runs the same check at both corners, so it is not one
+of the own checks. The rule and its allowance are given in the top clock
+notes (Top clock, Tree layer check).
+
 Hold-buffer share
 -----------------
 
@@ -348,6 +354,26 @@ missing tool fails the test.
        the tap block on the host tap at the top, two registers in each
        partition
      - FAIL at 69.60%
+   * - H-tree layers, tree on M6 and M7
+     - a small top read from DEF: the ``clk`` port, root and trunk buffers
+       with via stacks at their pins and a 0.072 um jog on M2, and a tap
+       buffer and a delay cell whose stubs run 2 um on M2
+     - PASS, 29.505 um on M7 and 11.101 um on M6, six stacks
+   * - H-tree layers, trunk net on M4
+     - the same, with ``clk_trunk`` run on M4
+     - FAIL, 10.321 um on M4 joins two pins
+   * - H-tree layers, dip
+     - the same, with ``clk_root`` dropping to M5 for 0.6 um between pins
+     - FAIL, a piece that touches no pin
+   * - H-tree layers, long stack
+     - the same, with the stack at ``htree_root/A`` walking 1.2 um on M3
+     - FAIL, more than a via stack
+   * - H-tree layers, no routing
+     - the same, with no routed wire
+     - FAIL, three tree nets without routed wire
+   * - H-tree layers, no database
+     - a path that does not exist
+     - FAIL, cannot read
 
 Limits of the checks
 --------------------

@@ -189,16 +189,56 @@ scripts/tap_report.tcl writes the tap arrivals into the top's reports
 folder, one corner per session, and ends with a PASS or FAIL line. It
 fails when the five partition taps spread by more than 25 ps, when a spine
 tap's mean register arrival is more than 25 ps from the partitions' mean
-register arrival, or, on a globally routed database, when an H-tree guide
-longer than 1 um lies below M6. It stops with an error when a tap, a view's
-tree arcs or a clock arrival is missing. We run it as an own step of the
-ORFS make with the flow's settings::
+register arrival, or when the routed H-tree fails the layer check below.
+It stops with an error when a tap, a view's tree arcs or a clock arrival
+is missing. We run it as an own step of the ORFS make with the flow's
+settings::
 
    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/array/config.mk \
-     WORK_HOME=build/array CORNERS=slow TAP_STAGE=5_1_grt \
+     WORK_HOME=build/array CORNERS=slow TAP_STAGE=6_final \
      -f flow/steps.mk own-step STEP_SCRIPT=scripts/tap_report.tcl
 
-and again with ``CORNERS=fast``. ``TAP_STAGE`` defaults to ``4_cts``.
+and again with ``CORNERS=fast``. ``TAP_STAGE`` defaults to ``6_final``, and
+``make array-tap-report`` runs both corners. A database from before
+detailed routing has no routed wire, so the report fails on it.
+
+Tree layer check
+----------------
+
+The H-tree must stay on M6 and M7, apart from the via stacks at its pins.
+scripts/htree_layers.tcl measures this on the detailed wires of the
+database, the shapes that go to GDS, and the tap report prints its lines.
+The tree nets are the ``clk`` port's net and the output net of every
+``htree_*`` buffer. The stubs from the tap buffers (``htree_tap_*``) to the
+tap gates and the spine taps' delay chains (``htree_*_delay_*``) are left
+out, since they stay on the pin layers by design.
+
+For each net we sum the centreline length of the wire segments on each
+routing layer and count the vias on each cut layer. The wire below M6 is
+then split into connected pieces. A piece that touches exactly one pin of
+the net and holds at most 1.0 um of wire is a via stack. The check fails
+on any of these:
+
+- a tree net without routed wire,
+- a piece below M6 that joins two pins, touches none, or holds more than
+  1.0 um,
+- wire or vias above M7, special wiring on a tree net, or a pin that the
+  wire does not reach.
+
+Each fault is listed with its net and pins, and each of its segments with
+layer, length and end points. The 1.0 um allowance covers a stack that
+the router drops from an M6 wire shared between two pins. We tried the
+measurement on the flow's small example design (gcd), rerouted with its
+clock layers on M6 and M7. There the longest stack held 0.98 um, 0.9 um of
+it on M3 and M5. The wire length and via count of each of its 431 routed
+nets matched a separate reading of the DEF that it wrote.
+
+The check runs on its own, on the top's final database or on any other::
+
+   make array-htree-layers CHECK_INPUT=path/to/6_final.odb
+
+It prints the same lines as the tap report, prefixed with
+``htree_layers array:``, and one PASS or FAIL line.
 
 Trial
 -----
@@ -225,8 +265,10 @@ The second trial used views written by the flow's own view step from the
 partitions' clock tree databases: the cluster's from its run 5 placement
 and the load-store unit's from a later placement with the same ports. Its
 ``clk`` pin then presents 4.5 fF. The figures below are from the tap
-report on its globally routed database (``TAP_STAGE=5_1_grt``), with the
-scripts as committed, in ps.
+report on its globally routed database (``TAP_STAGE=5_1_grt``), in ps. The
+guide row comes from the global-route guides, which the report measured at
+that time. That database has no routed wire, and the present report fails
+on it.
 
 .. list-table::
    :header-rows: 1
@@ -431,5 +473,7 @@ Open points
 - The tree builder used BUFx24 for every spine tree buffer and added dummy
   loads to balance them (201 buffers and 147 dummy loads in the trial). A
   smaller buffer list was not tried.
-- Detailed routing of the top has not been run, so the M6 and M7 figures
-  are from global routing guides only.
+- The layer check has not yet been run on a routed top database, so the
+  M6 and M7 figures above are from global-route guides only. The 1.0 um
+  stack allowance rests on one small trial. A longer stack on the top fails
+  the check and is listed with its location.

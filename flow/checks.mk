@@ -11,13 +11,15 @@ CHECKS = build/checks
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 
 check_input = $(or $(CHECK_INPUT),build/$(1)/results/asap7/$(1)/base/$(CHECK_STAGE).odb)
+# The partitions' abstracts that the top's database reads.
+CHECK_VIEWS ?= build/array/views
 
 # A failure to run (a crash, a missing line) prints its own FAIL line, so
 # that every check ends in exactly one verdict.
 define run_check
 @mkdir -p $(CHECKS)/$(1)
 @CHECK_LEVEL=$(1) CHECK_TOP=spa_$(1) CHECK_INPUT=$(call check_input,$(1)) \
-  CHECK_LEFS="$(if $(filter array,$(1)),build/array/views/cluster.lef build/array/views/lsu.lef)" \
+  CHECK_LEFS="$(if $(filter array,$(1)),$(CHECK_VIEWS)/cluster.lef $(CHECK_VIEWS)/lsu.lef)" \
   PLATFORM_DIR=$(KIT_DIR) $(OPENROAD) -no_splash -threads 1 -exit scripts/check_$(2).tcl \
   > $(CHECKS)/$(1)/$(2).log 2>&1; \
   status=$$?; \
@@ -48,6 +50,24 @@ cluster-util lsu-util: %-util:
 	$(call run_check,$*,utilization,utilization)
 
 .PHONY: cluster-util lsu-util
+
+# H-TREE LAYERS
+# The routed wire of the top's H-tree nets by layer, as the tap report
+# measures it, on its own and on any database.
+array-htree-layers:
+	@mkdir -p $(CHECKS)/array
+	@CHECK_LEVEL=array CHECK_INPUT=$(call check_input,array) \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/htree_layer_check.tcl > $(CHECKS)/array/htree_layers.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL|htree_layers )' $(CHECKS)/array/htree_layers.log; \
+	  if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS)/array/htree_layers.log; then \
+	    echo "FAIL htree_layers array: openroad stopped with status $$status (see $(CHECKS)/array/htree_layers.log)"; \
+	  elif [ $$status -eq 0 ] && ! grep -q '^PASS' $(CHECKS)/array/htree_layers.log; then \
+	    echo "FAIL htree_layers array: no verdict (see $(CHECKS)/array/htree_layers.log)"; status=1; \
+	  fi; \
+	  exit $$status
+
+.PHONY: array-htree-layers
 
 # IDLE POWER
 # The bench is built with a trace of time windows (scripts/idle_power).

@@ -5,7 +5,7 @@ if {[llength $::env(CORNERS)] != 1} {
   error "tap_report: load one corner (CORNERS=slow or CORNERS=fast), not '$::env(CORNERS)'"
 }
 set corner $::env(CORNERS)
-set stage [expr {[info exists ::env(TAP_STAGE)] ? $::env(TAP_STAGE) : "4_cts"}]
+set stage [expr {[info exists ::env(TAP_STAGE)] ? $::env(TAP_STAGE) : "6_final"}]
 load_design $stage.odb $stage.sdc
 
 set block [ord::get_db_block]
@@ -101,36 +101,10 @@ foreach entry $spine_taps {
 }
 
 # TREE ROUTING
-# Guide lengths of the H-tree nets by layer, once the database is globally
-# routed. A guide of one routing cell is a via stack at a pin, and a longer
-# one below M6 is a wire off the clock layers. The stubs from the tap
-# buffers to the tap gates are left out.
-set tree_nets [list [[$block findBTerm clk] getNet]]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match htree_* $name] && ![string match *_delay_* $name] && ![string match htree_tap_* $name]} {
-    lappend tree_nets [[$inst findITerm Y] getNet]
-  }
-}
-set layer_length [dict create]
-set guides 0
-set off_layer {}
-set dbu [$block getDbUnitsPerMicron]
-foreach net $tree_nets {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set layer [[$guide getLayer] getName]
-    set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
-    if {![dict exists $layer_length $layer]} {
-      dict set layer_length $layer 0.0
-    }
-    dict set layer_length $layer [expr {[dict get $layer_length $layer] + $length}]
-    if {$layer ni {M6 M7} && $length > 1.0} {
-      lappend off_layer [format "%s %.1f um on %s" [$net getName] $length $layer]
-    }
-    incr guides
-  }
-}
+# The routed wire of the H-tree nets by layer, from the database's wires.
+# Before detailed routing there is none, and the report fails.
+source [file join [file dirname [info script]] htree_layers.tcl]
+set tree_layers [htree_layers $block [htree_nets $block]]
 
 set limit 25.0
 set failures {}
@@ -165,18 +139,8 @@ foreach entry $spine_taps {
 lappend lines ""
 lappend lines [format "estimate from the views: insertion %.1f ps, skew %.1f ps (flat timing is the measure)" \
   $latest [expr {$latest - $earliest}]]
-if {$guides} {
-  set lengths [lmap {layer length} $layer_length {format "%s %.0f um" $layer $length}]
-  lappend lines "H-tree guides on [llength $tree_nets] nets: [join $lengths {, }]"
-  foreach wire $off_layer {
-    lappend lines "H-tree wire off M6 and M7: $wire"
-  }
-  if {[llength $off_layer]} {
-    lappend failures "[llength $off_layer] H-tree guides off M6 and M7"
-  }
-} else {
-  lappend lines "H-tree guides: none, the database is not globally routed"
-}
+lappend lines {*}[htree_layer_lines $block $tree_layers]
+lappend failures {*}[htree_layer_failures $tree_layers]
 if {[llength $failures]} {
   lappend lines "FAIL tap arrivals at $corner: [join $failures {, }]"
 } else {

@@ -184,3 +184,182 @@ def test_idle_power_fails_with_always_on_registers():
     assert float(match.group(1)) > 15.0
     assert "idle_power array idle spa_tb/dut: cells" in result.stdout
     assert "14 of 14 registers" in result.stdout
+
+
+# H-TREE LAYERS
+# A small top on a 40 um die: the clk port on M5 at the north edge, the root
+# and trunk buffers, one tap buffer and one spine delay cell. The stubs from
+# the tap buffer and the delay cell run 2 um on M2 and must be left out. A
+# BUFx4 has its A pin at x 0.027 um and its Y pin at x 0.348 um, both
+# 0.135 um above the cell's origin. DEF units are nm.
+
+HTREE_CELLS = {"htree_root": (20000, 30240), "htree_trunk": (20000, 10260),
+               "htree_tap_cluster_0": (10000, 10260), "htree_host_delay_1": (30000, 10260)}
+
+
+def pin(cell, name):
+    x, y = HTREE_CELLS[cell]
+    return x + (27 if name == "A" else 348), y + 135
+
+
+def stack(point, top="M6"):
+    x, y = point
+    layers = ["M1", "M2", "M3", "M4", "M5", "M6"]
+    steps = []
+    for lower, upper in zip(layers, layers[1:]):
+        if layers.index(lower) >= layers.index(top):
+            break
+        steps.append(f"NEW {lower} ( {x} {y} ) VIA{lower[1]}{upper[1]}")
+    return steps
+
+
+def htree_routes(case):
+    root_a, root_y = pin("htree_root", "A"), pin("htree_root", "Y")
+    trunk_a, trunk_y = pin("htree_trunk", "A"), pin("htree_trunk", "Y")
+    tap_a, tap_y = pin("htree_tap_cluster_0", "A"), pin("htree_tap_cluster_0", "Y")
+    delay_y = pin("htree_host_delay_1", "Y")
+    jog = (trunk_a[0] + 72, trunk_a[1])
+    clk_root = [f"NEW M6 ( {root_y[0]} {root_y[1]} ) ( 20600 * ) VIA67"]
+    if case == "dip":
+        clk_root += ["NEW M7 ( 20600 30375 ) ( * 20400 ) VIA67", "NEW M6 ( 20600 20400 ) VIA56",
+                     "NEW M5 ( 20600 20400 ) ( * 19800 ) VIA56", "NEW M6 ( 20600 19800 ) VIA67",
+                     f"NEW M7 ( 20600 19800 ) ( * {trunk_a[1]} ) VIA67"]
+    else:
+        clk_root += [f"NEW M7 ( 20600 30375 ) ( * {trunk_a[1]} ) VIA67"]
+    clk_root += [f"NEW M6 ( 20600 {trunk_a[1]} ) ( {jog[0]} * )", *stack(root_y),
+                 f"NEW M1 ( {trunk_a[0]} {trunk_a[1]} ) VIA12", f"NEW M2 ( {trunk_a[0]} {trunk_a[1]} ) ( {jog[0]} * ) VIA23",
+                 *stack(jog)[2:]]
+    if case == "m4":
+        clk_trunk = [f"NEW M4 ( {trunk_y[0]} {trunk_y[1]} ) ( {tap_a[0]} * )", *stack(trunk_y, "M4"),
+                     *stack(tap_a, "M4")]
+    else:
+        clk_trunk = [f"NEW M6 ( {trunk_y[0]} {trunk_y[1]} ) ( {tap_a[0]} * )", *stack(trunk_y), *stack(tap_a)]
+    clk = ["NEW M5 ( 20000 39958 ) ( * 39900 ) VIA56", "NEW M6 ( 20000 39900 ) VIA67"]
+    if case == "walk":
+        landing = (root_a[0], root_a[1] + 1200)
+        clk += [f"NEW M7 ( 20000 39900 ) ( * {landing[1]} ) VIA67",
+                f"NEW M6 ( 20000 {landing[1]} ) ( {landing[0]} * )", *stack(root_a, "M3"),
+                f"NEW M3 ( {root_a[0]} {root_a[1]} ) ( * {landing[1]} )", *stack(landing)[2:]]
+    else:
+        clk += [f"NEW M7 ( 20000 39900 ) ( * {root_a[1]} ) VIA67",
+                f"NEW M6 ( 20000 {root_a[1]} ) ( {root_a[0]} * )", *stack(root_a)]
+    return {
+        "clk": clk,
+        "clk_root": clk_root,
+        "clk_trunk": clk_trunk,
+        "clk_tap_cluster_0": [f"NEW M1 ( {tap_y[0]} {tap_y[1]} ) VIA12",
+                              f"NEW M2 ( {tap_y[0]} {tap_y[1]} ) ( {tap_y[0] + 2000} * )"],
+        "clk_host_delay_1": [f"NEW M1 ( {delay_y[0]} {delay_y[1]} ) VIA12",
+                             f"NEW M2 ( {delay_y[0]} {delay_y[1]} ) ( {delay_y[0] + 2000} * )"],
+    }
+
+
+def htree_database(case):
+    folder = scratch(f"htree_{case}")
+    connections = {"clk": "( PIN clk ) ( htree_root A )",
+                   "clk_root": "( htree_root Y ) ( htree_trunk A )",
+                   "clk_trunk": "( htree_trunk Y ) ( htree_tap_cluster_0 A )",
+                   "clk_tap_cluster_0": "( htree_tap_cluster_0 Y )",
+                   "clk_host_delay_1": "( htree_host_delay_1 Y )"}
+    routes = htree_routes(case)
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN spa_array ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 40000 40000 ) ;",
+             f"COMPONENTS {len(HTREE_CELLS)} ;"]
+    lines += [f"  - {name} BUFx4_ASAP7_75t_R + PLACED ( {x} {y} ) N ;" for name, (x, y) in HTREE_CELLS.items()]
+    lines += ["END COMPONENTS", "PINS 1 ;",
+              "  - clk + NET clk + DIRECTION INPUT + USE CLOCK + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) "
+              "+ PLACED ( 20000 39958 ) N ;", "END PINS", f"NETS {len(connections)} ;"]
+    for net, pins in connections.items():
+        lines.append(f"  - {net} {pins} + USE CLOCK")
+        if case != "unrouted":
+            first, *rest = routes[net]
+            lines.append("    + ROUTED " + first[len("NEW "):])
+            lines += [f"    {step}" for step in rest]
+        lines.append("  ;")
+    lines += ["END NETS", "END DESIGN"]
+    (folder / "htree.def").write_text("\n".join(lines) + "\n")
+    script = folder / "htree.tcl"
+    script.write_text(
+        f"read_lef {KIT}/lef/asap7_tech_1x_201209.lef\n"
+        f"read_lef {KIT}/lef/asap7sc7p5t_28_R_1x_220121a.lef\n"
+        f"read_def {folder / 'htree.def'}\n"
+        f"write_db {folder / 'htree.odb'}\n")
+    result = subprocess.run(["openroad", "-no_splash", "-exit", str(script)], cwd=ROOT,
+                            capture_output=True, text=True, timeout=300)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "ERROR" not in result.stdout, result.stdout
+    return (folder / "htree.odb").relative_to(ROOT)
+
+
+def htree_check(case):
+    tools_present()
+    database = htree_database(case)
+    command = ["make", "--no-print-directory", "-f", "flow/checks.mk", "array-htree-layers",
+               f"CHECK_INPUT={database}", f"CHECKS={database.parent}"]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    verdicts = [line for line in result.stdout.splitlines() if re.match(r"^(PASS|FAIL) ", line)]
+    assert len(verdicts) == 1, result.stdout + result.stderr
+    return result.returncode, verdicts[0], result.stdout
+
+
+def layer_wire(output):
+    return {match.group(1): float(match.group(2))
+            for match in re.finditer(r"^htree_layers array: (M\d) +([0-9.]+) +\d+$", output, re.M)}
+
+
+def test_htree_layers_pass_on_m6_and_m7():
+    status, verdict, output = htree_check("good")
+    assert status == 0, output
+    assert verdict.startswith("PASS htree_layers array: 3 nets on M6 and M7"), verdict
+    assert "H-tree routed wire on 3 nets: clk, clk_root, clk_trunk" in output
+    wire = layer_wire(output)
+    # M7 runs down from the port and from the root, M6 joins them to the pins
+    assert wire["M7"] == pytest.approx(9.525 + 19.98, abs=0.002), output
+    assert wire["M6"] == pytest.approx(0.027 + 0.252 + 0.501 + 10.321, abs=0.002), output
+    assert wire["M5"] == pytest.approx(0.058, abs=0.002), output
+    assert wire["M2"] == pytest.approx(0.072, abs=0.002), output
+    assert wire["M4"] == 0.0
+    assert "6 via stacks at pins, 0.130 um, longest 0.072 um (limit 1.0 um)" in output
+
+
+def test_htree_layers_fail_on_m4_run():
+    status, verdict, output = htree_check("m4")
+    assert status != 0
+    assert verdict.startswith("FAIL htree_layers array: 1 H-tree faults off M6 and M7"), verdict
+    assert "clk_trunk 10.321 um below M6 joins pins htree_tap_cluster_0/A, htree_trunk/Y" in output
+    assert "clk_trunk M4 10.321 um from (20.348, 10.395) to (10.027, 10.395)" in output
+    assert layer_wire(output)["M4"] == pytest.approx(10.321, abs=0.002)
+
+
+def test_htree_layers_fail_on_dip_away_from_pins():
+    status, verdict, output = htree_check("dip")
+    assert status != 0
+    assert verdict.startswith("FAIL htree_layers array: 1 H-tree faults off M6 and M7"), verdict
+    assert "clk_root 0.600 um below M6 near (20.600, " in output
+    assert "clk_root M5 0.600 um from (20.600, 20.400) to (20.600, 19.800)" in output
+
+
+def test_htree_layers_fail_on_long_stack():
+    status, verdict, output = htree_check("walk")
+    assert status != 0
+    assert verdict.startswith("FAIL htree_layers array: 1 H-tree faults off M6 and M7"), verdict
+    assert "clk 1.200 um below M6 at pin htree_root/A, more than a via stack (1.0 um)" in output
+    assert "clk M3 1.200 um from (20.027, 30.375) to (20.027, 31.575)" in output
+
+
+def test_htree_layers_fail_without_routing():
+    status, verdict, output = htree_check("unrouted")
+    assert status != 0
+    assert verdict.startswith("FAIL htree_layers array: 3 H-tree nets without routed wire"), verdict
+    for net in ("clk", "clk_root", "clk_trunk"):
+        assert f"H-tree net without routed wire: {net}" in output
+
+
+def test_htree_layers_fail_without_database():
+    tools_present()
+    command = ["make", "--no-print-directory", "-f", "flow/checks.mk", "array-htree-layers",
+               "CHECK_INPUT=build/checks/tests/none/6_final.odb", "CHECKS=build/checks/tests/none"]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    assert result.returncode != 0
+    assert result.stdout.strip().splitlines()[-1] == \
+        "FAIL htree_layers array: cannot read build/checks/tests/none/6_final.odb as a database", result.stdout
