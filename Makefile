@@ -67,3 +67,4 @@ include flow/signoff.mk
 include flow/eco.mk
 include flow/array_eco.mk
 include flow/array_eco_checks.mk
+include flow/lsu_eco.mk

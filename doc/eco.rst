@@ -1,34 +1,46 @@
 Release 1.4 change
 ==================
 
-Release 1.4 is the top of release 1.3 with two read-only registers added to
-the register port, ``PERF_RBEATS`` and ``PERF_WBEATS``, which count the AXI
-data beats of the last load and store (interface specification, Beat
-counters). Release 1.3 is signed off, so the change is made as an ECO on its
-final database. The partitions, their databases, views and sign-off are
-those of release 1.3, and ``make`` still builds release 1.3 exactly.
+Release 1.4 is release 1.3 with two changes, each made as an ECO on a
+signed-off final database, since release 1.3 is signed off:
+
+- The top gains two read-only registers on the register port,
+  ``PERF_RBEATS`` and ``PERF_WBEATS``, which count the AXI data beats of the
+  last load and store (interface specification, Beat counters).
+- The load-store unit's count of outstanding writes grows from 8 to 12 bits
+  (Load-store unit write count, below), so that a store is done, and a
+  reset drain ends, only when every write response has arrived however many
+  the NoC leaves unanswered (interface specification, Loads and stores and
+  Resets).
+
+The cluster is that of release 1.3, and ``make`` still builds release 1.3
+exactly. The changed top reads the changed unit's views.
 
 Sources
 -------
 
-The RTL and testbench of release 1.3 stay as they are. The change is a pair
-of patches in eco/, which ``make eco-sources`` applies to a copy of rtl/ and
-tb/ in build/eco/src, with a design.json that names the copies
-(scripts/eco_design.py).
+The RTL and testbench of release 1.3 stay as they are. The changes are
+patches in eco/, which ``make eco-sources`` applies in this order to a copy
+of rtl/ and tb/ in build/eco/src, with a design.json and a designs/lsu.json
+that name the copies (scripts/eco_design.py).
 
-- eco/rtl.patch adds the two counters to ``spa_host``. Two strobe registers
+- eco/rtl.patch adds the two beat counters to ``spa_host``. Two strobe registers
   take ``axi_rvalid & axi_rready`` and ``axi_wvalid & axi_wready`` from the
   top's ports, and two 12-bit counters count the strobes. A started load or
   store clears its counter. The read mux returns them at 0x062 and 0x063.
 - eco/tb.patch adds the testbench's checks of both registers (Top-level
   testbench, Release 1.4 checks).
+- eco/lsu_rtl.patch widens ``aw_outstanding`` in ``spa_lsu_wr`` to 12 bits.
+- eco/lsu_tb.patch adds the testbench's checks of stores with slow write
+  responses (Top-level testbench, Release 1.4 checks).
 
-``make array-eco-netlist`` synthesizes the patched copy as the top's flow
-synthesizes release 1.3. That netlist is the reference of sign-off's
-equivalence check on the changed database.
+``make array-eco-netlist`` and ``make lsu-eco-netlist`` synthesize the
+patched copy as the top's and the unit's flows synthesize release 1.3. Those
+netlists are the references of sign-off's equivalence checks on the changed
+databases.
 
-Database change
----------------
+Top database change
+-------------------
 
 Release 1.3 reads zero at 0x062 and 0x063, so the read data register's
 ``D`` takes the new counts with an OR, behind the decode of those two
@@ -72,8 +84,13 @@ its strobe register at the north edge. The path has the cycle less the AXI
 input budget of 560 ps, and the inputs are timed from the mean clock
 arrival, as every AXI input is.
 
-Size of the change
-------------------
+The top's ECO reads the partitions through views written from the changed
+unit's final database and the cluster's of release 1.3 (``make
+lsu-eco-views``, into build/array_eco/views), and its GDS takes the changed
+unit's GDS.
+
+Size of the top change
+----------------------
 
 These bounds are sign-off's goals for the changed top
 (signoff/array_eco.toml).
@@ -101,3 +118,73 @@ These bounds are sign-off's goals for the changed top
        ``D``), about 60 release nets with wiring over the new cells, the
        nets of the hold repair, and the neighbours that the router moves to
        clear its markers
+
+Load-store unit write count
+---------------------------
+
+A strided or indexed store issues one AW for each of up to 2,048 words, and
+neither AXI4 nor the specification limits how many writes the NoC may leave
+unanswered. Release 1.3 counted the writes offered and not yet answered in 8
+bits, so with 256 or more unanswered the count wrapped to zero: the store was
+reported done early, and after ``rst_n`` the drain ended with writes
+outstanding. Release 1.4 counts them in 12 bits, which holds every write of
+the longest store. Nothing else in the unit changes.
+
+The reads need no change. Each AR takes at least one entry of the 128-entry
+load buffer when it is issued, and a single read also takes one of the 16
+slots of the lane tag FIFO, so at most 128 reads are outstanding, which the
+8-bit ``ar_outstanding`` holds (Load-store unit internals, Load path).
+
+Release 1.3's 8-bit count still counts modulo 256, so the database keeps it
+and gains the top four bits beside it. eco/lsu/spa_lsu_wr_count_patch.v
+holds exactly the logic that the database gains: four registers, which step
+up when the low byte wraps from 255 on an offered AW without a response and
+down when it wraps from 0 on a response without an AW, and an AND that lets
+the empty term through only while the four bits are zero. The empty term is
+the AND of the low byte's zero test and the AW queue's empty flag
+(``u_wr/_1646_``), whose two loads are the store's done condition and the
+unit's ``idle`` output, so both see the whole count. The flow's own
+synthesis maps the patch to 47 cells, 4 of them flops (``make
+lsu-eco-patch``). Its inputs are nets of the release database: the ``QN`` of
+``aw_outstanding[7:0]``, of the AW queue's ``offered`` register, of
+``b_valid`` and of ``b_ready``, the unit's logic reset and the empty term.
+
+``make lsu-eco`` takes the unit's final database (after its clock ECO, hold
+ECO and threshold swaps) through two flow variants of build/lsu, as the top's
+ECO does: ``eco`` (flow/lsu_eco/eco.tcl) places, clocks, stitches and routes
+the patch, and ``ecohold`` runs the release's slew, capacitance and hold
+repair, then the final report and GDS. The four registers take the names
+that the patched RTL gives them (``aw_outstanding[11:8]``), join the clock
+leaf of the nearest register of the low byte, and go into the chain link
+nearest to them. The final stage of these variants connects supplies only
+(flow/lsu_eco/final_connect.tcl), because the release's threshold swaps
+are already in its final database.
+
+Size of the unit change
+-----------------------
+
+These bounds are sign-off's goals for the changed unit
+(signoff/lsu_eco.toml).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - reason
+   * - cells added
+     - 150
+     - the patch's 47 cells, a few buffers on its nets, and the hold delay
+       that the release's repair may add on the four new registers and the
+       paths through the empty term, with room for the patch again
+   * - cells moved, cells removed
+     - 0
+     - a release cell that had to move would show that the patch could not
+       be placed beside its logic
+   * - nets rerouted
+     - 300
+     - about 50 patch nets, about 15 release nets with a new pin (the low
+       byte's ``QN``, the offer and response ``QN``, the reset, scan enable,
+       clock leaf, the empty term and the chain link), the release nets
+       with wiring over the new cells, the nets of the hold repair, and the
+       neighbours that the router moves to clear its markers

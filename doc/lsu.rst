@@ -140,6 +140,9 @@ cycle.
    * - W beats from buffer read to handshake
      - 4
      - W queue
+   * - writes offered and not yet answered
+     - 2,048
+     - store length, one AW for each word of a strided or indexed store
 
 A burst enters the open burst FIFO only when its AW is offered at the pins.
 The W read takes bursts from that FIFO, one beat per cycle. A unit-stride beat
@@ -148,8 +151,11 @@ the stream's last beat. A single write reads the entry of its word, puts the
 word on all four lanes and enables the four bytes of lane ``addr[3:2]``.
 
 A store is done when its generator has issued every AW, the AW queue is empty
-and every B response has come back. A B response other than OKAY pulses
-``stat_wr_err``.
+and every B response has come back. The count of writes outstanding
+(``aw_outstanding``) has 12 bits in release 1.4 (eco/lsu_rtl.patch on the
+frozen RTL), so it holds the 2,048 writes of the
+longest store with none answered. Nothing stops the AW issue while
+responses are due. A B response other than OKAY pulses ``stat_wr_err``.
 
 AXI channels at the pins
 ------------------------

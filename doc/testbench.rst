@@ -381,15 +381,15 @@ Readings of the specification
   reset is asserted.
 - A request held through a reset counts as made in the cycle in which the
   array leaves reset, so its ack comes 3 cycles after that at the soonest.
-- After ``rst_n`` alone the array leaves reset 8 cycles after release, or 2
-  cycles after the load-store unit's ``stat_rst`` falls, whichever is later
-  (*Lane array interface*, section *Further rules*). ``stat_rst`` is not a
-  port, so the bench bounds the exit by the drain it sees: no ack before 3
-  cycles after the drain ends, and an ack within 15 cycles of the later of
-  release and drain. The drain is complete in the first cycle in which
-  nothing is outstanding. The RTL acknowledges the held request 8 cycles
-  after the drain when the drain outlasts the pulse, and exactly 11 cycles
-  after release otherwise.
+- After ``rst_n`` alone the array leaves reset 8 cycles after ``rst_n`` is
+  high, or 6 cycles after the last R or B handshake of the drain, whichever
+  is later (*Lane array interface*, section *Resets*). The bench's cases
+  bound the exit by the drain they see rather than checking that figure: no
+  ack before 3 cycles after the drain ends, and an ack within 15 cycles of
+  the later of release and drain. The drain is complete in the first cycle
+  in which nothing is outstanding. The RTL acknowledges the held request 8
+  cycles after the drain when the drain outlasts the pulse, and exactly 11
+  cycles after release otherwise.
 - ``PERF_CYCLES`` counts both the first and the last microinstruction, so a
   kernel without stalls has ``PERF_CYCLES`` equal to ``PERF_UOPS``.
 - Loop ends and the kernel end are compared on all nine bits, and a loop
@@ -491,9 +491,12 @@ Limits
   at a chosen point of a strided or indexed stream, such as the cycle in
   which one index word is in the spine, can only be hit by a sweep of
   ``WAIT`` lengths, and no case holds such a sweep.
-- The bench checks only an upper bound on the exit from a ``rst_n`` reset
-  that outlasts its pulse (15 cycles from the drain to the ack), because
-  the exact exit time depends on ``stat_rst``, which is not a port.
+- In the cases the bench checks only bounds on the exit from a ``rst_n``
+  reset that outlasts its pulse (3 to 15 cycles from the drain to the ack),
+  not the exact exit 6 cycles after the last R or B handshake that the
+  specification gives. Only the release 1.4 check of a held read after
+  unanswered writes (*Unanswered writes*) holds the ack to that exit, in
+  one case.
 - A microcode write refused because its macro is active still enters the
   bench's copy of the microcode. This affects only the figures of a run
   that both measures a window and makes such a write, which no case does.
@@ -502,11 +505,13 @@ Release 1.4 checks
 ------------------
 
 Release 1.4 adds the read-only registers ``PERF_RBEATS`` and ``PERF_WBEATS``
-(*Lane array interface*, section *Beat counters*). Its bench is this bench
-with the patch ``eco/tb.patch``, which ``make eco-sources`` applies to the
-copy in ``build/eco/src``. The cases are those of release 1.3. The bench
-already has the twelve runs that sign-off allows, so the new checks run
-inside the existing cases, on their own loads, stores and resets.
+(*Lane array interface*, section *Beat counters*) and widens the load-store
+unit's count of unanswered writes to 12 bits. Its bench is this bench with
+the patches ``eco/tb.patch`` and ``eco/lsu_tb.patch``, which ``make
+eco-sources`` applies to the copy in ``build/eco/src`` after the RTL
+patches. The cases are those of release 1.3. The bench already has the
+twelve runs that sign-off allows, so the new checks run inside the existing
+cases, on their own loads, stores and resets, or after a case has ended.
 
 Beat counts
 ~~~~~~~~~~~
@@ -763,3 +768,237 @@ Limits
   certain.
 - The microinstruction probe runs on RTL only and outside sign-off, as
   explained above, and only on the runs that start kernels.
+
+Unanswered writes
+~~~~~~~~~~~~~~~~~
+
+A store is done when its last write response has arrived, and ``SBUSY``
+clears with ``SDONE`` set 5 cycles after the last B handshake (*Lane array
+interface*, section *Loads and stores*). After ``rst_n`` alone the
+load-store unit takes R and B beats until no transfer is outstanding, and
+the array leaves reset 8 cycles after ``rst_n`` is high or 6 cycles after
+the last R or B handshake of the drain, whichever is later (section
+*Resets*). Neither AXI4 nor the
+specification limits how many writes the NoC may leave unanswered, and a
+strided or indexed store issues one AW for each of up to 2,048 words.
+
+We test this with three stores that the bench itself starts after ``END``
+of two cases, once the memory image has been compared. Each is a strided
+store (mode 1) from SRF bank 1 row 0 to 0x41000000, above the decoded 1 MiB,
+so its writes are dropped and answered DECERR and the compared image stays
+as it was. Before each start the bench clears ``IRQ_STATUS`` and ``ERROR``
+and sets ``IRQ_ENABLE`` to 0x4. For these stores the memory holds
+``AWREADY`` and ``WREADY`` high and gives each B response a fixed number of
+cycles after the handshake of its AW (``spa_axi_mem`` input
+``response_delay``, zero in every other part of a run, where B follows the
+stall pattern as before). The AXI stall level is 0 from the first of these
+stores on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - store
+     - B after AW
+     - event
+   * - ``strided``
+     - 256 words, stride 8
+     - 712 cycles
+     - none
+   * - ``strided``
+     - 2,048 words, stride 8
+     - 2,300 cycles
+     - none
+   * - ``reset_rst``
+     - 256 words, stride 16
+     - 1,200 cycles
+     - ``rst_n`` low for 3 cycles once all 256 AWs are accepted (``EVENT 3``
+       with argument 0x38), with a read of ``ID`` requested in the second
+       cycle of the pulse and held
+
+The bench counts AW and B handshakes from the start of each store. It
+checks:
+
+- Every store makes one AW for each word, and all of them are unanswered at
+  one time. A design whose AWs came too slowly for that would fail here
+  instead of passing untested.
+- ``ctl_irq`` is low at every edge before the fifth edge after the last B
+  handshake and high at that edge.
+- In ``strided`` the bench reads ``STATUS`` and ``IRQ_STATUS`` in turn, one
+  read every 4 cycles, until shortly before the last B is due. A read
+  acknowledged before the fifth edge after the last B handshake must show
+  ``SBUSY`` set and ``SDONE`` clear, and a read first sampled at that edge or
+  later must show ``SBUSY`` clear and ``SDONE`` set. Around the due edge one
+  register is read twice, timed from the last AW and the memory's delay so
+  that the first read is acknowledged at the edge before and the second is
+  first sampled at the edge itself (``STATUS`` for the 256-word store,
+  ``IRQ_STATUS`` for the 2,048-word one). The reads then go on in turn until
+  ``SBUSY`` reads clear.
+- In ``reset_rst`` the held read must return the ``ID`` value and be
+  acknowledged 9 to 13 cycles after the 256th B handshake, that is 3 to 7
+  cycles after the array leaves reset. After the acknowledge, a B handshake
+  without an AW made since then fails the run, because it answers a write
+  that the array no longer has outstanding. The checks of ``EVENT 3`` apply
+  as in the cases.
+
+We read "5 cycles after the last B handshake" in the port's terms, as for
+``ctl_irq``: the change is first seen at the fifth edge after the edge of
+the handshake. A held request counts as first sampled at the edge at which
+the array leaves reset. The 2,048-word store takes the count through every
+value from 0 to 2,048 and back, so each of its twelve bits rises and falls.
+
+Results
+^^^^^^^
+
+These are the results of ``signoff run`` with a copy of
+``signoff/lsu_eco.toml`` whose design is rtl/ and tb/ of commit dfe0fc5 with
+the four patches applied (``--only design,bench``, Verilator 5.046). All
+twelve runs passed, and so did the same runs of the top's configuration
+(``signoff/array_eco.toml``) on the same copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles (``eco/tb.patch`` alone)
+     - store
+     - last B to ``ctl_irq`` high
+     - reads around the due edge
+     - last B to held ``ID`` acknowledge
+   * - ``strided``
+     - 8,520 (3,032)
+     - 256 words
+     - 5
+     - ``SBUSY`` set, then clear
+     -
+   * - ``strided``
+     -
+     - 2,048 words
+     - 5
+     - ``SDONE`` clear, then set
+     -
+   * - ``reset_rst``
+     - 4,953 (3,408)
+     - 256 words
+     -
+     -
+     - 9
+
+A Verilator build of the same copy outside sign-off also passed every run
+at each stall level from 0 to 3 (``+stall=N``), and from random start
+values (``+verilator+rand+reset+2``, seeds 1 to 3) and from all ones (96
+runs).
+
+Coverage and mutants of the load-store unit with the same configuration and
+copy (``--only design,bench,coverage,mutants``): lines 314 of 314, branches
+186 of 187 (the drain's ``HOLD`` state is never reached while ``rst_n`` is
+still low), 28 of 30 mutants caught over all modules (2 proved equivalent,
+1 set aside) and 19 of 20 in control logic. The draw holds no mutant of the
+write count. The three survivors are of the kinds listed under
+*Verification*, section *Mutants*: two terms of the unit's ``stat_busy``
+(``credits_home`` of the read side stuck at 0, and ``store_empty[0]`` of
+the lanes inverted) and the single-write flag of the W format stage loading
+without a read.
+
+Checks seen to fail
+^^^^^^^^^^^^^^^^^^^
+
+Without ``eco/lsu_rtl.patch``, that is with the release 1.3 write count of 8
+bits, the same ``signoff run`` on a copy patched with the other three
+patches failed ``strided`` and ``reset_rst`` and passed the other ten runs.
+``strided``:
+
+.. code-block:: text
+
+   ERROR cycle 3356: command 152: IRQ_STATUS.SDONE reads 1 with 0 of the store's 256 write responses received
+   ERROR cycle 3360: command 152: STATUS.SBUSY reads 0 with 0 of the store's 256 write responses received
+   ERROR cycle 4072: command 152: ctl_irq rose 708 cycles before the store's last write response
+   ERROR cycle 6200: command 152: IRQ_STATUS.SDONE reads 1 with 0 of the store's 2048 write responses received
+   ERROR cycle 6204: command 152: STATUS.SBUSY reads 0 with 0 of the store's 2048 write responses received
+   ERROR cycle 8500: command 152: ctl_irq rose 2296 cycles before the store's last write response
+
+``reset_rst``:
+
+.. code-block:: text
+
+   ERROR cycle 3738: ctl: acknowledge while the array is in reset, or sooner after it than a new request allows
+   ERROR cycle 3738: ctl: acknowledge 3739 cycles after the array should have left reset, latest allowed is 7
+   ERROR cycle 3739: command 186: ID read held through the reset acknowledged with 0 of the store's 256 write responses received
+   ERROR cycle 4944: command 186: 256 B responses arrived after the array left reset with no write outstanding, the first at cycle 4668
+
+The other checks were made to fail on scratch copies outside the
+repository, built with Verilator outside sign-off and run on ``strided``
+and ``reset_rst`` (the eight count copies on all twelve runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - runs that fail
+     - first failure
+   * - RTL copy, one of bits 8 to 11 of the write count stuck at 0
+     - ``strided``, and ``reset_rst`` for bit 8
+     - for bits 9 to 11, ``SDONE`` reads 1 with 0 of the 2,048-word store's
+       responses received. Without ``eco/lsu_tb.patch`` all twelve runs pass
+       with each of these copies.
+   * - RTL copy, one of bits 8 to 11 of the write count stuck at 1
+     - all twelve, with or without ``eco/lsu_tb.patch``
+     - a hang of the first store
+   * - RTL copy, store done one cycle late
+     - ``strided``
+     - ``ctl_irq`` rose 6 cycles after the store's last write response
+   * - bench copy, done taken as 6 cycles after the last B
+     - ``strided``
+     - ``ctl_irq`` rose 5 cycles after the store's last write response
+   * - RTL copy, ``SDONE`` never set
+     - ``strided`` (and ``reset_rst`` by its case)
+     - ``SDONE`` reads 0 in a read first sampled 9 cycles after the last
+       write response, and in the probe first sampled 5 cycles after it
+   * - RTL copy, ``ID`` reads 0x53504102
+     - ``reset_rst``
+     - the held ``ID`` read returns 0x53504102 (after the case's own ``RD``)
+   * - bench copy, B 712 cycles after AW for the 2,048-word store
+     - ``strided``
+     - at most 712 writes unanswered, the check needs all of them
+   * - bench copy, no B in the fixed-delay mode
+     - both
+     - the 256-word store still busy after 2,224 cycles, then transfers
+       still open; the held read is not acknowledged within 2,000 cycles
+   * - bench copy, ``AWREADY`` low in the fixed-delay mode
+     - both
+     - 0 AW handshakes; in ``reset_rst`` the reset was not tried
+   * - bench copy, exit taken as 7 or as 1 cycle after the last B
+     - ``reset_rst``
+     - held read acknowledged 9 cycles after the last write response,
+       allowed 10 to 14 (or 4 to 8)
+   * - bench copy, ``IRQ_STATUS`` not cleared before the store
+     - both
+     - ``ctl_irq`` high before the store starts
+
+Limits
+^^^^^^
+
+- Only strided stores are tested. An indexed store issues its AWs in the
+  same way, but no indexed store runs with unanswered writes, and the
+  load side's count of outstanding reads is not tested beyond the cases.
+- The stores run only after the cases of ``strided`` and ``reset_rst``,
+  with no AXI stalls. The fixed response delay is not combined with a stall
+  pattern.
+- The specification does not say at which edge a register read takes its
+  data, so a read is judged only when it is acknowledged before the change
+  or first sampled after it. The RTL copy done one cycle late still passed
+  the ``STATUS`` reads around the due edge, and only ``ctl_irq`` caught it.
+  The exact edge rests on ``ctl_irq``.
+- The reset is one ``rst_n`` pulse of 3 cycles with every write
+  unanswered. A reset in the middle of the AW stream, and ``por_n`` with
+  writes unanswered, are not tried here.
+- A B handshake in the cycles between the array's exit from reset and the
+  held acknowledge is not told apart from one before the exit. The lower
+  bound on the acknowledge covers that window.
+- While the drain is open the latest-acknowledge check of
+  ``spa_ctl_driver`` adds 7 to a reset exit that is not yet known
+  (0xFFFFFFFF), and the sum wraps. An acknowledge during the drain
+  therefore also prints the second ``ctl`` line above with a meaningless
+  cycle count. The failure itself is right.
+- We ran these stores on RTL only. Sign-off's gate-level runs
+  (``gatesim``) have not been made with them.

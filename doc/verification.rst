@@ -458,12 +458,11 @@ unit-stride load. For the cluster mutants they covered ``workload``,
        come round
      - The held request was acknowledged 8 cycles after the drain on the
        RTL and 10 to 13 cycles after it with the mutant (``reset_rst``,
-       ``reset_stall``). The specification gives this exit as 2 cycles after
-       the load-store unit's ``stat_rst`` falls, which is not a port. The
-       Resets section (8 cycles after release and drain) and the register
-       port's latency of 3 to 7 cycles bound the ack at 15 cycles after the
-       drain, and the bench checks that bound. An exit time stated against
-       a port event would let the bench check it exactly.
+       ``reset_stall``). The specification gives this exit as 6 cycles after
+       the last R or B handshake of the drain, but the cases check only a
+       bound of 15 cycles from the drain to the ack (Top-level testbench,
+       Limits), which the mutant meets. A check of the exact exit in these
+       cases would kill it, and none is written yet.
    * - array 30, 94, 107; lsu 3, 7
      - the load-store unit's ``stat_busy`` inverted, or one of its terms
        inverted or stuck

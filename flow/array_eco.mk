@@ -4,16 +4,21 @@
 # is applied to a copy under build/eco/src, and a scripted stage on the
 # top's final database.
 ECO_SRC = build/eco/src
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/lsu_rtl.patch eco/lsu_tb.patch
 
 # PATCHED SOURCES
-$(ECO_SRC)/design.json: design.json $(wildcard rtl/*.v) $(wildcard tb/*.sv) $(ECO_PATCHES) scripts/eco_design.py
+# design.json for the top and designs/lsu.json for the load-store unit, both
+# naming the patched copy.
+$(ECO_SRC)/design.json: design.json designs/lsu.json $(wildcard rtl/*.v) $(wildcard tb/*.sv) $(ECO_PATCHES) \
+    scripts/eco_design.py
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/designs
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
 	done
+	python3 scripts/eco_design.py designs/lsu.json $(ECO_SRC) > $(ECO_SRC)/designs/lsu.json.tmp
+	mv $(ECO_SRC)/designs/lsu.json.tmp $(ECO_SRC)/designs/lsu.json
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.tmp
 	mv $@.tmp $@
 
@@ -59,14 +64,18 @@ array-eco-patch: $(ECO_PATCH_SYNTH)
 #   flow's final report and GDS
 ECO_RESULTS = build/array/results/asap7/array
 ECO_BASE_SCAN_REPORT = build/array/reports/asap7/array/base/scan_chains.rpt
+# The changed top is timed and merged with the changed load-store unit
+# (flow/lsu_eco.mk, VIEWS FOR THE CHANGED TOP).
 eco_orfs = $(call orfs,array) NUM_CORES=$(HOLD_ECO_CORES) HOLD_ECO_SETUP_MARGIN=$(HOLD_ECO_SETUP_MARGIN) \
-  $(HOLD_ECO_CORNERS) FLOW_VARIANT=$(1)
+  $(HOLD_ECO_CORNERS) FLOW_VARIANT=$(1) VIEWS=$(LSU_ECO_VIEWS) PARTITION_BUILD=$(LSU_ECO_PARTITIONS)
 ECO_SKIP = $(ECO_RESULTS)/ecohold/hold_eco_skip_nets.txt
 
 $(ECO_RESULTS)/eco/6_hold_eco_grt.odb: $(ECO_RESULTS)/base/6_final.odb $(ECO_PATCH_SYNTH) flow/array_eco/eco.tcl \
+    flow/scripts/eco_patch.tcl $(LSU_ECO_VIEWS)/lsu.lef \
     $(addprefix flow/scripts/,hold_eco_load.tcl hold_eco_measure.tcl hold_eco_extract.tcl hold_eco_splice.tcl) \
     constraints/array_func.sdc constraints/array_shift.sdc
 	$(call eco_orfs,eco) ECO_PATCH_NETLIST=$(ECO_PATCH_SYNTH) ECO_BASE_SCAN_REPORT=$(ECO_BASE_SCAN_REPORT) \
+	  ECO_LSU_SCAN_REPORT=$(LSU_ECO_SCAN_REPORT) \
 	  -f flow/steps.mk own-step STEP_SCRIPT=flow/array_eco/eco.tcl
 
 $(ECO_RESULTS)/eco/6_1_fill.odb: $(ECO_RESULTS)/eco/6_hold_eco_grt.odb $(hold_eco_scripts)

@@ -1,12 +1,17 @@
 # RELEASE 1.4 CHECKS
 # The project's own checks of release 1.3, run on the changed top of make
-# array-eco with the release's partitions. Each one reads the databases as
-# they stand, so that a check never starts the ECO or a level's flow, and
-# each writes only to the folders below. ECO_CHECK_VARIANT names
-# another flow variant of the top, and ECO_CHECK_SCAN_REPORT its chains.
+# array-eco with the changed load-store unit of make lsu-eco and the
+# release's cluster. Each one reads the databases as they stand, so that a
+# check never starts an ECO or a level's flow, and each writes only to the
+# folders below. ECO_CHECK_VARIANT names another flow variant of the top,
+# and ECO_CHECK_SCAN_REPORT its chains; ECO_LSU_VARIANT and
+# ECO_LSU_SCAN_REPORT do the same for the unit.
 ECO_CHECK_VARIANT ?= ecohold
 ECO_CHECK_RESULTS = build/array/results/asap7/array/$(ECO_CHECK_VARIANT)
 ECO_CHECK_SCAN_REPORT ?= build/array/reports/asap7/array/eco/scan_chains.rpt
+ECO_LSU_VARIANT ?= ecohold
+ECO_LSU_RESULTS = build/lsu/results/asap7/lsu/$(ECO_LSU_VARIANT)
+ECO_LSU_SCAN_REPORT ?= build/lsu/reports/asap7/lsu/eco/scan_chains.rpt
 ECO_CHECK_DESIGN = $(ECO_SRC)/design.json
 ECO_CHECKS ?= build/checks-eco
 ECO_FLAT ?= build/flat-eco
@@ -14,15 +19,16 @@ ECO_HANDOFF ?= build/handoff-eco
 ECO_DFT ?= build/dft/array_eco
 
 eco_top = $(ECO_CHECK_RESULTS)/6_final.$(1)
-eco_partitions = $(foreach level,cluster lsu,build/$(level)/results/asap7/$(level)/base/6_final.$(1))
-eco_views = $(foreach level,cluster lsu,$(foreach corner,$(1),build/array/views/$(level)_$(corner).lib))
+eco_lsu = $(ECO_LSU_RESULTS)/6_final.$(1)
+eco_partitions = build/cluster/results/asap7/cluster/base/6_final.$(1) $(call eco_lsu,$(1))
+eco_views = $(foreach level,cluster lsu,$(foreach corner,$(1),$(LSU_ECO_VIEWS)/$(level)_$(corner).lib))
 
 # The release's targets run in a make of their own, silent, so that only
 # their output reaches the log. The changed database is marked old there,
 # because flow/array_eco.mk has a rule for it and a check must not rebuild
 # the ECO.
 eco_make = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
-  $(foreach suffix,odb v spef gds,-o $(call eco_top,$(suffix)))
+  $(foreach suffix,odb v spef gds,-o $(call eco_top,$(suffix)) -o $(call eco_lsu,$(suffix)))
 
 # VERDICT
 # One line for each check: PASS with the tool's own passing line, or FAIL
@@ -53,14 +59,26 @@ endef
 
 # HOLD BUFFERS AND SLVT
 array-eco-holdshare:
-	$(call eco_check,hold_share,$(ECO_CHECKS)/holdshare.log,$(call eco_top,odb) build/array/views/cluster.lef \
-	  build/array/views/lsu.lef,^PASS hold_share array,\
-	  $(eco_make) array-holdshare CHECKS=$(ECO_CHECKS) CHECK_INPUT=$(call eco_top,odb))
+	$(call eco_check,hold_share,$(ECO_CHECKS)/holdshare.log,$(call eco_top,odb) $(LSU_ECO_VIEWS)/cluster.lef \
+	  $(LSU_ECO_VIEWS)/lsu.lef,^PASS hold_share array,\
+	  $(eco_make) array-holdshare CHECKS=$(ECO_CHECKS) CHECK_INPUT=$(call eco_top,odb) CHECK_VIEWS=$(LSU_ECO_VIEWS))
 
 array-eco-slvt:
-	$(call eco_check,slvt_share,$(ECO_CHECKS)/slvt.log,$(call eco_top,odb) build/array/views/cluster.lef \
-	  build/array/views/lsu.lef,^PASS slvt_share array,\
-	  $(eco_make) array-slvt CHECKS=$(ECO_CHECKS) CHECK_INPUT=$(call eco_top,odb))
+	$(call eco_check,slvt_share,$(ECO_CHECKS)/slvt.log,$(call eco_top,odb) $(LSU_ECO_VIEWS)/cluster.lef \
+	  $(LSU_ECO_VIEWS)/lsu.lef,^PASS slvt_share array,\
+	  $(eco_make) array-slvt CHECKS=$(ECO_CHECKS) CHECK_INPUT=$(call eco_top,odb) CHECK_VIEWS=$(LSU_ECO_VIEWS))
+
+lsu-eco-holdshare:
+	$(call eco_check,hold_share lsu,$(ECO_CHECKS)/lsu_holdshare.log,$(call eco_lsu,odb),^PASS hold_share lsu,\
+	  $(eco_make) lsu-holdshare CHECKS=$(ECO_CHECKS) CHECK_INPUT=$(call eco_lsu,odb))
+
+lsu-eco-slvt:
+	$(call eco_check,slvt_share lsu,$(ECO_CHECKS)/lsu_slvt.log,$(call eco_lsu,odb),^PASS slvt_share lsu,\
+	  $(eco_make) lsu-slvt CHECKS=$(ECO_CHECKS) CHECK_INPUT=$(call eco_lsu,odb))
+
+lsu-eco-util:
+	$(call eco_check,utilization lsu,$(ECO_CHECKS)/lsu_util.log,$(call eco_lsu,odb),^PASS utilization lsu,\
+	  $(eco_make) lsu-util CHECKS=$(ECO_CHECKS) CHECK_INPUT=$(call eco_lsu,odb))
 
 # IDLE POWER
 # The bench is built from the patched RTL and testbench, and the top's
@@ -71,13 +89,14 @@ array-eco-idle-power:
 	$(call eco_check,idle_power,$(ECO_CHECKS)/idle_power.log,$(ECO_CHECK_DESIGN) $(call eco_top,odb) \
 	  $(call eco_top,spef) $(call eco_partitions,odb) $(call eco_partitions,spef),^PASS idle_power,\
 	  $(eco_make) idle-power CHECKS=$(ECO_CHECKS) POWER_DESIGN=$(ECO_CHECK_DESIGN) \
-	    POWER_INCLUDES="$(ECO_SRC)/tb $(ECO_SRC)/rtl" POWER_RESULTS_array=$(ECO_CHECK_RESULTS))
+	    POWER_INCLUDES="$(ECO_SRC)/tb $(ECO_SRC)/rtl" POWER_RESULTS_array=$(ECO_CHECK_RESULTS) \
+	    POWER_RESULTS_lsu=$(ECO_LSU_RESULTS))
 
 # FLAT TIMING
 # FLAT_PARASITICS and FLAT_DEVELOPMENT are pinned, so that no session can
 # end without a verdict.
 eco_flat = $(eco_make) FLAT=$(ECO_FLAT) FLAT_ARRAY_NETLIST=$(call eco_top,v) FLAT_ARRAY_SPEF=$(call eco_top,spef) \
-  FLAT_PARASITICS=1 FLAT_DEVELOPMENT=0
+  FLAT_LSU_NETLIST=$(call eco_lsu,v) FLAT_LSU_SPEF=$(call eco_lsu,spef) FLAT_PARASITICS=1 FLAT_DEVELOPMENT=0
 eco_flat_inputs = $(call eco_top,v) $(call eco_top,spef) $(call eco_partitions,v) $(call eco_partitions,spef)
 
 ECO_FLAT_SESSIONS = func-slow func-fast shift-slow shift-fast
@@ -97,6 +116,7 @@ array-eco-taps-slow array-eco-taps-fast: array-eco-taps-%:
 	$(call eco_check,tap_arrivals $*,$(ECO_CHECKS)/taps/tap_report_$*.log,$(call eco_top,odb) \
 	  $(call eco_top,sdc) $(call eco_views,$*),^PASS tap arrivals at $*,\
 	  $(call orfs,array) NUM_CORES=1 FLOW_VARIANT=$(ECO_CHECK_VARIANT) REPORTS_DIR=$(ECO_CHECKS)/taps \
+	    VIEWS=$(LSU_ECO_VIEWS) PARTITION_BUILD=$(LSU_ECO_PARTITIONS) \
 	    LOG_DIR=$(ECO_CHECKS)/taps CORNERS=$* TAP_STAGE=6_final \
 	    -f flow/steps.mk own-step STEP_SCRIPT=scripts/tap_report.tcl,\
 	  ^(read_liberty|read_db|read_sdc|source) )
@@ -112,13 +132,23 @@ eco_scan = rm -rf $(ECO_DFT)/array $(ECO_DFT)/cluster $(ECO_DFT)/lsu && \
   SCAN_DB_IN=$(call eco_top,odb) SCAN_INVERTERS_OUT=$(ECO_DFT)/array/6_final.inverters \
     $(OPENROAD) -no_splash -threads 1 -exit tests/scan/chain_inverters.tcl && \
   $(call eco_netlist,build/cluster/results/asap7/cluster/base/6_final.odb,cluster) && \
-  $(call eco_netlist,build/lsu/results/asap7/lsu/base/6_final.odb,lsu) && \
+  $(call eco_netlist,$(call eco_lsu,odb),lsu) && \
   FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl spa_array $(ECO_CHECK_SCAN_REPORT) $(ECO_DFT)/array/shift \
     $(foreach level,array cluster lsu,$(ECO_DFT)/$(level)/6_final.v)
 
 array-eco-scan-sim:
 	$(call eco_check,scan_shift,$(ECO_DFT)/scan_shift.log,$(call eco_top,odb) $(call eco_partitions,odb) \
 	  $(ECO_CHECK_SCAN_REPORT),^scan_shift: PASS,$(eco_scan))
+
+# The changed unit alone.
+lsu-eco-scan-sim:
+	$(call eco_check,scan_shift lsu,$(ECO_DFT)/lsu_scan_shift.log,$(call eco_lsu,odb) $(ECO_LSU_SCAN_REPORT),\
+	  ^scan_shift: PASS,rm -rf $(ECO_DFT)/lsu_alone && mkdir -p $(ECO_DFT)/lsu_alone && \
+	  $(call eco_netlist,$(call eco_lsu,odb),lsu_alone) && \
+	  SCAN_DB_IN=$(call eco_lsu,odb) SCAN_INVERTERS_OUT=$(ECO_DFT)/lsu_alone/6_final.inverters \
+	    $(OPENROAD) -no_splash -threads 1 -exit tests/scan/chain_inverters.tcl && \
+	  FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl spa_lsu $(ECO_LSU_SCAN_REPORT) $(ECO_DFT)/lsu_alone/shift \
+	    $(ECO_DFT)/lsu_alone/6_final.v)
 
 # RESET
 # Every RTL file is replaced by its patched copy.
@@ -130,11 +160,12 @@ array-eco-reset-xcheck:
 	  ^reset_xcheck: using )
 
 # HAND-OFF
-# Release 1.4 hands off the changed top with the release's partitions, all
-# written again into ECO_HANDOFF.
+# Release 1.4 hands off the changed top with the changed load-store unit
+# and the release's cluster, all written again into ECO_HANDOFF.
 ECO_HANDOFF_FILES = $(foreach level,cluster lsu array,$(foreach suffix,.gds .v .spef _func.sdc _shift.sdc _pins.csv \
   .lef _slow.lib _fast.lib _typ.lib $(if $(filter array,$(level)),,_budgets.csv),$(ECO_HANDOFF)/$(level)/$(level)$(suffix)))
-eco_handoff = $(eco_make) HANDOFF=$(ECO_HANDOFF) HANDOFF_RESULTS_array=$(ECO_CHECK_RESULTS)
+eco_handoff = $(eco_make) HANDOFF=$(ECO_HANDOFF) HANDOFF_RESULTS_array=$(ECO_CHECK_RESULTS) \
+  HANDOFF_RESULTS_lsu=$(ECO_LSU_RESULTS)
 
 array-eco-handoff:
 	$(call eco_check,handoff,$(ECO_HANDOFF)/handoff.log,$(foreach suffix,odb v spef gds,$(call eco_top,$(suffix)) \
@@ -181,9 +212,9 @@ array-eco-uop-probe:
 # ALL ECO CHECKS
 # Every check runs, whatever the ones before it gave. The hand-off is
 # written before it is read back.
-ARRAY_ECO_CHECKS = array-eco-holdshare array-eco-slvt array-eco-idle-power \
+ARRAY_ECO_CHECKS = array-eco-holdshare array-eco-slvt lsu-eco-holdshare lsu-eco-slvt lsu-eco-util array-eco-idle-power \
   $(addprefix array-eco-flat-timing-,$(ECO_FLAT_SESSIONS)) array-eco-clock-figures-slow array-eco-clock-figures-fast \
-  array-eco-taps-slow array-eco-taps-fast array-eco-scan-sim array-eco-reset-xcheck \
+  array-eco-taps-slow array-eco-taps-fast array-eco-scan-sim lsu-eco-scan-sim array-eco-reset-xcheck \
   array-eco-handoff array-eco-handoff-check array-eco-pin-order-check \
   array-eco-handoff-timing-slow array-eco-handoff-timing-fast array-eco-uop-probe
 

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source flow/scripts/hold_eco_load.tcl
 source flow/scripts/hold_eco_measure.tcl
 source flow/scripts/hold_eco_splice.tcl
+source flow/scripts/eco_patch.tcl
 
 # SOURCE
 # The top's final database as make array-final leaves it (after its clock
@@ -38,16 +39,6 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
 set nets_before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -73,81 +64,10 @@ if {!$trial} {
 }
 est::set_parasitics_src placement
 
-# PATCH NETLIST
-# Cells of the synthesized patch as {master name {pin net ...}}, and its
-# ports. Names lose the Verilog escape.
-proc read_patch {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  if {[regexp {\massign\M} $text]} {
-    error "array_eco: $path has assign statements, which the stage does not read"
-  }
-  set cells {}
-  set ports [dict create]
-  foreach {- direction range name} [regexp -all -inline {\n\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\S+);} $text] {
-    set bits {}
-    if {[regexp {\[(\d+):(\d+)\]} $range -> high low]} {
-      for {set bit $low} {$bit <= $high} {incr bit} {
-        lappend bits "$name\[$bit\]"
-      }
-    } else {
-      lappend bits $name
-    }
-    foreach bit $bits {
-      dict set ports $bit $direction
-    }
-  }
-  foreach {- master name body} [regexp -all -inline {\n\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+(\S+)\s+\(([^;]*)\);} $text] {
-    set pins {}
-    foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
-      lappend pins $pin [string trim [string map {\\ ""} $net]]
-    }
-    lappend cells [list $master [string map {\\ ""} $name] $pins]
-  }
-  if {[llength $cells] == 0 || [dict size $ports] == 0} {
-    error "array_eco: no cells or ports read from $path"
-  }
-  return [list $cells $ports]
-}
 lassign [read_patch $patch_netlist] patch_cells patch_ports
 puts "array_eco: patch of [llength $patch_cells] cells and [dict size $patch_ports] port bits"
 
 # RELEASE NETS AT THE PATCH PORTS
-proc find_one_inst {pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "array_eco: [llength $found] cells match $pattern"
-  }
-  return [lindex $found 0]
-}
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "array_eco: [$inst getName]/$pin has no net"
-  }
-  return $net
-}
-proc port_net {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    error "array_eco: no net at the port $name"
-  }
-  return [$bterm getNet]
-}
-proc named_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    error "array_eco: no net $name"
-  }
-  return $net
-}
-
 # The AXI handshake is taken behind the port buffers, on the nets to and
 # from the load-store unit's pins, so that no port meets logic unbuffered.
 proc buffered_port_net {name} {
@@ -189,26 +109,6 @@ for {set bit 0} {$bit < 12} {incr bit} {
 
 # The reset is taken from the buffer tree of the host's reset, from the
 # net whose loads lie nearest to the read data register.
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc net_center {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [inst_center [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {[llength $xs] == 0} {
-    return ""
-  }
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 set host_anchor [inst_center [lindex $rdata_flops 0]]
 set reset_nets [list [named_net array_rst_n]]
 for {set index 0} {$index < [llength $reset_nets]} {incr index} {
@@ -404,15 +304,6 @@ dict for {name count} $leaves {
 # The new registers go into the top chain link (a release register's QN to
 # the next one's SI) nearest to them, in nearest-neighbour order from that
 # link's start. The scan heads stay first in their chains.
-proc flop_successor {flop} {
-  set successors {}
-  foreach iterm [[pin_net $flop QN] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend successors [$iterm getInst]
-    }
-  }
-  return $successors
-}
 set patch_center [list 0 0]
 foreach flop $new_flops {
   lassign [inst_center $flop] x y
@@ -459,36 +350,6 @@ set end_si [$link_end findITerm SI]
 $end_si disconnect
 $end_si connect $previous_net
 
-# The chain that took them, followed to its scan_out port. Hold repair put
-# delay cells on some scan links, so a link may pass through buffers.
-proc chain_next {flop} {
-  set frontier [list [pin_net $flop QN]]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      foreach bterm [$net getBTerms] {
-        if {[regexp {^scan_out\[(\d+)\]$} [string map {\\ ""} [$bterm getName]] -> chain]} {
-          return [list port $chain]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-          return [list flop $inst]
-        }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  error "array_eco: the chain after [$flop getName] reaches neither a scan input nor a scan_out port"
-}
 set flop $link_end
 set chain ""
 for {set step 0} {$step < 100000} {incr step} {
@@ -506,15 +367,43 @@ puts "array_eco: [llength $order] registers stitched between [$link_start getNam
 
 # SCAN REPORT
 # The release's report with the chain lengths of this database. The shift
-# test reads it.
+# test reads it. A top chain that runs through a chain of the changed
+# load-store unit (ECO_LSU_SCAN_REPORT, its lines marked eco_added) is
+# longer by the unit's added registers.
+set lsu_added [dict create]
+set file [open $::env(ECO_LSU_SCAN_REPORT)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^chain (\d+) .* eco_added (\d+)$} $line -> index added]} {
+    dict set lsu_added $index $added
+  }
+}
+close $file
+if {[dict size $lsu_added] == 0} {
+  error "array_eco: no changed chain in $::env(ECO_LSU_SCAN_REPORT)"
+}
+set lsu_inst ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "spa_lsu"} {
+    set lsu_inst [$inst getName]
+  }
+}
 set file [open $base_scan_report]
 set lines [split [string trim [read $file]] \n]
 close $file
 set lengths [dict create]
 set chain_lines {}
 set found 0
+set lsu_found 0
 foreach line $lines {
   if {[regexp {^chain (\d+) (\S+) (\S+) length (\d+) (.*)$} $line -> index in out length rest]} {
+    if {[regexp {^partition (\S+) scan_out\[(\d+)\] (\d+) (.*)$} $rest -> inst inner inner_length tail] &&
+        $inst eq $lsu_inst && [dict exists $lsu_added $inner]} {
+      set added [dict get $lsu_added $inner]
+      set length [expr {$length + $added}]
+      set rest "partition $inst scan_out\[$inner\] [expr {$inner_length + $added}] $tail"
+      set line "chain $index $in $out length $length $rest"
+      incr lsu_found
+    }
     if {$index == $chain} {
       set length [expr {$length + [llength $order]}]
       set line "chain $index $in $out length $length $rest eco_added [llength $order]"
@@ -523,6 +412,9 @@ foreach line $lines {
     dict set lengths $index $length
   }
   lappend chain_lines $line
+}
+if {$lsu_found != [dict size $lsu_added]} {
+  error "array_eco: $lsu_found top chains run through the [dict size $lsu_added] changed chains of $lsu_inst"
 }
 if {$found != 1} {
   error "array_eco: chain $chain is not in $base_scan_report"
@@ -637,10 +529,6 @@ foreach inst $added {
 }
 set union [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
   [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
-proc overlaps {box x1 y1 x2 y2} {
-  lassign $box bx1 by1 bx2 by2
-  return [expr {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1}]
-}
 set over_cells {}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]

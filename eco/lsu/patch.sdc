@@ -1,0 +1,1 @@
+create_clock -name clk -period 1.25 [get_ports clk]
