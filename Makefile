@@ -68,3 +68,4 @@ include flow/eco.mk
 include flow/array_eco.mk
 include flow/array_eco_checks.mk
 include flow/lsu_eco.mk
+include flow/formal.mk

@@ -133,7 +133,8 @@ the longest store. Nothing else in the unit changes.
 The reads need no change. Each AR takes at least one entry of the 128-entry
 load buffer when it is issued, and a single read also takes one of the 16
 slots of the lane tag FIFO, so at most 128 reads are outstanding, which the
-8-bit ``ar_outstanding`` holds (Load-store unit internals, Load path).
+8-bit ``ar_outstanding`` holds. ``make lsu-read-bound`` proves that bound
+(Load-store unit internals, Load path).
 
 Release 1.3's 8-bit count still counts modulo 256, so the database keeps it
 and gains the top four bits beside it. eco/lsu/spa_lsu_wr_count_patch.v

@@ -104,6 +104,89 @@ when every lane that has a word in it holds a credit. On the last entry, lanes
 past the end of the stream carry no valid, so a unit-stride load drops them.
 Each lane starts with 16 credits.
 
+The load side counts its reads in flight in the registers below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - counts
+     - bound
+     - set by
+   * - ``ar_credits``
+     - 2
+     - AR requests from issue until ``taken``
+     - 3
+     - AR queue capacity
+   * - ``u_tags.count``
+     - 5
+     - single reads from issue until their beat
+     - 16
+     - tag FIFO depth
+   * - ``buffer_free``
+     - 8
+     - load buffer entries not allocated
+     - 128
+     - allocated at issue, freed at send
+   * - ``ar_outstanding``
+     - 8
+     - ARs offered and not yet answered by their last beat
+     - 128
+     - buffer allocation and tag FIFO, proved
+   * - ``g_credit[c].value``
+     - 5
+     - credits held for load lane *c*
+     - 16
+     - one credit returned per word sent
+
+Every unanswered AR holds at least one buffer entry. A unit-stride AR
+reserves all its beats at issue, and an entry is freed only when it is sent,
+which needs its beat. A single read needs a free tag. A new load starts only
+after the previous one has sent its last entry, so reads of two loads never
+mix. At most 128 reads are therefore outstanding, and the 8-bit count cannot
+wrap. ``make lsu-read-bound`` proves this on ``spa_lsu_rd`` with SymbiYosys
+by induction of depth 1. Besides the bound it asserts 57 invariants, which
+link the count to the AR queue, the slave, the load buffer and the address
+generator. They are split into three shares (control, unit stride, single
+reads), and each share is proved by its own task with the other two assumed
+one cycle late. This is sound by induction over time and keeps each solver
+call short. Our run passed all three tasks in 1, 8 and 45 s (45 s wall with
+two processes). The proof assumes:
+
+- reset in the first cycle. Each later reset clears the slave as well, as
+  ``por_n`` does with the NoC, and a drain ends with nothing owed.
+- at most 2,048 words per command, the specification's limit (Lane array
+  interface, Further rules).
+- a slave kept as two counts, accepted ARs and beats owed. A beat needs an
+  accepted AR, a beat without RLAST needs more beats owed than ARs, and a
+  beat with RLAST leaves at most 16 beats for each remaining AR. Every
+  in-order AXI4 slave obeys this. So does one that moves beats between ARs
+  or drops RVALID before the handshake, so the proof covers more than AXI4
+  allows.
+- every other input free, ``draining``, ARREADY and the load credits
+  included, with ``scan_en`` low.
+
+The load buffer macros are black boxes with free read data. The clock gates
+use the kit's latch model, and Yosys turns each gated register into one with
+an enable.
+
+The proof fails on bad input. Its ``tight`` task (``sby -f
+lsu_read_bound.sby tight`` in ``formal/``) lowers the bound to 15 and finds
+a strided load with 16 single reads offered and none answered, at step 21
+(97 s). A copy of the unit with a 4-bit ``ar_outstanding`` fails the
+outstanding-count invariant at the same step. A bound of 127 gives no
+counterexample: induction fails (UNKNOWN) on 128 unit-stride ARs that each
+owe one beat, a state far deeper than any bounded run reaches. The largest
+count seen in a trace is 16.
+
+Not covered: lengths above 2,048 words, which the specification leaves
+undefined. The last entry keeps only bits 10:2 of the last word, so such a
+load can end with reads outstanding and mix with the next. The lane credit
+counters would wrap if a cluster returned more credits than it was sent
+words. They only hold back sends, so the bound does not depend on them, but
+they are not proved.
+
 Store path
 ----------
 
