@@ -75,3 +75,22 @@ lsu,setup_slack_ns,0.004428
 lsu,synth_cells,23000
 lsu,timed_endpoints,27024
 lsu,wire_length_um,174808
+lsu_eco,bench_alu_per_cycle,8
+lsu_eco,bench_bank_per_cycle,16
+lsu_eco,bench_beat_per_cycle,1
+lsu_eco,bench_cycles,3078
+lsu_eco,bench_mac_per_cycle,8
+lsu_eco,bench_window_end_ns,2486.97
+lsu_eco,bench_window_start_ns,2299.47
+lsu_eco,cell_area_um2,4554.46
+lsu_eco,core_area_um2,10895.1
+lsu_eco,die_area_um2,11419.5
+lsu_eco,excepted_endpoints,0
+lsu_eco,exceptions,2
+lsu_eco,hold_slack_ns,0.009603
+lsu_eco,period_ns,1.25
+lsu_eco,power_mw,26.8637
+lsu_eco,setup_slack_ns,0.005057
+lsu_eco,synth_cells,23023
+lsu_eco,timed_endpoints,27040
+lsu_eco,wire_length_um,175198
