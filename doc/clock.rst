@@ -473,7 +473,12 @@ Open points
 - The tree builder used BUFx24 for every spine tree buffer and added dummy
   loads to balance them (201 buffers and 147 dummy loads in the trial). A
   smaller buffer list was not tried.
-- The layer check has not yet been run on a routed top database, so the
-  M6 and M7 figures above are from global-route guides only. The 1.0 um
-  stack allowance rests on one small trial. A longer stack on the top fails
-  the check and is listed with its location.
+- On the routed top (run 14 rebuilt for release 1.4, runs/array/taps.rst) the layer check
+  fails: besides 18 via stacks (longest 0.998 um, against the 1.0 um
+  allowance) three nets hop between a tree buffer and the pin beside it
+  below M6 (``clk`` 0.33 um from the port to ``htree_root``, ``clk_host``
+  1.48 um on M4 and ``clk_spine`` 0.96 um on M2 to their spine tap
+  buffers). The router takes the short hop on a low layer because the two
+  pins stand about 1.5 um apart. Restoring the rule needs those three nets
+  routed again with M6 and M7 guides, which has not been done
+  (signoff/pending).

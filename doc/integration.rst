@@ -168,11 +168,13 @@ flat skew at SS from 136.6 ps (top run 12) to 93.6 ps (run 13) and 92.3 ps
 
 The tap report (``make array-tap-report``, scripts/tap_report.tcl) on the
 final database of top run 14 estimates the partition taps within 17.2 ps at
-SS and 6.9 ps at FF, on placement parasitics with the clock wires on M6,
-and passes at both corners: every H-tree net lies on M6 and M7 (244 um and
-381 um), and below M6 the guides hold only the via stacks at the tree's
-pins (Tap report, top run 14). The H-tree's nets carry a double-spacing
-non-default rule. The abstract shows every layer that the block uses.
+SS and 6.9 ps at FF, on placement parasitics with the clock wires on M6. It
+fails at both corners on the H-tree's layers: the routed tree has 210.6 um
+on M6 and 371.0 um on M7, and below M6 18 via stacks at its pins and three
+short hops between a tree buffer and the pin beside it (``clk`` 0.33 um,
+``clk_host`` 1.62 um, ``clk_spine`` 1.19 um), which the specification's
+rule does not allow (Tap report, top run 14, routed wire). The H-tree's nets
+carry a double-spacing non-default rule. The abstract shows every layer that the block uses.
 
 Supply and power
 ----------------

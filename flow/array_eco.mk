@@ -4,6 +4,10 @@
 # is applied to a copy under build/eco/src, and a scripted stage on the
 # top's final database.
 ECO_SRC = build/eco/src
+# The changed load-store unit's final files with the cluster's, and the views
+# written from them (flow/lsu_eco.mk).
+LSU_ECO_PARTITIONS = build/array_eco/partitions
+LSU_ECO_VIEWS = build/array_eco/views
 ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/lsu_rtl.patch eco/lsu_tb.patch
 
 # PATCHED SOURCES

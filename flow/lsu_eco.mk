@@ -78,8 +78,8 @@ lsu-eco: $(LSU_ECO_RESULTS)/ecohold/6_final.odb $(LSU_ECO_SYNTH)
 # The changed top reads the changed unit through the top's own view writer
 # (flow/array/partitions.mk), from a partition folder that holds the
 # changed unit's final files and the cluster's of release 1.3.
-LSU_ECO_PARTITIONS = build/array_eco/partitions
-LSU_ECO_VIEWS = build/array_eco/views
+# LSU_ECO_PARTITIONS and LSU_ECO_VIEWS are set in flow/array_eco.mk, whose
+# rules need them first.
 
 $(LSU_ECO_PARTITIONS)/stamp: $(LSU_ECO_RESULTS)/ecohold/6_final.odb build/cluster/results/asap7/cluster/base/6_final.odb
 	rm -rf $(LSU_ECO_PARTITIONS)

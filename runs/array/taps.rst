@@ -1,6 +1,41 @@
 Tap report, top run 14
 ======================
 
+Routed wire, top run 14 rebuilt for release 1.4
+-----------------------------------------------
+
+The layer check now reads the routed wire of the H-tree nets (dbWire) in
+place of the global router's guides (scripts/htree_layers.tcl). ``make
+array-tap-report`` on the final database of top run 14, rebuilt from a
+clean build folder with partitions run 13, fails at both corners on it. The
+arrivals are as before (partition taps within 17.2 ps at SS and 6.9 ps at
+FF). The wire is the same at both corners:
+
+.. code-block:: text
+
+   H-tree routed wire on 9 nets: clk, clk_north, clk_south, clk_lsu, clk_host, clk_spine, clk_centre, clk_trunk, clk_root
+   layer     wire um  vias up
+   M1          0.000       23
+   M2          2.538       21
+   M3          1.827       21
+   M4          3.612       20
+   M5          1.864       19
+   M6        210.624       31
+   M7        371.008        0
+   H-tree below M6: 18 via stacks at pins, 6.703 um, longest 0.998 um (limit 1.0 um)
+   H-tree off M6 and M7: clk 0.330 um below M6 joins pins clk, htree_root/A
+   H-tree off M6 and M7: clk_host 1.620 um below M6 joins pins htree_host/Y, u_taps/u_tap_host/u_buf/A
+     clk_host M4 1.476 um from (113.913, 277.116) to (115.389, 277.116)
+   H-tree off M6 and M7: clk_spine 1.188 um below M6 joins pins htree_spine/Y, u_taps/u_tap_spine/u_buf/A
+     clk_spine M2 0.960 um from (138.436, 179.163) to (139.396, 179.163)
+   FAIL tap arrivals at slow: 3 H-tree faults off M6 and M7
+
+The guides of run 14 were on M6 and M7 between these pins, but each of the
+three pairs stands about 1.5 um apart, and the detailed router joined them
+on M2 to M5. The older sections below measured guides and passed. The fault
+stays open (signoff/pending): the three nets would have to be routed again
+with guides on M6 and M7 only.
+
 ``make array-tap-report`` (scripts/tap_report.tcl) on the final database of
 top run 14 after its clock ECO and hold ECO, built on partition runs 13 with
 their ECOs, one session a corner. Both corners pass. Run 14 gives the

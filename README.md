@@ -18,23 +18,33 @@ doc/interface.rst.
 
 ## Status
 
-Release 1.4 adds two read-only registers, `PERF_RBEATS` (0x062) and
-`PERF_WBEATS` (0x063), which count the AXI data beats of the last load and
-store (doc/interface.rst, Beat counters). It is the top of release 1.3
-changed by an ECO on its final database, with the partitions of release 1.3
-(doc/eco.rst). The RTL and testbench of release 1.3 stay frozen in rtl/ and
-tb/, the change is a patch in eco/, and `make array-eco` makes the changed
-database (runs/array/eco.rst, try 4). Its sign-off run on the
-rebuild of release 1.3 made for it gives SIGNOFF PASS array_eco (30 checks, frozen and equiv
-among them; setup +11.5 ps at SS, hold +8.9 ps at FF, 172 cells added and
-261 nets rerouted), and cluster, lsu and array (release 1.3) pass as before
-(runs/release.rst). The project's checks on the changed top pass (`make
-array-eco-checks`: 0 of 19 failed). Release 1.4 is not yet released,
-because no clean `make signoff` has covered the ECO yet.
+Release 1.4 is release 1.3 with two changes, each an ECO on a signed-off
+final database (doc/eco.rst). The RTL and testbench of release 1.3 stay
+frozen in rtl/ and tb/, and the changes are patches in eco/.
+
+- The top gains two read-only registers, `PERF_RBEATS` (0x062) and
+  `PERF_WBEATS` (0x063), which count the AXI data beats of the last load
+  and store (doc/interface.rst, Beat counters). `make array-eco` makes the
+  changed top.
+- The load-store unit counts unanswered writes in 12 bits instead of 8, so
+  that a store of 256 words or more whose responses are all outstanding is
+  no longer reported done early and an `rst_n` drain no longer ends with
+  writes outstanding. `make lsu-eco` makes the changed unit
+  (runs/lsu/eco.rst). A formal proof (`make lsu-read-bound`) shows that at
+  most 128 reads are ever outstanding, so the 8-bit read count stays.
+
+On the release 1.3 databases rebuilt in one build folder (partitions
+8,563 s, top 4,582 s), sign-off gives SIGNOFF PASS on lsu_eco (29 checks,
+frozen and equiv among them; setup +5.1 ps at SS, hold +9.6 ps at FF, 68
+cells added, 142 nets rerouted; commit `2b34954`), ECO_ARRAY_RESULT, and
+cluster, lsu and array of release 1.3 pass as before (runs/release.rst).
+ECO_CHECKS_RESULT Release 1.4 is not yet released, because no clean `make
+signoff` has covered the two ECOs, and the tap report now fails on the
+H-tree's layers (below).
 
 Release 1.3 is still built by the same commands as before (`make
 cluster-final lsu-final array-final`), and `make signoff` builds it, its
-checks, then the ECO and the checks of the changed top.
+checks, then both ECOs and the checks of the changed levels.
 
 ![Changed top of release 1.4, the ECO's nets highlighted](runs/array/eco.png)
 
@@ -50,11 +60,16 @@ level from synthesis to GDS with its routed-database ECO, and gave:
 The project's own scripts pass on the same databases: flat timing in func
 and shift at SS and FF (setup +23.7 ps at SS, hold +6.7 ps at FF), every
 flat clock figure at both corners (skew 92.3 ps at SS and 79.7 ps at FF;
-runs/flat_timing.rst), the tap report with the H-tree on M6 and M7 only
-(runs/array/taps.rst), the hold-buffer and SLVT shares, utilization, idle
-power (both figures), scan shift on every level's final netlist, the
-four-state reset check, the hand-off views' read-back, the view accuracy
-report and the pin order. signoff/pending is empty. The clean run's
+runs/flat_timing.rst), the tap report (which then measured the global
+router's guides of the H-tree on M6 and M7), the hold-buffer and SLVT
+shares, utilization, idle power (both figures), scan shift on every
+level's final netlist, the four-state reset check, the hand-off views'
+read-back, the view accuracy report and the pin order. The tap report now
+measures the routed wire, and on top run 14 it fails at both corners: three
+short hops of the tree lie below M6 (`clk` 0.33 um, `clk_host` 1.62 um,
+`clk_spine` 1.19 um, between a tree buffer and the pin beside it), which
+the requirement of M6 and M7 only does not allow. This is open in
+signoff/pending (runs/array/taps.rst). The clean run's
 netlists and DEF are identical to those of partition runs 13 and top run 14
 built stage by stage, so the run records of those runs describe the signed
 databases. The commits after `3e57f11` change only records, documents and
@@ -89,7 +104,7 @@ on the databases of the clean `make signoff` of `3e57f11`.
 | skew | at most 100 ps | flat 92.3 ps at SS, 79.7 ps at FF | same | same |
 | five partition taps | within 25 ps | flat 18.0 ps at SS, 6.7 ps at FF | same | same |
 | spine taps | within 25 ps of the partitions' mean | host 16.7 and 5.7 ps, spine 3.6 and 8.3 ps (SS and FF) | same | same |
-| H-tree layers | M6 and M7 only | every H-tree net on M6 and M7 (244 and 381 um), via stacks at pins only below | make array-tap-report on top run 14, runs/array/taps.rst | `3e57f11` |
+| H-tree layers | M6 and M7 only | not met: routed wire 210.6 um on M6 and 371.0 um on M7, and below M6 18 via stacks at pins (6.7 um) and three hops of 0.33, 1.62 and 1.19 um; open in signoff/pending | make array-tap-report on top run 14 rebuilt for release 1.4, runs/array/taps.rst | `ee85bfd` |
 | clock-pin slew | at most 60 ps at TT | cluster 21.1 ps, lsu 18.4 ps, top 46.6 ps | sign-off, partitions run 13, top run 14 | `1cece65`, `3e57f11` |
 | port-register skew | the command's bar (62.5 ps) | cluster 37.3 ps, lsu 44.4 ps, top 39.5 ps at SS | sign-off, partitions run 13, top run 14 | `1cece65`, `3e57f11` |
 | hold buffers | under 10% of cell area per level | cluster 3.80%, lsu 8.03%, top 6.85% | make own-checks on the final databases | `1cece65`, `3e57f11` |
@@ -116,6 +131,7 @@ The project needs these installed tools:
 - OpenROAD-flow-scripts (at `$FLOW_HOME`) with OpenROAD, Yosys and the ASAP7
   platform.
 - Verilator and Icarus Verilog.
+- SymbiYosys with Yices (the formal proof).
 - KLayout (layout pictures).
 - Python 3 with pytest (the reference model's tests).
 
@@ -139,8 +155,10 @@ The flow builds each level under build/ (make it a link to a cache folder):
     make handoff                     # GDS, LEF, Liberty per corner, netlist, SPEF, SDC, budgets, pin order
     make handoff-check handoff-timing  # read every view back, models against flat timing
     make eco-sources                 # release 1.4: eco/*.patch applied to a copy of rtl/ and tb/ in build/eco/src
-    make array-eco                   # release 1.4: the ECO on the top's final database
-    make array-eco-checks            # the own checks below, on the changed top
+    make lsu-eco                     # release 1.4: the ECO on the load-store unit's final database
+    make array-eco                   # release 1.4: the ECO on the top's final database, reading the changed unit
+    make array-eco-checks            # the own checks below, on the changed top and the changed unit
+    make lsu-read-bound              # formal proof of the load-store unit's outstanding-read bound
     make signoff                     # all of the above, signoff run on every level and on array_eco, own checks
 
 The project's own checks, for what the sign-off command does not measure:
@@ -149,13 +167,14 @@ The project's own checks, for what the sign-off command does not measure:
     make flat-timing clock-figures   # flat timing in sta across the levels, insertion, skew, taps
     make array-taps                  # every level to GDS, then tap arrivals at SS and FF and H-tree wire by layer
     make array-tap-report            # the same report on the databases as they stand
+    make array-htree-layers CHECK_INPUT=X.odb  # the H-tree's routed wire by layer on any top database
     make cluster-check array-topcheck  # floorplan rules of the partitions and the top
     make reset-xcheck                # four-state reset simulation
     make cluster-scan-sim SCAN_STAGE=6_final   # scan shift simulation
 
-`.ci/run` runs the test command, the function checks of sign-off on every
-level and on release 1.4's patched top, array_eco (design, bench, coverage,
-mutants), every level through placement with
+`.ci/run` runs the test command, the formal proof, the function checks of
+sign-off on every level and on release 1.4's patched top and unit,
+array_eco and lsu_eco (design, bench, coverage, mutants), every level through placement with
 the placement gate on the cluster, the floorplan and scan chain check on
 both partitions and the floorplan check on the top, and the early constraint
 checks of every level.
@@ -167,7 +186,8 @@ checks of every level.
 | rtl/ | the Verilog, one module per file |
 | sim/models/ | behavioural models of the SRAM macros |
 | tb/ | the top-level testbench |
-| eco/ | release 1.4's RTL and testbench patches and the netlist source of its database change |
+| eco/ | release 1.4's RTL and testbench patches and the netlist sources of its database changes |
+| formal/ | the formal proof of the load-store unit's outstanding-read bound |
 | model/ | the Python reference model and microinstruction encoder |
 | tests/ | model tests, the case generator and the generated cases |
 | constraints/ | SDC by level and mode |
