@@ -1,6 +1,28 @@
 Releases
 ========
 
+Release 1.3 rebuilt for both release 1.4 ECOs
+---------------------------------------------
+
+The build folder of a new machine started empty again, so release 1.3 was
+built once more in one build folder: ``make -j2 cluster-final lsu-final``
+from commit ``788c90d`` (8,563 s, the top's synthesis beside it) and then
+``make array-final`` at commit ``e3548f0`` (4,582 s). Release 1.3's RTL,
+constraints and flow files are the same at both commits. Each level was
+judged by a plain sign-off run, whose record check compares its figures
+with runs/signoff.csv and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tap report, which now measures the H-tree's routed wire, fails on this
+top at both corners (runs/array/taps.rst). The load-store unit's ECO
+(runs/lsu/eco.rst) and the top's (runs/array/eco.rst, try 5) start from
+these databases.
+
 Release 1.3 rebuilt for the release 1.4 ECO
 -------------------------------------------
 

@@ -32,7 +32,7 @@ array_eco,excepted_endpoints,0
 array_eco,exceptions,2
 array_eco,hold_slack_ns,0.008918
 array_eco,period_ns,1.25
-array_eco,power_mw,113.884
+array_eco,power_mw,113.609
 array_eco,setup_slack_ns,0.011524
 array_eco,synth_cells,12886
 array_eco,timed_endpoints,16734

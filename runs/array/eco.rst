@@ -1,6 +1,90 @@
 Release 1.4 ECO on top run 14
 =============================
 
+Try 5, with the changed load-store unit
+---------------------------------------
+
+Release 1.4 also changes the load-store unit (runs/lsu/eco.rst), and the
+changed top now reads that unit's views (build/array_eco/views, written by
+``make lsu-eco-views``) and merges its GDS. ``make array-eco`` ran again
+at commit ``c56f781`` on top run 14 rebuilt for it, with the patch and
+flow/array_eco/eco.tcl as in try 4 (its procedures now in
+flow/scripts/eco_patch.tcl). It took 1,965 s at three threads, and its
+lines are those of try 4 (171 cells in the first step, 67 release nets over
+them, 270 nets routed clean in three rounds, one hold cell). The top's scan
+chain 8, which runs through the unit's chain 0, grew from 2,408 to 2,412
+flops with the unit's four new registers.
+
+.. code-block:: text
+
+   hold_eco:   func  setup          slow       23.7     11.5
+   hold_eco:   func  hold           fast        8.9      8.9
+
+Sign-off of the changed top, ``signoff run signoff/array_eco.toml -j 6
+--record`` (2,555 s, at commit ``f7c7976``), reading lsu_eco's own PASS
+(runs/array/eco_signoff.txt):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   figures: ... cells_added=172 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=261
+   SIGNOFF PASS array_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The figures equal try 4's (setup +11.5 ps at SS, hold +8.9 ps at FF, drop
+1.48%, clock-pin slew 46.6 ps, port skew 42.7 ps) but for power, 113.6 mW
+against 113.9 mW, which the record row in runs/signoff.csv now holds.
+
+The project's own checks on the changed top and the changed unit ran as the
+groups of ``make array-eco-checks`` side by side, each check with its own
+make and log, in about 45 minutes. 21 of the 23 checks passed: hold-buffer
+and SLVT shares of the top and the unit, the unit's utilization, idle power,
+flat timing in func and shift at SS and FF, the flat clock figures at both
+corners, the scan shift simulation of the top and of the unit alone, the
+four-state reset check on the patched RTL, the hand-off of all three levels
+(32 files) read back with 0 failed, the pin order of every level unchanged,
+view accuracy at both corners (views minus flat -3.2 to -1.1 ps on hold from
+the spine to the partitions) and the microinstruction probe. The tap report
+failed at both corners, on the H-tree's layers only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4, try 5
+   * - flat setup at SS / hold at FF (ps)
+     - +23.7 / +6.7
+     - +11.5 / +6.7
+   * - insertion, SS / FF (ps)
+     - 534.0 / 363.8
+     - 534.0 / 363.8
+   * - skew, SS / FF (ps)
+     - 92.3 / 79.7
+     - 91.6 / 79.7
+   * - partition taps, SS / FF (ps)
+     - 18.0 / 6.7
+     - 18.1 / 6.7
+   * - host and spine tap match, SS (ps)
+     - 16.7, 3.6
+     - 14.3, 3.6
+   * - hold buffers, SLVT share (top)
+     - 6.85%, 14.15%
+     - 6.79%, 14.29%
+   * - hold buffers, SLVT share, utilization (lsu)
+     - 8.03%, 22.50%, 52.55%
+     - 8.05%, 22.50%, 52.62%
+   * - idle power, both figures
+     - 6.77%, 6.77%
+     - 6.80%, 6.79%
+
+The tap report fails at both corners on the H-tree's layers alone: the
+changed top keeps release 1.3's tree wires, with three short hops below M6
+(runs/array/taps.rst). The arrivals pass.
+
+
 The beat counters of release 1.4 (doc/eco.rst) were added to the final
 database of top run 14, as ``make array-final`` builds it from a clean
 checkout (after its clock ECO and hold ECO), with ``make array-eco``. The
@@ -44,6 +128,8 @@ and each fix went into flow/array_eco/eco.tcl before the next.
 
 Try 4
 -----
+
+Try 4 read release 1.3's load-store unit.
 
 .. code-block:: text
 

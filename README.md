@@ -36,9 +36,15 @@ frozen in rtl/ and tb/, and the changes are patches in eco/.
 On the release 1.3 databases rebuilt in one build folder (partitions
 8,563 s, top 4,582 s), sign-off gives SIGNOFF PASS on lsu_eco (29 checks,
 frozen and equiv among them; setup +5.1 ps at SS, hold +9.6 ps at FF, 68
-cells added, 142 nets rerouted; commit `2b34954`), ECO_ARRAY_RESULT, and
+cells added, 142 nets rerouted; commit `2b34954`) and on array_eco, which
+reads the changed unit's views and PASS (30 checks, frozen, equiv and
+levels among them; setup +11.5 ps at SS, hold +8.9 ps at FF, 172 cells
+added, 261 nets rerouted; commit `f7c7976`), and
 cluster, lsu and array of release 1.3 pass as before (runs/release.rst).
-ECO_CHECKS_RESULT Release 1.4 is not yet released, because no clean `make
+The project's checks on the changed top and unit (the 23 targets of `make
+array-eco-checks`, run side by side) pass but for the tap report, which
+fails on the H-tree's layers as it does on release 1.3 (runs/array/eco.rst,
+try 5). Release 1.4 is not yet released, because no clean `make
 signoff` has covered the two ECOs, and the tap report now fails on the
 H-tree's layers (below).
 
@@ -104,7 +110,7 @@ on the databases of the clean `make signoff` of `3e57f11`.
 | skew | at most 100 ps | flat 92.3 ps at SS, 79.7 ps at FF | same | same |
 | five partition taps | within 25 ps | flat 18.0 ps at SS, 6.7 ps at FF | same | same |
 | spine taps | within 25 ps of the partitions' mean | host 16.7 and 5.7 ps, spine 3.6 and 8.3 ps (SS and FF) | same | same |
-| H-tree layers | M6 and M7 only | not met: routed wire 210.6 um on M6 and 371.0 um on M7, and below M6 18 via stacks at pins (6.7 um) and three hops of 0.33, 1.62 and 1.19 um; open in signoff/pending | make array-tap-report on top run 14 rebuilt for release 1.4, runs/array/taps.rst | `ee85bfd` |
+| H-tree layers | M6 and M7 only | not met: routed wire 210.6 um on M6 and 371.0 um on M7, and below M6 18 via stacks at pins (6.7 um) and three hops of 0.33, 1.62 and 1.19 um; open in signoff/pending | make array-tap-report on top run 14 rebuilt for release 1.4, runs/array/taps.rst | `2b34954` |
 | clock-pin slew | at most 60 ps at TT | cluster 21.1 ps, lsu 18.4 ps, top 46.6 ps | sign-off, partitions run 13, top run 14 | `1cece65`, `3e57f11` |
 | port-register skew | the command's bar (62.5 ps) | cluster 37.3 ps, lsu 44.4 ps, top 39.5 ps at SS | sign-off, partitions run 13, top run 14 | `1cece65`, `3e57f11` |
 | hold buffers | under 10% of cell area per level | cluster 3.80%, lsu 8.03%, top 6.85% | make own-checks on the final databases | `1cece65`, `3e57f11` |
