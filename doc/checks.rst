@@ -368,6 +368,14 @@ missing tool fails the test.
    * - H-tree layers, long stack
      - the same, with the stack at ``htree_root/A`` walking 1.2 um on M3
      - FAIL, more than a via stack
+   * - H-tree layers, port drop
+     - the same, with ``htree_root`` under the ``clk`` port (M5) and the
+       port's net dropping 0.223 um on M5 to its A pin
+     - PASS, listed as a port drop among the stacks
+   * - H-tree layers, port run
+     - the same, with the port's net run 9.583 um down M5 and 0.027 um on
+       M4 to ``htree_root/A``
+     - FAIL, 9.610 um below M6 joins two pins
    * - H-tree layers, no routing
      - the same, with no routed wire
      - FAIL, three tree nets without routed wire

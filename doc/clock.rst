@@ -216,12 +216,16 @@ out, since they stay on the pin layers by design.
 For each net we sum the centreline length of the wire segments on each
 routing layer and count the vias on each cut layer. The wire below M6 is
 then split into connected pieces. A piece that touches exactly one pin of
-the net and holds at most 1.0 um of wire is a via stack. The check fails
-on any of these:
+the net and holds at most 1.0 um of wire is a via stack. The root of the
+tree is the ``clk`` port, whose pin lies on M5 by the pin plan, with
+``htree_root`` under it. A piece that joins such a port (every pin shape
+below M6) to one cell pin and holds at most 1.0 um is that port's via
+stack down to the root buffer: it is counted among the stacks and listed
+as a port drop. The check fails on any of these:
 
 - a tree net without routed wire,
-- a piece below M6 that joins two pins, touches none, or holds more than
-  1.0 um,
+- a piece below M6 that joins two pins (other than a port drop), touches
+  none, or holds more than 1.0 um,
 - wire or vias above M7, special wiring on a tree net, or a pin that the
   wire does not reach.
 

@@ -58,7 +58,7 @@ the host reset, the ``D`` of ``ctl_ack`` (EXEC out of reset), the ``QN`` of
 ``ctl_rdata[11:0]``.
 
 ``make array-eco`` takes the top's final database (after its clock ECO and
-hold ECO) through two flow variants of its own:
+hold ECO) through three flow variants of its own:
 
 1. ``eco`` (flow/array_eco/eco.tcl): the patch cells are made under their
    RTL names, flops as their scan twins. The two AND gates of the strobes
@@ -75,7 +75,19 @@ hold ECO) through two flow variants of its own:
    new cell are routed again with the patch, because held as they are they
    leave the new pins no access. The touched nets are routed globally, then in
    detail as the hold ECO routes its nets (hold_eco_route.tcl), and filled.
-2. ``ecohold``: the release's slew, capacitance and hold repair
+2. ``htree`` (flow/array_eco/htree_route.tcl): the H-tree nets that join a
+   tree buffer to the pin beside it below M6 (``clk_host`` and
+   ``clk_spine``; scripts/htree_layers.tcl finds them) are routed again
+   across M6, so that the changed top carries the tree on M6 and M7 only
+   (Requirements, Floorplan). Their guides give M1 to M5 only round each
+   pin and M6 and M7 between, and M2 to M5 are barred between the pins in
+   the scratch routing session. Round the host tree buffer every M5 track
+   beside the strap pair is taken by a long signal wire, so the signal nets
+   on M5 beside the hop pins are routed again with them. The rounds, the
+   scratch session and the router's check are those of the hold ECO, and
+   the tree is measured again before the database is written. No cell
+   changes.
+3. ``ecohold``: the release's slew, capacitance and hold repair
    (hold_eco.tcl) with its own margins, routed the same way, then the flow's
    final report and GDS.
 
@@ -116,8 +128,9 @@ These bounds are sign-off's goals for the changed top
      - about 170 patch nets, about 30 release nets with a new pin (ports,
        starts, reset, scan enable, clock leaves, decode inputs, read data
        ``D``), about 60 release nets with wiring over the new cells, the
-       nets of the hold repair, and the neighbours that the router moves to
-       clear its markers
+       nets of the hold repair, the two H-tree hops routed across M6 with
+       the signal nets beside them, and the neighbours that the router
+       moves to clear its markers
 
 Load-store unit write count
 ---------------------------

@@ -63,6 +63,9 @@ array-eco-patch: $(ECO_PATCH_SYNTH)
 # - eco: the patch placed beside its logic on free sites, clocked, stitched
 #   and globally routed (flow/array_eco/eco.tcl), then routed as the hold
 #   ECO routes its cells (hold_eco_route.tcl)
+# - htree: each H-tree net that joins a tree buffer to the pin beside it
+#   below M6 routed again across M6 (flow/array_eco/htree_route.tcl), no
+#   cell changed
 # - ecohold: the release's slew, capacitance and hold repair with its own
 #   margins (hold_eco.tcl) on that database, routed the same way, then the
 #   flow's final report and GDS
@@ -87,12 +90,16 @@ $(ECO_RESULTS)/eco/6_1_fill.odb: $(ECO_RESULTS)/eco/6_hold_eco_grt.odb $(hold_ec
 
 # As in the release's hold ECO, a try that stops on GRT-0183 leaves that net
 # alone in the next.
-$(ECO_RESULTS)/ecohold/6_hold_eco_grt.odb: $(ECO_RESULTS)/eco/6_1_fill.odb flow/scripts/hold_eco.tcl \
+$(ECO_RESULTS)/htree/6_1_fill.odb: $(ECO_RESULTS)/eco/6_1_fill.odb flow/array_eco/htree_route.tcl \
+    scripts/htree_layers.tcl $(addprefix flow/scripts/,hold_eco_scratch.tcl hold_eco_check.tcl)
+	$(call eco_orfs,htree) -f flow/steps.mk own-step STEP_SCRIPT=flow/array_eco/htree_route.tcl
+
+$(ECO_RESULTS)/ecohold/6_hold_eco_grt.odb: $(ECO_RESULTS)/htree/6_1_fill.odb flow/scripts/hold_eco.tcl \
     $(addprefix flow/scripts/,hold_eco_load.tcl hold_eco_measure.tcl hold_eco_extract.tcl)
 	rm -f $(ECO_SKIP)
 	for try in 1 2 3 4 5 6; do \
 	  before=$$(cat $(ECO_SKIP) 2>/dev/null | wc -l); \
-	  $(call eco_orfs,ecohold) HOLD_ECO_SOURCE=eco -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco.tcl && exit 0; \
+	  $(call eco_orfs,ecohold) HOLD_ECO_SOURCE=htree -f flow/steps.mk own-step STEP_SCRIPT=flow/scripts/hold_eco.tcl && exit 0; \
 	  after=$$(cat $(ECO_SKIP) 2>/dev/null | wc -l); \
 	  test $$after -gt $$before || exit 1; \
 	done; exit 1
@@ -109,7 +116,8 @@ array-eco: $(ECO_RESULTS)/ecohold/6_final.odb $(ECO_SYNTH)
 # The changed top with the nets of both steps highlighted, in runs/array.
 $(ECO_WORK)/image/eco_nets.txt: $(ECO_RESULTS)/ecohold/6_final.odb
 	@mkdir -p $(@D)
-	sort -u $(ECO_RESULTS)/eco/hold_eco_nets.txt $(ECO_RESULTS)/ecohold/hold_eco_nets.txt > $@
+	sort -u $(ECO_RESULTS)/eco/hold_eco_nets.txt $(ECO_RESULTS)/htree/htree_nets.txt \
+	  $(ECO_RESULTS)/ecohold/hold_eco_nets.txt > $@
 
 array-eco-image: $(ECO_WORK)/image/eco_nets.txt
 	QT_QPA_PLATFORM=offscreen ECO_IMAGE_ODB=$(ECO_RESULTS)/ecohold/6_final.odb ECO_IMAGE_NETS=$< \

@@ -27,6 +27,12 @@ proc htree_nets {block} {
 # when it touches exactly one pin of its net and holds at most htree_stack
 # um. The allowance covers a stack that the router drops from an M6 wire
 # shared between pins, which walked 0.98 um on M2 to M5 in the trial.
+# The root of the tree is the clk port, whose pin lies on M5 by the pin
+# plan. A piece that joins such a port, whose pins all lie below M6, to
+# one cell pin within the same allowance is that port's via stack down to
+# the root buffer, and is counted among the stacks and listed as a port
+# drop. Any other piece that joins two pins is a fault, and the result
+# names its net under joined.
 set htree_stack 1.0
 
 proc htree_value {table key} {
@@ -62,6 +68,8 @@ proc htree_layers {block nets} {
   set stacks 0
   set stack_length 0.0
   set stack_longest 0.0
+  set port_drops {}
+  set joined {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set step [odb::dbWirePathShape]
@@ -178,8 +186,23 @@ proc htree_layers {block nets} {
     foreach iterm [$net getITerms] {
       lappend pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getBBox]]
     }
+    set low_ports {}
     foreach bterm [$net getBTerms] {
       lappend pins [list [$bterm getName] [$bterm getBBox]]
+      set low 1
+      set boxes 0
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          incr boxes
+          set box_layer [$box getTechLayer]
+          if {$box_layer eq "NULL" || [$box_layer getRoutingLevel] >= $level(M6)} {
+            set low 0
+          }
+        }
+      }
+      if {$low && $boxes} {
+        lappend low_ports [$bterm getName]
+      }
     }
     set touched [dict create]
     foreach node [dict keys $parent] {
@@ -231,14 +254,27 @@ proc htree_layers {block nets} {
       }
       lassign $piece piece_level x y
       set place "([join [htree_um $dbu $x $y] {, }])"
+      set port_names {}
+      foreach pin_name $pin_names {
+        if {$pin_name in $low_ports} {
+          lappend port_names $pin_name
+        }
+      }
       if {[llength $pin_names] == 1 && $length <= $::htree_stack} {
         incr stacks
         set stack_length [expr {$stack_length + $length}]
         set stack_longest [expr {max($stack_longest, $length)}]
+      } elseif {[llength $pin_names] == 2 && [llength $port_names] == 1 && $length <= $::htree_stack} {
+        incr stacks
+        set stack_length [expr {$stack_length + $length}]
+        set stack_longest [expr {max($stack_longest, $length)}]
+        set other [lindex [lsearch -all -inline -exact -not $pin_names [lindex $port_names 0]] 0]
+        lappend port_drops [format "%s from port %s to %s, %.3f um" $name [lindex $port_names 0] $other $length]
       } elseif {[llength $pin_names] == 1} {
         lappend offenders [list [format "%s %.3f um below M6 at pin %s, more than a via stack (%.1f um)" \
           $name $length [lindex $pin_names 0] $::htree_stack] $details]
       } elseif {[llength $pin_names] > 1} {
+        lappend joined [list $name $pin_names]
         lappend offenders [list [format "%s %.3f um below M6 joins pins %s" \
           $name $length [join $pin_names {, }]] $details]
       } else {
@@ -251,7 +287,7 @@ proc htree_layers {block nets} {
   }
 
   return [dict create nets [lmap net $nets {$net getName}] wire $wire vias $vias offenders $offenders \
-    unrouted $unrouted stacks $stacks stack_length $stack_length stack_longest $stack_longest]
+    unrouted $unrouted joined $joined port_drops $port_drops stacks $stacks stack_length $stack_length stack_longest $stack_longest]
 }
 
 # REPORT LINES
@@ -276,6 +312,9 @@ proc htree_layer_lines {block result} {
   }
   lappend lines [format "H-tree below M6: %d via stacks at pins, %.3f um, longest %.3f um (limit %.1f um)" \
     [dict get $result stacks] [dict get $result stack_length] [dict get $result stack_longest] $::htree_stack]
+  foreach drop [dict get $result port_drops] {
+    lappend lines "H-tree port drop among the stacks: $drop"
+  }
   foreach name [dict get $result unrouted] {
     lappend lines "H-tree net without routed wire: $name"
   }

@@ -197,8 +197,17 @@ HTREE_CELLS = {"htree_root": (20000, 30240), "htree_trunk": (20000, 10260),
                "htree_tap_cluster_0": (10000, 10260), "htree_host_delay_1": (30000, 10260)}
 
 
-def pin(cell, name):
-    x, y = HTREE_CELLS[cell]
+# In the case portdrop the root buffer stands right under the clk port,
+# whose pin lies on M5, with its A pin 0.223 um below the port's centre.
+HTREE_MOVED = {"portdrop": {"htree_root": (19973, 39600)}}
+
+
+def htree_cells(case):
+    return {**HTREE_CELLS, **HTREE_MOVED.get(case, {})}
+
+
+def pin(cell, name, case=""):
+    x, y = htree_cells(case)[cell]
     return x + (27 if name == "A" else 348), y + 135
 
 
@@ -214,7 +223,7 @@ def stack(point, top="M6"):
 
 
 def htree_routes(case):
-    root_a, root_y = pin("htree_root", "A"), pin("htree_root", "Y")
+    root_a, root_y = pin("htree_root", "A", case), pin("htree_root", "Y", case)
     trunk_a, trunk_y = pin("htree_trunk", "A"), pin("htree_trunk", "Y")
     tap_a, tap_y = pin("htree_tap_cluster_0", "A"), pin("htree_tap_cluster_0", "Y")
     delay_y = pin("htree_host_delay_1", "Y")
@@ -225,7 +234,7 @@ def htree_routes(case):
                      "NEW M5 ( 20600 20400 ) ( * 19800 ) VIA56", "NEW M6 ( 20600 19800 ) VIA67",
                      f"NEW M7 ( 20600 19800 ) ( * {trunk_a[1]} ) VIA67"]
     else:
-        clk_root += [f"NEW M7 ( 20600 30375 ) ( * {trunk_a[1]} ) VIA67"]
+        clk_root += [f"NEW M7 ( 20600 {root_y[1]} ) ( * {trunk_a[1]} ) VIA67"]
     clk_root += [f"NEW M6 ( 20600 {trunk_a[1]} ) ( {jog[0]} * )", *stack(root_y),
                  f"NEW M1 ( {trunk_a[0]} {trunk_a[1]} ) VIA12", f"NEW M2 ( {trunk_a[0]} {trunk_a[1]} ) ( {jog[0]} * ) VIA23",
                  *stack(jog)[2:]]
@@ -235,7 +244,12 @@ def htree_routes(case):
     else:
         clk_trunk = [f"NEW M6 ( {trunk_y[0]} {trunk_y[1]} ) ( {tap_a[0]} * )", *stack(trunk_y), *stack(tap_a)]
     clk = ["NEW M5 ( 20000 39958 ) ( * 39900 ) VIA56", "NEW M6 ( 20000 39900 ) VIA67"]
-    if case == "walk":
+    if case == "portdrop":
+        clk = [f"NEW M5 ( 20000 39958 ) ( * {root_a[1]} )", *stack(root_a, "M5")]
+    elif case == "portrun":
+        clk = [f"NEW M5 ( 20000 39958 ) ( * {root_a[1]} ) VIA45", f"NEW M4 ( 20000 {root_a[1]} ) ( {root_a[0]} * )",
+               *stack(root_a, "M4")]
+    elif case == "walk":
         landing = (root_a[0], root_a[1] + 1200)
         clk += [f"NEW M7 ( 20000 39900 ) ( * {landing[1]} ) VIA67",
                 f"NEW M6 ( 20000 {landing[1]} ) ( {landing[0]} * )", *stack(root_a, "M3"),
@@ -265,7 +279,7 @@ def htree_database(case):
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN spa_array ;",
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 40000 40000 ) ;",
              f"COMPONENTS {len(HTREE_CELLS)} ;"]
-    lines += [f"  - {name} BUFx4_ASAP7_75t_R + PLACED ( {x} {y} ) N ;" for name, (x, y) in HTREE_CELLS.items()]
+    lines += [f"  - {name} BUFx4_ASAP7_75t_R + PLACED ( {x} {y} ) N ;" for name, (x, y) in htree_cells(case).items()]
     lines += ["END COMPONENTS", "PINS 1 ;",
               "  - clk + NET clk + DIRECTION INPUT + USE CLOCK + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) "
               "+ PLACED ( 20000 39958 ) N ;", "END PINS", f"NETS {len(connections)} ;"]
@@ -345,6 +359,23 @@ def test_htree_layers_fail_on_long_stack():
     assert verdict.startswith("FAIL htree_layers array: 1 H-tree faults off M6 and M7"), verdict
     assert "clk 1.200 um below M6 at pin htree_root/A, more than a via stack (1.0 um)" in output
     assert "clk M3 1.200 um from (20.027, 30.375) to (20.027, 31.575)" in output
+
+
+def test_htree_layers_pass_on_port_drop_to_root():
+    status, verdict, output = htree_check("portdrop")
+    assert status == 0, output
+    assert verdict.startswith("PASS htree_layers array: 3 nets on M6 and M7"), verdict
+    assert "H-tree port drop among the stacks: clk from port clk to htree_root/A, 0.223 um" in output
+    assert "H-tree off M6 and M7" not in output
+
+
+def test_htree_layers_fail_on_port_run_below_m6():
+    status, verdict, output = htree_check("portrun")
+    assert status != 0
+    assert verdict.startswith("FAIL htree_layers array: 1 H-tree faults off M6 and M7"), verdict
+    assert "clk 9.610 um below M6 joins pins clk, htree_root/A" in output
+    assert "clk M5 9.583 um from (20.000, 39.958) to (20.000, 30.375)" in output
+    assert "port drop" not in output
 
 
 def test_htree_layers_fail_without_routing():
