@@ -166,14 +166,18 @@ register from 342.6 to 311.0 ps after its ``clk`` pin. Together they took
 flat skew at SS from 136.6 ps (top run 12) to 93.6 ps (run 13) and 92.3 ps
 (run 14).
 
-The tap report (``make array-tap-report``, scripts/tap_report.tcl) on the
-final database of top run 14 estimates the partition taps within 17.2 ps at
-SS and 6.9 ps at FF, on placement parasitics with the clock wires on M6. It
-fails at both corners on the H-tree's layers: the routed tree has 210.6 um
-on M6 and 371.0 um on M7, and below M6 18 via stacks at its pins and three
-short hops between a tree buffer and the pin beside it (``clk`` 0.33 um,
-``clk_host`` 1.62 um, ``clk_spine`` 1.19 um), which the specification's
-rule does not allow (Tap report, top run 14, routed wire). The H-tree's nets
+The tap report (scripts/tap_report.tcl; ``make array-tap-report`` on
+release 1.3's top, ``make array-eco-taps-slow array-eco-taps-fast`` on the
+changed top) estimates the partition taps within 17.2 ps at SS and 6.9 ps at FF, on placement
+parasitics with the clock wires on M6, on release 1.3's top (top run 14)
+and on the changed top of release 1.4 alike. On the changed top it passes
+at both corners: the routed tree has 213.0 um on M6 and 371.0 um on M7,
+and below M6 only 23 via stacks at its pins (8.4 um, longest 0.998 um),
+among them the 0.33 um drop from the ``clk`` pin on M5 to the root buffer
+under it (runs/array/taps.rst). Release 1.3's top keeps two short hops of
+the tree below M6, between a tree buffer and the spine tap beside it
+(``clk_host`` 1.62 um, ``clk_spine`` 1.19 um), and its tap report fails on
+them; the release 1.4 ECO routes both across M6. The H-tree's nets
 carry a double-spacing non-default rule. The abstract shows every layer that the block uses.
 
 Supply and power

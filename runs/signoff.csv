@@ -33,10 +33,10 @@ array_eco,exceptions,2
 array_eco,hold_slack_ns,0.008918
 array_eco,period_ns,1.25
 array_eco,power_mw,113.609
-array_eco,setup_slack_ns,0.011524
+array_eco,setup_slack_ns,0.011892
 array_eco,synth_cells,12886
 array_eco,timed_endpoints,16734
-array_eco,wire_length_um,262010
+array_eco,wire_length_um,262014
 cluster,bench_alu_per_cycle,8
 cluster,bench_bank_per_cycle,16
 cluster,bench_beat_per_cycle,1

@@ -1,6 +1,96 @@
 Release 1.4 ECO on top run 14
 =============================
 
+Try 6, with the H-tree hops routed across M6
+--------------------------------------------
+
+Try 6 adds the step ``htree`` between the patch step and the hold ECO
+(flow/array_eco/htree_route.tcl, doc/eco.rst), so that the changed top
+carries its H-tree on M6 and M7 only. The patch step is try 5's, on the same
+release 1.3 top and changed unit (its lines below). The step started from
+``eco/6_1_fill.odb`` at commit ``2ac713d`` and took 1,651 s at three
+threads; the hold ECO after it took 517 s.
+
+.. code-block:: text
+
+   htree_route: 2 nets to route on M6: clk_host, clk_spine
+   htree_route: clk_host from htree_host/Y (column 199) to u_taps/u_tap_host/u_buf/A (column 202), rows 485 to 487, M2 to M5 blocked on columns 201 to 201
+   htree_route: clk_spine from htree_spine/Y (column 242) to u_taps/u_tap_spine/u_buf/A (column 244), rows 313 to 315, M2 to M5 blocked on columns 243 to 243
+   htree_route: 12 signal nets with M5 wire beside the hop pins routed again: u_host/net3166, store_stride\[4\], u_host/_0507_, u_host/net3154, u_host/_1122_, u_host/_1217_, u_host/_1252_, u_host/_1493_, u_host/_3010_, u_host/_3133_, u_taps/_30_, net5477
+   htree_route: round 1, 14 nets, 0 router violations, 8 check markers
+   htree_route: round 2, 4 nets, 1 router violations, 3 check markers
+   htree_route: round 3, 2 nets, 1 router violations, 0 check markers
+   htree_route: 2 tree nets routed across M6 and 12 other nets again in 3 rounds, 0 check markers (the scratch router 1); M6 213.0 um, M7 371.0 um, 8.425 um below M6 in 23 via stacks
+   hold_eco: 1 cells added, 0 resized, 0 swapped to a threshold twin
+   hold_eco:   func  setup          slow       11.9     11.9
+   hold_eco:   func  hold           fast        8.9      8.9
+
+The step's five trials before it, each stopped on its own error, are the
+reasons for its design:
+
+1. Guides with M1 to M5 only round the pins and M6 and M7 between, and M2 to
+   M5 barred between the pins: ``clk_spine`` crossed on M6, but
+   ``clk_host`` walked 1.27 um west on M4 to a free M5 track (2.08 um below
+   M6 at ``htree_host/Y``, more than a via stack). Every M5 track east of
+   the VSS and VDD strap pair over that pin carries a long signal wire.
+2. With M2 to M5 also barred in a ring round each pin's group (two
+   trials, the ring two and then one routing cell wide), the router left
+   ``clk_host`` shorted, first against the signal wires on the M5 tracks
+   beside the strap pair, then against VDD on M3.
+3. With the signal nets on M5 beside the hop pins routed again with the
+   hops, the barred columns beyond the groups covered a pin of one of those
+   nets (``u_host/_1217_``), and the router left a short there.
+4. With the middle column alone barred, the router routed clean but the
+   check found eight corner-spacing markers against held nets, which the
+   scratch router does not see. The step now runs the hold ECO's rounds:
+   held nets named by the check become visible to the router, and the
+   check judges each round. The first run with rounds was stopped in its
+   fourth round, after round 3 had left no check marker, because its loop
+   still asked for no router violation as well; the loop now ends on the
+   check alone, as hold_eco_route.tcl does, and the run above is the next.
+
+Sign-off of the changed top, ``signoff run signoff/array_eco.toml -j 4
+--record`` (3,612 s, beside other runs; the databases of commit
+``2ac713d``), reading lsu_eco's own PASS (runs/array/eco_signoff.txt):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 196 s
+   PASS  drc          3 of 3 items passed, 3599 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS array_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - try 5
+     - try 6
+   * - setup at SS, hold at FF (ps)
+     - +11.5, +8.9
+     - +11.9, +8.9
+   * - cells added, moved, removed, resized
+     - 172, 0, 0, 0
+     - 172, 0, 0, 0
+   * - nets rerouted
+     - 261
+     - 274
+   * - static IR drop, clock-pin slew, port skew
+     - 1.48%, 46.6 ps, 42.7 ps
+     - 1.48%, 46.6 ps, 42.6 ps
+   * - power (mW)
+     - 113.6
+     - 113.6
+   * - H-tree below M6 beyond via stacks at pins (tap report)
+     - ``clk_host`` 1.62 um, ``clk_spine`` 1.19 um (FAIL)
+     - none (PASS at SS and FF)
+
+``make array-eco-taps-slow array-eco-taps-fast`` passes at both corners on
+this database (runs/array/taps.rst). The other own checks of the changed
+levels ran in ``make signoff`` (runs/release.rst).
+
 Try 5, with the changed load-store unit
 ---------------------------------------
 

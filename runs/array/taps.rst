@@ -1,5 +1,39 @@
-Tap report, top run 14
-======================
+Tap report, top run 14 and the changed top of release 1.4
+==========================================================
+
+Routed wire, changed top of release 1.4
+---------------------------------------
+
+``make array-eco-taps-slow array-eco-taps-fast`` on the changed top
+(``ecohold/6_final.odb`` of ``make array-eco`` at commit ``2ac713d``, on the
+release 1.3 databases of the build folder of runs/release.rst) passes at
+both corners. The ECO's step ``htree`` routed ``clk_host`` and
+``clk_spine`` across M6 (doc/eco.rst), and the check counts the ``clk``
+port's drop from its M5 pin to ``htree_root/A`` as that port's via stack.
+The arrivals are those of run 14 (partition taps within 17.2 ps at SS and
+6.9 ps at FF; host tap -4.1 and -4.4 ps, spine tap +17.5 and +14.9 ps from
+the partitions' mean). The wire is the same at both corners:
+
+.. code-block:: text
+
+   H-tree routed wire on 9 nets: clk, clk_north, clk_south, clk_lsu, clk_host, clk_spine, clk_centre, clk_trunk, clk_root
+   layer     wire um  vias up
+   M1          0.000       23
+   M2          1.350       23
+   M3          2.133       23
+   M4          2.574       24
+   M5          2.368       23
+   M6        212.976       31
+   M7        371.008        0
+   H-tree below M6: 23 via stacks at pins, 8.425 um, longest 0.998 um (limit 1.0 um)
+   H-tree port drop among the stacks: clk from port clk to htree_root/A, 0.330 um
+   PASS array_eco tap_arrivals slow: PASS tap arrivals at slow
+   PASS array_eco tap_arrivals fast: PASS tap arrivals at fast
+
+``clk_host`` now climbs from ``htree_host/Y`` after 0.34 um on M4 to M5 at
+x 114.252 um, crosses 1.2 um on M6 at y 277.136 um and drops at x 115.452
+um to ``u_taps/u_tap_host/u_buf/A``; ``clk_spine`` crosses on M6 at y
+178.704 um, under the VSS strap, with stacks of 0.38 and 0.47 um.
 
 Routed wire, top run 14 rebuilt for release 1.4
 -----------------------------------------------
@@ -32,9 +66,10 @@ FF). The wire is the same at both corners:
 
 The guides of run 14 were on M6 and M7 between these pins, but each of the
 three pairs stands about 1.5 um apart, and the detailed router joined them
-on M2 to M5. The older sections below measured guides and passed. The fault
-stays open (signoff/pending): the three nets would have to be routed again
-with guides on M6 and M7 only.
+on M2 to M5. The older sections below measured guides and passed. With the
+check as it now stands, the ``clk`` piece counts as the port's drop, and
+the two hops stay in release 1.3's top (signoff/pending); the changed top
+above routes them across M6.
 
 ``make array-tap-report`` (scripts/tap_report.tcl) on the final database of
 top run 14 after its clock ECO and hold ECO, built on partition runs 13 with

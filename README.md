@@ -32,25 +32,31 @@ frozen in rtl/ and tb/, and the changes are patches in eco/.
   writes outstanding. `make lsu-eco` makes the changed unit
   (runs/lsu/eco.rst). A formal proof (`make lsu-read-bound`) shows that at
   most 128 reads are ever outstanding, so the 8-bit read count stays.
+- In the same layout run of the top, the two H-tree nets that release 1.3's
+  top joins below M6 (`clk_host` and `clk_spine`, each from a tree buffer
+  to the spine tap beside it) are routed again across M6 (doc/eco.rst,
+  step `htree`), so that the changed top carries its H-tree on M6 and M7
+  only, apart from the via stacks at its pins.
 
 On the release 1.3 databases rebuilt in one build folder (partitions
 8,563 s, top 4,582 s), sign-off gives SIGNOFF PASS on lsu_eco (29 checks,
 frozen and equiv among them; setup +5.1 ps at SS, hold +9.6 ps at FF, 68
 cells added, 142 nets rerouted; commit `2b34954`) and on array_eco, which
-reads the changed unit's views and PASS (30 checks, frozen, equiv and
-levels among them; setup +11.5 ps at SS, hold +8.9 ps at FF, 172 cells
-added, 261 nets rerouted; commit `f7c7976`), and
-cluster, lsu and array of release 1.3 pass as before (runs/release.rst).
-The project's checks on the changed top and unit (the 23 targets of `make
-array-eco-checks`, run side by side) pass but for the tap report, which
-fails on the H-tree's layers as it does on release 1.3 (runs/array/eco.rst,
-try 5). Release 1.4 is not yet released, because no clean `make
-signoff` has covered the two ECOs, and the tap report now fails on the
-H-tree's layers (below).
+reads the changed unit's views and PASS and has its H-tree hops routed
+across M6 (30 checks, frozen, equiv and levels among them; setup +11.9 ps
+at SS, hold +8.9 ps at FF, 172 cells added, 274 nets rerouted; try 6 at
+commit `2ac713d`, runs/array/eco.rst), and cluster, lsu and array of
+release 1.3 pass as before (runs/release.rst). On the changed top the tap
+report passes at both corners: the routed H-tree has 213.0 um on M6 and
+371.0 um on M7 and below M6 only 23 via stacks at its pins
+(runs/array/taps.rst). Release 1.4 is not yet released: one `make
+signoff` from a clean checkout must cover both ECOs and the checks of the
+changed levels first (runs/release.rst).
 
 Release 1.3 is still built by the same commands as before (`make
-cluster-final lsu-final array-final`), and `make signoff` builds it, its
-checks, then both ECOs and the checks of the changed levels.
+cluster-final lsu-final array-final`), and `make signoff` builds it and its
+checks, and both ECOs with the checks of the changed levels, side by side
+where one does not wait for another (flow/signoff.mk).
 
 ![Changed top of release 1.4, the ECO's nets highlighted](runs/array/eco.png)
 
@@ -71,11 +77,12 @@ router's guides of the H-tree on M6 and M7), the hold-buffer and SLVT
 shares, utilization, idle power (both figures), scan shift on every
 level's final netlist, the four-state reset check, the hand-off views'
 read-back, the view accuracy report and the pin order. The tap report now
-measures the routed wire, and on top run 14 it fails at both corners: three
-short hops of the tree lie below M6 (`clk` 0.33 um, `clk_host` 1.62 um,
-`clk_spine` 1.19 um, between a tree buffer and the pin beside it), which
-the requirement of M6 and M7 only does not allow. This is open in
-signoff/pending (runs/array/taps.rst). The clean run's
+measures the routed wire, and on top run 14 it fails at both corners: two
+short hops of the tree lie below M6 (`clk_host` 1.62 um, `clk_spine` 1.19
+um, each between a tree buffer and the spine tap beside it), which the
+requirement of M6 and M7 only does not allow. Release 1.3 keeps them
+(signoff/pending), and release 1.4's top routes them across M6
+(runs/array/taps.rst). The clean run's
 netlists and DEF are identical to those of partition runs 13 and top run 14
 built stage by stage, so the run records of those runs describe the signed
 databases. The commits after `3e57f11` change only records, documents and
@@ -110,7 +117,7 @@ on the databases of the clean `make signoff` of `3e57f11`.
 | skew | at most 100 ps | flat 92.3 ps at SS, 79.7 ps at FF | same | same |
 | five partition taps | within 25 ps | flat 18.0 ps at SS, 6.7 ps at FF | same | same |
 | spine taps | within 25 ps of the partitions' mean | host 16.7 and 5.7 ps, spine 3.6 and 8.3 ps (SS and FF) | same | same |
-| H-tree layers | M6 and M7 only | not met: routed wire 210.6 um on M6 and 371.0 um on M7, and below M6 18 via stacks at pins (6.7 um) and three hops of 0.33, 1.62 and 1.19 um; open in signoff/pending | make array-tap-report on top run 14 rebuilt for release 1.4, runs/array/taps.rst | `2b34954` |
+| H-tree layers | M6 and M7 only | release 1.4 top: routed wire 213.0 um on M6 and 371.0 um on M7, below M6 only 23 via stacks at pins (8.4 um, longest 0.998 um, the `clk` pin's 0.33 um drop to the root buffer among them); release 1.3 top: two hops of 1.62 and 1.19 um below M6, not met (signoff/pending) | make array-eco-taps-slow array-eco-taps-fast on array_eco try 6; make array-tap-report on top run 14; runs/array/taps.rst | `2ac713d`; `2b34954` |
 | clock-pin slew | at most 60 ps at TT | cluster 21.1 ps, lsu 18.4 ps, top 46.6 ps | sign-off, partitions run 13, top run 14 | `1cece65`, `3e57f11` |
 | port-register skew | the command's bar (62.5 ps) | cluster 37.3 ps, lsu 44.4 ps, top 39.5 ps at SS | sign-off, partitions run 13, top run 14 | `1cece65`, `3e57f11` |
 | hold buffers | under 10% of cell area per level | cluster 3.80%, lsu 8.03%, top 6.85% | make own-checks on the final databases | `1cece65`, `3e57f11` |
@@ -165,7 +172,8 @@ The flow builds each level under build/ (make it a link to a cache folder):
     make array-eco                   # release 1.4: the ECO on the top's final database, reading the changed unit
     make array-eco-checks            # the own checks below, on the changed top and the changed unit
     make lsu-read-bound              # formal proof of the load-store unit's outstanding-read bound
-    make signoff                     # all of the above, signoff run on every level and on array_eco, own checks
+    make signoff                     # all of the above, signoff run on every level, lsu_eco and array_eco, own checks
+                                     # (steps side by side in chains, SIGNOFF_JOBS=6 at a time; flow/signoff.mk)
 
 The project's own checks, for what the sign-off command does not measure:
 
