@@ -1,6 +1,69 @@
 Releases
 ========
 
+Make signoff with both release 1.4 ECOs, commit ``2ac713d``
+-----------------------------------------------------------
+
+``make signoff`` (flow/signoff.mk, its steps side by side in chains,
+SIGNOFF_JOBS=6, SIGNOFF_CORES=6) ran at commit ``2ac713d`` in a clone in a
+folder of its own, whose build folder started empty, with the
+specification's locked limits beside it. It was not one invocation from an
+empty folder: the partitions in it had been built first in the same clone,
+from its clean checkout of commit ``2ba2e77``, by ``make -j2 cluster-final
+lsu-final`` (the first step of ``make signoff``; 22:33 to 00:48 UTC, about
+8,100 s), which was then stopped before the top. Release 1.3's RTL,
+constraints and flow files, and every input of those stages, are the same
+at both commits, and ``make signoff`` found them up to date. It then built
+the top and the hand-off, both ECOs, and ran every sign-off run and check,
+in 12,370 s, and ended with status 2. One step failed: ``array-taps`` on
+release 1.3's top, whose two H-tree hops below M6 release 1.3 keeps
+(signoff/pending). Every other step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS array_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   own-checks: 0 of 9 failed
+   flat_timing func slow: PASS setup WNS 23.7 TNS 0.0, hold WNS 23.9 TNS 0.0 ps
+   flat_timing func fast: PASS setup WNS 285.5 TNS 0.0, hold WNS 6.7 TNS 0.0 ps
+   clock_figures func slow: PASS
+   clock_figures func fast: PASS
+   FAIL tap arrivals at slow: 2 H-tree faults off M6 and M7
+   FAIL tap arrivals at fast: 2 H-tree faults off M6 and M7
+   signoff: array-taps failed
+   scan_shift: PASS (cluster, lsu, array)
+   reset_xcheck: PASS
+   handoff-check: 0 failed
+   PASS pin_order cluster, lsu, array
+   23 of 23 checks of the changed levels: PASS array_eco ..., among them
+   PASS array_eco tap_arrivals slow: PASS tap arrivals at slow
+   PASS array_eco tap_arrivals fast: PASS tap arrivals at fast
+   PASS array_eco flat_timing func slow: PASS setup WNS 11.9 TNS 0.0, hold WNS 24.6 TNS 0.0 ps
+   PASS array_eco flat_timing func fast: PASS setup WNS 285.3 TNS 0.0, hold WNS 6.7 TNS 0.0 ps
+   PASS array_eco handoff_check: handoff-check: 0 failed
+   PASS array_eco view_accuracy slow / fast: views minus flat -3.0 to -1.1 / -3.2 to -1.2 ps (spine to partition hold)
+
+The changed top's clock figures, flat: insertion 534.0 ps at SS and 363.8
+ps at FF, skew 91.6 and 79.7 ps, partition taps within 18.1 and 6.7 ps,
+host and spine taps 14.3 and 3.3 ps (SS), 3.4 and 8.4 ps (FF) from the
+partitions' mean. Its ``htree`` step repeated the stage-wise try 6 exactly
+(three rounds, the same M6, M7 and stack figures; runs/array/eco.rst). The
+full log lines are in the run's folder, not in the repository.
+
+Release runs on these databases, ``signoff run signoff/NAME.toml --release
+--out build/rel-NAME`` (cluster, lsu and lsu_eco at ``-j 3``):
+
+.. code-block:: text
+
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run of array_eco had not ended when this record was written.
+
 Release 1.3 rebuilt for both release 1.4 ECOs
 ---------------------------------------------
 

@@ -49,9 +49,15 @@ commit `2ac713d`, runs/array/eco.rst), and cluster, lsu and array of
 release 1.3 pass as before (runs/release.rst). On the changed top the tap
 report passes at both corners: the routed H-tree has 213.0 um on M6 and
 371.0 um on M7 and below M6 only 23 via stacks at its pins
-(runs/array/taps.rst). Release 1.4 is not yet released: one `make
-signoff` from a clean checkout must cover both ECOs and the checks of the
-changed levels first (runs/release.rst).
+(runs/array/taps.rst). `make signoff` at commit `2ac713d`, in a clone
+whose partitions had been built just before by its first step from a clean
+checkout, built the top, the hand-off and both ECOs and ran every step in
+12,370 s: SIGNOFF PASS on cluster, lsu, array, lsu_eco and array_eco, and
+all 23 checks of the changed levels pass; it ended with status 2 on one
+step, release 1.3's tap report (its two hops, signoff/pending). The
+release runs on those databases pass on cluster, lsu and lsu_eco; release
+1.4 is not tagged, since the release run of array_eco had not ended
+(runs/release.rst).
 
 Release 1.3 is still built by the same commands as before (`make
 cluster-final lsu-final array-final`), and `make signoff` builds it and its
