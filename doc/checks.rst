@@ -382,6 +382,25 @@ missing tool fails the test.
    * - H-tree layers, no database
      - a path that does not exist
      - FAIL, cannot read
+   * - listed miss, listed hops
+     - a tap report whose two corners fail on the layer faults of
+       ``clk_host`` and ``clk_spine`` only
+     - LISTED MISS, status 0
+   * - listed miss, another net
+     - the same, with a third net off M6 and M7 at SS
+     - FAIL, faults beyond the listed nets
+   * - listed miss, spread
+     - the same, with the partition tap spread over its limit at FF
+     - FAIL, a failure beyond the listed miss
+   * - listed miss, report passes
+     - a tap report that passes at both corners
+     - FAIL, the pending row is out of date
+   * - listed miss, one corner
+     - a report of SS only
+     - FAIL, no verdict at FF
+   * - listed miss, unrouted net
+     - the listed hops and a tree net without routed wire at SS
+     - FAIL, a failure beyond the listed miss
 
 Limits of the checks
 --------------------

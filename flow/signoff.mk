@@ -21,8 +21,15 @@
 # sign-off run at SIGNOFF_CORES, so no result depends on SIGNOFF_JOBS.
 SIGNOFF_CORES ?= 6
 SIGNOFF_JOBS ?= 6
-RELEASE_STEPS = signoff-array own-checks flat-timing clock-figures array-taps scan-sims reset-xcheck \
+RELEASE_STEPS = signoff-array own-checks flat-timing clock-figures array-taps-listed scan-sims reset-xcheck \
   handoff-check pin-order-check handoff-timing
+
+# Release 1.3's top is frozen and keeps two H-tree hops below M6, listed in
+# signoff/pending (htree_layers). array-taps-listed runs the tap report on it
+# as array-taps does and passes only if the report fails on exactly those
+# nets' layer faults at both corners and on nothing else
+# (scripts/listed_miss.py); the log stays in build/checks/array.
+RELEASE_TAPS_LISTED = clk_host clk_spine
 
 # Release 1.4's checks (flow/array_eco_checks.mk) in groups that share no
 # files. The hand-off is written before it is read back.
@@ -85,10 +92,16 @@ $(addprefix signoff-changed-,$(ECO_GROUPS)): signoff-changed-%: signoff-changed-
 signoff-cluster signoff-lsu signoff-array signoff-lsu_eco signoff-array_eco: signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES)
 
+array-taps-listed:
+	@mkdir -p $(CHECKS)/array
+	@$(MAKE) --no-print-directory array-taps > $(CHECKS)/array/taps_release.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) tap arrivals|^H-tree off M6' $(CHECKS)/array/taps_release.log; \
+	  python3 scripts/listed_miss.py $(CHECKS)/array/taps_release.log $$status "slow fast" "$(RELEASE_TAPS_LISTED)"
+
 scan-sims:
 	$(MAKE) cluster-scan-sim lsu-scan-sim array-scan-sim SCAN_STAGE=6_final
 
 .PHONY: signoff signoff-groups signoff-steps signoff-partitions signoff-top signoff-release signoff-first-cluster \
   signoff-first-lsu signoff-changed-unit signoff-changed-build \
   signoff-changed-lsu signoff-changed-sign $(addprefix signoff-changed-,$(ECO_GROUPS)) \
-  signoff-cluster signoff-lsu signoff-array signoff-lsu_eco signoff-array_eco scan-sims
+  signoff-cluster signoff-lsu signoff-array signoff-lsu_eco signoff-array_eco scan-sims array-taps-listed

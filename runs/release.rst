@@ -54,15 +54,18 @@ partitions' mean. Its ``htree`` step repeated the stage-wise try 6 exactly
 full log lines are in the run's folder, not in the repository.
 
 Release runs on these databases, ``signoff run signoff/NAME.toml --release
---out build/rel-NAME`` (cluster, lsu and lsu_eco at ``-j 3``):
+--out build/rel-NAME`` (cluster, lsu and lsu_eco at ``-j 3``, array_eco at
+``-j 4``, 3,310 s):
 
 .. code-block:: text
 
    SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS array_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The release run of array_eco had not ended when this record was written.
+The array_eco release run's record check passed (21 of 21 items), and its
+figures are setup +11.9 ps at SS, hold +8.9 ps at FF and 113.61 mW.
 
 Release 1.3 rebuilt for both release 1.4 ECOs
 ---------------------------------------------

@@ -394,3 +394,87 @@ def test_htree_layers_fail_without_database():
     assert result.returncode != 0
     assert result.stdout.strip().splitlines()[-1] == \
         "FAIL htree_layers array: cannot read build/checks/tests/none/6_final.odb as a database", result.stdout
+
+
+# LISTED MISS OF RELEASE 1.3'S TAP REPORT
+# The report's lines as scripts/tap_report.tcl prints them, with the two
+# hops that signoff/pending lists on release 1.3's top.
+
+def tap_block(corner, offenders, failures=None, spread="17.2", unrouted=()):
+    lines = [f"Tap arrivals, corner {corner}, database 6_final.odb",
+             f"partition taps: spread {spread} ps (limit 25.0)",
+             "H-tree below M6: 19 via stacks at pins, 7.033 um, longest 0.998 um (limit 1.0 um)"]
+    lines += [f"H-tree net without routed wire: {net}" for net in unrouted]
+    for net in offenders:
+        lines.append(f"H-tree off M6 and M7: {net} 1.620 um below M6 joins pins a/Y, b/A")
+        lines.append(f"  {net} M4 1.476 um from (113.913, 277.116) to (115.389, 277.116)")
+    if failures is None:
+        failures = [f"{len(offenders)} H-tree faults off M6 and M7"] if offenders else []
+    if failures:
+        lines.append(f"FAIL tap arrivals at {corner}: {', '.join(failures)}")
+    else:
+        lines.append(f"PASS tap arrivals at {corner}")
+    return lines
+
+
+def listed_miss(folder, blocks, status):
+    log = folder / "taps_release.log"
+    log.write_text("\n".join(["make output"] + [line for block in blocks for line in block]) + "\n")
+    result = subprocess.run(["python3", "scripts/listed_miss.py", str(log), str(status), "slow fast",
+                             "clk_host clk_spine"], cwd=ROOT, capture_output=True, text=True,
+                            timeout=60)
+    return result.returncode, result.stdout
+
+
+LISTED = ["clk_host", "clk_spine"]
+
+
+def test_listed_miss_passes_on_listed_hops_only():
+    folder = scratch("listed_pass")
+    status, output = listed_miss(folder, [tap_block("slow", LISTED), tap_block("fast", LISTED)], 2)
+    assert status == 0, output
+    assert output.splitlines()[-1].startswith("LISTED MISS array-taps:"), output
+    assert "slow: fails on the listed nets only (clk_host, clk_spine)" in output
+
+
+def test_listed_miss_fails_on_another_net():
+    folder = scratch("listed_extra")
+    status, output = listed_miss(folder, [tap_block("slow", LISTED + ["clk_trunk"]),
+                                          tap_block("fast", LISTED)], 2)
+    assert status != 0
+    assert "slow: faults off M6 and M7 on clk_host, clk_spine, clk_trunk, listed clk_host, clk_spine" \
+        in output
+    assert output.splitlines()[-1].startswith("FAIL listed_miss array-taps"), output
+
+
+def test_listed_miss_fails_on_arrival_failure():
+    folder = scratch("listed_spread")
+    failures = ["partition taps spread 31.0 ps", "2 H-tree faults off M6 and M7"]
+    status, output = listed_miss(folder, [tap_block("slow", LISTED),
+                                          tap_block("fast", LISTED, failures, spread="31.0")], 2)
+    assert status != 0
+    assert "fast: failures beyond the listed miss: partition taps spread 31.0 ps" in output
+
+
+def test_listed_miss_fails_when_report_passes():
+    folder = scratch("listed_stale")
+    status, output = listed_miss(folder, [tap_block("slow", []), tap_block("fast", [])], 0)
+    assert status != 0
+    assert "slow: the tap report passes, so the listed miss is gone" in output
+
+
+def test_listed_miss_fails_without_second_corner():
+    folder = scratch("listed_short")
+    status, output = listed_miss(folder, [tap_block("slow", LISTED)], 2)
+    assert status != 0
+    assert "fast: the tap report gave no verdict" in output
+
+
+def test_listed_miss_fails_on_unrouted_net():
+    folder = scratch("listed_unrouted")
+    failures = ["1 H-tree nets without routed wire", "2 H-tree faults off M6 and M7"]
+    status, output = listed_miss(folder, [tap_block("slow", LISTED, failures, unrouted=["clk_root"]),
+                                          tap_block("fast", LISTED)], 2)
+    assert status != 0
+    assert "slow: failures beyond the listed miss: 1 H-tree nets without routed wire" in output
+    assert "slow: unrouted H-tree nets: clk_root" in output

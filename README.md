@@ -55,9 +55,9 @@ checkout, built the top, the hand-off and both ECOs and ran every step in
 12,370 s: SIGNOFF PASS on cluster, lsu, array, lsu_eco and array_eco, and
 all 23 checks of the changed levels pass; it ended with status 2 on one
 step, release 1.3's tap report (its two hops, signoff/pending). The
-release runs on those databases pass on cluster, lsu and lsu_eco; release
-1.4 is not tagged, since the release run of array_eco had not ended
-(runs/release.rst).
+release runs on those databases pass on cluster, lsu, lsu_eco and
+array_eco (runs/release.rst). Release 1.4 is not tagged: its clean run, one
+`make signoff` from an empty build folder, has not been made.
 
 Release 1.3 is still built by the same commands as before (`make
 cluster-final lsu-final array-final`), and `make signoff` builds it and its
@@ -187,6 +187,7 @@ The project's own checks, for what the sign-off command does not measure:
     make flat-timing clock-figures   # flat timing in sta across the levels, insertion, skew, taps
     make array-taps                  # every level to GDS, then tap arrivals at SS and FF and H-tree wire by layer
     make array-tap-report            # the same report on the databases as they stand
+    make array-taps-listed           # release 1.3's tap report, judged against its listed miss (signoff/pending)
     make array-htree-layers CHECK_INPUT=X.odb  # the H-tree's routed wire by layer on any top database
     make cluster-check array-topcheck  # floorplan rules of the partitions and the top
     make reset-xcheck                # four-state reset simulation
