@@ -477,16 +477,10 @@ Open points
 - The tree builder used BUFx24 for every spine tree buffer and added dummy
   loads to balance them (201 buffers and 147 dummy loads in the trial). A
   smaller buffer list was not tried.
-- On the routed top of release 1.3 (top run 14, runs/array/taps.rst) the
-  layer check fails at both corners: besides the via stacks at pins
-  (longest 0.998 um, against the 1.0 um allowance) two nets hop between a
-  tree buffer and the pin beside it below M6 (``clk_host`` 1.48 um on M4
-  and ``clk_spine`` 0.96 um on M2, to their spine tap buffers), and the
-  ``clk`` port's net drops 0.33 um from its M5 pin to ``htree_root/A``,
-  which the check now counts as that port's via stack. The router takes
-  the short hop on a low layer because the two pins stand about 1.5 um
-  apart. Release 1.3 keeps this (signoff/pending). The changed top of
-  release 1.4 routes both hops across M6 in its ECO (doc/eco.rst, step
-  ``htree``), and its check passes: 213.0 um on M6, 371.0 um on M7, and
-  below M6 only 23 via stacks at pins (8.4 um, longest 0.998 um), the
-  port drop among them.
+- On release 1.3's routed top (top run 14, runs/array/taps.rst) the layer
+  check fails at both corners. Two nets hop below M6 between a tree buffer
+  and the spine tap buffer beside it (``clk_host`` 1.48 um on M4 and
+  ``clk_spine`` 0.96 um on M2), because the two pins stand about 1.5 um
+  apart. Release 1.3 keeps them (signoff/pending). The changed top of
+  release 1.4 routes both across M6 in its ECO (Release 1.4 change, step
+  ``htree``), and its check passes.

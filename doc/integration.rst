@@ -9,19 +9,21 @@ port is registered next to its pin. The behaviour at the ports is specified
 in the interface note (Lane array interface), and this note gives what the
 chip needs to place and connect the block.
 
-This note describes cluster run 13 and load-store run 13, each after its
-routed-database ECO (the load-store unit's with a clock round first), and
-top run 14, which was built on the views of those partitions and then
-taken through its clock ECO and its hold ECO on the routed database (Top
-clock tree and routing, Run 14). All three pass their sign-off runs and the
-project's own checks. The clock figures, sign-off figures, idle power and
-pin order below were read on these databases. Where a section names top
-run 12 or 13, its figures were read on that database and were not taken
-again; run 14 differs from run 13 only from the clock tree on. The floorplan, pin positions,
-bumps and drop are the same on both top runs (the same die and pin order,
-and sign-off reads the same drop). The fault tests of the hand-off checks
-were made on partition runs 12 and top run 8 and have not been repeated.
-The path traces under View accuracy were made on the release 1.3 rebuild.
+This note describes release 1.4, the block as handed over. Its cluster is
+cluster run 13 after its routed-database ECO. Its load-store unit is run 13
+after its clock round and ECO, changed by the release 1.4 ECO of its write
+count (lsu_eco). Its top is top run 14 after its clock ECO and hold ECO,
+changed by the release 1.4 ECO that adds the beat-count registers and routes
+two H-tree nets across M6 (array_eco; Release 1.4 change). Both ECOs keep
+every outline, pin, pin order and release cell in place. The clock figures,
+drop, idle power and scan chains below are release 1.4's, read in the clean
+``make signoff`` of commit ``5031b22``. Where a section names top run 12,
+13 or 14 or partition run 13, its figures were read on that release 1.3
+database and were not taken again. Run 14 differs from runs 12 and 13 only
+from the clock tree on, and the floorplan, pin positions and bumps are the
+same on every one of them. The fault tests of the hand-off checks were
+made on partition runs 12 and top run 8 and have not been repeated. The
+path traces under View accuracy were made on the release 1.3 rebuild.
 
 Outline
 -------
@@ -123,9 +125,8 @@ taps are never gated, so the register port always answers. In ``shift``
 ``scan_en`` opens every gate.
 
 The flat clock figures come from scripts/clock_figures.tcl (``make
-clock-figures``) on the final netlists and SPEF of top run 14 after its
-clock ECO and hold ECO and of the partitions' run 13 after their ECOs (Flat
-timing and clock figures, top run 14):
+array-eco-clock-figures-slow array-eco-clock-figures-fast``) on the final
+netlists and SPEF of release 1.4:
 
 .. list-table::
    :header-rows: 1
@@ -139,20 +140,20 @@ timing and clock figures, top run 14):
      - 363.8 ps
      - at most 595 ps
    * - skew
-     - 92.3 ps
+     - 91.6 ps
      - 79.7 ps
      - at most 100 ps
    * - spread of the five partition taps
-     - 18.0 ps
+     - 18.1 ps
      - 6.7 ps
      - within 25 ps
    * - host tap registers (register port) against the partitions' mean
-     - 16.7 ps
-     - 5.7 ps
+     - 14.3 ps
+     - 3.4 ps
      - within 25 ps
    * - spine tap registers against the partitions' mean
-     - 3.6 ps
-     - 8.3 ps
+     - 3.3 ps
+     - 8.4 ps
      - within 25 ps
 
 At SS the earliest clock pin is a command register of the load-store unit
@@ -161,24 +162,18 @@ skid registers (``u_lsu/u_wr/u_w/skid[144]``, 534.0 ps). The load-store
 unit's tap arrives about 16 ps before the clusters' at SS on purpose: the
 top's clock ECO gave its tap gate an LVT twin and two cluster tap buffers
 RVT twins, so that the unit's late gated registers line up with the
-clusters' earliest ones. The unit's own clock ECO had taken its latest
-register from 342.6 to 311.0 ps after its ``clk`` pin. Together they took
-flat skew at SS from 136.6 ps (top run 12) to 93.6 ps (run 13) and 92.3 ps
-(run 14).
+clusters' earliest ones. The unit's own clock ECO takes its latest
+register to 311.0 ps after its ``clk`` pin.
 
-The tap report (scripts/tap_report.tcl; ``make array-tap-report`` on
-release 1.3's top, ``make array-eco-taps-slow array-eco-taps-fast`` on the
-changed top) estimates the partition taps within 17.2 ps at SS and 6.9 ps at FF, on placement
-parasitics with the clock wires on M6, on release 1.3's top (top run 14)
-and on the changed top of release 1.4 alike. On the changed top it passes
-at both corners: the routed tree has 213.0 um on M6 and 371.0 um on M7,
-and below M6 only 23 via stacks at its pins (8.4 um, longest 0.998 um),
-among them the 0.33 um drop from the ``clk`` pin on M5 to the root buffer
-under it (runs/array/taps.rst). Release 1.3's top keeps two short hops of
-the tree below M6, between a tree buffer and the spine tap beside it
-(``clk_host`` 1.62 um, ``clk_spine`` 1.19 um), and its tap report fails on
-them; the release 1.4 ECO routes both across M6. The H-tree's nets
-carry a double-spacing non-default rule. The abstract shows every layer that the block uses.
+The tap report (scripts/tap_report.tcl, ``make array-eco-taps-slow
+array-eco-taps-fast``) passes at both corners. It estimates the partition
+taps within 17.2 ps at SS and 6.9 ps at FF, on placement parasitics with
+the clock wires on M6, and measures the routed H-tree by layer: 213.0 um
+on M6, 371.0 um on M7, and below M6 only 23 via stacks at its pins (8.4 um,
+longest 0.998 um), among them the 0.33 um drop from the ``clk`` pin on M5
+to the root buffer under it (runs/array/taps.rst). The H-tree's nets carry
+a double-spacing non-default rule. The abstract shows every layer that the
+block uses.
 
 Supply and power
 ----------------
@@ -224,20 +219,17 @@ add:
      - measured (sign-off)
    * - top, bumps to the partition pins
      - 2.0%
-     - 1.48% VDD (10.4 mV), 1.38% VSS (9.64 mV), passes (top run 12 after its
-       ECOs)
+     - 1.48% VDD (10.4 mV), 1.38% VSS (9.64 mV), passes (array_eco)
    * - ``spa_cluster``
      - 1.0%
      - 0.28% VDD (1.98 mV), 0.33% VSS (2.28 mV), passes (run 13 after its
        ECO)
    * - ``spa_lsu``
      - 1.0%
-     - 0.88% VDD (6.19 mV), 0.29% VSS (2.01 mV), passes (run 13 after its
-       ECO)
+     - 0.87% VDD (6.11 mV), 0.28% VSS (1.99 mV), passes (lsu_eco)
 
-Power at TT comes from ``make idle-power`` on the final databases of
-partition runs 13 and top run 12 after their ECOs, read from their own build
-folders (run of 2026-12-23). Full load is the 150-cycle steady-state window
+Power at TT comes from ``make array-eco-idle-power`` on the final databases
+of release 1.4. Full load is the 150-cycle steady-state window
 of the ``workload`` run (load, kernel and store overlapped). Parked is 300
 cycles of a wait after the same run has finished, with every partition tap
 closed and the SRAM chip enables low. The last columns park the array in the
@@ -254,9 +246,9 @@ same way after the ``kernel_tail`` run, whose kernel leaves input unread
      - macros, full load (mW)
      - macros, parked (mW)
    * - top, own cells
-     - 9.548
-     - 7.239
-     - 7.241
+     - 9.700
+     - 7.348
+     - 7.350
      - 4.562
      - 4.562
    * - ``spa_cluster``, each
@@ -266,26 +258,26 @@ same way after the ``kernel_tail`` run, whose kernel leaves input unread
      - 9.193
      - 0.516
    * - ``spa_lsu``
-     - 16.951
-     - 0.124
-     - 0.126
+     - 16.991
+     - 0.125
+     - 0.127
      - 17.732
      - 0.516
    * - array
-     - 116.903
-     - 7.850
-     - 7.843
+     - 117.095
+     - 7.960
+     - 7.953
      - 59.065
      - 7.140
 
 Adding cells and macros, one array takes about 176 mW at full load and
-15.0 mW parked, and eight take about 1.41 W and 120 mW. Parked power is
+15.1 mW parked, and eight take about 1.41 W and 121 mW. Parked power is
 mostly the top's own registers on the two spine taps, which never stop, and
-the microcode macros. The standard-cell ratio is 6.71% parked after the
-workload and 6.71% after ``kernel_tail``, against the specification's 15%
+the microcode macros. The standard-cell ratio is 6.80% parked after the
+workload and 6.79% after ``kernel_tail``, against the specification's 15%
 limit. Sign-off's power check, averaged over the whole ``workload`` run
 rather than its steady window and with each partition at the power of its
-own sign-off run, gives 113.7 mW for the array.
+own sign-off run, gives 113.6 mW for the array.
 
 Resets
 ------
@@ -336,8 +328,9 @@ Scan
    * - chains
      - 11, chain k through chain k mod 2 of cluster k / 2 (k = 0 to 7) and
        chain k - 8 of the load-store unit (k = 8 to 10)
-   * - lengths (top run 12)
-     - 2,409 (chains 0 to 7) and 2,408 (chains 8 to 10), 26,496 flops
+   * - lengths
+     - 2,409 (chains 0 to 2 and 4 to 7), 2,435 (chain 3), 2,412 (chain 8)
+       and 2,408 (chains 9 and 10), 26,526 flops
 
 Each chain starts at a scan head register in the top (``scan_head_q``),
 which feeds its partition through an inverter. Every flop stage inverts as
@@ -347,10 +340,12 @@ odd, which holds for chains 8 to 10 and not for chains 0 to 7. The chains
 are re-ordered inside each partition after the clock tree, which keeps their
 lengths.
 
-The shift simulation passes through all 11 chains with a balance of 0.0%
-(Design for test), on the final netlists of cluster and load-store run 13
-after their ECO and of top run 12 after its clock ECO and hold ECO. Flat timing in ``shift`` finds the same 26,496 scan flops on the final
-netlists and passes at both corners.
+The shift simulation passes through all 11 chains with a balance of 1.1%
+(Design for test) on the final netlists of release 1.4. Chain 3 holds the
+26 registers of the beat counters, and chain 8 runs through the load-store
+unit's chain 0, which holds the four new bits of its write count. Flat
+timing in ``shift`` finds the same 26,526 scan flops and passes at both
+corners.
 
 Port timing and partition budgets
 ---------------------------------
@@ -468,10 +463,12 @@ those views and are estimates:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into build/handoff/LEVEL/
-from the level's signing database, the results of its final stage.
-``HANDOFF`` names another folder, and ``HANDOFF_RESULTS_<level>`` another
-results folder for one level.
+``make array-eco-handoff`` writes release 1.4's views of every level into
+build/handoff-eco/LEVEL/, from the changed top's and the changed unit's
+final databases and the cluster's. ``make handoff`` writes them from release
+1.3's databases into build/handoff/LEVEL/. ``HANDOFF`` names another
+folder, and ``HANDOFF_RESULTS_<level>`` another results folder for one
+level.
 
 .. list-table::
    :header-rows: 1
@@ -950,20 +947,20 @@ loads outside the tables' axes, where a timer extrapolates.
 Sign-off and open items
 -----------------------
 
-signoff/pending is empty. Cluster run 13 and load-store run 13 with their
-routed-database ECO pass their sign-off runs (SIGNOFF PASS, 28 checks
-each), and so does top run 14 after its clock ECO and hold ECO (SIGNOFF
-PASS, 29 checks), with the project's own checks passing on the same
-databases. Further notes for integration:
+One ``make signoff`` from a clean checkout of commit ``5031b22`` built
+every level and both ECOs and gave SIGNOFF PASS on the cluster (29
+checks), on the changed unit lsu_eco (30) and on the changed top array_eco
+(31), and on release 1.3's lsu (29) and array (30). The project's own
+checks pass on the changed levels in the same run (Releases). Further
+notes for integration:
 
-- One ``make signoff`` from a clean checkout of commit ``3e57f11`` gave
-  the same netlists and DEF as the stage-by-stage runs that this note
-  describes, SIGNOFF PASS on every level and every own check passing
-  (Releases, Make signoff from a clean checkout).
+- signoff/pending holds one row. Release 1.3's own top keeps two short
+  hops of the H-tree below M6 (``clk_host`` and ``clk_spine``), so its tap
+  report fails. Release 1.4's top, the one handed over, routes both across
+  M6, and its tap report passes.
 - The hand-off models read at most 4.7 ps more hold and 7.2 ps more setup
   than flat timing (View accuracy), so an integrator keeps 6 ps of hold
-  and 10 ps of setup. Flat timing passes on every path (hold +6.7 ps at FF
-  on release 1.3).
+  and 10 ps of setup. Flat timing passes on every path (hold +6.7 ps at FF).
 - The power of the SRAM and register-file macros is only what their
   Liberty states, so power and drop are estimates there (the sign-off
   command's note on every level).

@@ -316,15 +316,13 @@ cluster clock pins, at the middle of each cluster's spine edge. A branch
 continues south to the LSU clock pin at the middle of its north edge.
 The H-tree's nets from the ``clk`` pin to the leaf drivers carry the
 double-spacing non-default rule that the tree builder gives the spine taps'
-nets. Without it, the global router took 148 um of the centre net, the one
-with five loads, down to M4 and M5 in top runs 9, 10 and 13; with it (top
-run 14) the global route keeps every H-tree net on M6 and M7. The leaf
-drivers and the taps stand on rows clear of the M6 straps, where the router
-finds M6 tracks for their short links. The detailed router of run 14 still
-joined two tree buffers to the spine tap beside them below M6, about 1.5 um
-apart; the release 1.4 ECO routes those two nets across M6, so that the
-changed top's tree lies on M6 and M7 apart from the via stacks at its pins
-(doc/eco.rst).
+nets, which keeps the global route of every H-tree net on M6 and M7. The
+leaf drivers and the taps stand on rows clear of the M6 straps, where the
+router finds M6 tracks for their short links. Two tree buffers stand about
+1.5 um from the spine tap that each drives, and the detailed router joins
+each pair below M6. The release 1.4 ECO routes those two nets across M6
+(Release 1.4 change), so that the tree lies on M6 and M7 apart from the via
+stacks at its pins.
 
 Every partition tap has an ICG (``spa_clock_gate``, test enable on
 ``scan_en``). Its enable is the top's request, or the partition's busy flag,
