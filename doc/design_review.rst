@@ -6,8 +6,7 @@ work started, by working concrete cases through it. A second reading of the
 plan added the cases R2-1 to R2-6, the first stitching of the scan chains
 added R3-1, and the clock tree, routing and sign-off runs that followed added
 R3-2 to R3-5, and reading the routed layouts and CI added F1 to F6. Each fault found is listed with its fix
-and the test or run that covers it. Where the cover is not built yet, the
-table says so.
+and the test or run that covers it.
 
 Checks that were recomputed and closed: the microinstruction at all clusters
 in cycle 4 (limit 5), an inter-cluster transfer in cycle 4 (limit 4), 8 MAC
@@ -81,7 +80,8 @@ taps running.
      - medium
      - 52% is measured on the routed database, and the first floorplan
        takes synthesized area times 1.2.
-     - floorplan check script (placed database now, routed later)
+     - floorplan check script on the placed database, utilization check on
+       the routed database
    * - DR-9
      - Ten partition chains do not balance over eight top chains.
      - medium
@@ -116,7 +116,8 @@ taps running.
      - The top's analysis loads each partition with the power of its own
        full-load run, which is what sign-off does for a hardened block unless
        told otherwise, and fails on a partition with zero power.
-     - top IR run (not built yet)
+     - the top's sign-off IR check, which loads each partition with the
+       power of its own sign-off run
    * - R2-4
      - The reset drain changes the strobes of an offered W beat or drops an
        offered ARVALID.
@@ -140,7 +141,7 @@ taps running.
      - The partition output holds 90 ps after the mean clock, which covers OCV,
        uncertainty, tap spread and library hold at the spine register. The
        spine taps are held to the same 25 ps window as the partition taps.
-     - partition SDC budgets and flat timing (not built yet)
+     - partition SDC budgets and flat timing
    * - R3-1
      - With the built flop counts (clusters 4,258, load-store unit 6,229, top
        3,224), two load-store chains hold at least 3,115 flops each while the
@@ -185,8 +186,8 @@ taps running.
      - The four RTL checks (landing FIFO credit check, load-store FIFO flow
        check, stream buffer underrun and overflow checks) wait until their
        unit has seen reset once. The flag feeds only the checks, which
-       synthesis removes, so the netlists do not change. This is the only
-       change after RTL freeze (doc/plan.rst, RTL freeze).
+       synthesis removes, so the netlists do not change (Stream processor lane
+       array, RTL freeze).
      - the top's gate-level simulation in sign-off, the bench (all runs)
    * - R3-5
      - Each top scan input ran to its partition chain as a long wire on the
@@ -219,48 +220,30 @@ taps running.
        55 x 25 um, without standard cells, while the 52% counts the whole
        core.
      - medium
-     - Cause: the placer packs cells to its target density and leaves empty
-       whatever no net pulls on. Run 11 placed at 0.62 against a design
-       density of 0.42. Run 12 sets the target to the design's density plus
-       a tenth of the rest (0.488), and its placement still leaves 21.9% of
-       the core outside the macros at under 10% cell density, the south-west
-       corner among it (runs/lsu/placed.png). A trial placement of run 12's
-       floorplan with two hundredths of the rest (0.44) left 13.4% nearly
-       empty, for 5.6% more wire (104,313 against 98,775 um), and run 13
-       takes it. The fix took effect. On run 13's final database the empty
-       corner is 32.5 x 7.5 um (x = 1.08 to 33.6 um, y = 1.08 to 8.6 um,
-       rows over all of it), and cells cover 5.6% of it. They cover 40.3%
-       of run 11's 55 x 25 um corner and 46.2% of the core outside the
-       macros.
-       In 5 um bins, 4.0% of the core outside the macros holds under 10%
-       cells (7.8% in 2.5 um bins). Closed.
+     - The placer packs cells to its target density and leaves empty
+       whatever no net pulls on (run 11 placed at 0.62 against a design
+       density of 0.42). The target is now the design's density plus two
+       hundredths of the rest (0.44), for 5.6% more wire in the trial
+       placement. On run 13's final database the empty corner is
+       32.5 x 7.5 um with cells over 5.6% of it, and in 5 um bins 4.0% of
+       the core outside the macros holds under 10% cells. Closed.
      - lsu runs 11 and 12, placement; run 13 final database, cell density
        read by bins and regions
    * - F3
      - The cluster's row-less channel between the bank columns and the
        corner above the outer column hold no cells, about 15% of the core.
      - medium
-     - Run 12's floorplan has 2,737 um2 (20.0% of the core) outside the
-       banks without rows, because the 10 um row halo (``MACRO_ROWS_HALO_X``)
-       cuts rows on every side of every bank, not only in the channel, and
-       21.3% of the core outside the banks holds under 10% cells after
-       placement. Both columns centred, the one alternative tried at
-       placement, gave 0.4% less wire (156,268 against 156,956 um), 2 ps less
-       setup slack at global route, 20.4% row-less and 22.2% nearly empty, so
-       the present arrangement stays. The macro script now cuts rows only in
-       the channel and leaves the flow's 2 um halo elsewhere: the floorplan
-       then has 1,548 um2 (11.3%) without rows instead of 2,737, every row
-       holds a tap, and a placement with it leaves 16.0% of the core outside
-       the banks nearly empty instead of 21.3% (placement of the committed
-       flow at f7fcbd8). The row fix took effect in run 13: 1,580 um2
-       (11.9%) of its final core has no rows, all of it in the channel, and
-       rows cover 99.8% of the corner above the outer column. The cells do
-       not follow. The east part of that corner (x = 86.0 to 98.2 um,
-       y = 87.4 to 138.0 um, 618 um2) has 4.3% cell cover, and the full
-       column width above the column 17.5%, against 39.2% over the core
-       outside the banks. In 5 um bins, 18.8% of the core outside the banks holds
-       under 10% cells, the channel and this corner. Nothing more was
-       changed, and run 13 passes sign-off with it (utilization 52.31%).
+     - The 10 um row halo (``MACRO_ROWS_HALO_X``) cut rows on every side of
+       every bank, not only in the channel (run 12, 20.0% of the core
+       without rows). The macro script now cuts rows only in the channel
+       and leaves the flow's 2 um halo elsewhere, and every row holds a
+       tap. Both columns centred, the one alternative tried at placement,
+       gave 0.4% less wire and more row-less area, so the arrangement
+       stays. On run 13's final database 11.9% of the core has no rows, all
+       of it in the channel. The cells do not follow the rows into the
+       corner above the outer column, whose east part (618 um2) has 4.3%
+       cell cover against 39.2% over the core outside the banks. Run 13
+       passes sign-off with it (utilization 52.31%). Closed.
      - cluster run 12 placement, trial placement with both columns centred;
        run 13 final database, rows and cell density read by bins and
        regions
@@ -271,30 +254,30 @@ taps running.
      - The 595 ps are shared again from the measured tap arrivals (260 to
        277 ps in top run 8): 270 ps for the H-tree with its tap gate, 300 ps
        for each partition's tree and 25 ps between taps (doc/plan.rst,
-       Clock). Top run 14 on partition runs 13 keeps every share at SS: the
-       tap gates arrive at 248.6 to 265.8 ps, the partitions' views give
-       clock trees of at most 253.0 ps (cluster) and 276.2 ps (lsu), and
-       the taps lie within 17.2 ps. Flat, insertion is
-       534.0 ps, skew 92.3 ps and the tap spread 18.0 ps. Closed.
+       Clock). Every share holds at SS on the routed top. The tap gates
+       arrive at 248.6 to 265.8 ps, the partitions' views give clock trees
+       of at most 253.0 ps (cluster) and 276.2 ps (lsu), and the taps lie
+       within 17.2 ps (tap report of top run 14 and of release 1.4's top
+       alike). Flat insertion delay is 534.0 ps at SS (Top-level flat
+       timing). Closed.
      - top run 8 tap report, flat timing; top run 14 tap report
        (runs/array/taps.rst) and flat timing (runs/flat_timing.rst)
    * - F5
      - CI takes 25 to 40 minutes, against an aim of 20, and the three
        levels' function runs go one after another.
      - low
-     - The function runs already overlap the flow, which is the longest
-       path: the cluster's placement, then the top's. The top's synthesis
-       now runs beside the partitions' placement (``make array-netlist``,
-       since the flow's synth target also reads the partitions' views), and
-       the three early constraint runs go side by side. A clean clone
-       passed in 1,993 s on a machine shared with a sign-off run and two
-       placement trials: the cluster placed in 20 minutes, the top in 11
-       (17 before) and the early runs took 2 minutes (4.5 before). The
-       aim of 20 minutes was not met there. The top cannot start from the
+     - The function runs overlap the flow, which is the longest path: the
+       cluster's placement, then the top's. The top's synthesis runs beside
+       the partitions' placement (``make array-netlist``, since the flow's
+       synth target also reads the partitions' views), and the three early
+       constraint runs go side by side. The top cannot start from the
        partitions' floorplans, because its scan stitching reads their
-       placed chains. CI on a clean clone of ``a3c743b`` took 832 s and of
-       ``c65f3c5`` 817 s, within the aim of 20 minutes. Closed.
-     - CI at ``f469eec``, ``a3c743b`` and ``c65f3c5``
+       placed chains. CI on clean clones took 817 s (``c65f3c5``) before
+       release 1.4's function checks were added, and 1,148 to 1,630 s with
+       them, above the aim in two of five runs (1,358 s at ``f7c7976``,
+       1,630 s at ``cdd6969``). Open.
+     - CI at ``f469eec``, ``a3c743b``, ``c65f3c5`` and on every later
+       landing
    * - F6
      - The floorplan and scan-chain check runs in CI for the cluster and the
        top, but not for the lsu.

@@ -203,6 +203,15 @@ scan pins (design review R3-5). It adds 11 flops to the top and changes no
 function. The bench, coverage and mutation pass on the changed RTL, with
 the same survivors at the top.
 
+Release 1.3 is signed off with this RTL, and rtl/ and tb/ stay as they are.
+Release 1.4 changes the function in two places, the beat-count registers
+``PERF_RBEATS`` and ``PERF_WBEATS`` at the top and a 12-bit count of
+unanswered writes in the load-store unit. Each is a patch in eco/ that
+``make eco-sources`` applies to a copy of rtl/ and tb/, and each reaches
+the layout as an ECO on the signed final database (Release 1.4 change).
+Neither came from a design review finding, so the review has no row for
+them.
+
 Floorplan
 ---------
 

@@ -359,10 +359,10 @@ The bench was also built with ``--x-initial unique`` and run from random
 start values (``+verilator+rand+reset+2``, seeds 1 to 10) and from all ones
 (``+verilator+rand+reset+1``). With the RTL's assertions compiled out
 (``--no-assert``) all 132 runs passed, RTL, bench and cases at commit
-0dddfd3. With them in (RTL at commit 37aaec4),
-the stream buffer, landing FIFO and load-store FIFO assertions fire in the
-first two cycles of the power-up reset for most seeds, before reset has
-acted, so those assertions need to be qualified by reset.
+0dddfd3. With them in (RTL at commit 37aaec4), the stream buffer, landing
+FIFO and load-store FIFO assertions fired in the first two cycles of the
+power-up reset for most seeds, before reset had acted. Those checks now
+wait until their unit has seen reset once (design review R3-4).
 
 Readings of the specification
 -----------------------------
@@ -1000,5 +1000,8 @@ Limits
   (0xFFFFFFFF), and the sum wraps. An acknowledge during the drain
   therefore also prints the second ``ctl`` line above with a meaningless
   cycle count. The failure itself is right.
-- We ran these stores on RTL only. Sign-off's gate-level runs
-  (``gatesim``) have not been made with them.
+- Sign-off's gate-level check (``gatesim``) of lsu_eco and array_eco runs
+  these stores on the synthesized and final netlists, from three random
+  start values and from all ones. Its logs in ``make signoff`` at commit
+  ``2ac713d`` show the 256- and 2,048-word stores and the reset drain
+  passing on the final netlists.

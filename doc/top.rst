@@ -384,7 +384,8 @@ partitions take the release of their own reset with their clock running.
 Measured figures
 ----------------
 
-Cell count, from Yosys 0.69 (``read_slang``, ``synth -flatten``,
+Cell count of the frozen RTL before the scan head registers (design
+review R3-5), from Yosys 0.69 (``read_slang``, ``synth -flatten``,
 ``dfflibmap`` and ``abc`` against the ASAP7 RVT SS libraries) with the
 partitions, macros and clock cells as black boxes:
 
@@ -421,6 +422,8 @@ partitions, macros and clock cells as black boxes:
 
 The module rows come from the same script without ``-flatten``. These are
 synthesis figures before scan, buffering, hold repair and the clock tree.
+The placed top of release 1.4 holds 16,328 standard cells of its own
+(README, targets table).
 
 A pre-layout timing estimate was made on the same RTL, mapped with an
 ABC script that buffers and sizes (``map``, ``buffer``, ``upsize``,

@@ -461,8 +461,9 @@ unit-stride load. For the cluster mutants they covered ``workload``,
        ``reset_stall``). The specification gives this exit as 6 cycles after
        the last R or B handshake of the drain, but the cases check only a
        bound of 15 cycles from the drain to the ack (Top-level testbench,
-       Limits), which the mutant meets. A check of the exact exit in these
-       cases would kill it, and none is written yet.
+       Limits), which the mutant meets. The release 1.4 bench holds the
+       ack to the exact exit after unanswered writes, and catches it
+       (Release 1.4 draws, below).
    * - array 30, 94, 107; lsu 3, 7
      - the load-store unit's ``stat_busy`` inverted, or one of its terms
        inverted or stuck
@@ -494,6 +495,41 @@ unit-stride load. For the cluster mutants they covered ``workload``,
        identical.
 
 No new test failed on the RTL, and no RTL bug was found.
+
+Release 1.4 draws
+~~~~~~~~~~~~~~~~~
+
+Sign-off draws the mutants of the changed levels from the patched copy, and
+the bench runs the patched cases. In ``make signoff`` at commit ``2ac713d``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - survivors
+   * - array_eco
+     - 29 of 30 (1 proved equivalent)
+     - 15 of 20 (1 proved equivalent)
+     - 30, 93, 94, 102, 104, 107
+   * - lsu_eco
+     - 28 of 30 (2 proved equivalent, 1 set aside)
+     - 19 of 20
+     - 3, 6, 94
+
+The draws hold the same changes as release 1.3's at array and lsu. Mutant
+10 of array_eco, the reset settle counter of array 10 above, is caught by
+``reset_rst``. The other survivors of both draws are changes listed in
+the table above: the unit's ``stat_busy`` and its terms (array_eco 30, 94
+and 107, lsu_eco 3 and 6), ``discard`` of an input buffer (array_eco 102),
+the store side's burst issue during the drain (array_eco 104) and the W
+format stage's single-write flag (lsu_eco 94).
+Mutant 93 of array_eco (the reset of ``u_cluster_2``'s load buffer control
+stuck inactive, in the logic of ``bank_q``) was proved equivalent in
+release 1.3's draw of the same change on the same RTL, and array_eco's
+run did not prove it, so it counts as a survivor there. We did not look
+for a port effect of it.
 
 Limits
 ------

@@ -446,7 +446,7 @@ across the levels is in flat_timing.rst.
      - array/route.rst
    * - array
      - 14
-     - run 13 again from its tree step, the H-tree's nets with the tree's non-default rule, spine taps on rows clear of the M6 straps, then the clock ECO and the hold ECO; SIGNOFF PASS, tap report passes
+     - run 13 again from its tree step, the H-tree's nets with the tree's non-default rule, spine taps on rows clear of the M6 straps, then the clock ECO and the hold ECO; SIGNOFF PASS; the tap report of the routed wire fails on two H-tree hops below M6 (signoff/pending)
      - +23.7 (sign-off, SS)
      - 0 (sign-off)
      - +3.0 routed, -3.9 after the clock ECO, +8.9 after the hold ECO (FF; +8.9 sign-off)
@@ -454,6 +454,66 @@ across the levels is in flat_timing.rst.
      - 0
      - 276.210 x 368.280
      - array/route.rst
+   * - lsu_eco
+     - 1
+     - release 1.4 write-count ECO on run 13's final database, then the hold ECO; SIGNOFF PASS
+     - +5.1 (sign-off, SS)
+     - 0 (sign-off)
+     - +9.6 (sign-off, FF)
+     - not run
+     - 0
+     - 182.304 x 62.640
+     - lsu/eco.rst
+   * - array_eco
+     - 1, 2
+     - release 1.4 ECO on top run 14's final database; stopped in detailed routing on M2 shorts against held release wires
+     - not read
+     - not read
+     - not read
+     - not run
+     - 3 shorts (try 1), 9 markers (try 2)
+     - 276.210 x 368.280
+     - array/eco.rst
+   * - array_eco
+     - 3
+     - routed clean, then the hold ECO; sign-off failed on frozen (a release buffer resized) and electrical (``axi_wready``)
+     - +11.5 (flat, SS)
+     - 0 (flat)
+     - +6.7 (flat, FF)
+     - not run
+     - 0
+     - 276.210 x 368.280
+     - array/eco.rst
+   * - array_eco
+     - 4
+     - the strobe gates as cells of the patch, reading release 1.3's load-store unit; SIGNOFF PASS
+     - +11.5 (sign-off, SS)
+     - 0 (sign-off)
+     - +8.9 (sign-off, FF)
+     - not run
+     - 0
+     - 276.210 x 368.280
+     - array/eco.rst
+   * - array_eco
+     - 5
+     - as try 4, reading the changed load-store unit; SIGNOFF PASS, the tap report fails on the two H-tree hops
+     - +11.5 (sign-off, SS)
+     - 0 (sign-off)
+     - +8.9 (sign-off, FF)
+     - not run
+     - 0
+     - 276.210 x 368.280
+     - array/eco.rst
+   * - array_eco
+     - 6
+     - as try 5, with the step htree routing both hops across M6; SIGNOFF PASS, tap report passes
+     - +11.9 (sign-off, SS)
+     - 0 (sign-off)
+     - +8.9 (sign-off, FF)
+     - not run
+     - 0
+     - 276.210 x 368.280
+     - array/eco.rst
 
 Hold is not repaired before the clock tree, so the negative hold figures are
 the input ports' 50 ps hold budget and the microcode macros' hold time, as
@@ -470,4 +530,6 @@ folder (runs/release.rst): that of commit ``d8aef91`` gave the same
 databases as partition runs 13 and top run 12 with its clock ECO, and that
 of commit ``3e57f11`` the same netlists and DEF as partition runs 13 with
 their ECOs (the load-store unit's with its clock ECO) and top run 14, so
-they have no rows of their own.
+they have no rows of their own. ``make signoff`` at commit ``2ac713d``
+built both release 1.4 ECOs on such databases and repeated lsu_eco and
+array_eco try 6 (runs/release.rst).
