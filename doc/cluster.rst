@@ -252,10 +252,10 @@ every gated register shifts in the ``shift`` mode.
    :header-rows: 1
 
    * - registers
-     - gates (LRF_DEPTH = 8)
+     - gates (LRF_DEPTH = 4)
      - enable
    * - LRF words
-     - 56
+     - 28
      - LRF write to that address
    * - input buffer rows
      - 18
@@ -353,22 +353,20 @@ logic depth fits.
 Verification
 ------------
 
-The cluster was checked in two ways. Neither is a project check of the
-cluster alone.
+The cluster is verified where it stands, by the twelve runs of the
+top-level testbench (Top-level testbench). The cluster's sign-off runs them
+on the RTL and on the netlist, with coverage and mutants, and ``make
+signoff`` runs the scan shift simulation on its final netlist (Design for
+test, Shift test). Both pass.
 
-- A short smoke simulation (Icarus and Verilator) of the cluster by itself,
-  kept outside the repository. It loads streams through the landing FIFO
-  with the credit rule, runs a small kernel through both ALUs, the
-  multiplier (``MUL`` then ``MAC``), the switch path and an input stream, checks
-  the bank rows including a row wrap and a zeroed half, stores the result,
-  sends an index stream with credits held back, and runs a kernel with two
-  input and two output streams in two banks at one word per cycle beside a
-  load and a store. Two further runs, three input streams in one bank and two
-  output streams plus a load in one bank, were seen to fire the underrun and
-  overflow assertions.
-- The twelve cases of the top-level testbench, run with the whole array in
-  Verilator at AXI stall levels 0 and 3. Every run printed ``BENCH PASS``,
-  the workload printed 8, 8, 16 and 1.0, and no cluster assertion fired.
-
-Not checked here: scan shift, gate-level simulation, the clock-gate timing
-at placement, mutants, coverage, and depths other than 8 in simulation.
+A short smoke simulation (Icarus and Verilator) of the cluster by itself,
+kept outside the repository, gave the cycle counts under Kernel start and
+end. It ran on the RTL at ``LRF_DEPTH`` 8, before the depth was set to 4.
+It loaded streams through the landing FIFO with the credit rule, ran a
+small kernel through both ALUs, the multiplier (``MUL`` then ``MAC``), the
+switch path and an input stream, checked the bank rows including a row wrap
+and a zeroed half, stored the result, sent an index stream with credits
+held back, and ran a kernel with two input and two output streams in two
+banks at one word per cycle beside a load and a store. Two further runs,
+three input streams in one bank and two output streams plus a load in one
+bank, were seen to fire the underrun and overflow assertions.
