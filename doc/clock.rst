@@ -11,15 +11,15 @@ tree is built by flow/array/htree.tcl in the top's clock tree step, and
 every buffer is placed by query from the partition pins, the tap instances
 and the blocks in the way. The targets are the plan's (section Clock):
 insertion delay at most 595 ps and skew at most 100 ps, flat, at SS and FF,
-and the five partition taps within 25 ps of each other.
+and the five partition taps within 25 ps of each other. Release 1.4 meets
+every one of them flat at both corners (Flat timing, section Results).
 
 Tree
 ----
 
 The four cluster pins stand at the corners of a rectangle around the
-spine, 74.8 um apart east to west and 151.2 um north to south, and the
-load-store unit's pin lies on the spine's axis 82 um below the south pair.
-The tree follows that shape.
+spine, and the load-store unit's pin lies on the spine's axis below the
+south pair. The tree follows that shape.
 
 .. list-table::
    :header-rows: 1
@@ -27,37 +27,37 @@ The tree follows that shape.
    * - level
      - instance
      - cell
-     - place (um, run 5)
+     - placed
      - drives
    * - root
      - ``htree_root``
      - BUFx24
-     - 137.6, 367.5, at the ``clk`` pin
-     - the trunk repeater, 72 um
+     - at the ``clk`` pin, two rows below it
+     - the trunk repeater
    * - trunk
      - ``htree_trunk``
      - BUFx24
-     - 137.6, 295.7
-     - the centre, 93 um
+     - halfway from the ``clk`` pin to the centre
+     - the centre
    * - centre
      - ``htree_centre``
      - BUFx24
-     - 117.5, 223.3
+     - midway between the north and the south pair, off the macros
      - five leaf drivers
    * - leaf
      - ``htree_north``, ``htree_south``
      - BUFx12
-     - 138.0, 298.6 and 138.0, 147.4
-     - two tap buffers each, 35 um east and west
+     - midway between the pair's two tap buffers
+     - two tap buffers each, east and west
    * - leaf
      - ``htree_lsu``
      - BUFx12
-     - 138.9, 101.0
-     - one tap buffer, 35 um south
+     - north of its tap buffer, as far as a pair's driver from its tap buffers
+     - one tap buffer, south
    * - leaf
      - ``htree_host``, ``htree_spine``
      - BUFx12
-     - beside their spine taps
+     - about 2 um west of their spine taps, on the same row
      - one spine tap each
    * - tap buffer
      - ``htree_tap_cluster_0`` to ``_3``, ``htree_tap_lsu``
@@ -66,7 +66,7 @@ The tree follows that shape.
      - the tap gate's CLK pin
    * - tap gate
      - ``u_taps/u_tap_*/u_icg``
-     - ICGx4 (RVT)
+     - ICGx4
      - against the partition pin
      - the partition ``clk`` pin
    * - spine tap
@@ -76,11 +76,13 @@ The tree follows that shape.
      - the spine trees
 
 The centre lies between the two cluster pairs, on the microcode macros, so
-its buffer moves 20.5 um west to the macros' edge. That lengthens the north
-and the south branch alike, 96 um each. The load-store branch is 142 um,
-and its leaf driver has one tap buffer to drive where the pair drivers have
-two, which evens out most of the extra wire. All tree cells are LVT except
-the tap gates, which keep the RTL's RVT cell.
+its buffer moves to 2 um beyond the macros' nearer edge. That lengthens the
+north and the south branch alike. The load-store branch is longer, and its
+leaf driver has one tap buffer to drive where the pair drivers have two,
+which evens out most of the extra wire. The tree step builds every tree cell
+in LVT except the tap gates, which keep the RTL's RVT cell. The clock ECO on
+the routed database may then swap a tap gate or a tap buffer to a threshold
+twin (Flow).
 
 We place each tap gate against the pin that it drives, rather than at the
 leaf driver. A gate's output then sees only the partition pin and a stub of
@@ -100,15 +102,17 @@ Spine taps and their delay
 
 The spine's registers exchange data with the partitions under the port
 budgets, so they must be clocked when the partitions' registers are. The
-target for both spine taps is the mean over the five partitions of the tap
-gate's arrival at the partition ``clk`` pin plus the middle of the
-partition's own tree, taken from its Liberty view as the mean of the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``. The
-spine side is the mean arrival over every register and macro clock pin
-below the tap.
+target for both spine taps is the partitions' mean register arrival. Each
+partition counts with its tap gate's arrival at its ``clk`` pin plus the
+mean clock latency of its own registers, weighted by its register count.
+flow/array/abstract.tcl writes that latency beside each view
+(``NAME_slow.latency`` and ``NAME_fast.latency``), and
+flow/array/view_latency.tcl reads it. The spine side is the mean arrival
+over every register and macro clock pin below the tap.
 
 The match is made in two steps in flow/array/cts_post.tcl, after the tree
-builder has built the spine trees:
+builder has built the spine trees, on placement parasitics with the clock
+wires estimated on M6 and without derating:
 
 - Position. Each spine tap has its own leaf driver, so it stands as deep in
   the tree as a tap gate. If its registers are late by more than half of
@@ -125,16 +129,18 @@ HB4xp67 as the first cell left the host registers 46 ps late.
 The floorplan step's buffer removal takes the two spine tap buffers out of
 the netlist and leaves their registers on the ``clk`` net. htree.tcl puts
 them back under their RTL names when they are missing, with the registers
-of the modules that each tap clocks in the RTL (``u_host``, ``u_reset`` and
-``u_taps`` on the host tap, the rest of the spine on the spine tap). It
-checks that nothing but the taps is left on the port's net.
+of the modules that each tap clocks in the RTL (``u_host``, ``u_reset``,
+``u_taps`` and the scan head registers on the host tap, the rest of the
+spine on the spine tap). It checks that nothing but the taps is left on the
+port's net.
 
 Routing layers
 --------------
 
-The tree runs on M6 and M7. ``set_routing_layers -clock M6-M7`` is set in
-the clock tree step, and the global-route hook sets the clock layers again
-from ``MIN_CLK_ROUTING_LAYER``, which the top therefore sets to M6. With the
+The tree is routed on M6 and M7. ``set_routing_layers -clock M6-M7`` is
+set in the clock tree step, and the pre-global-route hook
+(flow/scripts/grt_pre.tcl) sets the clock layers again from
+``MIN_CLK_ROUTING_LAYER``, which the top therefore sets to M6. With the
 platform's M4 there, run 8's global route put most of the H-tree on M4 and
 M5 (30 guides off M6 and M7 in the tap report of its ``5_1_grt``
 database). Besides the H-tree nets, the setting also takes the upper nets
@@ -143,15 +149,23 @@ registers and route on the signal layers. The stubs from each tap buffer to
 its gate and from the gate to the partition pin are about 1 um and stay on
 the pin layers.
 
+The H-tree's nets from the ``clk`` port to the leaf drivers also carry the
+non-default rule (double spacing) that the tree builder puts on the spine
+taps' nets, which cts_post.tcl copies onto them. In top run 13, without
+it, the global router took 148 um of ``clk_centre``, the one H-tree net
+with five loads, down to M4 and M5 (runs/array/route.rst, Run 13). The
+stubs from the tap buffers to the tap gates and on to the partitions keep
+no rule, so that the routed-database ECO can splice them.
+
 The M6 straps of the top's grid come in pairs every 5.4 um. A leaf wire
 laid over a pair finds no M6 track in its routing cell, and the router
-then takes it down to M4 without reporting overflow. In the trial this
-happened to the south pair (y = 146.6 um, over the straps at 146.4 to
-147.1 um) in two global routes, and to the north pair in one, and the tap
-report failed on it. htree.tcl therefore puts each pair's tap
-buffers and leaf driver in the nearest row whose centre lies a row height
-clear of every M6 strap, which it finds by query. The north pair then runs
-at 298.6 um and the south pair at 147.4 um.
+then takes it down to M4 without reporting overflow. In the H-tree trial
+on the run 5 placement this happened to the south pair (y = 146.6 um, over
+the straps at 146.4 to 147.1 um) in two global routes, and to the north
+pair in one, and the tap report failed on it. htree.tcl therefore puts the
+cluster tap buffers, and with them each pair's leaf driver, and each spine
+tap with its leaf driver in the nearest row whose centre lies a row height
+clear of every M6 strap, which it finds by query.
 
 The H-tree nets carry a do-not-touch mark and their cells are FIRM, so the
 resizer and the legaliser leave them alone after the step. No wire is
@@ -165,21 +179,36 @@ The top's clock tree step runs in this order:
 #. flow/array/cts_pre.tcl sets the clock wire estimate to M6 and the clock
    layers, sources htree.tcl, cuts the two microcode macros' clock pins,
    sets the clock wire estimate to M3 for the builder, and sets
-   ``CTS_ARGS`` to ``-sink_clustering_enable -clk_nets`` with the two
-   spine tap nets only. Clock net repair is left out, so that the H-tree is
-   not buffered again. The partitions' clock pins stay on their tap gates.
+   ``CTS_ARGS`` to ``-sink_clustering_enable -sink_clustering_max_diameter
+   40 -sink_clustering_size 20 -clk_nets`` with the two spine tap nets
+   only. Clock net repair is left out, so that the H-tree is not buffered
+   again. The partitions' clock pins stay on their tap gates.
 #. The tree builder builds the two spine trees.
 #. flow/array/cts_post.tcl splits every spine leaf net wider than 40 um,
    joins each macro to the nearest leaf of its spine tap's tree, matches
-   the spine taps' delay on the M6 estimate, reads the SDC again with
-   ``clock_tree_built`` set, and repairs setup and then hold.
+   the spine taps' delay on the M6 estimate, gives the H-tree nets their
+   non-default rule, reads the SDC again with ``clock_tree_built`` set, and
+   repairs setup and then hold.
 
-Two steps outside the tree step belong to the clock too. The top's
-placement hook (flow/array/place_post.tcl) moves each tap gate next to its
-partition pin right after global placement, so that the placement's repair
-buffers the gate's enable and test enable over their real length. The top's
-global-route hook (flow/array/grt_post.tcl) runs the common repair and then
-repairs hold once more on global-route parasitics.
+Three steps outside the tree step belong to the clock too:
+
+- The top's placement hook (flow/array/place_post.tcl) moves each tap gate
+  next to its partition pin right after global placement, so that the
+  placement's repair buffers the gate's enable and test enable over their
+  real length.
+- The top's global-route hook (flow/array/grt_post.tcl) runs the common
+  repair and then repairs hold once more on global-route parasitics, with
+  the nets at the held tree cells left alone.
+- On the routed database a clock round (flow/scripts/clock_eco.tcl,
+  ``make array-clock-eco``, variant ``clockeco``) runs ahead of the hold
+  ECO.
+  It swaps the partition taps' ICG and tap buffer to threshold twins, which
+  changes no wire, so that the partitions' register windows line up, and
+  matches the spine taps again on the extracted parasitics (plan, section
+  Routed-database ECO). The tree step matches on placement parasitics,
+  and on top run 12 it read the spine tap's registers 7.6 ps from the
+  partitions' mean at SS, where flat timing read 29.7 ps
+  (runs/array/route.rst, Run 12, clock ECO).
 
 flow/array/config.mk names the two hooks in place of the common ones. The
 common hooks cut every block's clock pins, which at the top would cut the
@@ -190,17 +219,18 @@ folder, one corner per session, and ends with a PASS or FAIL line. It
 fails when the five partition taps spread by more than 25 ps, when a spine
 tap's mean register arrival is more than 25 ps from the partitions' mean
 register arrival, or when the routed H-tree fails the layer check below.
-It stops with an error when a tap, a view's tree arcs or a clock arrival
-is missing. We run it as an own step of the ORFS make with the flow's
-settings::
+It stops with an error when a tap, a view's tree arcs or latency file, or
+a clock arrival is missing. We run it as an own step of the ORFS make with
+the flow's settings::
 
    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/array/config.mk \
      WORK_HOME=build/array CORNERS=slow TAP_STAGE=6_final \
      -f flow/steps.mk own-step STEP_SCRIPT=scripts/tap_report.tcl
 
 and again with ``CORNERS=fast``. ``TAP_STAGE`` defaults to ``6_final``, and
-``make array-tap-report`` runs both corners. A database from before
-detailed routing has no routed wire, so the report fails on it.
+``make array-tap-report`` runs both corners. ``make array-eco-taps-slow
+array-eco-taps-fast`` runs it on the changed top of release 1.4. A database
+from before detailed routing has no routed wire, so the report fails on it.
 
 Tree layer check
 ----------------
@@ -244,243 +274,66 @@ The check runs on its own, on the top's final database or on any other::
 It prints the same lines as the tap report, prefixed with
 ``htree_layers array:``, and one PASS or FAIL line.
 
-Trial
------
-
-We call this the H-tree trial on the run 5 placement. The top's placed
-database of run 5 was taken through the clock tree step with these hooks
-and through global routing with the flow's settings, in a build folder of
-its own. Figures come from the tap report with placement parasitics and no
-derating, so they are estimates, and flat timing with extracted parasitics
-is the measure. We ran it with two sets of partition views.
-
-With the views from the partitions' placed databases, each ``clk`` pin
-presents all of the partition's register clock pins (547 fF for a cluster,
-1,057 fF for the load-store unit), since the partitions had no tree yet.
-The tap gates then take 0.9 to 1.8 ns, and the report fails. This run
-used the first version of the scripts, without the tap buffers:
-
-.. code-block:: text
-
-   partition taps: spread 876.1 ps (limit 25.0)
-   FAIL tap arrivals at slow: partition taps spread 876.1 ps, ...
-
-The second trial used views written by the flow's own view step from the
-partitions' clock tree databases: the cluster's from its run 5 placement
-and the load-store unit's from a later placement with the same ports. Its
-``clk`` pin then presents 4.5 fF. The figures below are from the tap
-report on its globally routed database (``TAP_STAGE=5_1_grt``), in ps. The
-guide row comes from the global-route guides, which the report measured at
-that time. That database has no routed wire, and the present report fails
-on it.
+The routed H-tree of both releases, the same at SS and FF
+(runs/array/taps.rst):
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - SS
-     - FF
-   * - centre buffer input
-     - 81.9
-     - 55.8
-   * - leaf driver inputs
-     - 131.6 to 144.2
-     - 89.0 to 101.9
-   * - tap gate CLK pins
-     - 208.6 to 220.9
-     - 135.4 to 146.2
-   * - partition ``clk`` pins
-     - 243.2 to 255.9
-     - 153.4 to 164.4
-   * - partition tap spread (limit 25)
-     - 12.7
-     - 11.1
-   * - partition registers, mean (tap plus the view's mid tree)
-     - 444.2
-     - 276.5
-   * - host tap registers against that mean (4 delay cells)
-     - +12.3
-     - +12.3
-   * - spine tap registers against that mean (no delay cell)
-     - -11.3
-     - +5.3
-   * - insertion delay, estimate from the views
-     - 487.6
-     - 314.1
-   * - skew, estimate from the views
-     - 98.2
-     - 61.9
-   * - H-tree guides on M6 and M7 (um)
-     - 233 and 383
-     - 233 and 383
-   * - report verdict
-     - PASS
-     - PASS
+   * - top
+     - routed H-tree
+     - tap report
+   * - release 1.4 (``array_eco``)
+     - 213.0 um on M6 and 371.0 um on M7. Below M6 only 23 via stacks at
+       pins (8.4 um, longest 0.998 um), among them the ``clk`` port's
+       0.33 um drop from its M5 pin to ``htree_root``.
+     - PASS at SS and FF
+   * - release 1.3 (top run 14)
+     - Via stacks at pins, and two hops below M6 between a tree buffer and
+       the spine tap buffer about 1.5 um from it. ``clk_host`` has 1.62 um
+       below M6 (1.476 um of it on M4) and ``clk_spine`` 1.19 um (0.960 um
+       of it on M2).
+     - FAIL at SS and FF, listed in signoff/pending (``htree_layers``)
 
-Below M6 the H-tree guides total 14 to 15 um per layer, one routing cell
-of 0.42 um for each via stack at a pin, and none is longer than 1 um. Global
-routing ended with no overflow. The skew estimate is close to its limit.
-It runs from the earliest spine register (389.5 ps) to the latest
-load-store register that the view gives (487.6 ps), so flat timing on the
-final views must confirm it.
-
-The flow's own figures for the same step, with derating, are a setup WNS
-of -167.9 ps after the tree and -136.8 ps after global routing, both at
-two endpoints on ``u_lsu/scan_in[0]``, which is fed from the ``scan_in[8]``
-port without a register. Hold was repaired to +10.0 ps with 289 buffers
-after the tree and 132 more after global routing. We did not look further
-into the scan input path, since no clock path is on it.
+The guides of run 14 kept both hops on M6 and M7, but the detailed router
+joined each pin pair on the lower layers. Release 1.4 routes the two nets
+across M6 in its ECO step ``htree`` (Release 1.4 change). ``make signoff``
+runs release 1.3's report as its step ``array-taps-listed``, which passes
+only while the report fails at both corners on exactly these two nets and
+on nothing else (scripts/listed_miss.py).
 
 Fixes after run 8
 -----------------
 
-Run 8's sign-off left three clock misses at the top: the enable slew of the
+Top run 8's sign-off left three clock misses: the enable slew of the
 load-store tap gate (0.3235 ns against 0.32 ns at SS), one register clock
 pin at 61.9 ps against 60 ps at TT, and hold of -10.0 ps at FF on 30 spine
-paths. We read them in run 8's databases:
+paths. Beside the clock layers (Routing layers), four settings of the flow
+answer them:
 
-- Tap gate enable. ``u_taps/u_tap_lsu/u_icg/ENA`` was driven by a BUFx2 at
-  (117, 231) um, with the gate at the load-store pin at (138, 67) um, so
-  185 um of wire. htree.tcl moves the gate there in the tree step, after
-  placement's repair, and the repair after global routing leaves the nets
-  of held tree cells alone. The gates now move at the end of global
-  placement.
-- Clock-pin slew. ``u_taps/cluster_busy_q[1]`` stands at the north end of
-  cluster 1's spine edge, and the tree builder put it on a leaf with seven
-  ``u_host`` registers 100 um away. Of the 167 spine leaf nets, 24 spanned
-  more than 40 um (up to 143 um), although the builder was asked for
-  clusters of 40 um. Leaves wider than that are now split
-  (flow/scripts/clock_leaf_split.tcl, with the builder's dummy loads lifted
-  off for it).
-- Spine hold. Both ends of the worst path are ``u_spine_mem`` registers on
-  the spine tap. The launch leaf spanned 83 um and the capture leaf hung
-  47 um from its driver on an upper net 66 um across, and the two clocks
-  were 80 ps apart at FF. The builder had been given M6's resistance for
-  wires that mostly route on M2 to M5, hold was repaired on that estimate,
-  and global routing put the H-tree on M4 and M5. The flow's hold slack
-  fell from +9.3 ps after the tree to -19.9 ps after global routing, and
-  nothing repaired it after that. The builder now works on M3's
-  resistance, leaves are split, the H-tree is held to M6 and M7 at global
-  routing, and the top repairs hold again on global-route parasitics.
+- The tap gates move to their pins at the end of global placement, because
+  in run 8 they moved only in the tree step, after placement's repair, and
+  the load-store gate's enable was left as a 185 um wire.
+- Spine leaves wider than 40 um are split, because 24 of run 8's 167 spine
+  leaf nets spanned more than the builder's 40 um (up to 143 um).
+- The tree builder works on M3's resistance, because the spine trees' wires
+  mostly route on M2 to M5, where run 8's builder had been given M6's
+  resistance for them.
+- Hold is repaired again on global-route parasitics, because in run 8 the
+  flow's hold slack fell from +9.3 ps after the tree to -19.9 ps after
+  global routing, and nothing repaired it after that.
 
-We judged the fixes at global routing, with three threads, against the views
-of partition run 10 (``PARTITION_BUILD=build/p10``), in three trials. The
-builder worked on M3's resistance in all three.
-
-- trial A (build/top-fix): run 8's ``3_2_place_iop`` database with the new
-  placement hook, the tree with leaves split at 16 um as in the partitions,
-  and clock layers from M4 at global routing as in run 8,
-- trial B (build/top-fix2): trial A's placement, leaves split at 40 um,
-- trial C (build/top-fix3): trial B's tree, clock layers from M6.
-
-Placement took 5.5 minutes, the tree step 3 minutes and global routing
-with both repairs 8 minutes. The flow's figures come from its logs. The
-timing rows come from OpenSTA on each ``5_1_grt`` database with
-global-route parasitics, one corner a session, the ``func`` SDC with
-``scan_en`` low and its 5% derates. The hold cells are counted by the
-project's hold-buffer check, and the tap report ran with
-``TAP_STAGE=5_1_grt`` (for run 8 on a copy of its database in
-build/top-fix-run8). Figures in ps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - run 8
-     - trial A
-     - trial B
-     - trial C
-   * - spine leaves split, buffer copies
-     - none
-     - 87, 199
-     - 22, 53
-     - as B
-   * - hold buffers after the tree (flow)
-     - 810
-     - 836
-     - 485
-     - as B
-   * - flow hold slack after global routing, before the new repair
-     - -19.9
-     - -34.2
-     - -28.4
-     - -8.7
-   * - hold buffers added at global routing
-     - none
-     - 563
-     - 350
-     - 167
-   * - hold cells, share of cell area
-     - 810, 3.82%
-     - 1,547, 6.76%
-     - 1,280, 5.82%
-     - 1,097, 5.03%
-   * - setup at SS
-     - -52.8 (4 scan inputs into partitions)
-     - +38.7
-     - +51.3
-     - +62.2 (``scan_out[8]``)
-   * - hold at FF
-     - -19.9 (11 endpoints)
-     - +9.4
-     - +9.4
-     - +10.0
-   * - worst register clock-pin slew at TT
-     - 88.8 (``cluster_busy_q[1]``, 2 pins over 60)
-     - 43.9
-     - 36.5
-     - 43.5
-   * - slew at ``u_tap_lsu/u_icg/ENA``, SS
-     - 334.5
-     - 68.4
-     - 68.4
-     - 68.3
-   * - spine and host register clock arrival at FF, earliest to latest
-     - 341.6 to 460.1
-     - 340.3 to 471.5
-     - 337.0 to 460.9
-     - 312.8 to 408.1
-   * - tap report at SS and FF
-     - FAIL (30 H-tree guides off M6 and M7, host tap +27.0 at SS)
-     - not run
-     - FAIL (32 guides off M6 and M7)
-     - PASS (host +14.1 and -15.9, spine +21.9 and -7.7)
-
-Splitting at 16 um cost hold buffers without a gain in slew. Its 199
-copies loaded the upper nets of the spine trees unevenly and spread the
-register arrivals further. Holding the H-tree to M6 and M7 did the most for
-hold: the spread of the spine and host register arrivals at FF fell by
-23 ps against run 8, and the repair at global routing needed 167 buffers.
-Trial C's settings are the ones in the scripts. The partition taps spread
-12.1 ps at SS and 10.6 ps at FF in run 8 and in trials B and C, since the
-tap report estimates the H-tree on M6 whatever the router did.
-
-Not done: detailed routing, the sign-off run and flat timing of trial C.
-The figures above rest on global-route parasitics, and run 8's sign-off
-read hold 10 ps better than its global route. The gate enables of
-``u_cluster_1`` and ``u_cluster_3`` carry the slowest enable slews left
-(190.8 and 186.8 ps at SS, limit 320). The flow's own setup figure stays
-at -134.5 ps in trial C, on ``scan_en`` into ``u_lsu``, which the flow
-times as a functional input (run 8's record).
+We chose them in three trials at global routing against the views of
+partition run 10 (trial A in build/top-fix, B in build/top-fix2 and C in
+build/top-fix3). runs/array/clock_trials.rst records these trials and the
+H-tree trial on the run 5 placement before them.
 
 Open points
 -----------
 
-- The views of both trials are not the partitions' final views. The spine
-  match and the tap spread must be read again once the routed views exist.
-- The north and the south pair differ by 12 ps. The south branch of the
-  centre net also feeds the load-store and spine leaves, so it carries more
-  load. This is half of the 25 ps limit.
 - The spine taps are put back by module name, because the floorplan step
   removes them. Marking the two buffers do-not-touch before that step would
   keep them, and the restore would then do nothing.
-- The tree builder used BUFx24 for every spine tree buffer and added dummy
-  loads to balance them (201 buffers and 147 dummy loads in the trial). A
-  smaller buffer list was not tried.
-- On release 1.3's routed top (top run 14, runs/array/taps.rst) the layer
-  check fails at both corners. Two nets hop below M6 between a tree buffer
-  and the spine tap buffer beside it (``clk_host`` 1.48 um on M4 and
-  ``clk_spine`` 0.96 um on M2), because the two pins stand about 1.5 um
-  apart. Release 1.3 keeps them (signoff/pending). The changed top of
-  release 1.4 routes both across M6 in its ECO (Release 1.4 change, step
-  ``htree``), and its check passes.
+- In the H-tree trial the tree builder used BUFx24 for every spine tree
+  buffer and added dummy loads to balance them
+  (runs/array/clock_trials.rst). A smaller buffer list was not tried.

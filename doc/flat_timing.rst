@@ -12,7 +12,12 @@ clock pin below a tap.
 Each session loads one corner and one mode. ``make flat-timing`` runs
 ``func`` and ``shift`` at the slow and the fast corner, four sessions, each
 reporting setup and hold. ``make clock-figures`` runs the ``func`` mode at
-both corners.
+both corners. For release 1.4, ``make array-eco-flat-timing-func-slow``
+(and ``-func-fast``, ``-shift-slow``, ``-shift-fast``) and ``make
+array-eco-clock-figures-slow array-eco-clock-figures-fast`` run the same
+sessions on the changed top and the changed load-store unit, with release
+1.3's cluster, and pin ``FLAT_PARASITICS=1`` and ``FLAT_DEVELOPMENT=0``.
+``make signoff`` runs both sets.
 
 What is read
 ------------
@@ -49,6 +54,12 @@ Every path is a make variable (``FLAT_ARRAY_NETLIST``,
 The partitions are found by their module names, and the session fails
 unless there are exactly four ``spa_cluster`` and one ``spa_lsu``.
 
+A net must not carry the name of the cell that drives it. OpenSTA's SPEF
+reader takes a node such as ``htree_spine_delay_12:0`` for a pin of the
+cell rather than a node of the net, so the node and its resistors are
+lost. The top's tree scripts (flow/array/htree.tcl and cts_post.tcl)
+therefore name their nets ``clk_*``, apart from their cells.
+
 Constraints in a flat read
 --------------------------
 
@@ -76,9 +87,9 @@ flat, a few things need care:
   behind a tap or a fine-grain gate untimed. The session therefore moves the
   constant from the port to the ``SE`` pins of the scan flops, and puts a
   false path through the ICGs' ``SE`` pins, whose gating checks cannot fail
-  while ``scan_en`` is held. On development run B below, the ``shift fast``
-  session without this change left 23,281 of 26,507 register clock pins
-  without a clock, and with it none.
+  while ``scan_en`` is held. On development run B (runs/flat_timing.rst),
+  the ``shift fast`` session without this change left 23,281 of 26,507
+  register clock pins without a clock, and with it none.
 
 What makes a session fail
 -------------------------
@@ -172,6 +183,85 @@ The script also checks that there are 22 macros, and fails when a figure
 cannot be measured (a spine tap that matches no cell, a partition ``clk``
 without a load or a driver, a clock pin without a clock).
 
+Results
+-------
+
+Flat timing and every clock figure pass at both corners, in ``func`` and
+``shift``, on release 1.4 and on release 1.3. Release 1.4's figures come
+from ``make array-eco-flat-timing-*`` and ``make
+array-eco-clock-figures-slow array-eco-clock-figures-fast`` in the ``make
+signoff`` of commit ``2ac713d``, which runs/release.rst records (it quotes
+the ``func`` lines). Release 1.3's come from ``make flat-timing`` and
+``make clock-figures`` on top run 14 with partition runs 13
+(runs/flat_timing.rst). Figures in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4, SS
+     - release 1.4, FF
+     - release 1.3, SS
+     - release 1.3, FF
+     - limit
+   * - ``func`` setup WNS
+     - +11.9
+     - +285.3
+     - +23.7
+     - +285.5
+     - at least 0
+   * - ``func`` hold WNS
+     - +24.6
+     - +6.7
+     - +23.9
+     - +6.7
+     - at least 0
+   * - ``shift`` setup WNS
+     - +6403.4
+     - +6642.7
+     - +6404.0
+     - +6643.9
+     - at least 0
+   * - ``shift`` hold WNS
+     - +24.6
+     - +6.7
+     - +23.9
+     - +6.7
+     - at least 0
+   * - insertion delay
+     - 534.0
+     - 363.8
+     - 534.0
+     - 363.8
+     - at most 595
+   * - skew
+     - 91.6
+     - 79.7
+     - 92.3
+     - 79.7
+     - at most 100
+   * - partition tap spread
+     - 18.1
+     - 6.7
+     - 18.0
+     - 6.7
+     - at most 25
+   * - host tap registers from the partitions' mean
+     - 14.3
+     - 3.4
+     - 16.7
+     - 5.7
+     - at most 25
+   * - spine tap registers from the partitions' mean
+     - 3.3
+     - 8.4
+     - 3.6
+     - 8.3
+     - at most 25
+
+Every figure on a path through a macro rests on the macro's one typical
+view (Open points).
+
 Development runs
 ----------------
 
@@ -186,90 +276,8 @@ is still a ``FAIL``.
    make flat-timing-func-slow FLAT_STAGE=3_place FLAT_PARASITICS=0
    make clock-figures-fast FLAT_DEVELOPMENT=1 FLAT_ARRAY_NETLIST=... FLAT_ARRAY_SPEF=...
 
-Runs so far
-~~~~~~~~~~~
-
-The first run on routed databases, top run 8 with the partitions of run
-10, has its own record (Flat timing and clock figures, top run 8). It fails
-on hold at both corners, on setup at SS through ``scan_in[10]``, on
-insertion delay and the host tap's match at SS, and on skew at both
-corners.
-
-No level had a routed database while the scripts were written, so both
-were first run on what existed, with ``FLAT_DEVELOPMENT=1``. None of these
-figures is a sign-off figure.
-
-- Run A read the synthesized netlists (the top synthesized from the current
-  RTL in ``build/flat/synth``, the partitions' ``1_2_yosys.v``) without
-  SPEF.
-- Run B read netlists written by ``write_verilog`` (physical-only cells
-  removed, as the flow does for ``6_final.v``) and SPEF written by
-  ``estimate_parasitics -placement -spef_file``, from three databases: the
-  top's clock-tree database of the H-tree trial on the run 5 placement, the
-  cluster's first clock-tree database after run 5, and the load-store
-  unit's stitched placement from the scan trial (two chains, as the trial
-  top has, and no clock tree).
-- Run C is run B with the partitions' later clock-tree databases, copied
-  to ``build/flat/dev3``. Both partitions have their trees there. The
-  load-store unit now has three chains, so its third ``scan_in`` was tied
-  low and its third ``scan_out`` left open in the development copy of the
-  trial top.
-
-In runs B and C the H-tree nets were renamed in the development copies of
-the top (see below).
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - session
-     - result
-   * - A
-     - ``flat_timing func slow``
-     - links, 26,666 clock pins reached, setup WNS -788.3 ps, hold WNS
-       -1,598.4 ps (no tree, no wires), 1 min
-   * - B
-     - ``make flat-timing``
-     - 0 loaded drivers unannotated (1,551 dummy tree loads without a net),
-       26,507 clock pins reached in every session, 3,224 unconstrained
-       endpoints (the ``SI`` pins of the trial top, whose chains were not
-       stitched yet), hold WNS -2,062.2 (func slow), -1,366.8 (func fast),
-       -1,949.7 (shift slow) and -1,242.9 ps (shift fast), 4 min a session
-   * - C
-     - ``flat_timing func fast``
-     - setup WNS -261.5 ps, hold WNS -519.1 ps, worst crossing hold
-       -519.1 ps from ``u_lsu`` to the spine
-   * - C
-     - ``clock_figures func slow``
-     - taps 331.3, 330.2, 371.4, 370.3 and 372.5 ps (spread 42.3 ps),
-       partition registers 558.7 to 741.9 ps, spine registers at a mean of
-       1,603.7 ps, so every figure fails
-   * - C
-     - ``clock_figures func fast``
-     - taps 238.5, 237.6, 273.6, 272.6 and 277.8 ps (spread 40.3 ps), the
-       same four figures fail
-
-Run C is the first look at the joined trees, with estimated wires:
-
-- The south cluster pair and the load-store unit are clocked about 40 ps
-  after the north pair at both corners, which breaks the 25 ps tap limit.
-- A cluster's own registers spread over 126.4 ps at SS (560.1 to 686.5 ps
-  in ``u_cluster_0``), more than the whole skew limit, and its SRF macros
-  reach 701.8 ps. The load-store unit spreads over 66.5 ps.
-- The spine registers of the trial top come about 960 ps after the
-  partitions' registers. Its spine taps were matched to partition
-  views written before the partitions had trees, which we take to be the
-  cause.
-
-Run B first failed on the top's SPEF with 329 warnings (``Warning 1652 ...
-pin htree_spine_delay_12:0 not found``). The H-tree nets carry the names of
-the cells that drive them, and OpenSTA's SPEF reader takes
-``htree_spine_delay_12:0`` for a pin of the cell rather than a node of the
-net, so the node and its resistors are lost. Runs B and C renamed those 37
-nets in their own copies to get past it. The H-tree script now names its
-nets ``clk_*``, apart from its cells, and the top's run 6 SPEF has no such
-net names. The flat run on top run 8 annotated every loaded driver of its
-SPEF.
+The scripts were first run this way, before any level had a routed
+database (development runs A to C, runs/flat_timing.rst).
 
 Tests
 -----
@@ -320,10 +328,6 @@ The tests fail, and do not skip, when ``sta`` is not installed.
 Open points
 -----------
 
-- The flat run on routed databases read the partitions of run 10.
-  Load-store run 11, whose register files moved to cut the skew of its
-  gated index entries, has not been timed flat. Flat timing stays in
-  signoff/pending until a run passes.
 - The macros have one typical view, used at both corners with a 10%
   derate, so every figure that passes through a macro is an estimate.
 - One SPEF serves both corners, because ASAP7 has one set of extraction

@@ -13,8 +13,9 @@ and bump figures below are derived from the signed outlines of partition
 runs 13 (cluster 99.306 x 139.050 um, load-store unit 182.304 x 62.640 um)
 and were read back on the signed database of release 1.3 (top run 14,
 ``make array-topcheck`` and the partition positions, see Checks on the
-signed database). The later sections name the run that each of their
-figures comes from.
+signed database). The ECOs of release 1.4 change no outline, pin, pin order
+or placement of a release cell. The later sections name the run that each
+of their figures comes from.
 
 Die
 ---
@@ -215,8 +216,10 @@ Routing layers
 --------------
 
 Signals route on M2 to M7 at the top. The partitions obstruct M1 to M5 over
-their outlines, so top wires cross them on M6 and M7 only. The H-tree will
-use M6 and M7. M8 and M9 carry power only.
+their outlines, so top wires cross them on M6 and M7 only. The H-tree is
+routed on M6 and M7, apart from the via stacks at its pins. Release 1.3's
+top keeps two short hops of it below M6, which release 1.4 routes across M6
+(Top clock, section Tree layer check). M8 and M9 carry power only.
 
 Power grid
 ----------
@@ -272,6 +275,12 @@ M8.S.8 of the kit's deck). The microcode grid drops vias through its own M5
 straps. Via arrays between M6 and M7 use a cut pitch of 0.078 um and between
 M8 and M9 of 0.114 um, because pdngen's default arrays break the kit's via
 spacing there. Strap widths and via arrays are those of top run 8's grid.
+
+The grid passes sign-off's DRC and LVS checks on the routed top. A hand
+run of the kit's deck on the grid's M4 to M9 and V4 to V8 alone (without
+cells, partitions or signal wires) found only the four via rules
+V4.M5.AUX.2 to V7.M8.AUX.2, which top run 8's grid and stock blocks break
+as well.
 
 Bumps
 -----
@@ -446,12 +455,15 @@ partitions and the microcode macros are placed and loaded (104.7 mW of the
      - floorplan
      - 1.10
      - 1.00
+   * - mesh, M6 over the partitions (this grid)
+     - changed top of release 1.4, sign-off
+     - 1.48
+     - 1.38
 
-The grid now leaves about 0.75 points of the top's 2.0%. Drop scales with
-load, so the partitions' power can grow by about 60% before the top reaches
-its share. The worst points are still a cluster on VDD (8.74 mV at
-``u_cluster_1``) and the load-store unit on VSS (8.79 mV), both from the
-sign-off row.
+In the trial on run 8's database the worst points of this grid were a
+cluster on VDD (8.74 mV at ``u_cluster_1``) and the load-store unit on VSS
+(8.79 mV), both from the sign-off row. On the changed top of release 1.4
+the grid leaves 0.52 points of the top's 2.0%.
 
 A partition without a sign-off run of its own on the same GDS counts only
 what its Liberty view states, which is nothing (top run 8's power report
@@ -470,31 +482,17 @@ at 0 W, the grid with M7 over the partitions read only 0.58% on VSS.
 Placement
 ---------
 
-With the placed partition views and an ideal clock, the placed top keeps
-256 ps of setup slack at SS with no failing endpoint, and global routing on
-M2 to M7 shows no overflow (6.4% of the resources used). The worst path is
-``scan_en`` into the LSU's scan enable, which the flow times over the whole
-cycle. The worst functional path, the register port's read data to
-``ctl_rdata``, keeps 345 ps. The top has 12,972 standard cells of its own
-after placement (1,982 um2, tap and end cells not counted), so the spine is
-lightly filled. The 82 hold misses at FF all end on the microcode macros'
-inputs and wait for hold repair after the clock tree. The run record "Top
-placement" (run 4) has the reports.
+On top run 4, with the placed partition views and an ideal clock, the
+placed top kept 256 ps of setup slack at SS with no failing endpoint, and
+global routing on M2 to M7 showed no overflow (6.4% of the resources used).
+The worst path was ``scan_en`` into the LSU's scan enable, which the flow
+timed over the whole cycle. The worst functional path, the register port's
+read data to ``ctl_rdata``, kept 345 ps. The top had 12,972 standard cells
+of its own after placement (1,982 um2, tap and end cells not counted), so
+the spine was lightly filled. The 82 hold misses at FF all ended on the
+microcode macros' inputs, before any hold repair. The run record "Top
+placement" has the reports.
 
-What is not done yet
---------------------
-
-- The H-tree, the tap gates' placement and the spine taps are not built. The
-  clock is ideal at placement.
-- The grid of this note has been through the drop analysis (Static drop)
-  and OpenROAD's connectivity check (every VDD and VSS shape connected), but
-  not yet through routing, sign-off's DRC check or LVS. Top run 8's grid, with
-  the same strap widths and via arrays, passed sign-off's DRC check, which
-  ran the deck on 208 of the die's 1,036 windows. The kit's deck was also run
-  by hand on the grid's M4 to M9 and V4 to V8 alone, without cells,
-  partitions or signal wires. It found only the four via rules
-  (V4.M5.AUX.2 to V7.M8.AUX.2) that top run 8's grid breaks as well and that
-  stock blocks break too. The same run on the grid with M7 over the
-  partitions found the M8.S.8 marker that led to leaving M7 as it was.
-- The partition views come from placed partitions without a clock tree, so
-  their clock-to-output arcs lack the partition's own insertion delay.
+The changed top of release 1.4 holds 16,328 placed cells of its own (fill,
+decap and tap cells not counted). Hold is repaired after the clock tree,
+at global routing and by the hold ECO on the routed database.

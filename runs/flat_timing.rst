@@ -179,3 +179,87 @@ clock-figures-fast
    PASS spine tap match            8.3 ps (limit 25 ps) mean of u_taps/u_tap_spine/u_buf against the partitions' mean
    spine registers on no spine tap: 0 of 3235
    clock_figures func fast: PASS
+
+Development runs A to C
+=======================
+
+No level had a routed database while the flat timing and clock figure
+scripts were written, so both were first run on what existed, with
+``FLAT_DEVELOPMENT=1``. None of these figures is a sign-off figure.
+
+- Run A read the synthesized netlists (the top synthesized from the RTL of
+  that time in ``build/flat/synth``, the partitions' ``1_2_yosys.v``)
+  without SPEF.
+- Run B read netlists written by ``write_verilog`` (physical-only cells
+  removed, as the flow does for ``6_final.v``) and SPEF written by
+  ``estimate_parasitics -placement -spef_file``, from three databases: the
+  top's clock-tree database of the H-tree trial on the run 5 placement, the
+  cluster's first clock-tree database after run 5, and the load-store
+  unit's stitched placement from the scan trial (two chains, as the trial
+  top has, and no clock tree).
+- Run C is run B with the partitions' later clock-tree databases, copied
+  to ``build/flat/dev3``. Both partitions have their trees there. The
+  load-store unit had three chains by then, so its third ``scan_in`` was
+  tied low and its third ``scan_out`` left open in the development copy of
+  the trial top.
+
+In runs B and C the H-tree nets were renamed in the development copies of
+the top (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - session
+     - result
+   * - A
+     - ``flat_timing func slow``
+     - links, 26,666 clock pins reached, setup WNS -788.3 ps, hold WNS
+       -1,598.4 ps (no tree, no wires), 1 min
+   * - B
+     - ``make flat-timing``
+     - 0 loaded drivers unannotated (1,551 dummy tree loads without a net),
+       26,507 clock pins reached in every session, 3,224 unconstrained
+       endpoints (the ``SI`` pins of the trial top, whose chains were not
+       stitched yet), hold WNS -2,062.2 (func slow), -1,366.8 (func fast),
+       -1,949.7 (shift slow) and -1,242.9 ps (shift fast), 4 min a session
+   * - C
+     - ``flat_timing func fast``
+     - setup WNS -261.5 ps, hold WNS -519.1 ps, worst crossing hold
+       -519.1 ps from ``u_lsu`` to the spine
+   * - C
+     - ``clock_figures func slow``
+     - taps 331.3, 330.2, 371.4, 370.3 and 372.5 ps (spread 42.3 ps),
+       partition registers 558.7 to 741.9 ps, spine registers at a mean of
+       1,603.7 ps, so every figure fails
+   * - C
+     - ``clock_figures func fast``
+     - taps 238.5, 237.6, 273.6, 272.6 and 277.8 ps (spread 40.3 ps), the
+       same four figures fail
+
+Run C was the first look at the joined trees, with estimated wires:
+
+- The south cluster pair and the load-store unit were clocked about 40 ps
+  after the north pair at both corners, which breaks the 25 ps tap limit.
+- A cluster's own registers spread over 126.4 ps at SS (560.1 to 686.5 ps
+  in ``u_cluster_0``), more than the whole skew limit, and its SRF macros
+  reached 701.8 ps. The load-store unit spread over 66.5 ps.
+- The spine registers of the trial top came about 960 ps after the
+  partitions' registers. Its spine taps were matched to partition
+  views written before the partitions had trees, which we take to be the
+  cause.
+
+Run B first failed on the top's SPEF with 329 warnings (``Warning 1652 ...
+pin htree_spine_delay_12:0 not found``). The H-tree nets carried the names
+of the cells that drive them, and OpenSTA's SPEF reader takes
+``htree_spine_delay_12:0`` for a pin of the cell rather than a node of the
+net, so the node and its resistors are lost. Runs B and C renamed those 37
+nets in their own copies to get past it. The H-tree script has named its
+nets ``clk_*``, apart from its cells, since then, and the top's run 6 SPEF
+has no such net names. The flat run on top run 8 annotated every loaded
+driver of its SPEF.
+
+The first run on routed databases, top run 8 with the partitions of run
+10, failed on hold at both corners, on setup at SS through ``scan_in[10]``,
+on insertion delay and the host tap's match at SS, and on skew at both
+corners.
