@@ -145,172 +145,79 @@ beside it.
 Results
 -------
 
-The latest figures come from the routed databases (``6_final.odb``) of the
-runs named in the table. The own checks were run there with ``make
-LEVEL-holdshare LEVEL-slvt LEVEL-util``, and the idle power with ``make
-idle-power`` while the build held top run 7 and partition run 10.
+Release 1.4's figures come from ``make array-eco-holdshare array-eco-slvt
+lsu-eco-holdshare lsu-eco-slvt lsu-eco-util array-eco-idle-power`` on the
+final databases of the changed top and unit, and release 1.3's from ``make
+own-checks`` on partition runs 13 and top run 14, both in the clean ``make
+signoff`` of commit ``5031b22`` (runs/release.rst). The cluster is the same
+in both releases.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - level
-     - run
-     - figure
+     - release 1.4
+     - release 1.3
      - limit
-     - verdict
    * - hold-buffer share
      - cluster
-     - 10
-     - 8.60% (382.8 of 4,452.8 um2)
+     - 3.80%
+     - 3.80%
      - under 10%
-     - pass
    * - hold-buffer share
      - lsu
-     - 11
-     - 14.54% (7,140 ``holdN`` cells, 725.8 of 4,992.5 um2)
+     - 8.05%
+     - 8.03%
      - under 10%
-     - fail
    * - hold-buffer share
      - array
-     - 8
-     - 3.82%
+     - 6.79%
+     - 6.85%
      - under 10%
-     - pass
    * - SLVT share
      - cluster
-     - 10
-     - 22.99%
+     - 22.64%
+     - 22.64%
      - at most 25%
-     - pass
    * - SLVT share
      - lsu
-     - 11
-     - 21.75%
+     - 22.50%
+     - 22.50%
      - at most 25%
-     - pass
    * - SLVT share
      - array
-     - 8
-     - 15.31%
+     - 14.29%
+     - 14.15%
      - at most 25%
-     - pass
    * - utilization
      - cluster
-     - 10
-     - 53.48%
+     - 52.31%
+     - 52.31%
      - 51 to 53%
-     - fail
    * - utilization
      - lsu
-     - 11
-     - 62.32%
+     - 52.62%
+     - 52.55%
      - 51 to 53%
-     - fail
-   * - idle power
+   * - idle power, parked after ``workload``
      - all
-     - top 7, partitions 10
-     - 6.70% (7.372 of 109.993 mW)
+     - 6.80%
+     - 6.77%
      - at most 15%
-     - pass
+   * - idle power, parked after ``kernel_tail``
+     - all
+     - 6.79%
+     - 6.77%
+     - at most 15%
 
-Idle power by level from that run, at TT:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - full load (mW)
-     - idle (mW)
-     - idle / full
-     - macros full / idle (mW)
-   * - array (own cells)
-     - 9.001
-     - 6.694
-     - 74.4%
-     - 4.562 / 4.562
-   * - cluster (four)
-     - 89.279
-     - 0.539
-     - 0.6%
-     - 36.771 / 2.062
-   * - lsu
-     - 11.713
-     - 0.140
-     - 1.2%
-     - 17.732 / 0.516
-   * - total
-     - 109.993
-     - 7.372
-     - 6.7%
-     - 59.065 / 7.140
-
-Idle power is almost all the top's own registers on the two spine taps,
-which never stop. In each partition only leakage is left. The two microcode
-macros hang on the spine's tree and draw the same 4.562 mW idle as at full
-load. The macro figures rest on the typical-only views of the kit's SRAM
-macros and are estimates. The routed top, with its H-tree and spine trees,
-reads 9.001 mW at full load and 6.694 mW idle, against 5.828 mW and
-3.512 mW for its placement with the 60 ps stand-in slew below.
-
-Before any level was routed
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The first figures came from copies of the placed and clock-tree databases
-of 2026-12-20 in ``build/checks/db/``, made with ``make <check>
-CHECK_INPUT=...`` and, for idle power, ``make idle-power`` with
-``POWER_INPUT_<level>`` set to the same copies. The hold shares of the
-clock-tree databases of 21:05 (cluster) and 21:03 (load-store unit) equal
-those of the routed run 10 of each.
-
-.. list-table::
-   :header-rows: 1
-
-   * - database
-     - hold share
-     - SLVT share
-     - utilization
-   * - cluster placement, 17:23 (``cluster_3_place.odb``)
-     - 0.00%
-     - 32.43%
-     - 48.33%
-   * - cluster clock tree, 19:59 (``cluster_4_cts.odb``)
-     - 7.64%
-     - 28.14%
-     - 53.06%
-   * - cluster clock tree, 21:05 (``cluster_4_cts_2105.odb``)
-     - 8.60%
-     - 27.59%
-     - 53.48%
-   * - lsu placement, 20:16 (``lsu_3_place.odb``)
-     - 0.00%
-     - 29.21%
-     - 50.00%
-   * - lsu clock tree, 20:22 (``lsu_4_cts.odb``)
-     - 10.68%
-     - 23.35%
-     - 60.11%
-   * - lsu clock tree, 20:45 (``lsu_4_cts_2045.odb``)
-     - 12.31%
-     - 22.51%
-     - 60.93%
-   * - lsu clock tree, 21:03 (``lsu_4_cts_2103.odb``)
-     - 13.38%
-     - 22.08%
-     - 61.63%
-   * - array placement, 16:36 (``array_3_place.odb``)
-     - 0.00%
-     - 16.38%
-     -
-
-The idle ratio on the three latest of these was 4.02% (4.245 of
-105.691 mW), and 4.10% with the cluster and load-store trees of 19:59 and
-20:22. The SLVT share also failed on the synthesized netlists (cluster
-38.73%, top 25.89%), so synthesis and repair both took too many SLVT cells.
-The final stage's SLVT swap brought the cluster to 22.99% in run 10.
-Between placement and the clock tree both partitions gained 8 to 12 points
-of utilization, mostly in hold buffers, so outlines are taken from routed
-databases.
+Every check passes. Idle power is almost all the top's own registers on the
+two spine taps, which never stop, and the two microcode macros, which hang
+on the spine's tree. In each partition only leakage is left. The power by
+level is in the integration notes (Integration notes, Supply and power).
+The macro figures rest on the typical-only views of the kit's SRAM macros
+and are estimates. The figures of the first runs, several of which failed,
+are in runs/own_checks.rst.
 
 Tests
 -----
