@@ -189,9 +189,8 @@ Results
 Flat timing and every clock figure pass at both corners, in ``func`` and
 ``shift``, on release 1.4 and on release 1.3. Release 1.4's figures come
 from ``make array-eco-flat-timing-*`` and ``make
-array-eco-clock-figures-slow array-eco-clock-figures-fast`` in the ``make
-signoff`` of commit ``2ac713d``, which runs/release.rst records (it quotes
-the ``func`` lines). Release 1.3's come from ``make flat-timing`` and
+array-eco-clock-figures-slow array-eco-clock-figures-fast`` in the clean ``make
+signoff`` of commit ``5031b22``, which runs/release.rst records. Release 1.3's come from ``make flat-timing`` and
 ``make clock-figures`` on top run 14 with partition runs 13
 (runs/flat_timing.rst). Figures in ps:
 

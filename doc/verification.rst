@@ -500,7 +500,7 @@ Release 1.4 draws
 ~~~~~~~~~~~~~~~~~
 
 Sign-off draws the mutants of the changed levels from the patched copy, and
-the bench runs the patched cases. In ``make signoff`` at commit ``2ac713d``:
+the bench runs the patched cases. In ``make signoff`` at commits ``2ac713d`` and ``5031b22`` (the same draws and verdicts):
 
 .. list-table::
    :header-rows: 1

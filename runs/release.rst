@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 1.4, make signoff from a clean checkout of ``5031b22``
+--------------------------------------------------------------
+
+``make signoff`` (flow/signoff.mk, SIGNOFF_JOBS=6, SIGNOFF_CORES=6) ran
+once on a clone of commit ``5031b22`` in a folder of its own, with an empty
+build folder and the specification's locked limits beside it. It built
+every level from synthesis to GDS with its routed-database ECOs, the
+hand-off, both release 1.4 ECOs and their hand-off, and ran every sign-off
+run and own check. It took 17,785 s (4 h 56 min, 05:27 to 10:23 UTC) and
+ended with status 0 (``signoff: every step passed``).
+
+.. code-block:: text
+
+   SIGNOFF PASS lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS array_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   own-checks: 0 of 9 failed
+   flat_timing func slow: PASS setup WNS 23.7 TNS 0.0, hold WNS 23.9 TNS 0.0 ps
+   flat_timing func fast: PASS setup WNS 285.5 TNS 0.0, hold WNS 6.7 TNS 0.0 ps
+   flat_timing shift slow: PASS setup WNS 6404.0 TNS 0.0, hold WNS 23.9 TNS 0.0 ps
+   flat_timing shift fast: PASS setup WNS 6643.9 TNS 0.0, hold WNS 6.7 TNS 0.0 ps
+   FAIL tap arrivals at slow: 2 H-tree faults off M6 and M7
+   FAIL tap arrivals at fast: 2 H-tree faults off M6 and M7
+   LISTED MISS array-taps: release 1.3's top fails the tap report on the H-tree hops listed in signoff/pending (htree_layers), and on nothing else
+   handoff-check: 0 failed
+   PASS pin_order cluster: doc/pins/cluster_pins.csv is the file generated now
+   PASS pin_order lsu: doc/pins/lsu_pins.csv is the file generated now
+   PASS pin_order array: doc/pins/array_pins.csv is the file generated now
+   PASS array_eco hold_share: PASS hold_share array: 6.79% (limit under 10.0%), ...
+   PASS array_eco slvt_share: PASS slvt_share array: 14.29% (limit at most 25.0%), ...
+   PASS array_eco hold_share lsu: PASS hold_share lsu: 8.05% (limit under 10.0%), ...
+   PASS array_eco slvt_share lsu: PASS slvt_share lsu: 22.50% (limit at most 25.0%), ...
+   PASS array_eco utilization lsu: PASS utilization lsu: 52.62% (target 52.0% within 1.0 points), ...
+   PASS array_eco tap_arrivals slow: PASS tap arrivals at slow
+   PASS array_eco tap_arrivals fast: PASS tap arrivals at fast
+   PASS array_eco flat_timing func slow: flat_timing func slow: PASS setup WNS 11.9 TNS 0.0, hold WNS 24.6 TNS 0.0 ps
+   PASS array_eco flat_timing func fast: flat_timing func fast: PASS setup WNS 285.3 TNS 0.0, hold WNS 6.7 TNS 0.0 ps
+   PASS array_eco flat_timing shift slow: flat_timing shift slow: PASS setup WNS 6403.4 TNS 0.0, hold WNS 24.6 TNS 0.0 ps
+   PASS array_eco flat_timing shift fast: flat_timing shift fast: PASS setup WNS 6642.7 TNS 0.0, hold WNS 6.7 TNS 0.0 ps
+   PASS array_eco idle_power: PASS idle_power: standard-cell power idle 7.960 mW is 6.80% of full load 117.095 mW at TT, and 7.953 mW (6.79%) parked after a kernel that leaves input unread ...
+   PASS array_eco uop_probe: uop_probe: PASS on 7 cases
+   PASS array_eco clock_figures func slow: clock_figures func slow: PASS
+   PASS array_eco clock_figures func fast: clock_figures func fast: PASS
+   PASS array_eco scan_shift: scan_shift: PASS
+   PASS array_eco scan_shift lsu: scan_shift: PASS
+   PASS array_eco reset_xcheck: reset_xcheck: PASS
+   PASS array_eco handoff: handoff views: 32 files in build/handoff-eco
+   PASS array_eco handoff_check: handoff-check: 0 failed
+   PASS array_eco pin_order: PASS pin_order array: doc/pins/array_pins.csv is the file generated now
+   PASS array_eco view_accuracy slow: ... views minus flat -3.0 to -1.1 ps (mean -2.3), 0 ends only flat, 0 only on views
+   PASS array_eco view_accuracy fast: ... views minus flat -3.2 to -1.2 ps (mean -2.4), 0 ends only flat, 0 only on views
+   signoff: every step passed
+
+Release 1.3's other steps passed too: clock figures at both corners, scan
+shift on every level, the reset check and the models against flat timing.
+Its tap report fails on the two H-tree hops that release 1.3 keeps
+(signoff/pending), and the step ``array-taps-listed`` shows the report and
+passes because it fails on exactly those two nets and on nothing else.
+
+The changed top's flat clock figures (``array-eco-clock-figures-*``):
+
+.. code-block:: text
+
+   PASS insertion delay          534.0 ps (limit 595 ps) at u_lsu/u_wr/u_w/skid[144]$_DFFE_PN_/CLK
+   PASS skew                      91.6 ps (limit 100 ps)
+   PASS partition tap spread      18.1 ps (limit 25 ps) over u_cluster_0, u_cluster_1, u_cluster_2, u_cluster_3, u_lsu
+   PASS spine tap match           14.3 ps (limit 25 ps) mean of u_taps/u_tap_host/u_buf against the partitions' mean
+   PASS spine tap match            3.3 ps (limit 25 ps) mean of u_taps/u_tap_spine/u_buf against the partitions' mean
+   PASS insertion delay          363.8 ps (limit 595 ps) at u_lsu/u_lanes/g_lane[0].u_store/g_entry[11].value[9]$_DFF_P_/CLK
+   PASS skew                      79.7 ps (limit 100 ps)
+   PASS partition tap spread       6.7 ps (limit 25 ps) over u_cluster_0, u_cluster_1, u_cluster_2, u_cluster_3, u_lsu
+   PASS spine tap match            3.4 ps (limit 25 ps) mean of u_taps/u_tap_host/u_buf against the partitions' mean
+   PASS spine tap match            8.4 ps (limit 25 ps) mean of u_taps/u_tap_spine/u_buf against the partitions' mean
+
+The ``htree`` step gave the same lines as array_eco try 6 (``2 tree nets
+routed across M6 and 12 other nets again in 3 rounds, 0 check markers ...;
+M6 213.0 um, M7 371.0 um, 8.425 um below M6 in 23 via stacks``).
+
+The final netlists and DEF of cluster, lsu and array (stage ``base``), of
+the changed unit (``ecohold`` of build/lsu) and of the changed top
+(``ecohold`` of build/array) have the same MD5 sums as those of the ``make
+signoff`` at ``2ac713d`` below. The release runs (``--release``) of that
+section, SIGNOFF PASS on cluster, lsu, lsu_eco and array_eco, were made on
+those databases and so stand for this run's. Release 1.4 is tagged
+``v1.4`` at the commit that records this run, whose design files are those
+of ``5031b22``.
+
 Make signoff with both release 1.4 ECOs, commit ``2ac713d``
 -----------------------------------------------------------
 
